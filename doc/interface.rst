@@ -1,0 +1,367 @@
+==================================================================
+Reuss-ODC interface
+==================================================================
+
+The block takes two sample streams and returns the transmit stream and a gain
+word, all on ``core_clk``, and it is configured and read through a register
+port on ``cfg_clk``. Every output is driven from a register. The arithmetic
+behind the samples and registers is defined in the specification, section 3.
+
+1 Ports
+=======
+
+Table 1 lists every port. An input budget is the latest arrival at the pin
+after the launching clock edge, and an output budget is the time that the
+receiver outside needs from the pin to the next edge. The earliest figure is 0
+in both directions. Inputs are modelled as driven by
+``sg13g2_buf_4``, and outputs carry 20 fF, except ``tx_out_*``, which carry
+50 fF because they cross the die.
+
+================ === ===== ============ ===== ========== =======================================================================
+Name             Dir Width Clock        Edge  Budget     Description
+================ === ===== ============ ===== ========== =======================================================================
+``core_clk``     in  1                  north period     core clock, 138.24 MHz (7.2338 ns), nine cycles a sample
+``cfg_clk``      in  1                  north period     configuration clock, 25 MHz (40 ns), asynchronous to ``core_clk``
+``core_rst_n``   in  1     async        north async      core reset, active low
+``cfg_rst_n``    in  1     async        north async      configuration reset, active low
+``tx_in_i``      in  14    ``core_clk`` west  in 2.9 ns  transmit sample, I, signed
+``tx_in_q``      in  14    ``core_clk`` west  in 2.9 ns  transmit sample, Q, signed
+``tx_in_valid``  in  1     ``core_clk`` west  in 2.9 ns  sample strobe, one cycle in nine
+``tx_in_slot``   in  1     ``core_clk`` west  in 2.9 ns  high during this direction's TDD slots
+``tx_out_i``     out 14    ``core_clk`` east  out 3.6 ns transmit sample with probe, I, signed
+``tx_out_q``     out 14    ``core_clk`` east  out 3.6 ns transmit sample with probe, Q, signed
+``tx_out_valid`` out 1     ``core_clk`` east  out 3.6 ns output strobe, ``tx_in_valid`` of an in-slot sample delayed by 3 cycles
+``res_in_i``     in  14    ``core_clk`` south in 2.9 ns  echo canceller's residual, I, signed
+``res_in_q``     in  14    ``core_clk`` south in 2.9 ns  echo canceller's residual, Q, signed
+``res_in_valid`` in  1     ``core_clk`` south in 2.9 ns  residual strobe, in the cycle of ``tx_in_valid``
+``gain_word``    out 16    ``core_clk`` north out 3.3 ns gain of the external gain stage, unsigned, 1/16 dB
+``gain_load``    out 1     ``core_clk`` north out 3.3 ns one-cycle pulse for each frame decision
+``reg_req``      in  1     ``cfg_clk``  north in 20 ns   register request level
+``reg_we``       in  1     ``cfg_clk``  north in 20 ns   1 for a write, 0 for a read
+``reg_addr``     in  10    ``cfg_clk``  north in 20 ns   word address
+``reg_wdata``    in  32    ``cfg_clk``  north in 20 ns   write data
+``reg_ack``      out 1     ``cfg_clk``  north out 20 ns  acknowledge level
+``reg_rdata``    out 32    ``cfg_clk``  north out 20 ns  read data, valid while ``reg_ack`` is high after a read
+``scan_en``      in  1     both         north static     scan shift enable, 0 in ``func``
+``test_mode``    in  1     both         north static     bypasses the reset synchronizers, 0 in ``func``
+``scan_in``      in  8     both         north shift      scan chain inputs
+``scan_out``     out 8     both         north shift      scan chain outputs, 0 until the chains are stitched
+================ === ===== ============ ===== ========== =======================================================================
+
+2 Sample streams
+================
+
+2.1 Rules for the inputs
+------------------------
+
+The chip must keep the following rules.
+
+#. ``tx_in_valid`` and ``res_in_valid`` are high for one cycle, always in the
+   same cycle, and never less than nine cycles apart. Within a slot they come
+   every nine cycles until ``tx_in_slot`` falls.
+#. A sample belongs to a slot when ``tx_in_slot`` is high in its valid cycle.
+   Samples outside a slot are ignored and change no state.
+#. Every rise of ``tx_in_slot`` starts a slot, and the rise comes at least two
+   cycles before the first valid of the slot, because the coarse clock gates
+   open on it.
+#. ``core_rst_n`` rises while ``tx_in_slot`` is low.
+
+The in-slot samples are counted from 0 in each slot as the slot sample index
+``m``. The data inputs are read only in valid cycles.
+
+2.2 Transmit output
+-------------------
+
+For every in-slot sample, ``tx_out_valid`` is high three cycles after
+``tx_in_valid``, and ``tx_out_i`` and ``tx_out_q`` carry the sample with the
+probe added, ``sat14(tx_in +/- L)``. With ``CTRL.probe_en`` at 0 they carry the
+sample unchanged. The outputs hold their value between valids and outside
+slots, where ``tx_out_valid`` stays low.
+
+2.3 Residual
+------------
+
+The residual of slot samples 0 to 127 is not used. From ``m = 128`` it is
+correlated with the probe in windows of ``W`` samples. A window that the end of
+the slot cuts short is discarded and repeated in the next slot.
+
+2.4 Gain word
+-------------
+
+A frame is 64 consecutive in-slot samples, counted from the start of each
+slot, so frame ``f`` ends on slot sample ``64f + 63``, and a partial frame at
+the end of a slot gives no decision. Every frame gives one decision and one
+``gain_load`` pulse of one cycle, whether or not the word changes.
+``gain_word`` shows the decision's value in the cycle of ``gain_load`` and
+holds it until the next pulse. The pulse comes at most 400 cycles (planned 370)
+after the cycle in which the frame's last sample is on ``tx_in_valid``, and the
+pulses of a continuous slot are 576 cycles apart.
+
+3 Register port protocol
+========================
+
+The port uses a four-phase handshake. The master raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata`` stable, and holds them
+until it drops ``reg_req``. The block performs the access and raises
+``reg_ack``, with ``reg_rdata`` valid for a read. The master then drops
+``reg_req``, and the block drops ``reg_ack``. The master raises the next
+request only after ``reg_ack`` has fallen. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read, and carries no meaning otherwise.
+
+Inside, the request level crosses to ``core_clk`` through a two-stage
+synchronizer, the core performs the access and raises its acknowledge with the
+read data held, and the acknowledge crosses back through a two-stage
+synchronizer to the registers that drive ``reg_ack`` and ``reg_rdata``. Table 2
+gives the timing that follows from this structure, counted from the
+``cfg_clk`` edge C0 that first samples ``reg_req`` high. The figures are
+derived, not measured, and a master must rely on the handshake alone.
+
+================================== =============================================================================
+Event                              Time
+================================== =============================================================================
+core sees ``reg_req``              2 to 3 ``core_clk`` cycles after C0
+register access performed          at most 6 ``core_clk`` cycles after C0
+``reg_ack`` rises, register access 3 to 5 ``cfg_clk`` cycles after C0
+``reg_ack`` rises, averages read   at most 28 ``cfg_clk`` cycles after C0
+``reg_ack`` rises, totals read     at most 34, 40 or 52 ``cfg_clk`` cycles after C0 for ``LANES`` of 8, 16 or 32
+``reg_ack`` falls                  3 ``cfg_clk`` cycles after the edge that first samples ``reg_req`` low
+================================== =============================================================================
+
+A read of the totals or the averages adds the memory waits of section 6. The
+core then raises its acknowledge at most ``6 + wait`` core cycles after C0, and
+``reg_ack`` rises on the third ``cfg_clk`` edge after that, with one more edge
+when the synchronizer resolves late. The longest waits are ``4*LANES + 132``
+core cycles for the totals (``2*LANES + 130`` when ``W`` is 32 or more) and 132
+for the averages. A write takes effect in
+the core cycle in which it is performed, before ``reg_ack`` rises. With a master
+that answers on its next ``cfg_clk`` edge, a register access takes 10 to 14
+``cfg_clk`` cycles (400 to 560 ns) from one request to the next.
+
+4 Register map
+==============
+
+Addresses are 32-bit word addresses. Unused bits read 0, writes to read-only
+registers and to unmapped addresses are ignored, and unmapped addresses read 0.
+A field with a clamp stores the clamped value, and a read returns it. Table 3
+lists the registers, one row for each field. ``TOTAL_I``, ``TOTAL_Q`` and the
+averages words occupy 0x100 to 0x17F, 0x180 to 0x1FF and 0x200 to 0x27F, and
+each has one row in the table.
+
+===== ============ ============== ======= ====== ====== ==============================================================================
+Addr  Register     Field          Bits    Access Reset  Notes
+===== ============ ============== ======= ====== ====== ==============================================================================
+0x000 ID           identifier     [31:16] RO     0x0DC1
+0x000 ID           version        [15:8]  RO     0x01
+0x000 ID           lanes          [7:0]   RO     LANES  the synthesized ``LANES``
+0x001 CTRL         probe_en       [0]     RW     0      probe injection and correlation
+0x001 CTRL         growth_en      [1]     RW     0      averages update and rise test
+0x001 CTRL         gain_en        [2]     RW     0      gain decisions change the word
+0x001 CTRL         hold           [3]     RW     0      defers the swap of a completed integration
+0x002 STATUS       iso_valid      [0]     RO     0      an isolation estimate exists
+0x002 STATUS       zero_energy    [1]     RO     0      last estimate had zero energy
+0x002 STATUS       no_level       [2]     RO     0      last estimate had probe level 0
+0x002 STATUS       settling       [3]     RO     1      seeding or settling frames pending
+0x002 STATUS       hold_wait      [4]     RO     0      a completed integration waits on ``hold``
+0x002 STATUS       integrations   [31:16] RO     0      completed integrations, wrapping
+0x003 CORR_CFG     n_log2         [3:0]   RW     4      ``N = 2^n``, values above 8 are written as 8
+0x003 CORR_CFG     w_log2         [7:4]   RW     6      ``W = 2^w``, values below 4 are written as 4, above 8 as 8
+0x003 CORR_CFG     probe_level    [15:8]  RW     0      probe level ``L``, unsigned
+0x004 GROWTH_CFG   short_shift    [2:0]   RW     2      ``ks``, values above 4 are written as 4
+0x004 GROWTH_CFG   long_shift     [7:4]   RW     8      ``kl``, the value 15 is written as 14
+0x004 GROWTH_CFG   rise_ratio     [15:8]  RW     0x30   unsigned Q4.4, reset 3.0
+0x004 GROWTH_CFG   settle_frames  [23:16] RW     16     frames without rise decision after seeding
+0x005 RISE_FLOOR   floor          [22:0]  RW     256    minimum short average, in units of ``P``
+0x006 GAIN_LIMITS  gain_min       [15:0]  RW     0      1/16 dB
+0x006 GAIN_LIMITS  gain_max       [31:16] RW     0xFFFF 1/16 dB
+0x007 GAIN_STEPS   step_down      [15:0]  RW     48     3 dB
+0x007 GAIN_STEPS   step_up        [31:16] RW     8      0.5 dB
+0x008 GAIN_RELEASE release_frames [15:0]  RW     480    decisions between releases
+0x009 MARGIN_MIN   margin_min     [15:0]  RW     160    10 dB
+0x00A GAIN         gain           [15:0]  RW     0      gain word register, see section 6.4
+0x00B ISOLATION    isolation      [15:0]  RO     0      1/16 dB
+0x00B ISOLATION    iso_valid      [16]    RO     0
+0x00B ISOLATION    zero_energy    [17]    RO     0
+0x00B ISOLATION    no_level       [18]    RO     0
+0x00C MARGIN       margin         [31:0]  RO     0      ``isolation - gain``, 17-bit signed, sign-extended, 0 while ``iso_valid`` is 0
+0x00D ECHO         echo           [15:0]  RO     0      echo level of the last estimate, 1/16 dB
+0x00E FRAMES       frames         [31:0]  RO     0      frame decisions since core reset, wrapping
+0x100 TOTAL_I      total          [31:0]  RO            I total of lag ``addr - 0x100`` in the finished half
+0x180 TOTAL_Q      total          [31:0]  RO            Q total of lag ``addr - 0x180`` in the finished half
+0x200 AVG_LOW      word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
+0x201 AVG_HIGH     word[63:32]    [31:0]  RO     0      at ``0x201 + 2*bin``, returns the latch
+===== ============ ============== ======= ====== ====== ==============================================================================
+
+The isolation, margin and echo values are computed as in the specification,
+section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
+word register, so it follows every gain step at once. The ``AVG_HIGH`` address
+of every bin returns one shared latch, which holds the high half of the last
+``AVG_LOW`` read. A ``settling`` bit of 1 means that the next updated frame
+seeds the averages or that settling frames remain, so it reads 1 from reset
+until ``growth_en`` has been set and the settling frames have passed.
+
+Before the first completed integration the totals read the memory contents,
+which are not defined. The averages read undefined contents until the first
+seeding frame.
+
+5 Register writes while the engines run
+=======================================
+
+A setting is latched where its engine needs one value for a whole operation.
+Table 4 gives the point from which each write applies. The gain settings are
+those at 0x006 to 0x009.
+
+============================== =================================================================================================
+Setting                        Takes effect
+============================== =================================================================================================
+``CORR_CFG``                   at the start of the next integration, for the correlation, the estimate and the injected level
+``GROWTH_CFG``, ``RISE_FLOOR`` from the next frame whose bin update starts after the write, for all 64 bins of that frame
+0x006 to 0x009                 for every decision made two or more ``core_clk`` cycles after the write is performed
+``GAIN``                       at once, see section 6.4
+``CTRL.probe_en`` set          from the next in-slot sample for injection, and an integration starts at the next window boundary
+``CTRL.probe_en`` cleared      from the next in-slot sample, and the running integration is abandoned as on a gain change
+``CTRL.growth_en`` set         the next frame whose bin update starts after the write seeds the averages, and settling follows
+``CTRL.growth_en`` cleared     from the next such frame, with no update and ``rise_any`` at 0
+``CTRL.gain_en``               from the next decision
+``CTRL.hold`` set              an integration that completes afterwards waits without a swap
+``CTRL.hold`` cleared          a waiting integration swaps at once, and the next starts at the next window boundary
+============================== =================================================================================================
+
+6 Shared resources
+==================
+
+6.1 Totals memories
+-------------------
+
+Each totals memory serves the drain first, then the estimator's reads, then
+register reads. The drain writes only the active half, and the estimator and
+register reads see only the finished half, so a read does not return a partly
+drained total. A register read waits at most ``4*LANES + 132`` core cycles (two
+drains and the estimator), or ``2*LANES + 130`` when ``W`` is 32 or more, and
+returns the half that is finished in the cycle it
+is performed. A read that waits across a swap therefore returns the new
+finished half. While ``CTRL.hold`` is 1 no swap happens, and all reads of a
+profile come from one integration.
+
+6.2 Strips
+----------
+
+Port A of each strip serves the butterfly reads, and after the last pass the
+bin reads, so the two do not meet. Port B serves the butterfly write-back first
+and writes queued samples in its free cycles. At most four samples wait in the
+queue of six, none for more than 32 cycles, and none is lost. Sample writes go
+to the loading buffer and the transform uses the other buffer, and no address
+is read and written in one cycle. None of this is visible at the ports except
+through the latency of ``gain_load``.
+
+6.3 Averages memory
+-------------------
+
+The update of a frame's 64 bins keeps ``u_avg`` busy for 128 consecutive
+cycles and is served first. A register read waits at most 132 core cycles and
+returns a word from a complete update, either before or after the frame that
+it waited for. An ``AVG_LOW`` read loads the latch in the same cycle, so the
+two halves read from ``0x200 + 2*bin`` and then ``0x201 + 2*bin`` always come
+from one word, even when an update falls between the two reads.
+
+6.4 Gain word register
+----------------------
+
+A write to ``GAIN`` loads the gain word register at once, counts as a gain
+change (restarting the integration and the release count), and wins over a
+decision in the same cycle. The next decision starts from the written value,
+and the port shows its result at that decision's ``gain_load``, which is the
+written value while ``gain_en`` is 0. When the write and a decision fall in the
+same cycle, that decision's ``gain_load`` shows the written value.
+
+7 Resets
+========
+
+7.1 Reset of the core
+---------------------
+
+While ``core_rst_n`` is low, ``tx_out_*``, ``tx_out_valid``, ``gain_word`` and
+``gain_load`` are 0, the sample inputs are ignored, and the register file
+returns to the reset values of Table 3. The memories are not cleared. Each reset
+must be held low for at least four ``cfg_clk`` cycles (160 ns). The reset is
+asserted at once and released through a two-stage synchronizer on
+``core_clk``.
+
+7.2 Register port under each reset alone
+----------------------------------------
+
+No access is acknowledged while either reset is low, and no access is
+acknowledged with stale or cleared data. An access cut by a reset has been
+performed or not, as stated below for each phase of the handshake. Table 5
+names the phases.
+
+===== ======================================================
+Phase State of the access
+===== ======================================================
+A     ``reg_req`` registered high, not yet seen by the core
+B     seen by the core, a memory read waiting for its port
+C     performed, the core acknowledge not yet at ``reg_ack``
+D     ``reg_ack`` high, ``reg_req`` still high
+E     ``reg_req`` low, the core acknowledge still high
+F     the core acknowledge low, ``reg_ack`` still high
+===== ======================================================
+
+Table 6 gives the outcome when ``core_rst_n`` alone is asserted. The
+configuration side keeps sampling ``reg_req``, and ``reg_ack`` stays low until
+the core has left reset and performed an access.
+
+================== ======================================================================================================
+Phase at assertion Outcome
+================== ======================================================================================================
+A, B               Not performed during the reset. If ``reg_req`` is still high when the core leaves reset, the access is
+                   performed on the reset register file and acknowledged.
+C                  A write has landed and is cleared with the rest of the register file, and read data is dropped.
+                   ``reg_ack`` does not rise during the reset. If ``reg_req`` is still high when the core leaves reset,
+                   the access is performed again and acknowledged, and a read returns the value after reset.
+D                  ``reg_ack`` falls at the next ``cfg_clk`` edge. A master sampling on ``cfg_clk`` has seen it high for
+                   at least one cycle, and the access is complete. If ``reg_req`` is still high when the core leaves
+                   reset, the access is performed again and acknowledged again.
+E, F               ``reg_ack`` falls at the next ``cfg_clk`` edge, and the access is complete.
+================== ======================================================================================================
+
+Because a request still high after the reset is served, ``reg_req`` must not
+fall in the four ``core_clk`` cycles in which the core leaves reset, or the
+access can be performed again and ``reg_ack`` can pulse while ``reg_req`` is
+low. A master that drops ``reg_req`` within two ``cfg_clk`` cycles after it
+sees ``reg_ack`` high meets this through the minimum reset width of section
+7.1.
+
+Table 7 gives the outcome when ``cfg_rst_n`` alone is asserted. The boundary
+registers clear at once, so ``reg_ack`` and ``reg_rdata`` are 0, the port's
+inputs are ignored, and the core sees the request fall. The request
+synchronizer and the core's transfer control clear in the same assertion.
+
+================== ================================================================================================
+Phase at assertion Outcome
+================== ================================================================================================
+A, B               Not performed. The core never uses the cleared address or data.
+C                  Performed and not acknowledged. A write has landed, and a read of an ``AVG_LOW`` word has loaded
+                   the latch.
+D, E, F            Performed. ``reg_ack`` falls at once, and the access is complete.
+================== ================================================================================================
+
+After ``cfg_rst_n`` rises, a request that is still high is sampled once the
+boundary registers leave reset and is served as a new access, so an access cut
+in phase C or D is then performed again.
+
+7.3 First access after a reset
+------------------------------
+
+After ``core_rst_n`` rises, the core's transfer control leaves reset after two
+``core_clk`` cycles, and the acknowledge synchronizer after two ``cfg_clk``
+cycles. A request raised in the first ``cfg_clk`` cycle after the rise is
+served normally, and ``reg_ack`` rises at most five ``cfg_clk`` cycles after
+C0. After ``cfg_rst_n`` rises, the boundary registers leave reset after two
+``cfg_clk`` cycles, and a request raised in the first cycle sees ``reg_ack``
+rise at most eight ``cfg_clk`` cycles after the reset's rise.
+
+7.4 Test mode
+-------------
+
+With ``test_mode`` high the reset synchronizers are bypassed, and the reset
+pins clear and release the flops directly. ``scan_en`` and ``test_mode`` are 0
+in functional operation.
