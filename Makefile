@@ -1,0 +1,119 @@
+# ============================================================================
+# Makefile : build targets of the odc block
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# ============================================================================
+# Design inputs
+# ============================================================================
+# LANES overrides the RTL's default for trial synthesis only, in a folder of
+# its own
+LANES     ?=
+BUILD     ?= build/odc$(if $(LANES),/lanes$(LANES))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  ?= constraints/odc_func.sdc
+SDC_SHIFT ?= constraints/odc_shift.sdc
+SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
+FLOW      := flow/settings.tcl flow/common.tcl
+
+REPORTS   := $(BUILD)/reports
+LOGS      := $(BUILD)/logs
+KEYS      := $(BUILD)/keys
+
+# ============================================================================
+# Stage bookkeeping
+# ============================================================================
+# A stage runs again only when the content of its inputs changes: its key
+# file, a hash of those inputs, is rewritten only then.
+# $(call key_rule,STAGE,WORDS)
+define key_rule
+$(KEYS)/$(1).key: FORCE
+	@mkdir -p $(KEYS)
+	@{ echo "$(2)"; cat $$(filter-out FORCE,$$^); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Each run keeps its own log, and the stage's time goes to times.txt
+# $(call logged,STAGE,COMMAND)
+logged = mkdir -p $(LOGS) $(REPORTS); \
+  start=$$(date +%s); log=$(LOGS)/$(1)-$$(date +%Y%m%d-%H%M%S).log; \
+  ln -sfn $$(basename $$log) $(LOGS)/$(1).log; \
+  ( $(2) ) > $$log 2>&1 || { tail -30 $$log; echo "$(1) failed, see $$log"; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s $$(date +%FT%T)" >> $(LOGS)/times.txt; \
+  echo "$(1): $$(( $$(date +%s) - start )) s"
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+$(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+$(eval $(call key_rule,synth,$(SYNTHESIS_VERSION) LANES=$(LANES) $(RTL_FILES)))
+
+$(BUILD)/synth/odc.v: $(KEYS)/synth.key
+	@mkdir -p $(BUILD)/synth
+	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/sources.f
+	@cp $(SDC_FILES) $(BUILD)/synth/
+	@$(call logged,synth,$(call synthesize,$(BUILD)/synth,$(REPORTS),$(SDC_FUNC),$(BUILD)/synth/sources.f,$(LANES)))
+	@cat $(REPORTS)/synth_cells.rpt
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+# $(call layout_stage,STAGE,SCRIPT,INPUTS,ENVIRONMENT)
+define layout_stage
+$(KEYS)/$(1).key: $(3) $(2) $(FLOW) $(SDC_FILES) tools/tools.mk
+$(eval $(call key_rule,$(1),$(LAYOUT_VERSION)))
+
+$(BUILD)/$(1)/odc.odb: $(KEYS)/$(1).key
+	@rm -rf $(BUILD)/$(1)
+	@$$(call logged,$(1),$(4) STAGE_DIR=$(BUILD)/$(1) REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(call lay_out,$(2)))
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v,NETLIST=$(BUILD)/synth/odc.v))
+$(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
+$(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl,STAGE_IN=$(BUILD)/pdn))
+
+# Placed timing of both modes at the slow corner
+$(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt: $(BUILD)/place/odc.odb flow/report_timing.tcl
+	@$(call logged,timing_$*,MODE=$* STAGE_IN=$(BUILD)/place REPORT_DIR=$(REPORTS) \
+	  SDC_FILE=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(call lay_out,flow/report_timing.tcl))
+	@head -2 $@
+
+$(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
+	@$(call logged,picture,STAGE_IN=$(BUILD)/place IMAGE=$@ $(call draw,flow/picture.tcl))
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early clean-flow FORCE
+
+synth:     $(BUILD)/synth/odc.v
+floorplan: $(BUILD)/floorplan/odc.odb
+scan:      $(BUILD)/scan/odc.odb
+pdn:       $(BUILD)/pdn/odc.odb
+place:     $(BUILD)/place/odc.odb
+timing:    $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt
+picture:   $(BUILD)/place/odc.png
+
+# Floorplan and placed design against the floorplan and scan targets
+check-floorplan: $(BUILD)/place/odc.odb scripts/check_floorplan.tcl
+	@$(call logged,check_floorplan,STAGE=floorplan DEF_FILE=$(BUILD)/floorplan/odc.def \
+	  REPORT_FILE=$(REPORTS)/check_floorplan.rpt $(call lay_out,scripts/check_floorplan.tcl))
+	@$(call logged,check_placement,STAGE=place DEF_FILE=$(BUILD)/place/odc.def \
+	  REPORT_FILE=$(REPORTS)/check_placement.rpt $(call lay_out,scripts/check_floorplan.tcl))
+	@cat $(REPORTS)/check_floorplan.rpt $(REPORTS)/check_placement.rpt
+
+# Synthesis through placement with scan, timing of both modes and the checks
+ci-flow: timing check-floorplan
+
+# Constraints and taps of the placed design, before routing
+early: $(BUILD)/place/odc.odb
+	$(SIGNOFF) run signoff/odc.toml --early $(BUILD)/place/odc.def
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(KEYS) $(REPORTS)

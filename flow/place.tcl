@@ -1,0 +1,84 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and repair of odc
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $thread_count
+
+read_timing_views
+read_db $::env(STAGE_IN)/odc.odb
+read_constraints $::env(SDC_FILE)
+
+# The kit's wire values read the routing range from the environment
+set ::env(MIN_ROUTING_LAYER) $signal_layer_min
+set ::env(MAX_ROUTING_LAYER) $signal_layer_max
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Global placement
+# ============================================================================
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ============================================================================
+# Port buffers, legalization and repair
+# ============================================================================
+# Every port that switches gets its own buffer, scan outputs included. The
+# command passes over ports under case analysis, so those get theirs here;
+# clock ports get theirs from the clock tree.
+buffer_ports
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net  [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$name in $clock_ports || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -buffer_name port_buffer -net_name port_net
+}
+detailed_placement
+
+# Scan enable and test mode are held by case analysis in the functional mode,
+# yet still need a buffer tree for their thousands of loads
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ============================================================================
+# Checks
+# ============================================================================
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_macros
+
+estimate_parasitics -placement
+check_constrained
+
+# ============================================================================
+# Reports and output
+# ============================================================================
+report_cell_counts $::env(REPORT_DIR)/place_cells.rpt
+report_design_area
+
+save_stage $::env(STAGE_DIR)
