@@ -31,3 +31,15 @@ draw = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splas
 # Sign-off
 # ----------------------------------------------------------------------------
 SIGNOFF := signoff
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call prove_equal,NETLIST,SYNTHESIS_STAGES,WORK_DIR,SOURCES)
+prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+# $(call simulate_four_state,FILE_LIST,TOP)
+simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify
