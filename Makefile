@@ -90,7 +90,7 @@ $(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate ci clean-flow FORCE
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -114,6 +114,39 @@ ci-flow: timing check-floorplan
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place/odc.odb
 	$(SIGNOFF) run signoff/odc.toml --early $(BUILD)/place/odc.def
+
+# The placed, stitched netlist against the RTL, in functional mode
+equiv: $(BUILD)/place/odc.odb
+	@$(call logged,equiv,$(call prove_equal,$(BUILD)/place/odc.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL_FILES)))
+	@grep -h "Verdict" $(BUILD)/equiv/equiv.log
+
+# Design description and testbench runs on the RTL
+function:
+	$(SIGNOFF) run signoff/odc.toml --only lock,design,bench --out build/signoff/function
+
+# No control output is unknown after reset, in a four-state simulation with
+# the kit's cell and memory models
+KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+
+fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
+	@mkdir -p $(BUILD)/fourstate
+	@{ echo "+define+FUNCTIONAL"; \
+	   echo "-v $(KIT_VERILOG)/sg13g2_udp.v"; \
+	   echo "-v $(KIT_VERILOG)/sg13g2_stdcell.v"; \
+	   for model in $(SRAM_MODELS); do echo "-v $(SRAM_VERILOG)/$$model.v"; done; \
+	   for file in $(RTL_FILES) tb/odc_reset_tb.sv; do echo "$(CURDIR)/$$file"; done; \
+	 } > $(BUILD)/fourstate/files.f
+	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb))
+	@tail -2 $(LOGS)/fourstate.log
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci: function fourstate ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(KEYS) $(REPORTS)
