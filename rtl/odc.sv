@@ -85,6 +85,7 @@ module odc #(
   // ==========================================================================
 
   logic slot_q;
+  logic core_in_reset;
   logic reg_busy;
   logic probe_busy;
   logic corr_busy;
@@ -109,11 +110,14 @@ module odc #(
     end
   end
 
-  // Correlator and gain side exchange pulses, so each stays open while the other works
-  assign tx_enable     = slot_q | probe_busy | reg_busy;
-  assign corr_enable   = slot_q | corr_busy | growth_busy | gain_busy | reg_busy;
-  assign fft_enable    = slot_q | fft_busy | reg_busy;
-  assign growth_enable = slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy;
+  // Clocks run through a core reset, so every pipeline sees it on an edge.
+  // Correlator and gain side exchange pulses, so each stays open while the
+  // other works.
+  assign core_in_reset = ~core_rst_sync_n;
+  assign tx_enable     = core_in_reset | slot_q | probe_busy | reg_busy;
+  assign corr_enable   = core_in_reset | slot_q | corr_busy | growth_busy | gain_busy | reg_busy;
+  assign fft_enable    = core_in_reset | slot_q | fft_busy | reg_busy;
+  assign growth_enable = core_in_reset | slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy;
 
   odc_clock_gate u_cg_tx (
     .clk         (core_clk),
@@ -145,7 +149,7 @@ module odc #(
 
   odc_clock_gate u_cg_regs (
     .clk         (core_clk),
-    .enable      (reg_busy),
+    .enable      (core_in_reset | reg_busy),
     .test_enable (scan_en),
     .gated_clk   (regs_clk)
   );

@@ -397,7 +397,9 @@ module odc_butterfly (
   // Read-to-write distance
   // ==========================================================================
 
-  // The reset disables these checks, so it is also read synchronously here
+  // The reset disables these checks, so it is also read synchronously here.
+  // The unit clock runs through a reset, so the look back never reaches a
+  // read from before it.
   /* verilator lint_off SYNCASYNCNET */
   property write_follows_read;
     @(posedge clk) disable iff (!rst_n)

@@ -864,8 +864,10 @@ module odc_corr #(
   // Assertions
   // ==========================================================================
 
-  probe_aligned : assert property (@(posedge clk) probe_valid == tag_sample_q[3]);
-  drain_in_time : assert property (@(posedge clk) !(end_live && drain_active_q));
-  swap_after_estimate : assert property (@(posedge clk) !(swap && estimate_busy));
+  /* verilator lint_off SYNCASYNCNET */
+  probe_aligned       : assert property (@(posedge clk) disable iff (!rst_n) probe_valid == tag_sample_q[3]);
+  drain_in_time       : assert property (@(posedge clk) disable iff (!rst_n) !(end_live && drain_active_q));
+  swap_after_estimate : assert property (@(posedge clk) disable iff (!rst_n) !(swap && estimate_busy));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
