@@ -21,12 +21,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2338, "target_ns": 7.2338},
-    {"port": "cfg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2338,
+      "target_ns": 7.2338
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "odc_tb",
+    "files": [
+      "tb/odc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=slot_edge",
+      "+test=settle",
+      "+test=margin",
+      "+test=echo_change",
+      "+test=steady_tone",
+      "+test=profile",
+      "+test=growth"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/odc_model.py",
   "macros": [
@@ -35,10 +77,21 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/odc_func.sdc"]},
-  "goal": {"figure": "bench_max_gain_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Long Short-term Memory for Radio Frequency Spectral Prediction and its Real-time FPGA Implementation",
-    "Real-time Anomaly Detection for Flight Testing using AutoEncoder and LSTM"
-  ]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/odc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_gain_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Long Short-term Memory for Radio Frequency Spectral Prediction and its Real-time FPGA Implementation",
+      "Real-time Anomaly Detection for Flight Testing using AutoEncoder and LSTM"
+    ]
+  }
 }
