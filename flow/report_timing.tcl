@@ -32,3 +32,10 @@ report_checks -path_delay max -group_path_count 3 -digits 3 \
   -fields {slew capacitance fanout}                    >> $report
 report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
 puts [exec head -40 $report]
+
+# Gain loop: compare, subtract and clamp close in one cycle
+if {$mode eq "func"} {
+  set loop_regs [get_cells u_gain.gain_word*]
+  report_checks -path_delay max -from $loop_regs -to $loop_regs -digits 3 \
+    > $::env(REPORT_DIR)/timing_gain_loop.rpt
+}

@@ -133,3 +133,22 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.req_level", "u_regs.ack_level"]
+reason = "four-phase handshake: request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.we_hold", "u_reg_port.addr_hold", "u_reg_port.wdata_hold", "u_regs.rdata_hold"]
+reason = "held stable while the synchronized request or acknowledge that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through a synchronizer in each domain"
