@@ -5,19 +5,21 @@ Reuss-ODC design review
 The plan was reviewed before design work by reviewers who had no part in it and
 who received only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show with a failing case.
-Table 1 gives each finding, its severity, the fix made to the plan, and the
-testbench run or layout run that covers it. A run marked planned has not been
-run yet.
+Table 1 gives each finding, its severity, the fix made to the plan, the
+testbench run or layout run that covers it, and whether that run has been
+made. A run named ``test=NAME`` is a run of the top-level testbench, and every
+one of them passes on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 26 26
+   :widths: 5 28 7 22 28 10
 
    * - Finding
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
+     - Status
    * - R1
      - A 0.5 ms slot holds 120 frames, so its last sample ends a frame.
        With only the slot and handshake registers clocked after
@@ -28,8 +30,10 @@ run yet.
      - Each coarse gate stays enabled while its unit has work pending
        (frame in flight, drain or estimate, transmit pipeline, register
        access).
-     - ``test=slot_edge``, a frame ending on the slot's last sample, and
-       ``test=reg_idle``, accesses outside and before any slot. Planned.
+     - ``test=slot_edge``, a frame, a window and an integration ending on
+       the slot's last sample, and register accesses before the first slot
+       and between slots.
+     - covered
    * - R2
      - A core reset after the configuration synchronizer caught the
        acknowledge raised ``reg_ack`` with read data 0. A configuration
@@ -39,18 +43,22 @@ run yet.
      - Both synchronizers and the core's transfer control are cleared by
        either reset and released in their domain. The interface document
        states the outcome in each handshake phase.
-     - ``test=reset_core`` and ``test=reset_cfg``, each reset in every
-       phase, in mid-traffic, then an access in the first cycle after
-       release. Planned.
+     - ``test=reset_core`` and ``test=reset_cfg``, each reset alone swept
+       across the phases of an access in mid-traffic, then an access in the
+       first cycle after release.
+     - covered
    * - R3
      - ``u_avg`` is not cleared, so the simulation model holds X and
        ``gain_word`` is unknown from the first ``gain_load``. Zeroed
        contents make every bin with signal rise for about 177 frames.
      - high
      - The first frame after reset or enable seeds both averages with the
-       bin power, and rise decisions wait for the settling frames.
-     - The four-state run with no control output unknown after reset, and
-       ``test=settle`` on a steady spectrum. Planned.
+       bin power without reading them, and rise decisions wait for the
+       settling frames.
+     - The four-state simulation (``make fourstate``), with no control
+       output unknown after reset and over a slot of eight frames from an
+       unknown averages memory, and ``test=settle`` on a steady spectrum.
+     - covered
    * - R4
      - Rounding totals at bits 31 to 16 gives 0 for every total at
        ``N = 1``, ``W = 64``, ``L = 255``, and loses an echo 36 dB below
@@ -59,9 +67,11 @@ run yet.
      - high
      - Rounding at ``s = max(0, log2(N*W) - 6)`` with saturation, ``2s``
        added back in the log. Zero energy and level 0 give defined codes.
-     - ``test=iso_corners``, margin against the model for ``N*W`` from 16
-       to 65,536, levels 0, 1 and 255, echo 0 to 50 dB below the probe.
-       Planned.
+     - ``test=margin``, margin against the model for ``N*W`` from 16 to
+       4,096, levels 0, 1 and 255, echo 0 to 50 dB below the probe, a
+       silent residual, and isolation clamped at both ends. ``N*W`` above 4,096 is not reached,
+       because one integration there takes 0.6 to 4.7 million cycles.
+     - partly, ``N*W`` of 8,192 to 65,536 open
    * - R5
      - With 16 lanes, ``W = 256`` and ``N = 64`` an integration spans 2,048
        frames, and a release every 480 frames voided every integration. A
@@ -71,18 +81,21 @@ run yet.
      - A gain change restarts the integration, a release waits for one
        completed integration at the present gain, and ``N``, ``W`` and
        level are latched at its start.
-     - ``test=gain_track``, an echo change while regulating, and
-       ``test=cfg_midway``, writes in mid-integration. Planned.
+     - ``test=echo_change``, an echo change while the gain regulates, writes
+       of ``N``, ``W`` and level in mid-integration, and a gain change
+       just after an integration's last window.
+     - covered
    * - R6
      - With fine gates alone an idle cycle still clocked the tree and about
        120 gate latches, about 7 pJ against 43 pJ at full load (16%), or
        29% with 5% of flops ungated, against the limit of 14%.
      - high
-     - One coarse gate for each unit next to the root, about 20 flops
-       outside them, and the ratio budgeted in clock events.
-     - ``test=idle`` and the sustained workload ``test=workload`` on the
-       final netlist, with the power ratio and gated-flop fraction from the
-       project's script. Planned.
+     - One coarse gate for each unit next to the root, 22 flops outside
+       every gate, and the ratio budgeted in clock events.
+     - The activity of ``test=idle`` and ``test=workload`` on the final
+       netlist, with the power ratio and gated-flop fraction from the
+       project's own ratio script.
+     - planned, not yet run
    * - R7
      - Margin subtract, threshold compare, OR, 16-bit subtract and clamp
        compare in series came to about 10.3 ns at the slow corner against
@@ -90,8 +103,9 @@ run yet.
      - medium
      - The decision and ``isolation - margin_min`` are registered, the
        clamp limits precomputed, and the loop ends in a 3:1 select.
-     - Placed timing at the slow corner, with the loop's worst path in the
-       run record. Planned.
+     - Placed timing at the slow corner, recorded in runs/, where the
+       loop's worst path has +1.798 ns of slack with ideal clocks.
+     - partly, routed timing not yet run
    * - R8
      - An integer long average with shift 8 and a steady power of 300 stops
        at 173, and with ratio 1.5 and floor 256 the bin rises on every
@@ -99,8 +113,9 @@ run yet.
      - medium
      - The averages carry 4 and 14 fraction bits, as many as their largest
        shift.
-     - ``test=steady_tone``, the long average converges and no bin rises.
-       Planned.
+     - ``test=steady_tone``, a bin stepped from a power of 100 to 300 whose
+       long average converges and which then stops rising.
+     - covered
    * - R9
      - With 16 lanes, ``N = 1`` and ``W = 16`` the finished half changes
        every 1,152 cycles, so a profile read over the register port mixes
@@ -109,5 +124,7 @@ run yet.
      - medium
      - ``CTRL.hold`` defers the swap, and an ``AVG_LOW`` read latches the
        high half.
-     - ``test=profile_read``, a profile and the averages read while the
-       engines run, against one integration and one update. Planned.
+     - ``test=profile``, a whole profile under ``hold`` and the averages
+       read while the engines run, against one integration and one update
+       of the model.
+     - covered

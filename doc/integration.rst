@@ -40,9 +40,8 @@ The sample strobes must follow the rules of the interface document, section
 ``res_in_valid`` come in the same cycle, so the echo canceller must deliver
 each residual sample on a transmit strobe. ``tx_in_slot`` must rise at least
 two ``core_clk`` cycles before the first valid of a slot, because the block's
-coarse clock gates open on it. The
-strobes carry the phase of the 15.36 MS/s sample rate, and no divided clock
-crosses into the block.
+coarse clock gates open on it. The strobes carry the phase of the 15.36 MS/s
+sample rate, and no divided clock crosses into the block.
 
 The correlator measures lags of 0 to 127 samples (8.3 us) between a probe
 sample on ``tx_out`` and the residual on ``res_in``. The loop from the east
@@ -63,8 +62,10 @@ for them. In the ``shift`` mode both clocks run at 40 ns.
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through synchronizers inside the block. Either may be asserted alone, with the
 outcome stated in the interface document, section 7. Each must stay low for at
-least four ``cfg_clk`` cycles (160 ns), and ``core_rst_n`` must rise while
-``tx_in_slot`` is low. With ``test_mode`` high the synchronizers are bypassed.
+least four ``cfg_clk`` cycles (160 ns). The first sample after ``core_rst_n``
+rises and a register master that withdraws a request must keep the rules of
+the interface document, sections 2.1 and 3. With ``test_mode`` high the
+synchronizers are bypassed.
 
 4 Power
 =======
@@ -88,13 +89,12 @@ TopMetal1 strap fed from one crossing only.
 ======
 
 Every flop of the block is a scan flop in one of eight chains, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. The chains are balanced and stitched in
-placement order, and the netlist view holds them. ``scan_en`` high shifts the
-chains and opens all clock gates through their test enable. ``test_mode`` high
-bypasses the reset synchronizers so that the reset pins act directly. In
-functional operation both must be held at 0. The ``cfg_clk`` flops form a
-separate chain or join one behind a lockup latch. The chain lengths are recorded
-with the stitched netlist in runs/.
+``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 618 or 619 flops each
+and are stitched in placement order, and the netlist view holds them. The 87
+``cfg_clk`` flops head one chain behind a lockup latch. ``scan_en`` high shifts
+the chains and opens all clock gates through their test enable. ``test_mode``
+high bypasses the reset synchronizers so that the reset pins act directly. In
+functional operation both must be held at 0.
 
 6 Hand-off views
 ================

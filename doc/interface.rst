@@ -13,9 +13,9 @@ behind the samples and registers is defined in the specification, section 3.
 Table 1 lists every port. An input budget is the latest arrival at the pin
 after the launching clock edge, and an output budget is the time that the
 receiver outside needs from the pin to the next edge. The earliest figure is 0
-in both directions. Inputs are modelled as driven by
-``sg13g2_buf_4``, and outputs carry 20 fF, except ``tx_out_*``, which carry
-50 fF because they cross the die.
+in both directions. Inputs are modelled as driven by ``sg13g2_buf_4``, and
+outputs carry 20 fF, except ``tx_out_*``, which carry 50 fF because they cross
+the die. The scan ports' budgets are those of the ``shift`` mode.
 
 ================ === ===== ============ ===== ========== =======================================================================
 Name             Dir Width Clock        Edge  Budget     Description
@@ -42,10 +42,10 @@ Name             Dir Width Clock        Edge  Budget     Description
 ``reg_wdata``    in  32    ``cfg_clk``  north in 20 ns   write data
 ``reg_ack``      out 1     ``cfg_clk``  north out 20 ns  acknowledge level
 ``reg_rdata``    out 32    ``cfg_clk``  north out 20 ns  read data, valid while ``reg_ack`` is high after a read
-``scan_en``      in  1     both         north static     scan shift enable, 0 in ``func``
-``test_mode``    in  1     both         north static     bypasses the reset synchronizers, 0 in ``func``
-``scan_in``      in  8     both         north shift      scan chain inputs
-``scan_out``     out 8     both         north shift      scan chain outputs, 0 until the chains are stitched
+``scan_en``      in  1                  north static     scan shift enable, 0 in ``func``
+``test_mode``    in  1                  north static     bypasses the reset synchronizers, 0 in ``func``
+``scan_in``      in  8     ``core_clk`` north in 10 ns   scan chain inputs, with a budget of 2.9 ns in ``func``
+``scan_out``     out 8     ``core_clk`` north out 10 ns  scan chain outputs, with a budget of 3.3 ns in ``func``, 0 in the RTL
 ================ === ===== ============ ===== ========== =======================================================================
 
 2 Sample streams
@@ -64,7 +64,9 @@ The chip must keep the following rules.
 #. Every rise of ``tx_in_slot`` starts a slot, and the rise comes at least two
    cycles before the first valid of the slot, because the coarse clock gates
    open on it.
-#. ``core_rst_n`` rises while ``tx_in_slot`` is low.
+#. After ``core_rst_n`` rises, the first valid comes at least one sample
+   period (nine cycles) later. If ``tx_in_slot`` is already high then, a slot
+   starts with that sample.
 
 The in-slot samples are counted from 0 in each slot as the slot sample index
 ``m``. The data inputs are read only in valid cycles.
@@ -93,9 +95,10 @@ slot, so frame ``f`` ends on slot sample ``64f + 63``, and a partial frame at
 the end of a slot gives no decision. Every frame gives one decision and one
 ``gain_load`` pulse of one cycle, whether or not the word changes.
 ``gain_word`` shows the decision's value in the cycle of ``gain_load`` and
-holds it until the next pulse. The pulse comes at most 400 cycles (planned 370)
-after the cycle in which the frame's last sample is on ``tx_in_valid``, and the
-pulses of a continuous slot are 576 cycles apart.
+holds it until the next pulse. The pulse comes exactly 369 cycles after the
+cycle in which the frame's last sample is on ``tx_in_valid``, against the
+specification's limit of 400, and the pulses of a continuous slot are 576
+cycles apart.
 
 3 Register port protocol
 ========================
@@ -112,30 +115,40 @@ Inside, the request level crosses to ``core_clk`` through a two-stage
 synchronizer, the core performs the access and raises its acknowledge with the
 read data held, and the acknowledge crosses back through a two-stage
 synchronizer to the registers that drive ``reg_ack`` and ``reg_rdata``. Table 2
-gives the timing that follows from this structure, counted from the
-``cfg_clk`` edge C0 that first samples ``reg_req`` high. The figures are
-derived, not measured, and a master must rely on the handshake alone.
+gives the timing that follows, in ``cfg_clk`` edges counted from the edge
+``n`` after which ``reg_req`` rises and the edge ``m`` after which it falls. A
+master must still rely on the handshake alone.
 
-================================== =============================================================================
-Event                              Time
-================================== =============================================================================
-core sees ``reg_req``              2 to 3 ``core_clk`` cycles after C0
-register access performed          at most 6 ``core_clk`` cycles after C0
-``reg_ack`` rises, register access 3 to 5 ``cfg_clk`` cycles after C0
-``reg_ack`` rises, averages read   at most 28 ``cfg_clk`` cycles after C0
-``reg_ack`` rises, totals read     at most 34, 40 or 52 ``cfg_clk`` cycles after C0 for ``LANES`` of 8, 16 or 32
-``reg_ack`` falls                  3 ``cfg_clk`` cycles after the edge that first samples ``reg_req`` low
-================================== =============================================================================
+============================================== ====================================================
+Event                                          Time
+============================================== ====================================================
+request level to the core                      edge ``n + 2``
+access performed, core acknowledge raised      fourth ``core_clk`` edge after the request level
+``reg_ack`` sampled high after a register      edge ``n + 7``
+access
+``reg_ack`` sampled high after a read of       later by the unit's wait
+``TOTAL_I``, ``TOTAL_Q`` or ``AVG_LOW``
+core acknowledge falls                         third ``core_clk`` edge after the request level falls
+``reg_ack`` sampled low                        edge ``m + 6``
+============================================== ====================================================
 
-A read of the totals or the averages adds the memory waits of section 6. The
-core then raises its acknowledge at most ``6 + wait`` core cycles after C0, and
-``reg_ack`` rises on the third ``cfg_clk`` edge after that, with one more edge
-when the synchronizer resolves late. The longest waits are ``4*LANES + 132``
-core cycles for the totals (``2*LANES + 130`` when ``W`` is 32 or more) and 132
-for the averages. A write takes effect in
-the core cycle in which it is performed, before ``reg_ack`` rises. With a master
-that answers on its next ``cfg_clk`` edge, a register access takes 10 to 14
-``cfg_clk`` cycles (400 to 560 ns) from one request to the next.
+``reg_ack`` rises just after edge ``n + 6`` and falls just after edge
+``m + 5``, so a master that samples on ``cfg_clk`` sees it at the edges in the
+table. A write takes effect on the ``core_clk`` edge that raises the core's
+acknowledge, before ``reg_ack`` rises. A master that drops ``reg_req`` at the
+edge where it sees ``reg_ack`` and raises the next request at the edge where it
+sees ``reg_ack`` low makes one register access every 13 ``cfg_clk`` cycles
+(520 ns).
+
+The unit's wait of a memory read is at most ``4*LANES + 137`` core cycles for
+a total (169, 201 or 265 for 8, 16 or 32 lanes) and 132 for an averages word,
+as derived in section 6. It delays ``reg_ack`` by at most 31, 37 or 48
+``cfg_clk`` cycles for a total and 24 for an averages word.
+
+A master that drops ``reg_req`` before it has seen ``reg_ack`` withdraws the
+access, which may or may not be performed. ``reg_ack`` can still pulse for it,
+so the master waits two ``cfg_clk`` cycles and then for ``reg_ack`` low before
+it raises the next request.
 
 4 Register map
 ==============
@@ -207,21 +220,23 @@ seeding frame.
 =======================================
 
 A setting is latched where its engine needs one value for a whole operation.
-Table 4 gives the point from which each write applies. The gain settings are
-those at 0x006 to 0x009.
+Table 4 gives the point from which each write applies, counted from the
+``core_clk`` cycle in which the write is performed. ``frame_done`` comes 366
+cycles after the cycle that carries a frame's last sample, three cycles
+before its ``gain_load``.
 
 ============================== =================================================================================================
 Setting                        Takes effect
 ============================== =================================================================================================
 ``CORR_CFG``                   at the start of the next integration, for the correlation, the estimate and the injected level
 ``GROWTH_CFG``, ``RISE_FLOOR`` from the next frame whose bin update starts after the write, for all 64 bins of that frame
-0x006 to 0x009                 for every decision made two or more ``core_clk`` cycles after the write is performed
+0x006 to 0x009                 for every frame whose ``frame_done`` comes two or more ``core_clk`` cycles after the write
 ``GAIN``                       at once, see section 6.4
 ``CTRL.probe_en`` set          from the next in-slot sample for injection, and an integration starts at the next window boundary
 ``CTRL.probe_en`` cleared      from the next in-slot sample, and the running integration is abandoned as on a gain change
 ``CTRL.growth_en`` set         the next frame whose bin update starts after the write seeds the averages, and settling follows
 ``CTRL.growth_en`` cleared     from the next such frame, with no update and ``rise_any`` at 0
-``CTRL.gain_en``               from the next decision
+``CTRL.gain_en``               for every frame whose ``frame_done`` comes after the write
 ``CTRL.hold`` set              an integration that completes afterwards waits without a swap
 ``CTRL.hold`` cleared          a waiting integration swaps at once, and the next starts at the next window boundary
 ============================== =================================================================================================
@@ -235,12 +250,12 @@ Setting                        Takes effect
 Each totals memory serves the drain first, then the estimator's reads, then
 register reads. The drain writes only the active half, and the estimator and
 register reads see only the finished half, so a read does not return a partly
-drained total. A register read waits at most ``4*LANES + 132`` core cycles (two
-drains and the estimator), or ``2*LANES + 130`` when ``W`` is 32 or more, and
-returns the half that is finished in the cycle it
-is performed. A read that waits across a swap therefore returns the new
-finished half. While ``CTRL.hold`` is 1 no swap happens, and all reads of a
-profile come from one integration.
+drained total. A register read waits at most for two drains, the estimator and
+its own pipeline, ``128 + 2*(2*LANES + 2) + 5 = 4*LANES + 137`` core cycles
+(201 at 16 lanes, and 167 is the longest wait measured in simulation). It
+returns the half that is finished in the cycle it is performed, so a read that
+waits across a swap returns the new finished half. While ``CTRL.hold`` is 1 no
+swap happens, and all reads of a profile come from one integration.
 
 6.2 Strips
 ----------
@@ -257,11 +272,12 @@ through the latency of ``gain_load``.
 -------------------
 
 The update of a frame's 64 bins keeps ``u_avg`` busy for 128 consecutive
-cycles and is served first. A register read waits at most 132 core cycles and
-returns a word from a complete update, either before or after the frame that
-it waited for. An ``AVG_LOW`` read loads the latch in the same cycle, so the
-two halves read from ``0x200 + 2*bin`` and then ``0x201 + 2*bin`` always come
-from one word, even when an update falls between the two reads.
+cycles and is served first. A register read waits at most 132 core cycles (130
+is the longest wait measured in simulation) and returns a word from a complete
+update, either before or after the frame that it waited for. An ``AVG_LOW``
+read loads the latch with the same word, so the two halves read from
+``0x200 + 2*bin`` and then ``0x201 + 2*bin`` always come from one word, even
+when an update falls between the two reads.
 
 6.4 Gain word register
 ----------------------
@@ -281,83 +297,65 @@ same cycle, that decision's ``gain_load`` shows the written value.
 
 While ``core_rst_n`` is low, ``tx_out_*``, ``tx_out_valid``, ``gain_word`` and
 ``gain_load`` are 0, the sample inputs are ignored, and the register file
-returns to the reset values of Table 3. The memories are not cleared. Each reset
-must be held low for at least four ``cfg_clk`` cycles (160 ns). The reset is
-asserted at once and released through a two-stage synchronizer on
-``core_clk``.
+returns to the reset values of Table 3. The memories are not cleared. The
+reset is asserted at once and released through a two-stage synchronizer on
+``core_clk``, and the first valid after the release must keep the rule of
+section 2.1. Each reset must be held low for at least four ``cfg_clk`` cycles
+(160 ns).
 
 7.2 Register port under each reset alone
 ----------------------------------------
 
-No access is acknowledged while either reset is low, and no access is
-acknowledged with stale or cleared data. An access cut by a reset has been
-performed or not, as stated below for each phase of the handshake. Table 5
-names the phases.
+While either reset is low, ``reg_ack`` is low and no access is acknowledged,
+and no access is ever acknowledged with stale or cleared data. Table 5 names
+the phases of an access.
 
-===== ======================================================
+===== ===============================================================
 Phase State of the access
-===== ======================================================
-A     ``reg_req`` registered high, not yet seen by the core
-B     seen by the core, a memory read waiting for its port
-C     performed, the core acknowledge not yet at ``reg_ack``
-D     ``reg_ack`` high, ``reg_req`` still high
-E     ``reg_req`` low, the core acknowledge still high
-F     the core acknowledge low, ``reg_ack`` still high
-===== ======================================================
+===== ===============================================================
+A     ``reg_req`` registered, not yet seen by the core
+B     seen by the core, the access not yet made
+C     a read of ``TOTAL_I``, ``TOTAL_Q`` or ``AVG_LOW`` waiting for its unit
+D     acknowledged by the core, not yet seen on the ``cfg_clk`` side
+E     ``reg_ack`` high, ``reg_req`` still high
+F     ``reg_req`` low, the core acknowledge still high
+G     the core acknowledge low, ``reg_ack`` still high
+===== ===============================================================
 
-Table 6 gives the outcome when ``core_rst_n`` alone is asserted. The
-configuration side keeps sampling ``reg_req``, and ``reg_ack`` stays low until
-the core has left reset and performed an access.
+Table 6 gives the outcome of an access cut by one reset alone. In the
+outcomes for ``core_rst_n`` the master holds ``reg_req`` through the reset, as
+the protocol requires until ``reg_ack`` is seen.
 
-================== ======================================================================================================
-Phase at assertion Outcome
-================== ======================================================================================================
-A, B               Not performed during the reset. If ``reg_req`` is still high when the core leaves reset, the access is
-                   performed on the reset register file and acknowledged.
-C                  A write has landed and is cleared with the rest of the register file, and read data is dropped.
-                   ``reg_ack`` does not rise during the reset. If ``reg_req`` is still high when the core leaves reset,
-                   the access is performed again and acknowledged, and a read returns the value after reset.
-D                  ``reg_ack`` falls at the next ``cfg_clk`` edge. A master sampling on ``cfg_clk`` has seen it high for
-                   at least one cycle, and the access is complete. If ``reg_req`` is still high when the core leaves
-                   reset, the access is performed again and acknowledged again.
-E, F               ``reg_ack`` falls at the next ``cfg_clk`` edge, and the access is complete.
-================== ======================================================================================================
+===== ========================================================== ==========================================
+Phase ``core_rst_n`` alone                                       ``cfg_rst_n`` alone
+===== ========================================================== ==========================================
+A, B  served once after the core leaves reset                    not performed
+C     served once after the core leaves reset                    not performed, the unit's read completes
+                                                                 and its data is dropped, and the
+                                                                 ``AVG_HIGH`` latch is not loaded
+D     The access made before the reset is lost with the          performed and not acknowledged
+      register file. The request is made again on the reset
+      register file after the release and acknowledged once,
+      so a write lands after the reset and a read returns the
+      value after reset.
+E     ``reg_ack`` falls, and the access then ends as in D         performed, and ``reg_ack`` is withdrawn
+F, G  completed and acknowledged, and the reset clears the       completed and acknowledged
+      register that a write set
+===== ========================================================== ==========================================
 
-Because a request still high after the reset is served, ``reg_req`` must not
-fall in the four ``core_clk`` cycles in which the core leaves reset, or the
-access can be performed again and ``reg_ack`` can pulse while ``reg_req`` is
-low. A master that drops ``reg_req`` within two ``cfg_clk`` cycles after it
-sees ``reg_ack`` high meets this through the minimum reset width of section
-7.1.
-
-Table 7 gives the outcome when ``cfg_rst_n`` alone is asserted. The boundary
-registers clear at once, so ``reg_ack`` and ``reg_rdata`` are 0, the port's
-inputs are ignored, and the core sees the request fall. The request
-synchronizer and the core's transfer control clear in the same assertion.
-
-================== ================================================================================================
-Phase at assertion Outcome
-================== ================================================================================================
-A, B               Not performed. The core never uses the cleared address or data.
-C                  Performed and not acknowledged. A write has landed, and a read of an ``AVG_LOW`` word has loaded
-                   the latch.
-D, E, F            Performed. ``reg_ack`` falls at once, and the access is complete.
-================== ================================================================================================
-
-After ``cfg_rst_n`` rises, a request that is still high is sampled once the
-boundary registers leave reset and is served as a new access, so an access cut
-in phase C or D is then performed again.
+Under ``cfg_rst_n`` the boundary registers clear at once, so ``reg_ack`` and
+``reg_rdata`` are 0, the port's inputs are ignored, and the core sees the
+request fall. After the release, a request that is still high is served as a
+new access, so a write is then made again.
 
 7.3 First access after a reset
 ------------------------------
 
-After ``core_rst_n`` rises, the core's transfer control leaves reset after two
-``core_clk`` cycles, and the acknowledge synchronizer after two ``cfg_clk``
-cycles. A request raised in the first ``cfg_clk`` cycle after the rise is
-served normally, and ``reg_ack`` rises at most five ``cfg_clk`` cycles after
-C0. After ``cfg_rst_n`` rises, the boundary registers leave reset after two
-``cfg_clk`` cycles, and a request raised in the first cycle sees ``reg_ack``
-rise at most eight ``cfg_clk`` cycles after the reset's rise.
+A request that rises after the first ``cfg_clk`` edge following the rise of
+``core_rst_n`` is served like any other, and ``reg_ack`` is sampled high at
+edge ``n + 7``. After ``cfg_rst_n`` rises the boundary registers leave reset on
+the second ``cfg_clk`` edge, and a request that rises after the first edge is
+sampled acknowledged at edge ``n + 8``.
 
 7.4 Test mode
 -------------

@@ -16,9 +16,9 @@ each link direction.
 
 The block is one flat IHP SG13G2 macro with the top module ``odc``, closed at
 138.24 MHz. It contains about 32,000 placed cells and five SRAMs. The number of
-correlator lanes is the top-level parameter ``LANES`` (8, 16 or 32). It is
-planned at 16 and is set after the first synthesis to the value that comes
-nearest 32,000 placed cells. A lag sweep takes ``S = 128/LANES`` windows.
+correlator lanes is the top-level parameter ``LANES`` (8, 16 or 32). The trial
+placement of section 7 sets it at 16, the count nearest 32,000 placed cells,
+and a lag sweep takes ``S = 128/LANES`` windows.
 
 Table 1 lists the units in the order of the data flow.
 
@@ -102,9 +102,9 @@ the reset pins act directly. What an access sees under each reset is stated in
 the interface document, section 7.
 
 The clock enters at the centre of the north edge. Five coarse clock gates sit
-next to the root, one for each group of units, and the fine gates of pipeline
-stages and register groups hang below them (section 6). Each SRAM is clocked
-from the gated clock of the unit that owns it.
+next to the root, and the fine gates of pipeline stages and register groups
+hang below them (section 6). Each SRAM is clocked from the gated clock of the
+unit that owns it.
 
 3 Data paths
 ============
@@ -163,28 +163,40 @@ active half of ``u_tot_i`` and ``u_tot_q`` by read-modify-write, both memories
 in parallel. The first sweep of an integration writes without reading. The
 address of a total is ``{half, lag}`` (1 and 7 bits).
 
+A residual sample reaches the lanes six cycles after its valid cycle at the
+pin. After the last sample of a window the holding bank loads on the seventh
+edge, and the drain then holds the totals port for ``2*LANES + 2`` cycles. The
+last total is written ``2*LANES + 10`` cycles after the valid cycle of the
+window's last sample (42 cycles at 16 lanes), and when that window completes
+an integration the halves swap on the same edge.
+
 An integration starts at a window boundary when ``probe_en`` is 1 and no
 integration is running, that is after reset or enable, at the boundary that
-ends the last window of a completed integration, or after a restart. ``n``, ``w``, the probe level and the
-gain word are latched at the start. When the last window of sweep ``N - 1`` has
-drained and ``CTRL.hold`` is 0, the halves swap, and the finished half goes to
-the estimator and becomes the half that register reads see. While ``hold`` is
-1 a completed integration waits without a swap, and no new integration starts.
-The swap follows when ``hold`` clears, and the next integration starts at the
-next window boundary.
+ends the last window of a completed integration, or after a restart. ``n``,
+``w``, the probe level and the gain word are latched at the start. Clearing
+``probe_en`` abandons the running integration, because its residual no longer
+carries the probe. When the last window of sweep ``N - 1`` has drained and
+``CTRL.hold`` is 0, the halves swap, and the finished half goes to the
+estimator and becomes the half that register reads see. While ``hold`` is 1 a
+completed integration waits without a swap, and no new integration starts. The
+swap follows when ``hold`` clears, and the next integration starts at the next
+window boundary.
 
 A window that the end of a slot cuts short is discarded, and the integration
 continues in the next slot with that window at ``m = 128``. Every lag of an
 integration therefore sums the same number of samples.
 
-A change of the gain word abandons the running integration at once. The window
-in progress is discarded, nothing more is drained into that half, and a new
-integration starts at the next window boundary. A change decided for the frame
-that ends at slot sample ``e`` reaches the correlator in the sample period of
-slot sample ``e + 41``, so the window holding ``e + 41`` is discarded and the
-new integration starts with the window after it. When ``e + 41`` lies beyond
+A change of the gain word abandons the running integration. The gain
+controller pulses ``gain_changed`` for one cycle, and a pulse in cycle ``t``
+reaches the first in-slot sample whose valid cycle at the pin is ``t - 1`` or
+later. The window holding that sample is discarded, nothing more is drained
+into that half, and a new integration starts at the next window boundary after
+it. A change decided for the frame that ends at slot sample ``e`` therefore
+reaches slot sample ``e + 41`` (section 5.1), and when ``e + 41`` lies beyond
 the end of the slot, the new integration starts at ``m = 128`` of the next
-slot.
+slot. A change after the last sample of an integration's last window does not
+stop that integration. It swaps and is estimated, but it gives no
+``iso_fresh``.
 
 3.3 Isolation estimator
 -----------------------
@@ -211,13 +223,23 @@ echo level           ``((q(E) + 64*s)*1541 + 512) >> 10``, unsigned 16 bits
 
 The factor ``1541/1024`` converts these units of energy into 1/16 dB, close to
 ``16 * 10*log10(2) / 32 = 1.5051``.
-Zero energy gives the isolation 65535 with the flag ``zero_energy``. A latched
-level of 0 gives no new isolation (value and valid bit unchanged) and sets
-``no_level`` for that estimate. Otherwise both flags are 0 and ``iso_valid`` is
-set. The estimator also counts completed integrations (16 bits, wrapping) and
-pulses ``iso_fresh`` when an estimate finishes whose integration started after
-the last gain change, with no gain change before the pulse. The pulse also
-comes for the zero-energy and zero-level cases.
+
+With a nonzero level, zero energy gives the isolation 65535, sets
+``zero_energy`` and ``iso_valid``, and gives an echo level of 0. A latched
+level of 0 gives no new isolation. It leaves the isolation and ``iso_valid`` as
+they were, sets ``no_level`` and still updates the echo level. Otherwise both
+flags are 0 and ``iso_valid`` is set, and once set it stays set until a core
+reset. The new results, the count of completed integrations (16 bits,
+wrapping) and a one-cycle ``iso_fresh`` pulse appear in the same cycle, 143 to
+218 cycles after the swap at 16 lanes. ``iso_fresh`` comes only when no gain
+change has happened between the start of the integration and the pulse, and it
+also comes for the zero-energy and zero-level cases.
+
+The isolation reads low when ``N*W`` is small. Each lag's total also collects
+the echo against the probe at the other 127 lags, a pseudo-noise term with
+``127/(N*W)`` of the echo's own energy, so the isolation reads about
+``10*log10(1 + 127/(N*W))`` dB low. That is 9.5 dB at ``N*W = 16`` and 0.5 dB
+at 1,024.
 
 3.4 Growth FFT
 --------------
@@ -245,11 +267,13 @@ one halving and one rounding, and the low
 
 The butterfly reads at edge ``t`` and writes back at edge ``t + 6``, which an
 assertion in ``odc_butterfly`` checks in each testbench run. Edge ``t + 1``
-captures the memory outputs beside the pins, edges ``t + 2`` and ``t + 3`` hold
-the two halves of the four 16x16 products, edge ``t + 4`` the full-width complex
-sum with the other operand shifted by 14, and edge ``t + 5`` the halved and
-rounded result. A pass issues its 32 butterflies in consecutive cycles in a
-fixed order, and the next pass reads after the last write.
+captures the memory outputs beside the pins and the twiddle. Edge ``t + 2``
+holds the eight products of the operand's components with the high and low
+bytes of the twiddle, edge ``t + 3`` the full-width complex product, edge
+``t + 4`` its sum and difference with the other operand shifted by 14, and edge
+``t + 5`` the halved and rounded results. A pass issues its 32 butterflies in
+consecutive cycles in a fixed order, and the next pass reads after the last
+write.
 
 3.5 Growth averages and rise test
 ---------------------------------
@@ -266,16 +290,22 @@ short        [63:37] 4        ``short += ((P << 4) - short) >>> ks``
 long         [36:0]  14       ``long += ((P << 14) - long) >>> kl``
 ============ ======= ======== ====================================================
 
-The shifts ``ks`` (0 to 4) and ``kl`` (0 to 14) come from ``GROWTH_CFG``. The
-first frame after core reset, and the first frame after ``CTRL.growth_en``
-rises, write ``P << 4`` and ``P << 14`` into all bins. That frame and the next
-``settle_frames`` frames make no rise decision.
+The shifts ``ks`` (0 to 4) and ``kl`` (0 to 14), the ratio and the floor are
+taken from ``GROWTH_CFG`` and ``RISE_FLOOR`` as the frame's first bin arrives.
+The first frame after core reset, and the first frame after ``CTRL.growth_en``
+rises, write ``P << 4`` and ``P << 14`` into all bins without reading the
+memory. That frame and the next ``settle_frames`` frames make no rise
+decision. The seeding write does not depend on the memory's contents, so an
+averages memory that starts unknown never reaches a decision. A four-state
+simulation checks this over a slot of eight frames after reset.
 
 A bin rises when ``short*16384 > ratio*long`` and ``short > (floor << 4)``, with
 ``ratio`` the unsigned Q4.4 ``rise_ratio`` and ``floor`` from ``RISE_FLOOR``.
 ``rise_any`` is the OR over the 64 bins, formed only while ``growth_en`` is 1
-and no settling is in progress. While ``growth_en`` is 0 the averages are not
-updated and ``rise_any`` is 0, and frames still produce decisions.
+and no settling is in progress, and it goes to the gain controller with
+``frame_done`` six cycles after the last bin. While ``growth_en`` is 0 the
+averages are not updated and ``rise_any`` is 0, and frames still produce
+decisions.
 
 3.6 Gain controller
 -------------------
@@ -302,7 +332,9 @@ The release is allowed when at least ``release_frames`` decisions have passed
 since the last change (a 16-bit saturating count) and an ``iso_fresh`` pulse
 has come since then. A change clears both, and pulses ``gain_changed`` to the
 correlator. A write to the ``GAIN`` register loads the word at once and counts
-as a change, and it wins over a decision in the same cycle. The limits are
+as a change, even when the value is the same, and it wins over a decision in
+the same cycle. ``gain_en`` and the gain settings are taken in the cycle of
+``frame_done``, and ``iso_limit`` is registered on every cycle. The limits are
 compared as integers without wrap, so ``min_plus_down`` needs 17 unsigned bits
 and ``max_less_up`` 17 signed bits.
 
@@ -341,31 +373,38 @@ allowed, and the schedule of section 5.4 does not produce one.
 5 Sizes and margins
 ===================
 
-5.1 Latency budget
-------------------
+5.1 Latency
+-----------
 
-The specification's limit is 400 cycles (2.9 us) from the cycle that carries a
-frame's last sample on ``tx_in_valid`` to that frame's ``gain_load``. Table 8
-builds the planned figure.
+The specification's limit is 400 cycles (2.9 us) from the cycle ``t0`` that
+carries a frame's last sample on ``tx_in_valid`` to that frame's ``gain_load``.
+Table 8 follows one frame through the design. Every step has a fixed length,
+because the FFT never stalls.
 
-============================================================= =======
-Step                                                          Cycles
-============================================================= =======
-input register and write into the strip                       2
-FFT start                                                     1
-six passes, each 32 issues and 6 cycles to the last write     228
-64 bins at two averages-memory cycles each                    128
-power, averages and rise pipeline                             8
-registered decision, gain update and output register          3
-planned total                                                 370
-============================================================= =======
+=============================================================== ====================
+Event                                                           Cycle
+=============================================================== ====================
+last sample written into its strip, ``frame_start``             ``t0 + 2``
+butterfly ``j`` (0 to 31) of pass ``p`` (0 to 5) issued         ``t0 + 3 + 38p + j``
+its write-back                                                  six cycles later
+last write-back of pass 5                                       ``t0 + 230``
+bin ``k`` read from its strip                                   ``t0 + 231 + 2k``
+bin ``k`` on the bin stream (``bin_valid``)                     ``t0 + 234 + 2k``
+last bin on the bin stream                                      ``t0 + 360``
+``frame_done`` with the frame's ``rise_any``                    ``t0 + 366``
+new word in the gain register, ``gain_changed``                 ``t0 + 368``
+``gain_load`` with the new ``gain_word``                        ``t0 + 369``
+=============================================================== ====================
 
-The plan leaves 30 cycles (7.5%) of the limit. A frame takes
-``64 * 9 = 576`` cycles to arrive, so a frame's decision is out about 200
-cycles before the next frame has arrived, and the two frame buffers are not
-needed at once by the transform. The gain update at 369 cycles falls in the
-sample period of slot sample ``e + 41`` (``41 * 9 = 369``), which fixes the
-restart rule of section 3.2.
+The latency is 369 cycles, 31 cycles (7.8%) inside the limit, and the
+testbench measures 369 cycles in every run. Frames of a continuous slot are
+decided every 576 cycles, as the sustained workload measures. A frame takes ``64 * 9 = 576``
+cycles to arrive, so its decision is out 207 cycles before the next frame's
+last sample, and the two frame buffers are never needed at once by the
+transform. ``gain_changed`` in cycle ``t0 + 368`` reaches the first sample
+whose valid comes at ``t0 + 367`` or later, which is slot sample ``e + 41``
+with its valid at ``t0 + 41*9 = t0 + 369``, and this fixes the restart rule of
+section 3.2.
 
 The testbench prints two figures. ``frame_interval_cycles`` is the longest
 interval between consecutive ``gain_load`` pulses in the steady state of the
@@ -441,91 +480,102 @@ that the rounding took from the energy.
 5.4 Memory schedules
 --------------------
 
-The drain of one window takes at most ``2*LANES + 2`` cycles of each totals
-memory (a read and a write for each lag, and two pipeline cycles), and it must
-end before the next window moves into the holding bank ``9*W`` cycles later.
-The shortest window is ``9 * 16 = 144`` cycles. Table 10 gives the figures for
-each lane count.
+The drain of one window holds each totals memory for ``2*LANES + 2`` cycles (a
+read and a write for each lag, and two pipeline cycles). It starts seven cycles
+after the window's last sample, and it must end before the next window moves
+into the holding bank ``9*W`` cycles later. The shortest window is
+``9 * 16 = 144`` cycles. Table 10 gives the figures for each lane count.
 
-========= ======= ======= ========= ========= ============ ============ ==============
-``LANES`` Windows Drain   Shortest  Spare     Longest      Longest      Shortest
-          ``S``   cycles  window    cycles    read wait,   read wait,   integration,
-                          cycles              ``W = 16``   ``W >= 32``  cycles
-========= ======= ======= ========= ========= ============ ============ ==============
-8         16      18      144       126       164          146          2,304
-16        8       34      144       110       196          162          1,152
-32        4       66      144       78        260          194          576
-========= ======= ======= ========= ========= ============ ============ ==============
+========= ======= ======= ========= ========= ================ ==============
+``LANES`` Windows Drain   Last      Spare     Longest totals   Shortest
+          ``S``   cycles  total     cycles    read wait,       integration,
+                          written             cycles           cycles
+========= ======= ======= ========= ========= ================ ==============
+8         16      18      26        126       169              2,304
+16        8       34      42        110       201              1,152
+32        4       66      74        78        265              576
+========= ======= ======= ========= ========= ================ ==============
 
-The read waits are those of a register read of a total, derived below, and
-the shortest integration has ``N = 1`` and ``W = 16``.
+The last total is counted from the valid cycle of the window's last sample,
+and the shortest integration has ``N = 1`` and ``W = 16``.
 
-The estimator needs 128 read cycles on both totals memories, and it starts when
-the final drain of an integration has ended and the halves have swapped. The
-next integration starts at the window boundary that ends the last window, so
-its first drain comes one window after the final one. With ``W = 16`` that is
-144 cycles, less than the final drain and the estimator together, and one
+The estimator needs 128 read cycles on both totals memories, and it starts
+when the final drain of an integration has ended and the halves have swapped.
+The next integration starts at the window boundary that ends the last window,
+so its first drain comes one window after the final one. With ``W = 16`` that
+is 144 cycles, less than the final drain and the estimator together, and one
 drain can fall inside the estimator's reads. The drain after that comes 288
-cycles after the final one, later than ``2*(2*LANES + 2) + 128 = 4*LANES +
-132`` cycles (260 for 32 lanes), so no second drain can. A register read of a
-total waits behind the final drain, the estimator and that one drain, so its
-longest wait is ``4*LANES + 132`` cycles. With ``W`` of 32 or more the
-estimator ends before the next drain, and the longest wait is ``2*LANES +
-130`` cycles. The finished half stays unchanged for at least one integration,
-at least 576 cycles, so the estimator always reads a complete half.
+cycles after the final one, when the estimator has finished. A register read
+of a total therefore waits at most for two drains, the estimator and five
+cycles of its own pipeline, ``128 + 2*(2*LANES + 2) + 5 = 4*LANES + 137``
+cycles. The longest wait measured in simulation at 16 lanes is 167 cycles. The
+finished half stays unchanged for at least one integration, at least 576
+cycles, so the estimator always reads a complete half.
 
-On the strips, a pass issues reads in its cycles 0 to 31 and write-backs in
-cycles 6 to 37, and the next pass reads from cycle 38, so a pass takes 38
-cycles and six take 228. Each address is read once and written six cycles
-later within a pass, and the next pass reads only after the last write, so no
-address is read and written in one cycle. Port B is busy for 32 cycles a pass
-and free in the first six cycles of every pass. A sample arrives every nine
+On the strips, pass ``p`` issues butterfly ``j`` in cycle
+``frame_start + 1 + 38p + j`` and writes it back exactly six cycles later, so a
+pass takes 38 cycles and six take 228. Each address is read once and written
+six cycles later within a pass, and the next pass reads only after the last
+write, so no address is read and written in one cycle. Port B is busy for 32
+cycles of each pass and free in its first six. A sample arrives every nine
 cycles, so at most four arrive while port B is busy, and the six free cycles
-write them all. The queue of six entries never fills, no sample waits more than
-32 cycles, and the FFT never stalls. Sample writes go to the loading buffer and
-the transform works on the other one, so the two do not share an address. The
-bin reads use port A after the last pass and end 359 cycles after the frame's
-last sample, long before the next frame is complete.
+write them all. The highest occupancy of the six-entry queue is four, measured
+in simulation, so no sample waits more than 32 cycles and the FFT never
+stalls. Sample writes go to the loading buffer and the transform works on the
+other one, so the two never share an address, and address bits 7 and 6 of both
+strips are always 0. The bin reads use port A after the last pass.
 
-On ``u_avg`` the update of each bin is a read and a write, so the 64 bins keep
-the port busy for 128 consecutive cycles per frame. A register read of the
-averages waits at most 128 cycles plus four pipeline cycles, 132 cycles, and it
-always returns a word written by a complete update.
+On ``u_avg`` the read of bin ``k`` comes one edge after the bin is registered
+and its write three edges after that. Reads therefore fall on odd and writes
+on even cycles of the two-cycle bin rhythm, and the 64 bins keep the port busy
+for 128 consecutive cycles of each frame. A seeding frame writes without
+reading. A register read of the averages takes a free cycle, so it waits at
+most 128 cycles plus four pipeline cycles, 132 cycles, and the longest wait
+measured in simulation is 130 cycles. It always returns a word written by a
+complete update.
 
-The register port adds these waits to its access time. The resulting cycle
-counts are given in the interface document, section 3.
+The register port adds these waits to its access time, as given in the
+interface document, section 3.
 
 6 Test and clock gating
 =======================
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbp_1``) in one
-of eight chains, balanced and stitched by placement order after a first global
-placement. The ``cfg_clk`` flops form a separate chain or join one behind a
-lockup latch. In shift mode ``scan_en`` and ``test_mode`` are high and both
-clocks run at 40 ns.
+of eight chains of 618 or 619 flops, stitched in placement order after a first
+global placement. The 87 ``cfg_clk`` flops head one chain behind a lockup
+latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
+at 40 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``odc_clock_gate``, in two
-levels, with ``scan_en`` on the test enable of each gate. Table 11 lists the
-coarse gates next to the clock root. Each is enabled by the registered slot
-input ``slot_q``, by the busy outputs of its units and by ``reg_busy``, a
-register access in progress.
+levels, with ``scan_en`` on the test enable of each gate. Five coarse gates
+sit next to the clock root. Every one of them is enabled while the core reset
+is asserted, so the unit clocks run through a reset and every pipeline sees it
+on a clock edge. All of them are also enabled by ``reg_busy``, a register
+access in progress, and all but the register file's gate by the registered
+slot input ``slot_q``. Table 11 gives their further enables.
 
-=============================== ============================================================
-Coarse gate                     Busy while
-=============================== ============================================================
-transmit path and probe         the three-cycle transmit pipeline holds an in-slot sample
-correlator and estimator        a window, drain or estimate is unfinished
-FFT                             a frame is in flight until its ``gain_load``
-growth averages and gain        a frame is in flight until its ``gain_load``
-register file                   a register access is in progress
-=============================== ============================================================
+============================ =============================================================
+Coarse gate                  Further enables
+============================ =============================================================
+transmit path and probe      the transmit pipeline holds an in-slot sample
+correlator and estimator     a window, drain, estimate or totals read is unfinished, or the
+                             growth unit or the gain controller is busy
+FFT                          a frame is loading, in the transform or in the bin stream
+growth averages and gain     the growth unit, the gain controller, the correlator or the
+                             FFT is busy
+register file                none
+============================ =============================================================
 
-Below the coarse gates, each pipeline stage and register group has a fine gate
-enabled by the stage's valid. Only the slot input register, the synchronizers,
-the reset synchronizers and the handshake registers, about 20 flops, sit
-outside the coarse gates. During the other direction's slots, with no work
-pending, only the root, the five coarse-gate latches and those flops receive
-clock edges.
+The correlator and the gain controller exchange ``gain_changed`` and
+``iso_fresh``, so each one's gate stays open while the other works, and the
+growth gate opens for the FFT's bin stream. Below the coarse gates, each
+pipeline stage and register group has a fine gate enabled by the stage's
+valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,951
+flops at 16 lanes. Only the slot input register, the synchronizers, the reset
+synchronizers and the handshake registers, 22 flops (10 on ``core_clk`` and 12
+on ``cfg_clk``), sit outside every clock gate, so 99.6% of the flops are gated.
+During the other direction's slots, with no work pending, only the root, the
+five coarse-gate latches and those flops receive clock edges.
 
 The specification's idle limit is a standard-cell power of at most 14% of full
 load with the clock running at the root, and at least 90% of flops behind clock
@@ -533,19 +583,20 @@ gates. The idle ratio is budgeted in clock events per core cycle, the edges
 that reach flop clock pins and gate latches.
 
 At full load the lanes clock one cycle in nine, the butterfly 228 and the growth
-unit 136 of the 576 cycles of a frame, so about 16% of the ``F`` flops clock in
-an average cycle, together with about 120 fine-gate latches and the tree below
-the coarse gates. With fine gates alone an idle cycle still clocks the whole
-tree and those latches, by the review's estimate about 7 pJ against about
-43 pJ at full load (16%), or 29% with 5% of flops ungated. With the coarse gates an idle cycle clocks the
-root buffers, five latches and about 20 flops, so the clock-event ratio is
-about ``(25 + root) / (0.16 F + 125 + tree)``. This is a few percent for
-``F`` in the thousands, and data switching, which is absent when idle, widens
-the margin further. The gated fraction is ``1 - 20/F``, above 99%.
+unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,951`` flops
+clock in an average cycle, together with the 66 fine-gate latches and the tree
+below the coarse gates. With fine gates alone an idle cycle still clocks the
+whole tree and those latches, by the review's estimate about 7 pJ against about
+43 pJ at full load (16%), or 29% with 5% of flops ungated. With the coarse
+gates an idle cycle clocks the root buffers, five latches and ten flops on
+``core_clk``, so the clock-event ratio is about
+``(15 + root) / (0.16 F + 71 + tree)``, about 2% before the root's share, and
+data switching, which is absent when idle, widens the margin further.
 
-The measured ratio comes from the idle run and the sustained workload on the
-final netlist at the typical corner, and it is kept in runs/ with the gated
-flop fraction. No figure in this section is measured.
+The measured ratio is to come from the idle run and the sustained workload on
+the final netlist at the typical corner, with the project's own ratio script,
+and it will be kept in runs/ with the gated flop fraction. It has not been run
+yet, so the ratio above is an estimate.
 
 7 Area and outline
 ==================
@@ -563,33 +614,44 @@ Macro                               Count Size (um)           Area      Area wit
 total                               5                         341,999   493,971
 =================================== ===== =================== ========= ==================
 
-The starting utilization is the placed instance area, standard cells and
-macros together, over the core area. The core for the specification's 52% is
-therefore ``A_core = (A_cells + 341,999 um^2) / 0.52``, with ``A_cells`` the
-synthesized standard-cell area. The outline is a rectangle of 1.5:1, long along
-the west-to-east data flow. The die is the core plus a margin ``m`` on every
-side for the pins and the ends of the power straps, so the die height ``H``
-solves ``(1.5*H - 2*m) * (H - 2*m) = A_core``. Without the margin the core is
-``sqrt(1.5 * A_core)`` wide and ``sqrt(A_core / 1.5)`` high.
+The starting utilization is the synthesized standard-cell area and the macros
+together over the core area, the layout's own utilization figure. The core for
+the specification's 52% is therefore ``A_core = (A_cells + 341,999 um^2) /
+0.52``. The outline is a rectangle of 1.5:1, long along the west-to-east data
+flow, and the die adds a margin of about 10 um on every side for the pins and
+the ends of the power straps.
 
-The plan's estimate of about 0.6 mm^2 of standard cells gives
-``A_core = 1.81 mm^2`` and a first core of about 1,648 x 1,099 um. The halos of
-0.15 mm^2 then leave 1.32 mm^2 for 0.6 mm^2 of cells, a cell density of 45%
-outside the macros. The first synthesis replaces the estimate. Table 13 holds
-the synthesized and placed figures, and it is filled from the run records in
-runs/. No synthesis figure is written here yet.
+The lane count was set by trial synthesis and placement of the full RTL at
+each allowed value, with scan flops, stitching, port buffers and repair.
+Table 13 gives the placed standard cells of each, from the run records in
+runs/.
 
-======================================= =============== =========================
-Figure                                  Plan estimate   From runs/
-======================================= =============== =========================
-``LANES``                               16              to be filled from runs/
-standard-cell area (um^2)               600,000         to be filled from runs/
-placed cells                            32,000          to be filled from runs/
-flops ``F``                                             to be filled from runs/
-core (um)                               1,648 x 1,099   to be filled from runs/
-die (um)                                                to be filled from runs/
-utilization at placement                52%             to be filled from runs/
-======================================= =============== =========================
+========= ============ ============== ==============
+``LANES`` Placed cells Die (um)       From 32,000
+========= ============ ============== ==============
+8         27,007       1477 x 990     -15.6%
+16        31,632       1549 x 1040    -1.2%
+32        41,094       1684 x 1130    +28.4%
+========= ============ ============== ==============
+
+Sixteen lanes come nearest to 32,000 placed cells. Table 14 gives the figures
+of the design at 16 lanes.
+
+========================================== ==========================
+Figure                                     Value
+========================================== ==========================
+standard cells after synthesis             28,103 (466,532 um^2)
+flops and clock gates                      4,951 and 71
+placed standard cells                      31,632 (563,326 um^2)
+core                                       1529.3 x 1016.8 um (1.50:1)
+die                                        1549.4 x 1039.5 um
+utilization at the start                   52.0%
+utilization after scan and repair          58.3%
+========================================== ==========================
+
+The macros with their halos, cut at the core edge, take 0.449 mm^2 of the
+1.555 mm^2 core, which leaves 1.106 mm^2 for 0.467 mm^2 of synthesized cells,
+a density of 42% outside the macros at the start.
 
 8 Floorplan
 ===========
@@ -598,7 +660,7 @@ Data flows from west to east. The FFT and the growth unit take the west half,
 the correlator and the transmit output take the east half, and the register
 file, the gain controller and the clock entry take the centre of the north
 edge. Each SRAM has its signal pins along one long edge, which faces south in
-R0 and north in MX, and that edge faces the logic that uses it. Table 14 places
+R0 and north in MX, and that edge faces the logic that uses it. Table 15 places
 the macros.
 
 ============== ======= =========== ====================================================
@@ -621,14 +683,14 @@ edge, against another macro's back, or faces a full region of logic, so no thin
 rows are left behind it. The halo is at least 20 um wherever a macro faces
 logic.
 
-The widest macro, ``u_avg``, needs ``784.48 + 20 + 20 = 824.5 um``, which is
-half of the estimated core width, so the west half is set by it. The east half
-needs ``416.64 + 40 = 456.6 um`` for the totals memories, and the rest of its
-width takes the probe injector and output registers. Vertically the west half
+The widest macro, ``u_avg``, needs ``784.48 + 20 + 20 = 824.5 um``, 54% of the
+core width, so the west half is set by it. The east half needs
+``416.64 + 40 = 456.6 um`` for the totals memories, and the rest of its width
+takes the probe injector and output registers. Vertically the west half
 uses ``136.97 * 2 + 64.36 = 338.3 um`` of macros plus the butterfly band and the
 growth logic.
 
-Table 15 places the pins on the edge that faces their partner on the chip. Port
+Table 16 places the pins on the edge that faces their partner on the chip. Port
 timing budgets are given in the interface document.
 
 ========== =========================================================================
@@ -642,15 +704,15 @@ north      ``gain_word[15:0]``, ``gain_load``, the register port, the clocks and
 ========== =========================================================================
 
 The input and output registers of each stream are placed next to their pins.
-The residual, probe and pass-control registers are copied for each group of
-lanes and each strip half to bound their fanout, and synthesis keeps the
-copies.
+The residual sums, the window select and the first-sample flag are registered
+again for each group of four lanes, and synthesis keeps these copies, so no
+net fans out to every lane. Each strip has its own read address register.
 
 9 Power grid
 ============
 
 Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and TopMetal1, and
-TopMetal2 is left to the chip. Table 16 describes the layers.
+TopMetal2 is left to the chip. Table 17 describes the layers.
 
 ============ =========== ==========================================================
 Layer        Direction   Use
@@ -677,12 +739,12 @@ with the sources at the points where the chip's TopMetal2 straps cross the
 block's TopMetal1 pins, and the split is stated in the integration notes. The
 TopMetal1 straps are 2.2 um wide, in pairs every 75.6 um.
 
-For an estimate, take a block current of 20 mA, spread evenly over 21 VDD
-straps of 1,100 um. That is about three times the 5.5 mA drawn by the
+For an estimate, take a block current of 20 mA, spread evenly over the 21 VDD
+straps of 1,017 um. That is about three times the 5.5 mA drawn by the
 review's 43 pJ a cycle at 138.24 MHz and 1.08 V, which leaves room for the
-SRAMs. A TopMetal1 strap (0.021 ohm/sq, 9.5 mohm/um, 10.5 ohm in
-all) fed from one end only then drops ``I * R / 2 = 0.95 mA * 10.5 ohm / 2 =
-5 mV``, 0.46% of 1.08 V. A rail segment of 75.6 um between straps (0.44 um
+SRAMs. A TopMetal1 strap (0.021 ohm/sq, 9.5 mohm/um, 9.7 ohm in all) fed from
+one end only then drops ``I * R / 2 = 0.95 mA * 9.7 ohm / 2 = 4.6 mV``, 0.43%
+of 1.08 V. A rail segment of 75.6 um between straps (0.44 um
 wide, 0.135 ohm/sq, 0.31 ohm/um) fed from both ends drops below 0.1 mV. These
 are estimates, and the static drop from the sustained workload's activity is
 kept in runs/.
