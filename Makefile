@@ -88,9 +88,36 @@ $(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
 	@$(call logged,picture,STAGE_IN=$(BUILD)/place IMAGE=$@ $(call draw,flow/picture.tcl))
 
 # ============================================================================
+# Clock tree, routing and final views
+# ============================================================================
+# From the clock tree on, each stage times and repairs both modes at both
+# corners in one session
+SCENES    := flow/corners.tcl
+SCENE_ENV := SHIFT_SDC_FILE=$(SDC_SHIFT)
+
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES),STAGE_IN=$(BUILD)/place $(SCENE_ENV)))
+$(eval $(call layout_stage,grt,flow/grt.tcl,$(BUILD)/cts/odc.odb $(SCENES),STAGE_IN=$(BUILD)/cts $(SCENE_ENV)))
+$(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/grt $(SCENE_ENV)))
+$(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/drt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/drt $(SCENE_ENV)))
+
+# The routed DEF with the kit's cell and memory layouts
+$(BUILD)/final/odc.gds: $(BUILD)/final/odc.odb flow/gds.py
+	@$(call logged,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/odc.def -rd gds_file=$@)
+
+# Extracted timing of both modes at both corners
+$(REPORTS)/final_timing.rpt: $(BUILD)/final/odc.odb flow/final_timing.tcl $(SCENES)
+	@$(call logged,final_timing,STAGE_IN=$(BUILD)/final REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
+	  $(call lay_out,flow/final_timing.tcl))
+	@sed -n 1,4p $@
+
+$(BUILD)/final/odc.png: $(BUILD)/final/odc.odb flow/picture.tcl
+	@$(call logged,final_picture,STAGE_IN=$(BUILD)/final IMAGE=$@ $(call draw,flow/picture.tcl))
+
+# ============================================================================
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate ci clean-flow FORCE
+.PHONY: cts grt drt final gds final-timing final-picture layout
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -99,6 +126,17 @@ pdn:       $(BUILD)/pdn/odc.odb
 place:     $(BUILD)/place/odc.odb
 timing:    $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt
 picture:   $(BUILD)/place/odc.png
+
+cts:           $(BUILD)/cts/odc.odb
+grt:           $(BUILD)/grt/odc.odb
+drt:           $(BUILD)/drt/odc.odb
+final:         $(BUILD)/final/odc.odb
+gds:           $(BUILD)/final/odc.gds
+final-timing:  $(REPORTS)/final_timing.rpt
+final-picture: $(BUILD)/final/odc.png
+
+# Routed and filled database, GDS, extracted timing and picture
+layout: gds final-timing final-picture
 
 # Floorplan and placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/odc.odb scripts/check_floorplan.tcl
@@ -122,7 +160,7 @@ equiv: $(BUILD)/place/odc.odb
 
 # Design description and testbench runs on the RTL
 function:
-	$(SIGNOFF) run signoff/odc.toml --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run signoff/odc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # No control output is unknown after reset, in a four-state simulation with
 # the kit's cell and memory models
@@ -149,4 +187,5 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 ci: function fourstate ci-flow equiv early
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(KEYS) $(REPORTS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
+	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/drt $(BUILD)/final $(KEYS) $(REPORTS)

@@ -16,7 +16,7 @@ The first floorplan sized the core with each memory's 20 um keep-out counted
 as used area, which read 52% by that measure but 45.9% by the layout's own
 utilization figure (cells and memories over the core). The core was then
 sized by the layout's measure, so the starting utilization is 52.0% of a
-1529.8 x 1016.8 um core (1.50:1). After scan and repair it is 58.3%.
+1529.3 x 1016.8 um core (1.50:1). After scan and repair it is 58.3%.
 
 Constraints found by the flow
 -----------------------------

@@ -30,7 +30,7 @@ same commit.
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
 | Placed cells | about 32,000 | 31,632 at 16 lanes | met |
-| Outline | 1.5:1, 52% starting utilization | core 1529.8 x 1016.8 um, 52.0% | met |
+| Outline | 1.5:1, 52% starting utilization | core 1529.3 x 1016.8 um, 52.0% | met |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by the floorplan check at placement | met at placement |
 | Static IR drop | 3% per rail | not run | open |
 | Idle power | at most 14% of full load, 90% of flops gated | not run | open |
