@@ -6,6 +6,12 @@ include = "signoff/odc.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The idle-power run sets these with -D, see runs/ and scripts/idle_ratio.py
+[vars]
+workload   = "test=workload"
+power_from = "steady_start_ns"
+power_to   = "steady_end_ns"
+
 [files]
 synth = "build/odc/synth/odc.v"
 def   = "build/odc/final/odc.def"
@@ -21,6 +27,14 @@ sdc  = ["constraints/odc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/odc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power: the sustained workload's steady state
+# ----------------------------------------------------------------------------
+[power]
+workload = "$workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ----------------------------------------------------------------------------
 # Memories
