@@ -108,7 +108,7 @@ $(BUILD)/final/odc.gds: $(BUILD)/final/odc.odb flow/gds.py
 $(REPORTS)/final_timing.rpt: $(BUILD)/final/odc.odb flow/final_timing.tcl $(SCENES)
 	@$(call logged,final_timing,STAGE_IN=$(BUILD)/final REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
 	  $(call lay_out,flow/final_timing.tcl))
-	@sed -n 1,4p $@
+	@grep -E "^(wns|tns)" $@
 
 $(BUILD)/final/odc.png: $(BUILD)/final/odc.odb flow/picture.tcl
 	@$(call logged,final_picture,STAGE_IN=$(BUILD)/final IMAGE=$@ $(call draw,flow/picture.tcl))
@@ -170,16 +170,51 @@ SRAM_MODELS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
                 RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
 
+# File list for the simulator: kit cell and memory models, then the sources
+# $(call simulation_list,FILE,SOURCES)
+simulation_list = { echo "+define+FUNCTIONAL"; \
+  echo "-v $(KIT_VERILOG)/sg13g2_udp.v"; \
+  echo "-v $(KIT_VERILOG)/sg13g2_stdcell.v"; \
+  for model in $(SRAM_MODELS); do echo "-v $(SRAM_VERILOG)/$$model.v"; done; \
+  for file in $(2); do echo "$(CURDIR)/$$file"; done; } > $(1)
+
 fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 	@mkdir -p $(BUILD)/fourstate
-	@{ echo "+define+FUNCTIONAL"; \
-	   echo "-v $(KIT_VERILOG)/sg13g2_udp.v"; \
-	   echo "-v $(KIT_VERILOG)/sg13g2_stdcell.v"; \
-	   for model in $(SRAM_MODELS); do echo "-v $(SRAM_VERILOG)/$$model.v"; done; \
-	   for file in $(RTL_FILES) tb/odc_reset_tb.sv; do echo "$(CURDIR)/$$file"; done; \
-	 } > $(BUILD)/fourstate/files.f
+	@$(call simulation_list,$(BUILD)/fourstate/files.f,$(RTL_FILES) tb/odc_reset_tb.sv)
 	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb))
 	@tail -2 $(LOGS)/fourstate.log
+
+# ============================================================================
+# Checks of the final layout that the sign-off command leaves out
+# ============================================================================
+.PHONY: scan-shift idle-power equiv-final signoff
+
+# Shift through every chain of the final netlist, each at its stitched length
+scan-shift: $(BUILD)/final/odc.odb tb/odc_scan_tb.sv
+	@mkdir -p $(BUILD)/scan_shift
+	@$(call simulation_list,$(BUILD)/scan_shift/files.f,$(BUILD)/final/odc.v tb/odc_scan_tb.sv)
+	@$(call logged,scan_shift,$(call simulate_four_state,$(BUILD)/scan_shift/files.f,odc_scan_tb) \
+	  $$(awk '$$1 ~ /^[0-9]+$$/ {printf "+chain%s=%s ", $$1, $$2}' $(REPORTS)/scan_chains.rpt))
+	@tail -1 $(LOGS)/scan_shift.log
+
+# Idle-power ratio and gated-flop share, from the sustained workload and the
+# idle run on the final netlist
+idle-power: $(BUILD)/final/odc.odb scripts/idle_ratio.py
+	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_full
+	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_idle \
+	  -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+	python3 scripts/idle_ratio.py build/signoff/power_full/report.json \
+	  build/signoff/power_idle/report.json $(BUILD)/final/odc.v
+
+# The final netlist against the RTL, in functional mode
+equiv-final: $(BUILD)/final/odc.odb
+	@$(call logged,equiv_final,$(call prove_equal,$(BUILD)/final/odc.v,$(BUILD)/synth/stages,$(BUILD)/equiv_final,$(RTL_FILES)))
+	@grep -h "Verdict" $(BUILD)/equiv_final/equiv.log
+
+# Every check from a clean build: the sign-off command and the project's own
+signoff: layout
+	$(MAKE) fourstate scan-shift idle-power
+	$(SIGNOFF) run signoff/odc.toml
 
 # ============================================================================
 # Continuous integration

@@ -10,6 +10,12 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner       slow_1p08V_125C
 set thread_count 8
 
+# Hold is timed at the fast corner too, from the clock tree on. The memories
+# have no fast view at -40 C, so the one at -55 C stands in.
+set fast_corner      fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+set rc_rules         $platform_dir/IHP_rcx_patterns.rules
+
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib     $platform_dir/lib/sg13g2_stdcell_$corner.lib
@@ -86,3 +92,38 @@ set sync_first_stage {*meta_q*}
 # ============================================================================
 set place_density    0.60
 set place_seed       1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The cells' fanout limit of 8 binds the tree as well
+set cts_cluster_size    8
+set cts_buffer_distance 160.0
+set cts_max_skew        0.15
+
+# Routed and extracted, the memories' address inputs kept only a quarter of
+# the hold margin repaired at global route, so the margin stays at 0.1 ns
+set setup_margin        0.0
+set hold_margin         0.10
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Capacity held back from global routing on each layer, most on the crowded
+# Metal2
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
+# Antenna ratios repaired to 10 percent below the limits
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 10
+
+# ============================================================================
+# Finish
+# ============================================================================
+# Plain fill only, since decap cells break the Metal1 spacing rule
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,71 @@
+# ============================================================================
+# cts.tcl : clock tree and timing repair of odc
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $thread_count
+
+read_corner_views
+read_db $::env(STAGE_IN)/odc.odb
+read_scenes
+
+set ::env(MIN_ROUTING_LAYER) $signal_layer_min
+set ::env(MAX_ROUTING_LAYER) $signal_layer_max
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Without a skew limit the tree builder spends skew on data paths, while the
+# registers on port paths must stay close to the mean clock arrival
+clock_tree_synthesis \
+  -sink_clustering_size     $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance \
+  -max_skew                 $cts_max_skew
+detailed_placement
+
+# ============================================================================
+# Constraints behind the tree
+# ============================================================================
+set ::clock_tree_built 1
+read_mode_constraints
+
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+report_scene_slack $::env(REPORT_DIR)/cts_tree_slack.rpt
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ============================================================================
+# Checks
+# ============================================================================
+global_connect
+check_supplies
+check_macros
+
+estimate_parasitics -placement
+check_constrained
+
+# ============================================================================
+# Reports and output
+# ============================================================================
+report_scene_slack $::env(REPORT_DIR)/cts_slack.rpt
+report_clock_skew -digits 3 > $::env(REPORT_DIR)/cts_skew.rpt
+report_clock_latency -digits 3 >> $::env(REPORT_DIR)/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORT_DIR)/cts_electrical.rpt
+report_cell_counts $::env(REPORT_DIR)/cts_cells.rpt
+report_design_area
+
+save_stage $::env(STAGE_DIR)
