@@ -171,9 +171,9 @@ Addr  Register     Field          Bits    Access Reset  Notes
 0x001 CTRL         gain_en        [2]     RW     0      gain decisions change the word
 0x001 CTRL         hold           [3]     RW     0      defers the swap of a completed integration
 0x002 STATUS       iso_valid      [0]     RO     0      an isolation estimate exists
-0x002 STATUS       zero_energy    [1]     RO     0      last estimate had zero energy
+0x002 STATUS       zero_energy    [1]     RO     0      last estimate had zero energy at a nonzero level
 0x002 STATUS       no_level       [2]     RO     0      last estimate had probe level 0
-0x002 STATUS       settling       [3]     RO     1      seeding or settling frames pending
+0x002 STATUS       settling       [3]     RO     1      a seed is pending or settling frames remain
 0x002 STATUS       hold_wait      [4]     RO     0      a completed integration waits on ``hold``
 0x002 STATUS       integrations   [31:16] RO     0      completed integrations, wrapping
 0x003 CORR_CFG     n_log2         [3:0]   RW     4      ``N = 2^n``, values above 8 are written as 8
@@ -208,9 +208,17 @@ The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
 word register, so it follows every gain step at once. The ``AVG_HIGH`` address
 of every bin returns one shared latch, which holds the high half of the last
-``AVG_LOW`` read. A ``settling`` bit of 1 means that the next updated frame
-seeds the averages or that settling frames remain, so it reads 1 from reset
-until ``growth_en`` has been set and the settling frames have passed.
+``AVG_LOW`` read.
+
+The ``settling`` bit is 1 while a seed is pending or the settle count is not
+zero. A seed is pending from core reset, and from each write that sets
+``growth_en`` while it was 0, until the decision of the frame that seeds the
+averages. That decision loads the settle count with ``settle_frames``, and the
+decision of each later frame that updates the averages decrements a count that
+is not zero. The bit changes with the ``frame_done`` of these decisions
+(section 5), so it falls with the last frame that makes no rise decision, and
+while ``growth_en`` is 0 it holds its value. A write that sets ``growth_en``
+sets the bit at once.
 
 Before the first completed integration the totals read the memory contents,
 which are not defined. The averages read undefined contents until the first
@@ -233,7 +241,8 @@ Setting                        Takes effect
 0x006 to 0x009                 for every frame whose ``frame_done`` comes two or more ``core_clk`` cycles after the write
 ``GAIN``                       at once, see section 6.4
 ``CTRL.probe_en`` set          from the next in-slot sample for injection, and an integration starts at the next window boundary
-``CTRL.probe_en`` cleared      from the next in-slot sample, and the running integration is abandoned as on a gain change
+``CTRL.probe_en`` cleared      from the next in-slot sample, which the running integration does not add because it is
+                               abandoned there, and a completed integration that waits on ``hold`` is kept
 ``CTRL.growth_en`` set         the next frame whose bin update starts after the write seeds the averages, and settling follows
 ``CTRL.growth_en`` cleared     from the next such frame, with no update and ``rise_any`` at 0
 ``CTRL.gain_en``               for every frame whose ``frame_done`` comes after the write
@@ -284,10 +293,14 @@ when an update falls between the two reads.
 
 A write to ``GAIN`` loads the gain word register at once, counts as a gain
 change (restarting the integration and the release count), and wins over a
-decision in the same cycle. The next decision starts from the written value,
-and the port shows its result at that decision's ``gain_load``, which is the
-written value while ``gain_en`` is 0. When the write and a decision fall in the
-same cycle, that decision's ``gain_load`` shows the written value.
+decision in the same cycle. The restart discards the window that holds the
+first in-slot sample whose valid is sampled on the ``core_clk`` edge at which
+the write takes effect (section 3) or later, even when that sample would start
+the window, and the next integration starts at the boundary that ends it. The
+next decision starts from the written value, and the port shows its result at
+that decision's ``gain_load``, which is the written value while ``gain_en`` is
+0. When the write and a decision fall in the same cycle, that decision's
+``gain_load`` shows the written value.
 
 7 Resets
 ========

@@ -136,7 +136,7 @@ level latched by the correlator at the start of the present integration (0
 after reset, before the first integration). The output is
 ``tx_out_i = sat14(tx_i +/- L)``, and Q likewise. With ``probe_en`` at 0 nothing
 is added and the LFSRs hold. The two signs go to the correlator with a strobe in
-the cycle the output register loads.
+the cycle the output register loads, and both are 0 while ``probe_en`` is 0.
 
 3.2 Lag correlator
 ------------------
@@ -175,28 +175,29 @@ integration is running, that is after reset or enable, at the boundary that
 ends the last window of a completed integration, or after a restart. ``n``,
 ``w``, the probe level and the gain word are latched at the start. Clearing
 ``probe_en`` abandons the running integration, because its residual no longer
-carries the probe. When the last window of sweep ``N - 1`` has drained and
-``CTRL.hold`` is 0, the halves swap, and the finished half goes to the
-estimator and becomes the half that register reads see. While ``hold`` is 1 a
-completed integration waits without a swap, and no new integration starts. The
-swap follows when ``hold`` clears, and the next integration starts at the next
-window boundary.
+carries the probe. The first in-slot sample that finds ``probe_en`` at 0 is not
+added, and a completed integration that waits on ``hold`` is kept. When the
+last window of sweep ``N - 1`` has drained and ``CTRL.hold`` is 0, the halves
+swap, and the finished half goes to the estimator and becomes the half that
+register reads see. While ``hold`` is 1 a completed integration waits without a
+swap, and no new integration starts. The swap follows when ``hold`` clears, and
+the next integration starts at the next window boundary.
 
 A window that the end of a slot cuts short is discarded, and the integration
 continues in the next slot with that window at ``m = 128``. Every lag of an
 integration therefore sums the same number of samples.
 
-A change of the gain word abandons the running integration. The gain
-controller pulses ``gain_changed`` for one cycle, and a pulse in cycle ``t``
-reaches the first in-slot sample whose valid cycle at the pin is ``t - 1`` or
-later. The window holding that sample is discarded, nothing more is drained
-into that half, and a new integration starts at the next window boundary after
-it. A change decided for the frame that ends at slot sample ``e`` therefore
-reaches slot sample ``e + 41`` (section 5.1), and when ``e + 41`` lies beyond
-the end of the slot, the new integration starts at ``m = 128`` of the next
-slot. A change after the last sample of an integration's last window does not
-stop that integration. It swaps and is estimated, but it gives no
-``iso_fresh``.
+A change of the gain word abandons the running integration. The gain controller
+pulses ``gain_changed`` for one cycle, and a pulse in cycle ``t`` reaches the
+first in-slot sample whose valid cycle at the pin is ``t - 1`` or later. The
+window holding that sample is discarded, even when the sample would start it,
+nothing more is drained into that half, and a new integration starts at the
+next window boundary after it. A change decided for the frame that ends at slot
+sample ``e`` therefore reaches slot sample ``e + 41`` (section 5.1), and when
+``e + 41`` lies beyond the end of the slot, the new integration starts at
+``m = 128`` of the next slot. A change after the last sample of an
+integration's last window does not stop that integration. It swaps and is
+estimated, but it gives no ``iso_fresh``.
 
 3.3 Isolation estimator
 -----------------------
@@ -227,13 +228,14 @@ The factor ``1541/1024`` converts these units of energy into 1/16 dB, close to
 With a nonzero level, zero energy gives the isolation 65535, sets
 ``zero_energy`` and ``iso_valid``, and gives an echo level of 0. A latched
 level of 0 gives no new isolation. It leaves the isolation and ``iso_valid`` as
-they were, sets ``no_level`` and still updates the echo level. Otherwise both
-flags are 0 and ``iso_valid`` is set, and once set it stays set until a core
-reset. The new results, the count of completed integrations (16 bits,
-wrapping) and a one-cycle ``iso_fresh`` pulse appear in the same cycle, 143 to
-218 cycles after the swap at 16 lanes. ``iso_fresh`` comes only when no gain
-change has happened between the start of the integration and the pulse, and it
-also comes for the zero-energy and zero-level cases.
+they were, sets ``no_level``, clears ``zero_energy`` even when the energy is
+zero, and still updates the echo level. Otherwise both flags are 0 and
+``iso_valid`` is set, and once set it stays set until a core reset. The new
+results, the count of completed integrations (16 bits, wrapping) and a
+one-cycle ``iso_fresh`` pulse appear in the same cycle, 143 to 218 cycles after
+the swap at 16 lanes. ``iso_fresh`` comes only when no gain change has happened
+between the start of the integration and the pulse, and it also comes for the
+zero-energy and zero-level cases.
 
 The isolation reads low when ``N*W`` is small. Each lag's total also collects
 the echo against the probe at the other 127 lags, a pseudo-noise term with

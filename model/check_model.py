@@ -262,6 +262,17 @@ for index in range(256):
 model.idle(ESTIMATE_SAMPLES)
 expect("zero level", model.read(0x00B) == 1 << 18 and model.read(0x00D) != 0, hex(model.read(0x00B)))
 
+# zero level takes precedence over zero energy
+result = estimate_isolation([0] * 128, [0] * 128, 4, 4, 0, 1000)
+expect("zero level and energy", (result["isolation"], result["zero_energy"], result["no_level"],
+                                  result["echo_db16"]) == (None, False, True, 0), str(result))
+model = configure(16, 0, 4, 0, 1)
+for index in range(256):
+    model.step(0, 0, 0, 0, True)
+model.idle(ESTIMATE_SAMPLES)
+expect("zero level flags", model.read(0x00B) == 1 << 18 and model.read(0x002) & 0x7 == 0x4,
+       hex(model.read(0x002)))
+
 
 # ----------------------------------------------------------------------------
 # Gain clamps and release
@@ -384,8 +395,34 @@ model.write(0x001, 1)
 for index in range(190):
     model.step(5, -5, 0, 0, True)
 expect("probe off", model.tx_out[200:210] == [(5, -5)] * 10, str(model.tx_out[200:210]))
+expect("probe off signs", model.probe_a[200:210] == [1] * 10 and model.probe_b[200:210] == [1] * 10,
+       "unit probe +1 while off")
 expect("probe restart", [estimate["start_sample"] for estimate in model.estimates] == [224],
        str(model.estimates))
+
+
+# clearing probe_en keeps an integration that waits on hold
+model = configure(16, 0, 4, 100, 1 | 8)
+for index in range(260):
+    model.step(5, -5, 0, 0, True)
+model.write(0x001, 8)
+model.write(0x001, 0)
+model.idle(ESTIMATE_SAMPLES)
+expect("probe off under hold", [estimate["start_sample"] for estimate in model.estimates] == [128],
+       str(model.estimates))
+
+# A gain write before sample 208 discards the window starting there, and one
+# before sample 207 discards the window that ends there.
+for boundary, start in ((208, 224), (207, 208)):
+    model = configure(16, 0, 4, 100, 1)
+    for index in range(boundary):
+        model.step(5, -5, 0, 0, True)
+    model.write(0x00A, 0)
+    for index in range(400 - boundary):
+        model.step(5, -5, 0, 0, True)
+    model.idle(ESTIMATE_SAMPLES)
+    expect("gain write restart", [estimate["start_sample"] for estimate in model.estimates] == [start],
+           f"write before {boundary}: {model.estimates}")
 
 
 # ----------------------------------------------------------------------------
@@ -424,6 +461,23 @@ model.idle(50)
 low, high = model.read(0x200), model.read(0x201)
 expect("reseed", (high << 32 | low) == 16 << 37 | 16384 and model.read(0x002) >> 3 & 1 == 1,
        f"{high:x} {low:x}")
+
+# Settling falls at the decision of frame 2, the last without a rise test,
+# holds while growth_en is 0 and rises with growth_en.
+model = Odc()
+model.write(0x004, 2 << 16 | 0x30 << 8 | 8 << 4 | 2)
+model.write(0x001, 2)
+settling = []
+for index in range(4 * 64):
+    settling.append(model.read(0x002) >> 3 & 1)
+    model.step(138, 13, 0, 0, True)
+model.write(0x001, 0)
+disabled = model.read(0x002) >> 3 & 1
+model.write(0x001, 2)
+enabled = model.read(0x002) >> 3 & 1
+expect("settling fall", settling.index(0) == 2 * 64 + 63 + 41 + 1 and not any(settling[233:]),
+       str(settling.index(0)))
+expect("settling enable", (settling[0], disabled, enabled) == (1, 0, 1), f"{disabled} {enabled}")
 
 
 # ----------------------------------------------------------------------------

@@ -93,8 +93,8 @@ def estimate_isolation(totals_i, totals_q, n_log2, w_log2, level, gain_at_start)
     if energy >= 1 << 40:
         raise OverflowError("echo energy exceeds 40 bits")
 
-    # Zero energy reports an echo of 0. The two flags follow their own
-    # conditions, so zero level and zero energy can be reported together.
+    # Zero energy reports an echo of 0. A zero level sets no_level alone,
+    # even when the energy is zero as well.
     if energy == 0:
         echo_code = None
         echo_db16 = 0
@@ -116,7 +116,7 @@ def estimate_isolation(totals_i, totals_q, n_log2, w_log2, level, gain_at_start)
     return {
         "energy":      energy,
         "isolation":   isolation,
-        "zero_energy": energy == 0,
+        "zero_energy": energy == 0 and level != 0,
         "no_level":    level == 0,
         "echo_db16":   echo_db16,
     }

@@ -119,6 +119,7 @@ class Odc:
         # correlator
         self.running       = False
         self.waiting       = False
+        self.restart_block = False
         self.window_start  = FILL_SAMPLES
         self.window_index  = 0
         self.active        = None
@@ -162,7 +163,8 @@ class Odc:
         sample = self.slot_sample
 
         # integration start, on the grid of the present window length
-        if not self.running and not self.waiting and self.probe_en and sample >= FILL_SAMPLES:
+        if (not self.running and not self.waiting and not self.restart_block
+                and self.probe_en and sample >= FILL_SAMPLES):
             if (sample - FILL_SAMPLES) % (1 << self.w_log2) == 0:
                 self._start_integration(sample)
 
@@ -187,6 +189,7 @@ class Odc:
         # A restart due now also discards the window that holds this sample,
         # even one that started here or ends here.
         self._run_events(now + 1)
+        self.restart_block = False
 
         # window end
         if self.running and sample == self.window_start + (1 << self.active["w_log2"]) - 1:
@@ -409,6 +412,10 @@ class Odc:
         self.fresh_since_change  = False
         self.gain_changes       += 1
         self._abandon()
+
+        # A change between samples also discards the window of the next
+        # in-slot sample, even when that sample would start one.
+        self.restart_block = True
 
     # ------------------------------------------------------------------------
     # Register port

@@ -166,9 +166,11 @@ module odc_corr #(
   assign sample_in_grid = sample_strobe && filled;
 
   // A gain change in the cycle of a sample discards that sample's window.
+  // A sample that finds probe_en cleared is not added, and the running
+  // integration is abandoned there.
   assign start          = sample_in_grid && !running_q && boundary && probe_en
                           && !hold_wait_q && !restart_block_q && !gain_changed;
-  assign accumulate     = sample_in_grid && (running_q || start) && !gain_changed;
+  assign accumulate     = sample_in_grid && ((running_q && probe_en) || start) && !gain_changed;
   assign window_end     = accumulate && window_last;
   assign window_final   = window_end && window_q == WINDOW_BITS'(WINDOWS - 1) && sweep_last;
   assign swap           = complete_q && final_drained_q && !hold_wait_q;
@@ -185,8 +187,8 @@ module odc_corr #(
       sweep_q         <= '0;
     end else begin
 
-      // restart; a change in the cycle of a sample blocks only that sample
-      if (gain_changed) begin
+      // restart or probe off; a change in the cycle of a sample blocks only that sample
+      if (gain_changed || !probe_en) begin
         running_q <= 1'b0;
       end
       if (sample_strobe) begin

@@ -431,7 +431,22 @@ module odc_growth (
     end
   end
 
-  assign settling = seed_pending | frame_block | (settle_count != 8'd0);
+  // Status follows the frame decisions and changes with frame_done. A rise
+  // of growth_en sets it at once through the pending seed, and while
+  // growth_en is 0 it holds.
+  logic settling_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settling_q <= 1'b1;
+    end else if (growth_en && seed_pending) begin
+      settling_q <= 1'b1;
+    end else if (rise_valid && rise_last && frame_update) begin
+      settling_q <= settle_count != 8'd0;
+    end
+  end
+
+  assign settling = settling_q | (growth_en & seed_pending);
 
   // ==========================================================================
   // Register reads

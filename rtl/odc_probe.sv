@@ -93,7 +93,8 @@ module odc_probe (
   );
 
   // The signs go out for every sample, probed or not, so the correlator's
-  // delay line stays in step with the slot sample index
+  // delay line stays in step with the slot sample index. Both are 0 while
+  // the probe is off, rather than the held generator's next bits.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_out_i     <= '0;
@@ -103,8 +104,8 @@ module odc_probe (
     end else begin
       tx_out_i     <= out_i;
       tx_out_q     <= out_q;
-      probe_sign_i <= sign_i;
-      probe_sign_q <= sign_q;
+      probe_sign_i <= sign_i & probe_en;
+      probe_sign_q <= sign_q & probe_en;
     end
   end
 
