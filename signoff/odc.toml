@@ -149,6 +149,14 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from the cfg_clk flops to the core_clk flops"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -166,3 +174,14 @@ scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through a synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Register comparison with the RTL
+# ----------------------------------------------------------------------------
+# The four copies of each are clones on purpose (fan-out to the lane groups),
+# and the RTL reader flattens their two-dimensional names, so the comparison
+# cannot pair each copy with its group. What they feed rests on the random
+# runs; the equivalence tool proves the whole final netlist equal to the RTL.
+[[retimed]]
+registers = ["u_corr.res_sum_copy_q", "u_corr.res_diff_copy_q", "u_corr.window_first_copy_q", "u_corr.window_select_copy_q"]
+reason    = "per-group clone registers for fan-out, not paired one to one by name after flattening"
