@@ -41,7 +41,7 @@ Name             Dir Width Clock        Edge  Budget     Description
 ``reg_addr``     in  10    ``cfg_clk``  north in 20 ns   word address
 ``reg_wdata``    in  32    ``cfg_clk``  north in 20 ns   write data
 ``reg_ack``      out 1     ``cfg_clk``  north out 20 ns  acknowledge level
-``reg_rdata``    out 32    ``cfg_clk``  north out 20 ns  read data, valid while ``reg_ack`` is high after a read
+``reg_rdata``    out 32    ``cfg_clk``  north out 20 ns  data of the last read, held between reads (section 3)
 ``scan_en``      in  1                  north static     scan shift enable, 0 in ``func``
 ``test_mode``    in  1                  north static     bypasses the reset synchronizers, 0 in ``func``
 ``scan_in``      in  8     ``core_clk`` north in 10 ns   scan chain inputs, with a budget of 2.9 ns in ``func``
@@ -108,8 +108,13 @@ The port uses a four-phase handshake. The master raises ``reg_req`` with
 until it drops ``reg_req``. The block performs the access and raises
 ``reg_ack``, with ``reg_rdata`` valid for a read. The master then drops
 ``reg_req``, and the block drops ``reg_ack``. The master raises the next
-request only after ``reg_ack`` has fallen. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read, and carries no meaning otherwise.
+request only after ``reg_ack`` has fallen. ``reg_rdata`` is loaded with the
+data of a read one ``cfg_clk`` cycle before ``reg_ack`` rises for it, and holds
+that data through writes and idle time until the same point of the next read.
+A core reset leaves it unchanged, and ``cfg_rst_n`` clears it to 0. A read
+that is withdrawn, or cut by a core reset, in the cycle between that load and
+the rise of ``reg_ack`` can leave its data on ``reg_rdata`` without
+``reg_ack`` rising for it.
 
 Inside, the request level crosses to ``core_clk`` through a two-stage
 synchronizer, the core performs the access and raises its acknowledge with the

@@ -481,6 +481,35 @@ module odc_tb;
     if (started && !cfg_rst_n && {reg_ack, reg_rdata} != '0) fail("reg_ack or reg_rdata not 0 in cfg reset");
   end
 
+  // read data hold
+  logic [31:0] rdata_last    = '0;
+  bit          ack_last      = 1'b0;
+  bit          rdata_loaded  = 1'b0;
+  real         rdata_load_ns = 0.0;
+
+  // Sampled between edges. reg_rdata takes a read's data on the edge before
+  // reg_ack rises, so a change must be followed by that rise one edge later,
+  // unless a core reset cuts the read in between.
+  always @(negedge cfg_clk) begin
+    if (!started || !cfg_rst_n) begin
+      rdata_loaded = 1'b0;
+    end else begin
+      if (rdata_loaded && !(reg_ack && !ack_last) && core_reset_ns < rdata_load_ns)
+        fail($sformatf("reg_rdata took 0x%08h with no reg_ack rise on the next edge", rdata_last));
+      rdata_loaded = 1'b0;
+      if (reg_rdata != rdata_last) begin
+        if (reg_ack)
+          fail($sformatf("reg_rdata changed to 0x%08h while reg_ack is high", reg_rdata));
+        else if (!reg_req || reg_we)
+          fail($sformatf("reg_rdata changed to 0x%08h outside a read", reg_rdata));
+        rdata_loaded  = 1'b1;
+        rdata_load_ns = $realtime;
+      end
+    end
+    rdata_last = reg_rdata;
+    ack_last   = reg_ack;
+  end
+
   // ==========================================================================
   // Resets
   // ==========================================================================

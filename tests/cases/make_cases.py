@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from odc_model import DECISION_SAMPLES, ESTIMATE_SAMPLES, Odc  # noqa: E402
+from odc_model import DECISION_SAMPLES, ESTIMATE_SAMPLES, EVENT_ESTIMATE, Odc  # noqa: E402
 
 
 # ----------------------------------------------------------------------------
@@ -247,6 +247,7 @@ class Case:
         self.frame_ends  = {}
         self.controls    = [(0, 0)]
         self.last_gain   = 0
+        self.probe_blind = False
 
     def gain_enabled_at(self, time):
         control = 0
@@ -388,6 +389,8 @@ class Case:
             if not in_slot:
                 self.slot_open = False
             sample = self.stream.sample(in_slot, self.slot_sample, self.history)
+            if self.probe_blind and in_slot and model.probe_en and not self.probe_silent():
+                raise CaseError(f"{self.name}: probe sequence not known after an enable change in a slot")
             if not self.in_reset:
                 model.step(*sample, 1 if in_slot else 0)
                 if in_slot and self.slot_sample % FRAME == FRAME - 1:
@@ -440,12 +443,38 @@ class Case:
         if kinds:
             self.checks.append((self.model.time, kinds, what, own))
 
-    def write(self, address, data, comment="", checks=None):
+    def probe_silent(self):
+        stream = self.stream
+        model  = self.model
+        return (model.probe_level_active == 0 and model.probe_level == 0 and stream.res_noise_bits == 0
+                and stream.echo_gain_i == 0 and stream.echo_gain_q == 0)
+
+    def probe_change_in_slot(self, what):
+        # The change lands one to three samples after the write, so the
+        # probe's sequence is known no longer and the injection may start or
+        # stop on either side. Both only stay hidden at level 0 with a silent
+        # residual, and the running integration must not end in that span.
+        if not self.probe_silent():
+            raise CaseError(f"{self.name}: {what} changes the probe enable in a slot with a probe or residual")
+        model = self.model
+        if model.running:
+            width = 1 << model.active["w_log2"]
+            count = (1 << model.active["n_log2"]) * model.windows_per_sweep
+            last  = model.window_start + (count - model.window_index) * width - 1
+            if self.slot_sample - 1 <= last <= self.slot_sample + 3:
+                raise CaseError(f"{self.name}: {what} meets the integration ending at slot sample {last}")
+        self.probe_blind = True
+
+    # The model takes a write from the sample after the one in whose period
+    # it is made, and with lands=2 from the sample after that, which is where
+    # a write made in the sample stream takes effect in the design (see
+    # gain_at_boundary).
+    def write(self, address, data, comment="", checks=None, lands=1):
         what = f"write 0x{address:03x}"
         own  = None
         if address == CTRL:
             if self.mode_slot and (data ^ self.model.read(CTRL)) & PROBE_EN:
-                raise CaseError(f"{self.name}: probe enable changes inside a slot")
+                self.probe_change_in_slot(what)
 
             # the estimate that a released hold starts is the write's own
             if self.model.read(CTRL) & HOLD and not data & HOLD:
@@ -460,7 +489,7 @@ class Case:
             if address == CTRL:
                 self.controls.append((self.model.time, data))
 
-        self.pending.append((self.periods + 1, apply))
+        self.pending.append((self.periods + lands, apply))
 
     def read(self, address, mask=MASK32, comment=""):
         what = f"read 0x{address:03x}"
@@ -475,6 +504,7 @@ class Case:
             record[0] |= value & MASK32
 
         self.pending.append((self.periods + 1, apply))
+        return record
 
     def sync(self):
         if self.mode_valid:
@@ -775,8 +805,64 @@ def case_slot_edge():
     case.slot(2 * FRAME)
     end_slot(case)
     read_quiet(case, FRAMES, STATUS, ISOLATION, ECHO)
+
+    # GAIN writes that land just before and just after a window boundary,
+    # inside an integration and at the end of the one it restarts
+    case.tone(3, 2000)
+    case.noise(8, 5)
+    for value, ahead in ((0x0440, 2), (0x0480, 1)):
+        case.slot(FILL + FRAME)
+        gain_at_boundary(case, value, ahead, False)
+        gain_at_boundary(case, value + 0x10, ahead, True)
+        slot_until_estimate(case, 1)
+        case.run(4)
+        read_quiet(case, ECHO, STATUS)
+        slot_until_estimate(case, 1)
+        end_slot(case)
+        read_quiet(case, TOTAL_I + 9, TOTAL_Q + 9, TOTAL_I + 24, ISOLATION, ECHO, STATUS)
     case.finish()
     return case
+
+
+def frame_quiet(sample):
+    return not FRAME_FIRST - REACH <= (sample + 1) % FRAME <= FRAME_LAST
+
+
+# A write made at the start of the period of slot sample s always lands
+# between the valids of samples s + 1 and s + 2, because the handshake
+# takes 15 to 21 core cycles from there. Made ahead samples before boundary
+# b, it lands just before b (ahead 2) or just after it (ahead 1), and either
+# way the window that starts at b is discarded and the next integration
+# starts at b + W. A write that takes effect on the very edge that samples
+# b's valid cannot be placed, for the same reason. Inside an integration the
+# boundary is taken where the restarted one ends clear of frame decisions.
+# At the end of an integration it lands in the final drain, which must
+# complete, so only frames are kept clear.
+def gain_at_boundary(case, value, ahead, final):
+    model = case.model
+
+    def ready():
+        if not model.running or not case.quiet(grid=False):
+            return False
+        width = 1 << model.active["w_log2"]
+        count = (1 << model.active["n_log2"]) * model.windows_per_sweep
+        last  = model.window_start + (count - model.window_index) * width - 1
+        if final:
+            return case.slot_sample + ahead == last + 1
+        published = model.estimates[-1]["sample"] if model.estimates else -1
+        return ((case.slot_sample + ahead - model.window_start) % width == 0
+                and case.slot_sample + ahead <= last
+                and frame_quiet(case.slot_sample + width * (count + 1))
+                and not any(event[1] == EVENT_ESTIMATE for event in model.events)
+                and published + 2 < model.time)
+
+    case.run_until(ready, limit=4 * SLOT)
+    running  = model.active
+    boundary = model.time + ahead + (1 << model.w_log2)
+    case.write(GAIN, value, checks=("frame",) if final else ("frame", "estimate"), lands=2)
+    case.run_until(lambda: model.running and model.active is not running)
+    if model.active["start_sample"] != boundary or ("end_sample" in running) != final:
+        raise CaseError(f"{case.name}: GAIN write before {boundary} restarts at {model.active['start_sample']}")
 
 
 # ----------------------------------------------------------------------------
@@ -895,6 +981,24 @@ def case_reset_core():
 # Settling: a steady spectrum never steps the gain down, after reset or enable
 # ----------------------------------------------------------------------------
 
+def read_settling(case, expected):
+    case.to_quiet()
+    record = case.read(STATUS)
+    case.settle()
+    if (record[0] >> 3) & 1 != expected:
+        raise CaseError(f"{case.name}: settling reads {1 - expected} where {expected} is meant")
+
+
+# The count falls to 0 with the decision of the last settling frame, so
+# STATUS is read in the quiet stretch on each side of that decision.
+def settling_end(case):
+    growth = case.model.growth
+    case.run_until(lambda: not growth.seed_pending and growth.settle_remaining == 1)
+    read_settling(case, 1)
+    case.run_until(lambda: growth.settle_remaining == 0)
+    read_settling(case, 0)
+
+
 def case_settle():
     case = open_case("settle", 0x1F83D9AB)
     case.tone(17, 900)
@@ -905,22 +1009,36 @@ def case_settle():
     first = case.periods
     case.slot(FILL)
     read_quiet(case, STATUS, AVG + 2 * 17, AVG + 2 * 17 + 1, AVG + 2 * 40, AVG + 2 * 40 + 1)
-    case.slot(20 * FRAME)
+    settling_end(case)
+    case.slot(FILL + 20 * FRAME - case.slot_sample)
     read_quiet(case, STATUS, AVG + 2 * 17, AVG + 2 * 17 + 1)
 
     # different tone with growth off, then the detector enabled again
     case.to_quiet()
     case.write(CTRL, GAIN_EN)
-    case.run(3 * FRAME)
+    case.run(2 * FRAME)
+    read_settling(case, 0)
+    case.run(FRAME)
     case.tone(29, 1400)
     case.run(2 * FRAME)
     case.to_quiet()
     case.write(GROWTH_CFG, growth_cfg(2, 8, 0x30, 5))
     case.to_quiet()
     case.write(CTRL, GROWTH_EN | GAIN_EN)
+    read_settling(case, 1)
     case.run(FRAME)
     read_quiet(case, STATUS, AVG + 2 * 29, AVG + 2 * 29 + 1)
-    case.run(10 * FRAME)
+
+    # growth off in mid-settling holds the bit, and the next enable seeds again
+    case.run_until(lambda: case.model.growth.settle_remaining == 3)
+    case.to_quiet()
+    case.write(CTRL, GAIN_EN)
+    case.run(2 * FRAME)
+    read_settling(case, 1)
+    case.to_quiet()
+    case.write(CTRL, GROWTH_EN | GAIN_EN)
+    settling_end(case)
+    case.run(4 * FRAME)
     read_quiet(case, STATUS, FRAMES)
     end_slot(case)
     case.intent(FLAG_NO_DOWN, first, case.periods)
@@ -978,8 +1096,53 @@ def case_margin():
                 case.idle(40)
         end_slot(case)
         read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+    probe_enable_cleared(case)
     case.finish()
     return case
+
+
+# Clearing CTRL.probe_en abandons the running integration, and the next one
+# starts afresh. A STATUS read after the point where the abandoned
+# integration would have been estimated shows that none was.
+def probe_enable_cleared(case):
+    # between slots, with the probe and an echo on
+    case.tone(11, 700)
+    case.noise(8, 4)
+    case.echo(52, 12, 0.9)
+    case.configure((CTRL,     0),
+                   (CORR_CFG, corr_cfg(1, 5, 200)),
+                   (GAIN,     0x0500),
+                   (CTRL,     PROBE_EN))
+    case.slot(FILL + 300)
+    end_slot(case)
+    case.configure((CTRL, 0),
+                   (CTRL, PROBE_EN))
+    case.slot(FILL + 300)
+    read_quiet(case, STATUS)
+    slot_until_estimate(case, 1)
+    case.run(4)
+    read_quiet(case, ISOLATION, ECHO, STATUS)
+    end_slot(case)
+
+    # Inside a slot at level 0 with a silent residual, where neither the
+    # injection nor the totals depend on the sample at which the change
+    # lands. The estimate then sets no_level alone.
+    case.echo(52, None)
+    case.noise(8, 0)
+    case.configure((CTRL,     0),
+                   (CORR_CFG, corr_cfg(2, 5, 0)),
+                   (CTRL,     PROBE_EN))
+    case.slot(FILL + 400)
+    case.to_quiet()
+    case.write(CTRL, 0)
+    case.run(900)
+    read_quiet(case, STATUS)
+    case.to_quiet()
+    case.write(CTRL, PROBE_EN)
+    slot_until_estimate(case, 1)
+    case.run(4)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+    end_slot(case)
 
 
 # ----------------------------------------------------------------------------
