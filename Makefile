@@ -187,7 +187,7 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 # ============================================================================
 # Checks of the final layout that the sign-off command leaves out
 # ============================================================================
-.PHONY: scan-shift idle-power equiv-final signoff
+.PHONY: scan-shift idle-power equiv-final ir-sources signoff
 
 # Shift through every chain of the final netlist, each at its stitched length
 scan-shift: $(BUILD)/final/odc.odb tb/odc_scan_tb.sv
@@ -211,9 +211,13 @@ equiv-final: $(BUILD)/final/odc.odb
 	@$(call logged,equiv_final,$(call prove_equal,$(BUILD)/final/odc.v,$(BUILD)/synth/stages,$(BUILD)/equiv_final,$(RTL_FILES)))
 	@grep -h "Verdict" $(BUILD)/equiv_final/equiv.log
 
+# Supply feed points of the static drop run, from the final pins
+ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
+	python3 scripts/ir_sources.py $(BUILD)/final/odc.def signoff/odc_sources.toml
+
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout
-	$(MAKE) fourstate scan-shift idle-power
+	$(MAKE) ir-sources fourstate scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # odc.toml : sign-off configuration of the odc block
 # ============================================================================
 
-include = "signoff/odc.limits.toml"
+include = ["signoff/odc.limits.toml", "signoff/odc_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -27,6 +27,13 @@ sdc  = ["constraints/odc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/odc_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Static drop
+# ----------------------------------------------------------------------------
+# odc_sources.toml feeds the grid where the chip's TopMetal2 straps cross the
+# block's TopMetal1 pins. The block's own budget is 1% of the 3% per rail,
+# which the run record compares.
 
 # ----------------------------------------------------------------------------
 # Power: the sustained workload's steady state
