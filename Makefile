@@ -114,10 +114,66 @@ $(BUILD)/final/odc.png: $(BUILD)/final/odc.odb flow/picture.tcl
 	@$(call logged,final_picture,STAGE_IN=$(BUILD)/final IMAGE=$@ $(call draw,flow/picture.tcl))
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+MODEL_SDC    := $(BUILD)/timing_model/odc_func.sdc
+
+# Layout, netlist and functional constraints as routed
+$(VIEWS)/odc.gds: $(BUILD)/final/odc.gds
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+
+$(VIEWS)/odc.v $(VIEWS)/odc.sdc: $(VIEWS)/odc.%: $(BUILD)/final/odc.odb
+	@mkdir -p $(VIEWS)
+	@cp $(BUILD)/final/odc.$* $@
+
+# Parasitics of each corner: the final extraction with all capacitance scaled
+# through the SPEF's unit, since the rules hold a nominal model alone. The
+# scales are the sign-off extraction's maximum and minimum RC.
+CAP_SCALE_slow_1p08V_125C := 1.12
+CAP_SCALE_fast_1p32V_m40C := 0.88
+CAP_SCALE_typ_1p20V_25C   := 1
+
+$(VIEWS)/odc_%.spef: $(BUILD)/final/odc.odb
+	@mkdir -p $(VIEWS)
+	@sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $(BUILD)/final/odc.spef > $@
+	@grep -q '^\*C_UNIT $(CAP_SCALE_$*) PF$$' $@ || { rm $@; echo "no capacitance scale for $*"; exit 1; }
+
+# The written constraints name the slow library's port driver, whose delay
+# would enter every arc of every corner's model, so the models are written
+# from a copy without drivers
+$(MODEL_SDC): $(BUILD)/final/odc.odb
+	@mkdir -p $(dir $@)
+	@grep -v '^set_driving_cell' $(BUILD)/final/odc.sdc > $@
+
+$(KEYS)/abstract.key: $(BUILD)/final/odc.odb flow/views.tcl $(FLOW) tools/tools.mk
+$(eval $(call key_rule,abstract,$(LAYOUT_VERSION)))
+
+$(VIEWS)/odc.lef: $(KEYS)/abstract.key
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	@$(call logged,abstract,VIEW=abstract STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) $(call lay_out,flow/views.tcl))
+
+# $(call timing_view,CORNER)
+define timing_view
+$(KEYS)/model_$(1).key: $(BUILD)/final/odc.odb $(VIEWS)/odc_$(1).spef $(MODEL_SDC) flow/views.tcl $(FLOW) tools/tools.mk
+$(eval $(call key_rule,model_$(1),$(LAYOUT_VERSION)))
+
+$(VIEWS)/odc_$(1).lib: $(KEYS)/model_$(1).key
+	@rm -f $$@
+	@$$(call logged,model_$(1),VIEW=$(1) STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(MODEL_SDC) \
+	  $(call lay_out,flow/views.tcl))
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# ============================================================================
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture layout
+.PHONY: cts grt drt final gds final-timing final-picture layout views
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -137,6 +193,11 @@ final-picture: $(BUILD)/final/odc.png
 
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
+
+# GDS, abstract, netlist, constraints, and timing models and parasitics of
+# each corner
+views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/odc_$(corner).lib $(VIEWS)/odc_$(corner).spef)
 
 # Floorplan and placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/odc.odb scripts/check_floorplan.tcl
