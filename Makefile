@@ -277,7 +277,7 @@ ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
 	python3 scripts/ir_sources.py $(BUILD)/final/odc.def signoff/odc_sources.toml
 
 # Every check from a clean build: the sign-off command and the project's own
-signoff: layout
+signoff: layout views
 	$(MAKE) ir-sources fourstate scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 

@@ -99,22 +99,31 @@ functional operation both must be held at 0.
 6 Hand-off views
 ================
 
-The Makefile builds every view from the repository, and none of them is
-committed. Table 2 lists them. Timing figures through the SRAMs rest on the
-PDK's SRAM models, and the fast corner uses the SRAMs' -55 C model in place of
--40 C.
+``make views`` builds every view from the repository into ``build/odc/views``,
+and none of them is committed. Table 2 lists them. Timing figures through the
+SRAMs rest on the PDK's SRAM models, and the fast corner uses the SRAMs' -55 C
+model in place of -40 C.
 
-============= ====================================================================================
-View          Content
-============= ====================================================================================
-GDS           the routed block merged with the SRAM layouts, cell ``odc``
-LEF           outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
-Liberty, slow timing model at ``slow_1p08V_125C``, for setup
-Liberty, fast timing model at ``fast_1p32V_m40C``, for hold, with the SRAMs at their -55 C model
-netlist       the routed Verilog netlist with the scan chains stitched and the five SRAM instances
-SPEF          parasitics extracted from the routed block
-SDC           clocks, port budgets and timing exceptions of the modes ``func`` and ``shift``
-============= ====================================================================================
+=============== ==================================================================================
+View            Content
+=============== ==================================================================================
+GDS             the routed block merged with the SRAM layouts, cell ``odc``
+LEF             outline, signal pins on Metal2 and Metal3, VDD and VSS pins on TopMetal1, obstructions on Metal1 to Metal5
+Liberty, slow   timing model at ``slow_1p08V_125C``, for setup
+Liberty, typ    timing model at ``typ_1p20V_25C``
+Liberty, fast   timing model at ``fast_1p32V_m40C``, for hold, with the SRAMs at their -55 C model
+netlist         the routed Verilog netlist with the scan chains stitched and the five SRAM instances
+SPEF            parasitics of the routed block for each corner, capacitance scaled by 1.12 (slow) and 0.88 (fast)
+SDC             clocks, port budgets and timing exceptions of the mode ``func``
+=============== ==================================================================================
+
+Each timing model is written in a session of its own, from constraints
+without a driving cell, so the fast model carries the fast clock-to-output
+(1.29 ns against 3.18 ns at the slow corner for ``gain_word[0]``). The models
+hold the block's clock latency, so the chip must time them with propagated
+clocks. The 5% derates are built into the setup and hold arcs but not into the
+clock-to-output arcs, so a derate on cell delays at the chip counts once. The
+models cover the functional mode only.
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.
