@@ -93,9 +93,9 @@ one of them passes on the RTL.
      - One coarse gate for each unit next to the root, 22 flops outside
        every gate, and the ratio budgeted in clock events.
      - The activity of ``test=idle`` and ``test=workload`` on the final
-       netlist, with the power ratio and gated-flop fraction from the
-       project's own ratio script.
-     - planned, not yet run
+       netlist (``make idle-power``): idle standard-cell power 4.62% of
+       full load, 99.56% of flops behind a clock gate (run r04).
+     - covered
    * - R7
      - Margin subtract, threshold compare, OR, 16-bit subtract and clamp
        compare in series came to about 10.3 ns at the slow corner against
@@ -103,9 +103,11 @@ one of them passes on the RTL.
      - medium
      - The decision and ``isolation - margin_min`` are registered, the
        clamp limits precomputed, and the loop ends in a 3:1 select.
-     - Placed timing at the slow corner, recorded in runs/, where the
-       loop's worst path has +1.798 ns of slack with ideal clocks.
-     - partly, routed timing not yet run
+     - Placed timing at the slow corner, where the loop's worst path has
+       +1.798 ns of slack with ideal clocks (run r02), and routed timing
+       at the slow corner with the flow's extraction, +1.902 ns; the whole
+       sign-off run passes setup at +0.308 ns (run r04).
+     - covered
    * - R8
      - An integer long average with shift 8 and a steady power of 300 stops
        at 173, and with ratio 1.5 and floor 256 the bin rises on every

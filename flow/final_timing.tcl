@@ -36,3 +36,8 @@ report_checks -scenes shift_fast -path_delay min -digits 3 >> $report
 report_clock_skew -digits 3 >> $report
 report_clock_latency -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Gain loop: compare, subtract and clamp close in one cycle
+set loop_regs [get_cells u_gain.gain_word*]
+report_checks -scenes func_slow -path_delay max -from $loop_regs -to $loop_regs -digits 3 \
+  > $::env(REPORT_DIR)/final_gain_loop.rpt

@@ -9,13 +9,17 @@ derates and 0.22 ns setup uncertainty. Timing before the clock tree uses ideal
 clocks and parasitics estimated from placement. A dash means the stage was not
 reached, so the figure does not exist yet.
 
-The run table lists the stage reached and the main figures of each run.
+The run table lists the stage reached and the main figures of each run. From
+r03 on the slack is the sign-off command's, with extracted parasitics, setup at
+the slow corner and hold at the fast corner.
 
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 Run   Commit     Stage        WNS ns    TNS ns   Hold ns   Overflow  DRC    Cells       Area um2
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 r01   1256db0    synthesis    --        --       --        --        --     28,103      466,532
 r02   1256db0    placement    +0.553    0.000    -0.549    --        --     31,632      563,326
+r03   f08621e    routed       +0.532    0.000    +0.024    0         0      33,930      592,460
+r04   229d8ab    sign-off     +0.308    0.000    +0.062    0         0      34,448      596,486
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -25,3 +29,8 @@ The records below give the cause and the decision of each run.
 
 - r01_lane_count.rst: trial synthesis and placement at 8, 16 and 32 lanes.
 - r02_first_placement.rst: the designed floorplan placed at 16 lanes.
+- r03_clock_tree_and_route.rst: clock tree, routing and the first sign-off checks.
+- r04_signoff.rst: the whole sign-off run and the idle-power ratio.
+
+``signoff.csv`` holds the figures of r04, which the sign-off command's record
+check compares later runs with. It was written by that run.

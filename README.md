@@ -8,46 +8,56 @@ frames to find bins that grow, and from both steps the external gain word down
 and releases it slowly. It is a flat IHP SG13G2 macro for a 138.24 MHz core
 clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
-![Placed layout](doc/odc_placed.png)
+![Routed layout](doc/odc_layout.png)
 
-The placed layout above shows the FFT strips facing each other in the west
-half, the averages memory along the north edge, and the totals memories facing
-each other in the east half above the correlator lanes.
+The routed layout above shows the FFT strips facing each other in the west
+half, the averages memory along the north edge, the totals memories facing
+each other in the east half above the correlator lanes, and the vertical
+TopMetal1 supply straps that are the block's power pins.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest results. Flow
-figures come from commit 1256db0 (runs r01 and r02 in `runs/`), testbench
-figures from `signoff run signoff/odc.toml --only lock,design,bench` at the
-same commit.
+The block is signed off: `signoff run signoff/odc.toml` gave SIGNOFF PASS at
+commit 229d8ab, on a layout rebuilt from that commit's sources (run r04 in
+`runs/`, figures in `runs/signoff.csv`). The table compares the
+specification's targets with that run and with the project's own checks of
+the same layout.
 
-| Target | Specification | Result | Status |
+| Target | Specification | Result (run r04, commit 229d8ab) | Status |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | placed WNS +0.553 ns, ideal clocks | met at placement |
-| Scan shift, both clocks | 40 ns | placed WNS +18.97 ns | met at placement |
-| Hold, slow and fast corners | 50 ps uncertainty | -0.549 ns at placement before hold repair; fast corner not timed | open |
-| Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every run | met |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.308 ns, extracted | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.062 ns at the fast corner | met |
+| Scan shift, both clocks | 40 ns | setup +18.97 ns, hold +0.062 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.064 ns | met |
+| Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
-| Placed cells | about 32,000 | 31,632 at 16 lanes | met |
-| Outline | 1.5:1, 52% starting utilization | core 1529.3 x 1016.8 um, 52.0% | met |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1 | held by the floorplan check at placement | met at placement |
-| Static IR drop | 3% per rail | not run | open |
-| Idle power | at most 14% of full load, 90% of flops gated | not run | open |
-| Sign-off | SIGNOFF PASS | no routed layout yet | open |
+| Placed cells | about 32,000 (estimate) | 34,448 placed (8% over), 27,496 logic cells, at 16 lanes | near the estimate |
+| Outline | 1.5:1, 52% starting utilization | core 1528.3 x 1016.8 um, 52.0% at the floorplan, 60.4% final | met |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the floorplan check | met |
+| Static IR drop | 3% per rail | 0.064% (VDD), 0.059% (VSS), fed at the chip strap crossings | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 4.62%, 99.56% (`make idle-power`) | met |
+| DRC and LVS | kit decks, no waiver | clean | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface document, the bit-exact reference
-model, the full-size RTL, the self-checking testbench (eleven runs, all
-passing, compared with the model), constraints for both modes, and the flow
-through placement with scan chains, checked against the floorplan targets and
-proved equal to the RTL.
+model, the full-size RTL at 16 lanes, the self-checking testbench (eleven
+runs, all passing, compared with the model; 26 of 30 and 18 of 20 mutants
+caught, 99.9% line coverage), constraints for both modes, and the flow from
+synthesis to GDS with scan chains, clock tree, routing and the hand-off views
+(`make views`). The sign-off command passes every check, and the project's
+own checks pass on the same layout: the four-state reset run, the scan shift
+through all eight chains, the idle-power ratio and the equivalence proof of
+the final netlist.
 
-Open: the clock tree, routing, extraction and the full sign-off run, hold at
-both corners, IR drop, and the idle-power ratio. The margin run reaches N*W up
-to 4,096, so the rounding positions above that are not exercised by the
-testbench.
+Open: the release bars (`--release`) have not been applied. The margin run
+reaches N*W up to 4,096, so the rounding positions above that are not
+exercised by the testbench. Six mutants survive because they change only
+clock-gate enables, idle memory reads or a register read only with its valid;
+`runs/r04_signoff.rst` lists them. The timing figures through the SRAMs rest
+on the kit's SRAM models, whose fast view is at -55 C in place of -40 C.
 
 ## Building and testing
 
@@ -55,12 +65,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's design and testbench checks, a four-state
-simulation of the outputs after reset, synthesis through placement with scan,
-the floorplan and scan check, an equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed layout. Single
-stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
-`make place`, `make timing` and `make picture`.
+It runs the sign-off command's design, testbench, coverage and mutant checks,
+a four-state simulation of the outputs after reset, synthesis through
+placement with scan, the floorplan and scan check, an equivalence proof of the
+placed netlist against the RTL, and the early sign-off run on the placed
+layout. `make signoff` rebuilds everything to GDS and the hand-off views and
+runs the whole sign-off with the project's own checks; it takes about 40
+minutes on 8 cores. Single stages are `make synth`, `make floorplan`,
+`make scan`, `make pdn`, `make place`, `make cts`, `make grt`, `make drt`,
+`make final`, `make gds`, `make views` and `make layout`.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator,
 Yosys, KLayout, Python 3, and the `signoff` command, which is the project's
