@@ -31,6 +31,7 @@ The records below give the cause and the decision of each run.
 - r02_first_placement.rst: the designed floorplan placed at 16 lanes.
 - r03_clock_tree_and_route.rst: clock tree, routing and the first sign-off checks.
 - r04_signoff.rst: the whole sign-off run and the idle-power ratio.
+- r05_own_checks.rst: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the figures of r04, which the sign-off command's record
 check compares later runs with. It was written by that run.
