@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -63,6 +63,7 @@
       "+test=slot_edge",
       "+test=settle",
       "+test=margin",
+      "+test=margin_long",
       "+test=echo_change",
       "+test=steady_tone",
       "+test=profile",

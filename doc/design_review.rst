@@ -67,11 +67,17 @@ one of them passes on the RTL.
      - high
      - Rounding at ``s = max(0, log2(N*W) - 6)`` with saturation, ``2s``
        added back in the log. Zero energy and level 0 give defined codes.
-     - ``test=margin``, margin against the model for ``N*W`` from 16 to
-       4,096, levels 0, 1 and 255, echo 0 to 50 dB below the probe, a
-       silent residual, and isolation clamped at both ends. ``N*W`` above 4,096 is not reached,
-       because one integration there takes 0.6 to 4.7 million cycles.
-     - partly, ``N*W`` of 8,192 to 65,536 open
+     - ``test=margin``, margin against the model for every ``N*W`` from
+       16 to 4,096 except 256, which ``test=echo_change`` reaches, so
+       ``s`` from 0 to 6, with levels 0, 1, 128, 200 and 255, echo 0 to
+       50 dB below the probe, a silent residual, and isolation clamped at
+       both ends. ``test=margin_long``, one integration at
+       ``N*W = 16,384`` (``N = 256``, ``W = 64``, ``s = 8``) with an echo
+       3 dB above the probe, whose I and Q totals at the echo lag saturate
+       at both ends of the 16-bit range. ``N*W`` of 8,192, 32,768 and
+       65,536 (``s`` of 7, 9 and 10) is not reached, because one
+       integration there takes 0.6, 2.4 or 4.7 million cycles.
+     - partly, ``N*W`` of 8,192, 32,768 and 65,536 open
    * - R5
      - With 16 lanes, ``W = 256`` and ``N = 64`` an integration spans 2,048
        frames, and a release every 480 frames voided every integration. A

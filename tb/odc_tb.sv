@@ -331,6 +331,7 @@ module odc_tb;
     logic [31:0] mask;
     logic [31:0] alternative;
     int          rule;
+    int          withdraw;
     int          record;
   } access_t;
 
@@ -349,6 +350,13 @@ module odc_tb;
   int acks_after_core_reset  = 0;
   int cut_writes_performed   = 0;
   int cut_writes_dropped     = 0;
+
+  // outcomes of withdrawn reads
+  bit withdrawing      = 1'b0;
+  int withdrawn_pulses = 0;
+  int withdrawn_quiet  = 0;
+  int withdrawn_loaded = 0;
+  int withdrawn_acked  = 0;
 
   function automatic void check_read(input access_t access, input logic [31:0] data);
     logic [31:0] expected;
@@ -399,8 +407,48 @@ module odc_tb;
     if (!in_reset) #(DRIVE_NS);
   endtask
 
-  task automatic master_access(input access_t access, output bit cut);
+  // The master drops reg_req before reg_ack, waits two cycles and then for
+  // reg_ack low. The read may be performed or not, so reg_rdata keeps the
+  // previous data or takes this read's, and a reg_ack pulse for it must
+  // carry this read's data.
+  task automatic withdraw_read(input access_t access, input logic [31:0] data_before, output bit cut);
     real start_ns;
+
+    start_ns         = $realtime;
+    withdrawing      = 1'b1;
+    withdrawn_pulses = 0;
+    reg_req          = 1'b0;
+    cfg_edge(cut);
+    if (!cut) cfg_edge(cut);
+    while (!cut && reg_ack) begin
+      cfg_edge(cut);
+      if ($realtime - start_ns > ACCESS_LIMIT_NS) begin
+        fail($sformatf("reg_ack stuck after withdrawn read 0x%03h (record %0d)", access.address, access.record));
+        break;
+      end
+    end
+    withdrawing = 1'b0;
+    if (cut) return;
+
+    if (withdrawn_pulses > 1)
+      fail($sformatf("reg_ack pulsed %0d times for withdrawn read 0x%03h (record %0d)",
+                     withdrawn_pulses, access.address, access.record));
+    if (withdrawn_pulses != 0 && (reg_rdata & access.mask) != (access.data & access.mask))
+      fail($sformatf("withdrawn read 0x%03h (record %0d) acknowledged with 0x%08h, expected 0x%08h",
+                     access.address, access.record, reg_rdata, access.data));
+    if (reg_rdata != data_before && (reg_rdata & access.mask) != (access.data & access.mask))
+      fail($sformatf("withdrawn read 0x%03h (record %0d) left 0x%08h, expected 0x%08h or 0x%08h",
+                     access.address, access.record, reg_rdata, data_before, access.data));
+
+    if (withdrawn_pulses != 0)         withdrawn_acked++;
+    else if (reg_rdata != data_before) withdrawn_loaded++;
+    else                               withdrawn_quiet++;
+  endtask
+
+  task automatic master_access(input access_t access, output bit cut);
+    real         start_ns;
+    logic [31:0] data_before;
+    int          edges;
 
     cut             = 1'b0;
     reset_in_access = 1'b0;
@@ -410,17 +458,23 @@ module odc_tb;
     reg_we          = access.write;
     reg_addr        = access.address;
     reg_wdata       = access.write ? access.data : ~access.data;
+    data_before     = reg_rdata;
+    edges           = 0;
 
-    // acknowledge
+    // acknowledge, or a withdrawal before it
     forever begin
       cfg_edge(cut);
       if (cut || reg_ack) break;
+      edges++;
+      if (edges == access.withdraw) break;
       if ($realtime - start_ns > ACCESS_LIMIT_NS) begin
         fail($sformatf("no reg_ack for access 0x%03h (record %0d)", access.address, access.record));
         break;
       end
     end
-    if (!cut) begin
+    if (!cut && !reg_ack && access.withdraw != 0) begin
+      withdraw_read(access, data_before, cut);
+    end else if (!cut) begin
       if (access.write) last_write_after_reset = core_reset_ns >= access_start_ns && ack_rise_ns > core_reset_ns;
       else              check_read(access, reg_rdata);
       reg_req = 1'b0;
@@ -466,8 +520,9 @@ module odc_tb;
 
   always @(posedge reg_ack) begin
     ack_rise_ns = $realtime;
+    if (withdrawing) withdrawn_pulses++;
     if (started) begin
-      if (!reg_req)    fail("reg_ack rose without a request");
+      if (!reg_req && !withdrawing) fail("reg_ack rose without a request");
       if (!core_rst_n) fail("reg_ack rose while core_rst_n is low");
       if (!cfg_rst_n)  fail("reg_ack rose while cfg_rst_n is low");
     end
@@ -489,9 +544,9 @@ module odc_tb;
 
   // Sampled between edges. reg_rdata takes a read's data on the edge before
   // reg_ack rises, so a change must be followed by that rise one edge later,
-  // unless a core reset cuts the read in between.
+  // unless a core reset cuts the read in between or the read is withdrawn.
   always @(negedge cfg_clk) begin
-    if (!started || !cfg_rst_n) begin
+    if (!started || !cfg_rst_n || withdrawing) begin
       rdata_loaded = 1'b0;
     end else begin
       if (rdata_loaded && !(reg_ack && !ack_last) && core_reset_ns < rdata_load_ns)
@@ -677,6 +732,7 @@ module odc_tb;
     access.mask        = mask;
     access.alternative = alternative;
     access.rule        = int'(word[49:48]);
+    access.withdraw    = access.write ? 0 : int'(word[47:44]);
     access.record      = record;
     access_queue.push_back(access);
     accesses_open++;
@@ -788,7 +844,12 @@ module odc_tb;
         OP_TEST: test_mode = word[0];
 
         OP_COVERED: begin
-          if (word[0]) begin
+          if (word[1]) begin
+            $display("withdrawn reads without reg_ack %0d, with data left %0d, acknowledged %0d",
+                     withdrawn_quiet, withdrawn_loaded, withdrawn_acked);
+            if (withdrawn_quiet == 0 || withdrawn_loaded == 0 || withdrawn_acked == 0)
+              case_error(pc, "withdrawn reads did not give every outcome");
+          end else if (word[0]) begin
             $display("cut writes performed %0d, dropped %0d", cut_writes_performed, cut_writes_dropped);
             if (cut_writes_performed == 0 || cut_writes_dropped == 0)
               case_error(pc, "cfg resets did not cut writes both before and after the core took them");

@@ -12,6 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from odc_arith import log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
 from odc_model import DECISION_SAMPLES, ESTIMATE_SAMPLES, EVENT_ESTIMATE, Odc  # noqa: E402
 
 
@@ -33,7 +34,7 @@ OP_TONE     = 0x04    # 21:16 bin step, 13:0 amplitude
 OP_NOISE    = 0x05    # 3:0 transmit bits, 11:8 residual bits
 OP_ECHO     = 0x06    # 47:32 gain I, 31:16 gain Q, 6:0 delay
 OP_WRITE    = 0x10    # 50 queued, 41:32 address, 31:0 data
-OP_READ     = 0x11    # 50 queued, 49:48 rule, 41:32 address, 31:0 expected
+OP_READ     = 0x11    # 50 queued, 49:48 rule, 47:44 withdrawal edge, 41:32 address, 31:0 expected
 OP_MASK     = 0x12    # 31:0 read mask
 OP_ALT      = 0x13    # 31:0 alternative value of the next read
 OP_SYNC     = 0x14
@@ -42,13 +43,17 @@ OP_STEADY   = 0x21    # 0 on
 OP_MARK     = 0x22    # 0 idle start
 OP_RESET    = 0x30    # 47:32 duration ns, 31:16 delay ns, 9:8 trigger, 0 cfg
 OP_RELEASE  = 0x31
-OP_COVERED  = 0x32    # 0 cfg
+OP_COVERED  = 0x32    # 1:0 core, cfg or withdrawal
 OP_TEST     = 0x33    # 0 test_mode
 
 RULE_EXACT      = 0
 RULE_CORE_RESET = 1
 RULE_EITHER     = 2
 RULE_LAST_WRITE = 3
+
+COVER_CORE      = 0
+COVER_CFG       = 1
+COVER_WITHDRAWN = 2
 
 TRIGGER_NOW          = 0
 TRIGGER_REQUEST_RISE = 1
@@ -145,8 +150,11 @@ def saturate14(value):
     return max(-8192, min(8191, value))
 
 
+# An echo above the probe keeps its magnitude, and only its I and Q gains
+# must fit 16 bits.
 def echo_gain(db_below):
-    return min(32767, round(32768 * 10 ** (-db_below / 20)))
+    gain = round(32768 * 10 ** (-db_below / 20))
+    return gain if db_below < 0 else min(32767, gain)
 
 
 def read_checks(address):
@@ -351,11 +359,18 @@ class Case:
         magnitude = 0 if db_below is None else echo_gain(db_below)
         gain_i    = round(magnitude * math.cos(angle))
         gain_q    = round(magnitude * math.sin(angle))
+        if max(abs(gain_i), abs(gain_q)) > 32767:
+            raise CaseError(f"{self.name}: echo gain leaves 16 bits")
+        if db_below is None:
+            comment = "no echo"
+        elif db_below < 0:
+            comment = f"echo at lag {delay}, {-db_below} dB above"
+        else:
+            comment = f"echo at lag {delay}, {db_below} dB below"
         self.stream.echo_delay  = delay
         self.stream.echo_gain_i = gain_i
         self.stream.echo_gain_q = gain_q
-        self.emit(OP_ECHO, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | delay,
-                  "no echo" if db_below is None else f"echo at lag {delay}, {db_below} dB below")
+        self.emit(OP_ECHO, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | delay, comment)
 
     # ------------------------------------------------------------------------
     # Sample periods
@@ -522,14 +537,16 @@ class Case:
         self.sync()
 
     def raw_access(self, write, address, data, rule=RULE_EXACT, alternative=None, queued=False,
-                   comment="", mask=MASK32):
+                   comment="", mask=MASK32, withdraw=0):
         if alternative is not None:
             self.emit(OP_ALT, alternative & MASK32, "alternative")
+        if withdraw and write:
+            raise CaseError(f"{self.name}: only reads are withdrawn")
         self.set_mask(mask)
         self.next_access = self.periods + SPACING
         opcode = OP_WRITE if write else OP_READ
-        self.emit(opcode, (1 << 50 if queued else 0) | rule << 48 | address << 32 | data & MASK32,
-                  comment)
+        self.emit(opcode, (1 << 50 if queued else 0) | rule << 48 | withdraw << 44 | address << 32
+                  | data & MASK32, comment)
 
     # ------------------------------------------------------------------------
     # Quiet points for accesses inside the sample stream
@@ -606,8 +623,11 @@ class Case:
     def test_mode(self, value):
         self.emit(OP_TEST, 1 if value else 0, "test_mode " + ("on" if value else "off"))
 
-    def covered(self, cfg):
-        self.emit(OP_COVERED, 1 if cfg else 0, "both outcomes of the cut accesses seen")
+    def covered(self, kind):
+        if kind == COVER_WITHDRAWN:
+            self.emit(OP_COVERED, kind, "every outcome of the withdrawn reads seen")
+        else:
+            self.emit(OP_COVERED, kind, "both outcomes of the cut accesses seen")
 
     # ------------------------------------------------------------------------
     # Output
@@ -914,10 +934,42 @@ def case_reset_cfg():
         case.to_quiet(grid=False)
         case.write(MARGIN_MIN, 160)
     end_slot(case)
-    case.covered(True)
+    case.covered(COVER_CFG)
     read_quiet(case, MARGIN_MIN, FRAMES, STATUS)
+
+    withdrawn_reads(case, settings)
     case.finish()
     return case
+
+
+# A read withdrawn at the first to fifth cfg_clk edge after its request is
+# dropped before reg_ack, which rises just after the sixth, so the
+# withdrawal falls on both sides of the load of reg_rdata. Total reads,
+# which wait for their unit, follow between slots, where the finished half
+# holds still. Each withdrawn read is followed at once by a read of a
+# register with other contents, which must be served as its own access.
+def withdrawn_reads(case, settings):
+    steps = case.model.read(GAIN_STEPS)
+    case.slot(FILL)
+    case.spaced()
+    case.raw_access(False, GAIN_STEPS, steps, queued=True, comment="read before the withdrawn reads")
+    for edges in (1, 2, 3, 4, 5, 4, 5):
+        case.run(2 * SPACING)
+        case.raw_access(False, CORR_CFG, settings, queued=True, withdraw=edges,
+                        comment=f"read withdrawn at edge {edges}")
+        case.raw_access(False, GAIN_STEPS, steps, queued=True, comment="next read after the withdrawal")
+    case.run(2 * SPACING)
+    end_slot(case)
+
+    for edges in (4, 5, 6):
+        lag = 20 + edges
+        case.raw_access(False, TOTAL_I + lag, case.model.read(TOTAL_I + lag), queued=True, withdraw=edges,
+                        comment=f"total read withdrawn at edge {edges}")
+        case.raw_access(False, GAIN_STEPS, steps, queued=True, comment="next read after the withdrawal")
+        case.run(2 * SPACING)
+    case.sync()
+    case.covered(COVER_WITHDRAWN)
+    read_quiet(case, CORR_CFG, GAIN_STEPS, STATUS)
 
 
 def case_reset_core():
@@ -971,7 +1023,7 @@ def case_reset_core():
     case.slot(FRAME)
     end_slot(case)
     case.test_mode(False)
-    case.covered(False)
+    case.covered(COVER_CORE)
     read_quiet(case, CTRL, CORR_CFG, FRAMES, STATUS)
     case.finish()
     return case
@@ -1051,11 +1103,12 @@ def case_settle():
 # ----------------------------------------------------------------------------
 
 # Each corner is n_log2, w_log2, probe level, echo lag, dB below the probe
-# (None for a silent residual) and the gain word at the start. N*W runs from
-# 16 to 4,096. The corners of 8,192 to 65,536 are not reached: one
-# integration of 8*N*W samples there takes 0.6 to 4.7 million cycles, beyond
-# the bench's time budget. The last two corners drive the isolation below 0
-# and above 65,535, where it is clamped.
+# (None for a silent residual) and the gain word at the start. N*W takes
+# every power of two from 16 to 4,096 here except 256, which the echo change
+# run reaches, and 16,384 in the long run below. One integration of 8*N*W
+# samples at 8,192, 32,768 or 65,536 takes 0.6, 2.4 or 4.7 million cycles,
+# beyond the bench's time budget. The last two corners drive the isolation
+# below 0 and above 65,535, where it is clamped.
 MARGIN_CORNERS = (
     (0, 4, 255, 5,   0,    0x0380),
     (0, 6, 255, 90,  6,    0x03C0),
@@ -1066,6 +1119,8 @@ MARGIN_CORNERS = (
     (6, 4, 255, 101, 20,   0x0500),
     (4, 8, 255, 17,  36,   0x0540),
     (8, 4, 255, 123, 10,   0x0580),
+    (2, 7, 200, 70,  30,   0x05C0),
+    (5, 6, 255, 127, 20,   0x0600),
     (0, 4, 255, 44,  0,    0x0000),
     (1, 4, 255, 44,  40,   0xFFF0),
 )
@@ -1086,19 +1141,21 @@ def case_margin():
                        (CORR_CFG, corr_cfg(n_log2, w_log2, level)),
                        (GAIN,     gain),
                        (CTRL,     PROBE_EN))
-
-        # slots of 0.5 ms until the integration is estimated
-        target = estimates_done(case) + 1
-        while estimates_done(case) < target:
-            case.slot(1)
-            case.run_until(lambda: estimates_done(case) >= target or case.slot_sample >= SLOT)
-            if estimates_done(case) < target:
-                case.idle(40)
-        end_slot(case)
+        slots_until_estimate(case)
         read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
     probe_enable_cleared(case)
     case.finish()
     return case
+
+
+def slots_until_estimate(case):
+    target = estimates_done(case) + 1
+    while estimates_done(case) < target:
+        case.slot(1)
+        case.run_until(lambda: estimates_done(case) >= target or case.slot_sample >= SLOT)
+        if estimates_done(case) < target:
+            case.idle(40)
+    end_slot(case)
 
 
 # Clearing CTRL.probe_en abandons the running integration, and the next one
@@ -1143,6 +1200,72 @@ def probe_enable_cleared(case):
     case.run(4)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
     end_slot(case)
+
+
+# ----------------------------------------------------------------------------
+# Long integration: N*W of 16,384, where rounded totals saturate
+# ----------------------------------------------------------------------------
+
+# N = 256 and W = 64 round the totals at s = 8, the first shift that sets
+# the top bit of the estimator's 4-bit shift register. At level 255 an echo
+# at 0 dB rounds to 32,640 at its lag, just inside 16 bits. This echo is
+# 3 dB above the probe at 135 degrees, so its I and Q totals each round to
+# about 32,600 with opposite signs, and for this seed the residual noise
+# takes both beyond the 16-bit range while every other total stays inside
+# it. One integration of 131,072 samples takes 18 slots.
+LONG_N_LOG2 = 8
+LONG_W_LOG2 = 6
+LONG_LAG    = 83
+
+
+def echo_db16(values, shift):
+    energy = sum(value * value for value in values)
+    return log2_to_db16(log2_code(energy) + 64 * shift)
+
+
+# The generator holds the corner to its purpose. The ECHO register must read
+# differently if either saturated total were kept whole or wrapped, and if
+# the rounding were one bit off either way.
+def check_saturation(case):
+    model    = case.model
+    estimate = model.estimates[-1]
+    shift    = estimate["n_log2"] + estimate["w_log2"] - 6
+    totals   = sum(model.totals[model.finished_half], [])
+    rounded  = [round_half_up(total, shift) for total in totals]
+    values   = [saturate(value, 16) for value in rounded]
+    beyond   = [index for index, value in enumerate(rounded) if value != values[index]]
+    if beyond != [LONG_LAG, 128 + LONG_LAG] or not rounded[LONG_LAG] < 0 < rounded[128 + LONG_LAG]:
+        raise CaseError(f"{case.name}: totals {beyond} saturate, where I and Q of lag {LONG_LAG} should")
+
+    reading = estimate["echo_db16"]
+    if echo_db16(values, shift) != reading:
+        raise CaseError(f"{case.name}: estimate differs from the rounded totals")
+    for index in beyond:
+        for value in (rounded[index], (rounded[index] + 32768) % 65536 - 32768):
+            changed = values[:index] + [value] + values[index + 1:]
+            if echo_db16(changed, shift) == reading:
+                raise CaseError(f"{case.name}: total {index} at {value} gives the same echo level")
+    for other in (shift - 1, shift + 1):
+        changed = [saturate(round_half_up(total, other), 16) for total in totals]
+        if echo_db16(changed, other) == reading:
+            raise CaseError(f"{case.name}: rounding at bit {other} gives the same echo level")
+
+
+def case_margin_long():
+    case = open_case("margin_long", 0x93BD04CF)
+    case.tone(13, 700)
+    case.noise(8, 13)
+    case.echo(LONG_LAG, -3, 0.75 * math.pi)
+    case.configure((CORR_CFG, corr_cfg(LONG_N_LOG2, LONG_W_LOG2, 255)),
+                   (GAIN,     0x0600),
+                   (CTRL,     PROBE_EN))
+    slots_until_estimate(case)
+    check_saturation(case)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+    for lag in (LONG_LAG - 1, LONG_LAG, LONG_LAG + 1):
+        read_quiet(case, TOTAL_I + lag, TOTAL_Q + lag)
+    case.finish()
+    return case
 
 
 # ----------------------------------------------------------------------------
@@ -1362,6 +1485,7 @@ CASES = {
     "slot_edge":   case_slot_edge,
     "settle":      case_settle,
     "margin":      case_margin,
+    "margin_long": case_margin_long,
     "echo_change": case_echo_change,
     "steady_tone": case_steady_tone,
     "profile":     case_profile,
