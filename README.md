@@ -19,11 +19,12 @@ TopMetal1 supply straps that are the block's power pins.
 
 The block is signed off: `signoff run signoff/odc.toml` gave SIGNOFF PASS at
 commit 229d8ab, on a layout rebuilt from that commit's sources (run r04 in
-`runs/`, figures in `runs/signoff.csv`). The table compares the
-specification's targets with that run and with the project's own checks of
-the same layout.
+`runs/`, figures in `runs/signoff.csv`), and again with the release bars
+(`--release`) at commit 3f00abb after the testbench grew to twelve runs
+(run r06). The table compares the specification's targets with those runs
+and with the project's own checks of the same layout.
 
-| Target | Specification | Result (run r04, commit 229d8ab) | Status |
+| Target | Specification | Result (runs r04 and r06) | Status |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.308 ns, extracted | met |
 | Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.062 ns at the fast corner | met |
@@ -38,12 +39,12 @@ the same layout.
 | Static IR drop | 3% per rail | 0.064% (VDD), 0.059% (VSS), fed at the chip strap crossings | met |
 | Idle power | at most 14% of full load, 90% of flops gated | 4.62%, 99.56% (`make idle-power`) | met |
 | DRC and LVS | kit decks, no waiver | clean | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r04); with the release bars, 30 checks (r06) | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface document, the bit-exact reference
-model, the full-size RTL at 16 lanes, the self-checking testbench (eleven
+model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
 runs, all passing, compared with the model; 26 of 30 and 18 of 20 mutants
 caught, 99.9% line coverage), constraints for both modes, and the flow from
 synthesis to GDS with scan chains, clock tree, routing and the hand-off views
@@ -52,10 +53,12 @@ own checks pass on the same layout: the four-state reset run, the scan shift
 through all eight chains, the idle-power ratio and the equivalence proof of
 the final netlist.
 
-Open: the release bars (`--release`) have not been applied. The margin run
-reaches N*W up to 4,096, so the rounding positions above that are not
-exercised by the testbench. Six mutants survive because they change only
-clock-gate enables, idle memory reads or a register read only with its valid;
+Open: the testbench reaches N*W of 16 to 4,096 and 16,384, so the rounding
+positions of N*W 8,192, 32,768 and 65,536 are not exercised, because one
+integration there takes 0.6 to 4.7 million cycles. The layout holds 34,448
+placed cells, 8% over the estimate; 958 of them are tie cells, one for each
+constant memory pin. Six mutants survive because they change only
+clock-gate enables, idle memory reads or an index that is read only with its valid;
 `runs/r04_signoff.rst` lists them. The timing figures through the SRAMs rest
 on the kit's SRAM models, whose fast view is at -55 C in place of -40 C.
 
