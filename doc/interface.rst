@@ -61,9 +61,9 @@ The chip must keep the following rules.
    every nine cycles until ``tx_in_slot`` falls.
 #. A sample belongs to a slot when ``tx_in_slot`` is high in its valid cycle.
    Samples outside a slot are ignored and change no state.
-#. Every rise of ``tx_in_slot`` starts a slot, and the rise comes at least two
-   cycles before the first valid of the slot, because the coarse clock gates
-   open on it.
+#. Every rise of ``tx_in_slot`` starts a slot. The rise may come in the same
+   cycle as the first valid of the slot, and that valid's sample is then the
+   slot's first.
 #. After ``core_rst_n`` rises, the first valid comes at least one sample
    period (nine cycles) later. If ``tx_in_slot`` is already high then, a slot
    starts with that sample.
@@ -91,9 +91,11 @@ the slot cuts short is discarded and repeated in the next slot.
 -------------
 
 A frame is 64 consecutive in-slot samples, counted from the start of each
-slot, so frame ``f`` ends on slot sample ``64f + 63``, and a partial frame at
-the end of a slot gives no decision. Every frame gives one decision and one
-``gain_load`` pulse of one cycle, whether or not the word changes.
+slot, so frame ``f`` ends on slot sample ``64f + 63``. A partial frame at the
+end of a slot is discarded and gives no decision and no ``gain_load``, and the
+next slot starts a new frame at its sample 0. Every complete frame gives one
+decision and one ``gain_load`` pulse of one cycle, whether or not the word
+changes.
 ``gain_word`` shows the decision's value in the cycle of ``gain_load`` and
 holds it until the next pulse. The pulse comes exactly 369 cycles after the
 cycle in which the frame's last sample is on ``tx_in_valid``, against the

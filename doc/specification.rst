@@ -247,9 +247,11 @@ at 1,024.
 --------------
 
 A frame is 64 consecutive in-slot transmit samples. The frame counter restarts
-at each slot, and a partial frame at the end of a slot is discarded, so a frame
-ends on slot sample ``64f + 63``. The input word is ``re = 2*tx_i`` and
-``im = 2*tx_q`` in 16 bits each, packed as ``[31:16] re`` and ``[15:0] im``.
+at each slot, so a frame ends on slot sample ``64f + 63``. A partial frame at
+the end of a slot is discarded. It gives no decision and no ``gain_load``, and
+it is not work pending for the FFT's clock gate. The input word is
+``re = 2*tx_i`` and ``im = 2*tx_q`` in 16 bits each, packed as ``[31:16] re``
+and ``[15:0] im``.
 
 Sample ``n`` of a frame has the index ``i = bitrev6(n)``. It is written to strip
 ``parity(i)`` at address ``{2'b00, buffer, i[5:1]}``, where ``buffer``

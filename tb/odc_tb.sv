@@ -159,6 +159,7 @@ module odc_tb;
   // sample mode
   bit mode_slot  = 1'b0;
   bit mode_valid = 1'b0;
+  int mode_lead  = 0;
 
   // signal generator
   logic [31:0] noise_state    = 32'h1;
@@ -254,9 +255,10 @@ module odc_tb;
     #(DRIVE_NS);
   endtask
 
-  // One period is nine cycles with the valid in the fifth. A slot opens two
-  // cycles ahead of its first valid and closes in the cycle after its last,
-  // the tightest timing that the interface allows.
+  // One period is nine cycles with the valid in the fifth. A slot opens zero
+  // to two cycles ahead of its first valid, as the case file sets, and closes
+  // in the cycle after its last. A lead of zero raises tx_in_slot in the
+  // valid cycle itself, the tightest timing that the interface allows.
   task automatic sample_period(input bit next_slot);
     logic [13:0] tx_i;
     logic [13:0] tx_q;
@@ -267,9 +269,9 @@ module odc_tb;
     if (mode_slot && !tx_in_slot) begin
       slot_sample = 0;
       out_sample  = 0;
-      core_edges(2);
+      core_edges(4 - mode_lead);
       tx_in_slot = 1'b1;
-      core_edges(2);
+      if (mode_lead != 0) core_edges(mode_lead);
     end else begin
       tx_in_slot = mode_slot;
       core_edges(4);
@@ -777,7 +779,9 @@ module odc_tb;
         OP_MODE: begin
           mode_slot  = word[0];
           mode_valid = word[1];
+          mode_lead  = int'(word[5:4]);
           if (mode_slot && !mode_valid) case_error(pc, "slot without valid samples");
+          if (mode_lead > 2)            case_error(pc, "slot lead beyond two cycles");
         end
 
         OP_SEED: noise_state = word[31:0];

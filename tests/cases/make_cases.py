@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from odc_arith import log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
+from odc_arith import Fft, bin_power, log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
 from odc_model import DECISION_SAMPLES, ESTIMATE_SAMPLES, EVENT_ESTIMATE, Odc  # noqa: E402
 
 
@@ -28,7 +28,7 @@ MASK32 = 0xFFFFFFFF
 
 OP_END      = 0x00
 OP_RUN      = 0x01    # 31:0 sample periods
-OP_MODE     = 0x02    # 0 slot, 1 valid
+OP_MODE     = 0x02    # 5:4 slot lead, 1 valid, 0 slot
 OP_SEED     = 0x03    # 31:0 noise state
 OP_TONE     = 0x04    # 21:16 bin step, 13:0 amplitude
 OP_NOISE    = 0x05    # 3:0 transmit bits, 11:8 residual bits
@@ -62,6 +62,10 @@ TRIGGER_REQUEST_FALL = 3
 
 FLAG_DOWN    = 1
 FLAG_NO_DOWN = 2
+
+# Cycles from the rise of tx_in_slot to the first valid of a slot, taken in
+# turn by the slots of a case. Most slots rise in the valid cycle itself.
+SLOT_LEADS = (0, 0, 1, 0, 0, 2)
 
 FNV_OFFSET = 0x811C9DC5
 FNV_PRIME  = 16777619
@@ -232,6 +236,7 @@ class Case:
         self.mode_slot   = False
         self.mode_valid  = False
         self.slot_open   = False
+        self.slots_begun = 0
         self.mask        = MASK32
         self.in_reset    = False
         self.pending     = []
@@ -326,10 +331,14 @@ class Case:
     def mode(self, slot, valid=True):
         if slot and not valid:
             raise CaseError("a slot needs valid samples")
+        lead = 0
+        if slot:
+            lead = SLOT_LEADS[self.slots_begun % len(SLOT_LEADS)]
+            self.slots_begun += 1
         self.mode_slot  = slot
         self.mode_valid = valid
-        self.emit(OP_MODE, (2 if valid else 0) | (1 if slot else 0),
-                  "slot" if slot else ("samples outside a slot" if valid else "idle"))
+        self.emit(OP_MODE, lead << 4 | (2 if valid else 0) | (1 if slot else 0),
+                  f"slot, lead {lead}" if slot else ("samples outside a slot" if valid else "idle"))
 
     def idle(self, count):
         if self.mode_slot or self.mode_valid:
@@ -840,8 +849,89 @@ def case_slot_edge():
         slot_until_estimate(case, 1)
         end_slot(case)
         read_quiet(case, TOTAL_I + 9, TOTAL_Q + 9, TOTAL_I + 24, ISOLATION, ECHO, STATUS)
+    gain_change_between_slots(case)
     case.finish()
     return case
+
+
+# A frame that ends on the slot's last sample, halfway through an
+# integration, is decided after the slot and steps the gain down. The next
+# slot drops the half-done totals and starts a new integration at m = 128,
+# as it does after a GAIN write between slots. One integration of N = 2 and
+# W = 64 takes 1,024 samples, so one that ran on would complete at m = 639
+# with the old gain word instead of at m = 1151.
+GAP_LAGS = (9, 40)
+
+
+def check_half_done(case, what):
+    model = case.model
+    count = (1 << model.active["n_log2"]) * model.windows_per_sweep
+    if not (model.running and model.window_index == count // 2):
+        raise CaseError(f"{case.name}: {what} does not end halfway through an integration")
+
+
+def check_abandoned(case, what):
+    if case.model.running:
+        raise CaseError(f"{case.name}: {what} between slots leaves the integration running")
+
+
+def slot_after_change(case):
+    count  = estimates_done(case)
+    opened = case.model.time
+    case.slot(FILL + 9 * FRAME)
+    read_quiet(case, STATUS)
+    if estimates_done(case) != count:
+        raise CaseError(f"{case.name}: an estimate comes before m = 1151")
+    slot_until_estimate(case, 1)
+    if case.model.estimates[-1]["start_sample"] != opened + FILL:
+        raise CaseError(f"{case.name}: the integration after the gap does not start at m = 128")
+
+
+def read_gap_results(case):
+    read_quiet(case, ISOLATION, ECHO, STATUS, MARGIN)
+    for lag in GAP_LAGS:
+        read_quiet(case, TOTAL_I + lag, TOTAL_Q + lag)
+
+
+def gain_change_between_slots(case):
+    case.tone(3, 300)
+    case.noise(8, 5)
+    case.echo(9, 30, -0.4)
+    case.configure((CTRL,       0),
+                   (CORR_CFG,   corr_cfg(1, 6, 200)),
+                   (GROWTH_CFG, growth_cfg(0, 8, 0x30, 4)),
+                   (MARGIN_MIN, 0),
+                   (GAIN,       0x0200),
+                   (CTRL,       PROBE_EN | GROWTH_EN | GAIN_EN))
+
+    # a 6 dB step in the slot's last frame rises
+    first = case.periods
+    case.slot(FILL + 7 * FRAME)
+    case.tone(3, 600)
+    step = case.periods
+    case.slot(FRAME)
+    check_half_done(case, "the first slot")
+    case.intent(FLAG_NO_DOWN, first + FRAME, step - 1)
+    case.intent(FLAG_DOWN, step, step + FRAME - 1)
+    case.idle(60)
+    check_abandoned(case, "the decision")
+
+    # next slot, ending halfway through its second integration
+    case.tone(3, 300)
+    after = case.periods
+    slot_after_change(case)
+    case.slot(26 * FRAME - case.slot_sample)
+    check_half_done(case, "the second slot")
+    end_slot(case)
+    read_gap_results(case)
+
+    # GAIN write between slots
+    case.configure((GAIN, 0x01F0))
+    check_abandoned(case, "the GAIN write")
+    slot_after_change(case)
+    end_slot(case)
+    read_gap_results(case)
+    case.intent(FLAG_NO_DOWN, after, case.periods)
 
 
 def frame_quiet(sample):
@@ -1093,9 +1183,31 @@ def case_settle():
     case.run(4 * FRAME)
     read_quiet(case, STATUS, FRAMES)
     end_slot(case)
+    frame_cut(case)
     case.intent(FLAG_NO_DOWN, first, case.periods)
     case.finish()
     return case
+
+
+# A slot that ends 30 samples into a frame discards that frame, so it gives no
+# decision, and no gain_load comes in the long idle stretch after it. Each
+# later slot starts a new frame at its sample 0, after a long gap and after
+# one shorter than a frame's decision, and the steady tone across the cuts
+# never rises.
+CUT_SAMPLES = 30
+CUT_IDLE    = 3000
+CUT_SHORT   = 4
+
+
+def frame_cut(case):
+    case.slot(FILL + 4 * FRAME + CUT_SAMPLES)
+    case.idle(CUT_IDLE)
+    read_quiet(case, FRAMES, STATUS)
+    case.slot(FILL + 2 * FRAME + CUT_SAMPLES)
+    case.idle(CUT_SHORT)
+    case.slot(FILL + 4 * FRAME)
+    read_quiet(case, FRAMES, STATUS, AVG + 2 * 29, AVG + 2 * 29 + 1)
+    end_slot(case)
 
 
 # ----------------------------------------------------------------------------
@@ -1341,8 +1453,59 @@ def case_echo_change():
     slot_until_estimate(case, 1)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
     end_slot(case)
+    settings_during_integration(case)
     case.finish()
     return case
+
+
+def check_estimate(case, n_log2, w_log2, level, gain, fresh):
+    estimate = case.model.estimates[-1]
+    kept     = (estimate["n_log2"], estimate["w_log2"], estimate["level"], estimate["gain_at_start"],
+                estimate["fresh"])
+    if kept != (n_log2, w_log2, level, gain, fresh):
+        raise CaseError(f"{case.name}: estimate of {kept} where {(n_log2, w_log2, level, gain, fresh)} is meant")
+
+
+# A GAIN write that lands after the last sample of an integration and before
+# its estimate is out neither stops the estimate nor changes the gain word
+# it refers to. It lands seven or eight samples after that last sample, past
+# the swap and at least twelve samples ahead of the estimator's result.
+def gain_during_estimate(case, value):
+    count    = estimates_done(case)
+    estimate = next_estimate(case)
+    case.run_until(lambda: case.model.time == estimate["end_sample"] + 6)
+    case.write(GAIN, value, checks=("frame", "grid"))
+    case.run_until(lambda: estimates_done(case) > count)
+    case.run(4)
+
+
+# Integration A runs at level 64 while level 255 is written, and its estimate
+# is computed while a GAIN write lands. The next one runs with level 255 while
+# N, W and level change again, and the one after with those.
+def settings_during_integration(case):
+    case.echo(12, 20, 1.1)
+    case.configure((CTRL,     PROBE_EN),
+                   (CORR_CFG, corr_cfg(1, 5, 64)),
+                   (GAIN,     0x0340))
+    case.slot(FILL + 3 * FRAME)
+    case.to_quiet()
+    case.write(CORR_CFG, corr_cfg(1, 5, 255))
+    gain_during_estimate(case, 0x03A0)
+    check_estimate(case, 1, 5, 64, 0x0340, False)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+
+    case.run(3 * FRAME)
+    case.to_quiet()
+    case.write(CORR_CFG, corr_cfg(2, 6, 128))
+    slot_until_estimate(case, 1)
+    case.run(4)
+    check_estimate(case, 1, 5, 255, 0x03A0, True)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+    slot_until_estimate(case, 1)
+    case.run(4)
+    check_estimate(case, 2, 6, 128, 0x03A0, True)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS, CORR_CFG)
+    end_slot(case)
 
 
 # ----------------------------------------------------------------------------
@@ -1473,8 +1636,84 @@ def case_growth():
     read_quiet(case, AVG + 2 * 20, AVG + 2 * 20 + 1)
     read_quiet(case, STATUS, FRAMES)
     end_slot(case)
+    ringing_tone(case)
     case.finish()
     return case
+
+
+# A complex tone on one bin rings up, doubling each frame, to 4096, where its
+# bin power reaches 2^18, and then to full scale near 2^20. The power field
+# has 23 bits, so the bin keeps rising and the gain keeps stepping down.
+RING_BIN    = 45
+RING_LEVELS = (256, 512, 1024, 2048, 4096)
+RING_FULL   = 8191
+
+
+# The transmit samples do not depend on the echo, so a copy of the generator
+# gives the next frame ahead of the model.
+def frame_power(case, index):
+    stream  = copy.deepcopy(case.stream)
+    samples = [stream.sample(False, 0, None)[:2] for _ in range(FRAME)]
+    re, im  = Fft().transform(samples)[index]
+    return bin_power(re, im)
+
+
+def rising_bins(case):
+    model       = case.model
+    floor_level = model.rise_floor << 4
+    return [index for index, (short, long) in enumerate(model.growth.averages)
+            if short * 16384 > model.rise_ratio * long and short > floor_level]
+
+
+def to_frame_start(case):
+    case.run_until(lambda: case.slot_sample % FRAME == 0)
+
+
+def ringing_tone(case):
+    case.tone(RING_BIN, 128)
+    case.configure((CTRL,        GAIN_EN),
+                   (GROWTH_CFG,  growth_cfg(2, 8, 0x30, 4)),
+                   (GAIN_LIMITS, 0xFFFF << 16),
+                   (GAIN,        0x4000),
+                   (CTRL,        GROWTH_EN | GAIN_EN))
+
+    # seed, four settling frames and three steady ones, then the ringing
+    steady = case.periods
+    case.slot(FILL + 6 * FRAME)
+    case.intent(FLAG_NO_DOWN, steady, case.periods + FRAME - 1)
+    for amplitude in RING_LEVELS:
+        case.tone(RING_BIN, amplitude)
+        power = frame_power(case, RING_BIN)
+        case.slot(FRAME)
+
+    # held at 4096, averages of the bin read while it rises
+    ring   = case.periods - FRAME
+    powers = [power]
+    for _ in range(2):
+        powers.append(frame_power(case, RING_BIN))
+        case.slot(FRAME)
+    read_quiet(case, AVG + 2 * RING_BIN, AVG + 2 * RING_BIN + 1)
+    if rising_bins(case) != [RING_BIN]:
+        raise CaseError(f"growth: bins {rising_bins(case)} rise at amplitude 4096")
+    to_frame_start(case)
+    case.intent(FLAG_DOWN, ring, case.periods - 1)
+    if max(powers) < 1 << 18:
+        raise CaseError(f"growth: bin powers {powers} at amplitude 4096 stay below 2^18")
+
+    # full scale
+    case.tone(RING_BIN, RING_FULL)
+    full   = case.periods
+    powers = []
+    for _ in range(3):
+        powers.append(frame_power(case, RING_BIN))
+        case.slot(FRAME)
+    case.intent(FLAG_DOWN, full, case.periods - 1)
+    read_quiet(case, AVG + 2 * RING_BIN, AVG + 2 * RING_BIN + 1, STATUS, FRAMES)
+    if rising_bins(case) != [RING_BIN]:
+        raise CaseError(f"growth: bins {rising_bins(case)} rise at full scale")
+    if not 1 << 20 <= max(powers) < 1 << 23:
+        raise CaseError(f"growth: bin powers {powers} at full scale do not reach 2^20")
+    end_slot(case)
 
 
 CASES = {
