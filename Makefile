@@ -172,7 +172,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate ci clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset ci clean-flow FORCE
 .PHONY: cts grt drt final gds final-timing final-picture layout views
 
 synth:     $(BUILD)/synth/odc.v
@@ -245,6 +245,15 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb))
 	@tail -2 $(LOGS)/fourstate.log
 
+# Register writes cut by either reset at every phase of both clocks, with the
+# write path's strobes and enables held to their own clock's edges
+port-reset: $(RTL_FILES) tb/odc_port_tb.sv
+	@mkdir -p $(BUILD)/port_reset
+	@$(call simulation_list,$(BUILD)/port_reset/files.f,$(RTL_FILES) tb/odc_port_tb.sv)
+	@$(call logged,port_reset,$(call simulate_four_state,$(BUILD)/port_reset/files.f,odc_port_tb))
+	@sed -n '/^Port reset summary/,$$p' $(LOGS)/port_reset.log
+	@grep -q '^PORT RESET PASS' $(LOGS)/port_reset.log || { echo "port_reset: no PASS line"; exit 1; }
+
 # ============================================================================
 # Checks of the final layout that the sign-off command leaves out
 # ============================================================================
@@ -278,13 +287,13 @@ ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
 
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout views
-	$(MAKE) ir-sources fourstate scan-shift idle-power
+	$(MAKE) ir-sources fourstate port-reset scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: function fourstate ci-flow equiv early
+ci: function fourstate port-reset ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
