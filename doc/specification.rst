@@ -554,7 +554,10 @@ sit next to the clock root. Every one of them is enabled while the core reset
 is asserted, so the unit clocks run through a reset and every pipeline sees it
 on a clock edge. All of them are also enabled by ``reg_busy``, a register
 access in progress, and all but the register file's gate by the registered
-slot input ``slot_q``. Table 11 gives their further enables.
+slot input ``slot_q``. The transmit and correlator gates are enabled by
+``tx_in_slot`` itself as well, because a slot may rise in the cycle of its
+first valid, and the west and south input registers behind those gates must
+take that sample on the next edge. Table 11 gives their further enables.
 
 ============================ =============================================================
 Coarse gate                  Further enables

@@ -112,10 +112,13 @@ module odc #(
 
   // Clocks run through a core reset, so every pipeline sees it on an edge.
   // Correlator and gain side exchange pulses, so each stays open while the
-  // other works.
+  // other works. The transmit and correlator gates also open on the slot
+  // input itself, because a slot may rise in the cycle of its first valid
+  // and the input registers behind them must take that sample.
   assign core_in_reset = ~core_rst_sync_n;
-  assign tx_enable     = core_in_reset | slot_q | probe_busy | reg_busy;
-  assign corr_enable   = core_in_reset | slot_q | corr_busy | growth_busy | gain_busy | reg_busy;
+  assign tx_enable     = core_in_reset | tx_in_slot | slot_q | probe_busy | reg_busy;
+  assign corr_enable   = core_in_reset | tx_in_slot | slot_q | corr_busy | growth_busy | gain_busy
+                       | reg_busy;
   assign fft_enable    = core_in_reset | slot_q | fft_busy | reg_busy;
   assign growth_enable = core_in_reset | slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy;
 
