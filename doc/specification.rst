@@ -94,12 +94,23 @@ asynchronous resets carry the same maximum delay.
 Each domain has a separate active-low reset. A reset is asserted asynchronously
 and released through a two-stage reset synchronizer (``odc_reset_sync``) of its
 domain. The register file and the engines use ``core_rst_n`` alone, and the
-boundary registers on ``cfg_clk`` use ``cfg_rst_n`` alone. The two handshake
-synchronizers and the core's transfer control are cleared by either reset,
-asserted at once and released in each domain through that domain's
-synchronizer. With ``test_mode`` high the reset synchronizers are bypassed and
-the reset pins act directly. What an access sees under each reset is stated in
-the interface document, section 7.
+boundary registers on ``cfg_clk`` use ``cfg_rst_n`` alone.
+
+The transfer control on each side of the handshake is cleared by either reset,
+but only on its own clock edges. Either reset is stretched by a reset
+synchronizer of the domain and passes a two-stage synchronizer there, and its
+output clears the control synchronously and blocks a new transfer until it
+ends. An asynchronous clear could change a write strobe or a clock-gate enable
+inside the setup window of a register that is not being reset, so that part of
+a word is loaded (0x0200 written over 0x01FF could leave 0x03FF). The held
+address, direction and write data are not reset at all, so no reset can change
+them while the core takes them. Only three flops fall at once on either reset,
+because nothing on their own side reads them: the request level, the
+acknowledge level and ``reg_ack``. The acknowledge synchronizer is also
+cleared at once by a core reset, so that no read cut by it is taken later,
+and the request synchronizer by a core reset alone. With ``test_mode`` high the
+reset synchronizers are bypassed and the reset pins act directly. What an
+access sees under each reset is stated in the interface document, section 7.
 
 The clock enters at the centre of the north edge. Five coarse clock gates sit
 next to the root, and the fine gates of pipeline stages and register groups

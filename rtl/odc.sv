@@ -45,11 +45,12 @@ module odc #(
 
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
+  logic core_rst_cfg_n;
   logic xfer_rst_in_n;
   logic xfer_rst_core_n;
   logic xfer_rst_cfg_n;
 
-  // Either reset clears both ends of the handshake
+  // Either reset clears both ends of the handshake, on clock edges
   assign xfer_rst_in_n = core_rst_n & cfg_rst_n;
 
   odc_reset_sync u_core_rst_sync (
@@ -64,6 +65,13 @@ module odc #(
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_sync_n)
+  );
+
+  odc_reset_sync u_core_cfg_rst_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_cfg_n)
   );
 
   odc_reset_sync u_xfer_core_rst_sync (
@@ -274,6 +282,7 @@ module odc #(
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
     .xfer_rst_n (xfer_rst_cfg_n),
+    .core_rst_n (core_rst_cfg_n),
     .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),

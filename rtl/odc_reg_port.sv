@@ -6,6 +6,7 @@ module odc_reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        xfer_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -35,16 +36,26 @@ module odc_reg_port (
   } state_t;
 
   state_t state;
+  logic   port_up;
   logic   request;
   logic   hold_load;
   logic   hold_clk;
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      request <= 1'b0;
-    end else begin
-      request <= reg_req;
-    end
+  // Either reset reaches the transfer control only through this synchronizer,
+  // so every control flop and the hold load change on a cfg_clk edge. An
+  // asynchronous clear could tear the hold registers while the core takes
+  // them.
+  odc_sync #(
+    .WIDTH (1)
+  ) u_port_sync (
+    .clk   (cfg_clk),
+    .rst_n (1'b1),
+    .d     (xfer_rst_n),
+    .q     (port_up)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    request <= reg_req & port_up;
   end
 
   // Loaded only when a transfer starts, so the core sees frozen values
@@ -57,16 +68,11 @@ module odc_reg_port (
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      we_hold    <= 1'b0;
-      addr_hold  <= '0;
-      wdata_hold <= '0;
-    end else begin
-      we_hold    <= reg_we;
-      addr_hold  <= reg_addr;
-      wdata_hold <= reg_wdata;
-    end
+  // Unreset, so that no reset can change them under the core's capture
+  always_ff @(posedge hold_clk) begin
+    we_hold    <= reg_we;
+    addr_hold  <= reg_addr;
+    wdata_hold <= reg_wdata;
   end
 
   // ==========================================================================
@@ -75,13 +81,18 @@ module odc_reg_port (
 
   logic ack_seen;
   logic withdrawn;
+  logic dropped;
   logic capture;
 
+  // A core reset clears the acknowledge at once, so no read that it cuts is
+  // captured later. A cfg reset leaves it running, because the transfer
+  // control must not change between edges while the core may take the hold
+  // registers.
   odc_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (xfer_rst_n),
+    .rst_n (core_rst_n),
     .d     (ack_level),
     .q     (ack_seen)
   );
@@ -93,22 +104,18 @@ module odc_reg_port (
   // belong to an earlier transfer.
   assign capture = (state == WAIT) & ack_seen & request & ~withdrawn;
 
-  // reg_ack rises one cycle after the capture. A core reset clears the read
-  // data and this control together, so a capture raced by that reset is
-  // never acknowledged.
-  always_ff @(posedge cfg_clk or negedge xfer_rst_n) begin
-    if (!xfer_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
+    if (!port_up) begin
       state     <= IDLE;
-      req_level <= 1'b0;
       withdrawn <= 1'b0;
-      reg_ack   <= 1'b0;
+      dropped   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           withdrawn <= 1'b0;
+          dropped   <= 1'b0;
           if (request) begin
-            state     <= WAIT;
-            req_level <= 1'b1;
+            state <= WAIT;
           end
         end
         WAIT: begin
@@ -119,22 +126,51 @@ module odc_reg_port (
         end
         ACKNOWLEDGE: begin
           withdrawn <= withdrawn | ~request;
-          reg_ack   <= request & ~withdrawn;
           state     <= RELEASE;
         end
         RELEASE: begin
           withdrawn <= withdrawn | ~request;
           if (!request || withdrawn) begin
-            req_level <= 1'b0;
+            dropped <= 1'b1;
           end
-          if (!req_level && !ack_seen) begin
-            reg_ack <= 1'b0;
-            state   <= IDLE;
+          if (dropped && !ack_seen) begin
+            state <= IDLE;
           end
         end
         default: begin
           state <= IDLE;
         end
+      endcase
+    end
+  end
+
+  // Output levels: either reset clears them at once, and the control above
+  // keeps them low until it has been cleared itself. A capture raced by a
+  // core reset is therefore never acknowledged.
+  always_ff @(posedge cfg_clk or negedge xfer_rst_n) begin
+    if (!xfer_rst_n) begin
+      req_level <= 1'b0;
+      reg_ack   <= 1'b0;
+    end else if (!port_up) begin
+      req_level <= 1'b0;
+      reg_ack   <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          req_level <= request;
+        end
+        ACKNOWLEDGE: begin
+          reg_ack <= request & ~withdrawn;
+        end
+        RELEASE: begin
+          if (!request || withdrawn) begin
+            req_level <= 1'b0;
+          end
+          if (dropped && !ack_seen) begin
+            reg_ack <= 1'b0;
+          end
+        end
+        default: ;
       endcase
     end
   end

@@ -97,6 +97,7 @@ module odc_regs #(
   state_t state;
   state_t state_next;
   logic   request_seen;
+  logic   port_up;
   logic   start;
   logic   memory_read;
   logic   memory_ack;
@@ -106,12 +107,24 @@ module odc_regs #(
     .WIDTH (1)
   ) u_req_sync (
     .clk   (sync_clk),
-    .rst_n (xfer_rst_n),
+    .rst_n (rst_n),
     .d     (req_level),
     .q     (request_seen)
   );
 
-  assign start = (state == IDLE) & request_seen & ~memory_pending;
+  // A cfg reset clears the transfer control only through this synchronizer,
+  // on a clock edge. Cleared at once, the write strobe could fall inside the
+  // setup window of the register clock gates and load part of a word.
+  odc_sync #(
+    .WIDTH (1)
+  ) u_port_sync (
+    .clk   (sync_clk),
+    .rst_n (rst_n),
+    .d     (xfer_rst_n),
+    .q     (port_up)
+  );
+
+  assign start = (state == IDLE) & request_seen & ~memory_pending & port_up;
 
   always_comb begin
     state_next = state;
@@ -140,13 +153,23 @@ module odc_regs #(
     endcase
   end
 
+  always_ff @(posedge sync_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (!port_up) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Only the cfg side reads ack_level, through its synchronizer, so either
+  // reset may clear it at once.
   always_ff @(posedge sync_clk or negedge xfer_rst_n) begin
     if (!xfer_rst_n) begin
-      state     <= IDLE;
       ack_level <= 1'b0;
     end else begin
-      state     <= state_next;
-      ack_level <= (state_next == ACKNOWLEDGE);
+      ack_level <= port_up & (state_next == ACKNOWLEDGE);
     end
   end
 
@@ -173,8 +196,7 @@ module odc_regs #(
   // The hold registers cross from cfg_clk without a synchronizer. They were
   // loaded with the rising request level and stay frozen while it is high,
   // and this capture comes at least two sync_clk cycles after that edge.
-  // The access itself is made one cycle later still, so a reset that clears
-  // the hold registers has also cleared the transfer control by then.
+  // No reset touches them, so a captured access is always made whole.
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_we    <= 1'b0;
