@@ -45,11 +45,12 @@ module odc #(
 
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
+  logic core_rst_cfg_n;
   logic xfer_rst_in_n;
   logic xfer_rst_core_n;
   logic xfer_rst_cfg_n;
 
-  // Either reset clears both ends of the handshake
+  // Either reset clears both ends of the handshake, on clock edges
   assign xfer_rst_in_n = core_rst_n & cfg_rst_n;
 
   odc_reset_sync u_core_rst_sync (
@@ -64,6 +65,13 @@ module odc #(
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_sync_n)
+  );
+
+  odc_reset_sync u_core_cfg_rst_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_cfg_n)
   );
 
   odc_reset_sync u_xfer_core_rst_sync (
@@ -112,10 +120,13 @@ module odc #(
 
   // Clocks run through a core reset, so every pipeline sees it on an edge.
   // Correlator and gain side exchange pulses, so each stays open while the
-  // other works.
+  // other works. The transmit and correlator gates also open on the slot
+  // input itself, because a slot may rise in the cycle of its first valid
+  // and the input registers behind them must take that sample.
   assign core_in_reset = ~core_rst_sync_n;
-  assign tx_enable     = core_in_reset | slot_q | probe_busy | reg_busy;
-  assign corr_enable   = core_in_reset | slot_q | corr_busy | growth_busy | gain_busy | reg_busy;
+  assign tx_enable     = core_in_reset | tx_in_slot | slot_q | probe_busy | reg_busy;
+  assign corr_enable   = core_in_reset | tx_in_slot | slot_q | corr_busy | growth_busy | gain_busy
+                       | reg_busy;
   assign fft_enable    = core_in_reset | slot_q | fft_busy | reg_busy;
   assign growth_enable = core_in_reset | slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy;
 
@@ -271,6 +282,7 @@ module odc #(
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
     .xfer_rst_n (xfer_rst_cfg_n),
+    .core_rst_n (core_rst_cfg_n),
     .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
