@@ -136,3 +136,97 @@ one of them passes on the RTL.
        read while the engines run, against one integration and one update
        of the model.
      - covered
+
+A second review of the plan, made by reading the requirements and the plan
+against the design as built, found the cases in Table 2. Each was given the
+directed test in its row, which was run on the RTL as it stood. Where the test
+failed the design was fixed at the cause, and where it passed the design was
+left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 28 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R10
+     - ``tx_in_slot`` rises in the cycle of the slot's first valid. The
+       transmit and correlator coarse gates opened on the registered slot,
+       one edge late, so the first transmit and residual samples were lost
+       and ``tx_out_valid`` did not follow ``tx_in_valid``.
+     - high
+     - Both gates are also enabled by ``tx_in_slot`` itself. The interface
+       allows the rise in the cycle of the first valid.
+     - Every testbench run opens its slots 0, 1 or 2 cycles ahead of the
+       first valid (65, 15 and 11 slots). With lead 0 all twelve runs
+       failed on the earlier RTL and pass now.
+     - fixed, covered
+   * - R11
+     - A full-scale complex tone gives a bin power near 2^26, which would
+       not fit the 23 integer bits of the averages and could wrap to 0.
+     - high
+     - None needed. The bin power is ``(re^2 + im^2) >> 8``, below 2^22
+       for any input (specification, sections 3.5 and 5.2), so it fits the
+       23 integer bits of both averages.
+     - ``test=growth``, a tone on one bin that grows to amplitude 4,096 and
+       then 8,191, power 2^18 and 2^20, steps the gain down on both, with
+       the averages of that bin read back.
+     - covered
+   * - R12
+     - A frame that ends on the slot's last sample steps the gain down
+       about 370 cycles after the slot, when the correlator's gate could
+       be closed, so the half-done integration would resume in the next
+       slot at two gains.
+     - high
+     - None needed. The gain controller's ``gain_changed`` holds the
+       correlator's coarse gate open, the running integration is dropped,
+       and the next one starts at slot sample 128 of the next slot.
+     - ``test=slot_edge``, a decision and a ``GAIN`` write after a slot's
+       end halfway through an integration, with the isolation, echo,
+       status and totals of the next integration against the model.
+     - covered
+   * - R13
+     - Integration A runs at level 64 and software writes 255. B latches
+       255 at the swap, and A's estimate would refer its energy to 255
+       (12 dB off), or to a gain written during the estimate.
+     - high
+     - None needed. At A's last window the correlator copies A's ``N``,
+       ``W``, level and gain word into the estimator's own registers, which
+       alone set ``s`` and the isolation.
+     - ``test=echo_change``, level, ``N`` and ``W`` written during an
+       integration and a ``GAIN`` write during the estimate, with
+       ``ISOLATION``, ``MARGIN``, ``ECHO`` and ``STATUS`` against the model.
+     - covered
+   * - R14
+     - A cfg reset cleared the core's transfer control at once, so the write
+       strobe could fall inside the setup window of a register clock gate
+       and load part of a word (0x03FF after 0x01FF over 0x0200). A core
+       reset could likewise glitch the load of the cfg side's hold
+       registers.
+     - high
+     - Each side clears its transfer control synchronously from the other
+       side's reset, stretched and synchronized. The held address and data
+       are not reset. Only the request level, the acknowledge level and
+       ``reg_ack`` fall at once.
+     - ``make port-reset``, 10,160 writes cut by either reset at steps of
+       0.25 ns, which checks that the strobe, the gate enables, the control
+       and the hold registers change only on their clock's edges. It found
+       29,354 changes between edges on the earlier RTL and none now.
+     - fixed, covered
+   * - R15
+     - A slot ends 30 samples into a frame. No rule said whether the
+       partial frame is kept, completed by the next slot or left pending,
+       which would keep the FFT's gate open through the idle slot.
+     - medium
+     - None needed in the RTL. The specification and the interface now
+       state that a partial frame is discarded at the slot's end, gives no
+       ``gain_load``, is no pending work, and that each slot starts a new
+       frame at sample 0, as the RTL and the model did.
+     - ``test=settle``, slots cut 30 samples into a frame with a steady tone
+       across the cuts, followed by a long idle stretch and by a short gap,
+       with decisions and averages against the model.
+     - covered

@@ -36,12 +36,12 @@ north test controller           ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``
 ================
 
 The sample strobes must follow the rules of the interface document, section
-2.1. Two of them bind the timing of the chip. The strobes ``tx_in_valid`` and
+2.1. One of them binds the timing of the chip. The strobes ``tx_in_valid`` and
 ``res_in_valid`` come in the same cycle, so the echo canceller must deliver
-each residual sample on a transmit strobe. ``tx_in_slot`` must rise at least
-two ``core_clk`` cycles before the first valid of a slot, because the block's
-coarse clock gates open on it. The strobes carry the phase of the 15.36 MS/s
-sample rate, and no divided clock crosses into the block.
+each residual sample on a transmit strobe. ``tx_in_slot`` may rise in the cycle
+of a slot's first valid, since it opens the block's transmit and correlator
+clock gates directly. The strobes carry the phase of the 15.36 MS/s sample
+rate, and no divided clock crosses into the block.
 
 The correlator measures lags of 0 to 127 samples (8.3 us) between a probe
 sample on ``tx_out`` and the residual on ``res_in``. The loop from the east

@@ -349,10 +349,14 @@ the protocol requires until ``reg_ack`` is seen.
 ===== ========================================================== ==========================================
 Phase ``core_rst_n`` alone                                       ``cfg_rst_n`` alone
 ===== ========================================================== ==========================================
-A, B  served once after the core leaves reset                    not performed
-C     served once after the core leaves reset                    not performed, the unit's read completes
-                                                                 and its data is dropped, and the
-                                                                 ``AVG_HIGH`` latch is not loaded
+A     served once after the core leaves reset                    not performed, or performed and not
+                                                                 acknowledged if the core's synchronizer
+                                                                 had already taken the request level
+B     served once after the core leaves reset                    performed and not acknowledged
+C     served once after the core leaves reset                    the unit's read completes and its data
+                                                                 is dropped, and the ``AVG_HIGH`` latch
+                                                                 is loaded only if the unit answers
+                                                                 within two ``core_clk`` cycles
 D     The access made before the reset is lost with the          performed and not acknowledged
       register file. The request is made again on the reset
       register file after the release and acknowledged once,
@@ -363,19 +367,22 @@ F, G  completed and acknowledged, and the reset clears the       completed and a
       register that a write set
 ===== ========================================================== ==========================================
 
-Under ``cfg_rst_n`` the boundary registers clear at once, so ``reg_ack`` and
-``reg_rdata`` are 0, the port's inputs are ignored, and the core sees the
-request fall. After the release, a request that is still high is served as a
-new access, so a write is then made again.
+Under ``cfg_rst_n``, ``reg_ack`` and ``reg_rdata`` clear at once, the port's
+inputs are ignored, and the core sees the request fall. An access that the
+core has already taken is always made whole, because each side clears its
+transfer control only on its own clock edges and the held address and data
+are never reset. After the release, a request that is still high is served as
+a new access, so a write is then made again.
 
 7.3 First access after a reset
 ------------------------------
 
-A request that rises after the first ``cfg_clk`` edge following the rise of
-``core_rst_n`` is served like any other, and ``reg_ack`` is sampled high at
-edge ``n + 7``. After ``cfg_rst_n`` rises the boundary registers leave reset on
-the second ``cfg_clk`` edge, and a request that rises after the first edge is
-sampled acknowledged at edge ``n + 8``.
+After either reset rises, the transfer control on the ``cfg_clk`` side is
+cleared until the fourth ``cfg_clk`` edge, because the reset passes a reset
+synchronizer and a two-stage synchronizer on its way there. A request that
+rises after the first ``cfg_clk`` edge following the rise of either reset is
+then served, and ``reg_ack`` is sampled high at edge ``n + 10``. A later
+request is served like any other.
 
 7.4 Test mode
 -------------
