@@ -755,6 +755,10 @@ def case_workload():
 # Idle: slot low with the clock running, then a short slot to wake up
 # ----------------------------------------------------------------------------
 
+IDLE_CUT   = 30
+IDLE_CLEAR = 40
+
+
 def case_idle():
     case = open_case("idle", 0x9E3779B9)
     case.tone(11, 1800)
@@ -764,8 +768,15 @@ def case_idle():
                    (GAIN,     0x0400),
                    (CTRL,     PROBE_EN | GROWTH_EN | GAIN_EN))
 
-    case.slot(FILL + 4 * FRAME)
+    # The slot ends IDLE_CUT samples into a frame. The partial frame must be
+    # dropped, and an FFT gate left open for it would raise the idle power.
+    case.slot(FILL + 4 * FRAME + IDLE_CUT)
     case.idle(80)
+
+    # last decision clear of the mark
+    decided = [decision["sample"] for decision in case.model.decisions]
+    if len(decided) != len(case.frame_ends) or case.model.time - max(decided) < IDLE_CLEAR:
+        raise CaseError("idle: the last decision before the idle stretch comes too late")
     case.mark_idle(True)
     case.idle(4000)
     case.mark_idle(False)
