@@ -224,13 +224,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # ============================================================================
-# Tie cells
-# ============================================================================
-# One tie cell per load, so that the memories' constant pins get short wires
-repair_tie_fanout -separation $tie_separation [join $tie_low /]
-repair_tie_fanout -separation $tie_separation [join $tie_high /]
-
-# ============================================================================
 # Reports and output
 # ============================================================================
 report_cell_counts $::env(REPORT_DIR)/floorplan_cells.rpt

@@ -17,6 +17,69 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+# Synthesis leaves one tie cell of each kind for every constant pin. Before
+# placement each tie is given at most eight loads, the Liberty fanout limit,
+# taken in order along each memory's pin row, so that a group spans a short
+# stretch of the edge. One tie per load would add about 900 cells that serve
+# no function, and a placement with the whole net would buffer it instead.
+set block      [ord::get_db_block]
+set tie_fanout 8
+set tie_count  0
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_master tie_port
+  set master [[ord::get_db] findMaster $tie_master]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} {
+      continue
+    }
+    set net [[$inst findITerm $tie_port] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+
+    # Loads sorted by owner, then by pin position (the sort is stable)
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [[$iterm getInst] getName] $x $iterm]
+    }
+    if {$loads eq ""} {
+      continue
+    }
+    set loads [lsort -index 1 -integer $loads]
+    set loads [lsort -index 0 $loads]
+
+    # Groups of up to eight, the first kept on the original cell. Each group
+    # is kept from repair, which would split it into one tie per load again.
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+      if {$first == 0} {
+        set group_inst $inst
+      } else {
+        incr tie_count
+        set group_net  [odb::dbNet_create $block "tie_net_$tie_count"]
+        set group_inst [odb::dbInst_create $block $master "tie_cell_$tie_count"]
+        [$group_inst findITerm $tie_port] connect $group_net
+      }
+      set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        if {$first > 0} {
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+      }
+      $group_inst setDoNotTouch 1
+    }
+  }
+}
+puts "tie cells added: $tie_count"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 global_placement -timing_driven -density $place_density -random_seed $place_seed

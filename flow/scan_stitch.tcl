@@ -165,6 +165,9 @@ proc remove_dead_logic {net} {
     }
   }
   if {$loads > 0 || [llength [$net getBTerms]] > 0} return
+  if {$driver ne ""} {
+    $driver setDoNotTouch 0
+  }
   odb::dbNet_destroy $net
   if {$driver eq ""} return
   set inputs {}

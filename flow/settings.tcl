@@ -49,7 +49,6 @@ set drain_band       0.20
 
 set tie_high         {sg13g2_tiehi L_HI}
 set tie_low          {sg13g2_tielo L_LO}
-set tie_separation   20.0
 
 # Pins: horizontal layer on the west and east edges, vertical on north and south
 set pin_layer_hor    Metal3
