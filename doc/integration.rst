@@ -89,8 +89,8 @@ TopMetal1 strap fed from one crossing only.
 ======
 
 Every flop of the block is a scan flop in one of eight chains, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 618 or 619 flops each
-and are stitched in placement order, and the netlist view holds them. The 87
+``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 619 or 620 flops each
+and are stitched in placement order, and the netlist view holds them. The 92
 ``cfg_clk`` flops head one chain behind a lockup latch. ``scan_en`` high shifts
 the chains and opens all clock gates through their test enable. ``test_mode``
 high bypasses the reset synchronizers so that the reset pins act directly. In

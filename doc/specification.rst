@@ -556,8 +556,8 @@ interface document, section 3.
 =======================
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbp_1``) in one
-of eight chains of 618 or 619 flops, stitched in placement order after a first
-global placement. The 87 ``cfg_clk`` flops head one chain behind a lockup
+of eight chains of 619 or 620 flops, stitched in placement order after a first
+global placement. The 92 ``cfg_clk`` flops head one chain behind a lockup
 latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 40 ns.
 
@@ -588,10 +588,10 @@ The correlator and the gain controller exchange ``gain_changed`` and
 ``iso_fresh``, so each one's gate stays open while the other works, and the
 growth gate opens for the FFT's bin stream. Below the coarse gates, each
 pipeline stage and register group has a fine gate enabled by the stage's
-valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,951
+valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,959
 flops at 16 lanes. Only the slot input register, the synchronizers, the reset
-synchronizers and the handshake registers, 22 flops (10 on ``core_clk`` and 12
-on ``cfg_clk``), sit outside every clock gate, so 99.6% of the flops are gated.
+synchronizers and the handshake registers, 29 flops (12 on ``core_clk`` and 17
+on ``cfg_clk``), sit outside every clock gate, so 99.4% of the flops are gated.
 During the other direction's slots, with no work pending, only the root, the
 five coarse-gate latches and those flops receive clock edges.
 
@@ -601,20 +601,19 @@ gates. The idle ratio is budgeted in clock events per core cycle, the edges
 that reach flop clock pins and gate latches.
 
 At full load the lanes clock one cycle in nine, the butterfly 228 and the growth
-unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,951`` flops
+unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,959`` flops
 clock in an average cycle, together with the 66 fine-gate latches and the tree
 below the coarse gates. With fine gates alone an idle cycle still clocks the
 whole tree and those latches, by the review's estimate about 7 pJ against about
 43 pJ at full load (16%), or 29% with 5% of flops ungated. With the coarse
-gates an idle cycle clocks the root buffers, five latches and ten flops on
+gates an idle cycle clocks the root buffers, five latches and twelve flops on
 ``core_clk``, so the clock-event ratio is about
 ``(15 + root) / (0.16 F + 71 + tree)``, about 2% before the root's share, and
 data switching, which is absent when idle, widens the margin further.
 
-The measured ratio is to come from the idle run and the sustained workload on
-the final netlist at the typical corner, with the project's own ratio script,
-and it will be kept in runs/ with the gated flop fraction. It has not been run
-yet, so the ratio above is an estimate.
+Measured on the final netlist at the typical corner, with the idle run and the
+sustained workload and the project's own ratio script, the idle standard-cell
+power is 3.95% of full load, and 99.42% of the flops are gated (run r07).
 
 7 Area and outline
 ==================
@@ -653,7 +652,8 @@ runs/.
 ========= ============ ============== ==============
 
 Sixteen lanes come nearest to 32,000 placed cells. Table 14 gives the figures
-of the design at 16 lanes.
+of the trial placement at 16 lanes (run r02). The final layout's figures are in
+the run records.
 
 ========================================== ==========================
 Figure                                     Value

@@ -10,57 +10,61 @@ clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above shows the FFT strips facing each other in the west
+The routed layout above (run r07, drawn by `make final-picture` and scaled
+to 800 pixels) shows the FFT strips facing each other in the west
 half, the averages memory along the north edge, the totals memories facing
 each other in the east half above the correlator lanes, and the vertical
 TopMetal1 supply straps that are the block's power pins.
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/odc.toml` gave SIGNOFF PASS at
-commit 229d8ab, on a layout rebuilt from that commit's sources (run r04 in
-`runs/`, figures in `runs/signoff.csv`), and again with the release bars
-(`--release`) at commit 3f00abb after the testbench grew to twelve runs
-(run r06). The table compares the specification's targets with those runs
-and with the project's own checks of the same layout.
+The block is signed off: `signoff run signoff/odc.toml --record` gave SIGNOFF
+PASS at commit c2b0813, on a layout rebuilt by `make signoff` from a clean
+clone of that commit (run r07 in `runs/`, figures in `runs/signoff.csv`). The
+table compares the specification's targets with that run and with the
+project's own checks of the same layout.
 
-| Target | Specification | Result (runs r04 and r06) | Status |
+| Target | Specification | Result (run r07) | Status |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.308 ns, extracted | met |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.062 ns at the fast corner | met |
-| Scan shift, both clocks | 40 ns | setup +18.97 ns, hold +0.062 ns | met |
-| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.064 ns | met |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.525 ns, extracted | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.057 ns at the fast corner | met |
+| Scan shift, both clocks | 40 ns | setup +18.95 ns, hold +0.057 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.100 ns | met |
 | Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
-| Placed cells | about 32,000 (estimate) | 34,448 placed (8% over), 27,496 logic cells, at 16 lanes | near the estimate |
-| Outline | 1.5:1, 52% starting utilization | core 1528.3 x 1016.8 um, 52.0% at the floorplan, 60.4% final | met |
+| Placed cells | about 32,000 (estimate) | 33,292 placed (4% over), 27,532 logic cells, at 16 lanes | near the estimate |
+| Outline | 1.5:1, 52% starting utilization | core 1529.8 x 1016.8 um, 52.0% at the floorplan, 59.8% final | met |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the floorplan check | met |
-| Static IR drop | 3% per rail | 0.064% (VDD), 0.059% (VSS), fed at the chip strap crossings | met |
-| Idle power | at most 14% of full load, 90% of flops gated | 4.62%, 99.56% (`make idle-power`) | met |
+| Static IR drop | 3% per rail | 0.056% (VDD), 0.052% (VSS), fed at the chip strap crossings | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.95%, 99.42% (`make idle-power`) | met |
 | DRC and LVS | kit decks, no waiver | clean | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r04); with the release bars, 30 checks (r06) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
 
 ## What is closed and what is open
 
+The RTL is frozen at commit 7bb70eb. An RTL change from here needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
 Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
-runs, all passing, compared with the model; 26 of 30 and 18 of 20 mutants
-caught, 99.9% line coverage), constraints for both modes, and the flow from
-synthesis to GDS with scan chains, clock tree, routing and the hand-off views
-(`make views`). The sign-off command passes every check, and the project's
-own checks pass on the same layout: the four-state reset run, the scan shift
-through all eight chains, the idle-power ratio and the equivalence proof of
-the final netlist.
+runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
+caught, 99.9% line and 99.0% branch coverage), the design review's fifteen
+findings (R4 in part, see below), constraints for both modes, and the flow
+from synthesis to GDS with scan chains, clock tree, routing and the hand-off
+views (`make views`). The sign-off command passes every check, and the
+project's own checks pass on the same layout: the four-state reset run, the
+register port reset check, the scan shift through all eight chains, the
+idle-power ratio and the equivalence proof of the final netlist.
 
 Open: the testbench reaches N*W of 16 to 4,096 and 16,384, so the rounding
 positions of N*W 8,192, 32,768 and 65,536 are not exercised, because one
-integration there takes 0.6 to 4.7 million cycles. The layout holds 34,448
-placed cells, 8% over the estimate; 958 of them are tie cells, one for each
-constant memory pin. Six mutants survive because they change only
-clock-gate enables, idle memory reads or an index that is read only with its valid;
-`runs/r04_signoff.rst` lists them. The timing figures through the SRAMs rest
-on the kit's SRAM models, whose fast view is at -55 C in place of -40 C.
+integration there takes 0.6 to 4.7 million cycles. Five mutants survive
+because they change only clock-gate enables or an index that is read only with
+its valid; `runs/r07_review_cases_and_freeze.rst` lists them. The register
+port reset check cuts writes only. The timing figures through the SRAMs rest
+on the kit's SRAM models, whose fast view is at -55 C in place of -40 C, and
+the SRAMs are black boxes in LVS.
 
 ## Building and testing
 
@@ -69,7 +73,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's design, testbench, coverage and mutant checks,
-a four-state simulation of the outputs after reset, synthesis through
+a four-state simulation of the outputs after reset, the register port reset
+check (`make port-reset`), synthesis through
 placement with scan, the floorplan and scan check, an equivalence proof of the
 placed netlist against the RTL, and the early sign-off run on the placed
 layout. `make signoff` rebuilds everything to GDS and the hand-off views and
