@@ -172,7 +172,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset ci clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
 .PHONY: cts grt drt final gds final-timing final-picture layout views
 
 synth:     $(BUILD)/synth/odc.v
@@ -254,6 +254,37 @@ port-reset: $(RTL_FILES) tb/odc_port_tb.sv
 	@sed -n '/^Port reset summary/,$$p' $(LOGS)/port_reset.log
 	@grep -q '^PORT RESET PASS' $(LOGS)/port_reset.log || { echo "port_reset: no PASS line"; exit 1; }
 
+# Every coarse clock gate closed through the idle run's marked stretch, and
+# in time after the slot before it. The stretch that the check finds must be
+# the one that the testbench marks.
+CORE_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+gate-check: $(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv
+	@mkdir -p $(BUILD)/gate_check
+	@$(call simulation_list,$(BUILD)/gate_check/files.f,$(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv)
+	@$(call logged,gate_check,$(call simulate_four_state,$(BUILD)/gate_check/files.f,odc_gate_tb) \
+	  +test=idle +period_ns=$(CORE_PERIOD_NS))
+	@sed -n '/^Gate check summary/,$$p' $(LOGS)/gate_check.log
+	@grep -q '^BENCH PASS' $(LOGS)/gate_check.log || { echo "gate_check: no BENCH PASS line"; exit 1; }
+	@awk '/^FIGURE idle_start_ns/ {mark_start = $$3} /^FIGURE idle_end_ns/ {mark_end = $$3} \
+	  /^idle stretch/ {stretch_start = $$3; stretch_end = $$6} \
+	  END {exit !(stretch_start != "" && stretch_start == mark_start && stretch_end == mark_end)}' \
+	  $(LOGS)/gate_check.log || { echo "gate_check: stretch differs from the idle marks"; exit 1; }
+	@grep -q '^GATE CHECK PASS' $(LOGS)/gate_check.log || { echo "gate_check: no PASS line"; exit 1; }
+
+# Integrations at N*W of 8,192, 32,768 and 65,536, too long for the sign-off
+# bench. The simulator exits 0 on a failing testbench, so the log's last
+# line must read BENCH PASS.
+.PHONY: long-margin
+
+long-margin: $(RTL_FILES) tb/odc_tb.sv tests/cases/margin_wide.hex
+	@mkdir -p $(BUILD)/long_margin
+	@$(call simulation_list,$(BUILD)/long_margin/files.f,$(RTL_FILES) tb/odc_tb.sv)
+	@$(call logged,long_margin,timeout 1200 $(call simulate_four_state,$(BUILD)/long_margin/files.f,odc_tb) \
+	  +test=margin_wide +period_ns=$(CORE_PERIOD_NS))
+	@tail -3 $(LOGS)/long_margin.log
+	@[ "$$(tail -1 $(LOGS)/long_margin.log)" = "BENCH PASS" ] || { echo "long_margin: no BENCH PASS line"; exit 1; }
+
 # ============================================================================
 # Checks of the final layout that the sign-off command leaves out
 # ============================================================================
@@ -287,13 +318,13 @@ ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
 
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout views
-	$(MAKE) ir-sources fourstate port-reset scan-shift idle-power
+	$(MAKE) ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: function fourstate port-reset ci-flow equiv early
+ci: function fourstate port-reset gate-check ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

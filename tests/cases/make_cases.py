@@ -1230,8 +1230,9 @@ def frame_cut(case):
 # every power of two from 16 to 4,096 here except 256, which the echo change
 # run reaches, and 16,384 in the long run below. One integration of 8*N*W
 # samples at 8,192, 32,768 or 65,536 takes 0.6, 2.4 or 4.7 million cycles,
-# beyond the bench's time budget. The last two corners drive the isolation
-# below 0 and above 65,535, where it is clamped.
+# beyond the bench's time budget, so the wide run below reaches them outside
+# the bench. The last two corners drive the isolation below 0 and above
+# 65,535, where it is clamped.
 MARGIN_CORNERS = (
     (0, 4, 255, 5,   0,    0x0380),
     (0, 6, 255, 90,  6,    0x03C0),
@@ -1271,11 +1272,11 @@ def case_margin():
     return case
 
 
-def slots_until_estimate(case):
+def slots_until_estimate(case, length=SLOT):
     target = estimates_done(case) + 1
     while estimates_done(case) < target:
         case.slot(1)
-        case.run_until(lambda: estimates_done(case) >= target or case.slot_sample >= SLOT)
+        case.run_until(lambda: estimates_done(case) >= target or case.slot_sample >= length, limit=length)
         if estimates_done(case) < target:
             case.idle(40)
     end_slot(case)
@@ -1349,7 +1350,7 @@ def echo_db16(values, shift):
 # The generator holds the corner to its purpose. The ECHO register must read
 # differently if either saturated total were kept whole or wrapped, and if
 # the rounding were one bit off either way.
-def check_saturation(case):
+def check_saturation(case, lag=LONG_LAG):
     model    = case.model
     estimate = model.estimates[-1]
     shift    = estimate["n_log2"] + estimate["w_log2"] - 6
@@ -1357,8 +1358,8 @@ def check_saturation(case):
     rounded  = [round_half_up(total, shift) for total in totals]
     values   = [saturate(value, 16) for value in rounded]
     beyond   = [index for index, value in enumerate(rounded) if value != values[index]]
-    if beyond != [LONG_LAG, 128 + LONG_LAG] or not rounded[LONG_LAG] < 0 < rounded[128 + LONG_LAG]:
-        raise CaseError(f"{case.name}: totals {beyond} saturate, where I and Q of lag {LONG_LAG} should")
+    if beyond != [lag, 128 + lag] or not rounded[lag] < 0 < rounded[128 + lag]:
+        raise CaseError(f"{case.name}: totals {beyond} saturate, where I and Q of lag {lag} should")
 
     reading = estimate["echo_db16"]
     if echo_db16(values, shift) != reading:
@@ -1387,6 +1388,104 @@ def case_margin_long():
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
     for lag in (LONG_LAG - 1, LONG_LAG, LONG_LAG + 1):
         read_quiet(case, TOTAL_I + lag, TOTAL_Q + lag)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Wide integrations: N*W of 8,192, 32,768 and 65,536
+# ----------------------------------------------------------------------------
+
+# These round the totals at s = 7, 9 and 10, which the other runs leave out.
+# One integration takes 65,536, 262,144 or 524,288 samples, too long for the
+# sign-off bench, so this case runs on its own. The first integration spans
+# nine 0.5 ms slots with their cut windows, and each of the other two fills
+# one slot that lasts until its estimate. The noise on a rounded total falls
+# as N*W grows, so the saturating echo is placed at N*W = 8,192, where for
+# this seed the residual noise takes its I and Q totals well beyond the
+# 16-bit range.
+STRONG_LAG = 110
+MIDDLE_LAG = 64
+WEAK_LAG   = 19
+
+
+def integration_samples(n_log2, w_log2):
+    return (128 // LANES) << (n_log2 + w_log2)
+
+
+def rounded_totals(totals, shift):
+    return [saturate(round_half_up(total, shift), 16) for total in totals]
+
+
+# The ECHO register must read differently if the totals were rounded one bit
+# off either way while the log still added 64*s.
+def check_rounding(case):
+    model    = case.model
+    estimate = model.estimates[-1]
+    shift    = estimate["n_log2"] + estimate["w_log2"] - 6
+    totals   = sum(model.totals[model.finished_half], [])
+    reading  = estimate["echo_db16"]
+    if echo_db16(rounded_totals(totals, shift), shift) != reading:
+        raise CaseError(f"{case.name}: estimate at s = {shift} differs from the rounded totals")
+    for other in (shift - 1, shift + 1):
+        changed = rounded_totals(totals, other)
+        if echo_db16(changed, shift) == reading:
+            raise CaseError(f"{case.name}: rounding at bit {other} gives the same echo level")
+
+
+# A weak echo keeps its resolution. Its I or Q total rounds to 64 or more at
+# s, and no other total comes within a quarter of that.
+def check_resolution(case, lag):
+    model   = case.model
+    shift   = model.estimates[-1]["n_log2"] + model.estimates[-1]["w_log2"] - 6
+    totals  = sum(model.totals[model.finished_half], [])
+    values  = [abs(value) for value in rounded_totals(totals, shift)]
+    echo    = max(values[lag], values[128 + lag])
+    others  = max(value for index, value in enumerate(values) if index % 128 != lag)
+    if echo < 64 or echo < 4 * others:
+        raise CaseError(f"{case.name}: echo at lag {lag} rounds to {echo} over {others} at s = {shift}")
+
+
+def wide_integration(case, n_log2, w_log2, level, gain, slot=None):
+    case.configure((CTRL,     0),
+                   (CORR_CFG, corr_cfg(n_log2, w_log2, level)),
+                   (GAIN,     gain),
+                   (CTRL,     PROBE_EN))
+    slots_until_estimate(case, slot or FILL + integration_samples(n_log2, w_log2) + FRAME)
+    check_rounding(case)
+
+
+def read_wide(case, lag):
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
+    for index in (lag - 1, lag, lag + 1):
+        read_quiet(case, TOTAL_I + index, TOTAL_Q + index)
+
+
+def case_margin_wide():
+    case = open_case("margin_wide", 0xC19BF174)
+
+    # 3 dB above the probe at 135 degrees, I and Q saturated at s = 7
+    case.tone(13, 700)
+    case.noise(8, 13)
+    case.echo(STRONG_LAG, -3, 0.75 * math.pi)
+    wide_integration(case, 7, 6, 255, 0x0600, SLOT)
+    check_saturation(case, STRONG_LAG)
+    read_wide(case, STRONG_LAG)
+
+    # mid-range totals at level 100 and s = 9
+    case.tone(29, 700)
+    case.noise(8, 8)
+    case.echo(MIDDLE_LAG, 12, -1.2)
+    wide_integration(case, 7, 8, 100, 0x05A0)
+    read_wide(case, MIDDLE_LAG)
+
+    # weak echo, 50 dB below the probe, at s = 10
+    case.tone(45, 700)
+    case.noise(8, 4)
+    case.echo(WEAK_LAG, 50, 0.4)
+    wide_integration(case, 8, 8, 255, 0x0620)
+    check_resolution(case, WEAK_LAG)
+    read_wide(case, WEAK_LAG)
     case.finish()
     return case
 
@@ -1736,6 +1835,7 @@ CASES = {
     "settle":      case_settle,
     "margin":      case_margin,
     "margin_long": case_margin_long,
+    "margin_wide": case_margin_wide,
     "echo_change": case_echo_change,
     "steady_tone": case_steady_tone,
     "profile":     case_profile,
