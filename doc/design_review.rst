@@ -74,10 +74,12 @@ one of them passes on the RTL.
        both ends. ``test=margin_long``, one integration at
        ``N*W = 16,384`` (``N = 256``, ``W = 64``, ``s = 8``) with an echo
        3 dB above the probe, whose I and Q totals at the echo lag saturate
-       at both ends of the 16-bit range. ``N*W`` of 8,192, 32,768 and
-       65,536 (``s`` of 7, 9 and 10) is not reached, because one
-       integration there takes 0.6, 2.4 or 4.7 million cycles.
-     - partly, ``N*W`` of 8,192, 32,768 and 65,536 open
+       at both ends of the 16-bit range. ``make long-margin``, the same
+       testbench outside the sign-off bench, one integration each at
+       ``N*W`` of 8,192, 32,768 and 65,536 (``s`` of 7, 9 and 10), with
+       totals saturated, mid-range and weak, because one integration there
+       takes 0.6 to 4.7 million cycles.
+     - covered
    * - R5
      - With 16 lanes, ``W = 256`` and ``N = 64`` an integration spans 2,048
        frames, and a release every 480 frames voided every integration. A

@@ -20,11 +20,12 @@ TopMetal1 supply straps that are the block's power pins.
 
 The block is signed off: `signoff run signoff/odc.toml --record` gave SIGNOFF
 PASS at commit c2b0813, on a layout rebuilt by `make signoff` from a clean
-clone of that commit (run r07 in `runs/`, figures in `runs/signoff.csv`). The
-table compares the specification's targets with that run and with the
-project's own checks of the same layout.
+clone of that commit (run r07 in `runs/`, figures in `runs/signoff.csv`), and
+again with the release bars (`--release`) at commit d3d69d5 on the same layout
+(run r08). The table compares the specification's targets with those runs and
+with the project's own checks of the same layout.
 
-| Target | Specification | Result (run r07) | Status |
+| Target | Specification | Result (runs r07 and r08) | Status |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.525 ns, extracted | met |
 | Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.057 ns at the fast corner | met |
@@ -39,7 +40,7 @@ project's own checks of the same layout.
 | Static IR drop | 3% per rail | 0.056% (VDD), 0.052% (VSS), fed at the chip strap crossings | met |
 | Idle power | at most 14% of full load, 90% of flops gated | 3.95%, 99.42% (`make idle-power`) | met |
 | DRC and LVS | kit decks, no waiver | clean | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r07); with the release bars, 30 checks (r08) | met |
 
 ## What is closed and what is open
 
@@ -50,19 +51,20 @@ Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
 runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
 caught, 99.9% line and 99.0% branch coverage), the design review's fifteen
-findings (R4 in part, see below), constraints for both modes, and the flow
+findings, constraints for both modes, and the flow
 from synthesis to GDS with scan chains, clock tree, routing and the hand-off
 views (`make views`). The sign-off command passes every check, and the
 project's own checks pass on the same layout: the four-state reset run, the
-register port reset check, the scan shift through all eight chains, the
+register port reset check, the idle clock-gate check, the long margin run at
+N*W of 8,192, 32,768 and 65,536, the scan shift through all eight chains, the
 idle-power ratio and the equivalence proof of the final netlist.
 
-Open: the testbench reaches N*W of 16 to 4,096 and 16,384, so the rounding
-positions of N*W 8,192, 32,768 and 65,536 are not exercised, because one
-integration there takes 0.6 to 4.7 million cycles. Five mutants survive
-because they change only clock-gate enables or an index that is read only with
-its valid; `runs/r07_review_cases_and_freeze.rst` lists them. The register
-port reset check cuts writes only. The timing figures through the SRAMs rest
+Open: the sign-off bench reaches N*W of 16 to 4,096 and 16,384 only, and
+the longer integrations run in `make long-margin` outside it. Five mutants
+survive the sign-off bench because they change only clock-gate enables or an
+index that is read only with its valid; `make gate-check` catches the four
+clock-gate ones, and `runs/r07_review_cases_and_freeze.rst` lists them all.
+The register port reset check cuts writes only. The timing figures through the SRAMs rest
 on the kit's SRAM models, whose fast view is at -55 C in place of -40 C, and
 the SRAMs are black boxes in LVS.
 
@@ -74,14 +76,15 @@ The test command, which CI runs, is
 
 It runs the sign-off command's design, testbench, coverage and mutant checks,
 a four-state simulation of the outputs after reset, the register port reset
-check (`make port-reset`), synthesis through
-placement with scan, the floorplan and scan check, an equivalence proof of the
-placed netlist against the RTL, and the early sign-off run on the placed
-layout. `make signoff` rebuilds everything to GDS and the hand-off views and
-runs the whole sign-off with the project's own checks; it takes about 40
-minutes on 8 cores. Single stages are `make synth`, `make floorplan`,
-`make scan`, `make pdn`, `make place`, `make cts`, `make grt`, `make drt`,
-`make final`, `make gds`, `make views` and `make layout`.
+check (`make port-reset`), the idle clock-gate check (`make gate-check`),
+synthesis through placement with scan, the floorplan and scan check, an
+equivalence proof of the placed netlist against the RTL, and the early
+sign-off run on the placed layout. `make signoff` rebuilds everything to GDS
+and the hand-off views and runs the whole sign-off with the project's own
+checks, `make long-margin` among them; it takes about 45 minutes on 8 cores.
+Single stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
+`make place`, `make cts`, `make grt`, `make drt`, `make final`, `make gds`,
+`make views` and `make layout`.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator,
 Yosys, KLayout, Python 3, and the `signoff` command, which is the project's
