@@ -40,9 +40,9 @@ one of them passes on the RTL.
        reset just before the core saw the request let the core write a
        cleared or mixed address.
      - high
-     - Both synchronizers and the core's transfer control are cleared by
-       either reset and released in their domain. The interface document
-       states the outcome in each handshake phase.
+     - Either reset clears the transfer control on both sides and is
+       released in each domain, on clock edges since finding R14. The
+       interface document states the outcome in each handshake phase.
      - ``test=reset_core`` and ``test=reset_cfg``, each reset alone swept
        across the phases of an access in mid-traffic, then an access in the
        first cycle after release.
