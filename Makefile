@@ -245,8 +245,9 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb))
 	@tail -2 $(LOGS)/fourstate.log
 
-# Register writes cut by either reset at every phase of both clocks, with the
-# write path's strobes and enables held to their own clock's edges
+# Register writes and reads cut by either reset at every phase of both clocks,
+# with the transfer path's strobes and enables held to their own clock's
+# edges, and a short sweep with test_mode high
 port-reset: $(RTL_FILES) tb/odc_port_tb.sv
 	@mkdir -p $(BUILD)/port_reset
 	@$(call simulation_list,$(BUILD)/port_reset/files.f,$(RTL_FILES) tb/odc_port_tb.sv)

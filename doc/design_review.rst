@@ -145,7 +145,8 @@ A second review of the plan, made by reading the requirements and the plan
 against the design as built, found the cases in Table 2. Each was given the
 directed test in its row, which was run on the RTL as it stood. Where the test
 failed the design was fixed at the cause, and where it passed the design was
-left alone.
+left alone. R16 was found afterwards by the register port reset check and
+is kept in the same table.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,19 @@ left alone.
        across the cuts, followed by a long idle stretch and by a short gap,
        with decisions and averages against the model.
      - covered
+   * - R16
+     - Found by ``make port-reset`` once it cut reads as well. A core reset
+       clears the acknowledge synchronizer at once, so a reset that falls
+       in the ``cfg_clk`` cycle in which a read's data is taken can cut the
+       enable of ``reg_rdata``'s gate between edges and leave it partly
+       loaded, although the interface said that a core reset leaves it
+       unchanged.
+     - low
+     - No RTL change. ``reg_rdata`` only drives the port, no state inside
+       depends on it, and ``reg_ack`` stays low until a new read has loaded
+       it again. The interface now states that its value counts only while
+       ``reg_ack`` is high. Clearing the synchronizer on edges instead would
+       take the cleared read data of the core.
+     - ``make port-reset``, 5,400 reads per reset cut at steps of 0.25 ns,
+       whose acknowledged data is always the register's value.
+     - stated

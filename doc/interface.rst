@@ -116,7 +116,10 @@ that data through writes and idle time until the same point of the next read.
 A core reset leaves it unchanged, and ``cfg_rst_n`` clears it to 0. A read
 that is withdrawn, or cut by a core reset, in the cycle between that load and
 the rise of ``reg_ack`` can leave its data on ``reg_rdata`` without
-``reg_ack`` rising for it.
+``reg_ack`` rising for it. A core reset that falls within that load's own
+``cfg_clk`` cycle can leave ``reg_rdata`` partly loaded. Its value therefore
+counts only while ``reg_ack`` is high, and after such a reset ``reg_ack``
+rises only for a new read, which loads ``reg_rdata`` again.
 
 Inside, the request level crosses to ``core_clk`` through a two-stage
 synchronizer, the core performs the access and raises its acknowledge with the
@@ -388,5 +391,7 @@ request is served like any other.
 -------------
 
 With ``test_mode`` high the reset synchronizers are bypassed, and the reset
-pins clear and release the flops directly. ``scan_en`` and ``test_mode`` are 0
-in functional operation.
+pins clear and release the flops directly. Nothing then stretches a reset
+pulse, so the minimum of four ``cfg_clk`` cycles (section 7.1) binds here as
+well. A shorter pulse can leave the handshake without an acknowledge.
+``scan_en`` and ``test_mode`` are 0 in functional operation.

@@ -108,7 +108,9 @@ them while the core takes them. Only three flops fall at once on either reset,
 because nothing on their own side reads them: the request level, the
 acknowledge level and ``reg_ack``. The acknowledge synchronizer is also
 cleared at once by a core reset, so that no read cut by it is taken later,
-and the request synchronizer by a core reset alone. With ``test_mode`` high the
+and the request synchronizer by a core reset alone. That clear can cut the
+load of ``reg_rdata`` between edges, which leaves only the port's read data
+undefined while ``reg_ack`` is low (interface document, section 3). With ``test_mode`` high the
 reset synchronizers are bypassed and the reset pins act directly. What an
 access sees under each reset is stated in the interface document, section 7.
 

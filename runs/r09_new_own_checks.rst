@@ -49,4 +49,36 @@ not of CI. The second bad input shows its limit: a consistent shift error at
 ``s`` of 9 and 10 halves the totals and the log offset puts the energy back,
 so only the saturated step at ``s = 7`` finds it.
 
-``make port-reset`` cuts only writes, with ``test_mode`` low.
+``make port-reset`` was then extended to reads: 5,400 reads a reset of
+``GAIN_LIMITS``, ``GAIN_STEPS``, the totals and the averages (both halves),
+cut at the same steps, and a short sweep of 48 writes and reads a reset with
+``test_mode`` high. The kit's memory models are given known contents at time
+0 so that stale or cleared read data shows. Every acknowledged read returned
+the register's value, and every held access ended as Table 6 of the interface
+document says. The edge-timing rule found one signal that changes between
+edges, 314 times in the core-reset read sweep::
+
+  VIOLATION [core read] u_reg_port.rdata_load between edges at 31930393.292 ns:
+  'h0, 0.250 ns after a cfg_clk edge, 39.750 ns before the next (trial 16201,
+  GAIN_STEPS at 'h007, reset 160.25 ns after the request for 3.0 ns)
+
+A core reset clears the acknowledge synchronizer at once, which cuts the
+load of ``reg_rdata`` when it falls in that load's cycle. That register only
+drives the port, and ``reg_ack`` stays low until a new read loads it again,
+so the RTL was left as it is. The interface now says that ``reg_rdata`` counts
+only with ``reg_ack``, the check excuses that one enable under a core reset
+with this reason, and the review table keeps the case as R16. The run then
+passed in 38 to 52 s. Three scratch copies of the RTL showed the new parts
+failing:
+
+===============================================  ============================================================
+Bad input                                        Result
+===============================================  ============================================================
+``rdata_hold`` also cleared at once by either    ``u_regs.rdata_hold`` between edges, 5,080 times in the cfg
+reset                                            write sweep and 5,400 in the cfg read sweep
+averages high-word latch loaded on every access  "AVG_HIGH changed without an AVG_LOW read", 81 times
+acknowledge synchronizer not cleared by a core   "reg_rdata loaded without reg_ack", 322 times, all 0, and
+reset                                            "reg_rdata loaded with data of no cut read", 130 times
+===============================================  ============================================================
+
+The first access after a reset at edge ``n + 10`` is not checked by it.

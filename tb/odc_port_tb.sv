@@ -12,7 +12,7 @@
 module odc_port_tb;
 
   // ==========================================================================
-  // Write-path signals
+  // Transfer-path signals
   // ==========================================================================
   // Each may change only in the time step of a rising edge of its own clock.
   // A reset that moves one between edges can land in the setup window of a
@@ -28,6 +28,8 @@ module odc_port_tb;
   `CORE_SIDE(u_regs.write_strobe)
   `CORE_SIDE(u_regs.start)
   `CORE_SIDE(u_regs.reg_gain_we)
+  `CORE_SIDE(u_regs.rdata_hold)
+  `CORE_SIDE(u_regs.average_latch)
   `CORE_GATE(u_regs.u_cg_access)
   `CORE_GATE(u_regs.u_cg_ctrl)
   `CORE_GATE(u_regs.u_cg_corr_cfg)
@@ -76,10 +78,10 @@ module odc_port_tb;
   // Resets fall every STEP from the edge that raises the request to the end
   // of its acknowledge (phase G). The two clocks drift against each other
   // from one access to the next, so the resets also land in every phase of
-  // core_clk. The write strobe is high between the third and fourth core_clk
-  // edges after the request level, 94 to 117 ns after the request edge, and
-  // that band is swept again every FINE_STEP. SHORT_PULSE is below the
-  // documented minimum on purpose.
+  // core_clk. The write strobe and the core's load of a plain read are high
+  // between the third and fourth core_clk edges after the request level, 94
+  // to 117 ns after the request edge, and that band is swept again every
+  // FINE_STEP. SHORT_PULSE is below the documented minimum on purpose.
 
   localparam real STEP         = 0.25;
   localparam real SPAN         = 520.0;
@@ -91,9 +93,52 @@ module odc_port_tb;
   localparam real CLOSE        = 1.0;    // ns before a core_clk edge
   localparam int  ACK_TIMEOUT  = 100;    // cfg_clk edges
   localparam int  EARLIEST_ACK = 7;      // cfg_clk edges, reg_ack at n + 7
+  localparam int  ACK_LOW      = 6;      // cfg_clk edges, reg_ack low at m + 6
   localparam int  PRINTED      = 2;      // lines for each kind of violation
 
-  // Cut registers, with two values whose bits differ widely
+  // Test mode takes only a short sweep, at a stride that shares no period
+  // with either clock. Its pulses keep the documented minimum, because
+  // nothing stretches a shorter one there and the transfer control on
+  // either side may miss it.
+  localparam int  TEST_TRIALS  = 48;
+  localparam real TEST_STRIDE  = 12.71;
+  localparam real MIN_PULSE    = 4.0 * CFG_PERIOD;
+
+  // ==========================================================================
+  // Sweeps, phases and outcomes
+  // ==========================================================================
+
+  localparam int    SWEEPS     = 6;
+  localparam string SWEEP_NAME [SWEEPS] = '{"cfg write", "core write", "cfg read", "core read",
+                                            "test cfg", "test core"};
+
+  localparam int    PHASES     = 9;
+  localparam string PHASE_NAME [PHASES] = '{"early", "A", "B", "C", "D", "E", "F", "G", "late"};
+  localparam int    EARLY      = 0;
+  localparam int    PHASE_A    = 1;
+  localparam int    PHASE_B    = 2;
+  localparam int    PHASE_C    = 3;
+  localparam int    PHASE_D    = 4;
+  localparam int    PHASE_E    = 5;
+  localparam int    PHASE_F    = 6;
+  localparam int    PHASE_G    = 7;
+  localparam int    LATE       = 8;
+
+  // Outcome of a cut access. SAME is a read whose value a core reset does
+  // not change, so it fits either old or new.
+  localparam int    OUTCOMES     = 5;
+  localparam string OUTCOME_NAME [OUTCOMES] = '{"old", "new", "same", "none", "withdrawn"};
+  localparam int    OLD          = 0;
+  localparam int    NEW          = 1;
+  localparam int    SAME         = 2;
+  localparam int    NONE         = 3;
+  localparam int    WITHDRAWN    = 4;
+
+  // ==========================================================================
+  // Registers and memories
+  // ==========================================================================
+
+  // Cut writes, with two values whose bits differ widely
   localparam int REGISTERS = 4;
 
   localparam string       NAME        [REGISTERS] = '{"GAIN_LIMITS", "GAIN",        "CTRL",        "CORR_CFG"};
@@ -102,10 +147,24 @@ module odc_port_tb;
   localparam logic [31:0] VALUE_B     [REGISTERS] = '{32'h01FF_007F, 32'h0000_01FF, 32'h0000_000A, 32'h0000_5A48};
   localparam logic [31:0] RESET_VALUE [REGISTERS] = '{32'hFFFF_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0064};
 
-  // GAIN_STEPS is never cut and must keep its value through a cfg reset
+  // GAIN_STEPS is never cut by a write and must keep its value through a
+  // cfg reset
   localparam logic [9:0]  WITNESS_ADDRESS = 10'h007;
   localparam logic [31:0] WITNESS_VALUE   = 32'h0010_0060;
+  localparam logic [31:0] WITNESS_OTHER   = 32'h00EF_009F;
   localparam logic [31:0] WITNESS_RESET   = 32'h0008_0030;
+
+  localparam logic [9:0]  ID_ADDRESS      = 10'h000;
+
+  // Cut reads. The plain registers are GAIN_LIMITS and GAIN_STEPS, the
+  // totals take 0x100 to 0x1FF and the averages 0x200 to 0x27F.
+  localparam int    KINDS     = 6;
+  localparam string KIND_NAME [KINDS] = '{"GAIN_LIMITS", "GAIN_STEPS", "TOTAL_I", "TOTAL_Q", "AVG_LOW",
+                                          "AVG_HIGH"};
+  localparam int    TOTAL_WORDS = 256;
+  localparam int    BINS        = 64;
+  localparam logic [9:0] TOTAL_BASE   = 10'h100;
+  localparam logic [9:0] AVERAGE_BASE = 10'h200;
 
   // ==========================================================================
   // Design under test
@@ -113,6 +172,7 @@ module odc_port_tb;
 
   logic        core_rst_n;
   logic        cfg_rst_n;
+  logic        test_mode;
   logic        reg_req;
   logic        reg_we;
   logic [9:0]  reg_addr;
@@ -150,45 +210,85 @@ module odc_port_tb;
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (8'h00),
     .scan_out     (scan_out)
   );
+
+  // The kit's memory models start unknown, which would hide stale or
+  // cleared read data, so every word is given a distinct value at time 0.
+  // The check then learns the contents through the port like any master.
+  initial begin
+    for (int word = 0; word < TOTAL_WORDS; word++) begin
+      dut.u_tot_i.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] = 32'h9E37_79B9 * (word + 1);
+      dut.u_tot_q.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word] = (32'h85EB_CA6B * (word + 1)) ^ 32'h5A5A_5A5A;
+    end
+    for (int bin = 0; bin < BINS; bin++) begin
+      dut.u_avg.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[bin] = {32'hC2B2_AE35 * (bin + 1),
+                                                                   32'h27D4_EB2F * (bin + 1)};
+    end
+  end
 
   // ==========================================================================
   // Bookkeeping
   // ==========================================================================
 
   bit          watching;
+  bit          sweeping;
+  bit          edge_timing = 1'b1;
   bit          outstanding;
   bit          withdrawn;
+  bit          access_read;
   int          sweep;
   string       sweep_name = "start-up";
   int          trial;
   real         trial_offset;
   real         trial_pulse;
-  int          trial_register;
+  string       trial_target = "none";
+  int          trial_phase;
+  bit          trial_on_edge;
+  bit          trial_withdrawn;
   realtime     release_time;
-  realtime     assert_time = -1.0;
+  realtime     assert_time     = -1.0;
   realtime     master_time;
+  realtime     withdraw_time   = -1.0e9;
+  realtime     core_fall_time  = -1.0e9;
+  realtime     cfg_fall_time   = -1.0e9;
+  realtime     ack_rise_time   = -1.0;
+  realtime     rdata_load_time = -1.0;
+  logic [31:0] rdata_loaded;
+  real         read_span;
   logic [31:0] current [REGISTERS];
   logic [31:0] written [REGISTERS];
   logic [31:0] witness;
+  logic [31:0] id_value;
+  logic [31:0] total        [TOTAL_WORDS];
+  logic [31:0] average_low  [BINS];
+  logic [31:0] average_high [BINS];
+  logic [31:0] latch;
+  logic [31:0] cut_allowed [$];
 
   int          violations;
   int          violation_count [string];
   int          census_count;
   string       census [$];
 
-  int          trials      [2];
-  int          withdrawals [2];
-  int          strobe_hits [2];
-  int          close_hits  [2];
-  int          hold_hits   [2];
-  int          first_cycle [2];
-  real         closest     [2] = '{1.0e9, 1.0e9};
+  int          trials      [SWEEPS];
+  int          withdrawals [SWEEPS];
+  int          strobe_hits [SWEEPS];
+  int          close_hits  [SWEEPS];
+  int          hold_hits   [SWEEPS];
+  int          first_cycle [SWEEPS];
+  int          rdata_rises [SWEEPS];
+  int          latch_rises [SWEEPS];
+  real         closest     [SWEEPS];
+  int          outcomes    [SWEEPS][PHASES][OUTCOMES];
+  int          loads_withdrawn;
+  int          loads_core_reset;
+  int          loads_cfg_reset;
   int          ack_min = 1 << 30;
   int          ack_max;
+  int          memory_ack_max;
 
   function automatic string padded(input string text, input int width);
     string result;
@@ -211,19 +311,30 @@ module odc_port_tb;
 
   function automatic string trial_text();
     return $sformatf("trial %0d, %s, reset %.2f ns after the request for %.1f ns",
-                     trial, NAME[trial_register], trial_offset, trial_pulse);
+                     trial, trial_target, trial_offset, trial_pulse);
+  endfunction
+
+  function automatic bit core_sweep();
+    return sweep % 2 == 1;
   endfunction
 
   function automatic void edge_check(input string name, input bit core_side, input logic [31:0] value);
     realtime last;
     real     period;
-    if (!watching) begin
+    if (!watching || !edge_timing) begin
       return;
     end
     // A core reset clears every register that the core-side signals feed,
     // so their changes under it can tear nothing. The cfg side has no such
     // excuse, because the hold registers are not reset.
     if (core_side && !core_rst_n) begin
+      return;
+    end
+    // A core reset clears the acknowledge synchronizer at once, so it can
+    // cut the load of reg_rdata. That register only drives the port, whose
+    // data counts only with reg_ack, and a core reset keeps reg_ack low
+    // until a new read has loaded it again.
+    if (name == "u_reg_port.rdata_load" && !core_rst_n) begin
       return;
     end
     last   = core_side ? core_edge : cfg_edge;
@@ -242,13 +353,56 @@ module odc_port_tb;
     census.push_back(path);
   endfunction
 
+  // Phase of the access when the reset falls
+  function automatic int phase_now();
+    if (dut.reg_ack === 1'b1) begin
+      if (reg_req === 1'b1) begin
+        return PHASE_E;
+      end
+      return (dut.u_regs.ack_level === 1'b1) ? PHASE_F : PHASE_G;
+    end
+    if (dut.u_regs.ack_level === 1'b1) begin
+      return PHASE_D;
+    end
+    if (dut.u_regs.state == 2'd2) begin
+      return PHASE_C;
+    end
+    if (dut.u_regs.request_seen === 1'b1 || dut.u_regs.state != 2'd0) begin
+      return PHASE_B;
+    end
+    if (dut.u_reg_port.request === 1'b1 || dut.u_reg_port.state != 2'd0) begin
+      return PHASE_A;
+    end
+    return outstanding ? EARLY : LATE;
+  endfunction
+
+  // ==========================================================================
+  // Clock gate enables of the read path
+  // ==========================================================================
+
+  always @(posedge dut.u_regs.u_cg_rdata.enable) begin
+    if (sweeping) begin
+      rdata_rises[sweep]++;
+    end
+  end
+
+  always @(posedge dut.u_regs.u_cg_latch.enable) begin
+    if (sweeping) begin
+      latch_rises[sweep]++;
+    end
+  end
+
   // ==========================================================================
   // Acknowledge under reset
   // ==========================================================================
 
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+  always @(negedge cfg_rst_n)  cfg_fall_time  = $realtime;
+
   // A reset that falls in the time step of a cfg_clk edge may let reg_ack
   // rise and clear again within that step, so the check waits for it to settle
   always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
     if (watching && (!core_rst_n || !cfg_rst_n) && $realtime != assert_time) begin
       violation("reg_ack rose under reset", trial_text());
     end
@@ -262,6 +416,9 @@ module odc_port_tb;
     if (watching && reg_ack !== 1'b0) begin
       violation("reg_ack high under reset", trial_text());
     end
+    if (watching && !cfg_rst_n && reg_rdata !== '0) begin
+      violation("reg_rdata not cleared by cfg_rst_n", $sformatf("'h%h (%s)", reg_rdata, trial_text()));
+    end
   end
 
   always @(posedge cfg_clk) begin
@@ -270,6 +427,67 @@ module odc_port_tb;
     end
     if (watching && $isunknown(reg_ack)) begin
       violation("reg_ack unknown", trial_text());
+    end
+  end
+
+  // ==========================================================================
+  // Read data register
+  // ==========================================================================
+
+  // reg_rdata changes only when cfg_rst_n clears it, or on a cfg_clk edge
+  // with the data of a read whose reg_ack rises on the next edge
+  always @(reg_rdata) begin
+    if (watching) begin
+      if (!cfg_rst_n || dut.cfg_rst_sync_n !== 1'b1) begin
+        if (reg_rdata !== '0 && $realtime != cfg_fall_time) begin
+          violation("reg_rdata not cleared by cfg_rst_n", $sformatf("'h%h (%s)", reg_rdata, trial_text()));
+        end
+      end else if ($realtime != cfg_edge) begin
+        violation("reg_rdata between edges",
+                  $sformatf("'h%h, %.3f ns after a cfg_clk edge (%s)", reg_rdata, $realtime - cfg_edge,
+                            trial_text()));
+      end else if (!access_read) begin
+        violation("reg_rdata loaded during a write", $sformatf("'h%h (%s)", reg_rdata, trial_text()));
+      end else begin
+        rdata_load_time = $realtime;
+        rdata_loaded    = reg_rdata;
+      end
+    end
+  end
+
+  function automatic void cut_data_check(input logic [31:0] value);
+    if (!(value inside {cut_allowed})) begin
+      violation("reg_rdata loaded with data of no cut read", $sformatf("'h%h (%s)", value, trial_text()));
+    end
+  endfunction
+
+  // A load without reg_ack is allowed only for a read withdrawn or cut by a
+  // core reset in that cycle, and must still carry that read's data
+  always @(posedge cfg_clk) begin
+    realtime     edge_time;
+    realtime     load_time;
+    logic [31:0] value;
+    edge_time = $realtime;
+    load_time = rdata_load_time;
+    value     = rdata_loaded;
+    #0.01;
+    if (watching && load_time >= 0.0 && load_time < edge_time) begin
+      if (rdata_load_time == load_time) begin
+        rdata_load_time = -1.0;
+      end
+      if (ack_rise_time != edge_time) begin
+        if (cfg_fall_time >= load_time && cfg_fall_time <= edge_time) begin
+          loads_cfg_reset++;
+        end else if (core_fall_time >= load_time && core_fall_time <= edge_time) begin
+          loads_core_reset++;
+          cut_data_check(value);
+        end else if (withdraw_time >= load_time - CFG_PERIOD && withdraw_time < load_time) begin
+          loads_withdrawn++;
+          cut_data_check(value);
+        end else begin
+          violation("reg_rdata loaded without reg_ack", $sformatf("'h%h (%s)", value, trial_text()));
+        end
+      end
     end
   end
 
@@ -285,6 +503,7 @@ module odc_port_tb;
     reg_req     <= 1'b1;
     outstanding  = 1'b1;
     withdrawn    = 1'b0;
+    access_read  = ~we;
   endtask
 
   // Waits for the acknowledge and finishes the handshake on a cfg_clk edge
@@ -360,9 +579,14 @@ module odc_port_tb;
 
   task automatic pulse_reset(input real offset, input real pulse, input bit withdraw);
     real gap;
+    real cfg_gap;
     #(offset);
 
     // Where the reset lands
+    trial_phase     = phase_now();
+    cfg_gap         = $realtime - cfg_edge;
+    trial_on_edge   = cfg_gap < 0.001 || (cfg_gap > CFG_PERIOD - 0.001 && cfg_gap < CFG_PERIOD + 0.001);
+    trial_withdrawn = withdraw && outstanding;
     gap = core_edge + CORE_PERIOD - $realtime;
     if (dut.u_regs.write_strobe === 1'b1) begin
       strobe_hits[sweep]++;
@@ -379,24 +603,58 @@ module odc_port_tb;
     // time step of the raise must still find reg_req high, hence the
     // nonblocking drop.
     if (withdraw && outstanding) begin
-      reg_req    <= 1'b0;
-      outstanding = 1'b0;
-      withdrawn   = 1'b1;
+      reg_req      <= 1'b0;
+      outstanding   = 1'b0;
+      withdrawn     = 1'b1;
+      withdraw_time = $realtime;
       withdrawals[sweep]++;
     end
 
     assert_time = $realtime;
-    if (sweep == 0) begin
+    if (!core_sweep()) begin
       cfg_rst_n = 1'b0;
     end else begin
       core_rst_n = 1'b0;
       current    = RESET_VALUE;
       witness    = WITNESS_RESET;
+      latch      = '0;
     end
     #(pulse);
     cfg_rst_n    = 1'b1;
     core_rst_n   = 1'b1;
     release_time = $realtime;
+  endtask
+
+  // A held request cut by a core reset before phase F is made after the
+  // reset, and otherwise as if there were none. A reset in the time step of
+  // a cfg_clk edge can fall on either side of the master's own step.
+  function automatic void record(input bit write, input int outcome);
+    int expected;
+    if (trial_withdrawn) begin
+      outcomes[sweep][trial_phase][WITHDRAWN]++;
+      return;
+    end
+    outcomes[sweep][trial_phase][outcome]++;
+    if (!core_sweep()) begin
+      expected = write ? NEW : OLD;
+    end else begin
+      expected = (trial_phase >= PHASE_F) ? OLD : NEW;
+    end
+    if (outcome != expected && outcome != SAME && outcome != NONE && !trial_on_edge) begin
+      violation({"unexpected outcome in phase ", PHASE_NAME[trial_phase]},
+                $sformatf("%s, expected %s (%s)", OUTCOME_NAME[outcome], OUTCOME_NAME[expected], trial_text()));
+    end
+  endfunction
+
+  // The access after a cut starts on the first cfg_clk edge after the
+  // release, or at once if the master finishes later
+  task automatic after_release();
+    if (release_time >= master_time) begin
+      do @(posedge cfg_clk); while ($realtime == release_time);
+    end
+    if ($realtime - release_time <= CFG_PERIOD) begin
+      first_cycle[sweep]++;
+    end
   endtask
 
   // Called in the time step of a cfg_clk edge
@@ -406,15 +664,15 @@ module odc_port_tb;
     logic [31:0] data;
     int          edges;
 
-    trial_offset   = offset;
-    trial_pulse    = pulse;
-    trial_register = index;
+    trial_offset = offset;
+    trial_pulse  = pulse;
+    trial_target = NAME[index];
     trials[sweep]++;
 
     // A core reset leaves the reset value instead of the old one, so the
     // written value alternates on its own there
-    old_value = (sweep == 0) ? current[index] : RESET_VALUE[index];
-    new_value = (((sweep == 0) ? current[index] : written[index]) === VALUE_A[index]) ? VALUE_B[index]
+    old_value = core_sweep() ? RESET_VALUE[index] : current[index];
+    new_value = ((core_sweep() ? written[index] : current[index]) === VALUE_A[index]) ? VALUE_B[index]
                                                                                      : VALUE_A[index];
     written[index] = new_value;
 
@@ -424,24 +682,203 @@ module odc_port_tb;
       complete(edges, data);
     join
 
-    // Read back on the first cfg_clk edge after the release, or at once if
-    // the master finishes later
-    if (release_time >= master_time) begin
-      do @(posedge cfg_clk); while ($realtime == release_time);
-    end
-    if ($realtime - release_time <= CFG_PERIOD) begin
-      first_cycle[sweep]++;
-    end
+    after_release();
     access(1'b0, ADDRESS[index], 32'd0, edges, data);
     if (edges != 0) begin
       if (data !== old_value && data !== new_value) begin
         violation({NAME[index], " neither old nor new"},
                   $sformatf("read 'h%h, old 'h%h, new 'h%h (%s)", data, old_value, new_value, trial_text()));
+      end else begin
+        record(1'b1, (data === new_value) ? NEW : OLD);
       end
       current[index] = data;
     end
 
     expect_read("GAIN_STEPS", WITNESS_ADDRESS, witness);
+  endtask
+
+  // Called in the time step of a cfg_clk edge. An acknowledged read must
+  // return the value before the reset, or after a core reset the value that
+  // it left. The ID read before it leaves known data on reg_rdata, so that
+  // a stale acknowledge shows.
+  task automatic cut_read(input real offset, input real pulse, input int kind, input bit withdraw);
+    logic [9:0]  address;
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] high;
+    logic [31:0] expected_high [$];
+    string       fault;
+    int          edges;
+    int          word;
+    int          bin;
+    int          other;
+
+    trial_offset = offset;
+    trial_pulse  = pulse;
+    trials[sweep]++;
+
+    // Target and its values
+    word = (trial * 37) % (TOTAL_WORDS / 2);
+    bin  = (trial * 13) % BINS;
+    case (kind)
+      0: begin
+        old_value   = (current[0] === VALUE_A[0]) ? VALUE_B[0] : VALUE_A[0];
+        address     = ADDRESS[0];
+        reset_value = RESET_VALUE[0];
+      end
+      1: begin
+        old_value   = (witness === WITNESS_VALUE) ? WITNESS_OTHER : WITNESS_VALUE;
+        address     = WITNESS_ADDRESS;
+        reset_value = WITNESS_RESET;
+      end
+      2, 3: begin
+        word        = word + (kind - 2) * (TOTAL_WORDS / 2);
+        address     = TOTAL_BASE + 10'(word);
+        old_value   = total[word];
+        reset_value = old_value;
+      end
+      4: begin
+        while (average_high[bin] === latch) begin
+          bin = (bin + 1) % BINS;
+        end
+        address     = AVERAGE_BASE + 10'(2 * bin);
+        old_value   = average_low[bin];
+        reset_value = old_value;
+      end
+      default: begin
+        address     = AVERAGE_BASE + 10'(2 * bin + 1);
+        old_value   = latch;
+        reset_value = '0;
+      end
+    endcase
+    trial_target = $sformatf("%s at 'h%h", KIND_NAME[kind], address);
+
+    // A fresh value in a plain register, then known data on reg_rdata
+    if (kind < 2) begin
+      access(1'b1, address, old_value, edges, data);
+      if (kind == 0) begin
+        current[0] = old_value;
+      end else begin
+        witness = old_value;
+      end
+    end
+    expect_read("ID", ID_ADDRESS, id_value);
+    previous = reg_rdata;
+
+    cut_allowed = '{old_value};
+    if (core_sweep()) begin
+      cut_allowed.push_back(reset_value);
+    end
+    raise(1'b0, address, 32'd0);
+    fork
+      pulse_reset(offset, pulse, withdraw);
+      complete(edges, data);
+    join
+    cut_allowed.delete();
+
+    if (edges == 0) begin
+      record(1'b0, NONE);
+    end else if (data === old_value) begin
+      record(1'b0, (core_sweep() && old_value === reset_value) ? SAME : OLD);
+    end else if (core_sweep() && data === reset_value) begin
+      record(1'b0, NEW);
+    end else begin
+      fault = (data === previous) ? "stale" : (data === '0) ? "zero" : "wrong";
+      violation({KIND_NAME[kind], " cut read ", fault},
+                $sformatf("'h%h, expected 'h%h%s, previous 'h%h (%s)", data, old_value,
+                          core_sweep() ? $sformatf(" or 'h%h", reset_value) : "", previous, trial_text()));
+    end
+
+    // The target again, after the reset
+    after_release();
+    case (kind)
+      0, 1: begin
+        expect_read(KIND_NAME[kind], address, core_sweep() ? reset_value : old_value);
+      end
+      2, 3: begin
+        expect_read(KIND_NAME[kind], address, old_value);
+      end
+      default: begin
+        // The latch holds the old word or, after a read of AVG_LOW that may
+        // have been made, that word's high half. A core reset clears it.
+        if (kind == 5) begin
+          expected_high = '{core_sweep() ? 32'd0 : latch};
+        end else if (core_sweep()) begin
+          expected_high = '{32'd0, average_high[bin]};
+        end else if (edges != 0) begin
+          expected_high = '{average_high[bin]};
+        end else begin
+          expected_high = '{latch, average_high[bin]};
+        end
+        access(1'b0, AVERAGE_BASE + 10'(2 * ((bin + 5) % BINS) + 1), 32'd0, edges, high);
+        if (!(high inside {expected_high})) begin
+          violation("AVG_HIGH after the cut read wrong",
+                    $sformatf("'h%h, expected one of %p (%s)", high, expected_high, trial_text()));
+        end
+        access(1'b0, AVERAGE_BASE + 10'(2 * ((bin + 9) % BINS) + 1), 32'd0, edges, data);
+        if (data !== high) begin
+          violation("AVG_HIGH changed without an AVG_LOW read",
+                    $sformatf("'h%h, then 'h%h (%s)", high, data, trial_text()));
+        end
+
+        // A completed AVG_LOW read, then its high word from the latch
+        other = (bin + 17) % BINS;
+        while (average_high[other] === high || average_high[other] === latch) begin
+          other = (other + 1) % BINS;
+        end
+        access(1'b0, AVERAGE_BASE + 10'(2 * other), 32'd0, edges, data);
+        if (edges != 0 && data !== average_low[other]) begin
+          violation("AVG_LOW read wrong", $sformatf("'h%h, expected 'h%h (%s)", data, average_low[other],
+                                                    trial_text()));
+        end
+        if (edges != 0) begin
+          latch = average_high[other];
+          expect_read("AVG_HIGH after AVG_LOW", AVERAGE_BASE + 10'(2 * other + 1), latch);
+        end
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Memory contents
+  // ==========================================================================
+
+  // Read twice without a reset, which must give the same known words
+  task automatic learn_memories();
+    int          edges;
+    logic [31:0] data;
+    logic [31:0] high;
+
+    trial_target = "memory contents";
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int word = 0; word < TOTAL_WORDS; word++) begin
+        access(1'b0, TOTAL_BASE + 10'(word), 32'd0, edges, data);
+        memory_ack_max = (edges > memory_ack_max) ? edges : memory_ack_max;
+        if (edges == 0 || $isunknown(data)) begin
+          violation("total word unknown", $sformatf("'h%h at 'h%h", data, TOTAL_BASE + 10'(word)));
+        end else if (pass == 1 && data !== total[word]) begin
+          violation("total word unstable", $sformatf("'h%h, then 'h%h at 'h%h", total[word], data,
+                                                     TOTAL_BASE + 10'(word)));
+        end
+        total[word] = data;
+      end
+      for (int bin = 0; bin < BINS; bin++) begin
+        access(1'b0, AVERAGE_BASE + 10'(2 * bin), 32'd0, edges, data);
+        memory_ack_max = (edges > memory_ack_max) ? edges : memory_ack_max;
+        access(1'b0, AVERAGE_BASE + 10'(2 * bin + 1), 32'd0, edges, high);
+        if ($isunknown({data, high})) begin
+          violation("averages word unknown", $sformatf("'h%h_%h at bin %0d", high, data, bin));
+        end else if (pass == 1 && {high, data} !== {average_high[bin], average_low[bin]}) begin
+          violation("averages word unstable", $sformatf("'h%h_%h, then 'h%h_%h at bin %0d", average_high[bin],
+                                                        average_low[bin], high, data, bin));
+        end
+        average_low[bin]  = data;
+        average_high[bin] = high;
+      end
+    end
+    latch = average_high[BINS - 1];
   endtask
 
   // ==========================================================================
@@ -452,13 +889,18 @@ module odc_port_tb;
     int          edges;
     logic [31:0] data;
     bit          known [string];
+    real         pulse;
 
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
+    test_mode  = 1'b0;
     reg_req    = 1'b0;
     reg_we     = 1'b0;
     reg_addr   = '0;
     reg_wdata  = '0;
+    foreach (closest[index]) begin
+      closest[index] = 1.0e9;
+    end
 
     repeat (8) @(posedge cfg_clk);
     core_rst_n = 1'b1;
@@ -486,6 +928,11 @@ module odc_port_tb;
     end
 
     // Known start values
+    access(1'b0, ID_ADDRESS, 32'd0, edges, data);
+    id_value = data;
+    if (data[31:8] !== 24'h0DC1_01) begin
+      violation("ID read wrong", $sformatf("'h%h", data));
+    end
     for (int index = 0; index < REGISTERS; index++) begin
       access(1'b1, ADDRESS[index], VALUE_A[index], edges, data);
       current[index] = VALUE_A[index];
@@ -498,11 +945,11 @@ module odc_port_tb;
     end
     expect_read("GAIN_STEPS", WITNESS_ADDRESS, witness);
 
-    // cfg_rst_n, then core_rst_n
+    // Writes cut by cfg_rst_n, then by core_rst_n
     for (sweep = 0; sweep < 2; sweep++) begin
-      sweep_name = (sweep == 0) ? "cfg_rst_n" : "core_rst_n";
+      sweep_name = SWEEP_NAME[sweep];
+      sweeping   = 1'b1;
       for (int length = 0; length < 2; length++) begin
-        real pulse;
         pulse = (length == 0) ? SHORT_PULSE : LONG_PULSE;
         for (int step = 0; step * STEP < SPAN; step++) begin
           cut_write(step * STEP, pulse, trial % REGISTERS, (trial / REGISTERS) % 2);
@@ -513,6 +960,7 @@ module odc_port_tb;
           trial++;
         end
       end
+      sweeping = 1'b0;
 
       // Coverage the checks depend on
       if (close_hits[sweep] == 0) begin
@@ -525,19 +973,110 @@ module odc_port_tb;
         violation("no request in the first cycle after a reset", "coverage");
       end
     end
+
+    // Memory contents, and the span of the slowest read
+    sweep_name = "memories";
+    learn_memories();
+    read_span = (memory_ack_max + ACK_LOW) * CFG_PERIOD;
+    read_span = (read_span > SPAN) ? read_span : SPAN;
+
+    // Reads cut by cfg_rst_n, then by core_rst_n
+    for (sweep = 2; sweep < 4; sweep++) begin
+      sweep_name = SWEEP_NAME[sweep];
+      sweeping   = 1'b1;
+      for (int length = 0; length < 2; length++) begin
+        pulse = (length == 0) ? SHORT_PULSE : LONG_PULSE;
+        for (int step = 0; step * STEP < read_span; step++) begin
+          cut_read(step * STEP, pulse, trial % KINDS, (trial / KINDS) % 2);
+          trial++;
+        end
+        for (int step = 0; FINE_FROM + step * FINE_STEP < FINE_TO; step++) begin
+          cut_read(FINE_FROM + step * FINE_STEP, pulse, trial % KINDS, (trial / KINDS) % 2);
+          trial++;
+        end
+      end
+      sweeping = 1'b0;
+
+      if (first_cycle[sweep] == 0) begin
+        violation("no request in the first cycle after a reset", "coverage");
+      end
+      for (int phase = PHASE_A; phase <= PHASE_G; phase++) begin
+        if (outcomes[sweep][phase].sum() == outcomes[sweep][phase][WITHDRAWN]) begin
+          violation({"no reset in phase ", PHASE_NAME[phase]}, "coverage");
+        end
+      end
+    end
+
+    // With test_mode high the reset pins clear the transfer control
+    // directly, so its changes between edges are expected and the edge
+    // timing is not checked here. The acknowledge and read data rules
+    // still hold.
+    repeat (4) @(posedge cfg_clk);
+    test_mode   = 1'b1;
+    edge_timing = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    for (sweep = 4; sweep < SWEEPS; sweep++) begin
+      sweep_name = SWEEP_NAME[sweep];
+      sweeping   = 1'b1;
+      for (int index = 0; index < TEST_TRIALS; index++) begin
+        real offset;
+        offset = index * TEST_STRIDE;
+        offset = offset - read_span * $floor(offset / read_span);
+        pulse  = ((index / 2) % 2 == 0) ? MIN_PULSE : LONG_PULSE;
+        if (index % 2 == 0) begin
+          cut_write(offset, pulse, (index / 2) % REGISTERS, (index / 4) % 2);
+        end else begin
+          cut_read(offset, pulse, (index / 2) % KINDS, (index / 4) % 2);
+        end
+        trial++;
+      end
+      sweeping = 1'b0;
+    end
+    test_mode   = 1'b0;
+    edge_timing = 1'b1;
+
+    // Read-path clock gates that the sweeps must have opened
+    for (int index = 2; index < SWEEPS; index++) begin
+      if (rdata_rises[index] == 0) begin
+        violation({"u_cg_rdata never enabled in ", SWEEP_NAME[index]}, "coverage");
+      end
+      if (latch_rises[index] == 0) begin
+        violation({"u_cg_latch never enabled in ", SWEEP_NAME[index]}, "coverage");
+      end
+    end
     sweep_name = "end";
 
     // Summary
     $display("");
     $display("Port reset summary");
-    $display("sweep       trials withdrawn in_strobe under_%.0fns nearest_ns in_hold_load first_cycle", CLOSE);
-    for (int index = 0; index < 2; index++) begin
-      $display("%s%6d %9d %9d %9d %10.3f %12d %11d", padded((index == 0) ? "cfg_rst_n" : "core_rst_n", 12),
+    $display("sweep       trials withdrawn in_strobe under_%.0fns nearest_ns in_hold_load first_cycle rdata_en latch_en",
+             CLOSE);
+    for (int index = 0; index < SWEEPS; index++) begin
+      $display("%s%6d %9d %9d %9d %10.3f %12d %11d %8d %8d", padded(SWEEP_NAME[index], 12),
                trials[index], withdrawals[index], strobe_hits[index], close_hits[index],
-               closest[index], hold_hits[index], first_cycle[index]);
+               (closest[index] < 1.0e9) ? closest[index] : 0.0, hold_hits[index], first_cycle[index],
+               rdata_rises[index], latch_rises[index]);
     end
-    $display("acknowledge after %0d to %0d cfg_clk edges, %0d clock gates in u_regs", ack_min, ack_max,
-             census_count);
+    $display("");
+    $display("Outcome by phase at the reset: old value, new value (written, or left by a core reset), either,");
+    $display("no acknowledge, and withdrawn requests");
+    $display("sweep       outcome  %s", phase_header());
+    for (int index = 0; index < SWEEPS; index++) begin
+      for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
+        string line;
+        line = {padded((outcome == 0) ? SWEEP_NAME[index] : "", 12), padded(OUTCOME_NAME[outcome], 9)};
+        for (int phase = 0; phase < PHASES; phase++) begin
+          line = {line, $sformatf(" %5d", outcomes[index][phase][outcome])};
+        end
+        $display("%s", line);
+      end
+    end
+    $display("");
+    $display("reg_rdata loaded without reg_ack: %0d withdrawn, %0d under core_rst_n, %0d under cfg_rst_n",
+             loads_withdrawn, loads_core_reset, loads_cfg_reset);
+    $display("acknowledge after %0d to %0d cfg_clk edges, memory reads after up to %0d, read span %.0f ns",
+             ack_min, ack_max, memory_ack_max, read_span);
+    $display("%0d clock gates in u_regs", census_count);
     foreach (violation_count[key]) begin
       $display("  %s%6d", padded(key, 66), violation_count[key]);
     end
@@ -550,9 +1089,18 @@ module odc_port_tb;
     $finish;
   end
 
+  function automatic string phase_header();
+    string line;
+    line = "";
+    foreach (PHASE_NAME[phase]) begin
+      line = {line, $sformatf(" %5s", PHASE_NAME[phase])};
+    end
+    return line;
+  endfunction
+
   // Watchdog
   initial begin
-    #50ms;
+    #200ms;
     $fatal(1, "watchdog expired");
   end
 

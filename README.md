@@ -64,7 +64,9 @@ the longer integrations run in `make long-margin` outside it. Five mutants
 survive the sign-off bench because they change only clock-gate enables or an
 index that is read only with its valid; `make gate-check` catches the four
 clock-gate ones, and `runs/r07_review_cases_and_freeze.rst` lists them all.
-The register port reset check cuts writes only. The timing figures through the SRAMs rest
+After a core reset that falls while a read's data is being taken,
+`reg_rdata` may be partly loaded until the next read; it counts only with
+`reg_ack` (review finding R16). The timing figures through the SRAMs rest
 on the kit's SRAM models, whose fast view is at -55 C in place of -40 C, and
 the SRAMs are black boxes in LVS.
 
