@@ -10,11 +10,11 @@ clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (run r07, drawn by `make final-picture` and scaled
-to 800 pixels) shows the FFT strips facing each other in the west
-half, the averages memory along the north edge, the totals memories facing
-each other in the east half above the correlator lanes, and the vertical
-TopMetal1 supply straps that are the block's power pins.
+The routed layout above (run r07, drawn by `make final-picture` and scaled to
+800 pixels) shows the FFT strips facing each other in the west half, the
+averages memory along the north edge, the totals memories facing each other in
+the east half above the correlator lanes, and the vertical TopMetal1 supply
+straps that are the block's power pins.
 
 ## Targets and results
 
@@ -50,25 +50,25 @@ from a report, a review finding or a failing test, named in its commit.
 Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
 runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
-caught, 99.9% line and 99.0% branch coverage), the design review's fifteen
-findings, constraints for both modes, and the flow
-from synthesis to GDS with scan chains, clock tree, routing and the hand-off
-views (`make views`). The sign-off command passes every check, and the
-project's own checks pass on the same layout: the four-state reset run, the
-register port reset check, the idle clock-gate check, the long margin run at
-N*W of 8,192, 32,768 and 65,536, the scan shift through all eight chains, the
-idle-power ratio and the equivalence proof of the final netlist.
+caught, 99.9% line and 99.0% branch coverage), the design review's findings R1
+to R15, constraints for both modes, and the flow from synthesis to GDS with
+scan chains, clock tree, routing and the hand-off views (`make views`). The
+sign-off command passes every check, and the project's own checks pass: the
+four-state reset run, the register port reset check, the idle
+clock-gate check, the long margin run at N*W of 8,192, 32,768 and 65,536, the
+scan shift through all eight chains, the idle-power ratio and the equivalence
+proof of the final netlist.
 
-Open: the sign-off bench reaches N*W of 16 to 4,096 and 16,384 only, and
-the longer integrations run in `make long-margin` outside it. Five mutants
-survive the sign-off bench because they change only clock-gate enables or an
-index that is read only with its valid; `make gate-check` catches the four
+Open: the sign-off bench reaches N*W of 16 to 4,096 and 16,384 only, and the
+longer integrations run in `make long-margin` outside it. Five mutants survive
+the sign-off bench because they change only clock-gate enables or an index
+that is read only with its valid; `make gate-check` catches the four
 clock-gate ones, and `runs/r07_review_cases_and_freeze.rst` lists them all.
-After a core reset that falls while a read's data is being taken,
-`reg_rdata` may be partly loaded until the next read; it counts only with
-`reg_ack` (review finding R16). The timing figures through the SRAMs rest
-on the kit's SRAM models, whose fast view is at -55 C in place of -40 C, and
-the SRAMs are black boxes in LVS.
+After a core reset that falls while a read's data is being taken, `reg_rdata`
+may be partly loaded until the next read; it counts only with `reg_ack`
+(review finding R16). The timing figures through the SRAMs rest on the kit's
+SRAM models, whose fast view is at -55 C in place of -40 C, and the SRAMs are
+black boxes in LVS.
 
 ## Building and testing
 
