@@ -23,6 +23,7 @@ r04   229d8ab    sign-off     +0.308    0.000    +0.062    0         0      34,4
 r06   3f00abb    release      +0.308    0.000    +0.062    0         0      34,448      596,486
 r07   c2b0813    sign-off     +0.525    0.000    +0.057    0         0      33,292      587,652
 r08   d3d69d5    release      +0.525    0.000    +0.057    0         0      33,292      587,652
+r10   9601b5f    sign-off     +0.525    0.000    +0.057    0         0      33,292      587,652
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -42,6 +43,8 @@ The records below give the cause and the decision of each run.
 - r08_release.rst: the release run on the layout of r07.
 - r09_new_own_checks.rst: the register port reset check, the idle clock-gate
   check and the long margin run, each seen to fail on a bad input.
+- r10_make_signoff.rst: the whole make signoff once more, with the new own
+  checks.
 
 ``signoff.csv`` holds the figures of r07, which the sign-off command's record
 check compares later runs with. It was written by that run.

@@ -22,7 +22,9 @@ The block is signed off: `signoff run signoff/odc.toml --record` gave SIGNOFF
 PASS at commit c2b0813, on a layout rebuilt by `make signoff` from a clean
 clone of that commit (run r07 in `runs/`, figures in `runs/signoff.csv`), and
 again with the release bars (`--release`) at commit d3d69d5 on the same layout
-(run r08). The table compares the specification's targets with those runs and
+(run r08). A second `make signoff` from a clean clone at commit 9601b5f,
+with two more own checks, gave the same layout and SIGNOFF PASS (run r10). The
+table compares the specification's targets with those runs and
 with the project's own checks of the same layout.
 
 | Target | Specification | Result (runs r07 and r08) | Status |
