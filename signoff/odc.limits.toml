@@ -97,3 +97,9 @@ max = 576
 [[goal]]
 figure = "bench_max_gain_latency_cycles"
 max = 400
+
+# Outline at RTL freeze: 1.5:1 core at 52% starting utilization of the
+# synthesized cells and the five memories, with a 10 um pin and strap margin
+[[goal]]
+figure = "die_area_um2"
+max = 1620000
