@@ -20,11 +20,12 @@ set_dont_use $dont_use_cells
 # Clock tree
 # ============================================================================
 # Without a skew limit the tree builder spends skew on data paths, while the
-# registers on port paths must stay close to the mean clock arrival
+# registers on port paths must stay close to the mean clock arrival. The
+# builder picks its own buffer spacing, since a fixed one of 40 rows stacked
+# 18 to 25 cells between the clock pin and a register.
 clock_tree_synthesis \
-  -sink_clustering_size     $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance \
-  -max_skew                 $cts_max_skew
+  -sink_clustering_size $cts_cluster_size \
+  -max_skew             $cts_max_skew
 detailed_placement
 
 # ============================================================================
