@@ -317,10 +317,65 @@ equiv-final: $(BUILD)/final/odc.odb
 ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
 	python3 scripts/ir_sources.py $(BUILD)/final/odc.def signoff/odc_sources.toml
 
+# ============================================================================
+# Reports on the sign-off run's own extraction and constraints
+# ============================================================================
+# Clock arrival at every sink, and the worst paths of each mode, one corner a
+# session. They read what the last whole sign-off run left in its folder.
+SIGNOFF_OUT  ?= build/signoff/odc
+SLOW_CORNER  := slow_1p08V_125C
+FAST_CORNER  := fast_1p32V_m40C
+PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(REPORTS)/paths_$(mode)_$(corner).rpt))
+
+.PHONY: clock-tree worst-paths
+
+clock-tree: $(BUILD)/final/odc.odb scripts/clock_tree.tcl scripts/clock_summary.py
+	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	  [ -s $$spef ] || { echo "clock-tree: no sign-off extraction $$spef"; exit 1; }; \
+	  $(call logged,clock_tree_$$corner,CORNER=$$corner DB_FILE=$(BUILD)/final/odc.odb SDC_FILE=$(SDC_FUNC) \
+	    SPEF_FILE=$$spef OUT_FILE=$(REPORTS)/clock_sinks_$$corner.csv $(call lay_out,scripts/clock_tree.tcl)); \
+	  python3 scripts/clock_summary.py $(REPORTS)/clock_sinks_$$corner.csv > $(REPORTS)/clock_tree_$$corner.rpt; \
+	done
+	@sed -n '/^Clock core_clk/,/^By kind/p' $(REPORTS)/clock_tree_$(SLOW_CORNER).rpt
+
+worst-paths: $(BUILD)/final/odc.odb scripts/worst_paths.tcl
+	@for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  folder=$(SIGNOFF_OUT)/timing/$$mode/$$corner; \
+	  [ -s $$folder/effective.sdc ] || { echo "worst-paths: no sign-off constraints in $$folder"; exit 1; }; \
+	  $(call logged,paths_$${mode}_$$corner,MODE=$$mode CORNER=$$corner DB_FILE=$(BUILD)/final/odc.odb \
+	    SDC_FILE=$$folder/effective.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATH_COUNT=20 \
+	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(if $(filter func,$$mode),GAIN_LOOP=1) \
+	    $(call lay_out,scripts/worst_paths.tcl)); \
+	done; done
+
+# Static drop with coarser chip straps, an analysis apart from the sign-off
+# run: each pitch gets its own feed points, configuration and report folder.
+# Pitches are multiples of the 75.6 um that the sign-off run assumes, up to
+# one strap pair over the whole block.
+IR_PITCHES := 151.2 302.4 604.8 1209.6
+IR_DIR     := $(BUILD)/ir_pitch
+
+.PHONY: ir-pitch
+ir-pitch: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/ir_$(pitch).log) scripts/ir_pitch_table.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/ir_pitch_table.py 1 $(foreach pitch,$(IR_PITCHES),$(pitch)=build/signoff/ir_pitch_$(pitch)/report.json) \
+	  | tee $(REPORTS)/ir_pitch.rpt
+
+$(IR_DIR)/ir_%.log: $(BUILD)/final/odc.odb scripts/ir_sources.py signoff/odc.toml
+	@mkdir -p $(IR_DIR) $(REPORTS)
+	@python3 scripts/ir_sources.py $(BUILD)/final/odc.def $(IR_DIR)/sources_$*.toml $*
+	@sed 's|"signoff/odc_sources.toml"|"$(IR_DIR)/sources_$*.toml"|' signoff/odc.toml > $(IR_DIR)/odc_ir_$*.toml
+	@grep -q 'sources_$*.toml' $(IR_DIR)/odc_ir_$*.toml || { echo "ir-pitch: sources not replaced"; exit 1; }
+	@$(SIGNOFF) run $(IR_DIR)/odc_ir_$*.toml --only ir --out build/signoff/ir_pitch_$* > $@.new 2>&1 || true
+	@grep -E "^(PASS|FAIL) +ir " $@.new || { echo "ir-pitch: no verdict of the ir check at $* um"; exit 1; }
+	@mv $@.new $@
+
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout views
 	$(MAKE) ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
+	$(MAKE) clock-tree worst-paths
 
 # ============================================================================
 # Continuous integration

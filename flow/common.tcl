@@ -28,6 +28,23 @@ proc read_constraints {sdc_file} {
   }
 }
 
+# Parasitics of another layout would time it silently wrong: every net that
+# the file names must exist, and every driven net must be annotated in full
+proc read_parasitics {spef_file} {
+  utl::redirectStringBegin
+  read_spef $spef_file
+  report_parasitic_annotation
+  set text [utl::redirectStringEnd]
+  set missing [regexp -all -line {there is no net} $text]
+  if {$missing > 0 || ![regexp {Found (\d+) partially unannotated} $text -> partial]} {
+    error "parasitics $spef_file: $missing nets not in the layout, or no annotation report"
+  }
+  if {$partial > 0} {
+    error "parasitics $spef_file: $partial drivers partly unannotated"
+  }
+  puts "parasitics: $spef_file annotates the layout"
+}
+
 proc check_constrained {} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints
