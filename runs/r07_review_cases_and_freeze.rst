@@ -70,8 +70,8 @@ Shared tie cells
 
 The memories' constant pins took one tie cell each. Each tie now drives up to
 eight loads, the Liberty fanout limit, grouped in pin order before placement
-and kept from repair. The router reports that it would split them
-(RSZ-9918) and leaves them, and the sign-off command's fanout check passes
+and kept from repair. The router warns that it would split them and leaves
+them, and the sign-off command's fanout check passes
 with a worst fanout of 8.
 
 =============================  ============  ============
