@@ -169,6 +169,17 @@ endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# Constraints of the shift mode, written from the routed database as the
+# final stage applies them
+$(KEYS)/sdc_shift.key: $(BUILD)/final/odc.odb flow/views.tcl $(SCENES) $(FLOW) $(SDC_FILES) tools/tools.mk
+$(eval $(call key_rule,sdc_shift,$(LAYOUT_VERSION)))
+
+$(VIEWS)/odc_shift.sdc: $(KEYS)/sdc_shift.key
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	@$(call logged,sdc_shift,VIEW=shift STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
+	  $(call lay_out,flow/views.tcl))
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -194,9 +205,9 @@ final-picture: $(BUILD)/final/odc.png
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
 
-# GDS, abstract, netlist, constraints, and timing models and parasitics of
-# each corner
-views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc) \
+# GDS, abstract, netlist, constraints of both modes, and timing models and
+# parasitics of each corner
+views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc _shift.sdc) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/odc_$(corner).lib $(VIEWS)/odc_$(corner).spef)
 
 # Floorplan and placed design against the floorplan and scan targets

@@ -22,6 +22,23 @@ if {$view eq "abstract"} {
 }
 
 # ============================================================================
+# Constraints of the shift mode
+# ============================================================================
+# Both modes are read over both corners, as at the final stage, so that the
+# port budgets name the same reference registers as the functional view. The
+# written file holds every constraint as applied and sources nothing.
+if {$view eq "shift"} {
+  source [file join [file dirname [info script]] corners.tcl]
+  read_corner_views
+  read_db $::env(STAGE_IN)/odc.odb
+  set ::clock_tree_built 1
+  read_scenes
+  set_mode shift
+  write_sdc $folder/odc_shift.sdc
+  exit
+}
+
+# ============================================================================
 # Timing model of one corner
 # ============================================================================
 # Each corner is written in a session of its own, since with several corners
@@ -46,3 +63,19 @@ report_checks -path_delay max -to [get_ports {gain_word[0]}] -format end -digits
 report_checks -path_delay max -from [get_ports tx_in_valid] -format end -digits 3
 
 write_timing_model -library_name odc_$view -cell_name odc $folder/odc_$view.lib
+
+# The model's area is the sum of its cells, but the chip places the block by
+# its outline, so the die's area replaces it
+set die  [[ord::get_db_block] getDieArea]
+set area [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]]
+set model_file $folder/odc_$view.lib
+set stream [open $model_file]
+set text [read $stream]
+close $stream
+if {![regsub {(\n *cell *\( *"?odc"? *\) *\{\n *area *: *)[0-9.eE+-]+ *;} $text "\\1$area;" text]} {
+  error "no cell area in $model_file"
+}
+set stream [open $model_file w]
+puts -nonewline $stream $text
+close $stream
+puts "model area: $area um2, the die's"
