@@ -180,6 +180,11 @@ $(VIEWS)/odc_shift.sdc: $(KEYS)/sdc_shift.key
 	@$(call logged,sdc_shift,VIEW=shift STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
 	  $(call lay_out,flow/views.tcl))
 
+# Scan chains traced in the netlist view
+$(VIEWS)/odc_scan_chains.txt: $(VIEWS)/odc.v scripts/scan_chains.py
+	@python3 scripts/scan_chains.py $< $@
+	@tail -1 $@
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -205,10 +210,11 @@ final-picture: $(BUILD)/final/odc.png
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
 
-# GDS, abstract, netlist, constraints of both modes, and timing models and
-# parasitics of each corner
-views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc _shift.sdc) \
+# GDS, abstract, netlist with its scan chains, constraints of both modes,
+# and timing models and parasitics of each corner, with their manifest
+views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc _shift.sdc _scan_chains.txt) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/odc_$(corner).lib $(VIEWS)/odc_$(corner).spef)
+	@python3 scripts/view_manifest.py $(VIEWS)
 
 # Floorplan and placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/odc.odb scripts/check_floorplan.tcl
