@@ -186,10 +186,24 @@ $(VIEWS)/odc_scan_chains.txt: $(VIEWS)/odc.v scripts/scan_chains.py
 	@tail -1 $@
 
 # ============================================================================
+# Read-back of the views
+# ============================================================================
+# Each view is read in a session of its own and the models are timed against
+# the routed block. CHECK_JOBS sessions run side by side, one thread each.
+CHECK_JOBS  ?= 4
+CHECK_ARGS  := --def $(BUILD)/final/odc.def --stitch $(REPORTS)/scan_chains.rpt \
+               --corners $(VIEW_CORNERS) --jobs $(CHECK_JOBS)
+
+check-views: views scripts/check_views.py scripts/read_views.tcl scripts/read_abstract.tcl scripts/read_gds.py
+	@$(call logged,check_views,python3 scripts/check_views.py $(CHECK_ARGS) --views $(VIEWS) \
+	  --report $(REPORTS)/check_views.rpt --work $(BUILD)/check_views)
+	@sed -n '/^CHECK VIEWS/,$$p' $(REPORTS)/check_views.rpt
+
+# ============================================================================
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture layout views
+.PHONY: cts grt drt final gds final-timing final-picture layout views check-views
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -336,7 +350,7 @@ ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
 
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout views
-	$(MAKE) ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
+	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 
 # ============================================================================
