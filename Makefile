@@ -199,11 +199,18 @@ check-views: views scripts/check_views.py scripts/read_views.tcl scripts/read_ab
 	  --report $(REPORTS)/check_views.rpt --work $(BUILD)/check_views)
 	@sed -n '/^CHECK VIEWS/,$$p' $(REPORTS)/check_views.rpt
 
+# The same check on copies of the views with one fault each, every one of
+# which it must fail
+check-views-bad: views scripts/bad_views.py scripts/check_views.py
+	@$(call logged,check_views_bad,python3 scripts/bad_views.py --views $(VIEWS) --work $(BUILD)/views_bad \
+	  -- $(CHECK_ARGS))
+	@cat $(LOGS)/check_views_bad.log
+
 # ============================================================================
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture layout views check-views
+.PHONY: cts grt drt final gds final-timing final-picture layout views check-views check-views-bad
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
