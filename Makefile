@@ -169,11 +169,48 @@ endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
+# Constraints of the shift mode, written from the routed database as the
+# final stage applies them
+$(KEYS)/sdc_shift.key: $(BUILD)/final/odc.odb flow/views.tcl $(SCENES) $(FLOW) $(SDC_FILES) tools/tools.mk
+$(eval $(call key_rule,sdc_shift,$(LAYOUT_VERSION)))
+
+$(VIEWS)/odc_shift.sdc: $(KEYS)/sdc_shift.key
+	@mkdir -p $(VIEWS)
+	@rm -f $@
+	@$(call logged,sdc_shift,VIEW=shift STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
+	  $(call lay_out,flow/views.tcl))
+
+# Scan chains traced in the netlist view
+$(VIEWS)/odc_scan_chains.txt: $(VIEWS)/odc.v scripts/scan_chains.py
+	@python3 scripts/scan_chains.py $< $@
+	@tail -1 $@
+
+# ============================================================================
+# Read-back of the views
+# ============================================================================
+# Each view is read in a session of its own and the models are timed against
+# the routed block. CHECK_JOBS sessions run side by side, one thread each.
+CHECK_JOBS  ?= 4
+CHECK_ARGS  := --def $(BUILD)/final/odc.def --stitch $(REPORTS)/scan_chains.rpt \
+               --corners $(VIEW_CORNERS) --jobs $(CHECK_JOBS)
+
+check-views: views scripts/check_views.py scripts/read_views.tcl scripts/read_abstract.tcl scripts/read_gds.py
+	@$(call logged,check_views,python3 scripts/check_views.py $(CHECK_ARGS) --views $(VIEWS) \
+	  --report $(REPORTS)/check_views.rpt --work $(BUILD)/check_views)
+	@sed -n '/^CHECK VIEWS/,$$p' $(REPORTS)/check_views.rpt
+
+# The same check on copies of the views with one fault each, every one of
+# which it must fail
+check-views-bad: views scripts/bad_views.py scripts/check_views.py
+	@$(call logged,check_views_bad,python3 scripts/bad_views.py --views $(VIEWS) --work $(BUILD)/views_bad \
+	  -- $(CHECK_ARGS))
+	@cat $(LOGS)/check_views_bad.log
+
 # ============================================================================
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture layout views
+.PHONY: cts grt drt final gds final-timing final-picture layout views check-views check-views-bad
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -194,10 +231,11 @@ final-picture: $(BUILD)/final/odc.png
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
 
-# GDS, abstract, netlist, constraints, and timing models and parasitics of
-# each corner
-views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc) \
+# GDS, abstract, netlist with its scan chains, constraints of both modes,
+# and timing models and parasitics of each corner, with their manifest
+views: $(addprefix $(VIEWS)/odc,.gds .lef .v .sdc _shift.sdc _scan_chains.txt) \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/odc_$(corner).lib $(VIEWS)/odc_$(corner).spef)
+	@python3 scripts/view_manifest.py $(VIEWS)
 
 # Floorplan and placed design against the floorplan and scan targets
 check-floorplan: $(BUILD)/place/odc.odb scripts/check_floorplan.tcl
@@ -373,7 +411,7 @@ $(IR_DIR)/ir_%.log: $(BUILD)/final/odc.odb scripts/ir_sources.py signoff/odc.tom
 
 # Every check from a clean build: the sign-off command and the project's own
 signoff: layout views
-	$(MAKE) ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
+	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths
 
