@@ -119,6 +119,27 @@ next to the root, and the fine gates of pipeline stages and register groups
 hang below them (section 6). Each SRAM is clocked from the gated clock of the
 unit that owns it.
 
+The tree is built with a skew limit of 0.05 ns, which includes the tree
+builder's reserve for routing, and the builder chooses its own buffer spacing.
+Table 3 gives the routed tree's figures with the sign-off extraction (run r11).
+Most registers pass two clock gates, so the tree is 13 to 16 cells deep. The
+latest registers are the butterfly's capture registers, whose fine gate serves
+a group spread over 600 um, and the earliest are the twelve flops outside every
+gate.
+
+======================================== ============ ============
+Figure of ``core_clk``                   Slow corner  Fast corner
+======================================== ============ ============
+insertion delay, mean over registers     1.985 ns     0.851 ns
+earliest and latest register             1.921 ns,    0.782 ns,
+                                         2.059 ns     0.898 ns
+spread over registers and memories       0.137 ns     0.116 ns
+cells from the clock pin to a register   13 to 16     13 to 16
+======================================== ============ ============
+
+``cfg_clk`` reaches its 92 flops and the lockup latch at 0.53 to 0.54 ns at
+the slow corner, through three or four cells.
+
 3 Data paths
 ============
 
@@ -135,7 +156,7 @@ feeds the FFT input queue.
 
 The probe comes from two Fibonacci LFSRs, which advance once for every in-slot
 transmit sample while ``CTRL.probe_en`` is 1. Core reset seeds them, and they
-run on across slots. Table 3 gives their taps.
+run on across slots. Table 4 gives their taps.
 
 ====== ====== ============= =================================================
 LFSR   Bits   Seed          Step and sign
@@ -223,7 +244,7 @@ latched values of that integration, ``v = sat16(round(T, s))``. The energy is
 A log unit gives ``q(x) = 32*e + LOG_TABLE[f]`` for ``x > 0``, where ``e`` is
 the position of the leading one and ``f`` the five bits below it (zero-filled
 when ``e < 5``). ``LOG_TABLE[f] = floor(32*log2(1 + f/32) + 0.5)``, so
-``q(x)`` is close to ``32*log2(x)``. Table 4 gives the results in these units.
+``q(x)`` is close to ``32*log2(x)``. Table 5 gives the results in these units.
 
 ==================== ==========================================================
 Quantity             Definition
@@ -297,7 +318,7 @@ write.
 
 After the last pass the bins are read in order, one every two cycles. Each
 bin's power ``P = (re*re + im*im) >> 8`` updates the two averages held in one
-64-bit word of ``u_avg`` at the bin's address. Table 5 gives the fields and
+64-bit word of ``u_avg`` at the bin's address. Table 6 gives the fields and
 their updates.
 
 ============ ======= ======== ====================================================
@@ -333,7 +354,7 @@ registered before the loop, where ``low_margin`` is ``iso_valid`` and
 ``gain > iso_limit``, with the registered ``iso_limit = isolation -
 margin_min``. The clamp limits ``min_plus_down = gain_min + step_down`` and
 ``max_less_up = gain_max - step_up`` are registered as well, so the loop holds
-only the compare, the 16-bit subtract or add, and a 3:1 select. Table 6 gives
+only the compare, the 16-bit subtract or add, and a 3:1 select. Table 7 gives
 the decision.
 
 =================== ==================================================================
@@ -370,7 +391,7 @@ The five SRAMs are instances of the PDK's macros behind the wrappers
 ``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST inputs are tied off. The
 address and enable are registered at edge ``t`` and the read data is captured
 at edge ``t + 1`` in a register beside the pins, with no logic in front, because
-the read takes about 5.3 ns of the 7.23 ns period at the slow corner. Table 7
+the read takes about 5.3 ns of the 7.23 ns period at the slow corner. Table 8
 lists each memory and the order in which requests are served at each port.
 
 ============ =================================== ====================== =====================================================
@@ -395,7 +416,7 @@ allowed, and the schedule of section 5.4 does not produce one.
 
 The specification's limit is 400 cycles (2.9 us) from the cycle ``t0`` that
 carries a frame's last sample on ``tx_in_valid`` to that frame's ``gain_load``.
-Table 8 follows one frame through the design. Every step has a fixed length,
+Table 9 follows one frame through the design. Every step has a fixed length,
 because the FFT never stalls.
 
 =============================================================== ====================
@@ -433,7 +454,7 @@ held to 400.
 ------------------------------
 
 The residual components are 14-bit signed, so ``|rs|`` and ``|rd|`` are at most
-``2^14``, and each lane adds at most ``2^14`` a sample. Table 9 derives the
+``2^14``, and each lane adds at most ``2^14`` a sample. Table 10 derives the
 stored widths (s for signed, u for unsigned).
 
 ====================== ======= ===========================================================
@@ -501,7 +522,7 @@ The drain of one window holds each totals memory for ``2*LANES + 2`` cycles (a
 read and a write for each lag, and two pipeline cycles). It starts seven cycles
 after the window's last sample, and it must end before the next window moves
 into the holding bank ``9*W`` cycles later. The shortest window is
-``9 * 16 = 144`` cycles. Table 10 gives the figures for each lane count.
+``9 * 16 = 144`` cycles. Table 11 gives the figures for each lane count.
 
 ========= ======= ======= ========= ========= ================ ==============
 ``LANES`` Windows Drain   Last      Spare     Longest totals   Shortest
@@ -572,7 +593,7 @@ access in progress, and all but the register file's gate by the registered
 slot input ``slot_q``. The transmit and correlator gates are enabled by
 ``tx_in_slot`` itself as well, because a slot may rise in the cycle of its
 first valid, and the west and south input registers behind those gates must
-take that sample on the next edge. Table 11 gives their further enables.
+take that sample on the next edge. Table 12 gives their further enables.
 
 ============================ =============================================================
 Coarse gate                  Further enables
@@ -620,7 +641,7 @@ power is 3.95% of full load, and 99.42% of the flops are gated (run r07).
 7 Area and outline
 ==================
 
-The SRAM sizes come from the PDK's LEF views. Table 12 adds them up, with a halo
+The SRAM sizes come from the PDK's LEF views. Table 13 adds them up, with a halo
 of 20 um on every side.
 
 =================================== ===== =================== ========= ==================
@@ -642,7 +663,7 @@ the ends of the power straps.
 
 The lane count was set by trial synthesis and placement of the full RTL at
 each allowed value, with scan flops, stitching, port buffers and repair.
-Table 13 gives the placed standard cells of each, from the run records in
+Table 14 gives the placed standard cells of each, from the run records in
 runs/.
 
 ========= ============ ============== ==============
@@ -653,7 +674,7 @@ runs/.
 32        41,094       1684 x 1130    +28.4%
 ========= ============ ============== ==============
 
-Sixteen lanes come nearest to 32,000 placed cells. Table 14 gives the figures
+Sixteen lanes come nearest to 32,000 placed cells. Table 15 gives the figures
 of the trial placement at 16 lanes (run r02). The final layout's figures are in
 the run records.
 
@@ -680,7 +701,7 @@ Data flows from west to east. The FFT and the growth unit take the west half,
 the correlator and the transmit output take the east half, and the register
 file, the gain controller and the clock entry take the centre of the north
 edge. Each SRAM has its signal pins along one long edge, which faces south in
-R0 and north in MX, and that edge faces the logic that uses it. Table 15 places
+R0 and north in MX, and that edge faces the logic that uses it. Table 16 places
 the macros.
 
 ============== ======= =========== ====================================================
@@ -710,7 +731,7 @@ takes the probe injector and output registers. Vertically the west half
 uses ``136.97 * 2 + 64.36 = 338.3 um`` of macros plus the butterfly band and the
 growth logic.
 
-Table 16 places the pins on the edge that faces their partner on the chip. Port
+Table 17 places the pins on the edge that faces their partner on the chip. Port
 timing budgets are given in the interface document.
 
 ========== =========================================================================
@@ -732,7 +753,7 @@ net fans out to every lane. Each strip has its own read address register.
 ============
 
 Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and TopMetal1, and
-TopMetal2 is left to the chip. Table 17 describes the layers.
+TopMetal2 is left to the chip. Table 18 describes the layers.
 
 ============ =========== ==========================================================
 Layer        Direction   Use
