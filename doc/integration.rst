@@ -54,20 +54,70 @@ to be measured.
 
 ``core_clk`` at 138.24 MHz is derived from the sample clock, and ``cfg_clk``
 at 25 MHz is asynchronous to it. Both pins sit at the centre of the north edge,
-and the block's clock tree starts at them. The two domains cross inside the
-block only through the register port's handshake, and the SDC view carries the
-maximum-delay exceptions for those paths, so the chip needs no further exception
-for them. In the ``shift`` mode both clocks run at 40 ns.
+and the block's clock tree starts at them. In the ``shift`` mode the tester
+drives both clocks at 40 ns from one source.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
-through synchronizers inside the block. Either may be asserted alone, with the
-outcome stated in the interface document, section 7. Each must stay low for at
-least four ``cfg_clk`` cycles (160 ns). The first sample after ``core_rst_n``
-rises and a register master that withdraws a request must keep the rules of
-the interface document, sections 2.1 and 3. With ``test_mode`` high the
-synchronizers are bypassed.
+through synchronizers inside the block. Either may be asserted alone. Each must
+stay low for at least four ``cfg_clk`` cycles (160 ns). The first sample after
+``core_rst_n`` rises must keep the rule of the interface document, section
+2.1. With ``test_mode`` high the synchronizers are bypassed and the reset pins
+act directly.
 
-4 Power
+4 Timing at the chip
+====================
+
+The block's clock tree is inside the macro, so the chip must time the block
+with propagated clocks. Table 2 gives the insertion delay from the clock pins
+to the registers of the routed block, with the sign-off extraction (run r11).
+
+============ ============ =================== ===================
+Clock        Corner       Mean over registers Earliest to latest
+============ ============ =================== ===================
+``core_clk`` slow         1.985 ns            1.921 to 2.059 ns
+``core_clk`` fast         0.851 ns            0.782 to 0.898 ns
+``cfg_clk``  slow         0.536 ns            0.529 to 0.540 ns
+============ ============ =================== ===================
+
+The port budgets of the interface document, section 1, count from the mean
+clock arrival at the block's own port registers, not from the clock pin. The
+timing models carry this latency in their arcs, so a chip that balances its
+tree to the models' clock pins needs no further allowance. A chip that times
+the netlist view flat with the SPEF view and the SDC view gets the same
+result, because the SDC view names the reference registers of each budget.
+
+Both modes are given. The ``func`` SDC view holds the two clocks at their
+periods, the port budgets, and ``scan_en`` and ``test_mode`` at 0. The
+``shift`` SDC view holds both clocks at 40 ns, ``scan_en``, ``test_mode`` and
+both resets at 1, and the scan ports at budgets of 10 ns. The timing models
+cover the ``func`` mode alone, so the chip times scan shift through the block
+with the netlist, SPEF and ``shift`` SDC views.
+
+The two clocks cross inside the block only through the register port's
+handshake. The SDC views bound those paths and the release of both resets by
+a maximum delay of 7.2 ns (one core period) and drop hold between the clocks,
+so the chip needs no exception of its own for them. No path crosses the
+block's boundary from one clock to the other.
+
+5 Register port under reset
+===========================
+
+The register port follows the four-phase handshake of the interface document,
+section 3. Under ``cfg_rst_n``, ``reg_ack`` and ``reg_rdata`` clear at once.
+Under ``core_rst_n``, ``reg_ack`` falls and ``reg_rdata`` keeps its value. An
+access that the core has taken is always made whole, and an access that is
+cut is served again or dropped as the interface document, section 7.2,
+states for each phase. After either reset rises, the first request is
+acknowledged at ``cfg_clk`` edge ``n + 10`` (section 7.3).
+
+A core reset that falls within the ``cfg_clk`` cycle that loads ``reg_rdata``
+for a read can leave that register partly loaded. ``reg_ack`` then stays low
+until a new read, which loads ``reg_rdata`` again. The chip's register master
+must therefore take ``reg_rdata`` only while ``reg_ack`` is high. This is
+finding R16 of the design review, and it is accepted as stated, with no RTL
+change.
+
+6 Power
 =======
 
 The block's supply pins are vertical TopMetal1 straps, VDD and VSS in pairs
@@ -76,54 +126,104 @@ horizontal TopMetal2 straps. The block uses no TopMetal2, so that layer stays
 with the chip over the block, and signals cross the block only on TopMetal2.
 
 The specification's static drop limit of 3% on each rail covers the block and
-the chip together, because their drops add. The block's share is measured from
-sources placed where the chip's TopMetal2 straps cross the block's TopMetal1
-pins, and the block is designed to drop at most 1% of the supply from those
-points, which leaves 2% to the chip from its pads to the crossings. The block's
-analysis assumes chip straps at a pitch of 75.6 um over the whole block. A chip
-grid with fewer crossings must be analysed again with its actual crossing points.
-The estimate in the specification, section 9, gives less than 0.5% for a
-TopMetal1 strap fed from one crossing only.
+the chip together, because their drops add. The block is designed to drop at
+most 1% of the supply from the points where the chip's TopMetal2 straps cross
+its TopMetal1 pins, which leaves 2% to the chip from its pads to those
+crossings. The sign-off run feeds the block at chip straps in VDD and VSS
+pairs every 75.6 um, VDD at 18.9 um and VSS at 56.7 um above the block's lower
+edge. Table 3 gives the block's worst drop with sparser chip straps, from the
+same layout and the sustained workload's activity (run r12).
 
-5 Scan
+=================== ================ ================
+Chip strap pitch    Worst drop       Within 1%
+=================== ================ ================
+75.6 um (sign-off)  0.061%           yes
+151.2 um            0.063%           yes
+302.4 um            0.067%           yes
+604.8 um            0.102%           yes
+1209.6 um           0.325%           yes
+=================== ================ ================
+
+At 1209.6 um, more than the block's height, a single VDD and VSS pair crosses
+the block at its lower edge, so every TopMetal1 pin is fed from its lower end
+alone. The block then drops 3.9 mV, a third of its share. Any chip grid that
+crosses the block with at least one VDD and one VSS TopMetal2 strap therefore
+keeps the block within 1%, and 1209.6 um is the coarsest pitch analysed. The
+chip's own drop to the crossings grows with its pitch and is the chip's to
+analyse.
+
+7 Scan
 ======
 
 Every flop of the block is a scan flop in one of eight chains, from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 619 or 620 flops each
-and are stitched in placement order, and the netlist view holds them. The 92
-``cfg_clk`` flops head one chain behind a lockup latch. ``scan_en`` high shifts
-the chains and opens all clock gates through their test enable. ``test_mode``
-high bypasses the reset synchronizers so that the reset pins act directly. In
-functional operation both must be held at 0.
+and are stitched in placement order. The 92 ``cfg_clk`` flops lead chain 3,
+and a lockup latch passes that chain on to its ``core_clk`` flops. No chain
+inverts. The scan chain view lists each
+chain's ports, length, and first and last flop, and the netlist view holds the
+chains. ``scan_en`` high shifts the chains and opens all clock gates through
+their test enable. ``test_mode`` high bypasses the reset synchronizers so that
+the reset pins act directly. In functional operation both must be held at 0.
 
-6 Hand-off views
+8 Hand-off views
 ================
 
-``make views`` builds every view from the repository into ``build/odc/views``,
-and none of them is committed. Table 2 lists them. Timing figures through the
-SRAMs rest on the PDK's SRAM models, and the fast corner uses the SRAMs' -55 C
-model in place of -40 C.
+``make views`` builds every view from the routed database into
+``build/odc/views``, and none of them is committed. Table 4 lists them. The
+manifest of the release run gives each file's size and checksum.
 
-=============== ==================================================================================
-View            Content
-=============== ==================================================================================
-GDS             the routed block merged with the SRAM layouts, cell ``odc``
-LEF             outline, signal pins on Metal2 and Metal3, VDD and VSS pins on TopMetal1, obstructions on Metal1 to Metal5
-Liberty, slow   timing model at ``slow_1p08V_125C``, for setup
-Liberty, typ    timing model at ``typ_1p20V_25C``
-Liberty, fast   timing model at ``fast_1p32V_m40C``, for hold, with the SRAMs at their -55 C model
-netlist         the routed Verilog netlist with the scan chains stitched and the five SRAM instances
-SPEF            parasitics of the routed block for each corner, capacitance scaled by 1.12 (slow) and 0.88 (fast)
-SDC             clocks, port budgets and timing exceptions of the mode ``func``
-=============== ==================================================================================
+=================== ==============================================================================
+View                Content
+=================== ==============================================================================
+``odc.gds``         the routed block merged with the SRAM layouts, cell ``odc``
+``odc.lef``         outline, signal pins on Metal2 (north and south) and Metal3 (west and east),
+                    VDD and VSS pins on TopMetal1, obstructions on Metal1 to Metal5, nothing on
+                    TopMetal2
+``odc_slow_*.lib``  timing model at ``slow_1p08V_125C``, for setup
+``odc_typ_*.lib``   timing model at ``typ_1p20V_25C``
+``odc_fast_*.lib``  timing model at ``fast_1p32V_m40C``, for hold, with the SRAMs at their -55 C
+                    model
+``odc.v``           the routed netlist with the scan chains stitched and the five SRAM instances
+``odc_*.spef``      parasitics of the routed block for each corner
+``odc.sdc``         clocks, port budgets and timing exceptions of the mode ``func``
+``odc_shift.sdc``   clocks, port budgets and case analysis of the mode ``shift``
+``odc_scan_chains`` the eight chains with their ports, lengths, and first and last flops
+``manifest.txt``    file, size and SHA-256 checksum of each view
+=================== ==============================================================================
 
-Each timing model is written in a session of its own, from constraints
-without a driving cell, so the fast model carries the fast clock-to-output
-(1.29 ns against 3.18 ns at the slow corner for ``gain_word[0]``). The models
-hold the block's clock latency, so the chip must time them with propagated
-clocks. The 5% derates are built into the setup and hold arcs but not into the
-clock-to-output arcs, so a derate on cell delays at the chip counts once. The
-models cover the functional mode only.
+Two figures are estimates. The extraction rules of the PDK hold a nominal
+model alone, so the SPEF views of the slow and fast corners are the nominal
+extraction with all capacitance scaled by 1.12 and 0.88, the sign-off
+extraction's maximum and minimum. The PDK characterizes the SRAMs' fast
+corner at -55 C, not -40 C, and that model stands in for every fast-corner
+figure through a memory.
+
+Each timing model is written in a session with its corner alone loaded, from
+constraints without a driving cell, so the fast model carries the fast
+clock-to-output. The 5% derates are built into the setup and hold arcs but
+not into the clock-to-output arcs, so a derate on cell delays at the chip
+counts once. The models' area is the die's.
+
+``make check-views`` reads every view back in a session of its own, with open
+tools other than the one that wrote it. It checks the LEF against the
+floorplan's edges and layers, each model alone and in a wrapper, the SPEF
+against the netlist, and both SDC views against the netlist, and it compares
+each model's setup, hold and clock-to-output figures with the routed block's
+own timing at the same corner. The figures agree within 5 ps, and the check
+fails at a difference of 0.02 ns. ``make check-views-bad`` shows it failing on
+six faulty copies.
+
+9 Open items
+============
+
+The following items stay open at release 1.0.
+
+- R16: a core reset in the cycle that loads ``reg_rdata`` can leave it partly
+  loaded (section 5). ``reg_rdata`` counts only with ``reg_ack``.
+- The SRAMs' fast-corner model is at -55 C in place of -40 C.
+- The SRAMs are black boxes in LVS, which compares their pins alone.
+- The corner SPEF views are scaled from the nominal extraction.
+- The timing models cover the ``func`` mode alone.
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.
