@@ -383,8 +383,7 @@ worst-paths: $(BUILD)/final/odc.odb scripts/worst_paths.tcl
 	  [ -s $$folder/effective.sdc ] || { echo "worst-paths: no sign-off constraints in $$folder"; exit 1; }; \
 	  $(call logged,paths_$${mode}_$$corner,MODE=$$mode CORNER=$$corner DB_FILE=$(BUILD)/final/odc.odb \
 	    SDC_FILE=$$folder/effective.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATH_COUNT=20 \
-	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(if $(filter func,$$mode),GAIN_LOOP=1) \
-	    $(call lay_out,scripts/worst_paths.tcl)); \
+	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(call lay_out,scripts/worst_paths.tcl)); \
 	done; done
 
 # Static drop with coarser chip straps, an analysis apart from the sign-off

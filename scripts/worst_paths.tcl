@@ -51,7 +51,7 @@ foreach {side delay} {setup max hold min} {
 }
 
 # Gain loop: compare, subtract and clamp close in one cycle
-if {[info exists ::env(GAIN_LOOP)]} {
+if {$::env(MODE) eq "func" && $view eq $corner} {
   set loop_regs [get_cells u_gain.gain_word*]
   set out [open $report a]
   puts $out "\ngain loop: worst path from gain_word to gain_word"
