@@ -41,6 +41,23 @@ foreach {side delay} {setup max hold min} {
 }
 
 # ============================================================================
+# Port paths
+# ============================================================================
+# Internal paths fill the lists above, so the ports get lists of their own
+foreach {side delay} {setup max hold min} {
+  set out [open $report a]
+  puts $out "\n$side: worst $count paths from input ports"
+  close $out
+  report_checks -path_delay $delay -from [all_inputs] -group_path_count $count \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -format summary -digits 3 >> $report
+  set out [open $report a]
+  puts $out "\n$side: worst $count paths to output ports"
+  close $out
+  report_checks -path_delay $delay -to [all_outputs] -group_path_count $count \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -format summary -digits 3 >> $report
+}
+
+# ============================================================================
 # Full paths
 # ============================================================================
 foreach {side delay} {setup max hold min} {
