@@ -101,8 +101,8 @@ one of them passes on the RTL.
      - One coarse gate for each unit next to the root, 29 flops outside
        every gate, and the ratio budgeted in clock events.
      - The activity of ``test=idle`` and ``test=workload`` on the final
-       netlist (``make idle-power``): idle standard-cell power 3.95% of
-       full load, 99.42% of flops behind a clock gate (run r07). The idle
+       netlist (``make idle-power``): idle standard-cell power 3.15% of
+       full load, 99.42% of flops behind a clock gate (run r13). The idle
        run's slot ends inside a frame, so a cut frame that kept the FFT's
        gate open would show there.
      - covered
@@ -114,9 +114,10 @@ one of them passes on the RTL.
      - The decision and ``isolation - margin_min`` are registered, the
        clamp limits precomputed, and the loop ends in a 3:1 select.
      - Placed timing at the slow corner, where the loop's worst path has
-       +1.798 ns of slack with ideal clocks (run r02), and routed timing
-       at the slow corner with the flow's extraction, +1.902 ns; the whole
-       sign-off run passes setup at +0.308 ns (run r04).
+       +1.798 ns of slack with ideal clocks (run r02), and the routed loop
+       with the sign-off run's extraction and constraints (``make
+       worst-paths``): ``u_gain.gain_word[0]`` to ``gain_word[15]``
+       through 30 cells, +1.572 ns at the slow corner (run r13).
      - covered
    * - R8
      - An integer long average with shift 8 and a steady power of 300 stops

@@ -94,10 +94,12 @@ cover the ``func`` mode alone, so the chip times scan shift through the block
 with the netlist, SPEF and ``shift`` SDC views.
 
 The two clocks cross inside the block only through the register port's
-handshake. The SDC views bound those paths and the release of both resets by
-a maximum delay of 7.2 ns (one core period) and drop hold between the clocks,
-so the chip needs no exception of its own for them. No path crosses the
-block's boundary from one clock to the other.
+handshake. The ``func`` SDC view bounds those paths and the release of both
+resets by a maximum delay of 7.2 ns (one core period) and drops hold between
+the clocks, so the chip needs no exception of its own for them. In the
+``shift`` view both clocks come from one source, and the crossing paths are
+timed as ordinary paths at 40 ns. No path crosses the block's boundary from
+one clock to the other.
 
 5 Register port under reset
 ===========================

@@ -117,7 +117,8 @@ A core reset leaves it unchanged, and ``cfg_rst_n`` clears it to 0. A read
 that is withdrawn, or cut by a core reset, in the cycle between that load and
 the rise of ``reg_ack`` can leave its data on ``reg_rdata`` without
 ``reg_ack`` rising for it. A core reset that falls within that load's own
-``cfg_clk`` cycle can leave ``reg_rdata`` partly loaded. Its value therefore
+``cfg_clk`` cycle can leave ``reg_rdata`` partly loaded (finding R16 of the
+design review, which stays open). Its value therefore
 counts only while ``reg_ack`` is high, and after such a reset ``reg_ack``
 rises only for a new read, which loads ``reg_rdata`` again.
 
