@@ -24,6 +24,9 @@ r06   3f00abb    release      +0.308    0.000    +0.062    0         0      34,4
 r07   c2b0813    sign-off     +0.525    0.000    +0.057    0         0      33,292      587,652
 r08   d3d69d5    release      +0.525    0.000    +0.057    0         0      33,292      587,652
 r10   9601b5f    sign-off     +0.525    0.000    +0.057    0         0      33,292      587,652
+r11   261ff3e    routed       +0.606    0.000    +0.061    0         0      32,791      589,785
+r12   261ff3e    supply       --        --       --        --        --     32,791      589,785
+r13   c607410    sign-off     +0.606    0.000    +0.061    0         0      32,791      589,785
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -45,6 +48,13 @@ The records below give the cause and the decision of each run.
   check and the long margin run, each seen to fail on a bad input.
 - r10_make_signoff.rst: the whole make signoff once more, with the new own
   checks.
+- r11_clock_tree.rst: the clock tree's skew and insertion delay, their cause
+  and the tree builder's new settings.
+- r12_supply_pitch.rst: the static drop with chip straps at 151.2 to
+  1209.6 um, an analysis apart from the sign-off run.
+- r13_signoff_outline.rst: the whole sign-off with the outline goal from a
+  clean clone, the worst paths, the gain loop and the surviving mutant.
 
-``signoff.csv`` holds the figures of r07, which the sign-off command's record
-check compares later runs with. It was written by that run.
+``signoff.csv`` holds the figures of the layout of r11 to r13, which the
+sign-off command's record check compares later runs with. It was written by
+the ``--record`` run that r13 describes.
