@@ -4,45 +4,51 @@
 oscillation. It adds a low-level pseudo-noise probe to the transmit stream,
 correlates the echo canceller's residual against the delayed probe over 128
 lags to measure the loop isolation, transforms the transmit stream in 64-point
-frames to find bins that grow, and from both steps the external gain word down
+frames to find bins that grow, and from both it steps the external gain word down
 and releases it slowly. It is a flat IHP SG13G2 macro for a 138.24 MHz core
 clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (run r07, drawn by `make final-picture` and scaled to
-800 pixels) shows the FFT strips facing each other in the west half, the
-averages memory along the north edge, the totals memories facing each other in
-the east half above the correlator lanes, and the vertical TopMetal1 supply
-straps that are the block's power pins.
+The routed layout above (run r13, drawn by `make final-picture` and scaled to
+800 pixels) shows the FFT strips facing each other in the west half,
+the averages memory along the north edge, the totals memories facing each
+other in the east half above the correlator lanes, and the vertical TopMetal1
+supply straps that are the block's power pins.
+
+## Release 1.0
+
+This commit is the candidate for release 1.0. `make signoff` from a clean
+clone of commit c607410, which builds the same layout, gave SIGNOFF PASS with
+30 checks and the outline goal (run r13 in `runs/`), and every own check of
+the project passed in the same run. The release run, with the release bars
+and the manifest of the views, follows from a clean clone of this commit. The
+figures below are from run r13, and `runs/signoff.csv` holds the figures that
+the sign-off command's record check compares with.
 
 ## Targets and results
 
-The block is signed off: `signoff run signoff/odc.toml --record` gave SIGNOFF
-PASS at commit c2b0813, on a layout rebuilt by `make signoff` from a clean
-clone of that commit (run r07 in `runs/`, figures in `runs/signoff.csv`), and
-again with the release bars (`--release`) at commit d3d69d5 on the same layout
-(run r08). A second `make signoff` from a clean clone at commit 9601b5f,
-with two more own checks, gave the same layout and SIGNOFF PASS (run r10). The
-table compares the specification's targets with those runs and
-with the project's own checks of the same layout.
+The table compares the specification's targets with the release run and with
+the project's own checks of the same layout.
 
-| Target | Specification | Result (runs r07 and r08) | Status |
+| Target | Specification | Result (run r13) | Status |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.525 ns, extracted | met |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.057 ns at the fast corner | met |
-| Scan shift, both clocks | 40 ns | setup +18.95 ns, hold +0.057 ns | met |
-| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.100 ns | met |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.606 ns, extracted | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.061 ns at the fast corner | met |
+| Scan shift, both clocks | 40 ns | setup +19.01 ns, hold +0.061 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.070 ns | met |
+| Clock tree | (flow's own skew aim 0.15 ns) | skew 0.131 ns, insertion 1.89 ns at the slow corner | met |
 | Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
-| Placed cells | about 32,000 (estimate) | 33,292 placed (4% over), 27,532 logic cells, at 16 lanes | near the estimate |
-| Outline | 1.5:1, 52% starting utilization | core 1529.8 x 1016.8 um, 52.0% at the floorplan, 59.8% final | met |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the floorplan check | met |
-| Static IR drop | 3% per rail | 0.056% (VDD), 0.052% (VSS), fed at the chip strap crossings | met |
-| Idle power | at most 14% of full load, 90% of flops gated | 3.95%, 99.42% (`make idle-power`) | met |
+| Placed cells | about 32,000 (estimate) | 32,791 standard cells (2.5% over), 27,532 logic cells, at 16 lanes | near the estimate |
+| Outline | 1.5:1, 52% starting utilization, die area at most 1,620,000 um2 | core 1529.8 x 1016.8 um, 52.0% at the floorplan; die 1549.9 x 1039.5 um, 1,611,142 um2 | met |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the view read-back | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.061% (VDD), 0.050% (VSS) at the chip strap crossings; 0.32% with one chip strap pair (run r12) | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.15%, 99.42% (`make idle-power`) | met |
 | DRC and LVS | kit decks, no waiver | clean | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (r07); with the release bars, 30 checks (r08) | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 2 ps of the block's own timing | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
 
 ## What is closed and what is open
 
@@ -54,23 +60,47 @@ model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
 runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
 caught, 99.9% line and 99.0% branch coverage), the design review's findings R1
 to R15, constraints for both modes, and the flow from synthesis to GDS with
-scan chains, clock tree, routing and the hand-off views (`make views`). The
-sign-off command passes every check, and the project's own checks pass: the
-four-state reset run, the register port reset check, the idle
-clock-gate check, the long margin run at N*W of 8,192, 32,768 and 65,536, the
-scan shift through all eight chains, the idle-power ratio and the equivalence
-proof of the final netlist.
+scan chains, clock tree, routing and the hand-off views. The sign-off command
+passes every check, with the outline goal, and the
+project's own checks pass: the view read-back, the four-state reset run, the
+register port reset check, the idle clock-gate check, the long margin run at
+N*W of 8,192, 32,768 and 65,536, the scan shift through all eight chains, the
+idle-power ratio and the equivalence proof of the final netlist. The clock
+tree's skew and insertion delay were traced and reduced (run r11), the worst
+paths of the signed-off layout are listed with their causes (run r13), and the
+block's supply holds its share with any chip strap pitch that crosses it with
+one VDD and one VSS strap (run r12).
 
-Open: the sign-off bench reaches N*W of 16 to 4,096 and 16,384 only, and the
-longer integrations run in `make long-margin` outside it. Five mutants survive
-the sign-off bench because they change only clock-gate enables or an index
-that is read only with its valid; `make gate-check` catches the four
-clock-gate ones, and `runs/r07_review_cases_and_freeze.rst` lists them all.
-After a core reset that falls while a read's data is being taken, `reg_rdata`
-may be partly loaded until the next read; it counts only with `reg_ack`
-(review finding R16). The timing figures through the SRAMs rest on the kit's
-SRAM models, whose fast view is at -55 C in place of -40 C, and the SRAMs are
-black boxes in LVS.
+Open, each with its reason in the run records and the integration notes:
+
+- Review finding R16: a core reset that falls while a read's data is being
+  taken can leave `reg_rdata` partly loaded until the next read. It counts
+  only with `reg_ack`, and no RTL change was made.
+- One mutant survives every check, `u_fft.bin_index` without a reset. It is
+  read only with its valid, which is set only on an edge that loads it, so no
+  test can catch it (run r13). Four clock-gate mutants that the sign-off
+  bench leaves are caught by `make gate-check`.
+- The SRAMs' fast timing view is at -55 C in place of -40 C, the SRAMs are
+  black boxes in LVS, and the corner SPEF views are the nominal extraction
+  scaled.
+- The timing models cover the functional mode alone; the chip times scan
+  shift with the netlist, SPEF and shift SDC views.
+- The stricter antenna deck of the kit was not run on the GDS.
+
+No item of the sign-off is pending.
+
+## Hand-off views
+
+`make views` builds every view from the routed database into
+`build/odc/views`: the GDS merged with the SRAM layouts, the abstract LEF,
+Liberty models at the slow, typical and fast corners (each written with its
+corner alone loaded), the netlist with its scan chains and a list of the
+chains, SPEF for each corner, SDC for the `func` and `shift` modes, and a
+manifest with each file's size and checksum. `make check-views` reads each
+view back in a session of its own and compares the models with the block's
+own timing; `make check-views-bad` shows it failing on faulty copies. The
+integration notes (`doc/integration.rst`) tell how the chip integrates and
+times the block, and the release run's record lists the manifest.
 
 ## Building and testing
 
