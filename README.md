@@ -115,7 +115,11 @@ synthesis through placement with scan, the floorplan and scan check, an
 equivalence proof of the placed netlist against the RTL, and the early
 sign-off run on the placed layout. `make signoff` rebuilds everything to GDS
 and the hand-off views and runs the whole sign-off with the project's own
-checks, `make long-margin` among them; it takes about 45 minutes on 8 cores.
+checks, `make check-views` and `make long-margin` among them, and then writes
+the clock-tree and worst-path reports (`make clock-tree`, `make worst-paths`)
+on the sign-off run's extraction; it takes about 30 minutes on 8 cores.
+`make ir-pitch` repeats the static drop with sparser chip straps, an analysis
+apart from the sign-off run.
 Single stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make cts`, `make grt`, `make drt`, `make final`, `make gds`,
 `make views` and `make layout`.
@@ -133,11 +137,11 @@ them.
 | `doc/` | specification, interface, design review table, integration notes |
 | `model/` | bit-exact reference model and its self-check |
 | `rtl/` | SystemVerilog RTL, one module a file |
-| `tb/` | top-level testbench and the four-state reset check |
+| `tb/` | top-level testbench, four-state reset, register port reset, clock-gate and scan checks |
 | `tests/cases/` | testbench cases generated from the model by `make_cases.py` |
 | `constraints/` | constraints of the functional and shift modes |
 | `flow/` | layout scripts by stage |
-| `scripts/` | floorplan and scan target check |
+| `scripts/` | own checks, view read-back, clock-tree, worst-path and supply reports |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and run records |
 | `tools/` | tool commands, synthesis script and tool notes |
