@@ -97,18 +97,21 @@ Setup, ``func``, slow corner:
 Slack    From                                        To                                          Cause
 =======  ==========================================  ==========================================  ===============================================
 +0.606   ``u_growth.long_shift_frame[0]``            ``u_growth.long_average[36]``               growth unit: the long average's update, an
-                                                                                                 arithmetic shift by the frame's shift of 0 to 15
-                                                                                                 and a 37-bit add in one cycle
+                                                                                                 arithmetic shift by the frame's shift of 0 to
+                                                                                                 15 and a 37-bit add in one cycle
 +0.638   ``u_fft.u_butterfly.captured0[26]``         ``u_fft.u_butterfly.re_by_im_low[22]``      butterfly: operand select behind the captured
                                                                                                  memory word and a 16 x 8 signed multiply
 +0.731   ``u_growth.stored_word[38]``                ``u_growth.short_difference[27]``           growth unit: averages memory word into the
                                                                                                  short average's subtract
 +0.748   ``u_corr.drain_first_sweep_q``              ``u_corr.tot_wdata_q_q[29]``                correlator drain: totals memory word plus a
                                                                                                  bank total, the first sweep selecting zero
-+0.759   ``u_corr.probe_select_i_q[14]``             ``u_corr.g_group[3].g_lane[2]...            lane adder: the 24-bit add or subtract behind
-         ``partial_i[23]``                                                                       the probe's operand select
-+0.898   ``u_core_rst_sync.sync_q``                  ``u_fft.u_butterfly.product_im[18]``        core reset's release (recovery), fanned out to
-                                                                                                 4,867 flops over the core
++0.759   ``u_corr.probe_select_i_q[14]``             ``partial_i[23]`` of lane 2, group 3        lane adder: the 24-bit add or subtract behind
+                                                                                                 the probe's operand select
++0.771   ``u_strip1.u_macro`` read data              ``u_fft.u_butterfly.captured1[21]``         memory read: the strip's 5.58 ns from clock to
+                                                                                                 read data at the slow corner with the derate,
+                                                                                                 and one buffer to the capture register
++0.898   ``u_core_rst_sync.sync_q``                  ``u_fft.u_butterfly.product_im[18]``        release of the core reset (recovery), fanned
+                                                                                                 out over the core
 +1.239   ``tx_in_slot`` (port)                       ``u_cg_corr.u_cell`` enable                 port: the slot strobe opens the correlator's
                                                                                                  coarse gate, whose latch is clocked 1.7 ns
                                                                                                  ahead of the registers that the budget counts
@@ -119,6 +122,11 @@ Slack    From                                        To                         
 +4.354   ``u_reg_port.wdata_hold[2]``                ``u_regs.access_wdata[2]``                  crossing: held write data against the 7.2 ns
                                                                                                  bound
 =======  ==========================================  ==========================================  ===============================================
+
+The memory-read row comes from the same session as ``make worst-paths``,
+with ``report_checks -from`` the five memories, since the lists above
+hold other paths. The worst read of each memory is +0.771 ns (strips),
++0.877 ns (``u_avg``) and +1.172 ns (totals).
 
 Hold, ``func``, fast corner:
 
