@@ -27,6 +27,7 @@ r10   9601b5f    sign-off     +0.525    0.000    +0.057    0         0      33,2
 r11   261ff3e    routed       +0.606    0.000    +0.061    0         0      32,791      589,785
 r12   261ff3e    supply       --        --       --        --        --     32,791      589,785
 r13   c607410    sign-off     +0.606    0.000    +0.061    0         0      32,791      589,785
+r14   96574a4    release      +0.606    0.000    +0.061    0         0      32,791      589,785
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -54,6 +55,8 @@ The records below give the cause and the decision of each run.
   1209.6 um, an analysis apart from the sign-off run.
 - r13_signoff_outline.rst: the whole sign-off with the outline goal from a
   clean clone, the worst paths, the gain loop and the surviving mutant.
+- r14_release_1_0.rst: the release 1.0 run with the release bars, and the
+  manifest of its views.
 
 ``signoff.csv`` holds the figures of the layout of r11 to r13, which the
 sign-off command's record check compares later runs with. It was written by
