@@ -10,7 +10,7 @@ clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (run r13, drawn by `make final-picture` and scaled to
+The routed layout above (runs r13 and r14, drawn by `make final-picture` and scaled to
 800 pixels) shows the FFT strips facing each other in the west half,
 the averages memory along the north edge, the totals memories facing each
 other in the east half above the correlator lanes, and the vertical TopMetal1
@@ -18,20 +18,21 @@ supply straps that are the block's power pins.
 
 ## Release 1.0
 
-This commit is the candidate for release 1.0. `make signoff` from a clean
-clone of commit c607410, which builds the same layout, gave SIGNOFF PASS with
-30 checks and the outline goal (run r13 in `runs/`), and every own check of
-the project passed in the same run. The release run, with the release bars
-and the manifest of the views, follows from a clean clone of this commit. The
-figures below are from run r13, and `runs/signoff.csv` holds the figures that
-the sign-off command's record check compares with.
+Release 1.0 is commit 96574a4 (tag `v1.0`). `make signoff` from a clean clone
+of that commit with an empty build folder rebuilt the block and its views,
+passed every own check of the project and gave SIGNOFF PASS with 30 checks,
+the outline goal among them, and `signoff run signoff/odc.toml --release` on
+that layout applied the release bars and gave SIGNOFF PASS (run r14 in
+`runs/`, with the manifest of its views). The layout and every figure equal
+those of run r13. The figures below are from run r14, and `runs/signoff.csv`
+holds the figures that the sign-off command's record check compares with.
 
 ## Targets and results
 
 The table compares the specification's targets with the release run and with
 the project's own checks of the same layout.
 
-| Target | Specification | Result (run r13) | Status |
+| Target | Specification | Result (run r14) | Status |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.606 ns, extracted | met |
 | Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.061 ns at the fast corner | met |
@@ -47,8 +48,8 @@ the project's own checks of the same layout.
 | Static IR drop | 3% per rail, 1% of it the block's | 0.061% (VDD), 0.050% (VSS) at the chip strap crossings; 0.32% with one chip strap pair (run r12) | met |
 | Idle power | at most 14% of full load, 90% of flops gated | 3.15%, 99.42% (`make idle-power`) | met |
 | DRC and LVS | kit decks, no waiver | clean | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 2 ps of the block's own timing | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 2.1 ps of the block's own timing | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and with the release bars | met |
 
 ## What is closed and what is open
 
@@ -61,7 +62,7 @@ runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
 caught, 99.9% line and 99.0% branch coverage), the design review's findings R1
 to R15, constraints for both modes, and the flow from synthesis to GDS with
 scan chains, clock tree, routing and the hand-off views. The sign-off command
-passes every check, with the outline goal, and the
+passes every check, with the outline goal and the release bars, and the
 project's own checks pass: the view read-back, the four-state reset run, the
 register port reset check, the idle clock-gate check, the long margin run at
 N*W of 8,192, 32,768 and 65,536, the scan shift through all eight chains, the
@@ -100,7 +101,8 @@ manifest with each file's size and checksum. `make check-views` reads each
 view back in a session of its own and compares the models with the block's
 own timing; `make check-views-bad` shows it failing on faulty copies. The
 integration notes (`doc/integration.rst`) tell how the chip integrates and
-times the block, and the release run's record lists the manifest.
+times the block, and the release run's record (`runs/r14_release_1_0.rst`)
+lists the manifest.
 
 ## Building and testing
 
