@@ -5,9 +5,10 @@
 `timescale 1ns/100fs
 
 // Value-change monitors
-`define CORE_SIDE(path) always @(dut.path) edge_check(`"path`", 1'b1, 32'(dut.path));
-`define CFG_SIDE(path)  always @(dut.path) edge_check(`"path`", 1'b0, 32'(dut.path));
-`define CORE_GATE(path) `CORE_SIDE(path.enable) initial listed_gates[`"path`"] = 1'b1;
+`define CORE_SIDE(path)  always @(dut.path) edge_check(`"path`", 1'b1, 1'b1, 32'(dut.path));
+`define CORE_TAKEN(path) always @(dut.path) edge_check(`"path`", 1'b1, 1'b0, 32'(dut.path));
+`define CFG_SIDE(path)   always @(dut.path) edge_check(`"path`", 1'b0, 1'b0, 32'(dut.path));
+`define CORE_GATE(path)  `CORE_SIDE(path.enable) initial listed_gates[`"path`"] = 1'b1;
 
 module odc_port_tb;
 
@@ -20,7 +21,9 @@ module odc_port_tb;
   // and others do not. Zero-delay simulation never shows that as a wrong
   // value, so the timing of the change itself is checked. A name that is no
   // longer in the RTL stops elaboration, and a clock gate in u_regs that is
-  // missing here is reported by the census.
+  // missing here is reported by the census. rdata_hold is taken by the cfg
+  // side without a synchronizer, so even a core reset must not move it
+  // between core_clk edges.
 
   bit listed_gates [string];
 
@@ -28,7 +31,6 @@ module odc_port_tb;
   `CORE_SIDE(u_regs.write_strobe)
   `CORE_SIDE(u_regs.start)
   `CORE_SIDE(u_regs.reg_gain_we)
-  `CORE_SIDE(u_regs.rdata_hold)
   `CORE_SIDE(u_regs.average_latch)
   `CORE_GATE(u_regs.u_cg_access)
   `CORE_GATE(u_regs.u_cg_ctrl)
@@ -41,8 +43,11 @@ module odc_port_tb;
   `CORE_GATE(u_regs.u_cg_margin_min)
   `CORE_GATE(u_regs.u_cg_latch)
   `CORE_GATE(u_regs.u_cg_rdata)
+  `CORE_TAKEN(u_regs.rdata_hold)
 
   `CFG_SIDE(u_reg_port.state)
+  `CFG_SIDE(u_reg_port.ack_seen)
+  `CFG_SIDE(u_reg_port.capture)
   `CFG_SIDE(u_reg_port.hold_load)
   `CFG_SIDE(u_reg_port.rdata_load)
   `CFG_SIDE(u_reg_port.we_hold)
@@ -82,6 +87,10 @@ module odc_port_tb;
   // between the third and fourth core_clk edges after the request level, 94
   // to 117 ns after the request edge, and that band is swept again every
   // FINE_STEP. SHORT_PULSE is below the documented minimum on purpose.
+  // The capture sweep times a core reset from the cfg_clk edge that raises
+  // the read data load instead, every FINE_STEP through the whole cycle up
+  // to and including the capture edge, because a memory read's capture edge
+  // moves with the unit's wait.
 
   localparam real STEP         = 0.25;
   localparam real SPAN         = 520.0;
@@ -95,6 +104,9 @@ module odc_port_tb;
   localparam int  EARLIEST_ACK = 7;      // cfg_clk edges, reg_ack at n + 7
   localparam int  ACK_LOW      = 6;      // cfg_clk edges, reg_ack low at m + 6
   localparam int  PRINTED      = 2;      // lines for each kind of violation
+  localparam real NEAR         = 0.001;  // ns, same time step
+  localparam real PHASE_BIN    = 0.05;   // ns, core_clk phase coverage
+  localparam int  PHASE_BINS   = $rtoi(CORE_PERIOD / PHASE_BIN) + 1;
 
   // Test mode takes only a short sweep, at a stride that shares no period
   // with either clock. Its pulses keep the documented minimum, because
@@ -108,9 +120,12 @@ module odc_port_tb;
   // Sweeps, phases and outcomes
   // ==========================================================================
 
-  localparam int    SWEEPS     = 6;
+  localparam int    SWEEPS     = 7;
   localparam string SWEEP_NAME [SWEEPS] = '{"cfg write", "core write", "cfg read", "core read",
-                                            "test cfg", "test core"};
+                                            "capture", "test cfg", "test core"};
+  localparam bit    CORE_RESET [SWEEPS] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+  localparam int    CAPTURE    = 4;
+  localparam int    TEST_CFG   = 5;
 
   localparam int    PHASES     = 9;
   localparam string PHASE_NAME [PHASES] = '{"early", "A", "B", "C", "D", "E", "F", "G", "late"};
@@ -242,7 +257,9 @@ module odc_port_tb;
   int          sweep;
   string       sweep_name = "start-up";
   int          trial;
+  int          trial_kind;
   real         trial_offset;
+  string       trial_origin = "the request";
   real         trial_pulse;
   string       trial_target = "none";
   int          trial_phase;
@@ -250,13 +267,23 @@ module odc_port_tb;
   bit          trial_withdrawn;
   realtime     release_time;
   realtime     assert_time     = -1.0;
+  realtime     raise_time      = -1.0;
   realtime     master_time;
   realtime     withdraw_time   = -1.0e9;
   realtime     core_fall_time  = -1.0e9;
   realtime     cfg_fall_time   = -1.0e9;
+  realtime     core_rise_time  = -1.0e9;
+  realtime     served_time     = -1.0e9;
   realtime     ack_rise_time   = -1.0;
   realtime     rdata_load_time = -1.0;
   logic [31:0] rdata_loaded;
+  realtime     load_rise_time    = -1.0e9;
+  realtime     capture_time      = -1.0e9;
+  realtime     capture_edge_time = -1.0e9;
+  realtime     hold_change_time  = -1.0e9;
+  logic [31:0] hold_values [$];
+  bit          load_cut;
+  bit          hold_torn;
   real         read_span;
   logic [31:0] current [REGISTERS];
   logic [31:0] written [REGISTERS];
@@ -267,6 +294,7 @@ module odc_port_tb;
   logic [31:0] average_high [BINS];
   logic [31:0] latch;
   logic [31:0] cut_allowed [$];
+  logic [31:0] loaded_allowed [$];
 
   int          violations;
   int          violation_count [string];
@@ -283,6 +311,12 @@ module odc_port_tb;
   int          latch_rises [SWEEPS];
   real         closest     [SWEEPS];
   int          outcomes    [SWEEPS][PHASES][OUTCOMES];
+  int          in_capture  [SWEEPS];
+  int          at_capture  [SWEEPS];
+  int          capture_kinds [KINDS];
+  int          phase_hits  [PHASE_BINS];
+  real         phase_min = 1.0e9;
+  real         phase_max;
   int          loads_withdrawn;
   int          loads_core_reset;
   int          loads_cfg_reset;
@@ -310,31 +344,25 @@ module odc_port_tb;
   endfunction
 
   function automatic string trial_text();
-    return $sformatf("trial %0d, %s, reset %.2f ns after the request for %.1f ns",
-                     trial, trial_target, trial_offset, trial_pulse);
+    return $sformatf("trial %0d, %s, reset %.2f ns after %s for %.1f ns",
+                     trial, trial_target, trial_offset, trial_origin, trial_pulse);
   endfunction
 
   function automatic bit core_sweep();
-    return sweep % 2 == 1;
+    return CORE_RESET[sweep];
   endfunction
 
-  function automatic void edge_check(input string name, input bit core_side, input logic [31:0] value);
+  function automatic void edge_check(input string name, input bit core_side, input bit core_cleared,
+                                     input logic [31:0] value);
     realtime last;
     real     period;
     if (!watching || !edge_timing) begin
       return;
     end
-    // A core reset clears every register that the core-side signals feed,
-    // so their changes under it can tear nothing. The cfg side has no such
-    // excuse, because the hold registers are not reset.
-    if (core_side && !core_rst_n) begin
-      return;
-    end
-    // A core reset clears the acknowledge synchronizer at once, so it can
-    // cut the load of reg_rdata. That register only drives the port, whose
-    // data counts only with reg_ack, and a core reset keeps reg_ack low
-    // until a new read has loaded it again.
-    if (name == "u_reg_port.rdata_load" && !core_rst_n) begin
+    // A core reset clears every register that these core-side signals feed,
+    // so their changes under it can tear nothing. The cfg side and the data
+    // that it takes have no such excuse.
+    if (core_side && core_cleared && !core_rst_n) begin
       return;
     end
     last   = core_side ? core_edge : cfg_edge;
@@ -397,7 +425,14 @@ module odc_port_tb;
   // ==========================================================================
 
   always @(negedge core_rst_n) core_fall_time = $realtime;
+  always @(posedge core_rst_n) core_rise_time = $realtime;
   always @(negedge cfg_rst_n)  cfg_fall_time  = $realtime;
+
+  always @(dut.u_regs.state) begin
+    if (dut.u_regs.state == 2'd1) begin
+      served_time = $realtime;
+    end
+  end
 
   // A reset that falls in the time step of a cfg_clk edge may let reg_ack
   // rise and clear again within that step, so the check waits for it to settle
@@ -408,6 +443,21 @@ module odc_port_tb;
     end
     if (watching && !outstanding && !withdrawn) begin
       violation("reg_ack with no request", trial_text());
+    end
+  end
+
+  // After a core reset that fell during the access, reg_ack rises only for
+  // the access made again once the core has left reset. A read's reg_ack
+  // always follows the load of its own data by one cycle.
+  always @(posedge reg_ack) begin
+    if (watching && $realtime != assert_time) begin
+      if (core_fall_time >= raise_time && served_time < core_rise_time) begin
+        violation("reg_ack for an access made before the core reset", trial_text());
+      end
+      if (access_read && ($realtime - capture_time > CFG_PERIOD + NEAR || capture_time < served_time)) begin
+        violation("reg_ack without a load of its read data",
+                  $sformatf("last load %.3f ns before it (%s)", $realtime - capture_time, trial_text()));
+      end
     end
   end
 
@@ -435,7 +485,8 @@ module odc_port_tb;
   // ==========================================================================
 
   // reg_rdata changes only when cfg_rst_n clears it, or on a cfg_clk edge
-  // with the data of a read whose reg_ack rises on the next edge
+  // with the whole data of a read, in a cut read that read's old value or
+  // the value that a core reset left
   always @(reg_rdata) begin
     if (watching) begin
       if (!cfg_rst_n || dut.cfg_rst_sync_n !== 1'b1) begin
@@ -451,25 +502,35 @@ module odc_port_tb;
       end else begin
         rdata_load_time = $realtime;
         rdata_loaded    = reg_rdata;
+        loaded_allowed  = cut_allowed;
+        if (cut_allowed.size() != 0) begin
+          cut_data_check(reg_rdata, cut_allowed);
+        end
       end
     end
   end
 
-  function automatic void cut_data_check(input logic [31:0] value);
-    if (!(value inside {cut_allowed})) begin
-      violation("reg_rdata loaded with data of no cut read", $sformatf("'h%h (%s)", value, trial_text()));
+  function automatic void cut_data_check(input logic [31:0] value, input logic [31:0] allowed [$]);
+    if (!(value inside {allowed})) begin
+      violation("reg_rdata loaded with data of no cut read",
+                $sformatf("'h%h, allowed %p (%s)", value, allowed, trial_text()));
     end
   endfunction
 
-  // A load without reg_ack is allowed only for a read withdrawn or cut by a
-  // core reset in that cycle, and must still carry that read's data
+  // A load without reg_ack is allowed only for a read withdrawn, cut by a
+  // cfg reset, or cut by a core reset that fell in that cycle or in the two
+  // before it, while the acknowledge synchronizer still passed the core's
+  // acknowledge. The last must carry the cut read's own data, never the
+  // value after the reset.
   always @(posedge cfg_clk) begin
     realtime     edge_time;
     realtime     load_time;
     logic [31:0] value;
+    logic [31:0] allowed [$];
     edge_time = $realtime;
     load_time = rdata_load_time;
     value     = rdata_loaded;
+    allowed   = loaded_allowed;
     #0.01;
     if (watching && load_time >= 0.0 && load_time < edge_time) begin
       if (rdata_load_time == load_time) begin
@@ -478,17 +539,99 @@ module odc_port_tb;
       if (ack_rise_time != edge_time) begin
         if (cfg_fall_time >= load_time && cfg_fall_time <= edge_time) begin
           loads_cfg_reset++;
-        end else if (core_fall_time >= load_time && core_fall_time <= edge_time) begin
+        end else if (core_fall_time >= load_time - 2.0 * CFG_PERIOD && core_fall_time <= edge_time) begin
           loads_core_reset++;
-          cut_data_check(value);
+          if (allowed.size() == 0 || value !== allowed[0]) begin
+            violation("reg_rdata loaded under core_rst_n with other data",
+                      $sformatf("'h%h, the cut read's 'h%h (%s)", value, (allowed.size() != 0) ? allowed[0] : 'x,
+                                trial_text()));
+          end
         end else if (withdraw_time >= load_time - CFG_PERIOD && withdraw_time < load_time) begin
           loads_withdrawn++;
-          cut_data_check(value);
         end else begin
           violation("reg_rdata loaded without reg_ack", $sformatf("'h%h (%s)", value, trial_text()));
         end
       end
     end
+  end
+
+  // ==========================================================================
+  // Read data capture
+  // ==========================================================================
+
+  // rdata_hold crosses to cfg_clk without a synchronizer, so it must have
+  // been stable for a whole cfg_clk cycle at every capture edge. Where the
+  // load enable or the data moved within that cycle, zero-delay simulation
+  // still loads one whole word, so the words that silicon could mix are
+  // collected here and any bit in which they differ is reported.
+
+  realtime cycle_start = -1.0e9;
+
+  always @(posedge dut.u_reg_port.rdata_load) load_rise_time = $realtime;
+  always @(posedge dut.u_reg_port.rdata_clk)  capture_time   = $realtime;
+
+  always @(dut.u_reg_port.rdata_load) begin
+    if ($realtime != cfg_edge) begin
+      load_cut = 1'b1;
+    end
+  end
+
+  always @(dut.u_regs.rdata_hold) begin
+    hold_change_time = $realtime;
+    hold_values.push_back(dut.u_regs.rdata_hold);
+    if (watching && $realtime == capture_edge_time) begin
+      violation("rdata_hold changed in the capture time step",
+                $sformatf("'h%h (%s)", dut.u_regs.rdata_hold, trial_text()));
+    end
+  end
+
+  // A core reset can cut the enable of u_regs.u_cg_rdata between edges and
+  // leave rdata_hold partly loaded, and no reset clears it. That is harmless
+  // only if the cfg side never takes the word, so it counts as torn until
+  // its next full load.
+  always @(dut.u_regs.u_cg_rdata.enable) begin
+    if ($realtime != core_edge) begin
+      hold_torn = 1'b1;
+    end
+  end
+
+  always @(posedge dut.u_regs.rdata_clk) hold_torn = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    logic [31:0] words [$];
+    logic [31:0] mixed;
+    bit          cleared;
+    cleared = !cfg_rst_n || dut.cfg_rst_sync_n !== 1'b1 || cfg_fall_time > cycle_start;
+    if (watching && !cleared && (dut.u_reg_port.rdata_load === 1'b1 || load_cut)) begin
+      if (dut.u_reg_port.rdata_load === 1'b1) begin
+        capture_edge_time = $realtime;
+        if ($realtime - hold_change_time < CFG_PERIOD) begin
+          violation("rdata_hold unstable at the capture edge",
+                    $sformatf("'h%h, changed %.3f ns before it (%s)", dut.u_regs.rdata_hold,
+                              $realtime - hold_change_time, trial_text()));
+        end
+        if (hold_torn) begin
+          violation("torn rdata_hold taken", $sformatf("'h%h (%s)", dut.u_regs.rdata_hold, trial_text()));
+        end
+      end
+
+      // Words that the capture could mix
+      words = hold_values;
+      if (load_cut) begin
+        words.push_back(reg_rdata);
+      end
+      mixed = '0;
+      foreach (words[index]) begin
+        mixed |= words[index] ^ words[0];
+      end
+      if (mixed !== '0) begin
+        violation("reg_rdata partly loaded",
+                  $sformatf("bits 'h%h may mix, words %p (%s)", mixed, words, trial_text()));
+      end
+    end
+    hold_values = '{dut.u_regs.rdata_hold};
+    load_cut    = 1'b0;
+    cycle_start = $realtime;
   end
 
   // ==========================================================================
@@ -504,6 +647,7 @@ module odc_port_tb;
     outstanding  = 1'b1;
     withdrawn    = 1'b0;
     access_read  = ~we;
+    raise_time   = $realtime;
   endtask
 
   // Waits for the acknowledge and finishes the handshake on a cfg_clk edge
@@ -577,9 +721,27 @@ module odc_port_tb;
   // Cut access
   // ==========================================================================
 
-  task automatic pulse_reset(input real offset, input real pulse, input bit withdraw);
+  // The reset falls offset after the request edge, or in the capture sweep
+  // offset after the edge that raises the read data load
+  task automatic pulse_reset(input real offset, input real pulse, input bit withdraw, input bit from_load);
     real gap;
     real cfg_gap;
+    real core_phase;
+    bit  found;
+
+    if (from_load) begin
+      fork
+        begin
+          @(posedge dut.u_reg_port.rdata_load);
+          found = 1'b1;
+        end
+        repeat (ACK_TIMEOUT) @(posedge cfg_clk);
+      join_any
+      disable fork;
+      if (!found) begin
+        violation("no read data load to time the reset from", trial_text());
+      end
+    end
     #(offset);
 
     // Where the reset lands
@@ -597,6 +759,23 @@ module odc_port_tb;
     end
     if (dut.u_reg_port.hold_load === 1'b1) begin
       hold_hits[sweep]++;
+    end
+
+    // Capture cycle, from just after the edge that raised the load through
+    // the time step of the capture edge
+    if (dut.u_reg_port.rdata_load === 1'b1) begin
+      in_capture[sweep]++;
+      if ($realtime - load_rise_time > CFG_PERIOD - NEAR) begin
+        at_capture[sweep]++;
+      end
+      if (sweep == CAPTURE) begin
+        capture_kinds[trial_kind]++;
+        core_phase = $realtime - core_edge;
+        core_phase = (core_phase > CORE_PERIOD - NEAR) ? 0.0 : core_phase;
+        phase_min  = (core_phase < phase_min) ? core_phase : phase_min;
+        phase_max  = (core_phase > phase_max) ? core_phase : phase_max;
+        phase_hits[$rtoi(core_phase / PHASE_BIN)]++;
+      end
     end
 
     // The master drops a request it has not seen acknowledged. A reset in the
@@ -665,6 +844,7 @@ module odc_port_tb;
     int          edges;
 
     trial_offset = offset;
+    trial_origin = "the request";
     trial_pulse  = pulse;
     trial_target = NAME[index];
     trials[sweep]++;
@@ -678,7 +858,7 @@ module odc_port_tb;
 
     raise(1'b1, ADDRESS[index], new_value);
     fork
-      pulse_reset(offset, pulse, withdraw);
+      pulse_reset(offset, pulse, withdraw, 1'b0);
       complete(edges, data);
     join
 
@@ -701,7 +881,8 @@ module odc_port_tb;
   // return the value before the reset, or after a core reset the value that
   // it left. The ID read before it leaves known data on reg_rdata, so that
   // a stale acknowledge shows.
-  task automatic cut_read(input real offset, input real pulse, input int kind, input bit withdraw);
+  task automatic cut_read(input real offset, input real pulse, input int kind, input bit withdraw,
+                          input bit from_load = 1'b0);
     logic [9:0]  address;
     logic [31:0] old_value;
     logic [31:0] reset_value;
@@ -716,7 +897,9 @@ module odc_port_tb;
     int          other;
 
     trial_offset = offset;
+    trial_origin = from_load ? "the load edge" : "the request";
     trial_pulse  = pulse;
+    trial_kind   = kind;
     trials[sweep]++;
 
     // Target and its values
@@ -740,7 +923,8 @@ module odc_port_tb;
         reset_value = old_value;
       end
       4: begin
-        while (average_high[bin] === latch) begin
+        // Bounded, so that averages that read back alike cannot hang the run
+        for (int tries = 1; tries < BINS && average_high[bin] === latch; tries++) begin
           bin = (bin + 1) % BINS;
         end
         address     = AVERAGE_BASE + 10'(2 * bin);
@@ -773,7 +957,7 @@ module odc_port_tb;
     end
     raise(1'b0, address, 32'd0);
     fork
-      pulse_reset(offset, pulse, withdraw);
+      pulse_reset(offset, pulse, withdraw, from_load);
       complete(edges, data);
     join
     cut_allowed.delete();
@@ -825,7 +1009,8 @@ module odc_port_tb;
 
         // A completed AVG_LOW read, then its high word from the latch
         other = (bin + 17) % BINS;
-        while (average_high[other] === high || average_high[other] === latch) begin
+        for (int tries = 1; tries < BINS && (average_high[other] === high || average_high[other] === latch);
+             tries++) begin
           other = (other + 1) % BINS;
         end
         access(1'b0, AVERAGE_BASE + 10'(2 * other), 32'd0, edges, data);
@@ -1007,6 +1192,42 @@ module odc_port_tb;
       end
     end
 
+    // Core resets across the whole capture cycle of every kind of read
+    sweep      = CAPTURE;
+    sweep_name = SWEEP_NAME[sweep];
+    sweeping   = 1'b1;
+    for (int length = 0; length < 2; length++) begin
+      pulse = (length == 0) ? SHORT_PULSE : LONG_PULSE;
+      for (int step = 0; step * FINE_STEP < CFG_PERIOD + NEAR; step++) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
+          cut_read(step * FINE_STEP, pulse, kind, 1'b0, 1'b1);
+          trial++;
+        end
+      end
+    end
+    sweeping = 1'b0;
+
+    if (in_capture[CAPTURE] != trials[CAPTURE]) begin
+      violation("capture sweep reset outside the capture cycle",
+                $sformatf("%0d of %0d", trials[CAPTURE] - in_capture[CAPTURE], trials[CAPTURE]));
+    end
+    if (in_capture.sum() with (CORE_RESET[item.index] ? item : 0) == 0) begin
+      violation("no core reset in the capture cycle", "coverage");
+    end
+    if (at_capture[CAPTURE] == 0) begin
+      violation("no core reset in the capture time step", "coverage");
+    end
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (capture_kinds[kind] == 0) begin
+        violation({"no core reset in the capture cycle of ", KIND_NAME[kind]}, "coverage");
+      end
+    end
+    if (phase_hits.sum() with (int'(item == 0)) != 0) begin
+      violation("core_clk phase not covered by the capture sweep",
+                $sformatf("%0d of %0d bins of %.2f ns missed", phase_hits.sum() with (int'(item == 0)),
+                          PHASE_BINS, PHASE_BIN));
+    end
+
     // With test_mode high the reset pins clear the transfer control
     // directly, so its changes between edges are expected and the edge
     // timing is not checked here. The acknowledge and read data rules
@@ -1015,7 +1236,7 @@ module odc_port_tb;
     test_mode   = 1'b1;
     edge_timing = 1'b0;
     repeat (4) @(posedge cfg_clk);
-    for (sweep = 4; sweep < SWEEPS; sweep++) begin
+    for (sweep = TEST_CFG; sweep < SWEEPS; sweep++) begin
       sweep_name = SWEEP_NAME[sweep];
       sweeping   = 1'b1;
       for (int index = 0; index < TEST_TRIALS; index++) begin
@@ -1049,13 +1270,13 @@ module odc_port_tb;
     // Summary
     $display("");
     $display("Port reset summary");
-    $display("sweep       trials withdrawn in_strobe under_%.0fns nearest_ns in_hold_load first_cycle rdata_en latch_en",
-             CLOSE);
+    $display({"sweep       trials withdrawn in_strobe ", $sformatf("under_%.0fns", CLOSE),
+              " nearest_ns in_hold_load first_cycle rdata_en latch_en in_capture at_capture"});
     for (int index = 0; index < SWEEPS; index++) begin
-      $display("%s%6d %9d %9d %9d %10.3f %12d %11d %8d %8d", padded(SWEEP_NAME[index], 12),
+      $display("%s%6d %9d %9d %9d %10.3f %12d %11d %8d %8d %10d %10d", padded(SWEEP_NAME[index], 12),
                trials[index], withdrawals[index], strobe_hits[index], close_hits[index],
                (closest[index] < 1.0e9) ? closest[index] : 0.0, hold_hits[index], first_cycle[index],
-               rdata_rises[index], latch_rises[index]);
+               rdata_rises[index], latch_rises[index], in_capture[index], at_capture[index]);
     end
     $display("");
     $display("Outcome by phase at the reset: old value, new value (written, or left by a core reset), either,");
@@ -1076,6 +1297,10 @@ module odc_port_tb;
              loads_withdrawn, loads_core_reset, loads_cfg_reset);
     $display("acknowledge after %0d to %0d cfg_clk edges, memory reads after up to %0d, read span %.0f ns",
              ack_min, ack_max, memory_ack_max, read_span);
+    $display("capture sweep: core resets every %.2f ns through the capture cycle, %s", FINE_STEP, kind_counts());
+    $display("capture sweep: core_clk phase at the reset %.3f to %.3f ns, %0d of %0d bins of %.2f ns hit",
+             (phase_min < 1.0e9) ? phase_min : 0.0, phase_max, PHASE_BINS - phase_hits.sum() with (int'(item == 0)),
+             PHASE_BINS, PHASE_BIN);
     $display("%0d clock gates in u_regs", census_count);
     foreach (violation_count[key]) begin
       $display("  %s%6d", padded(key, 66), violation_count[key]);
@@ -1088,6 +1313,15 @@ module odc_port_tb;
     end
     $finish;
   end
+
+  function automatic string kind_counts();
+    string line;
+    line = "";
+    foreach (KIND_NAME[kind]) begin
+      line = {line, $sformatf("%s%s %0d", (kind == 0) ? "" : ", ", KIND_NAME[kind], capture_kinds[kind])};
+    end
+    return line;
+  endfunction
 
   function automatic string phase_header();
     string line;
@@ -1117,5 +1351,6 @@ endmodule
 bind odc_clock_gate odc_port_gate_census u_census ();
 
 `undef CORE_SIDE
+`undef CORE_TAKEN
 `undef CFG_SIDE
 `undef CORE_GATE
