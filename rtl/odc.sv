@@ -45,7 +45,6 @@ module odc #(
 
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
-  logic core_rst_cfg_n;
   logic xfer_rst_in_n;
   logic xfer_rst_core_n;
   logic xfer_rst_cfg_n;
@@ -65,13 +64,6 @@ module odc #(
     .rst_in_n  (cfg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_rst_sync_n)
-  );
-
-  odc_reset_sync u_core_cfg_rst_sync (
-    .clk       (cfg_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_cfg_n)
   );
 
   odc_reset_sync u_xfer_core_rst_sync (
@@ -282,7 +274,6 @@ module odc #(
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
     .xfer_rst_n (xfer_rst_cfg_n),
-    .core_rst_n (core_rst_cfg_n),
     .scan_en    (scan_en),
     .reg_req    (reg_req),
     .reg_we     (reg_we),

@@ -6,7 +6,6 @@ module odc_reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        xfer_rst_n,
-  input  logic        core_rst_n,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -84,15 +83,16 @@ module odc_reg_port (
   logic dropped;
   logic capture;
 
-  // A core reset clears the acknowledge at once, so no read that it cuts is
-  // captured later. A cfg reset leaves it running, because the transfer
-  // control must not change between edges while the core may take the hold
-  // registers.
+  // No reset acts on it. The core clears ack_level under either reset, and
+  // this synchronizer passes the fall on cfg_clk edges, so the read data
+  // capture and its clock gate enable never change between edges. A read
+  // taken in the two cycles after a core reset carries the whole data that
+  // the core held before it, since that data is not reset either.
   odc_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (ack_level),
     .q     (ack_seen)
   );

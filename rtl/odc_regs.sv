@@ -519,13 +519,11 @@ module odc_regs #(
     .gated_clk   (rdata_clk)
   );
 
-  // Loaded in the cycle ack_level rises and held until the request falls
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata_hold <= '0;
-    end else begin
-      rdata_hold <= read_data;
-    end
+  // Loaded in the cycle ack_level rises and held until the request falls.
+  // Unreset, because the cfg side may take it in the cycles after a core
+  // reset has fallen.
+  always_ff @(posedge rdata_clk) begin
+    rdata_hold <= read_data;
   end
 
 endmodule

@@ -338,6 +338,7 @@ module odc_tb;
   } access_t;
 
   access_t access_queue [$];
+  access_t access_now;
   int      accesses_open          = 0;
   int      reads_checked          = 0;
   int      accesses_cut           = 0;
@@ -456,6 +457,7 @@ module odc_tb;
     reset_in_access = 1'b0;
     start_ns        = $realtime;
     access_start_ns = start_ns;
+    access_now      = access;
     reg_req         = 1'b1;
     reg_we          = access.write;
     reg_addr        = access.address;
@@ -539,28 +541,64 @@ module odc_tb;
   end
 
   // read data hold
-  logic [31:0] rdata_last    = '0;
-  bit          ack_last      = 1'b0;
-  bit          rdata_loaded  = 1'b0;
-  real         rdata_load_ns = 0.0;
+  logic [31:0] rdata_last      = '0;
+  bit          ack_last        = 1'b0;
+  bit          rdata_loaded    = 1'b0;
+  longint      rdata_load_edge = 0;
+  access_t     rdata_access;
+  longint      cfg_edges       = 0;
+  real         cfg_edge_ns     = -1.0;
+  longint      core_reset_edge = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+    cfg_edge_ns = $realtime;
+  end
+
+  // A read taken without reg_ack around a core reset holds the whole word
+  // that the core had for it before the reset, and the bench knows only the
+  // bits under the read's mask.
+  function automatic void check_cut_load(input access_t access, input logic [31:0] data);
+    logic [31:0] held;
+
+    case (access.rule)
+      RULE_EITHER: begin
+        if ((data & access.mask) == (access.alternative & access.mask)) return;
+        held = access.data;
+      end
+      RULE_LAST_WRITE: held = last_write_after_reset ? access.data : access.alternative;
+      default:         held = access.data;
+    endcase
+    if ((data & access.mask) != (held & access.mask))
+      fail($sformatf("reg_rdata took 0x%08h at a core reset, expected 0x%08h mask 0x%08h of read 0x%03h (record %0d)",
+                     data, held, access.mask, access.address, access.record));
+  endfunction
 
   // Sampled between edges. reg_rdata takes a read's data on the edge before
-  // reg_ack rises, so a change must be followed by that rise one edge later,
-  // unless a core reset cuts the read in between or the read is withdrawn.
+  // reg_ack rises, so a change must be followed by that rise one edge later.
+  // A withdrawn read is exempt, and so is a load no later than the second
+  // edge at or after the latest core reset fall, because a reset after the
+  // load clears reg_ack or holds it low, and a core acknowledge already in
+  // the synchronizer can still be taken on the first two edges after the fall.
   always @(negedge cfg_clk) begin
     if (!started || !cfg_rst_n || withdrawing) begin
       rdata_loaded = 1'b0;
     end else begin
-      if (rdata_loaded && !(reg_ack && !ack_last) && core_reset_ns < rdata_load_ns)
-        fail($sformatf("reg_rdata took 0x%08h with no reg_ack rise on the next edge", rdata_last));
+      if (rdata_loaded && !(reg_ack && !ack_last)) begin
+        if (core_reset_ns >= 0.0 && rdata_load_edge <= core_reset_edge + 1)
+          check_cut_load(rdata_access, rdata_last);
+        else
+          fail($sformatf("reg_rdata took 0x%08h with no reg_ack rise on the next edge", rdata_last));
+      end
       rdata_loaded = 1'b0;
       if (reg_rdata != rdata_last) begin
         if (reg_ack)
           fail($sformatf("reg_rdata changed to 0x%08h while reg_ack is high", reg_rdata));
         else if (!reg_req || reg_we)
           fail($sformatf("reg_rdata changed to 0x%08h outside a read", reg_rdata));
-        rdata_loaded  = 1'b1;
-        rdata_load_ns = $realtime;
+        rdata_loaded    = 1'b1;
+        rdata_load_edge = cfg_edges;
+        rdata_access    = access_now;
       end
     end
     rdata_last = reg_rdata;
@@ -580,6 +618,9 @@ module odc_tb;
       frame_ends.delete();
       core_reset_ns   = $realtime;
       reset_in_access = 1'b1;
+
+      // The fall can share a time step with an edge whose count is not yet taken
+      core_reset_edge = cfg_edge_ns == $realtime ? cfg_edges : cfg_edges + 1;
       core_resets++;
     end
   end
