@@ -15,7 +15,19 @@ include tools/tools.mk
 # its own
 LANES     ?=
 BUILD     ?= build/odc$(if $(LANES),/lanes$(LANES))
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    ?= $(DESIGN_FILES)
+
+# Release 1.0 is the RTL with the files kept under release/1.0 in place of
+# their current versions. Its build folder always takes that RTL and the full
+# flow's layout, so no other target can overwrite the release there.
+RTL_FILES_1_0 := $(foreach file,$(DESIGN_FILES),$(or $(wildcard release/1.0/$(file)),$(file)))
+RELEASE_1_0   := build/odc_1.0
+
+ifeq ($(BUILD),$(RELEASE_1_0))
+override RTL_FILES := $(RTL_FILES_1_0)
+override FINAL     := $(BUILD)/final
+endif
 SDC_FUNC  ?= constraints/odc_func.sdc
 SDC_SHIFT ?= constraints/odc_shift.sdc
 SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
@@ -100,18 +112,33 @@ $(eval $(call layout_stage,grt,flow/grt.tcl,$(BUILD)/cts/odc.odb $(SCENES),STAGE
 $(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/grt $(SCENE_ENV)))
 $(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/drt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/drt $(SCENE_ENV)))
 
+# ============================================================================
+# Functional ECO on the routed database of release 1.0
+# ============================================================================
+include flow/eco.mk
+
+# ============================================================================
+# Released layout
+# ============================================================================
+# Release 1.1 is the ECO stage's database. A layout of the full flow is
+# chosen with FINAL=$(BUILD)/final, as release 1.0 is built.
+FINAL ?= $(BUILD)/eco
+
+# Chains as stitched, or as the ECO left them
+STITCH_REPORT ?= $(if $(filter $(BUILD)/eco,$(FINAL)),$(FINAL)/scan_chains.rpt,$(REPORTS)/scan_chains.rpt)
+
 # The routed DEF with the kit's cell and memory layouts
-$(BUILD)/final/odc.gds: $(BUILD)/final/odc.odb flow/gds.py
-	@$(call logged,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final/odc.def -rd gds_file=$@)
+$(BUILD)/%/odc.gds: $(BUILD)/%/odc.odb flow/gds.py
+	@$(call logged,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$*/odc.def -rd gds_file=$@)
 
 # Extracted timing of both modes at both corners
-$(REPORTS)/final_timing.rpt: $(BUILD)/final/odc.odb flow/final_timing.tcl $(SCENES)
-	@$(call logged,final_timing,STAGE_IN=$(BUILD)/final REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
+$(REPORTS)/final_timing.rpt: $(FINAL)/odc.odb flow/final_timing.tcl $(SCENES)
+	@$(call logged,final_timing,STAGE_IN=$(FINAL) REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
 	  $(call lay_out,flow/final_timing.tcl))
 	@grep -E "^(wns|tns)" $@
 
-$(BUILD)/final/odc.png: $(BUILD)/final/odc.odb flow/picture.tcl
-	@$(call logged,final_picture,STAGE_IN=$(BUILD)/final IMAGE=$@ $(call draw,flow/picture.tcl))
+$(FINAL)/odc.png: $(FINAL)/odc.odb flow/picture.tcl
+	@$(call logged,final_picture,STAGE_IN=$(FINAL) IMAGE=$@ $(call draw,flow/picture.tcl))
 
 # ============================================================================
 # Hand-off views
@@ -121,13 +148,13 @@ VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 MODEL_SDC    := $(BUILD)/timing_model/odc_func.sdc
 
 # Layout, netlist and functional constraints as routed
-$(VIEWS)/odc.gds: $(BUILD)/final/odc.gds
+$(VIEWS)/odc.gds: $(FINAL)/odc.gds
 	@mkdir -p $(VIEWS)
 	@cp $< $@
 
-$(VIEWS)/odc.v $(VIEWS)/odc.sdc: $(VIEWS)/odc.%: $(BUILD)/final/odc.odb
+$(VIEWS)/odc.v $(VIEWS)/odc.sdc: $(VIEWS)/odc.%: $(FINAL)/odc.odb
 	@mkdir -p $(VIEWS)
-	@cp $(BUILD)/final/odc.$* $@
+	@cp $(FINAL)/odc.$* $@
 
 # Parasitics of each corner: the final extraction with all capacitance scaled
 # through the SPEF's unit, since the rules hold a nominal model alone. The
@@ -136,34 +163,34 @@ CAP_SCALE_slow_1p08V_125C := 1.12
 CAP_SCALE_fast_1p32V_m40C := 0.88
 CAP_SCALE_typ_1p20V_25C   := 1
 
-$(VIEWS)/odc_%.spef: $(BUILD)/final/odc.odb
+$(VIEWS)/odc_%.spef: $(FINAL)/odc.odb
 	@mkdir -p $(VIEWS)
-	@sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $(BUILD)/final/odc.spef > $@
+	@sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAP_SCALE_$*) PF/' $(FINAL)/odc.spef > $@
 	@grep -q '^\*C_UNIT $(CAP_SCALE_$*) PF$$' $@ || { rm $@; echo "no capacitance scale for $*"; exit 1; }
 
 # The written constraints name the slow library's port driver, whose delay
 # would enter every arc of every corner's model, so the models are written
 # from a copy without drivers
-$(MODEL_SDC): $(BUILD)/final/odc.odb
+$(MODEL_SDC): $(FINAL)/odc.odb
 	@mkdir -p $(dir $@)
-	@grep -v '^set_driving_cell' $(BUILD)/final/odc.sdc > $@
+	@grep -v '^set_driving_cell' $(FINAL)/odc.sdc > $@
 
-$(KEYS)/abstract.key: $(BUILD)/final/odc.odb flow/views.tcl $(FLOW) tools/tools.mk
+$(KEYS)/abstract.key: $(FINAL)/odc.odb flow/views.tcl $(FLOW) tools/tools.mk
 $(eval $(call key_rule,abstract,$(LAYOUT_VERSION)))
 
 $(VIEWS)/odc.lef: $(KEYS)/abstract.key
 	@mkdir -p $(VIEWS)
 	@rm -f $@
-	@$(call logged,abstract,VIEW=abstract STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) $(call lay_out,flow/views.tcl))
+	@$(call logged,abstract,VIEW=abstract STAGE_IN=$(FINAL) VIEW_DIR=$(VIEWS) $(call lay_out,flow/views.tcl))
 
 # $(call timing_view,CORNER)
 define timing_view
-$(KEYS)/model_$(1).key: $(BUILD)/final/odc.odb $(VIEWS)/odc_$(1).spef $(MODEL_SDC) flow/views.tcl $(FLOW) tools/tools.mk
+$(KEYS)/model_$(1).key: $(FINAL)/odc.odb $(VIEWS)/odc_$(1).spef $(MODEL_SDC) flow/views.tcl $(FLOW) tools/tools.mk
 $(eval $(call key_rule,model_$(1),$(LAYOUT_VERSION)))
 
 $(VIEWS)/odc_$(1).lib: $(KEYS)/model_$(1).key
 	@rm -f $$@
-	@$$(call logged,model_$(1),VIEW=$(1) STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(MODEL_SDC) \
+	@$$(call logged,model_$(1),VIEW=$(1) STAGE_IN=$(FINAL) VIEW_DIR=$(VIEWS) SDC_FILE=$(MODEL_SDC) \
 	  $(call lay_out,flow/views.tcl))
 endef
 
@@ -171,13 +198,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
 # Constraints of the shift mode, written from the routed database as the
 # final stage applies them
-$(KEYS)/sdc_shift.key: $(BUILD)/final/odc.odb flow/views.tcl $(SCENES) $(FLOW) $(SDC_FILES) tools/tools.mk
+$(KEYS)/sdc_shift.key: $(FINAL)/odc.odb flow/views.tcl $(SCENES) $(FLOW) $(SDC_FILES) tools/tools.mk
 $(eval $(call key_rule,sdc_shift,$(LAYOUT_VERSION)))
 
 $(VIEWS)/odc_shift.sdc: $(KEYS)/sdc_shift.key
 	@mkdir -p $(VIEWS)
 	@rm -f $@
-	@$(call logged,sdc_shift,VIEW=shift STAGE_IN=$(BUILD)/final VIEW_DIR=$(VIEWS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
+	@$(call logged,sdc_shift,VIEW=shift STAGE_IN=$(FINAL) VIEW_DIR=$(VIEWS) SDC_FILE=$(SDC_FUNC) $(SCENE_ENV) \
 	  $(call lay_out,flow/views.tcl))
 
 # Scan chains traced in the netlist view
@@ -191,7 +218,7 @@ $(VIEWS)/odc_scan_chains.txt: $(VIEWS)/odc.v scripts/scan_chains.py
 # Each view is read in a session of its own and the models are timed against
 # the routed block. CHECK_JOBS sessions run side by side, one thread each.
 CHECK_JOBS  ?= 4
-CHECK_ARGS  := --def $(BUILD)/final/odc.def --stitch $(REPORTS)/scan_chains.rpt \
+CHECK_ARGS  := --def $(FINAL)/odc.def --stitch $(STITCH_REPORT) \
                --corners $(VIEW_CORNERS) --jobs $(CHECK_JOBS)
 
 check-views: views scripts/check_views.py scripts/read_views.tcl scripts/read_abstract.tcl scripts/read_gds.py
@@ -223,10 +250,10 @@ picture:   $(BUILD)/place/odc.png
 cts:           $(BUILD)/cts/odc.odb
 grt:           $(BUILD)/grt/odc.odb
 drt:           $(BUILD)/drt/odc.odb
-final:         $(BUILD)/final/odc.odb
-gds:           $(BUILD)/final/odc.gds
+final:         $(FINAL)/odc.odb
+gds:           $(FINAL)/odc.gds
 final-timing:  $(REPORTS)/final_timing.rpt
-final-picture: $(BUILD)/final/odc.png
+final-picture: $(FINAL)/odc.png
 
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
@@ -250,7 +277,7 @@ ci-flow: timing check-floorplan
 
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place/odc.odb
-	$(SIGNOFF) run signoff/odc.toml --early $(BUILD)/place/odc.def
+	$(SIGNOFF) run signoff/odc.toml -D layout=flow --early $(BUILD)/place/odc.def
 
 # The placed, stitched netlist against the RTL, in functional mode
 equiv: $(BUILD)/place/odc.odb
@@ -330,30 +357,50 @@ long-margin: $(RTL_FILES) tb/odc_tb.sv tests/cases/margin_wide.hex
 .PHONY: scan-shift idle-power equiv-final ir-sources signoff
 
 # Shift through every chain of the final netlist, each at its stitched length
-scan-shift: $(BUILD)/final/odc.odb tb/odc_scan_tb.sv
+scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv
 	@mkdir -p $(BUILD)/scan_shift
-	@$(call simulation_list,$(BUILD)/scan_shift/files.f,$(BUILD)/final/odc.v tb/odc_scan_tb.sv)
+	@$(call simulation_list,$(BUILD)/scan_shift/files.f,$(FINAL)/odc.v tb/odc_scan_tb.sv)
 	@$(call logged,scan_shift,$(call simulate_four_state,$(BUILD)/scan_shift/files.f,odc_scan_tb) \
-	  $$(awk '$$1 ~ /^[0-9]+$$/ {printf "+chain%s=%s ", $$1, $$2}' $(REPORTS)/scan_chains.rpt))
+	  $$(awk '$$1 ~ /^[0-9]+$$/ {printf "+chain%s=%s ", $$1, $$2}' $(STITCH_REPORT)))
 	@tail -1 $(LOGS)/scan_shift.log
 
 # Idle-power ratio and gated-flop share, from the sustained workload and the
 # idle run on the final netlist
-idle-power: $(BUILD)/final/odc.odb scripts/idle_ratio.py
+idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
 	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_full
 	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_idle \
 	  -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
 	python3 scripts/idle_ratio.py build/signoff/power_full/report.json \
-	  build/signoff/power_idle/report.json $(BUILD)/final/odc.v
+	  build/signoff/power_idle/report.json $(FINAL)/odc.v
 
 # The final netlist against the RTL, in functional mode
-equiv-final: $(BUILD)/final/odc.odb
-	@$(call logged,equiv_final,$(call prove_equal,$(BUILD)/final/odc.v,$(BUILD)/synth/stages,$(BUILD)/equiv_final,$(RTL_FILES)))
+# The ECO's logic is release 1.0's synthesis, whose stages serve as the hints
+EQUIV_STAGES ?= $(if $(filter $(BUILD)/eco,$(FINAL)),$(RELEASE_1_0),$(BUILD))/synth/stages
+
+equiv-final: $(FINAL)/odc.odb
+	@$(call logged,equiv_final,$(call prove_equal,$(FINAL)/odc.v,$(EQUIV_STAGES),$(BUILD)/equiv_final,$(RTL_FILES)))
 	@grep -h "Verdict" $(BUILD)/equiv_final/equiv.log
 
+# The kit's antenna deck without credit for a diode that only a higher metal
+# joins, on the final GDS, and on a layout of its own that it must fail
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict: $(FINAL)/odc.gds scripts/antenna_strict.py
+	@$(call logged,antenna_strict,$(PYTHON) scripts/antenna_strict.py --gds $(FINAL)/odc.gds --top odc \
+	  --work $(BUILD)/antenna_strict --report $(REPORTS)/antenna_strict.rpt --threads 4)
+	@sed -n '/^violations/,$$p' $(REPORTS)/antenna_strict.rpt
+
+antenna-strict-bad: scripts/antenna_strict.py
+	@! $(PYTHON) scripts/antenna_strict.py --bad --work $(BUILD)/antenna_strict_bad \
+	  --report $(BUILD)/antenna_strict_bad/report.txt
+	@grep -q '^Ant.b_Metal1 ' $(BUILD)/antenna_strict_bad/report.txt || { echo "antenna-strict-bad: plate not found"; exit 1; }
+	@echo "antenna-strict-bad: the plate on the inverter's input was reported"
+
 # Supply feed points of the static drop run, from the final pins
-ir-sources: $(BUILD)/final/odc.odb scripts/ir_sources.py
-	python3 scripts/ir_sources.py $(BUILD)/final/odc.def signoff/odc_sources.toml
+ir-sources: $(FINAL)/odc.odb scripts/ir_sources.py
+	python3 scripts/ir_sources.py $(FINAL)/odc.def signoff/odc_sources.toml
 
 # ============================================================================
 # Reports on the sign-off run's own extraction and constraints
@@ -367,21 +414,21 @@ PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,$(SLOW_CORNER) $(FAST
 
 .PHONY: clock-tree worst-paths
 
-clock-tree: $(BUILD)/final/odc.odb scripts/clock_tree.tcl scripts/clock_summary.py
+clock-tree: $(FINAL)/odc.odb scripts/clock_tree.tcl scripts/clock_summary.py
 	@for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
 	  [ -s $$spef ] || { echo "clock-tree: no sign-off extraction $$spef"; exit 1; }; \
-	  $(call logged,clock_tree_$$corner,CORNER=$$corner DB_FILE=$(BUILD)/final/odc.odb SDC_FILE=$(SDC_FUNC) \
+	  $(call logged,clock_tree_$$corner,CORNER=$$corner DB_FILE=$(FINAL)/odc.odb SDC_FILE=$(SDC_FUNC) \
 	    SPEF_FILE=$$spef OUT_FILE=$(REPORTS)/clock_sinks_$$corner.csv $(call lay_out,scripts/clock_tree.tcl)); \
 	  python3 scripts/clock_summary.py $(REPORTS)/clock_sinks_$$corner.csv > $(REPORTS)/clock_tree_$$corner.rpt; \
 	done
 	@sed -n '/^Clock core_clk/,/^By kind/p' $(REPORTS)/clock_tree_$(SLOW_CORNER).rpt
 
-worst-paths: $(BUILD)/final/odc.odb scripts/worst_paths.tcl
+worst-paths: $(FINAL)/odc.odb scripts/worst_paths.tcl
 	@for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  folder=$(SIGNOFF_OUT)/timing/$$mode/$$corner; \
 	  [ -s $$folder/effective.sdc ] || { echo "worst-paths: no sign-off constraints in $$folder"; exit 1; }; \
-	  $(call logged,paths_$${mode}_$$corner,MODE=$$mode CORNER=$$corner DB_FILE=$(BUILD)/final/odc.odb \
+	  $(call logged,paths_$${mode}_$$corner,MODE=$$mode CORNER=$$corner DB_FILE=$(FINAL)/odc.odb \
 	    SDC_FILE=$$folder/effective.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATH_COUNT=20 \
 	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(call lay_out,scripts/worst_paths.tcl)); \
 	done; done
@@ -399,9 +446,9 @@ ir-pitch: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/ir_$(pitch).log) scripts/ir_pi
 	@python3 scripts/ir_pitch_table.py 1 $(foreach pitch,$(IR_PITCHES),$(pitch)=build/signoff/ir_pitch_$(pitch)/report.json) \
 	  | tee $(REPORTS)/ir_pitch.rpt
 
-$(IR_DIR)/ir_%.log: $(BUILD)/final/odc.odb scripts/ir_sources.py signoff/odc.toml
+$(IR_DIR)/ir_%.log: $(FINAL)/odc.odb scripts/ir_sources.py signoff/odc.toml
 	@mkdir -p $(IR_DIR) $(REPORTS)
-	@python3 scripts/ir_sources.py $(BUILD)/final/odc.def $(IR_DIR)/sources_$*.toml $*
+	@python3 scripts/ir_sources.py $(FINAL)/odc.def $(IR_DIR)/sources_$*.toml $*
 	@sed 's|"signoff/odc_sources.toml"|"$(IR_DIR)/sources_$*.toml"|' signoff/odc.toml > $(IR_DIR)/odc_ir_$*.toml
 	@grep -q 'sources_$*.toml' $(IR_DIR)/odc_ir_$*.toml || { echo "ir-pitch: sources not replaced"; exit 1; }
 	@$(SIGNOFF) run $(IR_DIR)/odc_ir_$*.toml --only ir --out build/signoff/ir_pitch_$* > $@.new 2>&1 || true
@@ -409,10 +456,29 @@ $(IR_DIR)/ir_%.log: $(BUILD)/final/odc.odb scripts/ir_sources.py signoff/odc.tom
 	@mv $@.new $@
 
 # Every check from a clean build: the sign-off command and the project's own
-signoff: layout views
-	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power
+signoff: release-1.1
+	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
+	  antenna-strict antenna-strict-bad
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths
+
+# ============================================================================
+# Releases
+# ============================================================================
+# Release 1.0 is rebuilt from its own RTL in a folder of its own, and every
+# view must equal the released one in size and digest. Release 1.1 is the
+# ECO on that database.
+MANIFEST_1_0 ?= release/1.0/manifest.txt
+
+.PHONY: release-1.0 release-1.1
+
+release-1.0:
+	$(MAKE) layout views BUILD=$(RELEASE_1_0)
+	@diff $(MANIFEST_1_0) $(RELEASE_1_0)/views/manifest.txt || { echo "release 1.0 differs from its manifest"; exit 1; }
+	@echo "release 1.0: all $$(grep -vc '^#' $(MANIFEST_1_0)) views equal the release's"
+
+release-1.1: release-1.0
+	$(MAKE) layout views
 
 # ============================================================================
 # Continuous integration
@@ -421,4 +487,4 @@ ci: function fourstate port-reset gate-check ci-flow equiv early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/drt $(BUILD)/final $(KEYS) $(REPORTS)
+	  $(BUILD)/cts $(BUILD)/grt $(BUILD)/drt $(BUILD)/final $(BUILD)/eco $(KEYS) $(REPORTS)

@@ -22,6 +22,11 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_parasitics $::env(SPEF_FILE)
 
+# An output budget counts from its reference register's clock, which is timed
+# here as a capturing clock, early for setup and late for hold. The sign-off
+# command takes it on the launching side, so its output-port slack reads
+# higher by that register's early-to-late spread, up to 0.16 ns when slow.
+
 set count  $::env(PATH_COUNT)
 set report $::env(OUT_FILE)
 

@@ -2,20 +2,18 @@
 # odc.toml : sign-off configuration of the odc block
 # ============================================================================
 
-include = ["signoff/odc.limits.toml", "signoff/odc_sources.toml"]
+include = ["signoff/odc.limits.toml", "signoff/odc_sources.toml", "signoff/odc_$layout.toml"]
 design  = "design.json"
 patience = 3
 
-# The idle-power run sets these with -D, see runs/ and scripts/idle_ratio.py
+# The released layout is the ECO on release 1.0 (odc_eco.toml); -D
+# layout=flow judges the full flow's own layout of the RTL (odc_flow.toml).
+# The idle-power run sets the workload with -D, see scripts/idle_ratio.py.
 [vars]
+layout     = "eco"
 workload   = "test=workload"
 power_from = "steady_start_ns"
 power_to   = "steady_end_ns"
-
-[files]
-synth = "build/odc/synth/odc.v"
-def   = "build/odc/final/odc.def"
-gds   = "build/odc/final/odc.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
