@@ -480,10 +480,17 @@ release-1.0:
 release-1.1: release-1.0
 	$(MAKE) layout views
 
+# The ECO against release 1.0: what [frozen] keeps, alone
+.PHONY: eco-frozen
+eco-frozen: $(BUILD)/eco/odc.odb
+	$(SIGNOFF) run signoff/odc.toml --only frozen --out build/signoff/frozen
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 ci: function fourstate port-reset gate-check ci-flow equiv early
+	$(MAKE) release-1.0
+	$(MAKE) eco-frozen
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

@@ -63,6 +63,22 @@ foreach {side delay} {setup max hold min} {
 }
 
 # ============================================================================
+# Register port
+# ============================================================================
+# The boundary registers on both sides of the handshake, the core's read data
+# register among them, which is what the R16 fix touched
+set port_cells [concat [get_cells u_reg_port.*] [get_cells u_regs.rdata_hold*] [get_cells u_regs.ack_level*]]
+foreach {side delay} {setup max hold min} {
+  foreach {direction option} {into -to out_of -from} {
+    set out [open $report a]
+    puts $out "\n$side: worst $count paths [string map {_ " "} $direction] the register port"
+    close $out
+    report_checks -path_delay $delay $option $port_cells -group_path_count $count \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -format summary -digits 3 >> $report
+  }
+}
+
+# ============================================================================
 # Full paths
 # ============================================================================
 foreach {side delay} {setup max hold min} {
