@@ -238,17 +238,20 @@ is kept in the same table.
      - covered
    * - R16
      - Found by ``make port-reset`` once it cut reads as well. A core reset
-       clears the acknowledge synchronizer at once, so a reset that falls
-       in the ``cfg_clk`` cycle in which a read's data is taken can cut the
-       enable of ``reg_rdata``'s gate between edges and leave it partly
-       loaded, although the interface said that a core reset leaves it
-       unchanged.
-     - low
-     - No RTL change. ``reg_rdata`` only drives the port, no state inside
-       depends on it, and ``reg_ack`` stays low until a new read has loaded
-       it again. The interface now states that its value counts only while
-       ``reg_ack`` is high. Clearing the synchronizer on edges instead would
-       take the cleared read data of the core.
-     - ``make port-reset``, 5,400 reads per reset cut at steps of 0.25 ns,
-       whose acknowledged data is always the register's value.
-     - stated
+       cleared the acknowledge synchronizer at once, so a reset that fell
+       in the ``cfg_clk`` cycle in which a read's data is taken could cut
+       the enable of ``reg_rdata``'s gate between edges and leave it partly
+       loaded. The core's read data register was also cleared at once while
+       the cfg side could be taking it.
+     - medium
+     - Release 1.1. No reset of one domain acts between edges on what the
+       other domain's capture reads: the acknowledge synchronizer and the
+       core's read data register have no reset, and the core reset
+       synchronizer on ``cfg_clk`` that served only the former is gone. A
+       read taken after the reset loads its whole data without ``reg_ack``.
+       Made as an ECO on the routed release 1.0 database.
+     - ``make port-reset`` with a sweep of the core reset through the
+       capture cycle in 0.05 ns steps for every read kind, 9,612 trials,
+       and every load of ``reg_rdata`` held to one whole word. It fails with
+       64,169 violations on release 1.0 and passes on release 1.1 (run r15).
+     - fixed, covered

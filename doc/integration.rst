@@ -86,6 +86,20 @@ tree to the models' clock pins needs no further allowance. A chip that times
 the netlist view flat with the SPEF view and the SDC view gets the same
 result, because the SDC view names the reference registers of each budget.
 
+An output budget counts from a reference register's clock, and the two
+timers that read the SDC view differ in which side of that clock's on-chip
+variation they take. OpenSTA, as the layout tool and the project's path
+report run it, times the reference as a capturing clock, early for setup and
+late for hold, with credit for the shared trunk. The sign-off command takes it
+from the launching side, where the 5% early and late spread of that
+register's own branch cancels. Its output-port slack therefore reads higher by
+that spread less the trunk credit: 0.159 ns for ``core_clk`` and 0.051 ns for
+``cfg_clk`` at the slow corner, and 0.067 ns and 0.022 ns at the fast corner.
+Both readings meet every budget, and the project's report is the conservative
+one. The timing models follow neither, because they carry only the
+clock-to-output arcs, on the launching side, where the two timers agree
+within 1 ps. The chip times the outputs against its own capturing clock.
+
 Both modes are given. The ``func`` SDC view holds the two clocks at their
 periods, the port budgets, and ``scan_en`` and ``test_mode`` at 0. The
 ``shift`` SDC view holds both clocks at 40 ns, ``scan_en``, ``test_mode`` and
@@ -112,12 +126,16 @@ cut is served again or dropped as the interface document, section 7.2,
 states for each phase. After either reset rises, the first request is
 acknowledged at ``cfg_clk`` edge ``n + 10`` (section 7.3).
 
-A core reset that falls within the ``cfg_clk`` cycle that loads ``reg_rdata``
-for a read can leave that register partly loaded. ``reg_ack`` then stays low
-until a new read, which loads ``reg_rdata`` again. The chip's register master
-must therefore take ``reg_rdata`` only while ``reg_ack`` is high. This is
-finding R16 of the design review, and it is accepted as stated, with no RTL
-change.
+``reg_rdata`` changes only on a ``cfg_clk`` edge, and under a core reset it
+either keeps its value or takes the whole data of the read in flight, never a
+mix of the two. A read whose data the core had already taken can still be
+loaded on one of the first two ``cfg_clk`` edges after ``core_rst_n`` falls,
+without ``reg_ack``, and the held request is then served again after the
+release. The master sees ``reg_ack`` fall at once and rise again only for that
+new access, with the value after reset. In release 1.0 such a reset could
+leave ``reg_rdata`` partly loaded (finding R16 of the design review). Release
+1.1 removes that at its cause, as the specification, section 2, describes, and
+changes nothing else at the ports.
 
 6 Power
 =======
@@ -158,8 +176,8 @@ analyse.
 ======
 
 Every flop of the block is a scan flop in one of eight chains, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 619 or 620 flops each
-and are stitched in placement order. The 92 ``cfg_clk`` flops lead chain 3,
+``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 618 to 620 flops each
+and are stitched in placement order. The 90 ``cfg_clk`` flops lead chain 3,
 and a lockup latch passes that chain on to its ``core_clk`` flops. No chain
 inverts. The scan chain view lists each
 chain's ports, length, and first and last flop, and the netlist view holds the
@@ -170,7 +188,7 @@ the reset pins act directly. In functional operation both must be held at 0.
 8 Hand-off views
 ================
 
-``make views`` builds every view from the routed database into
+``make views`` builds every view from the released database into
 ``build/odc/views``, and none of them is committed. Table 4 lists them. The
 manifest of the release run gives each file's size and checksum.
 
@@ -206,6 +224,16 @@ clock-to-output. The 5% derates are built into the setup and hold arcs but
 not into the clock-to-output arcs, so a derate on cell delays at the chip
 counts once. The models' area is the die's.
 
+Release 1.1 is an ECO on the routed database of release 1.0 (specification,
+section 2), and every pin, the outline, the placement of every kept cell and
+the clock tree are unchanged. The LEF view and both SDC views are identical
+to release 1.0's. The netlist, GDS and SPEF views hold five new tie cells and
+four cells fewer, and chain 3 of the scan chain view is two flops shorter.
+The timing models differ from release 1.0's by at most 3 ps, except at
+``reg_wdata[28]`` (10 ps at the slow corner), whose route the router moved,
+and at ``core_rst_n``, whose release arcs are up to 57 ps easier because the
+reset no longer reaches the removed synchronizer and the read data register.
+
 ``make check-views`` reads every view back in a session of its own, with open
 tools other than the one that wrote it. It checks the LEF against the
 floorplan's edges and layers, each model alone and in a wrapper, the SPEF
@@ -218,10 +246,8 @@ six faulty copies.
 9 Open items
 ============
 
-The following items stay open at release 1.0.
+The following items stay open at release 1.1.
 
-- R16: a core reset in the cycle that loads ``reg_rdata`` can leave it partly
-  loaded (section 5). ``reg_rdata`` counts only with ``reg_ack``.
 - The SRAMs' fast-corner model is at -55 C in place of -40 C.
 - The SRAMs are black boxes in LVS, which compares their pins alone.
 - The corner SPEF views are scaled from the nominal extraction.

@@ -113,14 +113,15 @@ until it drops ``reg_req``. The block performs the access and raises
 request only after ``reg_ack`` has fallen. ``reg_rdata`` is loaded with the
 data of a read one ``cfg_clk`` cycle before ``reg_ack`` rises for it, and holds
 that data through writes and idle time until the same point of the next read.
-A core reset leaves it unchanged, and ``cfg_rst_n`` clears it to 0. A read
-that is withdrawn, or cut by a core reset, in the cycle between that load and
-the rise of ``reg_ack`` can leave its data on ``reg_rdata`` without
-``reg_ack`` rising for it. A core reset that falls within that load's own
-``cfg_clk`` cycle can leave ``reg_rdata`` partly loaded (finding R16 of the
-design review, which stays open). Its value therefore
-counts only while ``reg_ack`` is high, and after such a reset ``reg_ack``
-rises only for a new read, which loads ``reg_rdata`` again.
+It changes only on a ``cfg_clk`` edge, and ``cfg_rst_n`` clears it to 0. A
+core reset leaves it either unchanged or holding the whole data of the read in
+flight, never a mix of the two. A read whose data the core had already taken
+can still be loaded on one of the first two ``cfg_clk`` edges at or after the
+fall of ``core_rst_n``. That load, like the load of a read that is withdrawn
+in the cycle before ``reg_ack`` would rise, comes without ``reg_ack``.
+``reg_ack`` falls at once with a core reset and stays low while it lasts.
+Afterwards it rises only for an access that the core makes after leaving
+reset, which loads ``reg_rdata`` with that access's data (section 7).
 
 Inside, the request level crosses to ``core_clk`` through a two-stage
 synchronizer, the core performs the access and raises its acknowledge with the
@@ -371,11 +372,16 @@ F, G  completed and acknowledged, and the reset clears the       completed and a
       register that a write set
 ===== ========================================================== ==========================================
 
+Under ``core_rst_n``, a read in phase D or E can load ``reg_rdata`` with its
+whole data, taken by the core before the reset, on one of the first two
+``cfg_clk`` edges after the fall. ``reg_ack`` does not rise for that load, and
+the read is made again after the release as the table states.
+
 Under ``cfg_rst_n``, ``reg_ack`` and ``reg_rdata`` clear at once, the port's
 inputs are ignored, and the core sees the request fall. An access that the
 core has already taken is always made whole, because each side clears its
-transfer control only on its own clock edges and the held address and data
-are never reset. After the release, a request that is still high is served as
+transfer control only on its own clock edges, and the held address and data
+and the core's read data are never reset. After the release, a request that is still high is served as
 a new access, so a write is then made again.
 
 7.3 First access after a reset

@@ -103,16 +103,24 @@ output clears the control synchronously and blocks a new transfer until it
 ends. An asynchronous clear could change a write strobe or a clock-gate enable
 inside the setup window of a register that is not being reset, so that part of
 a word is loaded (0x0200 written over 0x01FF could leave 0x03FF). The held
-address, direction and write data are not reset at all, so no reset can change
-them while the core takes them. Only three flops fall at once on either reset,
-because nothing on their own side reads them: the request level, the
-acknowledge level and ``reg_ack``. The acknowledge synchronizer is also
-cleared at once by a core reset, so that no read cut by it is taken later,
-and the request synchronizer by a core reset alone. That clear can cut the
-load of ``reg_rdata`` between edges, which leaves only the port's read data
-undefined while ``reg_ack`` is low (interface document, section 3). With ``test_mode`` high the
-reset synchronizers are bypassed and the reset pins act directly. What an
-access sees under each reset is stated in the interface document, section 7.
+address, direction and write data, and the core's read data, are not reset at
+all, so no reset can change them while the other side takes them. Only three
+flops fall at once on either reset, because nothing on their own side reads
+them: the request level, the acknowledge level and ``reg_ack``. The request
+synchronizer is cleared at once by a core reset, which also clears everything
+that it feeds.
+
+No reset of one domain acts between that domain's edges on flops of the other
+domain that feed a clock gate, a register's enable or data that the other side
+is taking. The acknowledge synchronizer therefore has no reset. The core's
+acknowledge level falls at once under either reset and reaches the cfg side
+through it, so the load of ``reg_rdata`` and its gate enable change only on
+``cfg_clk`` edges. A read whose acknowledge had crossed before a core reset can
+still be taken in the two cycles after the reset falls, and it then loads the
+whole read data, which the core took before the reset (finding R16 of the
+design review). With ``test_mode`` high the reset synchronizers are bypassed
+and the reset pins act directly. What an access sees under each reset is
+stated in the interface document, sections 3 and 7.
 
 The clock enters at the centre of the north edge. Five coarse clock gates sit
 next to the root, and the fine gates of pipeline stages and register groups
@@ -137,7 +145,7 @@ spread over registers and memories       0.137 ns     0.116 ns
 cells from the clock pin to a register   13 to 16     13 to 16
 ======================================== ============ ============
 
-``cfg_clk`` reaches its 92 flops and the lockup latch at 0.53 to 0.54 ns at
+``cfg_clk`` reaches its 90 flops and the lockup latch at 0.53 to 0.54 ns at
 the slow corner, through three or four cells.
 
 3 Data paths
@@ -579,8 +587,8 @@ interface document, section 3.
 =======================
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbp_1``) in one
-of eight chains of 619 or 620 flops, stitched in placement order after a first
-global placement. The 92 ``cfg_clk`` flops head one chain behind a lockup
+of eight chains of 618 to 620 flops, stitched in placement order after a first
+global placement. The 90 ``cfg_clk`` flops head one chain behind a lockup
 latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 40 ns.
 
@@ -611,9 +619,9 @@ The correlator and the gain controller exchange ``gain_changed`` and
 ``iso_fresh``, so each one's gate stays open while the other works, and the
 growth gate opens for the FFT's bin stream. Below the coarse gates, each
 pipeline stage and register group has a fine gate enabled by the stage's
-valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,959
+valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,957
 flops at 16 lanes. Only the slot input register, the synchronizers, the reset
-synchronizers and the handshake registers, 29 flops (12 on ``core_clk`` and 17
+synchronizers and the handshake registers, 27 flops (12 on ``core_clk`` and 15
 on ``cfg_clk``), sit outside every clock gate, so 99.4% of the flops are gated.
 During the other direction's slots, with no work pending, only the root, the
 five coarse-gate latches and those flops receive clock edges.
@@ -624,7 +632,7 @@ gates. The idle ratio is budgeted in clock events per core cycle, the edges
 that reach flop clock pins and gate latches.
 
 At full load the lanes clock one cycle in nine, the butterfly 228 and the growth
-unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,959`` flops
+unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,957`` flops
 clock in an average cycle, together with the 66 fine-gate latches and the tree
 below the coarse gates. With fine gates alone an idle cycle still clocks the
 whole tree and those latches, by the review's estimate about 7 pJ against about

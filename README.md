@@ -10,83 +10,112 @@ clock, with 16 correlator lanes, about 32,000 placed cells and five SRAMs.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (runs r13 and r14, drawn by `make final-picture` and scaled to
-800 pixels) shows the FFT strips facing each other in the west half,
-the averages memory along the north edge, the totals memories facing each
-other in the east half above the correlator lanes, and the vertical TopMetal1
-supply straps that are the block's power pins.
+The routed layout above (release 1.1, drawn by `make final-picture` from the
+ECO's database and scaled to 800 pixels) shows the FFT strips facing each
+other in the west half, the averages memory along the north edge, the totals
+memories facing each other in the east half above the correlator lanes, and
+the vertical TopMetal1 supply straps that are the block's power pins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 96574a4 (tag `v1.0`). `make signoff` from a clean clone
-of that commit with an empty build folder rebuilt the block and its views,
-passed every own check of the project and gave SIGNOFF PASS with 30 checks,
-the outline goal among them, and `signoff run signoff/odc.toml --release` on
-that layout applied the release bars and gave SIGNOFF PASS (run r14 in
-`runs/`, with the manifest of its views). The layout and every figure equal
-those of run r13. The figures below are from run r14, and `runs/signoff.csv`
-holds the figures that the sign-off command's record check compares with.
+Release 1.1 is the commit named by run r15. It fixes finding R16 of the design
+review, a register read that a core reset could leave partly loaded, with an
+RTL change and a functional ECO on the routed, signed-off database of release
+1.0, so that the pins, outline, placement, clock tree and routing of
+everything else stay as signed off. `make signoff` from a clean clone with an
+empty build folder rebuilt release 1.0 to its manifest, made the ECO, built
+and read back the views, passed every own check and gave SIGNOFF PASS with 31
+checks, the frozen comparison with release 1.0 among them, and
+`signoff run signoff/odc.toml --release` on that layout gave SIGNOFF PASS
+with the release bars (run r15). `runs/signoff.csv` holds this layout's
+figures, which the record check compares with.
+
+Changes since release 1.0 (commit 96574a4, tag `v1.0`, run r14):
+
+- RTL, for R16 alone: the cfg side's acknowledge synchronizer and the core's
+  read data register have no reset any more, and the core reset
+  synchronizer on `cfg_clk` that only the former used is removed. A core
+  reset now leaves `reg_rdata` unchanged or holding the whole data of the
+  read in flight, never a mix, and `reg_ack` rises afterwards only for an
+  access served after the reset (interface document, sections 3 and 7).
+- Layout, by the ECO stage (`make eco`): five tie cells added, four cells
+  removed (the two synchronizer flops, their bypass multiplexer and a reset
+  buffer left without loads), none resized or moved, 25 nets rerouted, and
+  chain 3 two flops shorter. Timing is unchanged to the picosecond.
+- Checks: `make port-reset` sweeps a core reset through the read capture
+  cycle and holds every load of `reg_rdata` to one whole word; it fails on
+  release 1.0 with 64,169 violations. `make antenna-strict` runs the kit's
+  antenna deck without diode credit on the GDS, and `make release-1.0`
+  rebuilds release 1.0 and compares every view with its manifest.
+- Views: the LEF and both SDC views are unchanged. The netlist, GDS, SPEF
+  and timing models follow the ECO (integration notes, section 8).
 
 ## Targets and results
 
 The table compares the specification's targets with the release run and with
 the project's own checks of the same layout.
 
-| Target | Specification | Result (run r14) | Status |
+| Target | Specification | Result (run r15) | Status |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.606 ns, extracted | met |
 | Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.061 ns at the fast corner | met |
 | Scan shift, both clocks | 40 ns | setup +19.01 ns, hold +0.061 ns | met |
 | Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.070 ns | met |
-| Clock tree | (flow's own skew aim 0.15 ns) | skew 0.131 ns, insertion 1.89 ns at the slow corner | met |
+| Clock tree | (flow's own skew aim 0.15 ns) | skew 0.131 ns, insertion 1.89 ns at the slow corner, as in release 1.0 | met |
 | Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
-| Placed cells | about 32,000 (estimate) | 32,791 standard cells (2.5% over), 27,532 logic cells, at 16 lanes | near the estimate |
-| Outline | 1.5:1, 52% starting utilization, die area at most 1,620,000 um2 | core 1529.8 x 1016.8 um, 52.0% at the floorplan; die 1549.9 x 1039.5 um, 1,611,142 um2 | met |
+| Placed cells | about 32,000 (estimate) | 32,792 standard cells (2.5% over), at 16 lanes | near the estimate |
+| Outline | 1.5:1, 52% starting utilization, die area at most 1,620,000 um2 | die 1549.9 x 1039.5 um, 1,611,142 um2, unchanged from release 1.0 | met |
 | Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the view read-back | met |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.061% (VDD), 0.050% (VSS) at the chip strap crossings; 0.32% with one chip strap pair (run r12) | met |
-| Idle power | at most 14% of full load, 90% of flops gated | 3.15%, 99.42% (`make idle-power`) | met |
-| DRC and LVS | kit decks, no waiver | clean | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.061% (VDD), 0.050% (VSS) at the chip strap crossings | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.13%, 99.46% (`make idle-power`) | met |
+| DRC, LVS and antennas | kit decks, no waiver | clean, and no violation of the antenna deck without diode credit | met |
+| Register read under a core reset | whole words only (review finding R16) | `make port-reset` passes, 9,612 trials through the capture cycle | met |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 2.1 ps of the block's own timing | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, and with the release bars | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and with the release bars | met |
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 7bb70eb. An RTL change from here needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen. Its only change since commit 7bb70eb is the fix of R16,
+and any further change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes, the self-checking testbench (twelve
 runs, all passing, compared with the model; 27 of 30 and 18 of 20 mutants
 caught, 99.9% line and 99.0% branch coverage), the design review's findings R1
-to R15, constraints for both modes, and the flow from synthesis to GDS with
-scan chains, clock tree, routing and the hand-off views. The sign-off command
-passes every check, with the outline goal and the release bars, and the
-project's own checks pass: the view read-back, the four-state reset run, the
-register port reset check, the idle clock-gate check, the long margin run at
-N*W of 8,192, 32,768 and 65,536, the scan shift through all eight chains, the
-idle-power ratio and the equivalence proof of the final netlist. The clock
-tree's skew and insertion delay were traced and reduced (run r11), the worst
-paths of the signed-off layout are listed with their causes (run r13), and the
-block's supply holds its share with any chip strap pitch that crosses it with
-one VDD and one VSS strap (run r12).
+to R16, constraints for both modes, the flow from synthesis to GDS with scan
+chains, clock tree, routing and the hand-off views, and the functional ECO
+stage. The sign-off command passes every check, with the outline goal, the
+frozen comparison and the release bars, and the project's own checks pass:
+the view read-back, the four-state reset run, the register port reset check,
+the idle clock-gate check, the long margin run at N*W of 8,192, 32,768 and
+65,536, the scan shift through all eight chains, the idle-power ratio, the
+strict antenna deck and the rebuild of release 1.0 to its manifest.
+The difference of 0.05 to 0.16 ns between the sign-off command's and the
+project's output-port slack was traced to how each timer takes the budget's
+reference clock (integration notes, section 4).
 
 Open, each with its reason in the run records and the integration notes:
 
-- Review finding R16: a core reset that falls while a read's data is being
-  taken can leave `reg_rdata` partly loaded until the next read. It counts
-  only with `reg_ack`, and no RTL change was made.
 - One mutant survives every check, `u_fft.bin_index` without a reset. It is
   read only with its valid, which is set only on an edge that loads it, so no
   test can catch it (run r13). Four clock-gate mutants that the sign-off
   bench leaves are caught by `make gate-check`.
 - The SRAMs' fast timing view is at -55 C in place of -40 C, the SRAMs are
-  black boxes in LVS, and the corner SPEF views are the nominal extraction
-  scaled.
+  black boxes in DRC, LVS and the antenna decks, and the corner SPEF views
+  are the nominal extraction scaled.
 - The timing models cover the functional mode alone; the chip times scan
   shift with the netlist, SPEF and shift SDC views.
-- The stricter antenna deck of the kit was not run on the GDS.
+- The kit's extra DRC rules and density check are not run by the sign-off
+  command for a block of over 10,000 cells.
+- The top-level testbench's run `test=reset_core` fails under the team's
+  simulator on both releases (reads after a core reset return the value
+  after reset where the testbench expects the value before). It passes in
+  the sign-off command's simulator, which the sign-off uses. The cause, most
+  likely an ordering race in the testbench at a reset that falls in the time
+  step of a `reg_ack` edge, was not traced.
 
 No item of the sign-off is pending.
 
