@@ -878,9 +878,13 @@ module odc_tb;
           else         $display("FIGURE idle_end_ns %0d", longint'($realtime));
         end
 
+        // The pulse takes a copy of its record. The forked process starts
+        // only when this loop next blocks, and word holds a later record by then.
         OP_RESET: begin
           fork
-            reset_pulse(word[0], int'(word[9:8]), int'(word[31:16]), int'(word[47:32]));
+            automatic logic [63:0] reset_word = word;
+            reset_pulse(reset_word[0], int'(reset_word[9:8]), int'(reset_word[31:16]),
+                        int'(reset_word[47:32]));
           join_none
         end
 
