@@ -95,7 +95,9 @@ the idle clock-gate check, the long margin run at N*W of 8,192, 32,768 and
 strict antenna deck and the rebuild of release 1.0 to its manifest.
 The difference of 0.05 to 0.16 ns between the sign-off command's and the
 project's output-port slack was traced to how each timer takes the budget's
-reference clock (integration notes, section 4).
+reference clock (integration notes, section 4). The testbench's reset runs
+now pass in the team's simulator as well, since each reset takes a copy of
+its own record before its process starts.
 
 Open, each with its reason in the run records and the integration notes:
 
@@ -110,13 +112,6 @@ Open, each with its reason in the run records and the integration notes:
   shift with the netlist, SPEF and shift SDC views.
 - The kit's extra DRC rules and density check are not run by the sign-off
   command for a block of over 10,000 cells.
-- The top-level testbench's run `test=reset_core` fails under the team's
-  simulator on both releases (reads after a core reset return the value
-  after reset where the testbench expects the value before). It passes in
-  the sign-off command's simulator, which the sign-off uses. The cause, most
-  likely an ordering race in the testbench at a reset that falls in the time
-  step of a `reg_ack` edge, was not traced.
-
 No item of the sign-off is pending.
 
 ## Hand-off views
