@@ -112,6 +112,14 @@ Open, each with its reason in the run records and the integration notes:
   shift with the netlist, SPEF and shift SDC views.
 - The kit's extra DRC rules and density check are not run by the sign-off
   command for a block of over 10,000 cells.
+- `make equiv`, the proof of a full-flow placement of the current RTL
+  against the RTL, is inconclusive: two compare points of the growth unit's
+  rise test (`u_growth.rise_any`, `u_growth.rise_collect`, about 6,400 gates
+  each) are not decided within its 1,200 s budget. That netlist is not the
+  release. The release's ECO netlist is proved equal to the RTL by
+  `make equiv-final` in seconds, and the sign-off command proves it equal to
+  the current RTL's synthesis. CI runs `make equiv-final` in place of
+  `make equiv`.
 No item of the sign-off is pending.
 
 ## Hand-off views
@@ -125,7 +133,7 @@ manifest with each file's size and checksum. `make check-views` reads each
 view back in a session of its own and compares the models with the block's
 own timing; `make check-views-bad` shows it failing on faulty copies. The
 integration notes (`doc/integration.rst`) tell how the chip integrates and
-times the block, and the release run's record (`runs/r14_release_1_0.rst`)
+times the block, and the release run's record (`runs/r15_release_1_1.rst`)
 lists the manifest.
 
 ## Building and testing
@@ -137,18 +145,30 @@ The test command, which CI runs, is
 It runs the sign-off command's design, testbench, coverage and mutant checks,
 a four-state simulation of the outputs after reset, the register port reset
 check (`make port-reset`), the idle clock-gate check (`make gate-check`),
-synthesis through placement with scan, the floorplan and scan check, an
-equivalence proof of the placed netlist against the RTL, and the early
-sign-off run on the placed layout. `make signoff` rebuilds everything to GDS
-and the hand-off views and runs the whole sign-off with the project's own
-checks, `make check-views` and `make long-margin` among them, and then writes
-the clock-tree and worst-path reports (`make clock-tree`, `make worst-paths`)
-on the sign-off run's extraction; it takes about 30 minutes on 8 cores.
-`make ir-pitch` repeats the static drop with sparser chip straps, an analysis
-apart from the sign-off run.
-Single stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
-`make place`, `make cts`, `make grt`, `make drt`, `make final`, `make gds`,
-`make views` and `make layout`.
+synthesis through placement with scan, the floorplan and scan check, and the
+early sign-off run on the placed layout. It then rebuilds release 1.0 and
+compares its views with the release's manifest (`make release-1.0`), makes
+the ECO of release 1.1, runs the sign-off command's frozen check on it
+(`make eco-frozen`) and proves the ECO's netlist equal to the RTL
+(`make equiv-final`).
+
+Each release is built from this tree. `make release-1.0` runs the full flow
+from synthesis to GDS and views with release 1.0's RTL (the current RTL with
+the three files in `release/1.0/rtl` in place of their new versions) in
+`build/odc_1.0`, and fails unless every view equals `release/1.0/manifest.txt`
+in size and digest. `make release-1.1` adds the ECO stage on that database
+(`make eco`, in `build/odc/eco`) and builds the views of its result.
+`make signoff` builds release 1.1 that way and runs the whole sign-off with
+the project's own checks, `make check-views`, `make long-margin` and
+`make antenna-strict` among them, and then writes the clock-tree and
+worst-path reports (`make clock-tree`, `make worst-paths`) on the sign-off
+run's extraction; it takes about 50 minutes on 8 cores. `make ir-pitch`
+repeats the static drop with sparser chip straps, an analysis apart from the
+sign-off run. Single stages are `make synth`, `make floorplan`, `make scan`,
+`make pdn`, `make place`, `make cts`, `make grt`, `make drt`, `make eco`,
+`make gds`, `make views` and `make layout`. A full-flow layout of the current
+RTL is built with `FINAL=build/odc/final` and judged with
+`signoff run signoff/odc.toml -D layout=flow`.
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator,
 Yosys, KLayout, Python 3, and the `signoff` command, which is the project's
@@ -166,8 +186,9 @@ them.
 | `tb/` | top-level testbench, four-state reset, register port reset, clock-gate and scan checks |
 | `tests/cases/` | testbench cases generated from the model by `make_cases.py` |
 | `constraints/` | constraints of the functional and shift modes |
-| `flow/` | layout scripts by stage |
+| `flow/` | layout scripts by stage, and the ECO stage |
 | `scripts/` | own checks, view read-back, clock-tree, worst-path and supply reports |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration, its layout files with the frozen comparison, and the specification's limits |
+| `release/` | release 1.0's versions of the RTL files changed since, and its view manifest |
 | `runs/` | run table and run records |
 | `tools/` | tool commands, synthesis script and tool notes |
