@@ -98,11 +98,11 @@ one of them passes on the RTL.
        120 gate latches, about 7 pJ against 43 pJ at full load (16%), or
        29% with 5% of flops ungated, against the limit of 14%.
      - high
-     - One coarse gate for each unit next to the root, 29 flops outside
+     - One coarse gate for each unit next to the root, 27 flops outside
        every gate, and the ratio budgeted in clock events.
      - The activity of ``test=idle`` and ``test=workload`` on the final
-       netlist (``make idle-power``): idle standard-cell power 3.15% of
-       full load, 99.42% of flops behind a clock gate (run r13). The idle
+       netlist (``make idle-power``): idle standard-cell power 3.13% of
+       full load, 99.46% of flops behind a clock gate (run r15). The idle
        run's slot ends inside a frame, so a cut frame that kept the FFT's
        gate open would show there.
      - covered

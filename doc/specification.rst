@@ -644,7 +644,7 @@ data switching, which is absent when idle, widens the margin further.
 
 Measured on the final netlist at the typical corner, with the idle run and the
 sustained workload and the project's own ratio script, the idle standard-cell
-power is 3.15% of full load, and 99.42% of the flops are gated (run r13).
+power is 3.13% of full load, and 99.46% of the flops are gated (run r15).
 
 7 Area and outline
 ==================

@@ -28,6 +28,7 @@ r11   261ff3e    routed       +0.606    0.000    +0.061    0         0      32,7
 r12   261ff3e    supply       --        --       --        --        --     32,791      589,785
 r13   c607410    sign-off     +0.606    0.000    +0.061    0         0      32,791      589,785
 r14   96574a4    release      +0.606    0.000    +0.061    0         0      32,791      589,785
+r15   96d7d7a    release ECO  +0.606    0.000    +0.061    0         0      32,792      589,669
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -57,6 +58,10 @@ The records below give the cause and the decision of each run.
   clean clone, the worst paths, the gain loop and the surviving mutant.
 - r14_release_1_0.rst: the release 1.0 run with the release bars, and the
   manifest of its views.
+- r15_release_1_1.rst: release 1.1, the fix of R16 made as an ECO on the
+  routed release 1.0 database, the register port reset check before and
+  after, the frozen figures, the strict antenna deck and the output-port
+  slack traced.
 
 ``signoff.csv`` holds the figures of the layout of r11 to r13, which the
 sign-off command's record check compares later runs with. It was written by

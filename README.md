@@ -18,7 +18,7 @@ the vertical TopMetal1 supply straps that are the block's power pins.
 
 ## Release 1.1
 
-Release 1.1 is the commit named by run r15. It fixes finding R16 of the design
+Release 1.1 is commit 96d7d7a (tag `v1.1`). It fixes finding R16 of the design
 review, a register read that a core reset could leave partly loaded, with an
 RTL change and a functional ECO on the routed, signed-off database of release
 1.0, so that the pins, outline, placement, clock tree and routing of
@@ -162,7 +162,7 @@ in size and digest. `make release-1.1` adds the ECO stage on that database
 the project's own checks, `make check-views`, `make long-margin` and
 `make antenna-strict` among them, and then writes the clock-tree and
 worst-path reports (`make clock-tree`, `make worst-paths`) on the sign-off
-run's extraction; it takes about 50 minutes on 8 cores. `make ir-pitch`
+run's extraction; it took 40 minutes on 8 cores in run r15. `make ir-pitch`
 repeats the static drop with sparser chip straps, an analysis apart from the
 sign-off run. Single stages are `make synth`, `make floorplan`, `make scan`,
 `make pdn`, `make place`, `make cts`, `make grt`, `make drt`, `make eco`,
