@@ -248,6 +248,12 @@ six faulty copies.
 
 The following items stay open at release 1.1.
 
+- A core reset that falls within a few tens of picoseconds of the
+  ``core_clk`` edge that loads the core's read data can tear that word and
+  leave a runt pulse on the acknowledge level before clearing it. Only if the
+  cfg side's synchronizer catches that pulse does ``reg_rdata`` take the torn
+  word, without ``reg_ack`` (section 5). This follows from the design and was
+  not seen in simulation.
 - The SRAMs' fast-corner model is at -55 C in place of -40 C.
 - The SRAMs are black boxes in LVS, which compares their pins alone.
 - The corner SPEF views are scaled from the nominal extraction.

@@ -110,6 +110,13 @@ Open, each with its reason in the run records and the integration notes:
   are the nominal extraction scaled.
 - The timing models cover the functional mode alone; the chip times scan
   shift with the netlist, SPEF and shift SDC views.
+- A residual case of R16 found by reasoning, not by simulation: a core reset
+  that falls within a few tens of picoseconds of the `core_clk` edge that
+  loads the core's read data can tear that word, since the reset cuts its
+  gate enable there, and can leave a runt pulse on the acknowledge level
+  before the reset clears it. Only if the cfg side's synchronizer catches
+  that runt does it take the torn word, without `reg_ack`. Zero-delay
+  simulation cannot show it, and no change was made for it.
 - The kit's extra DRC rules and density check are not run by the sign-off
   command for a block of over 10,000 cells.
 - `make equiv`, the proof of a full-flow placement of the current RTL
