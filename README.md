@@ -127,6 +127,7 @@ Open, each with its reason in the run records and the integration notes:
   `make equiv-final` in seconds, and the sign-off command proves it equal to
   the current RTL's synthesis. CI runs `make equiv-final` in place of
   `make equiv`.
+
 No item of the sign-off is pending.
 
 ## Hand-off views
