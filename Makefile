@@ -18,16 +18,38 @@ BUILD     ?= build/odc$(if $(LANES),/lanes$(LANES))
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES    ?= $(DESIGN_FILES)
 
-# Release 1.0 is the RTL with the files kept under release/1.0 in place of
-# their current versions. Its build folder always takes that RTL and the full
-# flow's layout, so no other target can overwrite the release there.
-RTL_FILES_1_0 := $(foreach file,$(DESIGN_FILES),$(or $(wildcard release/1.0/$(file)),$(file)))
-RELEASE_1_0   := build/odc_1.0
+# Releases keep their own RTL under release/, so a change of rtl/ or of
+# design.json never reaches them. Release 1.1 lists its files in
+# release/1.1/files.txt, and release 1.0 is release 1.1 with the files kept
+# under release/1.0 in place of its own.
+FILES_1_1     := $(file < release/1.1/files.txt)
+RTL_FILES_1_1 := $(addprefix release/1.1/,$(FILES_1_1))
+RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
+
+# Each release's build folder always takes that release's RTL and layout, so
+# no other target can overwrite the release there. Release 1.0 is the full
+# flow's layout, and release 1.1 the ECO on release 1.0's routed database.
+RELEASE_1_0 := build/odc_1.0
+RELEASE_1_1 := build/odc_1.1
+
+ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
+ifeq ($(FILES_1_1),)
+$(error no file list in release/1.1/files.txt)
+endif
+endif
 
 ifeq ($(BUILD),$(RELEASE_1_0))
 override RTL_FILES := $(RTL_FILES_1_0)
 override FINAL     := $(BUILD)/final
 endif
+
+ifeq ($(BUILD),$(RELEASE_1_1))
+override RTL_FILES     := $(RTL_FILES_1_1)
+override FINAL         := $(BUILD)/eco
+override START_DB      := $(RELEASE_1_0)/final/odc.odb
+override START_NETLIST := $(RELEASE_1_0)/synth/odc.v
+endif
+
 SDC_FUNC  ?= constraints/odc_func.sdc
 SDC_SHIFT ?= constraints/odc_shift.sdc
 SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
@@ -465,10 +487,11 @@ signoff: release-1.1
 # ============================================================================
 # Releases
 # ============================================================================
-# Release 1.0 is rebuilt from its own RTL in a folder of its own, and every
+# Each release is rebuilt from its own RTL in a folder of its own, and every
 # view must equal the released one in size and digest. Release 1.1 is the
-# ECO on that database.
+# ECO on release 1.0's routed database.
 MANIFEST_1_0 ?= release/1.0/manifest.txt
+MANIFEST_1_1 ?= release/1.1/manifest.txt
 
 .PHONY: release-1.0 release-1.1
 
@@ -478,7 +501,9 @@ release-1.0:
 	@echo "release 1.0: all $$(grep -vc '^#' $(MANIFEST_1_0)) views equal the release's"
 
 release-1.1: release-1.0
-	$(MAKE) layout views
+	$(MAKE) eco views BUILD=$(RELEASE_1_1)
+	@diff $(MANIFEST_1_1) $(RELEASE_1_1)/views/manifest.txt || { echo "release 1.1 differs from its manifest"; exit 1; }
+	@echo "release 1.1: all $$(grep -vc '^#' $(MANIFEST_1_1)) views equal the release's"
 
 # The ECO against release 1.0: what [frozen] keeps, alone
 .PHONY: eco-frozen

@@ -160,17 +160,23 @@ the ECO of release 1.1, runs the sign-off command's frozen check on it
 (`make eco-frozen`) and proves the ECO's netlist equal to the RTL
 (`make equiv-final`).
 
-Each release is built from this tree. `make release-1.0` runs the full flow
-from synthesis to GDS and views with release 1.0's RTL (the current RTL with
-the three files in `release/1.0/rtl` in place of their new versions) in
-`build/odc_1.0`, and fails unless every view equals `release/1.0/manifest.txt`
-in size and digest. `make release-1.1` adds the ECO stage on that database
-(`make eco`, in `build/odc/eco`) and builds the views of its result.
-`make signoff` builds release 1.1 that way and runs the whole sign-off with
+Each release is built from this tree, with its own RTL kept under `release/`.
+Release 1.1's sources are in `release/1.1/rtl`, listed in
+`release/1.1/files.txt`, and release 1.0's are the same with the three files
+of `release/1.0/rtl` in their place. `make release-1.0` runs the full flow
+from synthesis to GDS and views with release 1.0's RTL in `build/odc_1.0`, and
+fails unless every view equals `release/1.0/manifest.txt` in size and digest.
+`make release-1.1` then synthesizes release 1.1's RTL in `build/odc_1.1`,
+makes the ECO on release 1.0's routed database and netlist there, and builds
+the views of its result, which must equal `release/1.1/manifest.txt`. That
+manifest is a copy of the one that run r15 wrote for the views of release 1.1,
+built from a clean clone of commit 96d7d7a. `make signoff` rebuilds both
+releases that way, and then runs the whole sign-off on the layout in
+`build/odc` that `FINAL` names (the ECO in `build/odc/eco` unless set), with
 the project's own checks, `make check-views`, `make long-margin` and
 `make antenna-strict` among them, and then writes the clock-tree and
 worst-path reports (`make clock-tree`, `make worst-paths`) on the sign-off
-run's extraction; it took 40 minutes on 8 cores in run r15. `make ir-pitch`
+run's extraction. It took 40 minutes on 8 cores in run r15. `make ir-pitch`
 repeats the static drop with sparser chip straps, an analysis apart from the
 sign-off run. Single stages are `make synth`, `make floorplan`, `make scan`,
 `make pdn`, `make place`, `make cts`, `make grt`, `make drt`, `make eco`,
