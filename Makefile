@@ -395,6 +395,53 @@ idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
 	python3 scripts/idle_ratio.py build/signoff/power_full/report.json \
 	  build/signoff/power_idle/report.json $(FINAL)/odc.v
 
+# Power by class, unit and memory port from a finished sign-off run, which
+# POWER_RUN can name in place of the last whole run
+POWER_RUN   ?= $(SIGNOFF_OUT)
+POWER_BAD   := $(BUILD)/power_table_bad
+POWER_FILES := report.json power/instances.tsv activity/activity.tcl layout/final.v
+# $(call power_figures,STATEMENT) rewrites good/report.json to stdout
+power_figures = python3 -c 'import json; report = json.load(open("good/report.json")); $(1); print(json.dumps(report))'
+
+.PHONY: power-table power-table-bad
+
+power-table: scripts/power_table.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/power_table.py $(POWER_RUN) --out $(REPORTS)/power_table.rst
+
+# Faulty copies of a run's inputs, each of which the script must refuse with
+# its own message. The unaltered copy must pass first.
+power-table-bad: scripts/power_table.py
+	@rm -rf $(POWER_BAD)
+	@for file in $(POWER_FILES); do \
+	  mkdir -p $(POWER_BAD)/good/$$(dirname $$file); cp $(POWER_RUN)/$$file $(POWER_BAD)/good/$$file; done
+	@python3 scripts/power_table.py $(POWER_BAD)/good > $(POWER_BAD)/good.out 2>&1 || \
+	  { tail -1 $(POWER_BAD)/good.out; echo "power-table-bad: the unaltered copy fails"; exit 1; }
+	@cd $(POWER_BAD); \
+	  fault() { cp -rs $$PWD/good $$1; rm $$1/$$2; }; \
+	  fault column power/instances.tsv; cut -f1-4,6 good/power/instances.tsv > column/power/instances.tsv; \
+	  fault power_line power/instances.tsv; \
+	  sed '1000s/\t[^\t]*$$/\tn\/a/' good/power/instances.tsv > power_line/power/instances.tsv; \
+	  fault activity_line activity/activity.tcl; \
+	  sed '500s/ [^ ]*}$$/}/' good/activity/activity.tcl > activity_line/activity/activity.tcl; \
+	  fault memory_pin activity/activity.tcl; \
+	  grep -v 'u_avg.u_macro.A_MEN)' good/activity/activity.tcl > memory_pin/activity/activity.tcl; \
+	  fault netlist layout/final.v; \
+	  fault figure report.json; $(call power_figures,del report["figures"]["clock_power_mw"]) > figure/report.json; \
+	  fault class report.json; $(call power_figures,report["figures"]["clock_power_mw"] *= 1.05) > class/report.json
+	@cd $(POWER_BAD); failed=0; \
+	  for case in "column:missing column leakage_w" "power_line:instances.tsv:1000: cannot parse" \
+	    "activity_line:activity.tcl:500: cannot parse" "memory_pin:no activity on u_avg.u_macro.A_MEN" \
+	    "netlist:missing file" "figure:missing figure clock_power_mw" "class:Clock network class"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    if python3 $(CURDIR)/scripts/power_table.py $$name > $$name.out 2>&1; then \
+	      echo "$$name: the script passed"; failed=1; \
+	    elif grep -qF "$$expected" $$name.out; then echo "$$name: $$(tail -1 $$name.out)"; \
+	    else echo "$$name: not the expected failure: $$(tail -1 $$name.out)"; failed=1; fi; \
+	  done; \
+	  [ $$failed = 0 ] || { echo "power-table-bad: FAIL"; exit 1; }; \
+	  echo "power-table-bad: PASS, the script refused all 7 faulty copies"
+
 # The final netlist against the RTL, in functional mode
 # The ECO's logic is release 1.0's synthesis, whose stages serve as the hints
 EQUIV_STAGES ?= $(if $(filter $(BUILD)/eco,$(FINAL)),$(RELEASE_1_0),$(BUILD))/synth/stages
