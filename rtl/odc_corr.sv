@@ -73,15 +73,31 @@ module odc_corr #(
   logic               in_slot_q;
   logic               sample_strobe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The residual words are clocked only when the port shows a new value.
+  logic input_clk;
+
+  odc_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      ({res_i, res_q} != {residual_i_q, residual_q_q}),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_i_q <= '0;
       residual_q_q <= '0;
-      res_valid_q  <= 1'b0;
-      in_slot_q    <= 1'b0;
     end else begin
       residual_i_q <= res_i;
       residual_q_q <= res_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid_q  <= 1'b0;
+      in_slot_q    <= 1'b0;
+    end else begin
       res_valid_q  <= res_valid;
       in_slot_q    <= slot;
     end
@@ -97,22 +113,23 @@ module odc_corr #(
 
   logic [7:0] fill_count_q;
   logic [7:0] phase_q;
+  logic [7:0] fill_count_d;
+  logic [7:0] phase_d;
   logic       filled;
 
   assign filled = fill_count_q[7];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_count_q <= '0;
-      phase_q      <= '0;
-    end else if (!slot) begin
-      fill_count_q <= '0;
-      phase_q      <= '0;
+  always_comb begin
+    fill_count_d = fill_count_q;
+    phase_d      = phase_q;
+    if (!slot) begin
+      fill_count_d = '0;
+      phase_d      = '0;
     end else if (sample_strobe) begin
       if (!filled) begin
-        fill_count_q <= fill_count_q + 8'd1;
+        fill_count_d = fill_count_q + 8'd1;
       end else begin
-        phase_q <= phase_q + 8'd1;
+        phase_d = phase_q + 8'd1;
       end
     end
   end
@@ -175,8 +192,88 @@ module odc_corr #(
   assign window_final   = window_end && window_q == WINDOW_BITS'(WINDOWS - 1) && sweep_last;
   assign swap           = complete_q && final_drained_q && !hold_wait_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                   running_d;
+  logic                   restart_block_d;
+  logic                   complete_d;
+  logic                   final_drained_d;
+  logic                   hold_wait_d;
+  logic                   half_d;
+  logic [WINDOW_BITS-1:0] window_d;
+  logic [7:0]             sweep_d;
+
+  always_comb begin
+    running_d       = running_q;
+    restart_block_d = restart_block_q;
+    complete_d      = complete_q;
+    final_drained_d = final_drained_q;
+    hold_wait_d     = hold_wait_q;
+    half_d          = half_q;
+    window_d        = window_q;
+    sweep_d         = sweep_q;
+
+    // restart or probe off; a change in the cycle of a sample blocks only that sample
+    if (gain_changed || !probe_en) begin
+      running_d = 1'b0;
+    end
+    if (sample_strobe) begin
+      restart_block_d = 1'b0;
+    end else if (gain_changed) begin
+      restart_block_d = 1'b1;
+    end
+
+    // start
+    if (start) begin
+      running_d = 1'b1;
+      window_d  = '0;
+      sweep_d   = '0;
+    end
+
+    // window and sweep count
+    if (window_end) begin
+      if (window_q == WINDOW_BITS'(WINDOWS - 1)) begin
+        window_d = '0;
+        sweep_d  = sweep_q + 8'd1;
+      end else begin
+        window_d = window_q + WINDOW_BITS'(1);
+      end
+    end
+
+    // completion, hold and swap
+    if (hold_wait_q && !hold) begin
+      hold_wait_d = 1'b0;
+    end
+    if (drain_final_done) begin
+      final_drained_d = 1'b1;
+    end
+    if (swap) begin
+      complete_d = 1'b0;
+      half_d     = !half_q;
+    end
+    if (window_final) begin
+      running_d       = 1'b0;
+      complete_d      = 1'b1;
+      final_drained_d = 1'b0;
+      hold_wait_d     = hold;
+    end
+  end
+
+  // Slot grid and integration state are clocked only when one of them changes.
+  logic control_clk;
+
+  odc_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      ({fill_count_d, phase_d, running_d, restart_block_d, complete_d, final_drained_d,
+                   hold_wait_d, half_d, window_d, sweep_d}
+                  != {fill_count_q, phase_q, running_q, restart_block_q, complete_q, final_drained_q,
+                   hold_wait_q, half_q, window_q, sweep_q}),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill_count_q    <= '0;
+      phase_q         <= '0;
       running_q       <= 1'b0;
       restart_block_q <= 1'b0;
       complete_q      <= 1'b0;
@@ -186,51 +283,16 @@ module odc_corr #(
       window_q        <= '0;
       sweep_q         <= '0;
     end else begin
-
-      // restart or probe off; a change in the cycle of a sample blocks only that sample
-      if (gain_changed || !probe_en) begin
-        running_q <= 1'b0;
-      end
-      if (sample_strobe) begin
-        restart_block_q <= 1'b0;
-      end else if (gain_changed) begin
-        restart_block_q <= 1'b1;
-      end
-
-      // start
-      if (start) begin
-        running_q <= 1'b1;
-        window_q  <= '0;
-        sweep_q   <= '0;
-      end
-
-      // window and sweep count
-      if (window_end) begin
-        if (window_q == WINDOW_BITS'(WINDOWS - 1)) begin
-          window_q <= '0;
-          sweep_q  <= sweep_q + 8'd1;
-        end else begin
-          window_q <= window_q + WINDOW_BITS'(1);
-        end
-      end
-
-      // completion, hold and swap
-      if (hold_wait_q && !hold) begin
-        hold_wait_q <= 1'b0;
-      end
-      if (drain_final_done) begin
-        final_drained_q <= 1'b1;
-      end
-      if (swap) begin
-        complete_q <= 1'b0;
-        half_q     <= !half_q;
-      end
-      if (window_final) begin
-        running_q       <= 1'b0;
-        complete_q      <= 1'b1;
-        final_drained_q <= 1'b0;
-        hold_wait_q     <= hold;
-      end
+      fill_count_q    <= fill_count_d;
+      phase_q         <= phase_d;
+      running_q       <= running_d;
+      restart_block_q <= restart_block_d;
+      complete_q      <= complete_d;
+      final_drained_q <= final_drained_d;
+      hold_wait_q     <= hold_wait_d;
+      half_q          <= half_d;
+      window_q        <= window_d;
+      sweep_q         <= sweep_d;
     end
   end
 
@@ -291,28 +353,78 @@ module odc_corr #(
   logic [WINDOW_BITS-1:0] tag_window_q [2:6];
   logic                   end_live;
 
+  logic [6:2]             tag_sample_d;
+  logic [5:2]             tag_accumulate_d;
+  logic [4:2]             tag_first_d;
+  logic [6:2]             tag_end_d;
+  logic [6:2]             tag_final_d;
+  logic [6:2]             tag_first_sweep_d;
+  logic [WINDOW_BITS-1:0] tag_window_d [2:6];
+  logic                   tag_window_change;
+  logic                   tag_flag_clk;
+  logic                   tag_data_clk;
+
   // A restart kills window ends in flight, except the one that completes an integration.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign tag_sample_d      = {tag_sample_q[5:2], sample_strobe};
+  assign tag_accumulate_d  = {tag_accumulate_q[4:2], accumulate};
+  assign tag_first_d       = {tag_first_q[3:2], boundary};
+  assign tag_end_d         = {tag_end_q[5:2] & (tag_final_q[5:2] | {4{!gain_changed}}), window_end};
+  assign tag_final_d       = {tag_final_q[5:2], window_final};
+  assign tag_first_sweep_d = {tag_first_sweep_q[5:2], sweep_q == 8'd0};
+
+  always_comb begin
+    tag_window_d[2]   = start ? '0 : window_q;
+    tag_window_change = tag_window_d[2] != tag_window_q[2];
+    for (int stage = 3; stage <= 6; stage++) begin
+      tag_window_d[stage] = tag_window_q[stage - 1];
+      tag_window_change   = tag_window_change || (tag_window_d[stage] != tag_window_q[stage]);
+    end
+  end
+
+  // The flags move with each sample; the window, first and sweep tags change
+  // only at window and sweep boundaries, so each set has its own gate.
+  odc_clock_gate u_gate_tag_flags (
+    .clk         (clk),
+    .enable      ({tag_sample_d, tag_accumulate_d, tag_end_d, tag_final_d}
+                  != {tag_sample_q, tag_accumulate_q, tag_end_q, tag_final_q}),
+    .test_enable (scan_en),
+    .gated_clk   (tag_flag_clk)
+  );
+
+  odc_clock_gate u_gate_tag_data (
+    .clk         (clk),
+    .enable      (tag_window_change
+                  || {tag_first_d, tag_first_sweep_d} != {tag_first_q, tag_first_sweep_q}),
+    .test_enable (scan_en),
+    .gated_clk   (tag_data_clk)
+  );
+
+  always_ff @(posedge tag_flag_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_sample_q      <= '0;
-      tag_accumulate_q  <= '0;
+      tag_sample_q     <= '0;
+      tag_accumulate_q <= '0;
+      tag_end_q        <= '0;
+      tag_final_q      <= '0;
+    end else begin
+      tag_sample_q     <= tag_sample_d;
+      tag_accumulate_q <= tag_accumulate_d;
+      tag_end_q        <= tag_end_d;
+      tag_final_q      <= tag_final_d;
+    end
+  end
+
+  always_ff @(posedge tag_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag_first_q       <= '0;
-      tag_end_q         <= '0;
-      tag_final_q       <= '0;
       tag_first_sweep_q <= '0;
       for (int stage = 2; stage <= 6; stage++) begin
         tag_window_q[stage] <= '0;
       end
     end else begin
-      tag_sample_q      <= {tag_sample_q[5:2], sample_strobe};
-      tag_accumulate_q  <= {tag_accumulate_q[4:2], accumulate};
-      tag_first_q       <= {tag_first_q[3:2], boundary};
-      tag_end_q         <= {tag_end_q[5:2] & (tag_final_q[5:2] | {4{!gain_changed}}), window_end};
-      tag_final_q       <= {tag_final_q[5:2], window_final};
-      tag_first_sweep_q <= {tag_first_sweep_q[5:2], sweep_q == 8'd0};
-      tag_window_q[2]   <= start ? '0 : window_q;
-      for (int stage = 3; stage <= 6; stage++) begin
-        tag_window_q[stage] <= tag_window_q[stage - 1];
+      tag_first_q       <= tag_first_d;
+      tag_first_sweep_q <= tag_first_sweep_d;
+      for (int stage = 2; stage <= 6; stage++) begin
+        tag_window_q[stage] <= tag_window_d[stage];
       end
     end
   end
@@ -531,7 +643,16 @@ module odc_corr #(
   assign drain_write       = drain_active_q && drain_count_q[0] && drain_count_q >= DRAIN_BITS'(3);
   assign drain_final_done  = drain_active_q && drain_final_q && drain_count_q == DRAIN_BITS'(DRAIN_LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drain_clk;
+
+  odc_clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (end_live || drain_active_q),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_active_q      <= 1'b0;
       drain_count_q       <= '0;
@@ -646,7 +767,20 @@ module odc_corr #(
   logic        flight_last_q;
   logic        data_last_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every term that a command leaves in flight opens the gate until it has
+  // passed the data stage.
+  logic command_clk;
+
+  odc_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (command_en || tot_en_q
+                  || read_owner_q != OWNER_NONE || flight_owner_q != OWNER_NONE || data_owner_q != OWNER_NONE
+                  || read_last_q || flight_last_q || data_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       tot_en_q       <= 1'b0;
       tot_we_q       <= 1'b0;
@@ -732,7 +866,16 @@ module odc_corr #(
   // Estimator reads
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_clk;
+
+  odc_clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (swap || estimate_grant),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_reading_q <= 1'b0;
       estimate_lag_q     <= '0;
@@ -788,7 +931,16 @@ module odc_corr #(
 
   assign reg_data_ready = data_owner_q == OWNER_REGISTER;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic reg_clk;
+
+  odc_clock_gate u_gate_reg (
+    .clk         (clk),
+    .enable      (reg_state_q != REG_IDLE || reg_tot_req || reg_ack_q || reg_data_ready),
+    .test_enable (scan_en),
+    .gated_clk   (reg_clk)
+  );
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_state_q <= REG_IDLE;
       reg_addr_q  <= '0;

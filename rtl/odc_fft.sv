@@ -48,8 +48,20 @@ module odc_fft (
   assign sample_take    = tx_valid & slot;
   assign frame_complete = sample_take & (sample_count == 6'd63);
 
+  // Sample count, buffer select and queue pointers move only with a sample,
+  // a queue pop or outside a slot.
+  logic clk_count;
+  logic queue_pop_any;
+
+  odc_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (sample_take | queue_pop_any | ~slot),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
   // Held at zero outside a slot, so a partial frame is dropped
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
       load_buffer  <= 1'b0;
@@ -87,9 +99,10 @@ module odc_fft (
   logic        queue_strip [QUEUE_DEPTH];
 
   // Write-back has port B first, and queued samples take its idle cycles
-  assign queue_pop = (queue_count != 3'd0) & ~butterfly_write;
+  assign queue_pop     = (queue_count != 3'd0) & ~butterfly_write;
+  assign queue_pop_any = queue_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       queue_head  <= '0;
       queue_tail  <= '0;
@@ -176,8 +189,18 @@ module odc_fft (
   logic [6:0] step;
   logic       fft_buffer;
 
-  // A pass is 32 reads and six more cycles for the last write-back, 38 steps
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A pass is 32 reads and six more cycles for the last write-back, 38 steps.
+  // Between frames the sequencer rests with its step at zero.
+  logic clk_sequence;
+
+  odc_clock_gate u_gate_sequence (
+    .clk         (clk),
+    .enable      (frame_complete | (phase != PHASE_IDLE) | frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sequence)
+  );
+
+  always_ff @(posedge clk_sequence or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= PHASE_IDLE;
       pass        <= '0;

@@ -36,15 +36,26 @@ module odc_gain (
   // Isolation limit
   // ==========================================================================
 
-  // Loaded on every cycle because the isolation and the margin setting can
-  // change at any time before a frame ends.
+  // Follows the isolation and the margin setting, which can change at any
+  // time before a frame ends; it is clocked only when its value changes.
   logic signed [16:0] isolation_limit;
+  logic signed [16:0] isolation_limit_d;
+  logic               limit_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign isolation_limit_d = $signed({1'b0, isolation}) - $signed({1'b0, margin_min});
+
+  odc_clock_gate u_gate_limit (
+    .clk         (clk),
+    .enable      (isolation_limit_d != isolation_limit),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
       isolation_limit <= 17'sd0;
     end else begin
-      isolation_limit <= $signed({1'b0, isolation}) - $signed({1'b0, margin_min});
+      isolation_limit <= isolation_limit_d;
     end
   end
 
@@ -223,7 +234,16 @@ module odc_gain (
   // Pipeline control
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pipe_clk;
+
+  odc_clock_gate u_gate_pipe (
+    .clk         (clk),
+    .enable      (frame_done | change | decide_valid | output_pending | gain_load | gain_changed),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_valid   <= 1'b0;
       output_pending <= 1'b0;

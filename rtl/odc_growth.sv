@@ -382,8 +382,17 @@ module odc_growth (
   // ==========================================================================
 
   logic frame_active;
+  logic valid_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid and last flags shift only while a frame's bins pass
+  odc_clock_gate u_gate_valid (
+    .clk         (clk),
+    .enable      (bin_valid | input_valid | square_valid | power_valid | difference_valid | rise_valid),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid      <= 1'b0;
       square_valid     <= 1'b0;

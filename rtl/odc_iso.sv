@@ -80,7 +80,17 @@ module odc_iso (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // State and stage flags rest while the estimator is idle.
+  logic state_clk;
+
+  odc_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (start || total_valid || busy),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= IDLE;
       stage_valid_q <= '0;
