@@ -161,23 +161,31 @@ module odc_butterfly (
     endcase
   end
 
+  // Twiddles 0 and 16 are 1 and -j: their product is b itself or -j*b, taken
+  // without the multiplier, whose registers then hold still.
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
+  logic               stage1_unit;
+  logic               stage1_minus_j;
   logic               stage1_swap;
   logic [5:0]         stage1_addr0;
   logic [5:0]         stage1_addr1;
 
   always_ff @(posedge clk_stage1 or negedge rst_n) begin
     if (!rst_n) begin
-      twiddle_re   <= '0;
-      twiddle_im   <= '0;
-      stage1_swap  <= 1'b0;
+      twiddle_re     <= '0;
+      twiddle_im     <= '0;
+      stage1_unit    <= 1'b0;
+      stage1_minus_j <= 1'b0;
+      stage1_swap    <= 1'b0;
       stage1_addr0 <= '0;
       stage1_addr1 <= '0;
     end else begin
-      twiddle_re   <= twiddle_next[31:16];
-      twiddle_im   <= twiddle_next[15:0];
-      stage1_swap  <= tag_swap;
+      twiddle_re     <= twiddle_next[31:16];
+      twiddle_im     <= twiddle_next[15:0];
+      stage1_unit    <= tag_twiddle == 5'd0;
+      stage1_minus_j <= tag_twiddle == 5'd16;
+      stage1_swap    <= tag_swap;
       stage1_addr0 <= tag_addr0;
       stage1_addr1 <= tag_addr1;
     end
@@ -203,9 +211,15 @@ module odc_butterfly (
 
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
+  logic               stage1_trivial;
+  logic signed [15:0] multiply_re;
+  logic signed [15:0] multiply_im;
 
-  assign b_re = operand_b[31:16];
-  assign b_im = operand_b[15:0];
+  assign b_re           = operand_b[31:16];
+  assign b_im           = operand_b[15:0];
+  assign stage1_trivial = stage1_unit | stage1_minus_j;
+  assign multiply_re    = stage1_trivial ? 16'sd0 : b_re;
+  assign multiply_im    = stage1_trivial ? 16'sd0 : b_im;
 
   // Twiddle split into a signed high byte and an unsigned low byte
   logic signed [8:0] twiddle_re_low;
@@ -227,17 +241,19 @@ module odc_butterfly (
   logic signed [23:0] re_by_im_high_next;
   logic signed [23:0] im_by_re_high_next;
 
-  assign re_by_re_low_next  = 24'(b_re) * 24'(twiddle_re_low);
-  assign im_by_im_low_next  = 24'(b_im) * 24'(twiddle_im_low);
-  assign re_by_im_low_next  = 24'(b_re) * 24'(twiddle_im_low);
-  assign im_by_re_low_next  = 24'(b_im) * 24'(twiddle_re_low);
-  assign re_by_re_high_next = 24'(b_re) * 24'(twiddle_re_high);
-  assign im_by_im_high_next = 24'(b_im) * 24'(twiddle_im_high);
-  assign re_by_im_high_next = 24'(b_re) * 24'(twiddle_im_high);
-  assign im_by_re_high_next = 24'(b_im) * 24'(twiddle_re_high);
+  assign re_by_re_low_next  = 24'(multiply_re) * 24'(twiddle_re_low);
+  assign im_by_im_low_next  = 24'(multiply_im) * 24'(twiddle_im_low);
+  assign re_by_im_low_next  = 24'(multiply_re) * 24'(twiddle_im_low);
+  assign im_by_re_low_next  = 24'(multiply_im) * 24'(twiddle_re_low);
+  assign re_by_re_high_next = 24'(multiply_re) * 24'(twiddle_re_high);
+  assign im_by_im_high_next = 24'(multiply_im) * 24'(twiddle_im_high);
+  assign re_by_im_high_next = 24'(multiply_re) * 24'(twiddle_im_high);
+  assign im_by_re_high_next = 24'(multiply_im) * 24'(twiddle_re_high);
 
   logic signed [15:0] stage2_a_re;
   logic signed [15:0] stage2_a_im;
+  logic signed [15:0] stage2_b_re;
+  logic signed [15:0] stage2_b_im;
   logic signed [23:0] re_by_re_low;
   logic signed [23:0] im_by_im_low;
   logic signed [23:0] re_by_im_low;
@@ -246,14 +262,39 @@ module odc_butterfly (
   logic signed [23:0] im_by_im_high;
   logic signed [23:0] re_by_im_high;
   logic signed [23:0] im_by_re_high;
+  logic               stage2_unit;
+  logic               stage2_minus_j;
   logic               stage2_swap;
   logic [5:0]         stage2_addr0;
   logic [5:0]         stage2_addr1;
+  logic               clk_multiply;
+  logic               clk_bypass;
+
+  odc_clock_gate u_gate_multiply (.clk(clk), .enable(valid1 & ~stage1_trivial), .test_enable(scan_en), .gated_clk(clk_multiply));
+  odc_clock_gate u_gate_bypass   (.clk(clk), .enable(valid1 & stage1_trivial),  .test_enable(scan_en), .gated_clk(clk_bypass));
 
   always_ff @(posedge clk_stage2 or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_a_re   <= '0;
-      stage2_a_im   <= '0;
+      stage2_a_re    <= '0;
+      stage2_a_im    <= '0;
+      stage2_unit    <= 1'b0;
+      stage2_minus_j <= 1'b0;
+      stage2_swap    <= 1'b0;
+      stage2_addr0   <= '0;
+      stage2_addr1   <= '0;
+    end else begin
+      stage2_a_re    <= operand_a[31:16];
+      stage2_a_im    <= operand_a[15:0];
+      stage2_unit    <= stage1_unit;
+      stage2_minus_j <= stage1_minus_j;
+      stage2_swap    <= stage1_swap;
+      stage2_addr0   <= stage1_addr0;
+      stage2_addr1   <= stage1_addr1;
+    end
+  end
+
+  always_ff @(posedge clk_multiply or negedge rst_n) begin
+    if (!rst_n) begin
       re_by_re_low  <= '0;
       im_by_im_low  <= '0;
       re_by_im_low  <= '0;
@@ -262,12 +303,7 @@ module odc_butterfly (
       im_by_im_high <= '0;
       re_by_im_high <= '0;
       im_by_re_high <= '0;
-      stage2_swap   <= 1'b0;
-      stage2_addr0  <= '0;
-      stage2_addr1  <= '0;
     end else begin
-      stage2_a_re   <= operand_a[31:16];
-      stage2_a_im   <= operand_a[15:0];
       re_by_re_low  <= re_by_re_low_next;
       im_by_im_low  <= im_by_im_low_next;
       re_by_im_low  <= re_by_im_low_next;
@@ -276,9 +312,16 @@ module odc_butterfly (
       im_by_im_high <= im_by_im_high_next;
       re_by_im_high <= re_by_im_high_next;
       im_by_re_high <= im_by_re_high_next;
-      stage2_swap   <= stage1_swap;
-      stage2_addr0  <= stage1_addr0;
-      stage2_addr1  <= stage1_addr1;
+    end
+  end
+
+  always_ff @(posedge clk_bypass or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_b_re <= '0;
+      stage2_b_im <= '0;
+    end else begin
+      stage2_b_re <= b_re;
+      stage2_b_im <= b_im;
     end
   end
 
@@ -291,10 +334,28 @@ module odc_butterfly (
   logic signed [30:0] product_re_next;
   logic signed [30:0] product_im_next;
 
-  assign product_re_next = ((31'(re_by_re_high) - 31'(im_by_im_high)) <<< 8)
-                         + 31'(re_by_re_low) - 31'(im_by_im_low);
-  assign product_im_next = ((31'(re_by_im_high) + 31'(im_by_re_high)) <<< 8)
-                         + 31'(re_by_im_low) + 31'(im_by_re_low);
+  logic signed [30:0] multiplied_re;
+  logic signed [30:0] multiplied_im;
+
+  assign multiplied_re = ((31'(re_by_re_high) - 31'(im_by_im_high)) <<< 8)
+                       + 31'(re_by_re_low) - 31'(im_by_im_low);
+  assign multiplied_im = ((31'(re_by_im_high) + 31'(im_by_re_high)) <<< 8)
+                       + 31'(re_by_im_low) + 31'(im_by_re_low);
+
+  // b*1 = (b_re, b_im) and b*(-j) = (b_im, -b_re), each scaled by 2^14 as the
+  // multiplier's Q1.14 product is
+  always_comb begin
+    if (stage2_unit) begin
+      product_re_next = 31'(stage2_b_re) <<< 14;
+      product_im_next = 31'(stage2_b_im) <<< 14;
+    end else if (stage2_minus_j) begin
+      product_re_next = 31'(stage2_b_im) <<< 14;
+      product_im_next = -(31'(stage2_b_re) <<< 14);
+    end else begin
+      product_re_next = multiplied_re;
+      product_im_next = multiplied_im;
+    end
+  end
 
   logic signed [15:0] stage3_a_re;
   logic signed [15:0] stage3_a_im;
