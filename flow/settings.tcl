@@ -96,10 +96,11 @@ set place_seed       1
 # Clock tree
 # ============================================================================
 # The cells' fanout limit of 8 binds the tree as well. The skew limit holds
-# the tree's own skew and a reserve for routing, which added 50 to 75 ps at
-# sign-off, so 0.05 ns keeps the routed skew under 0.15 ns.
+# the tree's own skew and a reserve for routing. At 0.05 ns the builder added
+# balancing buffers on the full-rate branches that drew 1.0 mW more in the
+# sustained workload than at 0.15 ns, which the timing can spend.
 set cts_cluster_size    8
-set cts_max_skew        0.05
+set cts_max_skew        0.15
 
 # Routed and extracted, the memories' address inputs kept only a quarter of
 # the hold margin repaired at global route, so the margin stays at 0.1 ns
