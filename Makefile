@@ -38,12 +38,19 @@ $(error no file list in release/1.1/files.txt)
 endif
 endif
 
+# Release 1.2 keeps release 1.1's outline and pins, which the floorplan takes
+# from flow/interface_1_1.tcl (written by scripts/pin_interface.py from release
+# 1.1's routed DEF); the earlier releases derive theirs from the netlist.
+INTERFACE_FILE ?= flow/interface_1_1.tcl
+
 ifeq ($(BUILD),$(RELEASE_1_0))
-override RTL_FILES := $(RTL_FILES_1_0)
-override FINAL     := $(BUILD)/final
+override RTL_FILES      := $(RTL_FILES_1_0)
+override FINAL          := $(BUILD)/final
+override INTERFACE_FILE :=
 endif
 
 ifeq ($(BUILD),$(RELEASE_1_1))
+override INTERFACE_FILE :=
 override RTL_FILES     := $(RTL_FILES_1_1)
 override FINAL         := $(BUILD)/eco
 override START_DB      := $(RELEASE_1_0)/final/odc.odb
@@ -107,7 +114,7 @@ $(BUILD)/$(1)/odc.odb: $(KEYS)/$(1).key
 	@$$(call logged,$(1),$(4) STAGE_DIR=$(BUILD)/$(1) REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(call lay_out,$(2)))
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v,NETLIST=$(BUILD)/synth/odc.v))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
 $(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl,STAGE_IN=$(BUILD)/pdn))
@@ -466,6 +473,12 @@ antenna-strict-bad: scripts/antenna_strict.py
 	  --report $(BUILD)/antenna_strict_bad/report.txt
 	@grep -q '^Ant.b_Metal1 ' $(BUILD)/antenna_strict_bad/report.txt || { echo "antenna-strict-bad: plate not found"; exit 1; }
 	@echo "antenna-strict-bad: the plate on the inverter's input was reported"
+
+# The die and signal pins of release 1.1, which release 1.2 keeps
+.PHONY: interface
+interface: scripts/pin_interface.py
+	python3 scripts/pin_interface.py $(RELEASE_1_1)/eco/odc.def flow/interface_1_1.tcl \
+	  "the routed DEF of release 1.1 (make release-1.1, $(RELEASE_1_1)/eco/odc.def)"
 
 # Supply feed points of the static drop run, from the final pins
 ir-sources: $(FINAL)/odc.odb scripts/ir_sources.py

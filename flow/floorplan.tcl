@@ -106,10 +106,27 @@ foreach role [dict keys $macros] {
   set macro_area [expr {$macro_area + $width * $height}]
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap_down [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width  [snap_down [expr {$core_area / $core_height}] $site_width]
-set places      [memory_places $core_width $core_height]
+set margin_x [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
+
+# A later release keeps an earlier one's die, and with it the core, the
+# memory places and the pins; INTERFACE_FILE names the die and pins to keep
+set interface_pins {}
+if {[info exists ::env(INTERFACE_FILE)] && $::env(INTERFACE_FILE) ne ""} {
+  source $::env(INTERFACE_FILE)
+  lassign $interface_die kept_width kept_height
+  set core_width  [expr {round(($kept_width - 2 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {round(($kept_height - 2 * $margin_y) / $row_height) * $row_height}]
+  if {abs($core_width + 2 * $margin_x - $kept_width) > 0.001
+      || abs($core_height + 2 * $margin_y - $kept_height) > 0.001} {
+    error "the die $kept_width x $kept_height is not whole sites and rows around the core"
+  }
+} else {
+  set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [snap_down [expr {sqrt($core_area / $core_aspect)}] $row_height]
+  set core_width  [snap_down [expr {$core_area / $core_height}] $site_width]
+}
+set places [memory_places $core_width $core_height]
 
 set keep_out_area 0.0
 foreach {role box} [keep_out_boxes $places $core_width $core_height] {
@@ -117,8 +134,6 @@ foreach {role box} [keep_out_boxes $places $core_width $core_height] {
   set keep_out_area [expr {$keep_out_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
 
-set margin_x   [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
-set margin_y   [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -206,16 +221,29 @@ set gap_high   [expr {$core_x + $tot_x - $macro_halo}]
 set gap_middle [expr {($gap_low + $gap_high) / 2}]
 set east_low   [expr {$core_x + $tot_x + $tot_width + $macro_halo}]
 
-set_io_pin_constraint -pin_names $west_ports  -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $east_ports  -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$die_width
-set_io_pin_constraint -pin_names $clock_ports \
-  -region top:[expr {$gap_middle - $clock_entry_span / 2}]-[expr {$gap_middle + $clock_entry_span / 2}]
-set_io_pin_constraint -pin_names $north_ports -region top:$gap_low-$die_width
+if {[llength $interface_pins]} {
+  set kept {}
+  foreach pin $interface_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend kept $name
+  }
+  set ports [lsort [concat $west_ports $east_ports $south_ports $clock_ports $north_ports]]
+  if {$ports ne [lsort $kept]} {
+    error "the kept pins are not the design's ports"
+  }
+} else {
+  set_io_pin_constraint -pin_names $west_ports  -region left:$west_low-$west_high
+  set_io_pin_constraint -pin_names $east_ports  -region right:*
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$south_low-$die_width
+  set_io_pin_constraint -pin_names $clock_ports \
+    -region top:[expr {$gap_middle - $clock_entry_span / 2}]-[expr {$gap_middle + $clock_entry_span / 2}]
+  set_io_pin_constraint -pin_names $north_ports -region top:$gap_low-$die_width
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -exclude top:0-$gap_low \
-  -exclude top:$gap_high-$east_low
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
+    -exclude top:0-$gap_low \
+    -exclude top:$gap_high-$east_low
+}
 
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
