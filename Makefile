@@ -43,14 +43,19 @@ endif
 # 1.1's routed DEF); the earlier releases derive theirs from the netlist.
 INTERFACE_FILE ?= flow/interface_1_1.tcl
 
+# The earlier releases also keep the flow settings that they were built with
+FLOW_OVERLAY :=
+
 ifeq ($(BUILD),$(RELEASE_1_0))
 override RTL_FILES      := $(RTL_FILES_1_0)
 override FINAL          := $(BUILD)/final
 override INTERFACE_FILE :=
+FLOW_OVERLAY            := release/1.0/flow_settings.tcl
 endif
 
 ifeq ($(BUILD),$(RELEASE_1_1))
 override INTERFACE_FILE :=
+FLOW_OVERLAY            := release/1.0/flow_settings.tcl
 override RTL_FILES     := $(RTL_FILES_1_1)
 override FINAL         := $(BUILD)/eco
 override START_DB      := $(RELEASE_1_0)/final/odc.odb
@@ -60,7 +65,8 @@ endif
 SDC_FUNC  ?= constraints/odc_func.sdc
 SDC_SHIFT ?= constraints/odc_shift.sdc
 SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
-FLOW      := flow/settings.tcl flow/common.tcl
+FLOW      := flow/settings.tcl flow/common.tcl $(FLOW_OVERLAY)
+export FLOW_OVERLAY
 
 REPORTS   := $(BUILD)/reports
 LOGS      := $(BUILD)/logs
@@ -149,9 +155,9 @@ include flow/eco.mk
 # ============================================================================
 # Released layout
 # ============================================================================
-# Release 1.1 is the ECO stage's database. A layout of the full flow is
-# chosen with FINAL=$(BUILD)/final, as release 1.0 is built.
-FINAL ?= $(BUILD)/eco
+# Release 1.2 is the full flow's database, as release 1.0 was; release 1.1's
+# folder takes the ECO stage's (see above).
+FINAL ?= $(BUILD)/final
 
 # Chains as stitched, or as the ECO left them
 STITCH_REPORT ?= $(if $(filter $(BUILD)/eco,$(FINAL)),$(FINAL)/scan_chains.rpt,$(REPORTS)/scan_chains.rpt)
@@ -537,12 +543,30 @@ $(IR_DIR)/ir_%.log: $(FINAL)/odc.odb scripts/ir_sources.py signoff/odc.toml
 	@grep -E "^(PASS|FAIL) +ir " $@.new || { echo "ir-pitch: no verdict of the ir check at $* um"; exit 1; }
 	@mv $@.new $@
 
-# Every check from a clean build: the sign-off command and the project's own
+# Sustained power at the slow and fast corners, for the chip's thermal
+# budget: the sign-off power check with its corner set, each in a folder of
+# its own
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: power-corners
+power-corners: $(FINAL)/odc.odb
+	@for corner in $(POWER_CORNERS); do \
+	  $(SIGNOFF) run signoff/odc.toml --only power -D power_corner=$$corner \
+	    --out build/signoff/power_$$corner > $(LOGS)/power_$$corner.log 2>&1; \
+	  grep -E "^PASS +power " $(LOGS)/power_$$corner.log > /dev/null || { tail -5 $(LOGS)/power_$$corner.log; exit 1; }; \
+	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print(sys.argv[2], "power_mw", round(figures["power_mw"], 3))' \
+	    build/signoff/power_$$corner/report.json $$corner; \
+	done | tee $(REPORTS)/power_corners.rpt
+
+# Every check from a clean build: both earlier releases to their manifests,
+# then the sign-off command and the project's own checks on release 1.2
 signoff: release-1.1
+	$(MAKE) layout views
 	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
-	  antenna-strict antenna-strict-bad
+	  antenna-strict antenna-strict-bad equiv-final power-corners
 	$(SIGNOFF) run signoff/odc.toml
-	$(MAKE) clock-tree worst-paths
+	$(MAKE) clock-tree worst-paths power-table
 
 # ============================================================================
 # Releases
@@ -565,20 +589,24 @@ release-1.1: release-1.0
 	@diff $(MANIFEST_1_1) $(RELEASE_1_1)/views/manifest.txt || { echo "release 1.1 differs from its manifest"; exit 1; }
 	@echo "release 1.1: all $$(grep -vc '^#' $(MANIFEST_1_1)) views equal the release's"
 
-# The ECO against release 1.0: what [frozen] keeps, alone
-.PHONY: eco-frozen
-eco-frozen: $(BUILD)/eco/odc.odb
+# What [frozen] keeps, alone: release 1.2 against release 1.1, and release
+# 1.1's ECO against release 1.0
+.PHONY: frozen eco-frozen
+frozen: $(FINAL)/odc.odb
 	$(SIGNOFF) run signoff/odc.toml --only frozen --out build/signoff/frozen
+
+eco-frozen:
+	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The release's netlist is the ECO's, so CI proves that one against the RTL.
-# The proof of the full flow's placed netlist (make equiv) leaves two compare
-# points of the current RTL's synthesis undecided within its budget.
+# Both earlier releases are rebuilt to their manifests, and release 1.2's
+# routed netlist is proved against the RTL and held to release 1.1's pins
 ci: function fourstate port-reset gate-check ci-flow early
-	$(MAKE) release-1.0
-	$(MAKE) eco-frozen equiv-final
+	$(MAKE) release-1.1
+	$(MAKE) layout
+	$(MAKE) equiv-final frozen
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

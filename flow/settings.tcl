@@ -128,3 +128,12 @@ set antenna_margin 10
 # ============================================================================
 # Plain fill only, since decap cells break the Metal1 spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Earlier releases
+# ============================================================================
+# A release rebuilt in its own folder reads the settings it was built with
+# after these (FLOW_OVERLAY, which the Makefile sets for those folders)
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
+}

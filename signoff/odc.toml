@@ -6,11 +6,12 @@ include = ["signoff/odc.limits.toml", "signoff/odc_sources.toml", "signoff/odc_$
 design  = "design.json"
 patience = 3
 
-# The released layout is the ECO on release 1.0 (odc_eco.toml); -D
-# layout=flow judges the full flow's own layout of the RTL (odc_flow.toml).
-# The idle-power run sets the workload with -D, see scripts/idle_ratio.py.
+# The released layout is the full flow's (odc_flow.toml); -D layout=eco
+# judges release 1.1, the ECO on release 1.0 (odc_eco.toml). The idle-power
+# run sets the workload with -D, see scripts/idle_ratio.py.
 [vars]
-layout     = "eco"
+layout       = "flow"
+power_corner = "typ_1p20V_25C"   # make power-corners sets the slow and fast ones
 workload   = "test=workload"
 power_from = "steady_start_ns"
 power_to   = "steady_end_ns"
@@ -37,9 +38,16 @@ sdc  = ["constraints/odc_shift.sdc"]
 # Power: the sustained workload's steady state
 # ----------------------------------------------------------------------------
 [power]
+corner   = "$power_corner"
 workload = "$workload"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# Release 1.2 draws at least 10% less than release 1.1's 20.74 mW (run r15)
+# in this same check
+[[goal]]
+figure = "power_mw"
+max    = 18.67
 
 # ----------------------------------------------------------------------------
 # Memories

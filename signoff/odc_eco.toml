@@ -2,11 +2,14 @@
 # odc_eco.toml : layout files of the ECO on release 1.0
 # ============================================================================
 
-# files.synth is the current RTL's synthesis, so equiv judges the patch
+# Release 1.1 as make release-1.1 rebuilds it. The RTL checks read
+# design.json, which names the current RTL, so a whole run of this layout
+# stands only at release 1.1's own commit, 96d7d7a.
+# files.synth is release 1.1's synthesis, so equiv judges the patch
 [files]
-synth = "build/odc/synth/odc.v"
-def   = "build/odc/eco/odc.def"
-gds   = "build/odc/eco/odc.gds"
+synth = "build/odc_1.1/synth/odc.v"
+def   = "build/odc_1.1/eco/odc.def"
+gds   = "build/odc_1.1/eco/odc.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen against the routed release 1.0 database
