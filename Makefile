@@ -373,6 +373,34 @@ gate-check: $(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv
 	  $(LOGS)/gate_check.log || { echo "gate_check: stretch differs from the idle marks"; exit 1; }
 	@grep -q '^GATE CHECK PASS' $(LOGS)/gate_check.log || { echo "gate_check: no PASS line"; exit 1; }
 
+# Memory enables of every SRAM port in the sustained workload, frame by
+# frame, against the accesses that the schedules need
+.PHONY: memory-access
+
+memory-access: $(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv
+	@mkdir -p $(BUILD)/memory_access
+	@$(call simulation_list,$(BUILD)/memory_access/files.f,$(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv)
+	@$(call logged,memory_access,$(call simulate_four_state,$(BUILD)/memory_access/files.f,odc_memory_tb) \
+	  +test=workload +period_ns=$(CORE_PERIOD_NS))
+	@sed -n '/^Memory access summary/,$$p' $(LOGS)/memory_access.log
+	@grep -q '^BENCH PASS' $(LOGS)/memory_access.log || { echo "memory_access: no BENCH PASS line"; exit 1; }
+	@grep -q '^MEMORY ACCESS PASS' $(LOGS)/memory_access.log || { echo "memory_access: no PASS line"; exit 1; }
+
+# The same check on a copy of the RTL whose second FFT memory reads in every
+# cycle, which must fail
+MEMORY_BAD := $(BUILD)/memory_access_bad
+
+.PHONY: memory-access-bad
+memory-access-bad: $(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv
+	@rm -rf $(MEMORY_BAD) && mkdir -p $(MEMORY_BAD)/rtl
+	@cp $(RTL_FILES) $(MEMORY_BAD)/rtl/
+	@sed -i "s/\.rd_en   (s1_rd_en),/.rd_en   (1'b1),/" $(MEMORY_BAD)/rtl/odc.sv
+	@! cmp -s rtl/odc.sv $(MEMORY_BAD)/rtl/odc.sv || { echo "memory-access-bad: the read enable was not found"; exit 1; }
+	@! $(MAKE) --no-print-directory memory-access BUILD=$(MEMORY_BAD) \
+	  RTL_FILES="$(addprefix $(MEMORY_BAD)/rtl/,$(notdir $(RTL_FILES)))" > $(MEMORY_BAD)/make.log 2>&1
+	@grep -q '^MEMORY ACCESS FAIL' $(MEMORY_BAD)/logs/memory_access.log || { echo "memory-access-bad: no FAIL line"; exit 1; }
+	@grep -m1 -E '^u_strip1 A|MEMORY ACCESS FAIL' $(MEMORY_BAD)/logs/memory_access.log
+
 # Integrations at N*W of 8,192, 32,768 and 65,536, too long for the sign-off
 # bench. The simulator exits 0 on a failing testbench, so the log's last
 # line must read BENCH PASS.
@@ -389,7 +417,7 @@ long-margin: $(RTL_FILES) tb/odc_tb.sv tests/cases/margin_wide.hex
 # ============================================================================
 # Checks of the final layout that the sign-off command leaves out
 # ============================================================================
-.PHONY: scan-shift idle-power equiv-final ir-sources signoff
+.PHONY: scan-shift idle-power equiv-final ir-sources signoff power-corners
 
 # Shift through every chain of the final netlist, each at its stitched length
 scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv
@@ -564,7 +592,7 @@ power-corners: $(FINAL)/odc.odb
 signoff: release-1.1
 	$(MAKE) layout views
 	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
-	  antenna-strict antenna-strict-bad equiv-final power-corners
+	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths power-table
 
@@ -598,12 +626,19 @@ frozen: $(FINAL)/odc.odb
 eco-frozen:
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
+# Release 1.2's abstract view against release 1.1's: anything but the pins'
+# antenna figures fails
+.PHONY: lef-diff
+lef-diff: views scripts/lef_diff.py
+	python3 scripts/lef_diff.py $(RELEASE_1_1)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_1.rpt
+	@head -3 $(REPORTS)/lef_diff_1_1.rpt
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Both earlier releases are rebuilt to their manifests, and release 1.2's
 # routed netlist is proved against the RTL and held to release 1.1's pins
-ci: function fourstate port-reset gate-check ci-flow early
+ci: function fourstate port-reset gate-check memory-access memory-access-bad ci-flow early
 	$(MAKE) release-1.1
 	$(MAKE) layout
 	$(MAKE) equiv-final frozen
