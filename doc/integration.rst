@@ -69,14 +69,14 @@ act directly.
 
 The block's clock tree is inside the macro, so the chip must time the block
 with propagated clocks. Table 2 gives the insertion delay from the clock pins
-to the registers of the routed block, with the sign-off extraction (run r11).
+to the flops of the routed block, with the sign-off extraction (run r17).
 
 ============ ============ =================== ===================
-Clock        Corner       Mean over registers Earliest to latest
+Clock        Corner       Mean over flops     Earliest to latest
 ============ ============ =================== ===================
-``core_clk`` slow         1.985 ns            1.921 to 2.059 ns
-``core_clk`` fast         0.851 ns            0.782 to 0.898 ns
-``cfg_clk``  slow         0.536 ns            0.529 to 0.540 ns
+``core_clk`` slow         1.903 ns            1.819 to 2.022 ns
+``core_clk`` fast         0.790 ns            0.741 to 0.842 ns
+``cfg_clk``  slow         0.527 ns            0.521 to 0.531 ns
 ============ ============ =================== ===================
 
 The port budgets of the interface document, section 1, count from the mean
@@ -94,7 +94,9 @@ late for hold, with credit for the shared trunk. The sign-off command takes it
 from the launching side, where the 5% early and late spread of that
 register's own branch cancels. Its output-port slack therefore reads higher by
 that spread less the trunk credit: 0.159 ns for ``core_clk`` and 0.051 ns for
-``cfg_clk`` at the slow corner, and 0.067 ns and 0.022 ns at the fast corner.
+``cfg_clk`` at the slow corner, and 0.067 ns and 0.022 ns at the fast corner,
+as measured on release 1.1's tree (run r15) and not measured again on
+release 1.2's.
 Both readings meet every budget, and the project's report is the conservative
 one. The timing models follow neither, because they carry only the
 clock-to-output arcs, on the launching side, where the two timers agree
@@ -140,6 +142,29 @@ changes nothing else at the ports.
 6 Power
 =======
 
+Table 3 gives the power of one instance in the sustained workload of the
+sign-off testbench, which keeps every unit at its specified full load, and in
+its idle run, in which the other direction's slots leave the block with no
+work. The chip places two instances, so its budget takes twice these figures.
+Each is the sign-off power check at one corner, with the activity of the
+routed netlist's simulation and the extracted parasitics of release 1.2
+(run r17). Glitch power is left out, because the activity comes from a
+simulation without cell delays.
+
+====================== =============== ================= =================
+Corner                 Sustained, mW   Of it SRAMs, mW   Release 1.1, mW
+====================== =============== ================= =================
+slow, 1.08 V, 125 C    15.40           7.20              17.44
+typical, 1.2 V, 25 C   18.17           8.43              20.74
+fast, 1.32 V, -40 C    22.66           10.83             25.85
+idle, typical          0.38            0.00              0.39
+====================== =============== ================= =================
+
+The SRAMs' share is an estimate, because the power check weighs the
+conditions of a memory's internal power as independent of one another, and
+the fast figure takes the SRAMs' -55 C model. Leakage is under 0.04 mW at
+every corner.
+
 The block's supply pins are vertical TopMetal1 straps, VDD and VSS in pairs
 2.2 um wide every 75.6 um across the whole core. The chip joins them from its
 horizontal TopMetal2 straps. The block uses no TopMetal2, so that layer stays
@@ -151,7 +176,7 @@ most 1% of the supply from the points where the chip's TopMetal2 straps cross
 its TopMetal1 pins, which leaves 2% to the chip from its pads to those
 crossings. The sign-off run feeds the block at chip straps in VDD and VSS
 pairs every 75.6 um, VDD at 18.9 um and VSS at 56.7 um above the block's lower
-edge. Table 3 gives the block's worst drop with sparser chip straps, from the
+edge. Table 4 gives the block's worst drop with sparser chip straps, from the
 same layout and the sustained workload's activity (run r12).
 
 =================== ================ ================
@@ -176,7 +201,7 @@ analyse.
 ======
 
 Every flop of the block is a scan flop in one of eight chains, from
-``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 618 to 620 flops each
+``scan_in[7:0]`` to ``scan_out[7:0]``. The chains hold 624 or 625 flops each
 and are stitched in placement order. The 90 ``cfg_clk`` flops lead chain 3,
 and a lockup latch passes that chain on to its ``core_clk`` flops. No chain
 inverts. The scan chain view lists each
@@ -189,7 +214,7 @@ the reset pins act directly. In functional operation both must be held at 0.
 ================
 
 ``make views`` builds every view from the released database into
-``build/odc/views``, and none of them is committed. Table 4 lists them. The
+``build/odc/views``, and none of them is committed. Table 5 lists them. The
 manifest of the release run gives each file's size and checksum.
 
 =================== ==============================================================================
@@ -224,15 +249,29 @@ clock-to-output. The 5% derates are built into the setup and hold arcs but
 not into the clock-to-output arcs, so a derate on cell delays at the chip
 counts once. The models' area is the die's.
 
-Release 1.1 is an ECO on the routed database of release 1.0 (specification,
-section 2), and every pin, the outline, the placement of every kept cell and
-the clock tree are unchanged. The LEF view and both SDC views are identical
-to release 1.0's. The netlist, GDS and SPEF views hold five new tie cells and
-four cells fewer, and chain 3 of the scan chain view is two flops shorter.
-The timing models differ from release 1.0's by at most 3 ps, except at
-``reg_wdata[28]`` (10 ps at the slow corner), whose route the router moved,
-and at ``core_rst_n``, whose release arcs are up to 57 ps easier because the
-reset no longer reaches the removed synchronizer and the read data register.
+Release 1.2 is a new layout of the block, placed and routed from the RTL with
+finer clock gating, inside the die and with the pins of release 1.1, which
+the sign-off run's frozen comparison holds (no change to ports, pins, pin
+order or outline). For the chip the following changes.
+
+- The LEF view equals release 1.1's in every statement except the pins'
+  antenna figures. They differ on 190 of the 206 pins, because the wires
+  behind each pin are new. The largest gate-area ratio that a pin reports
+  falls from 170.6 to 113.1 (``make lef-diff``). A chip that checks antennas
+  across the block's edge must read the new LEF.
+- The netlist, GDS, SPEF, scan chain and timing views are new. The chains
+  keep their ports, and each holds 624 or 625 flops.
+- The timing models keep their arcs and pins. Their figures follow the new
+  tree and paths, so the chip's timing must be run again with them, although
+  the block meets the same port budgets.
+- The clock tree's insertion delay is about 0.08 ns shorter at the slow corner
+  (section 4), which the chip's tree balancing must take in.
+- Both SDC views hold the same clocks, budgets, exceptions and case
+  analysis. Only the reference register of the port budgets differs, which
+  the constraints take from the clock tree as built (now ``u_corr.g_group[3].g_lane[0].u_lane.partial_i[0]`` for ``core_clk``
+  and ``u_reg_port.dropped`` for ``cfg_clk``).
+- Sustained power per instance falls by 2.58 mW at the typical corner
+  (section 6).
 
 ``make check-views`` reads every view back in a session of its own, with open
 tools other than the one that wrote it. It checks the LEF against the
@@ -246,7 +285,7 @@ six faulty copies.
 9 Open items
 ============
 
-The following items stay open at release 1.1.
+The following items stay open at release 1.2.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and

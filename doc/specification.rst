@@ -127,25 +127,30 @@ next to the root, and the fine gates of pipeline stages and register groups
 hang below them (section 6). Each SRAM is clocked from the gated clock of the
 unit that owns it.
 
-The tree is built with a skew limit of 0.05 ns, which includes the tree
+The tree is built with a skew limit of 0.15 ns, which includes the tree
 builder's reserve for routing, and the builder chooses its own buffer spacing.
-Table 3 gives the routed tree's figures with the sign-off extraction (run r11).
-Most registers pass two clock gates, so the tree is 13 to 16 cells deep. The
-latest registers are the butterfly's capture registers, whose fine gate serves
-a group spread over 600 um, and the earliest are the twelve flops outside every
-gate.
+Releases 1.0 and 1.1 used 0.05 ns. The looser limit lets the builder drive the
+leaves with small inverters in place of the large buffers that it needed to
+balance every branch. That alone took 1.05 mW off the clock network in the
+sustained workload, and with the finer gating of section 6 the tree's buffers
+and inverters take 2.19 mW in place of 3.78 mW (run r17). The worst setup slack at the slow
+corner went from +0.606 to +0.571 ns and the hold slack at the fast corner from
++0.061 to +0.065 ns. Table 3 gives the routed tree's figures with the sign-off
+extraction (run r17). The latest registers are the butterfly's capture
+registers, whose fine gate serves a group spread over 600 um, and the earliest
+sinks are the memories.
 
 ======================================== ============ ============
 Figure of ``core_clk``                   Slow corner  Fast corner
 ======================================== ============ ============
-insertion delay, mean over registers     1.985 ns     0.851 ns
-earliest and latest register             1.921 ns,    0.782 ns,
-                                         2.059 ns     0.898 ns
-spread over registers and memories       0.137 ns     0.116 ns
-cells from the clock pin to a register   13 to 16     13 to 16
+insertion delay, mean over registers     1.903 ns     0.790 ns
+earliest and latest flop                 1.819 ns,    0.741 ns,
+                                         2.022 ns     0.842 ns
+spread over flops                        0.203 ns     0.101 ns
+spread over flops, latch and memories    0.282 ns     0.124 ns
 ======================================== ============ ============
 
-``cfg_clk`` reaches its 90 flops and the lockup latch at 0.53 to 0.54 ns at
+``cfg_clk`` reaches its 90 flops and the lockup latch at 0.52 to 0.54 ns at
 the slow corner, through three or four cells.
 
 3 Data paths
@@ -320,6 +325,13 @@ bytes of the twiddle, edge ``t + 3`` the full-width complex product, edge
 ``t + 5`` the halved and rounded results. A pass issues its 32 butterflies in
 consecutive cycles in a fixed order, and the next pass reads after the last
 write.
+
+For the twiddles 1 and ``-j`` (``k`` of 0 and 16), which make up 94 of the 192
+butterflies of a frame, the product is the operand itself or its components
+swapped with one sign changed. These butterflies take that product by a
+multiplexer at edge ``t + 3``, and the multiplier's operands are held at zero
+and its product registers are not clocked, so the multiplier switches only
+for the other twiddles. The results and the six-cycle timing are the same.
 
 3.5 Growth averages and rise test
 ---------------------------------
@@ -587,7 +599,7 @@ interface document, section 3.
 =======================
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbp_1``) in one
-of eight chains of 618 to 620 flops, stitched in placement order after a first
+of eight chains of 624 or 625 flops, stitched in placement order after a first
 global placement. The 90 ``cfg_clk`` flops head one chain behind a lockup
 latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 40 ns.
@@ -619,8 +631,12 @@ The correlator and the gain controller exchange ``gain_changed`` and
 ``iso_fresh``, so each one's gate stays open while the other works, and the
 growth gate opens for the FFT's bin stream. Below the coarse gates, each
 pipeline stage and register group has a fine gate enabled by the stage's
-valid. Synthesis gives 71 clock gates, five coarse and 66 fine, and 4,957
-flops at 16 lanes. Only the slot input register, the synchronizers, the reset
+valid, and control registers that would otherwise load in every cycle (the
+correlator's window, drain and estimate control, the estimator's state, the
+gain controller's limits and pipeline, the FFT's counters and the growth
+unit's valid flags) have fine gates enabled only when their value can change.
+Synthesis gives 87 clock gates, five coarse and 82 fine, and 4,993 flops at 16
+lanes. Only the slot input register, the synchronizers, the reset
 synchronizers and the handshake registers, 27 flops (12 on ``core_clk`` and 15
 on ``cfg_clk``), sit outside every clock gate, so 99.4% of the flops are gated.
 During the other direction's slots, with no work pending, only the root, the
@@ -644,7 +660,8 @@ data switching, which is absent when idle, widens the margin further.
 
 Measured on the final netlist at the typical corner, with the idle run and the
 sustained workload and the project's own ratio script, the idle standard-cell
-power is 3.13% of full load, and 99.46% of the flops are gated (run r15).
+power is 3.88% of full load, and 99.46% of the flops are gated (run r17). The
+ratio rose from 3.13% in release 1.1 because the full load fell.
 
 7 Area and outline
 ==================
@@ -697,6 +714,10 @@ die                                        1549.4 x 1039.5 um
 utilization at the start                   52.0%
 utilization after scan and repair          58.3%
 ========================================== ==========================
+
+Release 1.2 keeps the die and pins of release 1.1, so its starting
+utilization is that of its own synthesized cells (475,785 um^2) and the macros
+in the same core, 52.6%.
 
 The macros with their halos, cut at the core edge, take 0.449 mm^2 of the
 1.555 mm^2 core, which leaves 1.106 mm^2 for 0.467 mm^2 of synthesized cells,

@@ -29,6 +29,8 @@ r12   261ff3e    supply       --        --       --        --        --     32,7
 r13   c607410    sign-off     +0.606    0.000    +0.061    0         0      32,791      589,785
 r14   96574a4    release      +0.606    0.000    +0.061    0         0      32,791      589,785
 r15   96d7d7a    release ECO  +0.606    0.000    +0.061    0         0      32,792      589,669
+r16   96d7d7a    power        --        --       --        --        --     32,792      589,669
+r17   bee8d81    sign-off     +0.571    0.000    +0.065    0         0      33,523      592,198
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -63,6 +65,11 @@ The records below give the cause and the decision of each run.
   after, the frozen figures, the strict antenna deck and the output-port
   slack traced.
 
-``signoff.csv`` holds the figures of the layout of r11 to r13, which the
-sign-off command's record check compares later runs with. It was written by
-the ``--record`` run that r13 describes.
+- r16_power_1_1.rst: release 1.1's power by class, unit and memory port,
+  from the release run of r15.
+- r17_power_recovery.rst: the power recovery for release 1.2, each change
+  with its measured saving, and the whole sign-off run of its layout.
+
+``signoff.csv`` holds the figures of the layout of r17, which the sign-off
+command's record check compares later runs with. It was written by the
+``--record`` run that r17 describes.
