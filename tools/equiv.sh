@@ -50,6 +50,26 @@ text = re.sub(r"\(\s*scan_out\[\d+\]\s*\)", "()", text)
 open(sys.argv[2], "w").write(text)
 PYTHON
 
+# Hints: the synthesis ladder cut down to its word sums and bit cells. The
+# full ladder spends the budget on its other links and leaves the rise
+# test's product compare open, while these two stages close it in minutes.
+hints=$work/hints
+rm -rf "$hints"
+mkdir -p "$hints"
+ladder_stages=(sums cells)
+{
+  head -1 "$stages/ladder.txt"
+  for stage in "${ladder_stages[@]}"; do
+    line=$(grep -P "^stage\t$stage\t" "$stages/ladder.txt") || {
+      echo "equiv.sh: no stage $stage in $stages/ladder.txt" >&2
+      exit 1
+    }
+    echo "$line"
+    cp "$stages/$(cut -f3 <<< "$line")" "$hints/"
+  done
+  sed -n '/^# source/,$p' "$stages/ladder.txt"
+} > "$hints/ladder.txt"
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -63,7 +83,7 @@ coarse_cells: true
 clock: ['core_clk', 'cfg_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['$stages']
+hints: ['$hints']
 threads: 8
 budget_wall_s: 1200
 report_json: 'report.json'
