@@ -101,8 +101,9 @@ one of them passes on the RTL.
      - One coarse gate for each unit next to the root, 27 flops outside
        every gate, and the ratio budgeted in clock events.
      - The activity of ``test=idle`` and ``test=workload`` on the final
-       netlist (``make idle-power``): idle standard-cell power 3.13% of
-       full load, 99.46% of flops behind a clock gate (run r15). The idle
+       netlist (``make idle-power``): idle standard-cell power 3.88% of
+       full load, 99.46% of flops behind a clock gate (run r17; 3.13% in
+       release 1.1, run r15). The idle
        run's slot ends inside a frame, so a cut frame that kept the FFT's
        gate open would show there.
      - covered
@@ -117,7 +118,8 @@ one of them passes on the RTL.
        +1.798 ns of slack with ideal clocks (run r02), and the routed loop
        with the sign-off run's extraction and constraints (``make
        worst-paths``): ``u_gain.gain_word[0]`` to ``gain_word[15]``
-       through 30 cells, +1.572 ns at the slow corner (run r13).
+       through 30 cells, +1.572 ns at the slow corner (run r13), and
+       +1.737 ns in release 1.2 (run r17).
      - covered
    * - R8
      - An integer long average with shift 8 and a steady power of 300 stops
