@@ -31,6 +31,7 @@ r14   96574a4    release      +0.606    0.000    +0.061    0         0      32,7
 r15   96d7d7a    release ECO  +0.606    0.000    +0.061    0         0      32,792      589,669
 r16   96d7d7a    power        --        --       --        --        --     32,792      589,669
 r17   bee8d81    sign-off     +0.571    0.000    +0.065    0         0      33,523      592,198
+r18   cd74ba2    release      +0.571    0.000    +0.065    0         0      33,523      592,198
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -69,6 +70,8 @@ The records below give the cause and the decision of each run.
   from the release run of r15.
 - r17_power_recovery.rst: the power recovery for release 1.2, each change
   with its measured saving, and the whole sign-off run of its layout.
+- r18_release_1_2.rst: release 1.2 from a clean clone, its own checks, the
+  equivalence proof's new hints and the manifest of its views.
 
 ``signoff.csv`` holds the figures of the layout of r17, which the sign-off
 command's record check compares later runs with. It was written by the
