@@ -57,6 +57,13 @@ Check                    Result
 ``lef-diff``             only antenna figures differ, on 190 of 206 pins
 =======================  ===========================================================
 
+``make memory-access-bad`` fails as it must, with ``u_strip1`` port A at 69,559
+accesses against the 26,880 needed. ``scripts/lef_diff.py``, which
+``make lef-diff`` runs, was seen to fail by hand on two faulty copies of the
+new LEF: with the die's width changed to 1550.00 um it exits 2 and prints the
+changed SIZE statement, and with a line that is no LEF statement it exits 1
+with ``unparsed line: FOO bar ;``. A missing file also ends in exit 1.
+
 Equivalence
 -----------
 
