@@ -76,9 +76,8 @@ places two instances.
 
 ## Targets and results
 
-The table compares the specification's targets with the sign-off runs r17 and
-r18 of the same layout and with the
-project's own checks of the same layout.
+The table compares the specification's targets with sign-off runs r17 and r18
+and with the project's own checks of the same layout.
 
 | Target | Specification | Result (runs r17, r18) | Status |
 |---|---|---|---|
@@ -153,6 +152,12 @@ Open, each with its reason in the run records and the integration notes:
 - The output-port slack difference between the sign-off command and the
   project's path report (integration notes, section 4) was measured on
   release 1.1's tree and not again on release 1.2's.
+- On a faulty netlist the equivalence proof names the changed gate but ends
+  with no answer (exit 2) rather than a verdict of not equivalent, since it
+  finds no run from power-up that reaches the difference without a named
+  reset. The flow counts it as a failure (run r18).
+- Three power attempts that were left out (run r17) were measured in build
+  folders that were not kept, so their figures cannot be read again.
 
 No item of the sign-off is pending.
 
