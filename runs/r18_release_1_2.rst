@@ -115,6 +115,17 @@ Manifest
   odc_typ_1p20V_25C.lib        672467  00cde19e77d3f39c2d0522028192c007cffdc059e01c160681e8c2e8f8b8e860
   odc_typ_1p20V_25C.spef     46535976  c5e381fed1c2ab3f5dcc799605f4aa692573a2646779e80ebcfa8085e399706e
 
+The whole sign-off run of ``make signoff`` ran 862 rules of the kit's DRC
+deck, its extra rules among them, and the release run 590, since it leaves
+the extra rules out for a block of over 10,000 cells. Neither checks density.
+
+After this run, the testbench's pass line was found to ignore a failed RTL
+assertion (README, open items), and the row ``testbench:assertions`` was put
+into ``signoff/pending``. The release run was repeated on the same layout in
+the working tree with that row (``--out build/signoff/release_pending``) and
+gave SIGNOFF PASS again, 31 checks, with the lock check reading no pending
+row outside the locked list.
+
 Not run or open
 ---------------
 

@@ -147,8 +147,10 @@ Open, each with its reason in the run records and the integration notes:
   before the reset clears it. Only if the cfg side's synchronizer catches
   that runt does it take the torn word, without `reg_ack`. Zero-delay
   simulation cannot show it, and no change was made for it.
-- The kit's extra DRC rules and density check are not run by the sign-off
-  command for a block of over 10,000 cells.
+- The sign-off command checks no density, and its release run leaves out the
+  kit's extra DRC rules for a block of over 10,000 cells. The whole sign-off
+  run of `make signoff` ran them, 862 rules in all, with no violation
+  (run r18).
 - The output-port slack difference between the sign-off command and the
   project's path report (integration notes, section 4) was measured on
   release 1.1's tree and not again on release 1.2's.
@@ -156,6 +158,15 @@ Open, each with its reason in the run records and the integration notes:
   with no answer (exit 2) rather than a verdict of not equivalent, since it
   finds no run from power-up that reaches the difference without a named
   reset. The flow counts it as a failure (run r18).
+- The locked testbench prints BENCH PASS even when an assertion of the RTL
+  fails in the same run. With the mutant that holds
+  `u_corr.u_iso.stage_valid_q[3]` at 1 in the estimator's busy term, the
+  assertion `swap_after_estimate` fails six times in the sustained workload
+  and the four-state simulator exits 1, but the pass line is printed, and the
+  sign-off bench leaves that mutant alive. The project's own targets fail on
+  the simulator's exit, and `make gate-check` catches the mutant. The
+  testbench is locked, so this is listed in `signoff/pending` and not
+  mended.
 - Three power attempts that were left out (run r17) were measured in build
   folders that were not kept, so their figures cannot be read again.
 
