@@ -170,7 +170,8 @@ Open, each with its reason in the run records and the integration notes:
 - Three power attempts that were left out (run r17) were measured in build
   folders that were not kept, so their figures cannot be read again.
 
-No item of the sign-off is pending.
+No check of the sign-off is pending. `signoff/pending` holds one row of the
+project's own, the testbench's pass line above.
 
 ## Hand-off views
 
