@@ -648,14 +648,14 @@ gates. The idle ratio is budgeted in clock events per core cycle, the edges
 that reach flop clock pins and gate latches.
 
 At full load the lanes clock one cycle in nine, the butterfly 228 and the growth
-unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,957`` flops
-clock in an average cycle, together with the 66 fine-gate latches and the tree
+unit 136 of the 576 cycles of a frame, so about 16% of the ``F = 4,993`` flops
+clock in an average cycle, together with the 82 fine-gate latches and the tree
 below the coarse gates. With fine gates alone an idle cycle still clocks the
 whole tree and those latches, by the review's estimate about 7 pJ against about
 43 pJ at full load (16%), or 29% with 5% of flops ungated. With the coarse
 gates an idle cycle clocks the root buffers, five latches and twelve flops on
 ``core_clk``, so the clock-event ratio is about
-``(15 + root) / (0.16 F + 71 + tree)``, about 2% before the root's share, and
+``(15 + root) / (0.16 F + 87 + tree)``, about 2% before the root's share, and
 data switching, which is absent when idle, widens the margin further.
 
 Measured on the final netlist at the typical corner, with the idle run and the
