@@ -176,22 +176,23 @@ most 1% of the supply from the points where the chip's TopMetal2 straps cross
 its TopMetal1 pins, which leaves 2% to the chip from its pads to those
 crossings. The sign-off run feeds the block at chip straps in VDD and VSS
 pairs every 75.6 um, VDD at 18.9 um and VSS at 56.7 um above the block's lower
-edge. Table 4 gives the block's worst drop with sparser chip straps, from the
-same layout and the sustained workload's activity (run r12).
+edge. Table 4 gives the block's worst drop with sparser chip straps, from
+release 1.2's layout and the sustained workload's activity (``make ir-pitch``
+on the layout of run r17), beside release 1.1's (run r12).
 
-=================== ================ ================
-Chip strap pitch    Worst drop       Within 1%
-=================== ================ ================
-75.6 um (sign-off)  0.061%           yes
-151.2 um            0.063%           yes
-302.4 um            0.067%           yes
-604.8 um            0.102%           yes
-1209.6 um           0.325%           yes
-=================== ================ ================
+=================== ================ ================ ================
+Chip strap pitch    Worst drop       Release 1.1      Within 1%
+=================== ================ ================ ================
+75.6 um (sign-off)  0.067%           0.061%           yes
+151.2 um            0.069%           0.063%           yes
+302.4 um            0.072%           0.067%           yes
+604.8 um            0.116%           0.102%           yes
+1209.6 um           0.285%           0.325%           yes
+=================== ================ ================ ================
 
 At 1209.6 um, more than the block's height, a single VDD and VSS pair crosses
 the block at its lower edge, so every TopMetal1 pin is fed from its lower end
-alone. The block then drops 3.9 mV, a third of its share. Any chip grid that
+alone. The block then drops 3.4 mV, under a third of its share. Any chip grid that
 crosses the block with at least one VDD and one VSS TopMetal2 strap therefore
 keeps the block within 1%, and 1209.6 um is the coarsest pitch analysed. The
 chip's own drop to the crossings grows with its pitch and is the chip's to

@@ -115,6 +115,11 @@ Manifest
   odc_typ_1p20V_25C.lib        672467  00cde19e77d3f39c2d0522028192c007cffdc059e01c160681e8c2e8f8b8e860
   odc_typ_1p20V_25C.spef     46535976  c5e381fed1c2ab3f5dcc799605f4aa692573a2646779e80ebcfa8085e399706e
 
+``make ir-pitch`` on the same layout repeated the static drop with chip
+straps at 151.2 to 1209.6 um, each a sign-off ir run of its own: the worst
+drop is 0.069%, 0.072%, 0.116% and 0.285% of the supply, all within the
+block's 1% (``excerpts/r18_ir_pitch.txt``, integration notes, section 6).
+
 The whole sign-off run of ``make signoff`` ran 862 rules of the kit's DRC
 deck, its extra rules among them, and the release run 590, since it leaves
 the extra rules out for a block of over 10,000 cells. Neither checks density.
