@@ -16,6 +16,7 @@
     "rtl/odc_growth.sv",
     "rtl/odc_gain.sv",
     "rtl/odc_reg_port.sv",
+    "rtl/odc_rev_code.sv",
     "rtl/odc_regs.sv",
     "rtl/odc.sv"
   ],

@@ -81,7 +81,21 @@ module odc_regs #(
   localparam logic [9:0] ADDR_ECHO         = 10'h00D;
   localparam logic [9:0] ADDR_FRAMES       = 10'h00E;
 
-  localparam logic [31:0] ID_VALUE = {16'h0DC1, 8'h01, 8'(LANES)};
+  // Version code of this release (specification, section on the register
+  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13. The code
+  // comes from tie cells that a metal-only change can set bit by bit.
+  localparam logic [7:0] VERSION_CODE = 8'h13;
+
+  logic [7:0]  version_code;
+  logic [31:0] id_value;
+
+  odc_rev_code #(
+    .CODE (VERSION_CODE)
+  ) u_rev (
+    .code (version_code)
+  );
+
+  assign id_value = {16'h0DC1, version_code, 8'(LANES)};
 
   // ==========================================================================
   // Request synchronizer and transfer control
@@ -478,7 +492,7 @@ module odc_regs #(
 
   always_comb begin
     case (access_addr)
-      ADDR_ID:           register_data = ID_VALUE;
+      ADDR_ID:           register_data = id_value;
       ADDR_CTRL:         register_data = {28'd0, hold, gain_en, growth_en, probe_en};
       ADDR_STATUS:       register_data = {integrations_done, 11'd0, waiting_on_hold, settling,
                                           no_level, zero_energy, iso_valid};

@@ -1,0 +1,8 @@
+# ============================================================================
+# flow_settings.tcl : settings that release 1.2 was built with
+# ============================================================================
+# Read after flow/settings.tcl when build/odc_1.2 is built, so that the
+# release rebuilds to its manifest.
+
+# Release 1.3 added spare cells
+set spare_cells {}
