@@ -24,6 +24,8 @@ RTL_FILES    ?= $(DESIGN_FILES)
 # under release/1.0 in place of its own.
 FILES_1_1     := $(file < release/1.1/files.txt)
 RTL_FILES_1_1 := $(addprefix release/1.1/,$(FILES_1_1))
+FILES_1_2     := $(file < release/1.2/files.txt)
+RTL_FILES_1_2 := $(addprefix release/1.2/,$(FILES_1_2))
 RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
 
 # Each release's build folder always takes that release's RTL and layout, so
@@ -31,6 +33,7 @@ RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)
 # flow's layout, and release 1.1 the ECO on release 1.0's routed database.
 RELEASE_1_0 := build/odc_1.0
 RELEASE_1_1 := build/odc_1.1
+RELEASE_1_2 := build/odc_1.2
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
 ifeq ($(FILES_1_1),)
@@ -51,6 +54,14 @@ override RTL_FILES      := $(RTL_FILES_1_0)
 override FINAL          := $(BUILD)/final
 override INTERFACE_FILE :=
 FLOW_OVERLAY            := release/1.0/flow_settings.tcl
+endif
+
+ifeq ($(BUILD),$(RELEASE_1_2))
+ifeq ($(FILES_1_2),)
+$(error no file list in release/1.2/files.txt)
+endif
+override RTL_FILES := $(RTL_FILES_1_2)
+FLOW_OVERLAY       := release/1.2/flow_settings.tcl
 endif
 
 ifeq ($(BUILD),$(RELEASE_1_1))
@@ -123,7 +134,7 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
-$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl,STAGE_IN=$(BUILD)/pdn))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl,STAGE_IN=$(BUILD)/pdn))
 
 # Placed timing of both modes at the slow corner
 $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt: $(BUILD)/place/odc.odb flow/report_timing.tcl
@@ -508,6 +519,37 @@ antenna-strict-bad: scripts/antenna_strict.py
 	@grep -q '^Ant.b_Metal1 ' $(BUILD)/antenna_strict_bad/report.txt || { echo "antenna-strict-bad: plate not found"; exit 1; }
 	@echo "antenna-strict-bad: the plate on the inverter's input was reported"
 
+# Spare groups and revision tie pairs of the final layout, and the same
+# check on faulty copies, each of which it must fail with its own message
+SPARE_CHECK := python3 $(CURDIR)/scripts/spare_check.py --settings $(CURDIR)/flow/settings.tcl \
+               --share 1.0 --reach 150 --pair-gap 10
+SPARE_BAD   := $(BUILD)/spare_check_bad
+
+.PHONY: spare-check spare-check-bad
+spare-check: $(FINAL)/odc.odb scripts/spare_check.py
+	@mkdir -p $(REPORTS)
+	@$(SPARE_CHECK) --netlist $(FINAL)/odc.v --def $(FINAL)/odc.def --report $(REPORTS)/spare_check.rpt
+
+spare-check-bad: $(FINAL)/odc.odb scripts/spare_check.py
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@cd $(SPARE_BAD); \
+	  sed '/^ *sg13g2_xor2_1 spare_07_xor0 /,/;/d' $(CURDIR)/$(FINAL)/odc.v > removed.v; \
+	  sed 's/^\( *\)sg13g2_inv_1 spare_07_inv1 /\1sg13g2_inv_2 spare_07_inv1 /' $(CURDIR)/$(FINAL)/odc.v > resized.v; \
+	  awk '/^ *sg13g2_nand2_1 spare_07_nand0 /{inside=1} inside && /\.A\(/{sub(/\.A\([^)]*\)/, ".A(core_rst_n)"); inside=0} {print}' \
+	    $(CURDIR)/$(FINAL)/odc.v > untied.v; \
+	  failed=0; \
+	  for case in "removed:spare_07: no xor0" "resized:spare_07_inv1: sg13g2_inv_2 in place of sg13g2_inv_1" \
+	    "untied:spare_07_nand0/A: on core_rst_n"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    ! cmp -s $$name.v $(CURDIR)/$(FINAL)/odc.v || { echo "$$name: the copy equals the netlist"; failed=1; continue; }; \
+	    if $(SPARE_CHECK) --netlist $$name.v --def $(CURDIR)/$(FINAL)/odc.def \
+	      --report $$name.rpt > $$name.out 2>&1; then echo "$$name: the check passed"; failed=1; \
+	    elif grep -qF "$$expected" $$name.rpt; then echo "$$name: $$(grep -m1 -F "$$expected" $$name.rpt)"; \
+	    else echo "$$name: not the expected failure"; tail -2 $$name.out; failed=1; fi; \
+	  done; \
+	  [ $$failed = 0 ] || { echo "spare-check-bad: FAIL"; exit 1; }; \
+	  echo "spare-check-bad: PASS, the check refused all 3 faulty copies"
+
 # The die and signal pins of release 1.1, which release 1.2 keeps
 .PHONY: interface
 interface: scripts/pin_interface.py
@@ -587,12 +629,13 @@ power-corners: $(FINAL)/odc.odb
 	    build/signoff/power_$$corner/report.json $$corner; \
 	done | tee $(REPORTS)/power_corners.rpt
 
-# Every check from a clean build: both earlier releases to their manifests,
-# then the sign-off command and the project's own checks on release 1.2
-signoff: release-1.1
+# Every check from a clean build: the earlier releases to their manifests,
+# then the sign-off command and the project's own checks on release 1.3
+signoff: release-1.1 release-1.2
 	$(MAKE) layout views
 	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
-	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff
+	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff \
+	  spare-check spare-check-bad
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths power-table
 
@@ -605,7 +648,9 @@ signoff: release-1.1
 MANIFEST_1_0 ?= release/1.0/manifest.txt
 MANIFEST_1_1 ?= release/1.1/manifest.txt
 
-.PHONY: release-1.0 release-1.1
+MANIFEST_1_2 ?= release/1.2/manifest.txt
+
+.PHONY: release-1.0 release-1.1 release-1.2
 
 release-1.0:
 	$(MAKE) layout views BUILD=$(RELEASE_1_0)
@@ -617,7 +662,14 @@ release-1.1: release-1.0
 	@diff $(MANIFEST_1_1) $(RELEASE_1_1)/views/manifest.txt || { echo "release 1.1 differs from its manifest"; exit 1; }
 	@echo "release 1.1: all $$(grep -vc '^#' $(MANIFEST_1_1)) views equal the release's"
 
-# What [frozen] keeps, alone: release 1.2 against release 1.1, and release
+# Release 1.2 is the full flow's layout of its own RTL, inside release 1.1's
+# die and pins
+release-1.2:
+	$(MAKE) layout views BUILD=$(RELEASE_1_2)
+	@diff $(MANIFEST_1_2) $(RELEASE_1_2)/views/manifest.txt || { echo "release 1.2 differs from its manifest"; exit 1; }
+	@echo "release 1.2: all $$(grep -vc '^#' $(MANIFEST_1_2)) views equal the release's"
+
+# What [frozen] keeps, alone: release 1.3 against release 1.2, and release
 # 1.1's ECO against release 1.0
 .PHONY: frozen eco-frozen
 frozen: $(FINAL)/odc.odb
@@ -626,22 +678,24 @@ frozen: $(FINAL)/odc.odb
 eco-frozen:
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
-# Release 1.2's abstract view against release 1.1's: anything but the pins'
+# Release 1.3's abstract view against release 1.2's: anything but the pins'
 # antenna figures fails
 .PHONY: lef-diff
 lef-diff: views scripts/lef_diff.py
-	python3 scripts/lef_diff.py $(RELEASE_1_1)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_1.rpt
-	@head -3 $(REPORTS)/lef_diff_1_1.rpt
+	python3 scripts/lef_diff.py $(RELEASE_1_2)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_2.rpt
+	@head -3 $(REPORTS)/lef_diff_1_2.rpt
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Both earlier releases are rebuilt to their manifests, and release 1.2's
-# routed netlist is proved against the RTL and held to release 1.1's pins
+# The earlier releases are rebuilt to their manifests, and release 1.3's
+# routed netlist is proved against the RTL, held to release 1.2's pins and
+# checked for its spare cells
 ci: function fourstate port-reset gate-check memory-access memory-access-bad ci-flow early
 	$(MAKE) release-1.1
+	$(MAKE) release-1.2
 	$(MAKE) layout
-	$(MAKE) equiv-final frozen
+	$(MAKE) equiv-final frozen spare-check spare-check-bad
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

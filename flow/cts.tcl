@@ -28,6 +28,14 @@ clock_tree_synthesis \
   -max_skew             $cts_max_skew
 detailed_placement
 
+# Spare flops and their clock gates on the tree, now kept like the rest of
+# the spares
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ============================================================================
 # Constraints behind the tree
 # ============================================================================

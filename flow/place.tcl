@@ -90,6 +90,14 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# After the chains, so that no spare flop joins one
+if {[llength $spare_cells]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
+# ============================================================================
 # Port buffers, legalization and repair
 # ============================================================================
 # Every port that switches gets its own buffer, scan outputs included. The

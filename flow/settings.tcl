@@ -91,6 +91,34 @@ set sync_first_stage {*meta_q*}
 # ============================================================================
 set place_density    0.60
 set place_seed       1
+set row_height       3.78
+
+# Spare cells for metal-only changes, in groups on a grid over the core and
+# one on the register file's cfg_clk logic. Grid points on a memory or its
+# halo, or with fewer than five registers within 80 um, get no group, and
+# more groups go where registers lie farther than the reach from every group.
+set spare_cells {
+  inv0   sg13g2_inv_1
+  inv1   sg13g2_inv_1
+  nand0  sg13g2_nand2_1
+  nand1  sg13g2_nand2_1
+  nor0   sg13g2_nor2_1
+  nor1   sg13g2_nor2_1
+  xor0   sg13g2_xor2_1
+  xnor0  sg13g2_xnor2_1
+  mux0   sg13g2_mux2_1
+  andor0 sg13g2_a21o_1
+  aoi0   sg13g2_a21oi_1
+  buf0   sg13g2_buf_4
+  gate   sg13g2_slgcp_1
+  flop0  sg13g2_sdfrbpq_1
+  flop1  sg13g2_sdfrbpq_1
+}
+set spare_pitch         {190.0 170.0}
+set spare_span          26.0
+set spare_radius        80.0
+set spare_min_registers 5
+set spare_reach         130.0
 
 # ============================================================================
 # Clock tree
