@@ -186,6 +186,11 @@ $(REPORTS)/final_timing.rpt: $(FINAL)/odc.odb flow/final_timing.tcl $(SCENES)
 $(FINAL)/odc.png: $(FINAL)/odc.odb flow/picture.tcl
 	@$(call logged,final_picture,STAGE_IN=$(FINAL) IMAGE=$@ $(call draw,flow/picture.tcl))
 
+# The GDS with the spare groups marked over the memories, straps and cells
+$(FINAL)/odc_spares.png: $(FINAL)/odc.gds scripts/spare_picture.py
+	@$(call logged,spare_picture,klayout -zz -r scripts/spare_picture.py -rd gds_file=$(FINAL)/odc.gds \
+	  -rd def_file=$(FINAL)/odc.def -rd image=$@)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -283,7 +288,7 @@ check-views-bad: views scripts/bad_views.py scripts/check_views.py
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture layout views check-views check-views-bad
+.PHONY: cts grt drt final gds final-timing final-picture spare-picture layout views check-views check-views-bad
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -300,6 +305,7 @@ final:         $(FINAL)/odc.odb
 gds:           $(FINAL)/odc.gds
 final-timing:  $(REPORTS)/final_timing.rpt
 final-picture: $(FINAL)/odc.png
+spare-picture: $(FINAL)/odc_spares.png
 
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture

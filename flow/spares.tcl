@@ -169,7 +169,7 @@ foreach site $sites {
 
   set low_nets {}
   set low_loads 0
-  set high_net [new_net ${group}_high]
+  set high_net [new_net ${group}_tie_high]
   set high_cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] ${group}_high]
   [$high_cell findITerm [lindex $tie_high 1]] connect $high_net
   $high_cell setDoNotTouch 1
@@ -192,7 +192,7 @@ foreach site $sites {
       } else {
         if {$low_loads % $tie_fanout == 0} {
           set index [llength $low_nets]
-          set low_net [new_net ${group}_low$index]
+          set low_net [new_net ${group}_tie_low$index]
           set low_cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_low 0]] ${group}_low$index]
           [$low_cell findITerm [lindex $tie_low 1]] connect $low_net
           $low_cell setDoNotTouch 1
