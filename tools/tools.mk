@@ -42,4 +42,4 @@ prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
 # Four-state simulation
 # ----------------------------------------------------------------------------
 # $(call simulate_four_state,FILE_LIST,TOP)
-simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify
+simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 --threads 2 -nospecify --stop-after-errors 1
