@@ -418,6 +418,24 @@ memory-access-bad: $(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv
 	@grep -q '^MEMORY ACCESS FAIL' $(MEMORY_BAD)/logs/memory_access.log || { echo "memory-access-bad: no FAIL line"; exit 1; }
 	@grep -m1 -E '^u_strip1 A|MEMORY ACCESS FAIL' $(MEMORY_BAD)/logs/memory_access.log
 
+# The sustained workload on a copy of the RTL whose estimator never leaves
+# busy, which only the RTL assertion swap_after_estimate shows. The run must
+# fail at that assertion, with no BENCH PASS line.
+ASSERT_BAD := $(BUILD)/bench_assert_bad
+
+.PHONY: bench-assert-bad
+bench-assert-bad: $(RTL_FILES) tb/odc_tb.sv
+	@rm -rf $(ASSERT_BAD) && mkdir -p $(ASSERT_BAD)/rtl
+	@cp $(RTL_FILES) $(ASSERT_BAD)/rtl/
+	@sed -i "s/ || stage_valid_q != '0 || / || {1'b1, stage_valid_q[2:0]} != '0 || /" $(ASSERT_BAD)/rtl/odc_iso.sv
+	@! cmp -s rtl/odc_iso.sv $(ASSERT_BAD)/rtl/odc_iso.sv || { echo "bench-assert-bad: the busy term was not found"; exit 1; }
+	@$(call simulation_list,$(ASSERT_BAD)/files.f,$(addprefix $(ASSERT_BAD)/rtl/,$(notdir $(RTL_FILES))) tb/odc_tb.sv)
+	@! $(call simulate_four_state,$(ASSERT_BAD)/files.f,odc_tb) +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	  > $(ASSERT_BAD)/bench.log 2>&1 || { echo "bench-assert-bad: the run passed"; exit 1; }
+	@! grep -q '^BENCH PASS' $(ASSERT_BAD)/bench.log || { echo "bench-assert-bad: BENCH PASS after a failed assertion"; exit 1; }
+	@grep -q 'swap_after_estimate' $(ASSERT_BAD)/bench.log || { echo "bench-assert-bad: no failed assertion"; exit 1; }
+	@echo "bench-assert-bad: the run failed at swap_after_estimate, with no BENCH PASS line"
+
 # Integrations at N*W of 8,192, 32,768 and 65,536, too long for the sign-off
 # bench. The simulator exits 0 on a failing testbench, so the log's last
 # line must read BENCH PASS.
@@ -641,7 +659,7 @@ signoff: release-1.1 release-1.2
 	$(MAKE) layout views
 	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
 	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff \
-	  spare-check spare-check-bad
+	  spare-check spare-check-bad bench-assert-bad
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths power-table
 
@@ -697,7 +715,7 @@ lef-diff: views scripts/lef_diff.py
 # The earlier releases are rebuilt to their manifests, and release 1.3's
 # routed netlist is proved against the RTL, held to release 1.2's pins and
 # checked for its spare cells
-ci: function fourstate port-reset gate-check memory-access memory-access-bad ci-flow early
+ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad ci-flow early
 	$(MAKE) release-1.1
 	$(MAKE) release-1.2
 	$(MAKE) layout

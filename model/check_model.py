@@ -486,7 +486,7 @@ expect("settling enable", (settling[0], disabled, enabled) == (1, 0, 1), f"{disa
 
 model = Odc(32)
 reset_values = {
-    0x000: 0x0DC10120,
+    0x000: 0x0DC11320,
     0x001: 0x00000000,
     0x003: 0x00000064,
     0x004: 0x00103082,
@@ -502,6 +502,8 @@ reset_values = {
 }
 for address, value in reset_values.items():
     expect("reset value", model.read(address) == value, f"{address:#05x} = {model.read(address):#x}")
+for lanes, identity in ((8, 0x0DC11308), (16, 0x0DC11310), (32, 0x0DC11320)):
+    expect("identity", Odc(lanes).read(0x000) == identity, f"LANES {lanes}: {Odc(lanes).read(0x000):#010x}")
 model.write(0x003, 0xFFFFFFFF)
 expect("corr clamp high", model.read(0x003) == 0xFF88, hex(model.read(0x003)))
 model.write(0x003, 0x0020)
@@ -510,7 +512,7 @@ model.write(0x004, 0xFFFFFFFF)
 expect("growth clamp", model.read(0x004) == 0xFFFFE4, hex(model.read(0x004)))
 model.write(0x000, 0)
 model.write(0x00B, 0)
-expect("read-only", model.read(0x000) == 0x0DC10120 and model.read(0x00B) == 0, "write ignored")
+expect("read-only", model.read(0x000) == 0x0DC11320 and model.read(0x00B) == 0, "write ignored")
 
 # core reset drops the decision and estimate in flight (due at 296 and 295)
 model = configure(16, 0, 4, 100, 1)

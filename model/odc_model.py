@@ -52,7 +52,9 @@ ADDRESS_AVG          = 0x200
 ADDRESS_AVG_END      = 0x280
 ADDRESS_SPACE        = 0x400
 
-IDENTITY = 0x0DC1 << 16 | 0x01 << 8
+# Releases 1.0 to 1.2 read version code 0x01
+VERSION_CODE = 0x13
+IDENTITY     = 0x0DC1 << 16 | VERSION_CODE << 8
 
 
 class Odc:

@@ -170,6 +170,7 @@ module odc_port_tb;
   localparam logic [31:0] WITNESS_RESET   = 32'h0008_0030;
 
   localparam logic [9:0]  ID_ADDRESS      = 10'h000;
+  localparam logic [31:0] ID_VALUE        = 32'h0DC1_1310;
 
   // Cut reads. The plain registers are GAIN_LIMITS and GAIN_STEPS, the
   // totals take 0x100 to 0x1FF and the averages 0x200 to 0x27F.
@@ -1115,7 +1116,7 @@ module odc_port_tb;
     // Known start values
     access(1'b0, ID_ADDRESS, 32'd0, edges, data);
     id_value = data;
-    if (data[31:8] !== 24'h0DC1_01) begin
+    if (data !== ID_VALUE) begin
       violation("ID read wrong", $sformatf("'h%h", data));
     end
     for (int index = 0; index < REGISTERS; index++) begin
