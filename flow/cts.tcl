@@ -23,9 +23,11 @@ set_dont_use $dont_use_cells
 # registers on port paths must stay close to the mean clock arrival. The
 # builder picks its own buffer spacing, since a fixed one of 40 rows stacked
 # 18 to 25 cells between the clock pin and a register.
-clock_tree_synthesis \
-  -sink_clustering_size $cts_cluster_size \
-  -max_skew             $cts_max_skew
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {[llength $cts_buf_list]} {
+  lappend tree_options -buf_list $cts_buf_list
+}
+clock_tree_synthesis {*}$tree_options
 detailed_placement
 
 # Spare flops and their clock gates on the tree, now kept like the rest of

@@ -130,6 +130,14 @@ set spare_reach         130.0
 set cts_cluster_size    8
 set cts_max_skew        0.15
 
+# Left to pick its own cells, the builder kept release 1.3's tree to buffers
+# alone, for 1.1 mW more clock power than release 1.2's tree of inverters and
+# buffers, so the list holds it to the cells that release 1.2's tree used
+set cts_buf_list {
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+}
+
 # Routed and extracted, the memories' address inputs kept only a quarter of
 # the hold margin repaired at global route, so the margin stays at 0.1 ns
 set setup_margin        0.0

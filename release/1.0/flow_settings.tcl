@@ -7,5 +7,6 @@
 # Release 1.2 raised the tree's skew limit to 0.15 ns for power
 set cts_max_skew 0.05
 
-# Release 1.3 added spare cells
-set spare_cells {}
+# Release 1.3 added spare cells and a list of clock tree cells
+set spare_cells  {}
+set cts_buf_list {}
