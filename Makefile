@@ -615,6 +615,13 @@ worst-paths: $(FINAL)/odc.odb scripts/worst_paths.tcl
 	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(call lay_out,scripts/worst_paths.tcl)); \
 	done; done
 
+# Output-port slack of the path reports against the sign-off run's, by
+# check and clock: the reports time a budget's reference register as a
+# capturing clock, the sign-off command as a launching one
+.PHONY: port-slack
+port-slack: scripts/port_slack_diff.py
+	@python3 scripts/port_slack_diff.py $(SIGNOFF_OUT) $(REPORTS) | tee $(REPORTS)/port_slack.rpt
+
 # Static drop with coarser chip straps, an analysis apart from the sign-off
 # run: each pitch gets its own feed points, configuration and report folder.
 # Pitches are multiples of the 75.6 um that the sign-off run assumes, up to
@@ -662,6 +669,7 @@ signoff: release-1.1 release-1.2
 	  spare-check spare-check-bad bench-assert-bad
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths power-table
+	$(MAKE) port-slack
 
 # ============================================================================
 # Releases
