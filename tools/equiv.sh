@@ -2,8 +2,14 @@
 # ============================================================================
 # equiv.sh : eqcheck of the last flow netlist against the RTL
 # ============================================================================
-# Usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR SOURCES...
+# Usage: tools/equiv.sh [--expect-fault] NETLIST STAGES_DIR WORK_DIR SOURCES...
 set -euo pipefail
+
+expect_fault=false
+if [[ ${1:-} == --expect-fault ]]; then
+  expect_fault=true
+  shift
+fi
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
@@ -84,11 +90,54 @@ clock: ['core_clk', 'cfg_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['$hints']
-threads: 8
+threads: ${THREADS:-8}
 budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
 
+# The fault run names both resets, because without a reset the candidate may
+# power up in any state and the golden in whatever state serves, so no run
+# can refute it.
+if $expect_fault; then
+  cat >> "$work/job.yaml" <<JOB
+reset: {core_rst_n: 0, cfg_rst_n: 0}
+reset_cycles: 2
+JOB
+fi
+
 cd "$work"
-eqcheck --config job.yaml
+rm -f report.json equiv.log
+if ! $expect_fault; then
+  eqcheck --config job.yaml
+  exit
+fi
+
+# Fault run: only exit 1 with a named compare point passes
+status=0
+eqcheck --config job.yaml || status=$?
+python3 - report.json "$status" <<'PYTHON'
+import json
+import sys
+
+status = int(sys.argv[2])
+try:
+    report = json.load(open(sys.argv[1]))
+except (OSError, ValueError) as error:
+    sys.exit(f"equiv.sh: no report from the fault run (exit {status}): {error}")
+failing = (report.get("diagnosis") or {}).get("failing") or []
+if status == 1 and not failing:
+    failing = [
+        point if isinstance(point, dict) else {"candidate": point, "golden": "?"}
+        for point in (report.get("comparison") or {}).get("differences") or []
+    ]
+if status != 1:
+    for point in failing:
+        print(f"equiv.sh: compare point left open: {point.get('candidate')} (golden {point.get('golden')})")
+    sys.exit(f"equiv.sh: the faulty netlist was not refuted (exit {status}, {report.get('verdict')}: {report.get('why')})")
+if not failing:
+    sys.exit("equiv.sh: the faulty netlist was refuted but no compare point was named")
+for point in failing:
+    print(f"equiv.sh: compare point differs: {point.get('candidate')} (golden {point.get('golden')})")
+print(f"equiv.sh: faulty netlist refuted as expected (exit 1, {report.get('verdict')})")
+PYTHON

@@ -36,7 +36,11 @@ SIGNOFF := signoff
 # Equivalence
 # ----------------------------------------------------------------------------
 # $(call prove_equal,NETLIST,SYNTHESIS_STAGES,WORK_DIR,SOURCES)
-prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4)
+prove_equal = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Passes only where the proof ends as not equivalent and names a compare point
+# $(call refute_faulty,NETLIST,SYNTHESIS_STAGES,WORK_DIR,SOURCES)
+refute_faulty = THREADS=$(THREADS) tools/equiv.sh --expect-fault $(1) $(2) $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
