@@ -71,6 +71,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set block [ord::get_db_block]
+set held_off 0
 set out [open $::env(OUT_FILE) w]
 puts $out "pin,kind,clock,x_um,y_um,arrival_ns,slew_ns,gates,buffers,inverters,gate"
 foreach pin $sinks {
@@ -85,7 +86,13 @@ foreach pin $sinks {
     *dl*         { set kind latch }
     default      { set kind flop }
   }
+  # Spare flops sit behind their group's clock gate, whose enable is tied
+  # low, so no clock reaches them
   set arrival [get_property $pin arrival_max_rise]
+  if {($arrival eq "" || abs($arrival) > 1e6) && [string match spare_*_flop* $inst_name]} {
+    incr held_off
+    continue
+  }
   if {$arrival eq "" || abs($arrival) > 1e6} {
     error "no clock arrival at $name"
   }
@@ -110,4 +117,5 @@ foreach clock [all_clocks] {
     [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 close $out
-puts "clock tree: [llength $sinks] sinks written to $::env(OUT_FILE)"
+puts "clock tree: [expr {[llength $sinks] - $held_off}] sinks written to $::env(OUT_FILE),\
+  $held_off spare flops behind gates held off"
