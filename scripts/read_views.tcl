@@ -80,8 +80,12 @@ if {$item eq "spef"} {
       say unknown $name
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
+    # An open output, as on a spare cell, has no net at all
     set loads 0
+    set net ""
+    if {[catch {$pin net} pin_net] || $pin_net ne "NULL"} {
+      set net [get_nets -quiet -of_objects $pin]
+    }
     if {$net ne ""} {
       incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
