@@ -6,8 +6,8 @@
 
 RUN_FOLDER is the output folder of a finished sign-off run.
 
-Units. Memories, clock gates, clock tree cells and fill, tap, tie and antenna
-cells are units of their own. Flops and latches take the unit of their
+Units. Memories, clock gates, clock tree cells, spare cells and fill, tap,
+tie and antenna cells are units of their own. Flops and latches take the unit of their
 hierarchy, and the top level holds the top-level flops, the reset synchronizers
 and the scan lockup latch. Every other cell follows its outputs forward through
 unnamed combinational cells to the nearest flops, latches, clock gates and
@@ -43,6 +43,7 @@ GATE = "sg13g2_slgcp_1"
 CLOCK_PASS = re.compile(r"sg13g2_(buf|inv)_\d+$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tap|tie)")
 MACRO = re.compile(r"RM_IHPSG13_")
+SPARE = re.compile(r"spare_\d+_")
 PAD = re.compile(r"sg13g2_IOPad")
 CELL_OUTPUTS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 MACRO_OUTPUTS = {"A_DOUT", "B_DOUT"}
@@ -50,7 +51,7 @@ MACRO_OUTPUTS = {"A_DOUT", "B_DOUT"}
 SRAMS = ("u_strip0", "u_strip1", "u_avg", "u_tot_i", "u_tot_q")
 LANES = [f"lane {group}.{lane}" for group in range(4) for lane in range(4)]
 UNITS = ["probe", *LANES, "drain", "iso", "fft", "butterfly", "growth", "gain", "regs", "top", "clock tree",
-         "clock gates", *SRAMS, "physical"]
+         "clock gates", *SRAMS, "spares", "physical"]
 GROUPS = [("Probe injector (u_probe)", ["probe"]), *[(f"Correlator {lane}", [lane]) for lane in LANES],
           ("Lanes together", LANES), ("Drain and estimator (rest of u_corr)", ["drain", "iso"]),
           ("of which u_corr.u_iso", ["iso"]), ("FFT datapath (u_fft)", ["fft", "butterfly"]),
@@ -58,6 +59,7 @@ GROUPS = [("Probe injector (u_probe)", ["probe"]), *[(f"Correlator {lane}", [lan
           ("Gain controller (u_gain)", ["gain"]), ("Register file and port (u_regs, u_reg_port)", ["regs"]),
           ("Top-level registers and synchronizers", ["top"]), ("Clock tree buffers and inverters", ["clock tree"]),
           (f"Clock gates ({GATE})", ["clock gates"]), *[(f"SRAM {sram}", [sram]) for sram in SRAMS],
+          ("Spare cells, their ties and clock gates (spare_*)", ["spares"]),
           ("Fill, tap, tie and antenna cells", ["physical"])]
 HIERARCHY = [
     (r"u_corr\.g_group\[(\d)\]\.g_lane\[(\d)\]\.", lambda match: f"lane {match[1]}.{match[2]}"),
@@ -220,6 +222,8 @@ def trace_clocks(cells, pins, loads):
             if name is None or name in network:
                 continue
             cell = cells[name]
+            if SPARE.match(name):
+                continue
             if CLOCK_PASS.match(cell) or (cell == GATE and pin == "CLK"):
                 depth = level + (cell == GATE)
                 network[name] = (root, depth)
@@ -264,7 +268,9 @@ def assign_units(cells, pins, drivers, loads, network):
 
     units, rule = {}, Counter()
     for name, cell in cells.items():
-        if PHYSICAL.match(cell):
+        if SPARE.match(name):
+            units[name] = "spares"
+        elif PHYSICAL.match(cell):
             units[name] = "physical"
         elif cell == GATE:
             units[name] = "clock gates"
@@ -343,7 +349,8 @@ def by_class(power, network, figures, total):
     return ["Power by class\n--------------\n", paragraph(
         f"Table 1 gives the power of the sustained workload ({figures['workload_ns'] / 1e3:.1f} us) at the typical "
         "corner by class of cell. The clock network is every buffer, inverter and clock gate reached from core_clk "
-        "or cfg_clk through buffers, inverters and clock gates. Every class total and the internal, switching and "
+        "or cfg_clk through buffers, inverters and clock gates, but the spare groups' clock gates, whose enables "
+        "are tied low and which the sign-off run counts as combinational. Every class total and the internal, switching and "
         "leakage sums are within 1% (or 0.01 mW) of the sign-off run's own figures."),
         table(["Class", *POWER_HEADER], rows + [power_row("Total", everything, total)])]
 
@@ -374,8 +381,10 @@ def by_clock_rate(power, units, sinks, cells, activity):
         if FLOP.match(cells[name]):
             kind = "cfg" if root == "cfg_clk" else "full" if rate_of(activity, f"{name}.{pin}")[2] else "gated"
             flops[units[name]].append((kind, level > 0, power[name][1]["total"]))
-    if (found := sum(map(len, flops.values()))) != sum(1 for cell in cells.values() if FLOP.match(cell)):
-        fail(f"only {found} flops and latches have a traced clock")
+    # Spare flops sit behind gates held off, which the trace does not enter
+    needed = sum(1 for name, cell in cells.items() if FLOP.match(cell) and not SPARE.match(name))
+    if (found := sum(map(len, flops.values()))) != needed:
+        fail(f"{found} flops and latches have a traced clock, of {needed}")
 
     def row(label, entries):
         return [label, len(entries), sum(behind for _, behind, _ in entries)] + [
