@@ -718,6 +718,11 @@ lef-diff: views scripts/lef_diff.py
 	@head -3 $(REPORTS)/lef_diff_1_2.rpt
 
 # ============================================================================
+# Metal-only ECO on the spare cells, and the checks it needs
+# ============================================================================
+include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 # The earlier releases are rebuilt to their manifests, and release 1.3's
