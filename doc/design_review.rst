@@ -148,8 +148,9 @@ A second review of the plan, made by reading the requirements and the plan
 against the design as built, found the cases in Table 2. Each was given the
 directed test in its row, which was run on the RTL as it stood. Where the test
 failed the design was fixed at the cause, and where it passed the design was
-left alone. R16 was found afterwards by the register port reset check and
-is kept in the same table.
+left alone. R16 was found afterwards by the register port reset check, and
+R17 concerns the ID register across releases; both are kept in the same
+table.
 
 .. list-table::
    :header-rows: 1
@@ -256,4 +257,23 @@ is kept in the same table.
        capture cycle in 0.05 ns steps for every read kind, 9,612 trials,
        and every load of ``reg_rdata`` held to one whole word. It fails with
        64,169 violations on release 1.0 and passes on release 1.1 (run r15).
+     - fixed, covered
+   * - R17
+     - The ID register read version 0x01 in releases 1.0, 1.1 and 1.2,
+       although release 1.1 changed what a register read returns under a
+       core reset (R16). Software on the chip could not tell which
+       behaviour it had.
+     - medium
+     - Release 1.3. Every release from 1.3 on reads its own version code,
+       0x13 for release 1.3. The code's bits come from pairs of tie cells
+       that synthesis and layout keep, one cell of each pair connected and
+       the other beside it, so that a metal-only change can set any bit
+       either way.
+     - Every testbench run reads the ID and compares it with the model,
+       which checks the whole word at 8, 16 and 32 lanes; ``make
+       port-reset`` compares all 32 bits (0x0DC11310) and fails on release
+       1.2's RTL. ``make spare-check`` holds each bit's pair side by side
+       with one cell connected. The metal-only ECO stage's test change sets
+       the code to 0x14 by metal alone, and its routed netlist is proved
+       equal to the patched RTL (run r20).
      - fixed, covered

@@ -69,14 +69,14 @@ act directly.
 
 The block's clock tree is inside the macro, so the chip must time the block
 with propagated clocks. Table 2 gives the insertion delay from the clock pins
-to the flops of the routed block, with the sign-off extraction (run r17).
+to the flops of the routed block, with the sign-off extraction (run r19).
 
 ============ ============ =================== ===================
 Clock        Corner       Mean over flops     Earliest to latest
 ============ ============ =================== ===================
-``core_clk`` slow         1.903 ns            1.819 to 2.022 ns
-``core_clk`` fast         0.790 ns            0.741 to 0.842 ns
-``cfg_clk``  slow         0.527 ns            0.521 to 0.531 ns
+``core_clk`` slow         1.650 ns            1.549 to 1.788 ns
+``core_clk`` fast         0.715 ns            0.655 to 0.756 ns
+``cfg_clk``  slow         0.544 ns            0.532 to 0.551 ns
 ============ ============ =================== ===================
 
 The port budgets of the interface document, section 1, count from the mean
@@ -93,10 +93,11 @@ report run it, times the reference as a capturing clock, early for setup and
 late for hold, with credit for the shared trunk. The sign-off command takes it
 from the launching side, where the 5% early and late spread of that
 register's own branch cancels. Its output-port slack therefore reads higher by
-that spread less the trunk credit: 0.159 ns for ``core_clk`` and 0.051 ns for
-``cfg_clk`` at the slow corner, and 0.067 ns and 0.022 ns at the fast corner,
-as measured on release 1.1's tree (run r15) and not measured again on
-release 1.2's.
+that spread less the trunk credit. On release 1.3's tree ``make port-slack``
+measured 0.127 ns for ``core_clk`` and up to 0.052 ns for ``cfg_clk`` at the
+slow corner's setup, and 0.056 ns and up to 0.022 ns at the fast corner (run
+r19), against 0.159, 0.051, 0.067 and 0.022 ns on release 1.1's tree (run
+r15).
 Both readings meet every budget, and the project's report is the conservative
 one. The timing models follow neither, because they carry only the
 clock-to-output arcs, on the launching side, where the two timers agree
@@ -147,18 +148,22 @@ sign-off testbench, which keeps every unit at its specified full load, and in
 its idle run, in which the other direction's slots leave the block with no
 work. The chip places two instances, so its budget takes twice these figures.
 Each is the sign-off power check at one corner, with the activity of the
-routed netlist's simulation and the extracted parasitics of release 1.2
-(run r17). Glitch power is left out, because the activity comes from a
+routed netlist's simulation and the extracted parasitics of release 1.3
+(run r19). Glitch power is left out, because the activity comes from a
 simulation without cell delays.
 
 ====================== =============== ================= =================
-Corner                 Sustained, mW   Of it SRAMs, mW   Release 1.1, mW
+Corner                 Sustained, mW   Of it SRAMs, mW   Release 1.2, mW
 ====================== =============== ================= =================
-slow, 1.08 V, 125 C    15.40           7.20              17.44
-typical, 1.2 V, 25 C   18.17           8.43              20.74
-fast, 1.32 V, -40 C    22.66           10.83             25.85
-idle, typical          0.38            0.00              0.39
+slow, 1.08 V, 125 C    15.68           7.20              15.40
+typical, 1.2 V, 25 C   18.52           8.43              18.17
+fast, 1.32 V, -40 C    23.07           10.84             22.66
+idle, typical          0.82            0.00              0.38
 ====================== =============== ================= =================
+
+The spare cells add 0.35 mW at full load and 0.44 mW when idle. Their clock
+gates hang on the ungated tree, so the branches that reach them run in every
+cycle, also when the coarse gates stop the rest of the tree.
 
 The SRAMs' share is an estimate, because the power check weighs the
 conditions of a memory's internal power as independent of one another, and
@@ -178,7 +183,9 @@ crossings. The sign-off run feeds the block at chip straps in VDD and VSS
 pairs every 75.6 um, VDD at 18.9 um and VSS at 56.7 um above the block's lower
 edge. Table 4 gives the block's worst drop with sparser chip straps, from
 release 1.2's layout and the sustained workload's activity (``make ir-pitch``
-on the layout of run r17), beside release 1.1's (run r12).
+on the layout of run r17), beside release 1.1's (run r12). On release 1.3
+the sign-off run's drop at 75.6 um is 0.073% (run r19); the sparser pitches
+were not run again on it.
 
 =================== ================ ================ ================
 Chip strap pitch    Worst drop       Release 1.1      Within 1%
@@ -250,29 +257,34 @@ clock-to-output. The 5% derates are built into the setup and hold arcs but
 not into the clock-to-output arcs, so a derate on cell delays at the chip
 counts once. The models' area is the die's.
 
-Release 1.2 is a new layout of the block, placed and routed from the RTL with
-finer clock gating, inside the die and with the pins of release 1.1, which
-the sign-off run's frozen comparison holds (no change to ports, pins, pin
-order or outline). For the chip the following changes.
+Release 1.3 is a new layout of the block, placed and routed from the RTL with
+the revision code and with spare cells, inside the die and with the pins of
+release 1.2, which the sign-off run's frozen comparison holds (no change to
+ports, pins, pin order or outline). For the chip the following changes.
 
-- The LEF view equals release 1.1's in every statement except the pins'
-  antenna figures. They differ on 190 of the 206 pins, because the wires
+- The ID register reads version 0x13 (interface document, section 4).
+  Releases 1.0 to 1.2 read 0x01.
+- The base layers hold 675 spare cells in 45 groups, and each bit of the
+  version code has a pair of tie cells, so that a later fix can be made in
+  the metal and via masks alone (section 9).
+- The LEF view equals release 1.2's in every statement except the pins'
+  antenna figures, which differ on 194 of the 206 pins because the wires
   behind each pin are new. The largest gate-area ratio that a pin reports
-  falls from 170.6 to 113.1 (``make lef-diff``). A chip that checks antennas
-  across the block's edge must read the new LEF.
+  falls from 113.1 to 43.7 (``make lef-diff``).
 - The netlist, GDS, SPEF, scan chain and timing views are new. The chains
-  keep their ports, and each holds 624 or 625 flops.
-- The timing models keep their arcs and pins. Their figures follow the new
-  tree and paths, so the chip's timing must be run again with them, although
-  the block meets the same port budgets.
-- The clock tree's insertion delay is about 0.08 ns shorter at the slow corner
-  (section 4), which the chip's tree balancing must take in.
-- Both SDC views hold the same clocks, budgets, exceptions and case
-  analysis. Only the reference register of the port budgets differs, which
-  the constraints take from the clock tree as built (now ``u_corr.g_group[3].g_lane[0].u_lane.partial_i[0]`` for ``core_clk``
-  and ``u_reg_port.dropped`` for ``cfg_clk``).
-- Sustained power per instance falls by 2.58 mW at the typical corner
-  (section 6).
+  keep their ports and their lengths of 624 and 625 flops, and hold no spare
+  flop.
+- The clock tree's insertion delay is about 0.25 ns shorter at the slow
+  corner (section 4), which the chip's tree balancing must take in. The
+  timing models keep their arcs and pins, and the chip's timing must be run
+  again with them.
+- The SDC views hold the same clocks, budgets, exceptions and case analysis.
+  The reference registers of the port budgets, which the constraints take
+  from the tree as built, are now ``u_growth.difference_last`` for
+  ``core_clk`` and ``u_reg_port.addr_hold[1]`` for ``cfg_clk``.
+- Sustained power per instance rises by 0.35 mW at the typical corner, to
+  18.52 mW, and idle power by 0.44 mW (section 6). Both are the spare
+  groups' clock gates on the tree.
 
 ``make check-views`` reads every view back in a session of its own, with open
 tools other than the one that wrote it. It checks the LEF against the
@@ -283,10 +295,129 @@ own timing at the same corner. The figures agree within 5 ps, and the check
 fails at a difference of 0.02 ns. ``make check-views-bad`` shows it failing on
 six faulty copies.
 
-9 Open items
-============
+9 Spare cells and metal-only changes
+====================================
 
-The following items stay open at release 1.2.
+Release 1.3 holds spare cells in its base layers, so that a fault found
+after tape-out can be mended by a change of the metal and via masks alone.
+They lie in 45 groups, 44 of them on ``core_clk`` and one on the register
+port's ``cfg_clk`` logic. The groups stand on a grid of 190 by 170 um over
+the core, without the memories and their halos, and more were added where
+registers lay farther than 130 um from every group. Table 6 gives a group's
+content. The 675 spare cells are 1.97% of the 34,287 standard cells of the
+netlist view. The 225 tie cells that hold their inputs are not counted.
+
+================ ===================== ========= =====
+Kind             Cell                  Per group Total
+================ ===================== ========= =====
+inverter         ``sg13g2_inv_1``      2         90
+NAND2            ``sg13g2_nand2_1``    2         90
+NOR2             ``sg13g2_nor2_1``     2         90
+XOR2             ``sg13g2_xor2_1``     1         45
+XNOR2            ``sg13g2_xnor2_1``    1         45
+MUX2             ``sg13g2_mux2_1``     1         45
+AND-OR           ``sg13g2_a21o_1``     1         45
+AND-OR-invert    ``sg13g2_a21oi_1``    1         45
+buffer, drive 4  ``sg13g2_buf_4``      1         45
+flop with reset  ``sg13g2_sdfrbpq_1``  2         90
+clock gate       ``sg13g2_slgcp_1``    1         45
+tie low          ``sg13g2_tielo``      4         180
+tie high         ``sg13g2_tiehi``      1         45
+================ ===================== ========= =====
+
+Every spare input is tied, reset pins high and all others low, and every
+output is open. Instances are named ``spare_GG_KIND`` (for example
+``spare_07_nand0``), and each group's tie cells ``spare_GG_low0`` to ``low3`` and
+``spare_GG_high``. The two flops of a group are clocked by the group's clock
+gate, whose clock input hangs on the tree of its domain and whose enable and
+test enable are tied low, so the flops draw no clock power. Their scan
+inputs are tied low, and they are in no chain. A spare flop has no function
+until a change gives it one, and the eight chains of release 1.2, with their
+lengths and the scan-shift check, stay as they were. A flop that a fix puts
+into use is therefore not scanned, which a later full layout would mend.
+Synthesis, repair and fill keep every spare, and ``make spare-check`` fails
+on a spare that is missing, of another cell, untied or driving a load.
+
+Table 7 gives, for the registers of each unit, the distance to the nearest
+group of their clock domain in release 1.3 (``make spare-check``). The map
+in ``doc/odc_spares.png`` (``make spare-picture``) marks every group over
+the cells and straps.
+
+======================= ========= ========= ========= ========= =========
+Unit                    Clock     Registers Mean (um) 95% (um)  Max (um)
+======================= ========= ========= ========= ========= =========
+correlator lanes        core_clk  1,872     65.2      106.0     128.4
+drain and estimator     core_clk  989       63.9      106.8     127.2
+FFT butterfly           core_clk  667       63.9      106.2     138.6
+FFT datapath            core_clk  315       66.5      112.3     132.3
+growth detector         core_clk  454       67.3      104.1     124.6
+gain controller         core_clk  202       65.4      103.3     123.4
+register file, core     core_clk  277       60.3      94.1      116.0
+register port           cfg_clk   86        48.4      102.7     113.3
+======================= ========= ========= ========= ========= =========
+
+9.1 Revision code
+-----------------
+
+Each of the eight version bits of the ID register comes from a pair of tie
+cells, ``u_regs.u_rev.g_bit[k].u_high`` and ``u_low``, placed side by side
+(at most 7.7 um apart). The bit's net is driven by one of them, and the other
+drives an empty net. A metal revision sets a bit by moving its load from one
+cell of the pair to the other, so the code of a metal revision can change
+with it. Release 1.3's code is 0x13.
+
+9.2 Metal-only changes
+----------------------
+
+A fix is written as a patch of the RTL, and ``make eco-metal
+ECO_METAL_PATCH=FILE`` makes it on the routed release 1.3 database. The stage
+applies the patch to a copy of the sources, synthesizes them with the
+project's synthesis, and compares the new netlist with the routed one, with
+registers, ports, memory outputs and the revision ties as cut points. For each
+changed register input it finds the smallest new logic over nets that the
+routed netlist already has, each such match confirmed by an exact proof,
+maps that logic onto the spare kinds and takes the nearest free spares. A new
+register on an ungated clock takes a spare flop whose clock pin moves onto
+the tree's leaf net that feeds its group's gate, right beside it, and the
+gate stays off for the group's other flop. A new register behind a clock
+gate keeps its group's gate and moves the gate's enable onto the register's
+own enable net. A changed version code moves tie loads. The result is an edit
+list of connections alone, which the stage checks by simulating and proving
+the edited netlist against the new one, and which the router then applies to
+the routed database. Only the touched nets lose their wires and are routed
+again, and the stage fails if any instance changes its master, place or
+orientation, if an antenna violation would need a diode, or if the router's
+checker finds a violation.
+
+The spares cover small fixes of logic and state: a few gates and up to two
+flops a group, within about 300 um, with the reset of an existing register.
+They cannot cover a change of a clock, a new clock gate, a change at a
+memory, a register that needs more flops or gates than the groups within
+reach hold, or timing that only a stronger driver or a buffer would mend
+beyond the spare buffers. A flop that a fix uses is not scanned. A register
+on an ungated clock can take any group's flop, since every group's gate
+hangs on the ungated tree.
+
+A metal-only layout must pass the checks of Table 8 before it is released,
+as the stage's test change did (run r20).
+
+===================================== ========================================================
+Check                                 What it holds
+===================================== ========================================================
+``make eco-metal-base``               every layer below Metal1 and every cell's own geometry
+                                      equal to release 1.3's GDS, and no instance moved,
+                                      swapped, added or removed; the check fails on a moved and
+                                      a swapped cell of release 1.3's GDS
+``make eco-metal-equiv``              the routed netlist proved equal to the patched RTL
+``make eco-metal-signoff``            the sign-off command's frozen comparison with placement
+                                      and clock tree kept, DRC, LVS, antennas and timing
+the whole testbench                   on the patched RTL, with the model updated for the fix
+===================================== ========================================================
+
+10 Open items
+=============
+
+The following items stay open at release 1.3.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and
@@ -298,6 +429,10 @@ The following items stay open at release 1.2.
 - The SRAMs are black boxes in LVS, which compares their pins alone.
 - The corner SPEF views are scaled from the nominal extraction.
 - The timing models cover the ``func`` mode alone.
+- The spare groups' clock gates hang on the ungated tree, which costs 0.35 mW
+  at full load and 0.44 mW when idle (section 6). Hung behind the units'
+  coarse gates they would cost nothing when idle, but a spare flop would
+  then clock only while its unit's gate is open.
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.

@@ -176,7 +176,7 @@ each has one row in the table.
 Addr  Register     Field          Bits    Access Reset  Notes
 ===== ============ ============== ======= ====== ====== ==============================================================================
 0x000 ID           identifier     [31:16] RO     0x0DC1
-0x000 ID           version        [15:8]  RO     0x01
+0x000 ID           version        [15:8]  RO     0x13   the release's code, see below
 0x000 ID           lanes          [7:0]   RO     LANES  the synthesized ``LANES``
 0x001 CTRL         probe_en       [0]     RW     0      probe injection and correlation
 0x001 CTRL         growth_en      [1]     RW     0      averages update and rise test
@@ -215,6 +215,13 @@ Addr  Register     Field          Bits    Access Reset  Notes
 0x200 AVG_LOW      word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
 0x201 AVG_HIGH     word[63:32]    [31:0]  RO     0      at ``0x201 + 2*bin``, returns the latch
 ===== ============ ============== ======= ====== ====== ==============================================================================
+
+The version field tells the releases apart from release 1.3 on, and each
+later release reads a code of its own. Releases 1.0, 1.1 and 1.2 all read
+0x01, although release 1.1 changed what a read returns under a core reset
+(section 7.2), so software cannot tell those three apart. Release 1.3 reads
+0x13. The code is set by tie cells that a metal-only change can reconnect,
+so a metal revision also gives a new code.
 
 The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain

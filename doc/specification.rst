@@ -598,9 +598,11 @@ interface document, section 3.
 6 Test and clock gating
 =======================
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``sg13g2_sdfrbp_1``) in one
-of eight chains of 624 or 625 flops, stitched in placement order after a first
-global placement. The 90 ``cfg_clk`` flops head one chain behind a lockup
+Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1`` or
+``sg13g2_sdfrbp_1``) in one of eight chains of 624 or 625 flops, stitched in
+placement order after a first global placement. The 90 spare flops of the
+layout, which have no function until a metal-only change gives them one, are
+in no chain. The 90 ``cfg_clk`` flops head one chain behind a lockup
 latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 40 ns.
 
@@ -658,10 +660,16 @@ gates an idle cycle clocks the root buffers, five latches and twelve flops on
 ``(15 + root) / (0.16 F + 87 + tree)``, about 2% before the root's share, and
 data switching, which is absent when idle, widens the margin further.
 
+The layout adds 45 spare clock gates, each on the ungated tree with its
+enable tied low, and the 90 spare flops behind them. The gates' clock pins
+and the branches of the tree that reach them are clocked in every cycle, idle
+or not.
+
 Measured on the final netlist at the typical corner, with the idle run and the
 sustained workload and the project's own ratio script, the idle standard-cell
-power is 3.88% of full load, and 99.46% of the flops are gated (run r17). The
-ratio rose from 3.13% in release 1.1 because the full load fell.
+power is 8.11% of full load, and 99.47% of the flops are gated (run r19). It
+was 3.88% in release 1.2 (run r17). The spare gates' branches add 0.44 mW
+when idle, more than the idle power of release 1.2.
 
 7 Area and outline
 ==================
@@ -715,9 +723,10 @@ utilization at the start                   52.0%
 utilization after scan and repair          58.3%
 ========================================== ==========================
 
-Release 1.2 keeps the die and pins of release 1.1, so its starting
-utilization is that of its own synthesized cells (475,785 um^2) and the macros
-in the same core, 52.6%.
+Releases 1.2 and 1.3 keep the die and pins of release 1.1, so their starting
+utilization is that of their own synthesized cells (475,785 and 475,965 um^2)
+and the macros in the same core, 52.6% for both. The spare cells of release
+1.3 come in at placement.
 
 The macros with their halos, cut at the core edge, take 0.449 mm^2 of the
 1.555 mm^2 core, which leaves 1.106 mm^2 for 0.467 mm^2 of synthesized cells,
