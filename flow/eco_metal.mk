@@ -99,11 +99,15 @@ eco-metal-signoff: eco-metal
 # ============================================================================
 # Checks of the ECO layout
 # ============================================================================
-# The routed netlist against the patched RTL, guided by the patched
-# synthesis' stages
+# The routed netlist against the patched RTL. The netlist is the start's
+# synthesis with a few spares wired in, so the start's synthesis stages guide
+# the proof, as release 1.0's did for release 1.1's ECO. With the patched
+# synthesis' stages the proof found no relation between the registers.
+ECO_METAL_STAGES ?= $(dir $(ECO_METAL_START))synth/stages
+
 eco-metal-equiv: $(ECO_METAL)/odc.odb
-	@$(call logged,eco_metal_equiv,$(call prove_equal,$(ECO_METAL)/odc.v,$(ECO_METAL)/synth/stages,$(ECO_METAL)/equiv,$$(cat $(ECO_METAL)/src/sources.f)))
-	@grep -h "Verdict" $(ECO_METAL)/equiv/equiv.log
+	@$(call logged,eco_metal_equiv,$(call prove_equal,$(ECO_METAL)/odc.v,$(ECO_METAL_STAGES),$(ECO_METAL)/equiv_start,$$(cat $(ECO_METAL)/src/sources.f)))
+	@grep -h "Verdict" $(ECO_METAL)/equiv_start/equiv.log
 
 # Every layer below Metal1 and every cell's own geometry against the start,
 # and the check failing on a moved and a swapped cell of the start

@@ -19,5 +19,5 @@ gds   = "$eco_metal/odc.gds"
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "$eco_metal_start/odc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a metal-only change rewires spare cells, tie cells and inputs of existing cells in release 1.3's base layers, and moves, adds or removes no cell"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a metal-only change rewires spare cells, tie cells and inputs of existing cells in release 1.3's base layers, and moves, adds or removes no cell; the clock tree is not kept, because a spare flop taken into use on the ungated clock moves from its group's gate onto the tree's leaf net beside it"
