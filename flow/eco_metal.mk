@@ -89,25 +89,25 @@ $(ECO_METAL)/odc.odb: $(KEYS)/eco_metal.key
 .PHONY: eco-metal eco-metal-signoff
 eco-metal: $(ECO_METAL)/odc.odb $(ECO_METAL)/odc.gds
 
-# Frozen base layers, rule decks, antennas and timing of the ECO layout,
-# against its own start
+# Frozen placement, the routed netlist against the patched synthesis, rule
+# decks, antennas and timing of the ECO layout, against its own start
 eco-metal-signoff: eco-metal
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco_metal \
 	  -D eco_metal=$(ECO_METAL) -D eco_metal_start=$(ECO_METAL_START) \
-	  --only frozen,drc,lvs,antenna,timing --out build/signoff/eco_metal
+	  --only frozen,equiv,drc,lvs,antenna,timing --out build/signoff/eco_metal
 
 # ============================================================================
 # Checks of the ECO layout
 # ============================================================================
-# The routed netlist against the patched RTL. The netlist is the start's
-# synthesis with a few spares wired in, so the start's synthesis stages guide
-# the proof, as release 1.0's did for release 1.1's ECO. With the patched
-# synthesis' stages the proof found no relation between the registers.
-ECO_METAL_STAGES ?= $(dir $(ECO_METAL_START))synth/stages
-
-eco-metal-equiv: $(ECO_METAL)/odc.odb
-	@$(call logged,eco_metal_equiv,$(call prove_equal,$(ECO_METAL)/odc.v,$(ECO_METAL_STAGES),$(ECO_METAL)/equiv_start,$$(cat $(ECO_METAL)/src/sources.f)))
-	@grep -h "Verdict" $(ECO_METAL)/equiv_start/equiv.log
+# The routed netlist against the patched RTL, in two proofs: the patched
+# synthesis against the patched RTL here, guided by its own stages, and the
+# routed netlist against that synthesis in the sign-off run's equiv check
+# (eco-metal-signoff). Proved against the RTL in one step, with either
+# synthesis' stages as hints, the rise test's two compare points were left
+# open at the budget (run r20).
+eco-metal-equiv: $(ECO_METAL)/synth/odc.v
+	@$(call logged,eco_metal_equiv,$(call prove_equal,$(ECO_METAL)/synth/odc.v,$(ECO_METAL)/synth/stages,$(ECO_METAL)/equiv_synth,$$(cat $(ECO_METAL)/src/sources.f)))
+	@grep -h "Verdict" $(ECO_METAL)/equiv_synth/equiv.log
 
 # Every layer below Metal1 and every cell's own geometry against the start,
 # and the check failing on a moved and a swapped cell of the start
