@@ -274,9 +274,14 @@ proc scan_sinks {net} {
 }
 
 if {$stage ne "floorplan"} {
+  # Spare flops stay out of the chains until a metal-only fix uses one
   set scan_total 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr scan_total
     }
   }
@@ -337,7 +342,7 @@ if {$stage ne "floorplan"} {
     verdict "scan balance" [expr {$spread <= 2}] "lengths $lengths, spread $spread (at most 2)"
   }
   verdict "scan coverage" [expr {$stitched == $scan_total && $scan_total > 0}] \
-    "$stitched of $scan_total scan flops in a chain"
+    "$stitched of $scan_total scan flops in a chain, $spare_flops spare flops left out"
   set plain 0
   foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
