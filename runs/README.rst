@@ -32,6 +32,8 @@ r15   96d7d7a    release ECO  +0.606    0.000    +0.061    0         0      32,7
 r16   96d7d7a    power        --        --       --        --        --     32,792      589,669
 r17   bee8d81    sign-off     +0.571    0.000    +0.065    0         0      33,523      592,198
 r18   cd74ba2    release      +0.571    0.000    +0.065    0         0      33,523      592,198
+r19   355682c    release      +0.528    0.000    +0.055    0         0      34,287      605,300
+r20   81830f0    metal ECO    +0.528    0.000    +0.055    0         0      34,287      605,300
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -72,7 +74,12 @@ The records below give the cause and the decision of each run.
   with its measured saving, and the whole sign-off run of its layout.
 - r18_release_1_2.rst: release 1.2 from a clean clone, its own checks, the
   equivalence proof's new hints and the manifest of its views.
+- r19_release_1_3.rst: release 1.3, with the revision code and 45 groups of
+  spare cells, the clock tree held to release 1.2's cells, and the make
+  signoff and release runs.
+- r20_metal_eco_test.rst: the metal-only ECO stage on its test change, the
+  base-layer check, the sign-off checks of the ECO layout and its proofs.
 
-``signoff.csv`` holds the figures of the layout of r17, which the sign-off
-command's record check compares later runs with. It was written by the
-``--record`` run that r17 describes.
+``signoff.csv`` holds the figures of the layout of r19, which the sign-off
+command's record check compares later runs with. It was written by a
+``--record`` run of the figure-producing checks on that layout (r19).
