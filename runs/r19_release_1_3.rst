@@ -188,6 +188,17 @@ block's own timing, with 702 drivers without load or wire (the spares' open
 outputs, the idle revision ties and the memories' unused outputs) left out
 of the parasitics check. The manifest is ``release/1.3/manifest.txt``.
 
+CI
+--
+
+``.ci/run`` on a clean clone of aaec437 with an empty ``HOME`` stopped at
+``make check-floorplan``: its scan coverage counted the 90 spare flops,
+which are in no chain (4,993 of 5,083). Commit ac44230 counts the design's
+scan flops alone and reports the spare flops apart, and ``.ci/run`` then
+passed on a clean clone of ac44230 with an empty ``HOME`` in 18 minutes,
+releases 1.0 to 1.2 rebuilt, release 1.3's routed netlist proved and its
+spares checked. That commit changes no view of release 1.3.
+
 Not run or open
 ---------------
 
