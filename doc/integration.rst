@@ -408,9 +408,11 @@ Check                                 What it holds
                                       equal to release 1.3's GDS, and no instance moved,
                                       swapped, added or removed; the check fails on a moved and
                                       a swapped cell of release 1.3's GDS
-``make eco-metal-equiv``              the routed netlist proved equal to the patched RTL
-``make eco-metal-signoff``            the sign-off command's frozen comparison with placement
-                                      and clock tree kept, DRC, LVS, antennas and timing
+``make eco-metal-equiv``              the patched synthesis proved equal to the patched RTL
+``make eco-metal-signoff``            the routed netlist proved equal to the patched synthesis
+                                      by the sign-off command's equiv check, its frozen
+                                      comparison with placement kept, DRC, LVS, antennas and
+                                      timing
 the whole testbench                   on the patched RTL, with the model updated for the fix
 ===================================== ========================================================
 
