@@ -26,6 +26,8 @@ FILES_1_1     := $(file < release/1.1/files.txt)
 RTL_FILES_1_1 := $(addprefix release/1.1/,$(FILES_1_1))
 FILES_1_2     := $(file < release/1.2/files.txt)
 RTL_FILES_1_2 := $(addprefix release/1.2/,$(FILES_1_2))
+FILES_1_3     := $(file < release/1.3/files.txt)
+RTL_FILES_1_3 := $(addprefix release/1.3/,$(FILES_1_3))
 RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
 
 # Each release's build folder always takes that release's RTL and layout, so
@@ -34,6 +36,7 @@ RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)
 RELEASE_1_0 := build/odc_1.0
 RELEASE_1_1 := build/odc_1.1
 RELEASE_1_2 := build/odc_1.2
+RELEASE_1_3 := build/odc_1.3
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
 ifeq ($(FILES_1_1),)
@@ -64,6 +67,14 @@ override RTL_FILES := $(RTL_FILES_1_2)
 FLOW_OVERLAY       := release/1.2/flow_settings.tcl
 endif
 
+ifeq ($(BUILD),$(RELEASE_1_3))
+ifeq ($(FILES_1_3),)
+$(error no file list in release/1.3/files.txt)
+endif
+override RTL_FILES := $(RTL_FILES_1_3)
+FLOW_OVERLAY       := release/1.3/flow_settings.tcl
+endif
+
 ifeq ($(BUILD),$(RELEASE_1_1))
 override INTERFACE_FILE :=
 FLOW_OVERLAY            := release/1.0/flow_settings.tcl
@@ -71,6 +82,12 @@ override RTL_FILES     := $(RTL_FILES_1_1)
 override FINAL         := $(BUILD)/eco
 override START_DB      := $(RELEASE_1_0)/final/odc.odb
 override START_NETLIST := $(RELEASE_1_0)/synth/odc.v
+endif
+
+# Releases 1.0 to 1.3 were built with the constraints kept under release/1.3
+ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3),$(BUILD)),)
+SDC_FUNC  := release/1.3/constraints/odc_func.sdc
+SDC_SHIFT := release/1.3/constraints/odc_shift.sdc
 endif
 
 SDC_FUNC  ?= constraints/odc_func.sdc
@@ -661,12 +678,12 @@ power-corners: $(FINAL)/odc.odb
 	done | tee $(REPORTS)/power_corners.rpt
 
 # Every check from a clean build: the earlier releases to their manifests,
-# then the sign-off command and the project's own checks on release 1.3
-signoff: release-1.1 release-1.2
+# then the sign-off command and the project's own checks on release 1.4
+signoff: release-1.1 release-1.2 release-1.3
 	$(MAKE) layout views
 	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
 	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff \
-	  spare-check spare-check-bad bench-assert-bad
+	  spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad
 	$(SIGNOFF) run signoff/odc.toml
 	$(MAKE) clock-tree worst-paths power-table
 	$(MAKE) port-slack
@@ -681,8 +698,9 @@ MANIFEST_1_0 ?= release/1.0/manifest.txt
 MANIFEST_1_1 ?= release/1.1/manifest.txt
 
 MANIFEST_1_2 ?= release/1.2/manifest.txt
+MANIFEST_1_3 ?= release/1.3/manifest.txt
 
-.PHONY: release-1.0 release-1.1 release-1.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 
 release-1.0:
 	$(MAKE) layout views BUILD=$(RELEASE_1_0)
@@ -701,7 +719,14 @@ release-1.2:
 	@diff $(MANIFEST_1_2) $(RELEASE_1_2)/views/manifest.txt || { echo "release 1.2 differs from its manifest"; exit 1; }
 	@echo "release 1.2: all $$(grep -vc '^#' $(MANIFEST_1_2)) views equal the release's"
 
-# What [frozen] keeps, alone: release 1.3 against release 1.2, and release
+# Release 1.3 adds the spare cells and the revision code to release 1.2's die
+# and pins
+release-1.3:
+	$(MAKE) layout views BUILD=$(RELEASE_1_3)
+	@diff $(MANIFEST_1_3) $(RELEASE_1_3)/views/manifest.txt || { echo "release 1.3 differs from its manifest"; exit 1; }
+	@echo "release 1.3: all $$(grep -vc '^#' $(MANIFEST_1_3)) views equal the release's"
+
+# What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
 .PHONY: frozen eco-frozen
 frozen: $(FINAL)/odc.odb
@@ -710,27 +735,30 @@ frozen: $(FINAL)/odc.odb
 eco-frozen:
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
-# Release 1.3's abstract view against release 1.2's: anything but the pins'
+# Release 1.4's abstract view against release 1.3's: anything but the pins'
 # antenna figures fails
 .PHONY: lef-diff
 lef-diff: views scripts/lef_diff.py
-	python3 scripts/lef_diff.py $(RELEASE_1_2)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_2.rpt
-	@head -3 $(REPORTS)/lef_diff_1_2.rpt
+	python3 scripts/lef_diff.py $(RELEASE_1_3)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_3.rpt
+	@head -3 $(REPORTS)/lef_diff_1_3.rpt
 
 # ============================================================================
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk
+-include verif/mbist.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The earlier releases are rebuilt to their manifests, and release 1.3's
-# routed netlist is proved against the RTL, held to release 1.2's pins and
+# The earlier releases are rebuilt to their manifests, and release 1.4's
+# routed netlist is proved against the RTL, held to release 1.3's pins and
 # checked for its spare cells
-ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad ci-flow early
+ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
+    mbist-faults mbist-faults-bad ci-flow early
 	$(MAKE) release-1.1
 	$(MAKE) release-1.2
+	$(MAKE) release-1.3
 	$(MAKE) layout
 	$(MAKE) equiv-final frozen spare-check spare-check-bad
 

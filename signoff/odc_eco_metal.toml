@@ -15,9 +15,9 @@ def   = "$eco_metal/odc.def"
 gds   = "$eco_metal/odc.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against the routed release 1.3 database
+# Frozen against the routed release 1.4 database
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "$eco_metal_start/odc.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a metal-only change rewires spare cells, tie cells and inputs of existing cells in release 1.3's base layers, and moves, adds or removes no cell; the clock tree is not kept, because a spare flop taken into use on the ungated clock moves from its group's gate onto the tree's leaf net beside it"
+reason = "a metal-only change rewires spare cells, tie cells and inputs of existing cells in release 1.4's base layers, and moves, adds or removes no cell; the clock tree is not kept, because a spare flop taken into use on the ungated clock moves from its group's gate onto the tree's leaf net beside it"

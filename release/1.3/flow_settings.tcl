@@ -1,0 +1,5 @@
+# ============================================================================
+# flow_settings.tcl : settings that release 1.3 was built with
+# ============================================================================
+# Read after flow/settings.tcl when build/odc_1.3 is built, so that the
+# release rebuilds to its manifest.
