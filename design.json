@@ -18,6 +18,8 @@
     "rtl/odc_reg_port.sv",
     "rtl/odc_rev_code.sv",
     "rtl/odc_regs.sv",
+    "rtl/odc_mbist_collar.sv",
+    "rtl/odc_mbist.sv",
     "rtl/odc.sv"
   ],
   "inc": [],
@@ -66,9 +68,9 @@
       "+test=margin",
       "+test=margin_long",
       "+test=echo_change",
-      "+test=steady_tone",
       "+test=profile",
-      "+test=growth"
+      "+test=steady_tone,growth",
+      "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,6 +101,11 @@ module odc #(
   logic corr_enable;
   logic fft_enable;
   logic growth_enable;
+  logic mbist_clk;
+  logic mbist_enable;
+  logic mbist_clock_request;
+  logic test_busy;
+  logic test_active;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -114,13 +119,16 @@ module odc #(
   // Correlator and gain side exchange pulses, so each stays open while the
   // other works. The transmit and correlator gates also open on the slot
   // input itself, because a slot may rise in the cycle of its first valid
-  // and the input registers behind them must take that sample.
+  // and the input registers behind them must take that sample. The memory
+  // clocks also clock the BIST pins, so a memory test holds their gates open.
   assign core_in_reset = ~core_rst_sync_n;
   assign tx_enable     = core_in_reset | tx_in_slot | slot_q | probe_busy | reg_busy;
   assign corr_enable   = core_in_reset | tx_in_slot | slot_q | corr_busy | growth_busy | gain_busy
-                       | reg_busy;
-  assign fft_enable    = core_in_reset | slot_q | fft_busy | reg_busy;
-  assign growth_enable = core_in_reset | slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy;
+                       | reg_busy | test_active;
+  assign fft_enable    = core_in_reset | slot_q | fft_busy | reg_busy | test_active;
+  assign growth_enable = core_in_reset | slot_q | growth_busy | gain_busy | corr_busy | fft_busy | reg_busy
+                       | test_active;
+  assign mbist_enable  = core_in_reset | mbist_clock_request | reg_busy;
 
   odc_clock_gate u_cg_tx (
     .clk         (core_clk),
@@ -155,6 +163,13 @@ module odc #(
     .enable      (core_in_reset | reg_busy),
     .test_enable (scan_en),
     .gated_clk   (regs_clk)
+  );
+
+  odc_clock_gate u_cg_mbist (
+    .clk         (core_clk),
+    .enable      (mbist_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mbist_clk)
   );
 
   // ==========================================================================
@@ -258,6 +273,12 @@ module odc #(
   logic        reg_avg_ack;
   logic [63:0] reg_avg_data;
 
+  logic        test_write;
+  logic [8:0]  test_wdata;
+  logic [3:0]  test_addr;
+  logic        test_ctrl_ignored;
+  logic [31:0] test_rdata;
+
   logic [15:0] isolation;
   logic        iso_valid;
   logic        zero_energy;
@@ -341,7 +362,137 @@ module odc #(
     .reg_avg_req       (reg_avg_req),
     .reg_avg_addr      (reg_avg_addr),
     .reg_avg_ack       (reg_avg_ack),
-    .reg_avg_data      (reg_avg_data)
+    .reg_avg_data      (reg_avg_data),
+    .test_busy         (test_busy),
+    .test_write        (test_write),
+    .test_wdata        (test_wdata),
+    .test_addr         (test_addr),
+    .test_ctrl_ignored (test_ctrl_ignored),
+    .test_rdata        (test_rdata)
+  );
+
+  // ==========================================================================
+  // Memory test sequencer
+  // ==========================================================================
+
+  logic        units_busy;
+  logic        bist_en;
+  logic        start_tot;
+  logic        start_strip0;
+  logic        start_strip1;
+  logic        start_avg;
+  logic        plan_two_ops;
+  logic        plan_down;
+  logic        plan_read;
+  logic        plan_port_b;
+  logic        plan_checker;
+  logic [1:0]  plan_value0;
+  logic [1:0]  plan_value1;
+  logic [1:0]  plan_mask;
+  logic [4:0]  test_selected;
+  logic [3:0]  collar_idle;
+  logic [4:0]  fail_now;
+
+  logic [7:0]  tot_bist_addr;
+  logic        tot_bist_men;
+  logic        tot_bist_wen;
+  logic        tot_bist_ren;
+  logic [31:0] tot_bist_din;
+  logic [31:0] tot_bist_bm;
+  logic        tot_test_capture;
+  logic [1:0]  tot_fail;
+  logic [31:0] tot_compare_data0;
+  logic [31:0] tot_compare_data1;
+  logic        unused_tot_men_b;
+
+  logic [7:0]  s0_bist_addr;
+  logic        s0_bist_men_a;
+  logic        s0_bist_men_b;
+  logic        s0_bist_wen;
+  logic        s0_bist_ren;
+  logic [31:0] s0_bist_din;
+  logic [31:0] s0_bist_bm;
+  logic [31:0] s0_bist_rdata_b;
+  logic        s0_test_capture;
+  logic [1:0]  s0_fail;
+  logic [31:0] s0_compare_data0;
+  logic [31:0] unused_s0_compare;
+
+  logic [7:0]  s1_bist_addr;
+  logic        s1_bist_men_a;
+  logic        s1_bist_men_b;
+  logic        s1_bist_wen;
+  logic        s1_bist_ren;
+  logic [31:0] s1_bist_din;
+  logic [31:0] s1_bist_bm;
+  logic [31:0] s1_bist_rdata_b;
+  logic        s1_test_capture;
+  logic [1:0]  s1_fail;
+  logic [31:0] s1_compare_data0;
+  logic [31:0] unused_s1_compare;
+
+  logic [5:0]  avg_bist_addr;
+  logic        avg_bist_men;
+  logic        avg_bist_wen;
+  logic        avg_bist_ren;
+  logic [63:0] avg_bist_din;
+  logic [63:0] avg_bist_bm;
+  logic        avg_test_capture;
+  logic [1:0]  avg_fail;
+  logic [63:0] avg_compare_data0;
+  logic [63:0] unused_avg_compare;
+  logic        unused_avg_men_b;
+
+  // A start waits for every unit to be idle and for the slot to be low, so
+  // that no memory access is under way or comes in the first test cycles. A
+  // finished integration that waits on hold counts as work, since releasing
+  // hold would start the estimator's totals reads.
+  assign units_busy = probe_busy | corr_busy | fft_busy | growth_busy | gain_busy | slot_q
+                    | waiting_on_hold;
+  assign fail_now   = {avg_fail[0], s1_fail[0], s0_fail[0], tot_fail};
+
+  odc_mbist u_mbist (
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .reg_write      (test_write),
+    .reg_wdata      (test_wdata),
+    .reg_addr       (test_addr),
+    .ctrl_ignored   (test_ctrl_ignored),
+    .reg_rdata      (test_rdata),
+    .probe_en       (probe_en),
+    .growth_en      (growth_en),
+    .gain_en        (gain_en),
+    .units_busy     (units_busy),
+    .busy           (test_busy),
+    .test_active    (test_active),
+    .bist_en        (bist_en),
+    .clock_request  (mbist_clock_request),
+    .start_tot      (start_tot),
+    .start_strip0   (start_strip0),
+    .start_strip1   (start_strip1),
+    .start_avg      (start_avg),
+    .plan_two_ops   (plan_two_ops),
+    .plan_down      (plan_down),
+    .plan_read      (plan_read),
+    .plan_port_b    (plan_port_b),
+    .plan_checker   (plan_checker),
+    .plan_value0    (plan_value0),
+    .plan_value1    (plan_value1),
+    .plan_mask      (plan_mask),
+    .selected       (test_selected),
+    .collar_idle    (collar_idle),
+    .fail_now       (fail_now),
+    .tot_address    (tot_bist_addr),
+    .tot_data_i     (tot_compare_data0),
+    .tot_data_q     (tot_compare_data1),
+    .strip0_address (s0_bist_addr),
+    .strip0_data    (s0_compare_data0),
+    .strip1_address (s1_bist_addr),
+    .strip1_data    (s1_compare_data0),
+    .avg_address    (avg_bist_addr),
+    .avg_data       (avg_compare_data0)
   );
 
   // ==========================================================================
@@ -383,6 +534,8 @@ module odc #(
   logic [31:0] tot_rdata_i;
   logic [31:0] tot_rdata_q;
   logic        gain_changed;
+  logic [31:0] tot_captured_i;
+  logic [31:0] tot_captured_q;
 
   odc_corr #(
     .LANES (LANES)
@@ -412,6 +565,9 @@ module odc #(
     .tot_wdata_q        (tot_wdata_q),
     .tot_rdata_i        (tot_rdata_i),
     .tot_rdata_q        (tot_rdata_q),
+    .test_capture       (tot_test_capture),
+    .tot_captured_i     (tot_captured_i),
+    .tot_captured_q     (tot_captured_q),
     .reg_tot_req        (reg_tot_req),
     .reg_tot_addr       (reg_tot_addr),
     .reg_tot_ack        (reg_tot_ack),
@@ -428,21 +584,77 @@ module odc #(
   );
 
   odc_sram_sp256x32 u_tot_i (
-    .clk   (corr_clk),
-    .en    (tot_en),
-    .we    (tot_we),
-    .addr  (tot_addr),
-    .wdata (tot_wdata_i),
-    .rdata (tot_rdata_i)
+    .clk       (corr_clk),
+    .en        (tot_en),
+    .we        (tot_we),
+    .addr      (tot_addr),
+    .wdata     (tot_wdata_i),
+    .rdata     (tot_rdata_i),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .bist_en   (bist_en),
+    .bist_men  (tot_bist_men),
+    .bist_wen  (tot_bist_wen),
+    .bist_ren  (tot_bist_ren),
+    .bist_addr (tot_bist_addr),
+    .bist_din  (tot_bist_din),
+    .bist_bm   (tot_bist_bm)
   );
 
   odc_sram_sp256x32 u_tot_q (
-    .clk   (corr_clk),
-    .en    (tot_en),
-    .we    (tot_we),
-    .addr  (tot_addr),
-    .wdata (tot_wdata_q),
-    .rdata (tot_rdata_q)
+    .clk       (corr_clk),
+    .en        (tot_en),
+    .we        (tot_we),
+    .addr      (tot_addr),
+    .wdata     (tot_wdata_q),
+    .rdata     (tot_rdata_q),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .bist_en   (bist_en),
+    .bist_men  (tot_bist_men),
+    .bist_wen  (tot_bist_wen),
+    .bist_ren  (tot_bist_ren),
+    .bist_addr (tot_bist_addr),
+    .bist_din  (tot_bist_din),
+    .bist_bm   (tot_bist_bm)
+  );
+
+  // One collar serves both totals memories, which share address and enables
+  odc_mbist_collar #(
+    .ADDRESS_BITS (8),
+    .DATA_BITS    (32),
+    .TWO_MEMORIES (1'b1),
+    .TWO_PORTS    (1'b0)
+  ) u_mbist_tot (
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .test_active    (test_active),
+    .start          (start_tot),
+    .plan_two_ops   (plan_two_ops),
+    .plan_down      (plan_down),
+    .plan_read      (plan_read),
+    .plan_port_b    (plan_port_b),
+    .plan_checker   (plan_checker),
+    .plan_value0    (plan_value0),
+    .plan_value1    (plan_value1),
+    .plan_mask      (plan_mask),
+    .compare_enable (test_selected[1:0]),
+    .idle           (collar_idle[0]),
+    .bist_addr      (tot_bist_addr),
+    .bist_men_a     (tot_bist_men),
+    .bist_men_b     (unused_tot_men_b),
+    .bist_wen       (tot_bist_wen),
+    .bist_ren       (tot_bist_ren),
+    .bist_din       (tot_bist_din),
+    .bist_bm        (tot_bist_bm),
+    .capture_a      (tot_test_capture),
+    .captured_a0    (tot_captured_i),
+    .captured_a1    (tot_captured_q),
+    .rdata_b        (32'd0),
+    .fail           (tot_fail),
+    .compare_data0  (tot_compare_data0),
+    .compare_data1  (tot_compare_data1)
   );
 
   // ==========================================================================
@@ -466,33 +678,39 @@ module odc #(
   logic [15:0] bin_re;
   logic [15:0] bin_im;
   logic        frame_start;
+  logic [31:0] s0_captured;
+  logic [31:0] s1_captured;
 
   odc_fft u_fft (
-    .clk         (fft_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
-    .slot        (slot_q),
-    .tx_i        (tx_west_i_q),
-    .tx_q        (tx_west_q_q),
-    .tx_valid    (tx_west_valid_q),
-    .s0_rd_en    (s0_rd_en),
-    .s0_rd_addr  (s0_rd_addr),
-    .s0_rd_data  (s0_rd_data),
-    .s0_wr_en    (s0_wr_en),
-    .s0_wr_addr  (s0_wr_addr),
-    .s0_wr_data  (s0_wr_data),
-    .s1_rd_en    (s1_rd_en),
-    .s1_rd_addr  (s1_rd_addr),
-    .s1_rd_data  (s1_rd_data),
-    .s1_wr_en    (s1_wr_en),
-    .s1_wr_addr  (s1_wr_addr),
-    .s1_wr_data  (s1_wr_data),
-    .bin_valid   (bin_valid),
-    .bin_index   (bin_index),
-    .bin_re      (bin_re),
-    .bin_im      (bin_im),
-    .frame_start (frame_start),
-    .busy        (fft_busy)
+    .clk          (fft_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .slot         (slot_q),
+    .test_busy    (test_busy),
+    .tx_i         (tx_west_i_q),
+    .tx_q         (tx_west_q_q),
+    .tx_valid     (tx_west_valid_q),
+    .s0_rd_en     (s0_rd_en),
+    .s0_rd_addr   (s0_rd_addr),
+    .s0_rd_data   (s0_rd_data),
+    .s0_wr_en     (s0_wr_en),
+    .s0_wr_addr   (s0_wr_addr),
+    .s0_wr_data   (s0_wr_data),
+    .s1_rd_en     (s1_rd_en),
+    .s1_rd_addr   (s1_rd_addr),
+    .s1_rd_data   (s1_rd_data),
+    .s1_wr_en     (s1_wr_en),
+    .s1_wr_addr   (s1_wr_addr),
+    .s1_wr_data   (s1_wr_data),
+    .test_capture (s0_test_capture | s1_test_capture),
+    .s0_captured  (s0_captured),
+    .s1_captured  (s1_captured),
+    .bin_valid    (bin_valid),
+    .bin_index    (bin_index),
+    .bin_re       (bin_re),
+    .bin_im       (bin_im),
+    .frame_start  (frame_start),
+    .busy         (fft_busy)
   );
 
   odc_sram_dp256x32 u_strip0 (
@@ -502,7 +720,20 @@ module odc #(
     .rd_data (s0_rd_data),
     .wr_en   (s0_wr_en),
     .wr_addr (s0_wr_addr),
-    .wr_data (s0_wr_data)
+    .wr_data (s0_wr_data),
+
+    // memory test
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .bist_en      (bist_en),
+    .bist_men_a   (s0_bist_men_a),
+    .bist_men_b   (s0_bist_men_b),
+    .bist_wen     (s0_bist_wen),
+    .bist_ren     (s0_bist_ren),
+    .bist_addr    (s0_bist_addr),
+    .bist_din     (s0_bist_din),
+    .bist_bm      (s0_bist_bm),
+    .bist_rdata_b (s0_bist_rdata_b)
   );
 
   odc_sram_dp256x32 u_strip1 (
@@ -512,7 +743,94 @@ module odc #(
     .rd_data (s1_rd_data),
     .wr_en   (s1_wr_en),
     .wr_addr (s1_wr_addr),
-    .wr_data (s1_wr_data)
+    .wr_data (s1_wr_data),
+
+    // memory test
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .bist_en      (bist_en),
+    .bist_men_a   (s1_bist_men_a),
+    .bist_men_b   (s1_bist_men_b),
+    .bist_wen     (s1_bist_wen),
+    .bist_ren     (s1_bist_ren),
+    .bist_addr    (s1_bist_addr),
+    .bist_din     (s1_bist_din),
+    .bist_bm      (s1_bist_bm),
+    .bist_rdata_b (s1_bist_rdata_b)
+  );
+
+  odc_mbist_collar #(
+    .ADDRESS_BITS (8),
+    .DATA_BITS    (32),
+    .TWO_MEMORIES (1'b0),
+    .TWO_PORTS    (1'b1)
+  ) u_mbist_strip0 (
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .test_active    (test_active),
+    .start          (start_strip0),
+    .plan_two_ops   (plan_two_ops),
+    .plan_down      (plan_down),
+    .plan_read      (plan_read),
+    .plan_port_b    (plan_port_b),
+    .plan_checker   (plan_checker),
+    .plan_value0    (plan_value0),
+    .plan_value1    (plan_value1),
+    .plan_mask      (plan_mask),
+    .compare_enable ({1'b0, test_selected[2]}),
+    .idle           (collar_idle[1]),
+    .bist_addr      (s0_bist_addr),
+    .bist_men_a     (s0_bist_men_a),
+    .bist_men_b     (s0_bist_men_b),
+    .bist_wen       (s0_bist_wen),
+    .bist_ren       (s0_bist_ren),
+    .bist_din       (s0_bist_din),
+    .bist_bm        (s0_bist_bm),
+    .capture_a      (s0_test_capture),
+    .captured_a0    (s0_captured),
+    .captured_a1    (32'd0),
+    .rdata_b        (s0_bist_rdata_b),
+    .fail           (s0_fail),
+    .compare_data0  (s0_compare_data0),
+    .compare_data1  (unused_s0_compare)
+  );
+
+  odc_mbist_collar #(
+    .ADDRESS_BITS (8),
+    .DATA_BITS    (32),
+    .TWO_MEMORIES (1'b0),
+    .TWO_PORTS    (1'b1)
+  ) u_mbist_strip1 (
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .test_active    (test_active),
+    .start          (start_strip1),
+    .plan_two_ops   (plan_two_ops),
+    .plan_down      (plan_down),
+    .plan_read      (plan_read),
+    .plan_port_b    (plan_port_b),
+    .plan_checker   (plan_checker),
+    .plan_value0    (plan_value0),
+    .plan_value1    (plan_value1),
+    .plan_mask      (plan_mask),
+    .compare_enable ({1'b0, test_selected[3]}),
+    .idle           (collar_idle[2]),
+    .bist_addr      (s1_bist_addr),
+    .bist_men_a     (s1_bist_men_a),
+    .bist_men_b     (s1_bist_men_b),
+    .bist_wen       (s1_bist_wen),
+    .bist_ren       (s1_bist_ren),
+    .bist_din       (s1_bist_din),
+    .bist_bm        (s1_bist_bm),
+    .capture_a      (s1_test_capture),
+    .captured_a0    (s1_captured),
+    .captured_a1    (32'd0),
+    .rdata_b        (s1_bist_rdata_b),
+    .fail           (s1_fail),
+    .compare_data0  (s1_compare_data0),
+    .compare_data1  (unused_s1_compare)
   );
 
   // ==========================================================================
@@ -526,6 +844,7 @@ module odc #(
   logic [63:0] avg_rdata;
   logic        frame_done;
   logic        rise_any;
+  logic [63:0] avg_captured;
 
   odc_growth u_growth (
     .clk           (growth_clk),
@@ -546,6 +865,8 @@ module odc #(
     .avg_addr      (avg_addr),
     .avg_wdata     (avg_wdata),
     .avg_rdata     (avg_rdata),
+    .test_capture  (avg_test_capture),
+    .avg_captured  (avg_captured),
     .reg_avg_req   (reg_avg_req),
     .reg_avg_addr  (reg_avg_addr),
     .reg_avg_ack   (reg_avg_ack),
@@ -557,12 +878,58 @@ module odc #(
   );
 
   odc_sram_sp64x64 u_avg (
-    .clk   (growth_clk),
-    .en    (avg_en),
-    .we    (avg_we),
-    .addr  (avg_addr),
-    .wdata (avg_wdata),
-    .rdata (avg_rdata)
+    .clk       (growth_clk),
+    .en        (avg_en),
+    .we        (avg_we),
+    .addr      (avg_addr),
+    .wdata     (avg_wdata),
+    .rdata     (avg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .bist_en   (bist_en),
+    .bist_men  (avg_bist_men),
+    .bist_wen  (avg_bist_wen),
+    .bist_ren  (avg_bist_ren),
+    .bist_addr (avg_bist_addr),
+    .bist_din  (avg_bist_din),
+    .bist_bm   (avg_bist_bm)
+  );
+
+  odc_mbist_collar #(
+    .ADDRESS_BITS (6),
+    .DATA_BITS    (64),
+    .TWO_MEMORIES (1'b0),
+    .TWO_PORTS    (1'b0)
+  ) u_mbist_avg (
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .test_active    (test_active),
+    .start          (start_avg),
+    .plan_two_ops   (plan_two_ops),
+    .plan_down      (plan_down),
+    .plan_read      (plan_read),
+    .plan_port_b    (plan_port_b),
+    .plan_checker   (plan_checker),
+    .plan_value0    (plan_value0),
+    .plan_value1    (plan_value1),
+    .plan_mask      (plan_mask),
+    .compare_enable ({1'b0, test_selected[4]}),
+    .idle           (collar_idle[3]),
+    .bist_addr      (avg_bist_addr),
+    .bist_men_a     (avg_bist_men),
+    .bist_men_b     (unused_avg_men_b),
+    .bist_wen       (avg_bist_wen),
+    .bist_ren       (avg_bist_ren),
+    .bist_din       (avg_bist_din),
+    .bist_bm        (avg_bist_bm),
+    .capture_a      (avg_test_capture),
+    .captured_a0    (avg_captured),
+    .captured_a1    (64'd0),
+    .rdata_b        (64'd0),
+    .fail           (avg_fail),
+    .compare_data0  (avg_compare_data0),
+    .compare_data1  (unused_avg_compare)
   );
 
   odc_gain u_gain (

@@ -15,6 +15,7 @@ module odc_butterfly (
   input  logic [5:0]  read_addr1,
   input  logic [31:0] read_data0,
   input  logic [31:0] read_data1,
+  input  logic        test_capture,
 
   output logic [31:0] captured0,
   output logic [31:0] captured1,
@@ -73,13 +74,13 @@ module odc_butterfly (
   logic clk_stage4;
   logic clk_stage5;
 
-  odc_clock_gate u_gate_tag     (.clk(clk), .enable(read_butterfly), .test_enable(scan_en), .gated_clk(clk_tag));
-  odc_clock_gate u_gate_capture (.clk(clk), .enable(read_done),      .test_enable(scan_en), .gated_clk(clk_capture));
-  odc_clock_gate u_gate_stage1  (.clk(clk), .enable(valid0),         .test_enable(scan_en), .gated_clk(clk_stage1));
-  odc_clock_gate u_gate_stage2  (.clk(clk), .enable(valid1),         .test_enable(scan_en), .gated_clk(clk_stage2));
-  odc_clock_gate u_gate_stage3  (.clk(clk), .enable(valid2),         .test_enable(scan_en), .gated_clk(clk_stage3));
-  odc_clock_gate u_gate_stage4  (.clk(clk), .enable(valid3),         .test_enable(scan_en), .gated_clk(clk_stage4));
-  odc_clock_gate u_gate_stage5  (.clk(clk), .enable(valid4),         .test_enable(scan_en), .gated_clk(clk_stage5));
+  odc_clock_gate u_gate_tag     (.clk(clk), .enable(read_butterfly),           .test_enable(scan_en), .gated_clk(clk_tag));
+  odc_clock_gate u_gate_capture (.clk(clk), .enable(read_done | test_capture), .test_enable(scan_en), .gated_clk(clk_capture));
+  odc_clock_gate u_gate_stage1  (.clk(clk), .enable(valid0),                   .test_enable(scan_en), .gated_clk(clk_stage1));
+  odc_clock_gate u_gate_stage2  (.clk(clk), .enable(valid1),                   .test_enable(scan_en), .gated_clk(clk_stage2));
+  odc_clock_gate u_gate_stage3  (.clk(clk), .enable(valid2),                   .test_enable(scan_en), .gated_clk(clk_stage3));
+  odc_clock_gate u_gate_stage4  (.clk(clk), .enable(valid3),                   .test_enable(scan_en), .gated_clk(clk_stage4));
+  odc_clock_gate u_gate_stage5  (.clk(clk), .enable(valid4),                   .test_enable(scan_en), .gated_clk(clk_stage5));
 
   // ==========================================================================
   // Edge t: read tag
@@ -109,7 +110,8 @@ module odc_butterfly (
   // ==========================================================================
 
   // Capture registers sit beside the strip pins with no logic in front,
-  // because the strips deliver read data late in the cycle.
+  // because the strips deliver read data late in the cycle. A memory test
+  // read of port A loads them too.
   always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       captured0 <= '0;

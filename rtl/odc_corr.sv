@@ -38,6 +38,11 @@ module odc_corr #(
   input  logic [31:0] tot_rdata_i,
   input  logic [31:0] tot_rdata_q,
 
+  // memory test reads
+  input  logic        test_capture,
+  output logic [31:0] tot_captured_i,
+  output logic [31:0] tot_captured_q,
+
   // register reads of the finished half
   input  logic        reg_tot_req,
   input  logic [7:0]  reg_tot_addr,
@@ -810,14 +815,14 @@ module odc_corr #(
   assign tot_we   = tot_we_q;
   assign tot_addr = tot_addr_q;
 
-  // read data capture, nothing in front of it
+  // Read data capture, nothing in front of it. A memory test read loads it too.
   logic               capture_clk;
   logic signed [31:0] rdata_i_q;
   logic signed [31:0] rdata_q_q;
 
   odc_clock_gate u_gate_capture (
     .clk         (clk),
-    .enable      (flight_owner_q != OWNER_NONE),
+    .enable      (flight_owner_q != OWNER_NONE || test_capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -831,6 +836,9 @@ module odc_corr #(
       rdata_q_q <= tot_rdata_q;
     end
   end
+
+  assign tot_captured_i = rdata_i_q;
+  assign tot_captured_q = rdata_q_q;
 
   // read-modify-write sum; the first sweep writes the bank alone
   logic               write_clk;

@@ -9,6 +9,7 @@ module odc_fft (
   output logic        busy,
 
   input  logic        slot,
+  input  logic        test_busy,
   input  logic [13:0] tx_i,
   input  logic [13:0] tx_q,
   input  logic        tx_valid,
@@ -26,6 +27,10 @@ module odc_fft (
   output logic        s1_wr_en,
   output logic [7:0]  s1_wr_addr,
   output logic [31:0] s1_wr_data,
+
+  input  logic        test_capture,
+  output logic [31:0] s0_captured,
+  output logic [31:0] s1_captured,
 
   output logic        bin_valid,
   output logic [5:0]  bin_index,
@@ -45,7 +50,8 @@ module odc_fft (
   logic       sample_take;
   logic       frame_complete;
 
-  assign sample_take    = tx_valid & slot;
+  // A memory test owns the strips, so no sample is taken while it runs
+  assign sample_take    = tx_valid & slot & ~test_busy;
   assign frame_complete = sample_take & (sample_count == 6'd63);
 
   // Sample count, buffer select and queue pointers move only with a sample,
@@ -55,18 +61,19 @@ module odc_fft (
 
   odc_clock_gate u_gate_count (
     .clk         (clk),
-    .enable      (sample_take | queue_pop_any | ~slot),
+    .enable      (sample_take | queue_pop_any | ~slot | test_busy),
     .test_enable (scan_en),
     .gated_clk   (clk_count)
   );
 
-  // Held at zero outside a slot, so a partial frame is dropped
+  // Held at zero outside a slot and through a memory test, so a partial
+  // frame is dropped
   always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
       load_buffer  <= 1'b0;
     end else begin
-      if (!slot)
+      if (!slot || test_busy)
         sample_count <= '0;
       else if (sample_take)
         sample_count <= sample_count + 6'd1;
@@ -387,6 +394,7 @@ module odc_fft (
     .read_addr1     (read_addr1),
     .read_data0     (s0_rd_data),
     .read_data1     (s1_rd_data),
+    .test_capture   (test_capture),
     .captured0      (captured0),
     .captured1      (captured1),
     .write_en       (butterfly_write),
@@ -396,6 +404,9 @@ module odc_fft (
     .write_data1    (write_data1),
     .active         (butterfly_active)
   );
+
+  assign s0_captured = captured0;
+  assign s1_captured = captured1;
 
   // ==========================================================================
   // Port B

@@ -25,6 +25,9 @@ module odc_growth (
   output logic [63:0] avg_wdata,
   input  logic [63:0] avg_rdata,
 
+  input  logic        test_capture,
+  output logic [63:0] avg_captured,
+
   input  logic        reg_avg_req,
   input  logic [5:0]  reg_avg_addr,
   output logic        reg_avg_ack,
@@ -277,13 +280,13 @@ module odc_growth (
     end
   end
 
-  // Stored word capture
+  // Stored word capture, also loaded by a memory test read
   logic        capture_clk;
   logic [63:0] stored_word;
 
   odc_clock_gate u_gate_capture (
     .clk         (clk),
-    .enable      (update_read_issued),
+    .enable      (update_read_issued | test_capture),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -295,6 +298,8 @@ module odc_growth (
       stored_word <= avg_rdata;
     end
   end
+
+  assign avg_captured = stored_word;
 
   // ==========================================================================
   // Average update

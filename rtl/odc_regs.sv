@@ -58,7 +58,14 @@ module odc_regs #(
   output logic        reg_avg_req,
   output logic [5:0]  reg_avg_addr,
   input  logic        reg_avg_ack,
-  input  logic [63:0] reg_avg_data
+  input  logic [63:0] reg_avg_data,
+
+  input  logic        test_busy,
+  output logic        test_write,
+  output logic [8:0]  test_wdata,
+  output logic [3:0]  test_addr,
+  output logic        test_ctrl_ignored,
+  input  logic [31:0] test_rdata
 );
 
   // ==========================================================================
@@ -80,11 +87,13 @@ module odc_regs #(
   localparam logic [9:0] ADDR_MARGIN       = 10'h00C;
   localparam logic [9:0] ADDR_ECHO         = 10'h00D;
   localparam logic [9:0] ADDR_FRAMES       = 10'h00E;
+  localparam logic [9:0] ADDR_MBIST_CTRL   = 10'h010;
 
   // Version code of this release (specification, section on the register
-  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13. The code
-  // comes from tie cells that a metal-only change can set bit by bit.
-  localparam logic [7:0] VERSION_CODE = 8'h13;
+  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13 and release
+  // 1.4 reads 0x14. The code comes from tie cells that a metal-only change
+  // can set bit by bit.
+  localparam logic [7:0] VERSION_CODE = 8'h14;
 
   logic [7:0]  version_code;
   logic [31:0] id_value;
@@ -230,12 +239,16 @@ module odc_regs #(
   logic total_region;
   logic average_region;
   logic average_high;
+  logic test_region;
   logic write_strobe;
 
+  // A memory test owns the totals and averages, so their reads are answered
+  // at once with 0 while it runs
   assign total_region   = (access_addr[9:8] == 2'b01);
   assign average_region = (access_addr[9:7] == 3'b100);
-  assign average_high   = average_region & access_addr[0];
-  assign memory_read    = ~access_we & (total_region | (average_region & ~access_addr[0]));
+  assign average_high   = average_region & access_addr[0] & ~test_busy;
+  assign test_region    = (access_addr[9:4] == 6'h01);
+  assign memory_read    = ~access_we & ~test_busy & (total_region | (average_region & ~access_addr[0]));
   assign write_strobe   = (state == ACCESS) & access_we;
 
   // ==========================================================================
@@ -265,6 +278,7 @@ module odc_regs #(
   // Configuration registers
   // ==========================================================================
 
+  logic ctrl_blocked;
   logic write_ctrl;
   logic write_corr_cfg;
   logic write_growth_cfg;
@@ -282,7 +296,9 @@ module odc_regs #(
   logic gain_release_clk;
   logic margin_min_clk;
 
-  assign write_ctrl         = write_strobe & (access_addr == ADDR_CTRL);
+  // A CTRL write that sets an enable is ignored while a memory test runs
+  assign ctrl_blocked       = test_busy & (access_wdata[2:0] != 3'd0);
+  assign write_ctrl         = write_strobe & (access_addr == ADDR_CTRL) & ~ctrl_blocked;
   assign write_corr_cfg     = write_strobe & (access_addr == ADDR_CORR_CFG);
   assign write_growth_cfg   = write_strobe & (access_addr == ADDR_GROWTH_CFG);
   assign write_rise_floor   = write_strobe & (access_addr == ADDR_RISE_FLOOR);
@@ -453,6 +469,12 @@ module odc_regs #(
   assign reg_gain_we    = write_strobe & (access_addr == ADDR_GAIN);
   assign reg_gain_wdata = access_wdata[15:0];
 
+  // Test registers live in the memory test sequencer
+  assign test_write        = write_strobe & (access_addr == ADDR_MBIST_CTRL);
+  assign test_wdata        = access_wdata[8:0];
+  assign test_addr         = access_addr[3:0];
+  assign test_ctrl_ignored = write_strobe & (access_addr == ADDR_CTRL) & ctrl_blocked;
+
   // ==========================================================================
   // Averages high-word latch
   // ==========================================================================
@@ -509,7 +531,7 @@ module odc_regs #(
       ADDR_MARGIN:       register_data = iso_valid ? {{15{margin[16]}}, margin} : 32'd0;
       ADDR_ECHO:         register_data = {16'd0, echo_db16};
       ADDR_FRAMES:       register_data = frames_count;
-      default:           register_data = 32'd0;
+      default:           register_data = test_region ? test_rdata : 32'd0;
     endcase
   end
 
