@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from odc_arith import LOG_TABLE, TWIDDLES, Fft, Growth, butterfly, estimate_isolation, log2_code
-from odc_model import ESTIMATE_SAMPLES, Odc
+from odc_model import ESTIMATE_SAMPLES, Odc, test_word_cycles
 
 failures = []
 
@@ -486,7 +486,7 @@ expect("settling enable", (settling[0], disabled, enabled) == (1, 0, 1), f"{disa
 
 model = Odc(32)
 reset_values = {
-    0x000: 0x0DC11320,
+    0x000: 0x0DC11420,
     0x001: 0x00000000,
     0x003: 0x00000064,
     0x004: 0x00103082,
@@ -502,7 +502,7 @@ reset_values = {
 }
 for address, value in reset_values.items():
     expect("reset value", model.read(address) == value, f"{address:#05x} = {model.read(address):#x}")
-for lanes, identity in ((8, 0x0DC11308), (16, 0x0DC11310), (32, 0x0DC11320)):
+for lanes, identity in ((8, 0x0DC11408), (16, 0x0DC11410), (32, 0x0DC11420)):
     expect("identity", Odc(lanes).read(0x000) == identity, f"LANES {lanes}: {Odc(lanes).read(0x000):#010x}")
 model.write(0x003, 0xFFFFFFFF)
 expect("corr clamp high", model.read(0x003) == 0xFF88, hex(model.read(0x003)))
@@ -512,7 +512,7 @@ model.write(0x004, 0xFFFFFFFF)
 expect("growth clamp", model.read(0x004) == 0xFFFFE4, hex(model.read(0x004)))
 model.write(0x000, 0)
 model.write(0x00B, 0)
-expect("read-only", model.read(0x000) == 0x0DC11320 and model.read(0x00B) == 0, "write ignored")
+expect("read-only", model.read(0x000) == 0x0DC11420 and model.read(0x00B) == 0, "write ignored")
 
 # core reset drops the decision and estimate in flight (due at 296 and 295)
 model = configure(16, 0, 4, 100, 1)
@@ -522,6 +522,171 @@ model.reset()
 model.idle(100)
 expect("core reset", len(model.decisions) == 3 and model.read(0x00E) == 0 and model.read(0x100) is None
        and model.read(0x003) == 0x064 and model.read(0x00B) == 0, str(len(model.decisions)))
+
+
+# ----------------------------------------------------------------------------
+# Memory test
+# ----------------------------------------------------------------------------
+
+def test_status(model):
+    return model.read(0x011)
+
+
+def stream(model, count, slot=True, level=700):
+    for index in range(count):
+        value = round(level * math.cos(2 * math.pi * 5 * index / 64))
+        model.step(value, -value // 2, value // 8, 3, slot)
+
+
+model = Odc()
+test_reset = {0x010: 0x1F, 0x011: 0, 0x012: 0, 0x013: 0, 0x014: 0, 0x015: 0, 0x016: 0, 0x01F: 0}
+for address, value in test_reset.items():
+    expect("test reset value", model.read(address) == value, f"{address:#05x} = {model.read(address)}")
+for select, cycles in ((0x1F, 13824), (0x10, 1600), (0x01, 6400), (0x11, 6400), (0x08, 13824)):
+    expect("test word cycles", test_word_cycles(select) == cycles, f"{select:#x}: {test_word_cycles(select)}")
+
+# refused with each enable, with no select, and select written each time
+for control, select in ((1, 0x04), (2, 0x10), (4, 0x01)):
+    model.write(0x001, control)
+    model.write(0x010, 0x100 | select)
+    expect("refused by enable", test_status(model) == 0x08 and model.read(0x010) == select
+           and model.read(0x001) == control, f"CTRL {control}: status {test_status(model):#x}")
+model.write(0x001, 0)
+model.write(0x010, 0x100)
+expect("refused without select", test_status(model) == 0x08 and model.read(0x010) == 0, hex(test_status(model)))
+
+# refused while a frame is in flight
+model.write(0x010, 0x1F)
+stream(model, 70)
+model.write(0x010, 0x11F)
+expect("refused while busy", test_status(model) == 0x08 and not model.test_busy, hex(test_status(model)))
+model.idle(60)
+
+# accepted with hold alone, which clears refused
+model.write(0x001, 8)
+model.write(0x010, 0x11F)
+start = model.time
+expect("accepted", test_status(model) == 0x01 and model.read(0x015) is None, hex(test_status(model)))
+model.idle(100)
+model.write(0x010, 0x11F)
+expect("refused while testing", test_status(model) == 0x09 and model.test_start == start, hex(test_status(model)))
+
+# register access during the test
+expect("totals and averages read 0", all(model.read(address) == 0 for address in (0x100, 0x1FF, 0x200, 0x201, 0x27F)),
+       "a memory read during the test")
+for control in (1, 2, 4, 8 | 4):
+    model.write(0x001, control)
+    expect("enable ignored", model.read(0x001) == 8, f"CTRL {model.read(0x001)} after {control}")
+model.write(0x001, 0)
+expect("hold written", model.read(0x001) == 0 and test_status(model) == 0x19, hex(test_status(model)))
+
+# no frame during the test, the stream passes unchanged
+frames = model.read(0x00E)
+passed = len(model.tx_out)
+stream(model, 200)
+model.idle(60)
+expect("no frame in a test", model.read(0x00E) == frames and len(model.decisions) == frames, str(model.read(0x00E)))
+expect("stream passes in a test", len(model.tx_out) == passed + 200
+       and model.tx_out[-1] == (round(700 * math.cos(2 * math.pi * 5 * 199 / 64)),
+                                -round(700 * math.cos(2 * math.pi * 5 * 199 / 64)) // 2), "tx_out")
+
+# end at the last bound, status kept, then an accepted start clears it
+first, last = model.test_end_bounds()
+expect("test bounds", first == start + 13824 // 9 and last == start + -(-14336 // 9) + 1, f"{first} {last}")
+model.idle(last - model.time - 1)
+expect("busy to the last bound", test_status(model) == 0x19, hex(test_status(model)))
+model.idle(1)
+expect("done", test_status(model) == 0x1A and model.read(0x012) == 0 and model.read(0x013) == 0
+       and model.read(0x014) == 0 and model.read(0x010) == 0x1F, hex(test_status(model)))
+model.write(0x010, 0x110)
+expect("start clears status", test_status(model) == 0x01 and model.read(0x010) == 0x10, hex(test_status(model)))
+model.end_test(1666)
+expect("cycles", test_status(model) == 0x02 and model.read(0x015) == 1666, str(model.read(0x015)))
+expect("memories undefined after a test", model.read(0x100) is None and model.read(0x200) is None
+       and model.read(0x201) is None, "totals or averages read")
+
+# Under test_mode every selected memory fails in the first pass at address 0.
+model = Odc()
+model.set_test_mode(True)
+model.write(0x010, 0x115)
+raised = False
+try:
+    model.set_test_mode(False)
+except ValueError:
+    raised = True
+model.end_test()
+model.set_test_mode(False)
+expect("test under test_mode", raised and test_status(model) == 0x1506 and model.read(0x012) is None
+       and model.read(0x013) is None and model.read(0x014) is None, hex(test_status(model)))
+model.write(0x010, 0x11F)
+model.end_test()
+expect("test after test_mode", test_status(model) == 0x02 and model.read(0x013) == 0, hex(test_status(model)))
+
+# The words held from the last reads give the first failure of one memory.
+model.set_test_mode(True)
+for select, failure, bits, high in ((0x10, 0x400100, 0x55555555, 0x55555555), (0x08, 0x300100, 0xAAAAAAAA, 0),
+                                    (0x02, 0x100100, 0x55555555, 0)):
+    model.write(0x010, 0x100 | select)
+    model.end_test()
+    expect("held words", (test_status(model), model.read(0x012), model.read(0x013), model.read(0x014))
+           == (select << 8 | 0x06, failure, bits, high), f"{select:#x}: {model.read(0x012)} {model.read(0x013)}")
+model.set_test_mode(False)
+model.held = {1: 0}
+model.set_test_mode(True)
+model.write(0x010, 0x102)
+model.end_test()
+expect("held zero", (model.read(0x012), model.read(0x013)) == (0x100200, 0xFFFFFFFF), str(model.read(0x012)))
+
+# A frame fill restarts at the test's end, even in a slot.
+model = Odc()
+model.write(0x010, 0x11F)
+stream(model, 10)
+model.end_test()
+ended = model.time
+stream(model, 64)
+model.idle(60)
+expect("fill restarts", [decision["end_sample"] for decision in model.decisions] == [ended + 63],
+       str([decision["end_sample"] for decision in model.decisions]))
+
+# A core reset ends the test and clears its status and select.
+model = Odc()
+model.write(0x010, 0x104)
+model.write(0x001, 1)
+model.idle(300)
+model.reset()
+expect("reset ends the test", not model.test_busy and model.read(0x010) == 0x1F
+       and all(model.read(address) == 0 for address in range(0x011, 0x016)), hex(test_status(model)))
+
+
+# The patterns that a test leaves are never read: the enables after a test
+# give what they give with no test, where the registers are the same.
+def after(prepare):
+    model = Odc()
+    model.write(0x004, 4 << 16 | 0x30 << 8 | 8 << 4 | 2)
+    model.write(0x001, 2)
+    stream(model, 400)
+    model.idle(60)
+    model.write(0x001, 0)
+    prepare(model)
+    model.write(0x003, 0x0D60)
+    model.write(0x00A, 0x0500)
+    model.write(0x001, 7)
+    stream(model, 900)
+    model.idle(60)
+    estimates = [{key: value for key, value in estimate.items() if "sample" not in key}
+                 for estimate in model.estimates]
+    return ([decision["gain"] for decision in model.decisions], model.tx_out, estimates,
+            model.read(0x00B), model.read(0x00E), model.read(0x120), model.read(0x1A0), model.read(0x20A),
+            model.read(0x20B))
+
+
+def with_test(model):
+    model.write(0x010, 0x11F)
+    model.idle(1000)
+    model.end_test()
+
+
+expect("test then enable", after(with_test) == after(lambda model: None), "outputs differ")
 
 
 # ----------------------------------------------------------------------------

@@ -31,30 +31,92 @@ EVENT_DECISION = 1
 # Register map
 # ----------------------------------------------------------------------------
 
-ADDRESS_ID           = 0x000
-ADDRESS_CTRL         = 0x001
-ADDRESS_STATUS       = 0x002
-ADDRESS_CORR_CFG     = 0x003
-ADDRESS_GROWTH_CFG   = 0x004
-ADDRESS_RISE_FLOOR   = 0x005
-ADDRESS_GAIN_LIMITS  = 0x006
-ADDRESS_GAIN_STEPS   = 0x007
-ADDRESS_GAIN_RELEASE = 0x008
-ADDRESS_MARGIN_MIN   = 0x009
-ADDRESS_GAIN         = 0x00A
-ADDRESS_ISOLATION    = 0x00B
-ADDRESS_MARGIN       = 0x00C
-ADDRESS_ECHO         = 0x00D
-ADDRESS_FRAMES       = 0x00E
-ADDRESS_TOTAL_I      = 0x100
-ADDRESS_TOTAL_Q      = 0x180
-ADDRESS_AVG          = 0x200
-ADDRESS_AVG_END      = 0x280
-ADDRESS_SPACE        = 0x400
+ADDRESS_ID            = 0x000
+ADDRESS_CTRL          = 0x001
+ADDRESS_STATUS        = 0x002
+ADDRESS_CORR_CFG      = 0x003
+ADDRESS_GROWTH_CFG    = 0x004
+ADDRESS_RISE_FLOOR    = 0x005
+ADDRESS_GAIN_LIMITS   = 0x006
+ADDRESS_GAIN_STEPS    = 0x007
+ADDRESS_GAIN_RELEASE  = 0x008
+ADDRESS_MARGIN_MIN    = 0x009
+ADDRESS_GAIN          = 0x00A
+ADDRESS_ISOLATION     = 0x00B
+ADDRESS_MARGIN        = 0x00C
+ADDRESS_ECHO          = 0x00D
+ADDRESS_FRAMES        = 0x00E
+ADDRESS_MBIST_CTRL    = 0x010
+ADDRESS_MBIST_STATUS  = 0x011
+ADDRESS_MBIST_FAIL    = 0x012
+ADDRESS_MBIST_BITS    = 0x013
+ADDRESS_MBIST_BITS_HI = 0x014
+ADDRESS_MBIST_CYCLES  = 0x015
+ADDRESS_TOTAL_I       = 0x100
+ADDRESS_TOTAL_Q       = 0x180
+ADDRESS_AVG           = 0x200
+ADDRESS_AVG_END       = 0x280
+ADDRESS_SPACE         = 0x400
 
 # Releases 1.0 to 1.2 read version code 0x01
-VERSION_CODE = 0x13
+VERSION_CODE = 0x14
 IDENTITY     = 0x0DC1 << 16 | VERSION_CODE << 8
+
+
+# ----------------------------------------------------------------------------
+# Memory test
+# ----------------------------------------------------------------------------
+
+# totals I, totals Q, strip 0, strip 1, averages
+MEMORY_WORDS = (256, 256, 256, 256, 64)
+STRIPS       = 0b01100
+SELECT_ALL   = 0b11111
+START        = 1 << 8
+
+# Each element waits for every selected memory, so the passes that all
+# memories run take 25 cycles per word of the largest selected one in 16
+# elements, and the strips' own passes 29 per word in 19.
+SHARED_CYCLES_PER_WORD = 25
+STRIP_CYCLES_PER_WORD  = 29
+SHARED_ELEMENTS        = 16
+STRIP_ELEMENTS         = 19
+
+# Element starts and the enable switching come on top. Until their cycles
+# are measured, a test may take up to TEST_OVERHEAD_LIMIT cycles more.
+ELEMENT_CYCLES      = None
+SWITCH_CYCLES       = None
+TEST_OVERHEAD_LIMIT = 512
+SAMPLE_CYCLES       = 9
+
+# address, pass and port of a failure under test_mode
+BLIND_FAIL_FIELDS = 0x000170FF
+
+
+def last_test_read(index):
+    """Output word of a memory after a whole test: the bit-mask pass's last
+    read, or on a strip the cross-port pass's r1 at address 255 on port A."""
+    if index in (2, 3):
+        return 0xAAAAAAAA
+    return 0x5555555555555555 if index == 4 else 0x55555555
+
+
+def test_word_cycles(select):
+    """Cycles of the test's reads and writes alone."""
+    words  = max(MEMORY_WORDS[index] for index in range(5) if select >> index & 1)
+    cycles = SHARED_CYCLES_PER_WORD * words
+    if select & STRIPS:
+        cycles += STRIP_CYCLES_PER_WORD * 256
+    return cycles
+
+
+def test_cycle_bounds(select):
+    """Least and most core cycles from an accepted start to done."""
+    cycles = test_word_cycles(select)
+    if ELEMENT_CYCLES is None or SWITCH_CYCLES is None:
+        return cycles, cycles + TEST_OVERHEAD_LIMIT
+    elements = SHARED_ELEMENTS + (STRIP_ELEMENTS if select & STRIPS else 0)
+    cycles  += ELEMENT_CYCLES * elements + SWITCH_CYCLES
+    return cycles, cycles
 
 
 class Odc:
@@ -70,6 +132,7 @@ class Odc:
         self.decisions    = []
         self.estimates    = []
         self.frame_number = 0
+        self.test_mode    = False
         self.reset()
 
     # ------------------------------------------------------------------------
@@ -146,12 +209,31 @@ class Odc:
         self.events   = []
         self.sequence = 0
 
+        # memory test
+        self.test_select       = SELECT_ALL
+        self.test_busy         = False
+        self.test_done         = False
+        self.test_refused      = False
+        self.test_ctrl_ignored = False
+        self.test_cycles       = 0
+        self.test_start        = None
+        self.test_running      = None
+        self.test_fail_mem     = 0
+        self.test_fail_word    = 0
+        self.test_fail_bits    = 0
+        self.test_blind        = False
+
+        # Output words that the memories hold from their last read, where
+        # known. Any work of the engines makes them unknown.
+        self.held = {}
+
     # ------------------------------------------------------------------------
     # Sample stream
     # ------------------------------------------------------------------------
 
     def step(self, tx_i, tx_q, res_i, res_q, slot):
         """One sample period, slot being tx_in_slot in the valid cycle."""
+        self._test_timeout(self.time)
         if not slot:
             self.idle(1)
             return
@@ -160,6 +242,7 @@ class Odc:
                 raise ValueError(f"sample {value} leaves 14 bits")
 
         now = self.time
+        self.held = {}
         if not self.in_slot:
             self._open_slot()
         sample = self.slot_sample
@@ -186,7 +269,8 @@ class Odc:
         self.probe_b.append(-1 if sign_q else 1)
         self.residual_i.append(res_i)
         self.residual_q.append(res_q)
-        self.frame_samples.append((tx_i, tx_q))
+        if not self.test_busy:
+            self.frame_samples.append((tx_i, tx_q))
 
         # A restart due now also discards the window that holds this sample,
         # even one that started here or ends here.
@@ -217,6 +301,7 @@ class Odc:
             self._close_slot()
         self._run_events(self.time + count)
         self.time += count
+        self._test_timeout(self.time)
 
     def _open_slot(self):
         self.in_slot       = True
@@ -244,6 +329,7 @@ class Odc:
     def _run_events(self, until):
         while self.events and self.events[0][0] < until:
             time, kind, _, payload = heapq.heappop(self.events)
+            self.held = {}
             if kind == EVENT_ESTIMATE:
                 self._publish_estimate(time, payload)
             else:
@@ -420,6 +506,90 @@ class Odc:
         self.restart_block = True
 
     # ------------------------------------------------------------------------
+    # Memory test
+    # ------------------------------------------------------------------------
+
+    def set_test_mode(self, value):
+        """The test_mode pin, which keeps every memory out of its test pins."""
+        if self.test_busy and bool(value) != self.test_mode:
+            raise ValueError("test_mode changes during a memory test")
+        self.test_mode = bool(value)
+
+    def units_busy(self):
+        """Work in flight in the correlator, FFT, growth or gain unit."""
+        return bool(self.running or self.waiting or self.events or self.frame_samples)
+
+    def _request_test(self, select):
+        accepted = (select != 0 and not self.test_busy
+                    and not (self.probe_en or self.growth_en or self.gain_en)
+                    and not self.units_busy())
+        if not accepted:
+            self.test_refused = True
+            return
+
+        self.test_busy         = True
+        self.test_done         = False
+        self.test_refused      = False
+        self.test_ctrl_ignored = False
+        self.test_cycles       = 0
+        self.test_start        = self.time
+        self.test_running      = select
+        self.test_fail_mem     = 0
+        self.test_fail_word    = 0
+        self.test_fail_bits    = 0
+        self.test_blind        = self.test_mode
+
+        # The test overwrites every selected memory, so none holds a result
+        # until the function writes it again. Under test_mode it writes none.
+        if self.test_mode:
+            return
+        if select & 0b00011:
+            self.finished_half = None
+        if select & 0b10000:
+            self.growth.averages = None
+            self.avg_latch       = None
+
+    def test_end_bounds(self):
+        """First and last sample time at which the running test may end."""
+        low, high = test_cycle_bounds(self.test_running)
+        return (self.test_start + low // SAMPLE_CYCLES,
+                self.test_start + -(-high // SAMPLE_CYCLES) + 1)
+
+    def end_test(self, cycles=None):
+        """The running test ends now, after cycles if they are known."""
+        if not self.test_busy:
+            return
+        low, high = test_cycle_bounds(self.test_running)
+        self.test_busy     = False
+        self.test_done     = True
+        self.test_cycles   = cycles if cycles is not None else (low if low == high else None)
+        self.frame_samples = []
+
+        selected = [index for index in range(5) if self.test_running >> index & 1]
+        if not self.test_blind:
+            for index in selected:
+                self.held[index] = last_test_read(index)
+            return
+
+        # With test_mode the reads return the word held at the outputs, which
+        # cannot match both the r0 and the r1 reads of the first pass. Each
+        # selected memory fails at address 0 of element 1 or, holding 0, of
+        # element 2. The first of several is not known.
+        self.test_fail_mem  = self.test_running
+        self.test_fail_word = None
+        self.test_fail_bits = None
+        if len(selected) == 1 and selected[0] in self.held:
+            index = selected[0]
+            word  = self.held[index]
+            ones  = (1 << (64 if index == 4 else 32)) - 1
+            self.test_fail_word = index << 20 | (1 if word else 2) << 8
+            self.test_fail_bits = word if word else ones
+
+    def _test_timeout(self, time):
+        if self.test_busy and time >= self.test_end_bounds()[1]:
+            self.end_test()
+
+    # ------------------------------------------------------------------------
     # Register port
     # ------------------------------------------------------------------------
 
@@ -429,7 +599,17 @@ class Odc:
             raise ValueError(f"address {address:#x} leaves 10 bits")
         data &= 0xFFFFFFFF
 
-        if address == ADDRESS_CTRL:
+        # An enable written during a test is refused whole.
+        if address == ADDRESS_CTRL and self.test_busy and data & 0x7:
+            self.test_ctrl_ignored = True
+            return
+
+        if address == ADDRESS_MBIST_CTRL:
+            self.test_select = data & SELECT_ALL
+            if data & START:
+                self._request_test(self.test_select)
+
+        elif address == ADDRESS_CTRL:
             probe_en  = data & 1
             growth_en = (data >> 1) & 1
             gain_en   = (data >> 2) & 1
@@ -533,12 +713,39 @@ class Odc:
         if address == ADDRESS_FRAMES:
             return self.frames_count
 
-        # lag totals of the finished half
+        # Test status, the count unknown while a test runs
+        if address == ADDRESS_MBIST_CTRL:
+            return self.test_select
+        if address == ADDRESS_MBIST_STATUS:
+            return (int(self.test_busy)
+                    | self.test_done << 1
+                    | (self.test_fail_mem != 0) << 2
+                    | self.test_refused << 3
+                    | self.test_ctrl_ignored << 4
+                    | self.test_fail_mem << 8)
+        if address == ADDRESS_MBIST_CYCLES:
+            return None if self.test_busy else self.test_cycles
+        if address == ADDRESS_MBIST_FAIL:
+            return self.test_fail_word
+        if address in (ADDRESS_MBIST_BITS, ADDRESS_MBIST_BITS_HI):
+            if self.test_fail_bits is None:
+                return None
+            return self.test_fail_bits >> (32 if address == ADDRESS_MBIST_BITS_HI else 0) & 0xFFFFFFFF
+
+        # totals and averages are not read during a test
+        if self.test_busy and ADDRESS_TOTAL_I <= address < ADDRESS_AVG_END:
+            return 0
+
+        # Lag totals of the finished half. The other totals memory may be
+        # read alongside.
         if ADDRESS_TOTAL_I <= address < ADDRESS_AVG:
             if self.finished_half is None:
                 return None
             component = (address >> 7) & 1
-            return self.totals[self.finished_half][component][address & 0x7F] & 0xFFFFFFFF
+            value     = self.totals[self.finished_half][component][address & 0x7F] & 0xFFFFFFFF
+            self.held.pop(1 - component, None)
+            self.held[component] = value
+            return value
 
         # One latch serves every bin, so an odd address returns the high half
         # of the word whose low half was read last.
@@ -550,6 +757,7 @@ class Odc:
                 self.avg_latch = None
                 return None
             self.avg_latch = word >> 32
+            self.held[4]   = word
             return word & 0xFFFFFFFF
 
         return 0

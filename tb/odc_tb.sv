@@ -25,9 +25,12 @@ module odc_tb;
   localparam logic [7:0] OP_MASK     = 8'h12;
   localparam logic [7:0] OP_ALT      = 8'h13;
   localparam logic [7:0] OP_SYNC     = 8'h14;
+  localparam logic [7:0] OP_UPPER    = 8'h15;
+  localparam logic [7:0] OP_POLL     = 8'h16;
   localparam logic [7:0] OP_CHECK_TX = 8'h20;
   localparam logic [7:0] OP_STEADY   = 8'h21;
   localparam logic [7:0] OP_MARK     = 8'h22;
+  localparam logic [7:0] OP_FREEZE   = 8'h23;
   localparam logic [7:0] OP_RESET    = 8'h30;
   localparam logic [7:0] OP_RELEASE  = 8'h31;
   localparam logic [7:0] OP_COVERED  = 8'h32;
@@ -248,6 +251,9 @@ module odc_tb;
 
   longint frame_ends [$];
 
+  // set while a memory test runs, when the FFT takes no samples
+  bit frames_stopped = 1'b0;
+
   // Inputs change one nanosecond after the clock edge, clear of the edge's
   // own updates, so the design and the monitors both see them at the next.
   task automatic core_edges(input int count);
@@ -286,7 +292,7 @@ module odc_tb;
       tx_in_valid  = 1'b1;
       res_in_valid = 1'b1;
       if (mode_slot) begin
-        if (core_rst_n && slot_sample % 64 == 63) frame_ends.push_back(cycle);
+        if (core_rst_n && !frames_stopped && slot_sample % 64 == 63) frame_ends.push_back(cycle);
         slot_sample++;
       end
     end
@@ -332,6 +338,9 @@ module odc_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic [31:0] alternative;
+    logic [31:0] upper;
+    bit          ranged;
+    bit          poll;
     int          rule;
     int          withdraw;
     int          record;
@@ -361,12 +370,27 @@ module odc_tb;
   int withdrawn_loaded = 0;
   int withdrawn_acked  = 0;
 
+  // outcome of the latest poll read
+  bit          poll_met  = 1'b0;
+  logic [31:0] poll_data = '0;
+
   function automatic void check_read(input access_t access, input logic [31:0] data);
     logic [31:0] expected;
     bit          after_reset;
 
+    if (access.poll) begin
+      poll_data = data;
+      poll_met  = (data & access.mask) == (access.data & access.mask);
+      return;
+    end
     after_reset = core_reset_ns >= access_start_ns && ack_rise_ns > core_reset_ns;
     reads_checked++;
+    if (access.ranged) begin
+      if ((data & access.mask) < access.data || (data & access.mask) > access.upper)
+        fail($sformatf("read 0x%03h (record %0d) returned 0x%08h, expected 0x%08h to 0x%08h mask 0x%08h",
+                       access.address, access.record, data, access.data, access.upper, access.mask));
+      return;
+    end
     case (access.rule)
       RULE_EXACT: expected = access.data;
 
@@ -763,8 +787,8 @@ module odc_tb;
     fail($sformatf("case record %0d: %s", record, message));
   endfunction
 
-  task automatic issue_access(input logic [63:0] word, input int record,
-                              input logic [31:0] mask, input logic [31:0] alternative);
+  task automatic issue_access(input logic [63:0] word, input int record, input logic [31:0] mask,
+                              input logic [31:0] alternative, input logic [31:0] upper, input bit ranged);
     access_t access;
 
     if (accesses_open != 0 && mode_valid && !word[50])
@@ -774,11 +798,56 @@ module odc_tb;
     access.data        = word[31:0];
     access.mask        = mask;
     access.alternative = alternative;
+    access.upper       = upper;
+    access.ranged      = ranged && !access.write;
+    access.poll        = 1'b0;
     access.rule        = int'(word[49:48]);
     access.withdraw    = access.write ? 0 : int'(word[47:44]);
     access.record      = record;
     access_queue.push_back(access);
     accesses_open++;
+  endtask
+
+  // Reads the register again after each answer, with the sample stream idle,
+  // until its masked value is the expected one. The limit is in sample periods.
+  task automatic poll_register(input logic [63:0] word, input int record, input logic [31:0] mask);
+    access_t access;
+    int      periods;
+    int      reads;
+
+    while (accesses_open != 0) sample_period(1'b0);
+    access.write       = 1'b0;
+    access.address     = word[41:32];
+    access.data        = word[31:0];
+    access.mask        = mask;
+    access.alternative = '0;
+    access.upper       = '0;
+    access.ranged      = 1'b0;
+    access.poll        = 1'b1;
+    access.rule        = RULE_EXACT;
+    access.withdraw    = 0;
+    access.record      = record;
+    periods            = 0;
+    reads              = 0;
+    forever begin
+      poll_met = 1'b0;
+      access_queue.push_back(access);
+      accesses_open++;
+      reads++;
+      while (accesses_open != 0) begin
+        sample_period(1'b0);
+        periods++;
+      end
+      if (poll_met) break;
+      if (periods >= int'(word[55:42])) begin
+        fail($sformatf("poll of 0x%03h (record %0d) still reads 0x%08h after %0d sample periods, expected 0x%08h mask 0x%08h",
+                       access.address, record, poll_data, periods, access.data, mask));
+        break;
+      end
+    end
+    if (poll_met)
+      $display("poll of 0x%03h (record %0d) met after %0d reads and %0d sample periods",
+               access.address, record, reads, periods);
   endtask
 
   // Release one period early and leave that period without a valid, so the
@@ -799,12 +868,16 @@ module odc_tb;
     logic [63:0] word;
     logic [31:0] mask;
     logic [31:0] alternative;
+    logic [31:0] upper;
+    bit          ranged;
     int          pc;
     bit          done;
     bit          next_slot;
 
     mask        = 32'hFFFF_FFFF;
     alternative = 32'h0;
+    upper       = 32'h0;
+    ranged      = 1'b0;
     pc          = 2;
     done        = 1'b0;
     while (!done) begin
@@ -844,13 +917,26 @@ module odc_tb;
         end
 
         OP_WRITE, OP_READ: begin
-          issue_access(word, pc, mask, alternative);
+          issue_access(word, pc, mask, alternative, upper, ranged);
           alternative = 32'h0;
+          ranged      = 1'b0;
         end
 
         OP_MASK: mask = word[31:0];
 
         OP_ALT: alternative = word[31:0];
+
+        OP_UPPER: begin
+          upper  = word[31:0];
+          ranged = 1'b1;
+        end
+
+        OP_POLL: begin
+          if (mode_valid) case_error(pc, "poll inside the sample stream");
+          else            poll_register(word, pc, mask);
+        end
+
+        OP_FREEZE: frames_stopped = word[0];
 
         OP_SYNC: begin
           if (mode_valid) case_error(pc, "sync inside the sample stream");
@@ -919,14 +1005,11 @@ module odc_tb;
   // Run
   // ==========================================================================
 
-  task automatic load_case();
+  task automatic load_case(input string name);
     string path;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL: no +test given");
-      $finish;
-    end
-    path = {"tests/cases/", test_name, ".hex"};
+    test_name = name;
+    path      = {"tests/cases/", test_name, ".hex"};
     foreach (case_words[k]) case_words[k] = '0;
     $readmemh(path, case_words);
     $readmemh("tests/cases/cosine.hex", cosine);
@@ -942,24 +1025,95 @@ module odc_tb;
              decision_count, lanes);
   endtask
 
+  int  decisions_total = 0;
+  real watchdog_ns;
+
+  // A run plays the cases that +test names, separated by commas, one after
+  // the other. Each later case starts from a core reset with the stream and
+  // the per-case counts back at their start values.
+  task automatic split_cases(input string list, output string names [$]);
+    int first;
+
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+  endtask
+
+  task automatic restart_case();
+    mode_slot      = 1'b0;
+    mode_valid     = 1'b0;
+    mode_lead      = 0;
+    test_mode      = 1'b0;
+    core_rst_n     = 1'b0;
+    repeat (4) sample_period(1'b0);
+
+    noise_state    = 32'h1;
+    tone_phase     = '0;
+    tone_step      = '0;
+    tone_amplitude = 0;
+    tx_noise_bits  = 0;
+    res_noise_bits = 0;
+    echo_delay     = 1;
+    echo_gain_i    = 0;
+    echo_gain_q    = 0;
+    decision_index = 0;
+    steady_on      = 1'b0;
+    steady_last    = -1;
+    frames_stopped = 1'b0;
+
+    last_write_after_reset = 1'b0;
+    acks_before_core_reset = 0;
+    acks_after_core_reset  = 0;
+    cut_writes_performed   = 0;
+    cut_writes_dropped     = 0;
+    withdrawn_quiet        = 0;
+    withdrawn_loaded       = 0;
+    withdrawn_acked        = 0;
+    release_core(0);
+  endtask
+
+  function automatic void close_case();
+    if (accesses_open != 0)           fail("register accesses still open at the end");
+    if (frame_ends.size() != 0)       fail("frames still waiting for gain_load at the end");
+    if (decision_index != decision_count)
+      fail($sformatf("%0d gain_load pulses, expected %0d", decision_index, decision_count));
+    if (tx_count != 0)                fail("tx_out samples after the last check");
+    decisions_total += decision_index;
+  endfunction
+
   initial begin : run
+    string case_list;
+    string case_names [$];
+
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       $display("BENCH FAIL: no +period_ns given");
       $finish;
     end
-    load_case();
+    if (!$value$plusargs("test=%s", case_list)) begin
+      $display("BENCH FAIL: no +test given");
+      $finish;
+    end
+    split_cases(case_list, case_names);
+    load_case(case_names[0]);
+    watchdog_ns = core_period_ns * real'(watchdog_cycles);
 
-    // clocks
+    // clocks, and a watchdog that each case moves on
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
       begin
         #(CFG_PHASE_NS);
         forever #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
       end
-      begin
-        #(core_period_ns * real'(watchdog_cycles));
-        $display("BENCH FAIL: watchdog after %0d cycles", watchdog_cycles);
-        $finish;
+      forever begin
+        #(watchdog_ns - $realtime);
+        if (watchdog_ns - $realtime < 1.0) begin
+          $display("BENCH FAIL: watchdog after %0d cycles of case %s", watchdog_cycles, test_name);
+          $finish;
+        end
       end
     join_none
 
@@ -977,18 +1131,20 @@ module odc_tb;
     core_edges(1);
     repeat (4) sample_period(1'b0);
     release_core(0);
-
     process_commands();
+    close_case();
+
+    for (int k = 1; k < case_names.size(); k++) begin
+      load_case(case_names[k]);
+      watchdog_ns = $realtime + core_period_ns * real'(watchdog_cycles);
+      restart_case();
+      process_commands();
+      close_case();
+    end
 
     // closing checks
-    if (accesses_open != 0)           fail("register accesses still open at the end");
-    if (frame_ends.size() != 0)       fail("frames still waiting for gain_load at the end");
-    if (decision_index != decision_count)
-      fail($sformatf("%0d gain_load pulses, expected %0d", decision_index, decision_count));
-    if (tx_count != 0)                fail("tx_out samples after the last check");
-
     $display("frames %0d, decisions %0d, reads %0d, tx_out samples %0d, cut accesses %0d, resets core %0d cfg %0d",
-             frames_decided, decision_index, reads_checked, tx_checked, accesses_cut, core_resets, cfg_resets);
+             frames_decided, decisions_total, reads_checked, tx_checked, accesses_cut, core_resets, cfg_resets);
     if (latency_max >= 0)  $display("FIGURE gain_latency_cycles %0d", latency_max);
     if (interval_max >= 0) $display("FIGURE frame_interval_cycles %0d", interval_max);
     if (errors == 0) $display("BENCH PASS");

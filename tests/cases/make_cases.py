@@ -13,7 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from odc_arith import Fft, bin_power, log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
-from odc_model import DECISION_SAMPLES, ESTIMATE_SAMPLES, EVENT_ESTIMATE, Odc  # noqa: E402
+from odc_model import (BLIND_FAIL_FIELDS, DECISION_SAMPLES, ESTIMATE_SAMPLES,  # noqa: E402
+                       EVENT_ESTIMATE, Odc, test_cycle_bounds)
 
 
 # ----------------------------------------------------------------------------
@@ -38,9 +39,12 @@ OP_READ     = 0x11    # 50 queued, 49:48 rule, 47:44 withdrawal edge, 41:32 addr
 OP_MASK     = 0x12    # 31:0 read mask
 OP_ALT      = 0x13    # 31:0 alternative value of the next read
 OP_SYNC     = 0x14
+OP_UPPER    = 0x15    # 31:0 upper bound of the next read
+OP_POLL     = 0x16    # 55:42 limit in sample periods, 41:32 address, 31:0 expected
 OP_CHECK_TX = 0x20    # 55:32 count, 31:0 hash
 OP_STEADY   = 0x21    # 0 on
 OP_MARK     = 0x22    # 0 idle start
+OP_FREEZE   = 0x23    # 0 frames stopped by a memory test
 OP_RESET    = 0x30    # 47:32 duration ns, 31:16 delay ns, 9:8 trigger, 0 cfg
 OP_RELEASE  = 0x31
 OP_COVERED  = 0x32    # 1:0 core, cfg or withdrawal
@@ -80,29 +84,42 @@ FRAME         = 64
 FILL          = 128
 SAMPLE_CYCLES = 9
 
-ID           = 0x000
-CTRL         = 0x001
-STATUS       = 0x002
-CORR_CFG     = 0x003
-GROWTH_CFG   = 0x004
-RISE_FLOOR   = 0x005
-GAIN_LIMITS  = 0x006
-GAIN_STEPS   = 0x007
-GAIN_RELEASE = 0x008
-MARGIN_MIN   = 0x009
-GAIN         = 0x00A
-ISOLATION    = 0x00B
-MARGIN       = 0x00C
-ECHO         = 0x00D
-FRAMES       = 0x00E
-TOTAL_I      = 0x100
-TOTAL_Q      = 0x180
-AVG          = 0x200
+ID            = 0x000
+CTRL          = 0x001
+STATUS        = 0x002
+CORR_CFG      = 0x003
+GROWTH_CFG    = 0x004
+RISE_FLOOR    = 0x005
+GAIN_LIMITS   = 0x006
+GAIN_STEPS    = 0x007
+GAIN_RELEASE  = 0x008
+MARGIN_MIN    = 0x009
+GAIN          = 0x00A
+ISOLATION     = 0x00B
+MARGIN        = 0x00C
+ECHO          = 0x00D
+FRAMES        = 0x00E
+MBIST_CTRL    = 0x010
+MBIST_STATUS  = 0x011
+MBIST_FAIL    = 0x012
+MBIST_BITS    = 0x013
+MBIST_BITS_HI = 0x014
+MBIST_CYCLES  = 0x015
+TOTAL_I       = 0x100
+TOTAL_Q       = 0x180
+AVG           = 0x200
 
 PROBE_EN  = 1
 GROWTH_EN = 2
 GAIN_EN   = 4
 HOLD      = 8
+
+START   = 0x100
+BUSY    = 0x01
+DONE    = 0x02
+FAILED  = 0x04
+REFUSED = 0x08
+IGNORED = 0x10
 
 RESET_CORR_CFG     = 0x00000064
 RESET_GAIN_RELEASE = 480
@@ -243,6 +260,8 @@ class Case:
         self.next_access = 0
         self.intents     = []
         self.last_gain   = 0
+        self.poll_limits = 0
+        self.frozen      = False
         self.new_model()
 
     # ------------------------------------------------------------------------
@@ -250,7 +269,9 @@ class Case:
     # ------------------------------------------------------------------------
 
     def new_model(self):
+        test_mode        = self.model.test_mode if hasattr(self, "model") else False
         self.model       = Odc(LANES)
+        self.model.set_test_mode(test_mode)
         self.slot_sample = 0
         self.slot_base   = 0
         self.tx_index    = 0
@@ -416,14 +437,21 @@ class Case:
             if self.probe_blind and in_slot and model.probe_en and not self.probe_silent():
                 raise CaseError(f"{self.name}: probe sequence not known after an enable change in a slot")
             if not self.in_reset:
+                if in_slot and model.test_busy and model.time >= model.test_end_bounds()[0] - REACH:
+                    raise CaseError(f"{self.name}: slot open where the memory test may end")
+                if self.frozen and not model.test_busy:
+                    raise CaseError(f"{self.name}: memory test ends without a wait for it")
+                testing = model.test_busy
                 model.step(*sample, 1 if in_slot else 0)
-                if in_slot and self.slot_sample % FRAME == FRAME - 1:
+                if in_slot and not testing and self.slot_sample % FRAME == FRAME - 1:
                     self.frame_ends[model.time - 1] = self.periods
             if in_slot:
                 self.slot_sample += 1
         else:
             self.slot_open = False
             if not self.in_reset:
+                if self.frozen and not model.test_busy:
+                    raise CaseError(f"{self.name}: memory test ends without a wait for it")
                 model.idle(1)
         self.periods += 1
         self.resolve()
@@ -458,6 +486,16 @@ class Case:
             self.emit(OP_MASK, mask, "read mask")
 
     def note_access(self, kinds, what, memory=False, own=None):
+        # Accesses during a test are spaced outside the stream as well, so
+        # each lands where the model takes it. Memory reads answer at once.
+        model = self.model
+        if model.test_busy:
+            memory = False
+            if not self.mode_valid:
+                self.spaced()
+            first, last = model.test_end_bounds()
+            if first - REACH <= model.time <= last + REACH:
+                raise CaseError(f"{self.name}: {what} at {model.time} meets the end of the memory test")
         if self.mode_valid:
             if self.periods < self.next_access:
                 raise CaseError(f"{self.name}: {what} follows the previous access too closely")
@@ -515,17 +553,18 @@ class Case:
 
         self.pending.append((self.periods + lands, apply))
 
-    def read(self, address, mask=MASK32, comment=""):
+    def read(self, address, mask=MASK32, comment="", expected=None):
         what = f"read 0x{address:03x}"
         self.note_access(read_checks(address), what, address >= TOTAL_I)
         self.set_mask(mask)
         record = self.emit(OP_READ, address << 32, comment or what)
 
         def apply():
-            value = self.model.read(address)
-            if value is None:
+            value = self.model.read(address) if expected is None else expected
+            if value is None and mask:
                 raise CaseError(f"{self.name}: {what} of undefined contents")
-            record[0] |= value & MASK32
+            if value is not None:
+                record[0] |= value & MASK32
 
         self.pending.append((self.periods + 1, apply))
         return record
@@ -556,6 +595,65 @@ class Case:
         opcode = OP_WRITE if write else OP_READ
         self.emit(opcode, (1 << 50 if queued else 0) | rule << 48 | withdraw << 44 | address << 32
                   | data & MASK32, comment)
+
+    # ------------------------------------------------------------------------
+    # Memory test
+    # ------------------------------------------------------------------------
+
+    def read_between(self, address, low, high, comment=""):
+        what = f"read 0x{address:03x}"
+        self.note_access((), what)
+        self.set_mask(MASK32)
+        self.emit(OP_UPPER, high, "upper bound")
+        self.emit(OP_READ, address << 32 | low, comment or f"{what}, {low} to {high}")
+
+    def poll(self, address, expected, mask, limit, comment=""):
+        if self.mode_valid:
+            raise CaseError("poll inside the sample stream")
+        if not 0 < limit < 1 << 14:
+            raise CaseError(f"{self.name}: poll limit {limit} leaves 14 bits")
+        self.settle()
+        self.set_mask(mask)
+        self.emit(OP_POLL, limit << 42 | address << 32 | expected, comment)
+        self.poll_limits += limit
+
+    # A start is made outside a slot with no work in flight, where the
+    # design's busy units and the model's agree.
+    def start_test(self, select, accepted=True, comment=""):
+        model = self.model
+        if accepted:
+            if self.mode_slot or model.units_busy() or model.test_busy:
+                raise CaseError(f"{self.name}: memory test started with work in flight")
+            self.emit(OP_FREEZE, 1, "frames stop for the memory test")
+        before = model.test_start
+        self.write(MBIST_CTRL, START | select, comment=comment or f"memory test start, select 0x{select:02x}")
+        self.settle()
+        if (model.test_start != before) != accepted:
+            raise CaseError(f"{self.name}: the model {'refuses' if accepted else 'accepts'} the start")
+        self.frozen = self.frozen or accepted
+
+    # The end is known only within the test's cycle bounds, so the bench
+    # polls for done. The model ends the test where the poll starts, since
+    # nothing after it depends on the time of the end.
+    def wait_test(self):
+        model = self.model
+        if self.mode_valid or not model.test_busy:
+            raise CaseError(f"{self.name}: wait for a memory test outside one or in the sample stream")
+        self.settle()
+        first, last = model.test_end_bounds()
+        self.run(max(0, first - REACH - model.time))
+        limit = last - model.time + first - model.test_start
+        self.poll(MBIST_STATUS, DONE, BUSY | DONE, limit, "until the memory test is done")
+        model.end_test()
+        self.emit(OP_FREEZE, 0, "frames run again")
+        self.frozen = False
+
+    def read_cycles(self):
+        low, high = test_cycle_bounds(self.model.test_running)
+        if low == high:
+            self.read(MBIST_CYCLES, comment="test length")
+        else:
+            self.read_between(MBIST_CYCLES, low, high, f"test length, {low} to {high} cycles")
 
     # ------------------------------------------------------------------------
     # Quiet points for accesses inside the sample stream
@@ -624,12 +722,16 @@ class Case:
         self.in_reset  = False
         self.new_model()
         self.slot_open = self.mode_slot
+        if self.frozen:
+            self.emit(OP_FREEZE, 0, "frames run again")
+            self.frozen = False
 
     def reset_cfg(self, trigger, delay_ns, duration_ns):
         self.emit(OP_RESET, duration_ns << 32 | delay_ns << 16 | trigger << 8 | 1,
                   f"cfg reset, trigger {trigger}, {delay_ns} ns")
 
     def test_mode(self, value):
+        self.model.set_test_mode(value)
         self.emit(OP_TEST, 1 if value else 0, "test_mode " + ("on" if value else "off"))
 
     def covered(self, kind):
@@ -649,7 +751,7 @@ class Case:
         self.retire_model()
         self.emit(OP_END, 0, "end")
 
-        cycles   = (self.periods + 400 * self.syncs) * SAMPLE_CYCLES
+        cycles   = (self.periods + 400 * self.syncs + self.poll_limits) * SAMPLE_CYCLES
         watchdog = cycles * 3 // 2 + 20000
         path = os.path.join(HERE, f"{self.name}.hex")
         with open(path, "w") as output:
@@ -1826,6 +1928,333 @@ def ringing_tone(case):
     end_slot(case)
 
 
+# ----------------------------------------------------------------------------
+# Memory test: runs, refusals, resets and register access during a test
+# ----------------------------------------------------------------------------
+
+SELECT_ALL        = 0x1F
+FAILURE_REGISTERS = (MBIST_FAIL, MBIST_BITS, MBIST_BITS_HI)
+
+
+def read_test_result(case, status):
+    case.read(MBIST_STATUS, comment="test status")
+    case.run(1)
+    for address in FAILURE_REGISTERS:
+        if case.model.read(address) is not None:
+            case.read(address)
+        elif address == MBIST_FAIL:
+            case.read(address, mask=BLIND_FAIL_FIELDS, expected=0, comment="address, pass and port")
+        case.run(1)
+    case.read_cycles()
+    case.sync()
+    if case.model.read(MBIST_STATUS) != status:
+        raise CaseError(f"{case.name}: test status {case.model.read(MBIST_STATUS):#x} where {status:#x} is meant")
+
+
+# fail and fail_mem may rise while a failing test runs
+def test_and_wait(case, select, status=DONE):
+    case.start_test(select)
+    case.run(20)
+    mask = BUSY | DONE | REFUSED | IGNORED if case.model.test_blind else MASK32
+    case.read(MBIST_STATUS, mask=mask, comment="test running")
+    case.run(1)
+    case.sync()
+    case.wait_test()
+    read_test_result(case, status)
+
+
+# Every engine on after a test. The totals and averages that the function
+# reads were written since the enable, so the test's patterns never show.
+def run_after_test(case, lag, tone_bin):
+    case.tone(tone_bin, 900)
+    case.noise(8, 4)
+    case.echo(lag, 14, 0.6)
+    case.configure((CORR_CFG,     corr_cfg(0, 6, 200)),
+                   (GROWTH_CFG,   growth_cfg(2, 8, 0x30, 4)),
+                   (GAIN_LIMITS,  0x0800 << 16 | 0x0100),
+                   (GAIN_STEPS,   8 << 16 | 32),
+                   (GAIN_RELEASE, 4),
+                   (GAIN,         0x0500),
+                   (CTRL,         PROBE_EN | GROWTH_EN | GAIN_EN))
+    case.slot(FILL)
+    slot_until_estimate(case, 2)
+    case.run(4)
+    read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS, FRAMES,
+               TOTAL_I + lag, TOTAL_Q + lag, AVG + 2 * tone_bin, AVG + 2 * tone_bin + 1)
+    case.slot(4 * FRAME)
+    end_slot(case)
+    read_quiet(case, FRAMES, GAIN)
+
+
+def case_mbist_run():
+    case = open_case("mbist_run", 0x7137449A)
+
+    # test registers at reset, unused addresses among them
+    for address in (MBIST_CTRL, MBIST_STATUS, MBIST_FAIL, MBIST_BITS, MBIST_BITS_HI, MBIST_CYCLES,
+                    0x016, 0x01F):
+        case.read(address)
+        case.run(1)
+    case.sync()
+
+    test_and_wait(case, SELECT_ALL)
+    case.read(MBIST_CTRL, comment="select kept")
+    case.run(1)
+    case.sync()
+    run_after_test(case, 33, 12)
+
+    # A test under test_mode fails on the words that the last register reads
+    # of a total and an average left at the outputs.
+    case.configure((CTRL, 0))
+    for address, select in ((TOTAL_Q + 33, 0x02), (AVG + 2 * 12, 0x10)):
+        case.read(address)
+        case.run(1)
+        case.sync()
+        case.test_mode(True)
+        test_and_wait(case, select, DONE | FAILED | select << 8)
+        case.test_mode(False)
+    case.finish()
+    return case
+
+
+# The slot rises while the test runs and falls before its end. Nothing is
+# taken into a frame, so gain_load stays low and gain_word holds the value
+# of the decisions before the test, while the stream passes unchanged.
+def case_mbist_slot():
+    case = open_case("mbist_slot", 0xB5C0FBCF)
+    case.tone(19, 1100)
+    case.noise(8, 5)
+    case.echo(50, 10, 1.3)
+    case.configure((GAIN, 0x0520))
+    case.slot(FILL + 2 * FRAME)
+    end_slot(case)
+    frames = case.model.read(FRAMES)
+
+    case.start_test(SELECT_ALL)
+    case.run(20)
+    case.slot(6 * FRAME + 17)
+    read_quiet(case, MBIST_STATUS, FRAMES)
+    case.spaced()
+    case.write(GAIN, 0x0560)
+    case.slot(5 * FRAME)
+    read_quiet(case, GAIN, FRAMES, STATUS)
+    case.slot(3 * FRAME)
+    case.mode(False, True)
+    case.run(40)
+    end_slot(case)
+    if case.model.read(FRAMES) != frames or case.model.frame_samples:
+        raise CaseError("mbist_slot: the model takes samples during the test")
+    case.wait_test()
+    read_test_result(case, DONE)
+    run_after_test(case, 71, 27)
+    case.finish()
+    return case
+
+
+# A refused start sets refused and writes select, and nothing else changes.
+def case_mbist_refuse():
+    case = open_case("mbist_refuse", 0x3956C25B)
+    for control, select in ((PROBE_EN, 0x04), (GROWTH_EN, 0x10), (GAIN_EN, 0x01),
+                            (PROBE_EN | GROWTH_EN | GAIN_EN | HOLD, 0x1F)):
+        case.configure((CTRL, control))
+        case.start_test(select, accepted=False)
+        read_quiet(case, MBIST_STATUS, MBIST_CTRL, CTRL)
+        case.run(1)
+        case.sync()
+
+    # no memory selected
+    case.configure((CTRL, 0))
+    case.start_test(0, accepted=False)
+    read_quiet(case, MBIST_STATUS, MBIST_CTRL)
+    case.run(1)
+    case.sync()
+
+    # FFT, growth and gain busy with a frame while every enable is 0, and
+    # later the FFT filling a frame, with the last decision done
+    case.tone(5, 700)
+    case.noise(7, 3)
+    case.configure((MBIST_CTRL, 0x1F))
+    case.slot(FILL + FRAME + 2)
+    case.start_test(0x0A, accepted=False)
+    case.slot(FRAME - 3 + FRAME_LAST + 5)
+    if case.model.events:
+        raise CaseError("mbist_refuse: a frame is in flight at the start in mid-frame")
+    case.start_test(0x0B, accepted=False)
+    case.slot(FRAME)
+    end_slot(case)
+    read_quiet(case, MBIST_STATUS, MBIST_CTRL, FRAMES)
+    case.run(1)
+    case.sync()
+
+    # The correlator busy with an estimate alone. Releasing hold and the
+    # probe in one write swaps the waiting integration, and the start lands
+    # about seven periods later, inside the estimator's ten at the least.
+    case.echo(20, 10, 0.3)
+    case.configure((CORR_CFG, corr_cfg(0, 4, 100)),
+                   (CTRL,     PROBE_EN | HOLD))
+    case.slot(FILL + 128 + 20)
+    case.idle(80)
+    if not case.model.waiting or case.model.events:
+        raise CaseError("mbist_refuse: no integration waits alone for its swap")
+    case.write(CTRL, 0)
+    case.run(1)
+    case.start_test(SELECT_ALL, accepted=False)
+    case.idle(60)
+    read_quiet(case, MBIST_STATUS, STATUS, ISOLATION, ECHO)
+    case.run(1)
+    case.sync()
+
+    # hold alone does not refuse, and a start during the test is refused
+    # without disturbing it
+    case.configure((CTRL, HOLD))
+    case.start_test(SELECT_ALL)
+    case.run(20)
+    read_quiet(case, MBIST_STATUS)
+    case.run(200)
+    case.start_test(SELECT_ALL, accepted=False)
+    read_quiet(case, MBIST_STATUS, MBIST_FAIL, MBIST_CTRL)
+    case.run(1)
+    case.write(CTRL, 0)
+    case.run(1)
+    case.read(CTRL)
+    case.run(1)
+    case.sync()
+    case.wait_test()
+    read_test_result(case, DONE | REFUSED)
+
+    # an accepted start clears refused
+    test_and_wait(case, 0x10)
+    case.finish()
+    return case
+
+
+# A core reset ends the test at once and clears its status, in the passes of
+# every memory and in the strips' own passes. A whole test and the function
+# follow.
+def case_mbist_reset():
+    case = open_case("mbist_reset", 0x59F111F1)
+    for select, periods in ((SELECT_ALL, 150), (0x0C, 1000)):
+        case.start_test(select)
+        case.run(periods)
+        case.read(MBIST_STATUS, comment="test running")
+        case.run(20)
+        case.sync()
+        case.reset_core(TRIGGER_NOW, 0)
+        case.run(16)
+        case.release_core()
+        case.run(4)
+        for address in (MBIST_STATUS, MBIST_CTRL, MBIST_FAIL, MBIST_BITS, MBIST_BITS_HI, MBIST_CYCLES):
+            case.read(address, comment=f"0x{address:03x} after the reset")
+            case.run(1)
+        case.sync()
+
+    # a strip's test under test_mode after the reset fails at address 0
+    case.test_mode(True)
+    test_and_wait(case, 0x04, DONE | FAILED | 0x04 << 8)
+    case.test_mode(False)
+
+    test_and_wait(case, SELECT_ALL)
+    run_after_test(case, 90, 40)
+    case.finish()
+    return case
+
+
+# Totals and averages read 0 at once during a test, an enable written to
+# CTRL is ignored and flagged, hold alone is written, and other registers
+# behave as outside a test.
+REGISTERS_DURING_TEST = (TOTAL_I, TOTAL_I + 77, TOTAL_Q + 5, AVG - 1, AVG, AVG + 1, AVG + 2 * 33,
+                         AVG + 2 * 33 + 1, AVG + 127)
+
+
+def case_mbist_regs():
+    case = open_case("mbist_regs", 0x923F82A4)
+    case.configure((CORR_CFG, corr_cfg(1, 5, 60)),
+                   (GAIN,     0x0333))
+    case.start_test(SELECT_ALL)
+    case.run(20)
+    for address in REGISTERS_DURING_TEST:
+        case.read(address)
+        case.run(1)
+    for data in (PROBE_EN, GROWTH_EN, GAIN_EN, HOLD | GROWTH_EN):
+        case.write(CTRL, data, comment="enable written during the test")
+        case.run(1)
+        case.read(CTRL)
+        case.run(1)
+    case.read(MBIST_STATUS)
+    case.run(1)
+    for data in (HOLD, 0):
+        case.write(CTRL, data, comment="CTRL without an enable during the test")
+        case.run(1)
+        case.read(CTRL)
+        case.run(1)
+    case.write(CORR_CFG, corr_cfg(2, 6, 90))
+    case.run(1)
+    case.write(GAIN, 0x0444)
+    case.run(1)
+    for address in (CORR_CFG, GAIN, ID, STATUS, FRAMES, ISOLATION, MBIST_STATUS):
+        case.read(address)
+        case.run(1)
+    case.sync()
+    case.run(400)
+    for address in REGISTERS_DURING_TEST[::2]:
+        case.read(address)
+        case.run(1)
+    case.sync()
+    case.wait_test()
+    read_test_result(case, DONE | IGNORED)
+
+    # an accepted start clears ctrl_ignored
+    test_and_wait(case, 0x03)
+    run_after_test(case, 6, 50)
+    case.finish()
+    return case
+
+
+# The test registers while a test runs and after it, for each kind of
+# memory alone. The cycle count is left open while the test runs, since it
+# is defined only at done.
+def case_mbist_status():
+    case = open_case("mbist_status", 0xAB1C5ED5)
+
+    # averages alone, too short for more than a few reads
+    case.start_test(0x10)
+    case.run(20)
+    case.read(MBIST_STATUS, comment="test running")
+    case.read(MBIST_CTRL)
+    case.sync()
+    case.wait_test()
+    read_test_result(case, DONE)
+
+    for select in (0x02, 0x08, 0x05):
+        case.start_test(select)
+        case.run(20)
+        for address in (MBIST_CTRL, MBIST_STATUS, MBIST_FAIL, MBIST_BITS, MBIST_BITS_HI, 0x016, 0x01F):
+            case.read(address)
+            case.run(1)
+        case.read(MBIST_CYCLES, mask=0, comment="cycle count while the test runs")
+        case.run(1)
+        for address in (MBIST_STATUS, MBIST_FAIL, MBIST_CYCLES, 0x01A):
+            case.write(address, MASK32, comment="read-only test register")
+            case.run(1)
+        case.sync()
+        case.wait_test()
+        read_test_result(case, DONE)
+        case.read(MBIST_CTRL, comment="select kept")
+        case.run(1)
+        case.sync()
+
+    # test_mode keeps every memory off its test pins, so each selected one
+    # fails on the word it holds from its last read, and a test after it
+    # passes
+    case.test_mode(True)
+    test_and_wait(case, SELECT_ALL, DONE | FAILED | SELECT_ALL << 8)
+    for select in (0x10, 0x08, 0x04, 0x02, 0x01):
+        test_and_wait(case, select, DONE | FAILED | select << 8)
+    case.test_mode(False)
+    test_and_wait(case, SELECT_ALL)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload":    case_workload,
     "idle":        case_idle,
@@ -1840,6 +2269,12 @@ CASES = {
     "steady_tone": case_steady_tone,
     "profile":     case_profile,
     "growth":      case_growth,
+    "mbist_run":    case_mbist_run,
+    "mbist_slot":   case_mbist_slot,
+    "mbist_refuse": case_mbist_refuse,
+    "mbist_reset":  case_mbist_reset,
+    "mbist_regs":   case_mbist_regs,
+    "mbist_status": case_mbist_status,
 }
 
 
