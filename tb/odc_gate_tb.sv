@@ -10,7 +10,7 @@ module odc_gate_tb;
   // Limits
   // ==========================================================================
 
-  localparam int GATES         = 5;
+  localparam int GATES         = 6;
   localparam int PERIOD_CYCLES = 9;
 
   // The longest work that a slot leaves behind is a frame whose last sample
@@ -32,15 +32,16 @@ module odc_gate_tb;
 
   logic [GATES-1:0] enables;
 
-  assign enables = {bench.dut.u_cg_regs.enable,
+  assign enables = {bench.dut.u_cg_mbist.enable,
+                    bench.dut.u_cg_regs.enable,
                     bench.dut.u_cg_growth.enable,
                     bench.dut.u_cg_fft.enable,
                     bench.dut.u_cg_corr.enable,
                     bench.dut.u_cg_tx.enable};
 
-  string gate_names   [GATES] = '{"u_cg_tx", "u_cg_corr", "u_cg_fft", "u_cg_growth", "u_cg_regs"};
+  string gate_names   [GATES] = '{"u_cg_tx", "u_cg_corr", "u_cg_fft", "u_cg_growth", "u_cg_regs", "u_cg_mbist"};
   string enable_names [GATES] = '{"tx_enable", "corr_enable", "fft_enable", "growth_enable",
-                                  "core_in_reset | reg_busy"};
+                                  "core_in_reset | reg_busy", "mbist_enable"};
 
   // ==========================================================================
   // Idle stretch in the case file

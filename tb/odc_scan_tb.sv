@@ -6,7 +6,10 @@
 
 module odc_scan_tb;
 
+  import odc_sram_fault_pkg::*;
+
   localparam int  CHAINS = 8;
+  localparam int  MEMORIES = 5;
   localparam real PERIOD = 40.0;
   localparam int  SHIFTS = 1400;
 
@@ -20,6 +23,7 @@ module odc_scan_tb;
   int                failures;
   int                length;
   int                wrong;
+  bit                memory_only;
 
   always #(PERIOD / 2.0) scan_clk = ~scan_clk;
 
@@ -57,9 +61,16 @@ module odc_scan_tb;
   // Shift
   // ==========================================================================
 
+  // Without chain lengths, as on a netlist before layout, only the memory
+  // models' access monitor is checked. An RTL run can leave out the RTL's
+  // assertions, which do not hold with the flops at X.
   initial begin
+    memory_only = $test$plusargs("memory_only");
+    if ($test$plusargs("no_assertions")) $assertoff(0, dut);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), expected_length[chain])) begin
+      if (memory_only) begin
+        expected_length[chain] = 0;
+      end else if (!$value$plusargs($sformatf("chain%0d=%%d", chain), expected_length[chain])) begin
         $fatal(1, "no +chain%0d=LENGTH given", chain);
       end
       for (int bit_index = 0; bit_index < SHIFTS; bit_index++) begin
@@ -81,7 +92,7 @@ module odc_scan_tb;
     // Compare each chain with its input, delayed by its length
     // ========================================================================
     failures = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
+    for (int chain = 0; chain < CHAINS && !memory_only; chain++) begin
       length = expected_length[chain];
       wrong  = 0;
       for (int cycle = length; cycle < SHIFTS; cycle++) begin
@@ -97,10 +108,34 @@ module odc_scan_tb;
       end
     end
 
-    $display("%0d passed, %0d failed", CHAINS - failures, failures);
+    if (!memory_only) $display("%0d passed, %0d failed", CHAINS - failures, failures);
+
+    // ========================================================================
+    // Memory accesses on either pin set
+    // ========================================================================
+    $display("memory models %0d, watched %0d, accesses %0d, rule violations %0d", models, watched, accesses,
+             violations);
+    if (models != MEMORIES || watched != MEMORIES) begin
+      failures++;
+      $error("%0d of %0d memory models watch for accesses", watched, MEMORIES);
+    end
+    if (accesses != 0 || violations != 0) begin
+      failures++;
+      $error("memory accesses during shift");
+    end
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      $display("memory %0d: %0d clock edges", memory, clock_edges[memory]);
+      if (clock_edges[memory] < SHIFTS) begin
+        failures++;
+        $error("memory %0d clocked on %0d of %0d shifts", memory, clock_edges[memory], SHIFTS);
+      end
+    end
+
     if (failures != 0) begin
       $fatal(1, "scan shift failed");
     end
+    if (memory_only) $display("SCAN SHIFT PASS, memory accesses only, no chain checked");
+    else             $display("SCAN SHIFT PASS");
     $finish;
   end
 
