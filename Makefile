@@ -208,6 +208,11 @@ $(FINAL)/odc_spares.png: $(FINAL)/odc.gds scripts/spare_picture.py
 	@$(call logged,spare_picture,klayout -zz -r scripts/spare_picture.py -rd gds_file=$(FINAL)/odc.gds \
 	  -rd def_file=$(FINAL)/odc.def -rd image=$@)
 
+# The GDS with the memory test's registers and clock gates marked
+$(FINAL)/odc_mbist.png: $(FINAL)/odc.gds scripts/test_logic_picture.py
+	@$(call logged,test_picture,klayout -zz -r scripts/test_logic_picture.py -rd gds_file=$(FINAL)/odc.gds \
+	  -rd def_file=$(FINAL)/odc.def -rd image=$@)
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -305,7 +310,7 @@ check-views-bad: views scripts/bad_views.py scripts/check_views.py
 # Targets
 # ============================================================================
 .PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
-.PHONY: cts grt drt final gds final-timing final-picture spare-picture layout views check-views check-views-bad
+.PHONY: cts grt drt final gds final-timing final-picture spare-picture test-picture layout views check-views check-views-bad
 
 synth:     $(BUILD)/synth/odc.v
 floorplan: $(BUILD)/floorplan/odc.odb
@@ -323,6 +328,7 @@ gds:           $(FINAL)/odc.gds
 final-timing:  $(REPORTS)/final_timing.rpt
 final-picture: $(FINAL)/odc.png
 spare-picture: $(FINAL)/odc_spares.png
+test-picture:  $(FINAL)/odc_mbist.png
 
 # Routed and filled database, GDS, extracted timing and picture
 layout: gds final-timing final-picture
@@ -471,13 +477,15 @@ long-margin: $(RTL_FILES) tb/odc_tb.sv tests/cases/margin_wide.hex
 # ============================================================================
 .PHONY: scan-shift idle-power equiv-final ir-sources signoff power-corners
 
-# Shift through every chain of the final netlist, each at its stitched length
-scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv
+# Shift through every chain of the final netlist, each at its stitched length,
+# with the fault models failing the run at any access of either memory pin set
+scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv verif/odc_sram_fault.sv
 	@mkdir -p $(BUILD)/scan_shift
-	@$(call simulation_list,$(BUILD)/scan_shift/files.f,$(FINAL)/odc.v tb/odc_scan_tb.sv)
-	@$(call logged,scan_shift,$(call simulate_four_state,$(BUILD)/scan_shift/files.f,odc_scan_tb) \
+	@$(call fault_simulation_list,$(BUILD)/scan_shift/files.f,$(FINAL)/odc.v tb/odc_scan_tb.sv)
+	@$(call logged,scan_shift,$(call simulate_four_state,$(BUILD)/scan_shift/files.f,odc_scan_tb) +no_memory_access \
 	  $$(awk '$$1 ~ /^[0-9]+$$/ {printf "+chain%s=%s ", $$1, $$2}' $(STITCH_REPORT)))
-	@tail -1 $(LOGS)/scan_shift.log
+	@tail -3 $(LOGS)/scan_shift.log
+	@grep -qx 'SCAN SHIFT PASS' $(LOGS)/scan_shift.log || { echo "scan_shift: no PASS line"; exit 1; }
 
 # Idle-power ratio and gated-flop share, from the sustained workload and the
 # idle run on the final netlist
@@ -745,8 +753,7 @@ lef-diff: views scripts/lef_diff.py
 # ============================================================================
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
-include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk
--include verif/mbist.mk
+include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk
 
 # ============================================================================
 # Continuous integration
