@@ -50,3 +50,13 @@ set_input_delay {*}$core_outside -min 0.0 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$core_outside -max 3.3 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Memory test enables
+# ----------------------------------------------------------------------------
+# The memories' Liberty views give A_BIST_EN and B_BIST_EN no timing check,
+# because the macro takes them as quasi-static. The test sequencer changes
+# them only with both of the port's enables low in the cycle before and the
+# cycle after the change, so a change that settles within one core_clk period
+# of its launching edge is safe. The bound makes these pins timed endpoints.
+set_max_delay 7.2 -to [get_pins */?_BIST_EN]
