@@ -120,6 +120,11 @@ set spare_radius        80.0
 set spare_min_registers 5
 set spare_reach         130.0
 
+# The clock gates of the core_clk groups hang on the memory test's gated
+# clock, which is stopped in operation, so the spare groups draw no clock
+# power until a metal-only change moves a flop onto a running leaf net
+set spare_clock_gate    u_cg_mbist.u_cell
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -158,6 +158,18 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Clock of the core_clk groups' gates: the root, or a coarse gate's output
+set spare_clock_nets [dict create \
+  core_clk [[$block findBTerm core_clk] getNet] \
+  cfg_clk  [[$block findBTerm cfg_clk] getNet]]
+if {$spare_clock_gate ne ""} {
+  set gate_inst [$block findInst $spare_clock_gate]
+  if {$gate_inst eq "NULL"} {
+    error "spares: no clock gate $spare_clock_gate"
+  }
+  dict set spare_clock_nets core_clk [[$gate_inst findITerm GCLK] getNet]
+}
+
 set group_index 0
 set spare_count 0
 set report [open $::env(REPORT_DIR)/spare_groups.rpt w]
@@ -184,7 +196,7 @@ foreach site $sites {
       if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "CLK" && [string match *lgcp* $master_name]} {
-        $iterm connect [[$block findBTerm $domain] getNet]
+        $iterm connect [dict get $spare_clock_nets $domain]
       } elseif {$pin eq "CLK"} {
         $iterm connect $clock_net
       } elseif {$pin eq "RESET_B"} {

@@ -1359,13 +1359,44 @@ class Layout:
         return True
 
     def gate_state(self, name):
+        # A group's gate hangs on the ungated tree, or behind a coarse gate
+        # that is stopped in operation; a used gate then moves its clock pin
+        # onto the nearest net of the ungated tree
         instance = self.instance(name)
         roots = clock_root(self.routed, instance["pins"].get("CLK", ""))
-        domain = roots[0][1] if len(roots) == 1 and roots[0][0] == "port" and not roots[0][2] else None
+        last = roots[-1] if roots else ("undriven",)
+        domain = last[1] if last[0] == "port" and not last[2] else None
+        ungated = len(roots) == 1
         enable = self.routed.leaf(instance["pins"].get("GATE", "1'b0"))
         state = {("const", 0): "off", ("const", 1): "on"}.get(enable, "used")
+        clock = plain(instance["pins"].get("CLK", ""))
+        if not ungated and domain is not None:
+            clock = self.nearest_ungated(domain, self.places.get(plain(name)))
         return {"name": name, "domain": domain, "state": state, "enable": None,
-                "clock": plain(instance["pins"].get("CLK", ""))}
+                "clock": clock, "move_clock": not ungated}
+
+    def nearest_ungated(self, domain, place):
+        """The net of the ungated clock tree of a port whose driver lies
+        nearest to a place."""
+        if not hasattr(self, "ungated_nets"):
+            self.ungated_nets = defaultdict(list)
+            for net, driver in self.routed.netlist.drivers.items():
+                if driver[0] == "port" or not self.routed.loads.get(net):
+                    continue
+                instance = self.routed.netlist.instances[driver[0]]
+                if self.routed.netlist.kind(instance) not in ("buffer", "logic"):
+                    continue
+                if not re.match(r"^(clkbuf|clkload)", plain(driver[0])):
+                    continue
+                roots = clock_root(self.routed, net)
+                if len(roots) == 1 and roots[0][0] == "port" and not roots[0][2]:
+                    where = self.places.get(plain(driver[0]))
+                    if where is not None:
+                        self.ungated_nets[roots[0][1]].append((plain(net), where))
+        options = self.ungated_nets.get(domain, [])
+        if not options or place is None:
+            return None
+        return min(options, key=lambda option: distance(option[1], place))[0]
 
     def position(self, net):
         """Place of a routed net's driver."""
@@ -1478,9 +1509,14 @@ class Layout:
         gate = self.gates[self.spares.cells[name][0]]
         if flop["enable"] is None:
             # A register on the ungated clock hangs on the net that feeds the
-            # group's gate, which stays off for the group's other flop
+            # group's gate, or on the ungated tree's nearest net where the
+            # gate sits behind a stopped coarse gate. The group's gate stays
+            # off for the group's other flop.
             flop["gate"] = None
-            flop["clock"] = gate["clock"]
+            flop["clock"] = gate["clock"] if not gate["move_clock"] else \
+                self.nearest_ungated(flop["domain"], self.places[name])
+            if flop["clock"] is None:
+                raise Refused(f"no net of the ungated {flop['domain']} tree for a spare flop")
             return name
         if gate["state"] == "off":
             gate["state"] = "patch"
@@ -1574,6 +1610,10 @@ def write_edits(patch, design, layout, chosen):
             gate["opened"] = False
             enable = flop["enable"] if flop["enable"] is not None else ("const", 1)
             lines.append(f"connect {gate['name']} GATE {net_of(enable, layout.places.get(gate['name'], place), group)}")
+            if gate["move_clock"]:
+                if gate["clock"] is None:
+                    raise Refused(f"no net of the ungated {gate['domain']} tree for {gate['name']}")
+                lines.append(f"connect {gate['name']} CLK {gate['clock']}")
 
     if design.cells:
         lines.append("# Spare gates")

@@ -8,7 +8,8 @@
 Exits 1 unless every spare group holds each kind of flow/settings.tcl with
 its master, every spare input is tied (reset pins high, the rest low), the
 flops hang on their group's clock gate, whose clock comes from the core_clk
-or cfg_clk tree and whose enable is tied low, every spare output is open,
+or cfg_clk tree (through spare_clock_gate of the settings, where one is set)
+and whose enable is tied low, every spare output is open,
 spares (ties not counted) are at least --share percent of the standard
 cells, every unit's registers lie within --reach of a group of their clock
 domain, and each revision bit has its tie pair side by side.
@@ -36,6 +37,7 @@ UNITS = [
     ("growth detector",       "core_clk", re.compile(r"^u_growth\.")),
     ("gain controller",       "core_clk", re.compile(r"^u_gain\.")),
     ("register file, core",   "core_clk", re.compile(r"^u_regs\.")),
+    ("memory test",           "core_clk", re.compile(r"^u_mbist")),
     ("register file, cfg",    "cfg_clk",  re.compile(r"^u_reg_port\.")),
 ]
 
@@ -53,6 +55,11 @@ def read_spare_kinds(settings):
     if not words or len(words) % 2:
         raise Failed(f"{settings}: spare_cells is not a list of kind and master pairs")
     return dict(zip(words[::2], words[1::2]))
+
+
+def read_clock_gate(settings):
+    found = re.search(r"^set spare_clock_gate\s+(\S*)\s*$", Path(settings).read_text(), re.M)
+    return found.group(1).strip("{}") if found else ""
 
 
 def read_places(def_file):
@@ -88,6 +95,7 @@ def main():
 
     try:
         kinds = read_spare_kinds(arguments.settings)
+        clock_gate = read_clock_gate(arguments.settings)
         instances = read_instances(arguments.netlist)
         places = read_places(arguments.def_file)
     except (Failed, OSError, ValueError, AttributeError) as error:
@@ -115,9 +123,12 @@ def main():
             seen.add(net)
             name, _ = drivers[net]
             cell, pins = instances[name]
-            if not REPEATER.match(cell):
+            if clock_gate and name == clock_gate and "lgcp" in cell:
+                net = pins.get("CLK")
+            elif not REPEATER.match(cell):
                 return None
-            net = pins.get("A")
+            else:
+                net = pins.get("A")
         return net
 
     # The tree builder may buffer a spare gate's clock
