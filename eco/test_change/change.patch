@@ -3,21 +3,22 @@
 # ============================================================================
 --- a/rtl/odc_regs.sv
 +++ b/rtl/odc_regs.sv
-@@ -82,9 +82,10 @@
-   localparam logic [9:0] ADDR_FRAMES       = 10'h00E;
+@@ -90,10 +90,10 @@
+   localparam logic [9:0] ADDR_MBIST_CTRL   = 10'h010;
  
    // Version code of this release (specification, section on the register
--  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13. The code
--  // comes from tie cells that a metal-only change can set bit by bit.
--  localparam logic [7:0] VERSION_CODE = 8'h13;
-+  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13 and its
-+  // metal-only test change 0x14. The code comes from tie cells that a
-+  // metal-only change can set bit by bit.
-+  localparam logic [7:0] VERSION_CODE = 8'h14;
+-  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13 and release
+-  // 1.4 reads 0x14. The code comes from tie cells that a metal-only change
+-  // can set bit by bit.
+-  localparam logic [7:0] VERSION_CODE = 8'h14;
++  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13, release
++  // 1.4 reads 0x14 and its metal-only test change 0x15. The code comes from
++  // tie cells that a metal-only change can set bit by bit.
++  localparam logic [7:0] VERSION_CODE = 8'h15;
  
    logic [7:0]  version_code;
    logic [31:0] id_value;
-@@ -449,6 +450,18 @@
+@@ -465,6 +465,18 @@
      end
    end
  
@@ -36,7 +37,7 @@
    // Gain word lives in the gain controller
    assign reg_gain_we    = write_strobe & (access_addr == ADDR_GAIN);
    assign reg_gain_wdata = access_wdata[15:0];
-@@ -494,8 +507,8 @@
+@@ -516,8 +528,8 @@
      case (access_addr)
        ADDR_ID:           register_data = id_value;
        ADDR_CTRL:         register_data = {28'd0, hold, gain_en, growth_en, probe_en};
