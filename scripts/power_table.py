@@ -50,13 +50,14 @@ MACRO_OUTPUTS = {"A_DOUT", "B_DOUT"}
 
 SRAMS = ("u_strip0", "u_strip1", "u_avg", "u_tot_i", "u_tot_q")
 LANES = [f"lane {group}.{lane}" for group in range(4) for lane in range(4)]
-UNITS = ["probe", *LANES, "drain", "iso", "fft", "butterfly", "growth", "gain", "regs", "top", "clock tree",
+UNITS = ["probe", *LANES, "drain", "iso", "fft", "butterfly", "growth", "gain", "regs", "mbist", "top", "clock tree",
          "clock gates", *SRAMS, "spares", "physical"]
 GROUPS = [("Probe injector (u_probe)", ["probe"]), *[(f"Correlator {lane}", [lane]) for lane in LANES],
           ("Lanes together", LANES), ("Drain and estimator (rest of u_corr)", ["drain", "iso"]),
           ("of which u_corr.u_iso", ["iso"]), ("FFT datapath (u_fft)", ["fft", "butterfly"]),
           ("of which u_fft.u_butterfly", ["butterfly"]), ("Growth detector (u_growth)", ["growth"]),
           ("Gain controller (u_gain)", ["gain"]), ("Register file and port (u_regs, u_reg_port)", ["regs"]),
+          ("Memory test (u_mbist, its collars and gate)", ["mbist"]),
           ("Top-level registers and synchronizers", ["top"]), ("Clock tree buffers and inverters", ["clock tree"]),
           (f"Clock gates ({GATE})", ["clock gates"]), *[(f"SRAM {sram}", [sram]) for sram in SRAMS],
           ("Spare cells, their ties and clock gates (spare_*)", ["spares"]),
@@ -66,6 +67,7 @@ HIERARCHY = [
     (r"u_corr\.u_iso\.", "iso"), (r"u_corr\.", "drain"),
     (r"u_fft\.u_butterfly\.", "butterfly"), (r"u_fft\.", "fft"),
     (r"u_probe\.", "probe"), (r"u_growth\.", "growth"), (r"u_gain\.", "gain"), (r"u_(regs|reg_port)\.", "regs"),
+    (r"(u_mbist\w*|u_cg_mbist)\.", "mbist"),
     (r"(u_\w+_sync|u_cg_\w+)\.|[^.]+$", "top"),
     (r"(u_strip[01]|u_avg|u_tot_[iq])\.u_macro$", lambda match: match[1]),
 ]
