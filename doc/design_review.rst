@@ -7,8 +7,12 @@ who received only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show with a failing case.
 Table 1 gives each finding, its severity, the fix made to the plan, the
 testbench run or layout run that covers it, and whether that run has been
-made. A run named ``test=NAME`` is a run of the top-level testbench, and every
-one of them passes on the RTL.
+made. A run named ``test=NAME`` is a case of the top-level testbench, and every
+one of them passes on the RTL. Since the sign-off command allows twelve
+runs, from release 1.4 on one run plays ``steady_tone`` and then ``growth``,
+and another the six memory-test cases ``mbist_*``, each case behind a core
+reset. The memory-test findings R18 to R22 were reviewed in the same way
+before the test's RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +281,108 @@ table.
        the code to 0x14 by metal alone, and its routed netlist is proved
        equal to the patched RTL (run r20).
      - fixed, covered
+   * - R18
+     - A maintenance test with ``tx_in_slot`` low and every enable at 0.
+       Each macro clock, and so the joined ``BIST_CLK``, is a unit's gated
+       clock, whose coarse gate opens only on reset, slot, busy or a
+       register access, so the March elements run with no memory edge.
+       Inside a slot the capture registers load only on functional reads,
+       so they hold 0 and ``r1`` fails on a good memory. Strip port B has no
+       capture register.
+     - high
+     - Release 1.4. A registered test-active level joins the correlator,
+       FFT and growth coarse-gate enables from one cycle before ``BIST_EN``
+       rises to one cycle after it falls. A test read also loads the
+       capture registers, and strip port B gets capture registers.
+     - ``make mbist-faults``: the fault-free test passes and every injected
+       fault is flagged, with the slot low and with it high.
+     - fixed
+   * - R19
+     - In shift, ``scan_en`` opens every gate and the macros are clocked,
+       while ``MEN``, ``BIST_MEN`` and ``BIST_EN`` come from scan flops that
+       carry shift data. ``BIST_EN`` then changes next to an enabled access
+       on about half the edges, and the memories are written during shift.
+     - high
+     - Release 1.4. The wrappers AND every ``MEN`` and ``BIST_MEN`` with the
+       inverse of ``scan_en``, and ``BIST_EN`` with the inverse of
+       ``test_mode``.
+     - ``make scan-shift`` through every chain of the routed netlist, with
+       memory models that fail the run on any access on either pin set.
+     - fixed
+   * - R20
+     - ``core_rst_n`` falls 2 ns after the edge that launched a March
+       write. Both enables clear at once inside the access, with no cycle
+       of both enables low before ``BIST_EN`` changes, and the test gate is
+       not opened by the reset as the other coarse gates are.
+     - high
+     - Release 1.4. The reset clears ``BIST_MEN``, ``BIST_WEN`` and
+       ``BIST_REN`` at once and drops ``BIST_EN`` two core edges later, and
+       the test gate opens during reset. The reset lasts at least 160 ns
+       (22 core cycles).
+     - ``test=mbist_reset``, a core reset in mid-test with the wrapper
+       assertions on, followed by a fault-free test and a normal case.
+     - fixed
+   * - R21
+     - The core is 1,554,990 um^2 and release 1.3 starts at 52.6%. A
+       register beside every BIST input pin is 594 scan flops, about
+       37,700 um^2, and 2,500 cells at the design's mean of 16.6 um^2 give
+       55.3% before hold buffers.
+     - medium
+     - Release 1.4. ``BIST_DIN`` and ``BIST_BM`` come from a few pattern
+       registers fanned out, one collar serves both totals memories, and
+       the test logic has a budget of 30,000 um^2 of synthesized cells,
+       about 54.5% at the start.
+     - Trial synthesis area of the test logic, and the starting utilization
+       of the first placement.
+     - fixed
+   * - R22
+     - The headroom to the power goal is 0.154 mW. The ``BIST_CLK`` pins sit
+       on clocks that run in the sustained workload, and the typical
+       Liberty view charges about 0.30 pJ an edge while ``BIST_REN`` is 1,
+       even with both enables low: 7 x 0.30 pJ x 138.24 MHz = 0.29 mW.
+       Compare gates on the capture outputs switch on every functional
+       read.
+     - medium
+     - Release 1.4. ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` are 0 from
+       reset and outside a test, checked by an assertion, and the compare
+       inputs are ANDed with the test-active level.
+     - Sustained power at the first placement and at sign-off, with the
+       test logic's share in the power table.
+     - fixed
+   * - R23
+     - Review of the plan's change that keeps one failure record in the
+       sequencer. In a read-only element (``up(r0)``, the bit-mask pass's
+       last element) reads come every cycle, so a record loaded one cycle
+       after a registered fail would take the next word and the next
+       address.
+     - medium
+     - None needed. The collars' fail is combinational from the captured
+       word, and the record loads on the compare's own edge from the same
+       word and the counter less its fixed distance.
+     - ``make mbist-faults``: the written-mask faults on even bits
+       (``mask-m1``, ``mask-m2-b``) are first seen in the bit-mask pass's
+       read-only element and report their address and failing bit.
+     - covered
+   * - R24
+     - The same review: if the totals collar returned one fail line for
+       both memories, a second failing totals memory would not be flagged.
+     - low
+     - None needed. The totals collar returns one fail line for each
+       memory.
+     - ``test=mbist_status``, a test under ``test_mode`` in which every
+       selected memory, both totals memories among them, must be flagged.
+     - covered
+   * - R25
+     - The same review: with the link down, a start refused while a
+       completed integration waits on ``CTRL.hold`` could stay refused if
+       clearing ``hold`` gave the correlator no clock edge.
+     - medium
+     - None needed. Every coarse gate opens for a register access, and
+       clearing ``hold`` swaps a waiting integration at once (interface,
+       section 5), so the correlator finishes and the next start is
+       accepted.
+     - No case yet holds an integration on ``hold`` with the link down and
+       then starts a test. ``test=mbist_refuse`` covers refused starts while
+       an estimate is in flight and with each enable set, and an accepted
+       start with ``hold`` alone.
+     - no fault shown, case open

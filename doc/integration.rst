@@ -257,6 +257,24 @@ clock-to-output. The 5% derates are built into the setup and hold arcs but
 not into the clock-to-output arcs, so a derate on cell delays at the chip
 counts once. The models' area is the die's.
 
+Release 1.4 is a new layout of the block, placed and routed from the RTL with
+the memory test of section 10, inside the die and with the pins of release
+1.3, which the sign-off run's frozen comparison holds (no change to ports,
+pins, pin order or outline). For the chip the following changes.
+
+- The ID register reads version 0x14, and registers 0x010 to 0x015 hold the
+  memory test (interface document, sections 4 and 8). A chip that never
+  starts a test sees no other change of function.
+- The LEF view equals release 1.3's in every statement except the pins'
+  antenna figures, which differ on 188 of the 206 pins. The largest
+  gate-area ratio that a pin reports rises from 43.7 to 49.6, on
+  ``cfg_clk`` (``make lef-diff``).
+- The netlist, GDS, SPEF, scan chain and timing views are new. The chains
+  keep their ports and hold 658 or 659 flops, the test's registers among
+  them, and no spare flop.
+- The spare groups' clock gates hang on the memory test's gated clock
+  (section 9).
+
 Release 1.3 is a new layout of the block, placed and routed from the RTL with
 the revision code and with spare cells, inside the die and with the pins of
 release 1.2, which the sign-off run's frozen comparison holds (no change to
@@ -378,10 +396,10 @@ changed register input it finds the smallest new logic over nets that the
 routed netlist already has, each such match confirmed by an exact proof,
 maps that logic onto the spare kinds and takes the nearest free spares. A new
 register on an ungated clock takes a spare flop whose clock pin moves onto
-the tree's leaf net that feeds its group's gate, right beside it, and the
-gate stays off for the group's other flop. A new register behind a clock
-gate keeps its group's gate and moves the gate's enable onto the register's
-own enable net. A changed version code moves tie loads. The result is an edit
+the ungated tree's nearest net, and the group's gate stays off for the
+group's other flop. A new register behind a clock gate keeps its group's
+gate, and moves the gate's enable onto the register's own enable net and
+the gate's clock pin onto the ungated tree's nearest net. A changed version code moves tie loads. The result is an edit
 list of connections alone, which the stage checks by simulating and proving
 the edited netlist against the new one, and which the router then applies to
 the routed database. Only the touched nets lose their wires and are routed
@@ -394,9 +412,11 @@ flops a group, within about 300 um, with the reset of an existing register.
 They cannot cover a change of a clock, a new clock gate, a change at a
 memory, a register that needs more flops or gates than the groups within
 reach hold, or timing that only a stronger driver or a buffer would mend
-beyond the spare buffers. A flop that a fix uses is not scanned. A register
-on an ungated clock can take any group's flop, since every group's gate
-hangs on the ungated tree.
+beyond the spare buffers. A flop that a fix uses is not scanned. The groups'
+gates hang on the memory test's gated clock, which is stopped in operation,
+so a flop or gate that a fix uses moves its clock pin onto the nearest net of
+the ungated tree, and a register on an ungated clock can take any group's
+flop.
 
 A metal-only layout must pass the checks of Table 8 before it is released,
 as the stage's test change did (run r20).
@@ -416,10 +436,47 @@ Check                                 What it holds
 the whole testbench                   on the patched RTL, with the model updated for the fix
 ===================================== ========================================================
 
-10 Open items
+10 Memory test
+==============
+
+Release 1.4 adds a built-in self-test of the five SRAMs, which the chip runs
+through the register port at the block's own clock. It needs no test pin, no
+test mode and no other clock, and ``scan_en`` and ``test_mode`` stay 0. The
+registers and the test's behaviour are given in the interface document,
+section 8.
+
+The chip's power-on test, or a maintenance test with the link down, runs as
+follows:
+
+1. with ``core_clk`` running, clear ``CTRL`` outside a slot, and wait at
+   least 400 core cycles (2.9 us) for the last frame's decision;
+2. write 0x11F to ``MBIST_CTRL`` (0x010), which selects all five memories
+   and starts the test;
+3. poll ``MBIST_STATUS`` (0x011) until ``done`` (bit 1) is 1, which takes
+   13,966 core cycles (101.0 us at 138.24 MHz) from the accepted start, and
+   check that ``refused`` (bit 3) is 0;
+4. read ``fail`` (bit 2) and ``fail_mem`` (bits 12:8); on a failure,
+   ``MBIST_FAIL`` (0x012) gives the memory, port, pass, element and address
+   of the first failure, and ``MBIST_FAIL_BITS`` (0x013 and 0x014) the
+   failing bits;
+5. set the enables in ``CTRL`` again and carry on.
+
+A test of the totals memories alone takes 6,466 cycles (46.8 us), and of the
+averages alone 1,666 (12.1 us). During a test the transmit stream passes
+from west to east unchanged, no frame completes, so ``gain_load`` does not
+pulse and ``gain_word`` holds, and register reads of the totals and averages
+return 0 at once. A core reset ends a test. The reset must last at least 160
+ns (22 core cycles, as section 7.1 of the interface document requires
+already), so that ``BIST_EN`` falls with both enables low on either side.
+
+The test runs in the functional timing mode at 138.24 MHz and needs nothing
+of the chip's clocking beyond what the function needs. Its power while it
+runs is not part of the sustained or idle figures of section 6.
+
+11 Open items
 =============
 
-The following items stay open at release 1.3.
+The following items stay open at release 1.4.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and
@@ -428,13 +485,16 @@ The following items stay open at release 1.3.
   word, without ``reg_ack`` (section 5). This follows from the design and was
   not seen in simulation.
 - The SRAMs' fast-corner model is at -55 C in place of -40 C.
-- The SRAMs are black boxes in LVS, which compares their pins alone.
+- The SRAMs are black boxes in LVS, which compares their pins alone. The
+  memory test was run against the kit's behavioural models and the
+  project's own fault models, not against the macros' layout.
 - The corner SPEF views are scaled from the nominal extraction.
 - The timing models cover the ``func`` mode alone.
-- The spare groups' clock gates hang on the ungated tree, which costs 0.35 mW
-  at full load and 0.44 mW when idle (section 6). Hung behind the units'
-  coarse gates they would cost nothing when idle, but a spare flop would
-  then clock only while its unit's gate is open.
+- The power that the memory test draws while it runs was not measured.
+- A flop or clock gate that a metal-only fix takes from a spare group moves
+  its clock pin onto the nearest net of the ungated tree, which can lie
+  farther away than the group's own gate, since the groups' gates hang on
+  the memory test's clock.
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.

@@ -172,56 +172,75 @@ lists the registers, one row for each field. ``TOTAL_I``, ``TOTAL_Q`` and the
 averages words occupy 0x100 to 0x17F, 0x180 to 0x1FF and 0x200 to 0x27F, and
 each has one row in the table.
 
-===== ============ ============== ======= ====== ====== ==============================================================================
-Addr  Register     Field          Bits    Access Reset  Notes
-===== ============ ============== ======= ====== ====== ==============================================================================
-0x000 ID           identifier     [31:16] RO     0x0DC1
-0x000 ID           version        [15:8]  RO     0x13   the release's code, see below
-0x000 ID           lanes          [7:0]   RO     LANES  the synthesized ``LANES``
-0x001 CTRL         probe_en       [0]     RW     0      probe injection and correlation
-0x001 CTRL         growth_en      [1]     RW     0      averages update and rise test
-0x001 CTRL         gain_en        [2]     RW     0      gain decisions change the word
-0x001 CTRL         hold           [3]     RW     0      defers the swap of a completed integration
-0x002 STATUS       iso_valid      [0]     RO     0      an isolation estimate exists
-0x002 STATUS       zero_energy    [1]     RO     0      last estimate had zero energy at a nonzero level
-0x002 STATUS       no_level       [2]     RO     0      last estimate had probe level 0
-0x002 STATUS       settling       [3]     RO     1      a seed is pending or settling frames remain
-0x002 STATUS       hold_wait      [4]     RO     0      a completed integration waits on ``hold``
-0x002 STATUS       integrations   [31:16] RO     0      completed integrations, wrapping
-0x003 CORR_CFG     n_log2         [3:0]   RW     4      ``N = 2^n``, values above 8 are written as 8
-0x003 CORR_CFG     w_log2         [7:4]   RW     6      ``W = 2^w``, values below 4 are written as 4, above 8 as 8
-0x003 CORR_CFG     probe_level    [15:8]  RW     0      probe level ``L``, unsigned
-0x004 GROWTH_CFG   short_shift    [2:0]   RW     2      ``ks``, values above 4 are written as 4
-0x004 GROWTH_CFG   long_shift     [7:4]   RW     8      ``kl``, the value 15 is written as 14
-0x004 GROWTH_CFG   rise_ratio     [15:8]  RW     0x30   unsigned Q4.4, reset 3.0
-0x004 GROWTH_CFG   settle_frames  [23:16] RW     16     frames without rise decision after seeding
-0x005 RISE_FLOOR   floor          [22:0]  RW     256    minimum short average, in units of ``P``
-0x006 GAIN_LIMITS  gain_min       [15:0]  RW     0      1/16 dB
-0x006 GAIN_LIMITS  gain_max       [31:16] RW     0xFFFF 1/16 dB
-0x007 GAIN_STEPS   step_down      [15:0]  RW     48     3 dB
-0x007 GAIN_STEPS   step_up        [31:16] RW     8      0.5 dB
-0x008 GAIN_RELEASE release_frames [15:0]  RW     480    decisions between releases
-0x009 MARGIN_MIN   margin_min     [15:0]  RW     160    10 dB
-0x00A GAIN         gain           [15:0]  RW     0      gain word register, see section 6.4
-0x00B ISOLATION    isolation      [15:0]  RO     0      1/16 dB
-0x00B ISOLATION    iso_valid      [16]    RO     0
-0x00B ISOLATION    zero_energy    [17]    RO     0
-0x00B ISOLATION    no_level       [18]    RO     0
-0x00C MARGIN       margin         [31:0]  RO     0      ``isolation - gain``, 17-bit signed, sign-extended, 0 while ``iso_valid`` is 0
-0x00D ECHO         echo           [15:0]  RO     0      echo level of the last estimate, 1/16 dB
-0x00E FRAMES       frames         [31:0]  RO     0      frame decisions since core reset, wrapping
-0x100 TOTAL_I      total          [31:0]  RO            I total of lag ``addr - 0x100`` in the finished half
-0x180 TOTAL_Q      total          [31:0]  RO            Q total of lag ``addr - 0x180`` in the finished half
-0x200 AVG_LOW      word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
-0x201 AVG_HIGH     word[63:32]    [31:0]  RO     0      at ``0x201 + 2*bin``, returns the latch
-===== ============ ============== ======= ====== ====== ==============================================================================
+===== ================== ============== ======= ====== ====== ==============================================================================
+Addr  Register           Field          Bits    Access Reset  Notes
+===== ================== ============== ======= ====== ====== ==============================================================================
+0x000 ID                 identifier     [31:16] RO     0x0DC1
+0x000 ID                 version        [15:8]  RO     0x14   the release's code, see below
+0x000 ID                 lanes          [7:0]   RO     LANES  the synthesized ``LANES``
+0x001 CTRL               probe_en       [0]     RW     0      probe injection and correlation
+0x001 CTRL               growth_en      [1]     RW     0      averages update and rise test
+0x001 CTRL               gain_en        [2]     RW     0      gain decisions change the word
+0x001 CTRL               hold           [3]     RW     0      defers the swap of a completed integration
+0x002 STATUS             iso_valid      [0]     RO     0      an isolation estimate exists
+0x002 STATUS             zero_energy    [1]     RO     0      last estimate had zero energy at a nonzero level
+0x002 STATUS             no_level       [2]     RO     0      last estimate had probe level 0
+0x002 STATUS             settling       [3]     RO     1      a seed is pending or settling frames remain
+0x002 STATUS             hold_wait      [4]     RO     0      a completed integration waits on ``hold``
+0x002 STATUS             integrations   [31:16] RO     0      completed integrations, wrapping
+0x003 CORR_CFG           n_log2         [3:0]   RW     4      ``N = 2^n``, values above 8 are written as 8
+0x003 CORR_CFG           w_log2         [7:4]   RW     6      ``W = 2^w``, values below 4 are written as 4, above 8 as 8
+0x003 CORR_CFG           probe_level    [15:8]  RW     0      probe level ``L``, unsigned
+0x004 GROWTH_CFG         short_shift    [2:0]   RW     2      ``ks``, values above 4 are written as 4
+0x004 GROWTH_CFG         long_shift     [7:4]   RW     8      ``kl``, the value 15 is written as 14
+0x004 GROWTH_CFG         rise_ratio     [15:8]  RW     0x30   unsigned Q4.4, reset 3.0
+0x004 GROWTH_CFG         settle_frames  [23:16] RW     16     frames without rise decision after seeding
+0x005 RISE_FLOOR         floor          [22:0]  RW     256    minimum short average, in units of ``P``
+0x006 GAIN_LIMITS        gain_min       [15:0]  RW     0      1/16 dB
+0x006 GAIN_LIMITS        gain_max       [31:16] RW     0xFFFF 1/16 dB
+0x007 GAIN_STEPS         step_down      [15:0]  RW     48     3 dB
+0x007 GAIN_STEPS         step_up        [31:16] RW     8      0.5 dB
+0x008 GAIN_RELEASE       release_frames [15:0]  RW     480    decisions between releases
+0x009 MARGIN_MIN         margin_min     [15:0]  RW     160    10 dB
+0x00A GAIN               gain           [15:0]  RW     0      gain word register, see section 6.4
+0x00B ISOLATION          isolation      [15:0]  RO     0      1/16 dB
+0x00B ISOLATION          iso_valid      [16]    RO     0
+0x00B ISOLATION          zero_energy    [17]    RO     0
+0x00B ISOLATION          no_level       [18]    RO     0
+0x00C MARGIN             margin         [31:0]  RO     0      ``isolation - gain``, 17-bit signed, sign-extended, 0 while ``iso_valid`` is 0
+0x00D ECHO               echo           [15:0]  RO     0      echo level of the last estimate, 1/16 dB
+0x00E FRAMES             frames         [31:0]  RO     0      frame decisions since core reset, wrapping
+0x010 MBIST_CTRL         select         [4:0]   RW     0x1F   memories to test, one bit for each memory index of Table 7
+0x010 MBIST_CTRL         start          [8]     WO     0      writing 1 requests a test, reads 0
+0x011 MBIST_STATUS       busy           [0]     RO     0      a test runs
+0x011 MBIST_STATUS       done           [1]     RO     0      the last accepted test has ended
+0x011 MBIST_STATUS       fail           [2]     RO     0      a selected memory failed
+0x011 MBIST_STATUS       refused        [3]     RO     0      the last start request was refused
+0x011 MBIST_STATUS       ctrl_ignored   [4]     RO     0      a ``CTRL`` write that set an enable was ignored during the test
+0x011 MBIST_STATUS       fail_mem       [12:8]  RO     0      failing memories, one bit for each memory index
+0x012 MBIST_FAIL         address        [7:0]   RO     0      word address of the first failure
+0x012 MBIST_FAIL         element        [10:8]  RO     0      element of the pass, Table 8
+0x012 MBIST_FAIL         phase          [14:12] RO     0      pass, Table 8
+0x012 MBIST_FAIL         port           [16]    RO     0      0 for port A, 1 for port B
+0x012 MBIST_FAIL         memory         [22:20] RO     0      memory index, Table 7
+0x013 MBIST_FAIL_BITS    bits           [31:0]  RO     0      read data XOR expected data of the first failure, bits 31:0
+0x014 MBIST_FAIL_BITS_HI bits            [31:0]  RO     0      bits 63:32, averages memory only
+0x015 MBIST_CYCLES       cycles         [15:0]  RO     0      ``core_clk`` cycles of the last test, from the accepted start to ``done``
+0x100 TOTAL_I            total          [31:0]  RO            I total of lag ``addr - 0x100`` in the finished half
+0x180 TOTAL_Q            total          [31:0]  RO            Q total of lag ``addr - 0x180`` in the finished half
+0x200 AVG_LOW            word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
+0x201 AVG_HIGH           word[63:32]    [31:0]  RO     0      at ``0x201 + 2*bin``, returns the latch
+===== ================== ============== ======= ====== ====== ==============================================================================
 
 The version field tells the releases apart from release 1.3 on, and each
 later release reads a code of its own. Releases 1.0, 1.1 and 1.2 all read
 0x01, although release 1.1 changed what a read returns under a core reset
 (section 7.2), so software cannot tell those three apart. Release 1.3 reads
-0x13. The code is set by tie cells that a metal-only change can reconnect,
-so a metal revision also gives a new code.
+0x13 and release 1.4 reads 0x14. The code is set by tie cells that a
+metal-only change can reconnect, so a metal revision also gives a new code.
+The metal-only ECO stage's test change on release 1.3, which is not a
+release, also set 0x14, so a chip that reads 0x14 with the sticky status
+flag of that change is not release 1.4.
 
 The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
@@ -409,3 +428,113 @@ pins clear and release the flops directly. Nothing then stretches a reset
 pulse, so the minimum of four ``cfg_clk`` cycles (section 7.1) binds here as
 well. A shorter pulse can leave the handshake without an acknowledge.
 ``scan_en`` and ``test_mode`` are 0 in functional operation.
+
+8 Memory test
+=============
+
+The five SRAMs have a built-in self-test that runs at the core clock through
+the macros' own BIST pins. It serves the chip's power-on test and a
+maintenance test with the link down, and it is started and read through the
+registers 0x010 to 0x015. Table 7 gives the memory index that the select mask,
+the fail bits and the failure record use.
+
+===== ============ =================================== ============ =====
+Index Instance     Macro                               Words x bits Ports
+===== ============ =================================== ============ =====
+0     ``u_tot_i``  ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 256 x 32     A
+1     ``u_tot_q``  ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 256 x 32     A
+2     ``u_strip0`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256 x 32     A, B
+3     ``u_strip1`` ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 256 x 32     A, B
+4     ``u_avg``    ``RM_IHPSG13_1P_64x64_c2_bm_bist``  64 x 64      A
+===== ============ =================================== ============ =====
+
+8.1 Running a test
+------------------
+
+A test is started by a write to ``MBIST_CTRL`` with ``start`` at 1 and a
+nonzero ``select``. The write always stores ``select``. The start is accepted
+when ``CTRL.probe_en``, ``CTRL.growth_en`` and ``CTRL.gain_en`` are all 0, no
+unit has work in flight, and no test runs. Work in flight is a slot in
+progress (``slot_q`` high), a frame that is loading or in the transform, a
+window, a drain or an estimate, a completed integration that waits on
+``CTRL.hold``, or a gain decision. Otherwise the start is refused:
+``refused`` is set and nothing else changes, so a running test goes on and
+the last results stay.
+
+An accepted start clears ``done``, ``fail``, ``fail_mem``, ``ctrl_ignored``,
+``refused``, the failure record and ``MBIST_CYCLES``, and sets ``busy``. The
+test ends with ``busy`` at 0 and ``done`` at 1, and the master polls
+``MBIST_STATUS`` for it. The chip's sequence is:
+
+1. clear ``CTRL`` (write 0 to 0x001) outside a slot, and wait for the last
+   frame's decision, at most 400 core cycles after the slot ends;
+2. write 0x11F to ``MBIST_CTRL`` to test all five memories;
+3. read ``MBIST_STATUS`` until ``done`` is 1, or for longer than the test
+   length of section 8.2, and check that ``refused`` is 0;
+4. read ``fail`` and ``fail_mem``, and on a failure ``MBIST_FAIL`` and
+   ``MBIST_FAIL_BITS``;
+5. set the enables again in ``CTRL``.
+
+The first failure is the first failing compare in time over all selected
+memories, and on a tie the lower index wins. Each memory's failure bit stays
+set once it is set, and its test runs to the end.
+
+8.2 Algorithm and length
+------------------------
+
+Every port is tested with March C- (``up(w0); up(r0,w1); up(r1,w0);
+down(r0,w1); down(r1,w0); up(r0)``) on a solid and on a checkerboard
+background, and with a bit-mask pass. The two-port strips also get a
+cross-port pass. ``w0`` writes the background ``D`` and ``w1`` its inverse.
+The solid background is all zeros, and the checkerboard background has bit
+``i`` of word ``a`` at ``(i + a) mod 2``. Table 8 gives the passes in their
+order, with the phase and element numbers of the failure record.
+
+===== ======================= ===== ===============================================================
+Phase Pass                    Port  Elements
+===== ======================= ===== ===============================================================
+0     March C-, solid         A     0 ``up(w0)``, 1 ``up(r0,w1)``, 2 ``up(r1,w0)``,
+                                    3 ``down(r0,w1)``, 4 ``down(r1,w0)``, 5 ``up(r0)``
+1     March C-, checkerboard  A     as phase 0
+2     bit mask                A     0 ``up(w 0)``, 1 ``up(w 1, mask 0x55..)``,
+                                    2 ``up(r 0x55.., w 0, mask 0xAA..)``, 3 ``up(r 0x55..)``
+3     March C-, solid         B     as phase 0, strips only
+4     March C-, checkerboard  B     as phase 1, strips only
+5     bit mask                B     as phase 2, strips only
+6     cross-port              A, B  0 ``up(w0)`` on A, 1 ``up(r0, w1)`` on B, 2 ``up(r1)`` on A,
+                                    checkerboard, strips only
+===== ======================= ===== ===============================================================
+
+The bit-mask pass writes ones with the odd mask bits off, then zeros with the
+even mask bits off, and reads that every bit kept the value that its mask
+protected. All selected memories start each element together, and the
+longest sets its length. A read at one address and a write at the next take
+one cycle each.
+
+8.3 The block during a test
+---------------------------
+
+While ``busy`` is 1 the block behaves as follows:
+
+- the transmit path passes the stream from west to east unchanged, since the
+  probe is off and the path uses no memory;
+- the transform takes no samples and completes no frame, whatever
+  ``tx_in_slot`` and ``tx_in_valid`` do, so ``gain_load`` does not pulse and
+  ``gain_word`` holds, and the next frame after the test starts from its
+  first sample, as after a core reset;
+- a register read of ``TOTAL_I``, ``TOTAL_Q``, ``AVG_LOW`` or ``AVG_HIGH`` is
+  acknowledged without a memory access and returns 0, so the handshake never
+  waits on the test;
+- a ``CTRL`` write with any of ``probe_en``, ``growth_en`` and ``gain_en`` set
+  is ignored and sets ``ctrl_ignored``, and a ``CTRL`` write with all three at
+  0 is performed;
+- a write to ``MBIST_CTRL`` with ``start`` at 1 is refused;
+- every other register behaves as outside a test.
+
+A core reset ends a test at once and clears all test status, and the next
+test needs a new start. The memories hold the test's last pattern after a
+test. The block never reads a memory word that it has not written since a
+core reset or since an enable was set (the first window writes the totals,
+the first frame seeds the averages, and the strips are written before they
+are read), so a test followed by setting the enables gives the same outputs
+as a core reset followed by the same writes.

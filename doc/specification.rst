@@ -408,7 +408,8 @@ handshake and its timing are given in the interface document.
 
 The five SRAMs are instances of the PDK's macros behind the wrappers
 ``odc_sram_sp256x32``, ``odc_sram_dp256x32`` and ``odc_sram_sp64x64``.
-``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST inputs are tied off. The
+``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST inputs serve the memory
+test of section 4.1. The
 address and enable are registered at edge ``t`` and the read data is captured
 at edge ``t + 1`` in a register beside the pins, with no logic in front, because
 the read takes about 5.3 ns of the 7.23 ns period at the slow corner. Table 8
@@ -428,6 +429,92 @@ Instance     Macro                               Content                Port use
 On a strip, a read and a write of the same address in one cycle are not
 allowed, and the schedule of section 5.4 does not produce one.
 
+4.1 Memory test
+---------------
+
+Release 1.4 adds a built-in self-test of the five SRAMs, which runs at
+138.24 MHz through the macros' own BIST pins and is started and read through
+the register port. The register sequence, the algorithm and the block's
+behaviour during a test are given in the interface document, section 8.
+
+A sequencer, ``u_mbist``, sits beside the register file. A collar beside each
+memory holds the address counter, the data background, the mask pattern and
+the compare: ``u_mbist_tot`` serves both totals memories, which share their
+address and enables, and ``u_mbist_strip0``, ``u_mbist_strip1`` and
+``u_mbist_avg`` serve the others. The sequencer starts each March element on
+the collars with its phase, operation and direction, and each collar returns
+done and fail. The first failure is recorded once, in the sequencer, which
+takes the failing collar's compared word one cycle after the compare, so the
+compared words of all collars (192 bits) run to the sequencer. They are held
+at 0 outside a test, and one record in place of one in each collar saves
+about 190 flops, which the area budget below needed. The collars drive
+``A_BIST_*`` and ``B_BIST_*``, so the functional address, data and enable
+paths get no multiplexer. Address and enables come from registers beside the
+pins, and ``BIST_DIN`` and ``BIST_BM`` from two pattern registers each (even
+and odd bits), fanned out.
+
+The functional capture registers (section 4) also load on a test read, and
+strip port B, whose read data the function leaves open, gets capture
+registers of its own. A collar compares the captured word one cycle later,
+so the read path keeps no logic before its register. The compare inputs are
+ANDed with the test-active level, so they do not switch on functional reads.
+
+Each ``A_BIST_CLK`` and ``B_BIST_CLK`` is joined to the clock net of the same
+port's ``A_CLK`` or ``B_CLK``. The Liberty views give the read data an arc
+from ``A_CLK`` alone and give ``A_BIST_EN`` no timing check, so the test runs
+at the functional clock and is timed in ``func``, with no new mode or clock.
+The macro clocks are the units' gated clocks, so a registered test-active
+level, high from one cycle before ``BIST_EN`` rises to one cycle after it
+falls, joins the enables of the correlator, FFT and growth coarse gates. The
+sequencer and the collars sit behind a coarse gate of their own, open while
+a test runs, while a register access is in progress, and while the core reset
+is asserted.
+
+``BIST_EN`` is quasi-static. The macro datasheet, section Operation Tables,
+allows no read or write in the cycle before and the cycle after it changes,
+with ``MEN`` and ``BIST_MEN`` low. The sequencer therefore starts only when no
+unit has work in flight, holds both enables of every port low for a cycle,
+switches ``BIST_EN``, and waits a cycle before the first test access, and the
+same in reverse at the end. A core reset clears ``BIST_MEN``, ``BIST_WEN`` and
+``BIST_REN`` at once and drops ``BIST_EN`` two core edges later, through the
+test's gate, which the reset holds open, so the macro still sees a cycle with
+both enables low before the change. The core reset lasts at least 160 ns (22
+core cycles, section 7.1 of the interface document). An assertion in each
+memory wrapper checks the rule, and two more check that no functional access
+comes while ``BIST_EN`` is high and that ``BIST_MEN``, ``BIST_WEN`` and
+``BIST_REN`` are 0 outside a test. The typical Liberty view charges each
+``BIST_CLK`` edge about 0.3 pJ while ``BIST_REN`` is 1, even with both enables
+low, so all three are 0 from reset.
+
+Each element takes one cycle for every access and four more to start it and
+drain the compare, and the sequencer adds two cycles at the start and the end
+for the switching of ``BIST_EN``. A memory's test length is therefore ``2 +
+sum(k * N) + 4 * E`` core cycles, for ``E`` elements with ``k`` accesses per
+word. Table 9 gives it for each memory alone and for all five, which run side
+by side, so the strips set the total. ``MBIST_CYCLES`` reads these figures in
+simulation.
+
+============================ ======== ============= ====== =========
+Memories selected            Elements Accesses      Cycles Time (us)
+============================ ======== ============= ====== =========
+``u_tot_i`` and ``u_tot_q``  16       25 N = 6,400  6,466  46.8
+``u_strip0`` or ``u_strip1`` 35       54 N = 13,824 13,966 101.0
+``u_avg``                    16       25 N = 1,600  1,666  12.1
+all five                     35       54 N = 13,824 13,966 101.0
+============================ ======== ============= ====== =========
+
+In shift mode ``scan_en`` opens every gate and the macros are clocked while
+their enables come from scan flops. The wrappers therefore AND every ``MEN``
+and ``BIST_MEN`` with the inverse of ``scan_en``, and ``BIST_EN`` with the
+inverse of ``test_mode``, so no memory sees an access during shift and
+``BIST_EN`` is 0 through a whole scan session.
+
+The test logic has a budget of 30,000 um^2 of synthesized cells, because
+each 1,555 um^2 adds 0.1 points to the starting utilization of release 1.3's
+core. Trial synthesis gives 27,438 um^2 in 1,859 cells, 272 of them flops
+(128 in ``u_mbist``, 20 in ``u_mbist_tot``, 53 in each strip collar of which
+32 capture port B, and 18 in ``u_mbist_avg``), and five clock gates.
+
 5 Sizes and margins
 ===================
 
@@ -436,7 +523,7 @@ allowed, and the schedule of section 5.4 does not produce one.
 
 The specification's limit is 400 cycles (2.9 us) from the cycle ``t0`` that
 carries a frame's last sample on ``tx_in_valid`` to that frame's ``gain_load``.
-Table 9 follows one frame through the design. Every step has a fixed length,
+Table 10 follows one frame through the design. Every step has a fixed length,
 because the FFT never stalls.
 
 =============================================================== ====================
@@ -474,7 +561,7 @@ held to 400.
 ------------------------------
 
 The residual components are 14-bit signed, so ``|rs|`` and ``|rd|`` are at most
-``2^14``, and each lane adds at most ``2^14`` a sample. Table 10 derives the
+``2^14``, and each lane adds at most ``2^14`` a sample. Table 11 derives the
 stored widths (s for signed, u for unsigned).
 
 ====================== ======= ===========================================================
@@ -542,7 +629,7 @@ The drain of one window holds each totals memory for ``2*LANES + 2`` cycles (a
 read and a write for each lag, and two pipeline cycles). It starts seven cycles
 after the window's last sample, and it must end before the next window moves
 into the holding bank ``9*W`` cycles later. The shortest window is
-``9 * 16 = 144`` cycles. Table 11 gives the figures for each lane count.
+``9 * 16 = 144`` cycles. Table 12 gives the figures for each lane count.
 
 ========= ======= ======= ========= ========= ================ ==============
 ``LANES`` Windows Drain   Last      Spare     Longest totals   Shortest
@@ -599,23 +686,24 @@ interface document, section 3.
 =======================
 
 Every flop of the design is a scan flop (``sg13g2_sdfrbpq_1`` or
-``sg13g2_sdfrbp_1``) in one of eight chains of 624 or 625 flops, stitched in
-placement order after a first global placement. The 90 spare flops of the
+``sg13g2_sdfrbp_1``) in one of eight chains of 658 or 659 flops, stitched in
+placement order after a first global placement. The 88 spare flops of the
 layout, which have no function until a metal-only change gives them one, are
 in no chain. The 90 ``cfg_clk`` flops head one chain behind a lockup
 latch. In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 40 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``odc_clock_gate``, in two
-levels, with ``scan_en`` on the test enable of each gate. Five coarse gates
+levels, with ``scan_en`` on the test enable of each gate. Six coarse gates
 sit next to the clock root. Every one of them is enabled while the core reset
 is asserted, so the unit clocks run through a reset and every pipeline sees it
 on a clock edge. All of them are also enabled by ``reg_busy``, a register
-access in progress, and all but the register file's gate by the registered
-slot input ``slot_q``. The transmit and correlator gates are enabled by
-``tx_in_slot`` itself as well, because a slot may rise in the cycle of its
+access in progress, and all but the register file's and the memory test's
+gates by the registered slot input ``slot_q``. The correlator, FFT and growth
+gates are also enabled by the memory test's test-active level (section 4.1).
+The transmit and correlator gates are enabled by ``tx_in_slot`` itself as well, because a slot may rise in the cycle of its
 first valid, and the west and south input registers behind those gates must
-take that sample on the next edge. Table 12 gives their further enables.
+take that sample on the next edge. Table 13 gives their further enables.
 
 ============================ =============================================================
 Coarse gate                  Further enables
@@ -627,6 +715,7 @@ FFT                          a frame is loading, in the transform or in the bin 
 growth averages and gain     the growth unit, the gain controller, the correlator or the
                              FFT is busy
 register file                none
+memory test                  a test runs, or is switching ``BIST_EN``
 ============================ =============================================================
 
 The correlator and the gain controller exchange ``gain_changed`` and
@@ -637,10 +726,10 @@ valid, and control registers that would otherwise load in every cycle (the
 correlator's window, drain and estimate control, the estimator's state, the
 gain controller's limits and pipeline, the FFT's counters and the growth
 unit's valid flags) have fine gates enabled only when their value can change.
-Synthesis gives 87 clock gates, five coarse and 82 fine, and 4,993 flops at 16
+Synthesis gives 92 clock gates, six coarse and 86 fine, and 5,265 flops at 16
 lanes. Only the slot input register, the synchronizers, the reset
 synchronizers and the handshake registers, 27 flops (12 on ``core_clk`` and 15
-on ``cfg_clk``), sit outside every clock gate, so 99.4% of the flops are gated.
+on ``cfg_clk``), sit outside every clock gate, so 99.5% of the flops are gated.
 During the other direction's slots, with no work pending, only the root, the
 five coarse-gate latches and those flops receive clock edges.
 
@@ -660,10 +749,12 @@ gates an idle cycle clocks the root buffers, five latches and twelve flops on
 ``(15 + root) / (0.16 F + 87 + tree)``, about 2% before the root's share, and
 data switching, which is absent when idle, widens the margin further.
 
-The layout adds 45 spare clock gates, each on the ungated tree with its
-enable tied low, and the 90 spare flops behind them. The gates' clock pins
-and the branches of the tree that reach them are clocked in every cycle, idle
-or not.
+The layout adds 44 spare clock gates with their enables tied low, and the
+88 spare flops behind them. From release 1.4 on, the gates hang on the memory
+test's gated clock, which is stopped in operation, so the spare groups draw
+no clock power. In release 1.3 they hung on the ungated tree, and their clock
+pins and the branches that reached them were clocked in every cycle, idle or
+not, for 0.35 mW.
 
 Measured on the final netlist at the typical corner, with the idle run and the
 sustained workload and the project's own ratio script, the idle standard-cell
@@ -674,7 +765,7 @@ when idle, more than the idle power of release 1.2.
 7 Area and outline
 ==================
 
-The SRAM sizes come from the PDK's LEF views. Table 13 adds them up, with a halo
+The SRAM sizes come from the PDK's LEF views. Table 14 adds them up, with a halo
 of 20 um on every side.
 
 =================================== ===== =================== ========= ==================
@@ -696,7 +787,7 @@ the ends of the power straps.
 
 The lane count was set by trial synthesis and placement of the full RTL at
 each allowed value, with scan flops, stitching, port buffers and repair.
-Table 14 gives the placed standard cells of each, from the run records in
+Table 15 gives the placed standard cells of each, from the run records in
 runs/.
 
 ========= ============ ============== ==============
@@ -707,7 +798,7 @@ runs/.
 32        41,094       1684 x 1130    +28.4%
 ========= ============ ============== ==============
 
-Sixteen lanes come nearest to 32,000 placed cells. Table 15 gives the figures
+Sixteen lanes come nearest to 32,000 placed cells. Table 16 gives the figures
 of the trial placement at 16 lanes (run r02). The final layout's figures are in
 the run records.
 
@@ -726,7 +817,15 @@ utilization after scan and repair          58.3%
 Releases 1.2 and 1.3 keep the die and pins of release 1.1, so their starting
 utilization is that of their own synthesized cells (475,785 and 475,965 um^2)
 and the macros in the same core, 52.6% for both. The spare cells of release
-1.3 come in at placement.
+1.3 come in at placement. Release 1.4 keeps the same die and pins and adds
+the memory test, 27,438 um^2 of synthesized cells against its budget of
+30,000 um^2, so it starts at 54.4% (503,403 um^2 of cells), 2.4 points above
+the specification's 52% for a new outline. At global route 54 gcell edges
+exceed their adjusted capacity, by 104 tracks in all, and 48 edges by 92
+tracks after timing repair, each with free tracks left, against 19 edges and
+19 tracks in release 1.3. They lie in the butterfly band between the strips,
+where the strip collars and the port B capture registers sit, and detailed
+routing ends with no violation.
 
 The macros with their halos, cut at the core edge, take 0.449 mm^2 of the
 1.555 mm^2 core, which leaves 1.106 mm^2 for 0.467 mm^2 of synthesized cells,
@@ -739,7 +838,7 @@ Data flows from west to east. The FFT and the growth unit take the west half,
 the correlator and the transmit output take the east half, and the register
 file, the gain controller and the clock entry take the centre of the north
 edge. Each SRAM has its signal pins along one long edge, which faces south in
-R0 and north in MX, and that edge faces the logic that uses it. Table 16 places
+R0 and north in MX, and that edge faces the logic that uses it. Table 17 places
 the macros.
 
 ============== ======= =========== ====================================================
@@ -769,7 +868,7 @@ takes the probe injector and output registers. Vertically the west half
 uses ``136.97 * 2 + 64.36 = 338.3 um`` of macros plus the butterfly band and the
 growth logic.
 
-Table 17 places the pins on the edge that faces their partner on the chip. Port
+Table 18 places the pins on the edge that faces their partner on the chip. Port
 timing budgets are given in the interface document.
 
 ========== =========================================================================
@@ -787,11 +886,18 @@ The residual sums, the window select and the first-sample flag are registered
 again for each group of four lanes, and synthesis keeps these copies, so no
 net fans out to every lane. Each strip has its own read address register.
 
+The memory test's cells are placed by their connections, with no fence. The
+sequencer lands in the centre of the core, west of the register file and
+south of ``u_avg``'s east end, the strip collars and the port B capture
+registers in the butterfly band, and the totals collar at the west end of
+the totals memories' pin edges. ``make test-picture`` marks their registers
+on the final layout.
+
 9 Power grid
 ============
 
 Signals use Metal1 to Metal5. The grid uses Metal1, Metal5 and TopMetal1, and
-TopMetal2 is left to the chip. Table 18 describes the layers.
+TopMetal2 is left to the chip. Table 19 describes the layers.
 
 ============ =========== ==========================================================
 Layer        Direction   Use

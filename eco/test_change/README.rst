@@ -23,7 +23,7 @@ register fields that the patch changes.
 ===== ======== ============ ====== ====== ====== ===============================================
 Addr  Register Field        Bits   Access Reset  Notes
 ===== ======== ============ ====== ====== ====== ===============================================
-0x000 ID       version      [15:8] RO     0x14   0x13 in release 1.3
+0x000 ID       version      [15:8] RO     0x15   0x14 in release 1.4
 0x002 STATUS   zero_seen    [5]    RO     0      set while ``zero_energy`` is 1, cleared by a write of CTRL
 ===== ======== ============ ====== ====== ====== ===============================================
 
@@ -36,16 +36,15 @@ clock gate.
 =========================
 
 The change needs at least one spare flop (the flag), spare gates for the
-flag's next value and for bit 5 of the read data, and a move of the tie cells
-of the three version bits that differ between 0x13 and 0x14. The following
-table gives those bits.
+flag's next value and for bit 5 of the read data, and a move of the tie cell
+of the one version bit that differs between 0x14 and 0x15. The following
+table gives that bit. On release 1.3 the same change set 0x14, which moved
+the ties of bits 8, 9 and 10.
 
 ===== ======== ======== =========================
-Bit   0x13     0x14     Tie cell after the change
+Bit   0x14     0x15     Tie cell after the change
 ===== ======== ======== =========================
-8     1        0        ``u_rev.g_bit[0].u_low``
-9     1        0        ``u_rev.g_bit[1].u_low``
-10    0        1        ``u_rev.g_bit[2].u_high``
+8     0        1        ``u_rev.g_bit[0].u_high``
 ===== ======== ======== =========================
 
 ``write_ctrl`` is 1 for one address out of 1,024 in write accesses only, so
@@ -58,9 +57,9 @@ rejected candidates.
 
 ``ECO_METAL_PATCH`` names this patch by default. The start is given by
 ``ECO_METAL_START``, a folder with the routed ``odc.v``, ``odc.def`` and
-``odc.odb`` of release 1.3:
+``odc.odb`` of release 1.4 (``build/odc/final`` by default):
 
 .. code-block:: sh
 
-   make eco-metal-patch ECO_METAL_START=/var/cache/odc/start13
-   make eco-metal-patch-bad ECO_METAL_START=/var/cache/odc/start13
+   make eco-metal-patch
+   make eco-metal-patch-bad
