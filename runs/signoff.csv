@@ -5,16 +5,16 @@ odc,bench_idle_end_ns,295383
 odc,bench_idle_start_ns,34959
 odc,bench_steady_end_ns,504308
 odc,bench_steady_start_ns,8982
-odc,cell_area_um2,645241
+odc,cell_area_um2,644034
 odc,core_area_um2,1.55549e+06
 odc,die_area_um2,1.61114e+06
-odc,excepted_endpoints,193
-odc,exceptions,13
-odc,hold_slack_ns,0.045777
+odc,excepted_endpoints,186
+odc,exceptions,12
+odc,hold_slack_ns,0.063884
 odc,max_delays_ns,7.2
 odc,period_ns,7.2338
-odc,power_mw,18.6084
-odc,setup_slack_ns,0.303163
+odc,power_mw,18.657
+odc,setup_slack_ns,0.534502
 odc,synth_cells,30689
-odc,timed_endpoints,27421
-odc,wire_length_um,2.10393e+06
+odc,timed_endpoints,27414
+odc,wire_length_um,2.11118e+06
