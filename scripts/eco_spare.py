@@ -1195,16 +1195,57 @@ class Design:
         self.built = {}
         self.emitted = {}
 
+    def full(self, root):
+        """Whether the net and every buffered copy of it drive the kit's
+        fanout limit already."""
+        routed = self.patch.routed
+        stack, seen = [root], {root}
+        while stack:
+            net = stack.pop()
+            if len(routed.loads.get(net, [])) < FANOUT_LIMIT:
+                return False
+            for name, _ in routed.loads.get(net, []):
+                instance = routed.netlist.instances[name]
+                if routed.netlist.kind(instance) == "buffer" and not routed.is_spare(name):
+                    for pin, other in instance["pins"].items():
+                        if routed.netlist.direction(instance, pin) == "output" and other not in seen:
+                            seen.add(other)
+                            stack.append(other)
+        return True
+
     def operand(self, plan, label):
         kind = plan[0] if plan else None
         if kind == "net":
             self.sources[plan[2]] = plain(plan[1])
+            # A net at its fanout limit is read through a spare buffer,
+            # which takes over one of its loads as well
+            if self.full(plan[1]):
+                key = ("split", plan[1])
+                if key not in self.emitted:
+                    self.cells.append({"kind": "buf", "inputs": [("routed", plan[1])], "split": True,
+                                       "label": f"{label}, a copy of {plain(plan[1])}"})
+                    self.emitted[key] = ("cell", len(self.cells) - 1)
+                return self.emitted[key]
             return ("routed", plan[1])
         if kind == "const":
             if plan[2]:
                 self.sources[plan[2]] = f"constant {plan[1]}"
             return ("const", plan[1])
         if kind == "flop":
+            # A new register on the ungated clock hangs on the tree ahead of
+            # the gated registers that it feeds, so it reads out through a
+            # spare buffer to keep hold at the fast corner
+            flop = self.flops.get(plan[1])
+            if flop is not None and flop["enable"] is None:
+                key = ("hold", plan[1])
+                if key not in self.emitted:
+                    source = ("flop", plan[1])
+                    for _ in range(HOLD_BUFFERS):
+                        self.cells.append({"kind": "buf", "inputs": [source],
+                                           "label": f"{plan[1]} Q, delayed for hold"})
+                        source = ("cell", len(self.cells) - 1)
+                    self.emitted[key] = source
+                return self.emitted[key]
             return ("flop", plan[1])
         if kind == "logic":
             _, table, inputs = plan
@@ -1307,6 +1348,16 @@ class Design:
 # ============================================================================
 SPARE_PINS = dict(KINDS, buf=("X", ("A",)))
 
+# The kit's Liberty views limit every output to eight loads, and a new clock
+# branch hangs only on a tree cell of at least this drive
+FANOUT_LIMIT = 8
+CLOCK_DRIVE_MIN = 4
+
+# Spare buffers behind a new register on the ungated clock. Its leaf comes
+# about 0.4 ns ahead of the gated registers' at the fast corner, and one
+# buffer of drive 4 adds about 60 ps.
+HOLD_BUFFERS = 2
+
 
 class Layout:
     """Free spares and their places, and the nearest free spare of the right
@@ -1377,14 +1428,21 @@ class Layout:
 
     def nearest_ungated(self, domain, place):
         """The net of the ungated clock tree of a port whose driver lies
-        nearest to a place."""
+        nearest to a place and can take one more load within the kit's
+        fanout limit."""
         if not hasattr(self, "ungated_nets"):
             self.ungated_nets = defaultdict(list)
             for net, driver in self.routed.netlist.drivers.items():
                 if driver[0] == "port" or not self.routed.loads.get(net):
                     continue
+                if len(self.routed.loads[net]) >= FANOUT_LIMIT:
+                    continue
                 instance = self.routed.netlist.instances[driver[0]]
                 if self.routed.netlist.kind(instance) not in ("buffer", "logic"):
+                    continue
+                # A weak tree cell drives a new branch with too slow an edge
+                strength = re.search(r"_(\d+)$", instance["cell"])
+                if strength is None or int(strength.group(1)) < CLOCK_DRIVE_MIN:
                     continue
                 if not re.match(r"^(clkbuf|clkload)", plain(driver[0])):
                     continue
@@ -1426,7 +1484,9 @@ class Layout:
         copies = self.copies(root)
         if place is None:
             return root
-        return min(copies, key=lambda net: distance(self.position(net) or (math.inf, math.inf), place))
+        # A copy whose driver already has its full fanout takes no new load
+        free = [net for net in copies if len(self.routed.loads.get(net, [])) < FANOUT_LIMIT]
+        return min(free or copies, key=lambda net: distance(self.position(net) or (math.inf, math.inf), place))
 
     def assign(self, design):
         """Spare name for each cell index and flop register."""
@@ -1628,8 +1688,13 @@ def write_edits(patch, design, layout, chosen):
             current = instance["pins"].get(pin)
             if operand[0] == "const" and current and routed.leaf(current) == ("const", operand[1]):
                 continue
-            lines.append(f"connect {spare} {pin} {net_of(operand, place, group)}")
+            source = net_of(operand, place, group)
+            lines.append(f"connect {spare} {pin} {source}")
         lines.append(f"connect {spare} {output} {names[('cell', index)]}")
+        if cell.get("split"):
+            moved = split_load(routed, layout, source, place)
+            lines.append(f"# the load nearest to the buffer moves onto its output")
+            lines.append(f"connect {moved[0]} {moved[1]} {names[('cell', index)]}")
 
     lines.append("# Endpoints and routed gates")
     for instance, pin, source, label in design.pins:
@@ -1637,6 +1702,22 @@ def write_edits(patch, design, layout, chosen):
         group = nearest_group(place) if source[0] == "const" else None
         lines.append(f"connect {plain(instance)} {pin} {net_of(source, place, group)}")
     return lines, names
+
+
+def split_load(routed, layout, net, place):
+    """The data pin of a standard cell on a net, nearest to a place, that
+    can move onto a spare buffer's copy of the net."""
+    options = []
+    for name, pin in routed.loads.get(net, []):
+        instance = routed.netlist.instances[name]
+        if routed.is_spare(name) or pin in ("CLK", "GATE") or not instance["cell"].startswith("sg13g2_"):
+            continue
+        where = layout.places.get(plain(name))
+        if where is not None:
+            options.append((distance(where, place), plain(name), pin))
+    if not options:
+        raise Refused(f"net {plain(net)} is at its fanout limit and no load can move to a copy")
+    return min(options)[1:]
 
 
 def apply_edits(netlist, lines):
