@@ -69,14 +69,14 @@ act directly.
 
 The block's clock tree is inside the macro, so the chip must time the block
 with propagated clocks. Table 2 gives the insertion delay from the clock pins
-to the flops of the routed block, with the sign-off extraction (run r19).
+to the flops of the routed block, with the sign-off extraction (run r21).
 
 ============ ============ =================== ===================
 Clock        Corner       Mean over flops     Earliest to latest
 ============ ============ =================== ===================
-``core_clk`` slow         1.650 ns            1.549 to 1.788 ns
-``core_clk`` fast         0.715 ns            0.655 to 0.756 ns
-``cfg_clk``  slow         0.544 ns            0.532 to 0.551 ns
+``core_clk`` slow         1.754 ns            1.668 to 1.920 ns
+``core_clk`` fast         0.750 ns            0.705 to 0.822 ns
+``cfg_clk``  slow         0.209 ns            0.185 to 0.219 ns
 ============ ============ =================== ===================
 
 The port budgets of the interface document, section 1, count from the mean
@@ -93,11 +93,11 @@ report run it, times the reference as a capturing clock, early for setup and
 late for hold, with credit for the shared trunk. The sign-off command takes it
 from the launching side, where the 5% early and late spread of that
 register's own branch cancels. Its output-port slack therefore reads higher by
-that spread less the trunk credit. On release 1.3's tree ``make port-slack``
-measured 0.127 ns for ``core_clk`` and up to 0.052 ns for ``cfg_clk`` at the
-slow corner's setup, and 0.056 ns and up to 0.022 ns at the fast corner (run
-r19), against 0.159, 0.051, 0.067 and 0.022 ns on release 1.1's tree (run
-r15).
+that spread less the trunk credit. On release 1.4's tree ``make port-slack``
+measured 0.135 ns for ``core_clk`` and up to 0.010 ns for ``cfg_clk`` at the
+slow corner's setup, and 0.058 ns and up to 0.005 ns at the fast corner (run
+r21), against 0.127, 0.052, 0.056 and 0.022 ns on release 1.3's tree (run
+r19).
 Both readings meet every budget, and the project's report is the conservative
 one. The timing models follow neither, because they carry only the
 clock-to-output arcs, on the launching side, where the two timers agree
@@ -148,22 +148,25 @@ sign-off testbench, which keeps every unit at its specified full load, and in
 its idle run, in which the other direction's slots leave the block with no
 work. The chip places two instances, so its budget takes twice these figures.
 Each is the sign-off power check at one corner, with the activity of the
-routed netlist's simulation and the extracted parasitics of release 1.3
-(run r19). Glitch power is left out, because the activity comes from a
+routed netlist's simulation and the extracted parasitics of release 1.4
+(run r21). Glitch power is left out, because the activity comes from a
 simulation without cell delays.
 
 ====================== =============== ================= =================
-Corner                 Sustained, mW   Of it SRAMs, mW   Release 1.2, mW
+Corner                 Sustained, mW   Of it SRAMs, mW   Release 1.3, mW
 ====================== =============== ================= =================
-slow, 1.08 V, 125 C    15.68           7.20              15.40
-typical, 1.2 V, 25 C   18.52           8.43              18.17
-fast, 1.32 V, -40 C    23.07           10.84             22.66
-idle, typical          0.82            0.00              0.38
+slow, 1.08 V, 125 C    15.82           7.20              15.68
+typical, 1.2 V, 25 C   18.66           8.43              18.52
+fast, 1.32 V, -40 C    23.24           10.84             23.07
+idle, typical          0.40            0.00              0.82
 ====================== =============== ================= =================
 
-The spare cells add 0.35 mW at full load and 0.44 mW when idle. Their clock
-gates hang on the ungated tree, so the branches that reach them run in every
-cycle, also when the coarse gates stop the rest of the tree.
+The memory test draws 0.020 mW at full load and 0.002 mW when idle, with its
+gate closed. The
+spare groups' clock gates hang on the memory test's gated clock, which is
+stopped in operation, so the spares draw no clock power; in release 1.3 they
+hung on the ungated tree and cost 0.35 mW at full load and 0.44 mW when
+idle. A running memory test's power is not part of these figures.
 
 The SRAMs' share is an estimate, because the power check weighs the
 conditions of a memory's internal power as independent of one another, and
@@ -183,9 +186,9 @@ crossings. The sign-off run feeds the block at chip straps in VDD and VSS
 pairs every 75.6 um, VDD at 18.9 um and VSS at 56.7 um above the block's lower
 edge. Table 4 gives the block's worst drop with sparser chip straps, from
 release 1.2's layout and the sustained workload's activity (``make ir-pitch``
-on the layout of run r17), beside release 1.1's (run r12). On release 1.3
-the sign-off run's drop at 75.6 um is 0.073% (run r19); the sparser pitches
-were not run again on it.
+on the layout of run r17), beside release 1.1's (run r12). On release 1.4
+the sign-off run's drop at 75.6 um is 0.052% on VDD and 0.063% on VSS (run
+r21); the sparser pitches were not run again on it.
 
 =================== ================ ================ ================
 Chip strap pitch    Worst drop       Release 1.1      Within 1%
@@ -266,14 +269,19 @@ pins, pin order or outline). For the chip the following changes.
   memory test (interface document, sections 4 and 8). A chip that never
   starts a test sees no other change of function.
 - The LEF view equals release 1.3's in every statement except the pins'
-  antenna figures, which differ on 188 of the 206 pins. The largest
-  gate-area ratio that a pin reports rises from 43.7 to 49.6, on
-  ``cfg_clk`` (``make lef-diff``).
+  antenna figures, which differ on 192 of the 206 pins. The largest
+  gate-area ratio that a pin reports rises from 43.7 to 47.2, on
+  ``tx_in_q[10]`` (``make lef-diff``).
 - The netlist, GDS, SPEF, scan chain and timing views are new. The chains
   keep their ports and hold 658 or 659 flops, the test's registers among
   them, and no spare flop.
 - The spare groups' clock gates hang on the memory test's gated clock
   (section 9).
+- The clock tree's insertion delay over the flops is 0.10 ns longer for
+  ``core_clk`` at the slow corner (1.754 against 1.650 ns) and 0.34 ns
+  shorter for ``cfg_clk`` (0.209 against 0.544 ns), which the chip's tree
+  balancing must take in (section 4). The timing models keep their arcs and
+  pins, and the chip's timing must be run again with them.
 
 Release 1.3 is a new layout of the block, placed and routed from the RTL with
 the revision code and with spare cells, inside the die and with the pins of
@@ -316,62 +324,65 @@ six faulty copies.
 9 Spare cells and metal-only changes
 ====================================
 
-Release 1.3 holds spare cells in its base layers, so that a fault found
-after tape-out can be mended by a change of the metal and via masks alone.
-They lie in 45 groups, 44 of them on ``core_clk`` and one on the register
-port's ``cfg_clk`` logic. The groups stand on a grid of 190 by 170 um over
+Releases 1.3 and 1.4 hold spare cells in their base layers, so that a fault
+found after tape-out can be mended by a change of the metal and via masks
+alone. In release 1.4 they lie in 44 groups, 43 of them on ``core_clk`` and
+one on the register port's ``cfg_clk`` logic. The groups stand on a grid of 190 by 170 um over
 the core, without the memories and their halos, and more were added where
 registers lay farther than 130 um from every group. Table 6 gives a group's
-content. The 675 spare cells are 1.97% of the 34,287 standard cells of the
-netlist view. The 225 tie cells that hold their inputs are not counted.
+content. The 660 spare cells are 1.80% of the 36,766 standard cells of the
+netlist view. The 220 tie cells that hold their inputs are not counted.
 
 ================ ===================== ========= =====
 Kind             Cell                  Per group Total
 ================ ===================== ========= =====
-inverter         ``sg13g2_inv_1``      2         90
-NAND2            ``sg13g2_nand2_1``    2         90
-NOR2             ``sg13g2_nor2_1``     2         90
-XOR2             ``sg13g2_xor2_1``     1         45
-XNOR2            ``sg13g2_xnor2_1``    1         45
-MUX2             ``sg13g2_mux2_1``     1         45
-AND-OR           ``sg13g2_a21o_1``     1         45
-AND-OR-invert    ``sg13g2_a21oi_1``    1         45
-buffer, drive 4  ``sg13g2_buf_4``      1         45
-flop with reset  ``sg13g2_sdfrbpq_1``  2         90
-clock gate       ``sg13g2_slgcp_1``    1         45
-tie low          ``sg13g2_tielo``      4         180
-tie high         ``sg13g2_tiehi``      1         45
+inverter         ``sg13g2_inv_1``      2         88
+NAND2            ``sg13g2_nand2_1``    2         88
+NOR2             ``sg13g2_nor2_1``     2         88
+XOR2             ``sg13g2_xor2_1``     1         44
+XNOR2            ``sg13g2_xnor2_1``    1         44
+MUX2             ``sg13g2_mux2_1``     1         44
+AND-OR           ``sg13g2_a21o_1``     1         44
+AND-OR-invert    ``sg13g2_a21oi_1``    1         44
+buffer, drive 4  ``sg13g2_buf_4``      1         44
+flop with reset  ``sg13g2_sdfrbpq_1``  2         88
+clock gate       ``sg13g2_slgcp_1``    1         44
+tie low          ``sg13g2_tielo``      4         176
+tie high         ``sg13g2_tiehi``      1         44
 ================ ===================== ========= =====
 
 Every spare input is tied, reset pins high and all others low, and every
 output is open. Instances are named ``spare_GG_KIND`` (for example
 ``spare_07_nand0``), and each group's tie cells ``spare_GG_low0`` to ``low3`` and
 ``spare_GG_high``. The two flops of a group are clocked by the group's clock
-gate, whose clock input hangs on the tree of its domain and whose enable and
-test enable are tied low, so the flops draw no clock power. Their scan
-inputs are tied low, and they are in no chain. A spare flop has no function
-until a change gives it one, and the eight chains of release 1.2, with their
-lengths and the scan-shift check, stay as they were. A flop that a fix puts
+gate, whose enable and test enable are tied low, so the flops draw no clock
+power. In release 1.4 the ``core_clk`` groups' gates hang on the memory
+test's gated clock, which is stopped in operation, so the gates' clock pins
+draw none either; in release 1.3 they hung on the ungated tree. The
+``cfg_clk`` group's gate hangs on the ``cfg_clk`` tree. The spare flops'
+scan inputs are tied low, and they are in no chain. A spare flop has no
+function until a change gives it one. A flop that a fix puts
 into use is therefore not scanned, which a later full layout would mend.
 Synthesis, repair and fill keep every spare, and ``make spare-check`` fails
 on a spare that is missing, of another cell, untied or driving a load.
 
 Table 7 gives, for the registers of each unit, the distance to the nearest
-group of their clock domain in release 1.3 (``make spare-check``). The map
+group of their clock domain in release 1.4 (``make spare-check``). The map
 in ``doc/odc_spares.png`` (``make spare-picture``) marks every group over
 the cells and straps.
 
 ======================= ========= ========= ========= ========= =========
 Unit                    Clock     Registers Mean (um) 95% (um)  Max (um)
 ======================= ========= ========= ========= ========= =========
-correlator lanes        core_clk  1,872     65.2      106.0     128.4
-drain and estimator     core_clk  989       63.9      106.8     127.2
-FFT butterfly           core_clk  667       63.9      106.2     138.6
-FFT datapath            core_clk  315       66.5      112.3     132.3
-growth detector         core_clk  454       67.3      104.1     124.6
-gain controller         core_clk  202       65.4      103.3     123.4
-register file, core     core_clk  277       60.3      94.1      116.0
-register port           cfg_clk   86        48.4      102.7     113.3
+correlator lanes        core_clk  1,872     65.6      105.9     125.7
+drain and estimator     core_clk  989       69.9      110.0     128.8
+FFT butterfly           core_clk  667       65.6      108.6     129.0
+FFT datapath            core_clk  315       73.6      116.0     130.0
+growth detector         core_clk  454       61.1      103.3     124.7
+gain controller         core_clk  202       57.8      96.9      114.3
+register file, core     core_clk  277       67.2      106.6     122.9
+memory test             core_clk  272       57.5      98.0      130.6
+register port           cfg_clk   86        62.4      108.5     121.2
 ======================= ========= ========= ========= ========= =========
 
 9.1 Revision code
@@ -382,13 +393,13 @@ cells, ``u_regs.u_rev.g_bit[k].u_high`` and ``u_low``, placed side by side
 (at most 7.7 um apart). The bit's net is driven by one of them, and the other
 drives an empty net. A metal revision sets a bit by moving its load from one
 cell of the pair to the other, so the code of a metal revision can change
-with it. Release 1.3's code is 0x13.
+with it. Release 1.3's code is 0x13 and release 1.4's 0x14.
 
 9.2 Metal-only changes
 ----------------------
 
 A fix is written as a patch of the RTL, and ``make eco-metal
-ECO_METAL_PATCH=FILE`` makes it on the routed release 1.3 database. The stage
+ECO_METAL_PATCH=FILE`` makes it on the routed release 1.4 database. The stage
 applies the patch to a copy of the sources, synthesizes them with the
 project's synthesis, and compares the new netlist with the routed one, with
 registers, ports, memory outputs and the revision ties as cut points. For each
@@ -396,10 +407,16 @@ changed register input it finds the smallest new logic over nets that the
 routed netlist already has, each such match confirmed by an exact proof,
 maps that logic onto the spare kinds and takes the nearest free spares. A new
 register on an ungated clock takes a spare flop whose clock pin moves onto
-the ungated tree's nearest net, and the group's gate stays off for the
-group's other flop. A new register behind a clock gate keeps its group's
-gate, and moves the gate's enable onto the register's own enable net and
-the gate's clock pin onto the ungated tree's nearest net. A changed version code moves tie loads. The result is an edit
+the ungated tree's nearest net that a cell of drive 4 or more drives with
+fewer than eight loads, and the group's gate stays off for the group's other
+flop. A new register behind a clock gate keeps its group's gate, and moves
+the gate's enable onto the register's own enable net and the gate's clock
+pin onto such a net of the ungated tree. Since that tree reaches the new
+flop about 0.4 ns ahead of the gated registers that it feeds at the fast
+corner, a new register on the ungated clock reads out through two spare
+buffers, to keep hold. A routed net that already drives the kit's limit of
+eight loads is read through a spare buffer, which also takes over the net's
+load nearest to it. A changed version code moves tie loads. The result is an edit
 list of connections alone, which the stage checks by simulating and proving
 the edited netlist against the new one, and which the router then applies to
 the routed database. Only the touched nets lose their wires and are routed
@@ -425,9 +442,9 @@ as the stage's test change did (run r20).
 Check                                 What it holds
 ===================================== ========================================================
 ``make eco-metal-base``               every layer below Metal1 and every cell's own geometry
-                                      equal to release 1.3's GDS, and no instance moved,
+                                      equal to release 1.4's GDS, and no instance moved,
                                       swapped, added or removed; the check fails on a moved and
-                                      a swapped cell of release 1.3's GDS
+                                      a swapped cell of release 1.4's GDS
 ``make eco-metal-equiv``              the patched synthesis proved equal to the patched RTL
 ``make eco-metal-signoff``            the routed netlist proved equal to the patched synthesis
                                       by the sign-off command's equiv check, its frozen

@@ -758,9 +758,9 @@ not, for 0.35 mW.
 
 Measured on the final netlist at the typical corner, with the idle run and the
 sustained workload and the project's own ratio script, the idle standard-cell
-power is 8.11% of full load, and 99.47% of the flops are gated (run r19). It
-was 3.88% in release 1.2 (run r17). The spare gates' branches add 0.44 mW
-when idle, more than the idle power of release 1.2.
+power of release 1.4 is 3.88% of full load, and 99.50% of the flops are gated
+(run r21). It was 8.11% in release 1.3 (run r19), whose spare gates hung on
+the ungated tree, and 3.88% in release 1.2 (run r17).
 
 7 Area and outline
 ==================

@@ -34,6 +34,8 @@ r17   bee8d81    sign-off     +0.571    0.000    +0.065    0         0      33,5
 r18   cd74ba2    release      +0.571    0.000    +0.065    0         0      33,523      592,198
 r19   355682c    release      +0.528    0.000    +0.055    0         0      34,287      605,300
 r20   81830f0    metal ECO    +0.528    0.000    +0.055    0         0      34,287      605,300
+r21   11266f2    release      +0.535    0.000    +0.064    0         0      36,766      644,034
+r22   e4ac8cf    metal ECO    +0.426    0.000    +0.056    0         0      36,766      644,034
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -79,7 +81,14 @@ The records below give the cause and the decision of each run.
   signoff and release runs.
 - r20_metal_eco_test.rst: the metal-only ECO stage on its test change, the
   base-layer check, the sign-off checks of the ECO layout and its proofs.
+- r21_release_1_4.rst: release 1.4 with the memory built-in self-test, its
+  trial synthesis, the power of each layout on the way and the spare gates
+  moved onto the test's clock, the fault runs, and the make signoff and
+  release runs.
+- r22_metal_eco_1_4.rst: the metal-only ECO stage on release 1.4, the
+  fanout, slew and hold rules that the stopped spare clock needed, and the
+  ECO layout's checks.
 
-``signoff.csv`` holds the figures of the layout of r19, which the sign-off
+``signoff.csv`` holds the figures of the layout of r21, which the sign-off
 command's record check compares later runs with. It was written by a
-``--record`` run of the figure-producing checks on that layout (r19).
+``--record`` run of the figure-producing checks on that layout (r21).
