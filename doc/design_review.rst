@@ -294,9 +294,10 @@ table.
        FFT and growth coarse-gate enables from one cycle before ``BIST_EN``
        rises to one cycle after it falls. A test read also loads the
        capture registers, and strip port B gets capture registers.
-     - ``make mbist-faults``: the fault-free test passes and every injected
-       fault is flagged, with the slot low and with it high.
-     - fixed
+     - ``make mbist-faults``: the fault-free test passes and each of 46
+       injected faults is flagged with its memory, port, address and bits,
+       with the slot low and with it high, 102 runs (run r21).
+     - fixed, covered
    * - R19
      - In shift, ``scan_en`` opens every gate and the macros are clocked,
        while ``MEN``, ``BIST_MEN`` and ``BIST_EN`` come from scan flops that
@@ -307,8 +308,10 @@ table.
        inverse of ``scan_en``, and ``BIST_EN`` with the inverse of
        ``test_mode``.
      - ``make scan-shift`` through every chain of the routed netlist, with
-       memory models that fail the run on any access on either pin set.
-     - fixed
+       memory models that fail the run on any access on either pin set: no
+       access (run r21). ``make scan-quiet-bad`` fails on release 1.3's
+       netlist at the first shift edge.
+     - fixed, covered
    * - R20
      - ``core_rst_n`` falls 2 ns after the edge that launched a March
        write. Both enables clear at once inside the access, with no cycle
@@ -320,8 +323,10 @@ table.
        the test gate opens during reset. The reset lasts at least 160 ns
        (22 core cycles).
      - ``test=mbist_reset``, a core reset in mid-test with the wrapper
-       assertions on, followed by a fault-free test and a normal case.
-     - fixed
+       assertions on, followed by a fault-free test and a normal case, and
+       ``make mbist-faults`` with a core reset 2 ns after the edge that
+       launched a test write.
+     - fixed, covered
    * - R21
      - The core is 1,554,990 um^2 and release 1.3 starts at 52.6%. A
        register beside every BIST input pin is 594 scan flops, about
@@ -332,9 +337,9 @@ table.
        registers fanned out, one collar serves both totals memories, and
        the test logic has a budget of 30,000 um^2 of synthesized cells,
        about 54.5% at the start.
-     - Trial synthesis area of the test logic, and the starting utilization
-       of the first placement.
-     - fixed
+     - Trial synthesis: 27,438 um^2, 1,859 cells, 272 flops; 54.4% at the
+       start (run r21).
+     - fixed, covered
    * - R22
      - The headroom to the power goal is 0.154 mW. The ``BIST_CLK`` pins sit
        on clocks that run in the sustained workload, and the typical
@@ -346,9 +351,10 @@ table.
      - Release 1.4. ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN`` are 0 from
        reset and outside a test, checked by an assertion, and the compare
        inputs are ANDed with the test-active level.
-     - Sustained power at the first placement and at sign-off, with the
-       test logic's share in the power table.
-     - fixed
+     - Sustained power of the first layout 19.093 mW, 18.657 mW at
+       sign-off once the spare gates hung on the test's clock; the test
+       logic draws 0.020 mW at full load and 0.002 mW when idle (run r21).
+     - fixed, covered
    * - R23
      - Review of the plan's change that keeps one failure record in the
        sequencer. In a read-only element (``up(r0)``, the bit-mask pass's
