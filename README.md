@@ -32,13 +32,15 @@ release 1.3's die and pins, with a built-in self-test of the five SRAMs.
 `make signoff` on a clean clone of that commit, with an empty build folder
 and an empty `HOME`, rebuilt releases 1.0, 1.1, 1.2 and 1.3 to their
 manifests, built release 1.4, passed every own check and gave SIGNOFF PASS
-with 30 checks in 80 minutes beside other runs on the machine (the lock
-comparison has nothing to compare in a clone's folder), the
-power goal, the frozen comparison with release 1.3 and the record check
-among them (run r21). `signoff run signoff/odc.toml --release` on that
-layout gave SIGNOFF PASS with the release bars (run r21). The metal-only ECO
-stage's test change was made again on release 1.4's routed database and
-passed its own sign-off run (run r22).
+with 30 checks in 80 minutes beside other runs on the machine, the power
+goal, the frozen comparison with release 1.3 and the record check among
+them; the lock comparison had nothing to compare in the clone's folder (run
+r21). `signoff run signoff/odc.toml --release` on that layout in the working
+build gave SIGNOFF PASS with 31 checks and the release bars (run r21). The
+metal-only ECO stage's test change was made again on release 1.4's routed
+database and passed its own sign-off run (run r22). Later commits mend that
+stage for release 1.4's spare clock and add records and documents; they
+change neither release 1.4's layout nor its views.
 
 Changes since release 1.3 (commit 355682c, run r19):
 
