@@ -19,10 +19,16 @@ sources=("$@")
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+strip=RM_IHPSG13_2P_256x32_c2_bm_bist
+define_args=()
+for define in ${DEFINES:-}; do
+  define_args+=(-D "$define")
+  [[ $define == ODC_STRIP64 ]] && strip=RM_IHPSG13_2P_64x32_c2
+done
 libs=(
   "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+  "$sram/${strip}_slow_1p08V_125C.lib"
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib"
 )
 
@@ -38,7 +44,7 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
-TMPDIR=/tmp gatesyn ref --top odc "${lib_args[@]}" --remove-port scan_out \
+TMPDIR=/tmp gatesyn ref --top odc "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]/#/$root/}"
 
 # Candidate: the same netlist with the scan outputs taken off

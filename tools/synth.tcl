@@ -1,7 +1,7 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of the odc block
 # ============================================================================
-# Words: out=FOLDER reports=FOLDER sdc=FILE sources=LIST [lanes=N]
+# Words: out=FOLDER reports=FOLDER sdc=FILE sources=LIST [lanes=N] [defines=NAME,..]
 
 foreach word $argv {
   lassign [split $word =] key value
@@ -11,11 +11,17 @@ set out_dir  $option(out)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner   slow_1p08V_125C
-set memories {
-  RM_IHPSG13_1P_256x32_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-  RM_IHPSG13_1P_64x64_c2_bm_bist
+set defines  {}
+if {[info exists option(defines)] && $option(defines) ne ""} {
+  set defines [split $option(defines) ,]
 }
+
+# The derivative's FFT strips are the 64-word two-port macro
+set strip_memory RM_IHPSG13_2P_256x32_c2_bm_bist
+if {"ODC_STRIP64" in $defines} {
+  set strip_memory RM_IHPSG13_2P_64x32_c2
+}
+set memories [list RM_IHPSG13_1P_256x32_c2_bm_bist $strip_memory RM_IHPSG13_1P_64x64_c2_bm_bist]
 
 # ----------------------------------------------------------------------------
 # Libraries and layout views
@@ -67,6 +73,9 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
+foreach define $defines {
+  read_rtl -define $define
+}
 if {[info exists option(lanes)] && $option(lanes) ne ""} {
   read_rtl -top odc -parameter LANES=$option(lanes) {*}$sources
 } else {

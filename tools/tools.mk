@@ -9,8 +9,10 @@ THREADS := 8
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,OUT_DIR,REPORT_DIR,SDC,SOURCE_LIST,LANES)
-synthesize = TMPDIR=/tmp gatesyn tools/synth.tcl out=$(1) reports=$(2) sdc=$(3) sources=$(4) lanes=$(5)
+# $(call synthesize,OUT_DIR,REPORT_DIR,SDC,SOURCE_LIST,LANES,DEFINES)
+synthesize = TMPDIR=/tmp gatesyn tools/synth.tcl out=$(1) reports=$(2) sdc=$(3) sources=$(4) lanes=$(5) \
+  $(if $(6),defines=$(subst $(eval) ,$(comma),$(strip $(6))))
+comma := ,
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # ----------------------------------------------------------------------------
@@ -36,11 +38,11 @@ SIGNOFF := signoff
 # Equivalence
 # ----------------------------------------------------------------------------
 # $(call prove_equal,NETLIST,SYNTHESIS_STAGES,WORK_DIR,SOURCES)
-prove_equal = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4)
+prove_equal = THREADS=$(THREADS) DEFINES="$(DEFINES)" tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Passes only where the proof ends as not equivalent and names a compare point
 # $(call refute_faulty,NETLIST,SYNTHESIS_STAGES,WORK_DIR,SOURCES)
-refute_faulty = THREADS=$(THREADS) tools/equiv.sh --expect-fault $(1) $(2) $(3) $(4)
+refute_faulty = THREADS=$(THREADS) DEFINES="$(DEFINES)" tools/equiv.sh --expect-fault $(1) $(2) $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
