@@ -14,7 +14,23 @@ include tools/tools.mk
 # LANES overrides the RTL's default for trial synthesis only, in a folder of
 # its own
 LANES     ?=
-BUILD     ?= build/odc$(if $(LANES),/lanes$(LANES))
+
+# STRIP_WORDS=64 builds the derivative with the 64-word FFT strips, in a
+# folder of its own; the RTL takes it as the define ODC_STRIP64
+STRIP_WORDS ?= 256
+ifeq ($(STRIP_WORDS),64)
+DERIVATIVE := strip64
+else ifneq ($(STRIP_WORDS),256)
+$(error STRIP_WORDS is 256 or 64, not $(STRIP_WORDS))
+endif
+DEFINES   := $(if $(DERIVATIVE),ODC_STRIP64)
+
+# Each configuration has its own sign-off configuration, and its runs their
+# own folders
+SUFFIX         := $(if $(DERIVATIVE),_$(DERIVATIVE))
+SIGNOFF_CONFIG := signoff/odc$(SUFFIX).toml
+SIGNOFF_NAME   := odc$(if $(DERIVATIVE),-$(DERIVATIVE))
+BUILD     ?= build/odc$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(LANES),/lanes$(LANES))
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES    ?= $(DESIGN_FILES)
 
@@ -28,6 +44,8 @@ FILES_1_2     := $(file < release/1.2/files.txt)
 RTL_FILES_1_2 := $(addprefix release/1.2/,$(FILES_1_2))
 FILES_1_3     := $(file < release/1.3/files.txt)
 RTL_FILES_1_3 := $(addprefix release/1.3/,$(FILES_1_3))
+FILES_1_4     := $(file < release/1.4/files.txt)
+RTL_FILES_1_4 := $(addprefix release/1.4/,$(FILES_1_4))
 RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
 
 # Each release's build folder always takes that release's RTL and layout, so
@@ -37,6 +55,7 @@ RELEASE_1_0 := build/odc_1.0
 RELEASE_1_1 := build/odc_1.1
 RELEASE_1_2 := build/odc_1.2
 RELEASE_1_3 := build/odc_1.3
+RELEASE_1_4 := build/odc_1.4
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
 ifeq ($(FILES_1_1),)
@@ -75,6 +94,27 @@ override RTL_FILES := $(RTL_FILES_1_3)
 FLOW_OVERLAY       := release/1.3/flow_settings.tcl
 endif
 
+ifeq ($(BUILD),$(RELEASE_1_4))
+ifeq ($(FILES_1_4),)
+$(error no file list in release/1.4/files.txt)
+endif
+ifneq ($(DERIVATIVE),)
+$(error release 1.4 is the reference configuration)
+endif
+override RTL_FILES := $(RTL_FILES_1_4)
+SDC_FUNC           := release/1.4/constraints/odc_func.sdc
+SDC_SHIFT          := release/1.4/constraints/odc_shift.sdc
+endif
+
+# The derivative has an outline of its own, drawn by the same rule as the
+# reference configuration's first one, with the ports in release 1.4's order
+# along each edge
+ifneq ($(DERIVATIVE),)
+override INTERFACE_FILE :=
+PIN_ORDER_FILE          := flow/interface_1_1.tcl
+FLOW_OVERLAY            := flow/$(DERIVATIVE)_settings.tcl
+endif
+
 ifeq ($(BUILD),$(RELEASE_1_1))
 override INTERFACE_FILE :=
 FLOW_OVERLAY            := release/1.0/flow_settings.tcl
@@ -95,6 +135,7 @@ SDC_SHIFT ?= constraints/odc_shift.sdc
 SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW      := flow/settings.tcl flow/common.tcl $(FLOW_OVERLAY)
 export FLOW_OVERLAY
+PIN_ORDER_FILE ?=
 
 REPORTS   := $(BUILD)/reports
 LOGS      := $(BUILD)/logs
@@ -126,13 +167,13 @@ logged = mkdir -p $(LOGS) $(REPORTS); \
 # Synthesis
 # ============================================================================
 $(KEYS)/synth.key: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-$(eval $(call key_rule,synth,$(SYNTHESIS_VERSION) LANES=$(LANES) $(RTL_FILES)))
+$(eval $(call key_rule,synth,$(SYNTHESIS_VERSION) LANES=$(LANES) DEFINES=$(DEFINES) $(RTL_FILES)))
 
 $(BUILD)/synth/odc.v: $(KEYS)/synth.key
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/sources.f
 	@cp $(SDC_FILES) $(BUILD)/synth/
-	@$(call logged,synth,$(call synthesize,$(BUILD)/synth,$(REPORTS),$(SDC_FUNC),$(BUILD)/synth/sources.f,$(LANES)))
+	@$(call logged,synth,$(call synthesize,$(BUILD)/synth,$(REPORTS),$(SDC_FUNC),$(BUILD)/synth/sources.f,$(LANES),$(DEFINES)))
 	@cat $(REPORTS)/synth_cells.rpt
 
 # ============================================================================
@@ -148,7 +189,7 @@ $(BUILD)/$(1)/odc.odb: $(KEYS)/$(1).key
 	@$$(call logged,$(1),$(4) STAGE_DIR=$(BUILD)/$(1) REPORT_DIR=$(REPORTS) SDC_FILE=$(SDC_FUNC) $(call lay_out,$(2)))
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE)))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE) $(PIN_ORDER_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE) PIN_ORDER_FILE=$(PIN_ORDER_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
 $(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl,STAGE_IN=$(BUILD)/pdn))
@@ -352,7 +393,7 @@ ci-flow: timing check-floorplan
 
 # Constraints and taps of the placed design, before routing
 early: $(BUILD)/place/odc.odb
-	$(SIGNOFF) run signoff/odc.toml -D layout=flow --early $(BUILD)/place/odc.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place/odc.def
 
 # The placed, stitched netlist against the RTL, in functional mode
 equiv: $(BUILD)/place/odc.odb
@@ -361,7 +402,7 @@ equiv: $(BUILD)/place/odc.odb
 
 # Design description and testbench runs on the RTL
 function:
-	$(SIGNOFF) run signoff/odc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
 
 # No control output is unknown after reset, in a four-state simulation with
 # the kit's cell and memory models
@@ -370,10 +411,14 @@ SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
                 RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+ifneq ($(DERIVATIVE),)
+SRAM_MODELS  += RM_IHPSG13_2P_64x32_c2 RM_IHPSG13_2P_core_behavioral_ideal
+endif
 
 # File list for the simulator: kit cell and memory models, then the sources
 # $(call simulation_list,FILE,SOURCES)
 simulation_list = { echo "+define+FUNCTIONAL"; \
+  for define in $(DEFINES); do echo "+define+$$define"; done; \
   echo "-v $(KIT_VERILOG)/sg13g2_udp.v"; \
   echo "-v $(KIT_VERILOG)/sg13g2_stdcell.v"; \
   for model in $(SRAM_MODELS); do echo "-v $(SRAM_VERILOG)/$$model.v"; done; \
@@ -490,11 +535,11 @@ scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv verif/odc_sram_fault.sv
 # Idle-power ratio and gated-flop share, from the sustained workload and the
 # idle run on the final netlist
 idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
-	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_full
-	$(SIGNOFF) run signoff/odc.toml --only power --out build/signoff/power_idle \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_full$(SUFFIX)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_idle$(SUFFIX) \
 	  -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
-	python3 scripts/idle_ratio.py build/signoff/power_full/report.json \
-	  build/signoff/power_idle/report.json $(FINAL)/odc.v
+	python3 scripts/idle_ratio.py build/signoff/power_full$(SUFFIX)/report.json \
+	  build/signoff/power_idle$(SUFFIX)/report.json $(FINAL)/odc.v
 
 # Power by class, unit and memory port from a finished sign-off run, which
 # POWER_RUN can name in place of the last whole run
@@ -607,14 +652,14 @@ interface: scripts/pin_interface.py
 
 # Supply feed points of the static drop run, from the final pins
 ir-sources: $(FINAL)/odc.odb scripts/ir_sources.py
-	python3 scripts/ir_sources.py $(FINAL)/odc.def signoff/odc_sources.toml
+	python3 scripts/ir_sources.py $(FINAL)/odc.def signoff/odc$(SUFFIX)_sources.toml
 
 # ============================================================================
 # Reports on the sign-off run's own extraction and constraints
 # ============================================================================
 # Clock arrival at every sink, and the worst paths of each mode, one corner a
 # session. They read what the last whole sign-off run left in its folder.
-SIGNOFF_OUT  ?= build/signoff/odc
+SIGNOFF_OUT  ?= build/signoff/$(SIGNOFF_NAME)
 SLOW_CORNER  := slow_1p08V_125C
 FAST_CORNER  := fast_1p32V_m40C
 PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(REPORTS)/paths_$(mode)_$(corner).rpt))
@@ -657,15 +702,15 @@ IR_DIR     := $(BUILD)/ir_pitch
 .PHONY: ir-pitch
 ir-pitch: $(foreach pitch,$(IR_PITCHES),$(IR_DIR)/ir_$(pitch).log) scripts/ir_pitch_table.py
 	@mkdir -p $(REPORTS)
-	@python3 scripts/ir_pitch_table.py 1 $(foreach pitch,$(IR_PITCHES),$(pitch)=build/signoff/ir_pitch_$(pitch)/report.json) \
+	@python3 scripts/ir_pitch_table.py 1 $(foreach pitch,$(IR_PITCHES),$(pitch)=build/signoff/ir_pitch$(SUFFIX)_$(pitch)/report.json) \
 	  | tee $(REPORTS)/ir_pitch.rpt
 
-$(IR_DIR)/ir_%.log: $(FINAL)/odc.odb scripts/ir_sources.py signoff/odc.toml
+$(IR_DIR)/ir_%.log: $(FINAL)/odc.odb scripts/ir_sources.py $(SIGNOFF_CONFIG)
 	@mkdir -p $(IR_DIR) $(REPORTS)
 	@python3 scripts/ir_sources.py $(FINAL)/odc.def $(IR_DIR)/sources_$*.toml $*
-	@sed 's|"signoff/odc_sources.toml"|"$(IR_DIR)/sources_$*.toml"|' signoff/odc.toml > $(IR_DIR)/odc_ir_$*.toml
+	@sed 's|"signoff/odc$(SUFFIX)_sources.toml"|"$(IR_DIR)/sources_$*.toml"|' $(SIGNOFF_CONFIG) > $(IR_DIR)/odc_ir_$*.toml
 	@grep -q 'sources_$*.toml' $(IR_DIR)/odc_ir_$*.toml || { echo "ir-pitch: sources not replaced"; exit 1; }
-	@$(SIGNOFF) run $(IR_DIR)/odc_ir_$*.toml --only ir --out build/signoff/ir_pitch_$* > $@.new 2>&1 || true
+	@$(SIGNOFF) run $(IR_DIR)/odc_ir_$*.toml --only ir --out build/signoff/ir_pitch$(SUFFIX)_$* > $@.new 2>&1 || true
 	@grep -E "^(PASS|FAIL) +ir " $@.new || { echo "ir-pitch: no verdict of the ir check at $* um"; exit 1; }
 	@mv $@.new $@
 
@@ -677,24 +722,32 @@ POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 .PHONY: power-corners
 power-corners: $(FINAL)/odc.odb
 	@for corner in $(POWER_CORNERS); do \
-	  $(SIGNOFF) run signoff/odc.toml --only power -D power_corner=$$corner \
-	    --out build/signoff/power_$$corner > $(LOGS)/power_$$corner.log 2>&1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) --only power -D power_corner=$$corner \
+	    --out build/signoff/power$(SUFFIX)_$$corner > $(LOGS)/power_$$corner.log 2>&1; \
 	  grep -E "^PASS +power " $(LOGS)/power_$$corner.log > /dev/null || { tail -5 $(LOGS)/power_$$corner.log; exit 1; }; \
 	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	    print(sys.argv[2], "power_mw", round(figures["power_mw"], 3))' \
-	    build/signoff/power_$$corner/report.json $$corner; \
+	    build/signoff/power$(SUFFIX)_$$corner/report.json $$corner; \
 	done | tee $(REPORTS)/power_corners.rpt
 
-# Every check from a clean build: the earlier releases to their manifests,
-# then the sign-off command and the project's own checks on release 1.4
-signoff: release-1.1 release-1.2 release-1.3
-	$(MAKE) layout views
-	$(MAKE) check-views ir-sources fourstate port-reset gate-check long-margin scan-shift idle-power \
-	  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad lef-diff \
-	  spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad
-	$(SIGNOFF) run signoff/odc.toml
-	$(MAKE) clock-tree worst-paths power-table
-	$(MAKE) port-slack
+# Every check from a clean build: the releases to their manifests, the
+# reference configuration's RTL against release 1.4, then the sign-off command
+# and the project's own checks on the derivative
+signoff: release-1.1 release-1.2 release-1.3 release-1.4
+	$(MAKE) reference-equiv cases-check cases-check-bad
+	$(MAKE) STRIP_WORDS=64 layout views
+	$(MAKE) STRIP_WORDS=64 check-views ir-sources fourstate port-reset gate-check long-margin scan-shift \
+	  idle-power antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad \
+	  lef-diff lef-pins-bad spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad
+	$(SIGNOFF) run signoff/odc_strip64.toml
+	$(MAKE) STRIP_WORDS=64 clock-tree worst-paths power-table
+	$(MAKE) STRIP_WORDS=64 port-slack
+
+# The reference configuration of rtl/ against release 1.4's routed netlist
+.PHONY: reference-equiv
+reference-equiv: release-1.4
+	@$(call logged,reference_equiv,$(call prove_equal,$(RELEASE_1_4)/final/odc.v,$(RELEASE_1_4)/synth/stages,$(BUILD)/reference_equiv,$(DESIGN_FILES)))
+	@grep -h "Verdict" $(BUILD)/reference_equiv/equiv.log
 
 # ============================================================================
 # Releases
@@ -707,32 +760,40 @@ MANIFEST_1_1 ?= release/1.1/manifest.txt
 
 MANIFEST_1_2 ?= release/1.2/manifest.txt
 MANIFEST_1_3 ?= release/1.3/manifest.txt
+MANIFEST_1_4 ?= release/1.4/manifest.txt
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
 
 release-1.0:
-	$(MAKE) layout views BUILD=$(RELEASE_1_0)
+	$(MAKE) layout views BUILD=$(RELEASE_1_0) STRIP_WORDS=256
 	@diff $(MANIFEST_1_0) $(RELEASE_1_0)/views/manifest.txt || { echo "release 1.0 differs from its manifest"; exit 1; }
 	@echo "release 1.0: all $$(grep -vc '^#' $(MANIFEST_1_0)) views equal the release's"
 
 release-1.1: release-1.0
-	$(MAKE) eco views BUILD=$(RELEASE_1_1)
+	$(MAKE) eco views BUILD=$(RELEASE_1_1) STRIP_WORDS=256
 	@diff $(MANIFEST_1_1) $(RELEASE_1_1)/views/manifest.txt || { echo "release 1.1 differs from its manifest"; exit 1; }
 	@echo "release 1.1: all $$(grep -vc '^#' $(MANIFEST_1_1)) views equal the release's"
 
 # Release 1.2 is the full flow's layout of its own RTL, inside release 1.1's
 # die and pins
 release-1.2:
-	$(MAKE) layout views BUILD=$(RELEASE_1_2)
+	$(MAKE) layout views BUILD=$(RELEASE_1_2) STRIP_WORDS=256
 	@diff $(MANIFEST_1_2) $(RELEASE_1_2)/views/manifest.txt || { echo "release 1.2 differs from its manifest"; exit 1; }
 	@echo "release 1.2: all $$(grep -vc '^#' $(MANIFEST_1_2)) views equal the release's"
 
 # Release 1.3 adds the spare cells and the revision code to release 1.2's die
 # and pins
 release-1.3:
-	$(MAKE) layout views BUILD=$(RELEASE_1_3)
+	$(MAKE) layout views BUILD=$(RELEASE_1_3) STRIP_WORDS=256
 	@diff $(MANIFEST_1_3) $(RELEASE_1_3)/views/manifest.txt || { echo "release 1.3 differs from its manifest"; exit 1; }
 	@echo "release 1.3: all $$(grep -vc '^#' $(MANIFEST_1_3)) views equal the release's"
+
+# Release 1.4 adds the memory test to release 1.3's die and pins. It is the
+# reference configuration, built from its own copy of the RTL.
+release-1.4:
+	$(MAKE) layout views BUILD=$(RELEASE_1_4) STRIP_WORDS=256
+	@diff $(MANIFEST_1_4) $(RELEASE_1_4)/views/manifest.txt || { echo "release 1.4 differs from its manifest"; exit 1; }
+	@echo "release 1.4: all $$(grep -vc '^#' $(MANIFEST_1_4)) views equal the release's"
 
 # What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
@@ -744,11 +805,46 @@ eco-frozen:
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
 # Release 1.4's abstract view against release 1.3's: anything but the pins'
-# antenna figures fails
+# antenna figures fails. The derivative's against release 1.4's: its pins
+# keep their names, directions, edges and order along each edge.
 .PHONY: lef-diff
+ifeq ($(DERIVATIVE),)
 lef-diff: views scripts/lef_diff.py
 	python3 scripts/lef_diff.py $(RELEASE_1_3)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_3.rpt
 	@head -3 $(REPORTS)/lef_diff_1_3.rpt
+else
+lef-diff: views scripts/lef_pins.py
+	python3 scripts/lef_pins.py $(RELEASE_1_4)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_pins_1_4.rpt
+	@head -12 $(REPORTS)/lef_pins_1_4.rpt
+endif
+
+# The pin comparison on copies of the abstract with one fault each: two
+# neighbours on the west edge swapped, an output turned input, a pin renamed
+LEF_PINS_BAD := $(BUILD)/lef_pins_bad
+
+.PHONY: lef-pins-bad
+lef-pins-bad: views scripts/lef_pins.py
+	@rm -rf $(LEF_PINS_BAD) && mkdir -p $(LEF_PINS_BAD)
+	@cd $(LEF_PINS_BAD); lef=$(CURDIR)/$(VIEWS)/odc.lef; \
+	  awk '/^  PIN tx_in_i\[0\]$$/ {pin = 1} /^  PIN tx_in_i\[1\]$$/ {pin = 2} /^  END tx_in_i/ {pin = 0} \
+	    pin && /RECT/ {rect[pin] = $$0; line[pin] = NR} {text[NR] = $$0} \
+	    END {text[line[1]] = rect[2]; text[line[2]] = rect[1]; for (n = 1; n <= NR; n++) print text[n]}' \
+	    $$lef > swapped.lef; \
+	  awk '/^  PIN gain_load$$/ {pin = 1} pin && /DIRECTION OUTPUT/ {sub(/OUTPUT/, "INPUT"); pin = 0} {print}' \
+	    $$lef > direction.lef; \
+	  sed 's/^\(  [A-Z]* \)reg_ack\b/\1reg_done/' $$lef > renamed.lef; \
+	  failed=0; \
+	  for case in "swapped:west edge: place" "direction:gain_load: direction OUTPUT -> INPUT" \
+	    "renamed:reg_ack: missing"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    ! cmp -s $$name.lef $$lef || { echo "$$name: the copy equals the abstract"; failed=1; continue; }; \
+	    if python3 $(CURDIR)/scripts/lef_pins.py $(CURDIR)/$(RELEASE_1_4)/views/odc.lef $$name.lef > $$name.rpt 2>&1; then \
+	      echo "$$name: the comparison passed"; failed=1; \
+	    elif grep -qF "$$expected" $$name.rpt; then echo "$$name: $$(grep -m1 -F "$$expected" $$name.rpt)"; \
+	    else echo "$$name: not the expected failure"; tail -2 $$name.rpt; failed=1; fi; \
+	  done; \
+	  [ $$failed = 0 ] || { echo "lef-pins-bad: FAIL"; exit 1; }; \
+	  echo "lef-pins-bad: PASS, the comparison refused all 3 faulty copies"
 
 # ============================================================================
 # Metal-only ECO on the spare cells, and the checks it needs
@@ -758,16 +854,18 @@ include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The earlier releases are rebuilt to their manifests, and release 1.4's
-# routed netlist is proved against the RTL, held to release 1.3's pins and
-# checked for its spare cells
+# The releases are rebuilt to their manifests, the cases from their
+# generator, and the derivative's routed netlist is proved against the RTL
+# and checked for its spare cells
 ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
-    mbist-faults mbist-faults-bad ci-flow early
+    mbist-faults mbist-faults-bad cases-check cases-check-bad
 	$(MAKE) release-1.1
 	$(MAKE) release-1.2
 	$(MAKE) release-1.3
-	$(MAKE) layout
-	$(MAKE) equiv-final frozen spare-check spare-check-bad
+	$(MAKE) release-1.4
+	$(MAKE) STRIP_WORDS=64 function fourstate mbist-faults ci-flow early
+	$(MAKE) STRIP_WORDS=64 layout
+	$(MAKE) STRIP_WORDS=64 equiv-final spare-check spare-check-bad
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

@@ -10,9 +10,10 @@
 # repository root. These rules never build the start.
 ECO_METAL       ?= $(BUILD)/eco_metal
 ECO_METAL_START ?= $(BUILD)/final
-ECO_METAL_PATCH ?= eco/test_change/change.patch
+ECO_METAL_PATCH ?= eco/$(if $(DERIVATIVE),$(DERIVATIVE)_change,test_change)/change.patch
 
-ECO_METAL_MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+ECO_METAL_STRIP    := $(if $(DERIVATIVE),RM_IHPSG13_2P_64x32_c2,RM_IHPSG13_2P_256x32_c2_bm_bist)
+ECO_METAL_MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist $(ECO_METAL_STRIP) RM_IHPSG13_1P_64x64_c2_bm_bist
 ECO_METAL_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $(foreach memory,$(ECO_METAL_MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 ECO_METAL_ARGS     := $(addprefix --liberty ,$(ECO_METAL_LIBERTY)) --def $(ECO_METAL_START)/odc.def
@@ -34,7 +35,7 @@ $(ECO_METAL)/src/sources.f: $(DESIGN_FILES) $(ECO_METAL_PATCH)
 $(ECO_METAL)/synth/odc.v: $(ECO_METAL)/src/sources.f $(SDC_FILES) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(ECO_METAL)/synth
 	@cp $(SDC_FILES) $(ECO_METAL)/synth/
-	@$(call logged,eco_metal_synth,$(call synthesize,$(ECO_METAL)/synth,$(ECO_METAL)/reports,$(SDC_FUNC),$(ECO_METAL)/src/sources.f,$(LANES)))
+	@$(call logged,eco_metal_synth,$(call synthesize,$(ECO_METAL)/synth,$(ECO_METAL)/reports,$(SDC_FUNC),$(ECO_METAL)/src/sources.f,$(LANES),$(DEFINES)))
 	@cat $(ECO_METAL)/reports/synth_cells.rpt
 
 # Edit list of spare and tie cells, and the report of the patch
@@ -92,9 +93,9 @@ eco-metal: $(ECO_METAL)/odc.odb $(ECO_METAL)/odc.gds
 # Frozen placement, the routed netlist against the patched synthesis, rule
 # decks, antennas and timing of the ECO layout, against its own start
 eco-metal-signoff: eco-metal
-	$(SIGNOFF) run signoff/odc.toml -D layout=eco_metal \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=eco_metal \
 	  -D eco_metal=$(ECO_METAL) -D eco_metal_start=$(ECO_METAL_START) \
-	  --only frozen,equiv,drc,lvs,antenna,timing --out build/signoff/eco_metal
+	  --only frozen,equiv,drc,lvs,antenna,timing --out build/signoff/eco_metal$(SUFFIX)
 
 # ============================================================================
 # Checks of the ECO layout

@@ -221,7 +221,86 @@ set gap_high   [expr {$core_x + $tot_x - $macro_halo}]
 set gap_middle [expr {($gap_low + $gap_high) / 2}]
 set east_low   [expr {$core_x + $tot_x + $tot_width + $macro_halo}]
 
-if {[llength $interface_pins]} {
+# The derivative keeps release 1.4's ports on their edges and in their order.
+# Each group of pins moves with the feature it faces: west and east pins with
+# the butterfly band, south pins with the core's middle, and the two north
+# groups with the centre gap and with the totals memory's east side.
+set ordered_pins {}
+if {[info exists ::env(PIN_ORDER_FILE)] && $::env(PIN_ORDER_FILE) ne ""} {
+  source $::env(PIN_ORDER_FILE)
+  lassign $interface_die old_die_width old_die_height
+  set old_core_width  [expr {$old_die_width - 2 * $margin_x}]
+  set old_core_height [expr {$old_die_height - 2 * $margin_y}]
+
+  # Release 1.4's strips are the 256-word macro
+  set old_strip_height $strip_reference_height
+  set new_strip_height $strip_height
+  set strip_height $old_strip_height
+  set old_places [memory_places $old_core_width $old_core_height]
+  set strip_height $new_strip_height
+  foreach {role x y orientation} $old_places {
+    dict set old_place_of $role [list $x $y]
+  }
+  foreach {role x y orientation} $places {
+    dict set new_place_of $role [list $x $y]
+  }
+
+  # Anchors in die coordinates: band middle, core middle, gap middle, east of the totals
+  proc pin_anchors {place_of core_width strip_height} {
+    global margin_x margin_y avg_width tot_width macro_halo
+    lassign [dict get $place_of u_strip0] strip0_x strip0_y
+    lassign [dict get $place_of u_tot_i] tot_x tot_y
+    return [dict create \
+      band   [expr {$margin_y + ($strip_height + $strip0_y) / 2}] \
+      middle [expr {$margin_x + $core_width / 2}] \
+      gap    [expr {$margin_x + ($avg_width + $tot_x) / 2}] \
+      east   [expr {$margin_x + $tot_x + $tot_width + $macro_halo}] \
+      gap_high [expr {$margin_x + $tot_x - $macro_halo}]]
+  }
+  set old_anchor [pin_anchors $old_place_of $old_core_width $old_strip_height]
+  set new_anchor [pin_anchors $new_place_of $core_width $strip_height]
+  proc pin_shift {name step} {
+    upvar old_anchor old_anchor new_anchor new_anchor
+    set shift [expr {[dict get $new_anchor $name] - [dict get $old_anchor $name]}]
+    return [expr {round($shift / $step) * $step}]
+  }
+
+  foreach pin $interface_pins {
+    lassign $pin name layer x y width height
+    if {abs($y - $old_die_height) < 1.0} {
+      if {$x < [dict get $old_anchor gap_high]} {
+        set x [expr {$x + [pin_shift gap $site_width]}]
+      } else {
+        set x [expr {$x + [pin_shift east $site_width]}]
+      }
+      set y [expr {$die_height - $height / 2}]
+    } elseif {$y < 1.0} {
+      set x [expr {$x + [pin_shift middle $site_width]}]
+    } elseif {$x < 1.0} {
+      set y [expr {$y + [pin_shift band 0.42]}]
+    } else {
+      set x [expr {$die_width - $width / 2}]
+      set y [expr {$y + [pin_shift band 0.42]}]
+    }
+    lappend ordered_pins [list $name $layer $x $y $width $height]
+  }
+}
+
+if {[llength $ordered_pins]} {
+  set kept {}
+  foreach pin $ordered_pins {
+    lassign $pin name layer x y width height
+    if {$x < 0 || $y < 0 || $x > $die_width || $y > $die_height} {
+      error "pin $name falls off the die at $x $y"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend kept $name
+  }
+  set ports [lsort [concat $west_ports $east_ports $south_ports $clock_ports $north_ports]]
+  if {$ports ne [lsort $kept]} {
+    error "the ordered pins are not the design's ports"
+  }
+} elseif {[llength $interface_pins]} {
   set kept {}
   foreach pin $interface_pins {
     lassign $pin name layer x y width height

@@ -96,7 +96,7 @@ memory models that fail on any access: none came on either pin set.
 Cells
 -----
 
-36,787 standard cells, of them 660 spares with their 220 tie cells and
+36,766 standard cells, of them 660 spares with their 220 tie cells and
 1,676 cells of the memory test (its registers and the cells that reach them
 first, as ``make power-table`` assigns them), so 34,210 without both,
 against 33,387 in release 1.3 without its spares. Synthesis gave 30,689

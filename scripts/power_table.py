@@ -20,6 +20,7 @@ either way fails the run.
 
 import argparse
 import json
+import os
 import re
 import sys
 import textwrap
@@ -29,6 +30,8 @@ from pathlib import Path
 CORE_RATE = 2 * 138.24e6
 RATE_TOLERANCE = 1e-3
 CYCLES_PER_FRAME = 576
+CORE_HZ = 138.24e6
+SRAM_LIB_DIR = f"{os.environ.get('PDK_ROOT', '/opt/pdk')}/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CLOCK_PORTS = ("core_clk", "cfg_clk")
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw", "workload_ns")
@@ -435,10 +438,64 @@ def memory_accesses(cells, activity):
           for text, ports in described.items()], ""]
 
 
+# Energy of one CLK edge of a two-port strip port, by the state of its
+# enables, from the memory's own Liberty view
+CLOCK_STATES = {"read": "A_MEN & !A_WEN & A_REN", "write": "A_MEN & A_WEN & !A_REN",
+                "idle_a": "!A_MEN & !A_WEN & A_REN", "idle_b": "!A_MEN & A_WEN & !A_REN"}
+
+
+def clock_energies(path):
+    text = read(path)
+    start = text.find("pin(A_CLK)")
+    end = text.find("pin(", start + 1)
+    if start < 0:
+        fail(f"{path}: no pin A_CLK")
+    block = text[start:end]
+    energies = {}
+    for name, state in CLOCK_STATES.items():
+        pattern = re.escape(state).replace(r"\ ", r"\s*")
+        match = re.search(r'when\s*:\s*"\s*' + pattern + r'\s*";\s*rise_power\("scalar"\)\s*\{\s*values\s*\(([-\d.]+)\)',
+                          block)
+        if not match:
+            fail(f"{path}: no A_CLK rise energy when {state}")
+        energies[name] = float(match[1])
+    return energies
+
+
+def strip_energy(power, cells, corner):
+    rows = []
+    reads, writes = STRIP_READS[0], STRIP_WRITES[0]
+    idle = CYCLES_PER_FRAME - reads
+    frames_per_s = CORE_HZ / CYCLES_PER_FRAME
+    for sram in ("u_strip0", "u_strip1"):
+        macro = f"{sram}.u_macro"
+        cell = cells.get(macro)
+        if cell is None:
+            fail(f"no memory {macro} in the netlist")
+        lib = Path(SRAM_LIB_DIR) / f"{cell}_{corner}.lib"
+        energy = clock_energies(lib)
+        frame_pj = reads * energy["read"] + writes * energy["write"] + idle * (energy["idle_a"] + energy["idle_b"])
+        idle_mw = idle * (energy["idle_a"] + energy["idle_b"]) * frames_per_s * 1e-9
+        liberty_mw = frame_pj * frames_per_s * 1e-9
+        internal_mw = 1e3 * power[macro][1]["internal"]
+        rows.append([sram, cell, f"{energy['read']:.2f}", f"{energy['write']:.2f}",
+                     f"{energy['idle_a']:.3f} / {energy['idle_b']:.3f}", f"{idle_mw:.3f}", f"{liberty_mw:.3f}",
+                     f"{internal_mw:.3f}", f"{internal_mw - liberty_mw:+.3f}"])
+    return ["Strip energy\n------------\n", paragraph(
+        f"Table 5 sets each FFT strip's internal power in the power check beside the power that its Liberty view "
+        f"({corner}) gives for {reads} reads on port A, {writes} writes on port B and {idle} idle edges on each "
+        f"port a frame of {CYCLES_PER_FRAME} cycles, at {frames_per_s / 1e3:.0f} thousand frames a second. Read, "
+        "write and idle energies are those of a CLK edge in pJ, with the functional side's static WEN and REN "
+        "(port A reads, port B writes). The difference is the check's own weighing of the enables."),
+        table(["Strip", "Memory", "Read pJ", "Write pJ", "Idle pJ A / B", "Idle mW", "Liberty mW", "Check mW",
+               "Difference"], rows), ""]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of a sign-off run by class, unit and memory.")
     parser.add_argument("run", type=Path)
     parser.add_argument("--out", type=Path)
+    parser.add_argument("--corner", default="typ_1p20V_25C")
     options = parser.parse_args()
     if options.out:
         options.out.unlink(missing_ok=True)
@@ -467,7 +524,8 @@ def main():
                       *by_class(power, network, figures, total),
                       *by_unit(power, units, rule, network, cells, total),
                       *by_clock_rate(power, units, sinks, cells, activity),
-                      *memory_accesses(cells, activity)])
+                      *memory_accesses(cells, activity),
+                      *strip_energy(power, cells, options.corner)])
     print(text)
     if options.out:
         options.out.parent.mkdir(parents=True, exist_ok=True)
