@@ -39,6 +39,15 @@ module odc #(
   output logic [7:0]  scan_out
 );
 
+  // Strip size: the derivative's FFT strips hold the 64 words that the
+  // transform uses
+`ifdef ODC_STRIP64
+  localparam int STRIP_WORDS = 64;
+`else
+  localparam int STRIP_WORDS = 256;
+`endif
+  localparam int STRIP_ADDRESS_BITS = $clog2(STRIP_WORDS);
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -311,7 +320,8 @@ module odc #(
   );
 
   odc_regs #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .STRIP_WORDS (STRIP_WORDS)
   ) u_regs (
     .clk               (regs_clk),
     .sync_clk          (core_clk),
@@ -405,7 +415,7 @@ module odc #(
   logic [31:0] tot_compare_data1;
   logic        unused_tot_men_b;
 
-  logic [7:0]  s0_bist_addr;
+  logic [STRIP_ADDRESS_BITS-1:0] s0_bist_addr;
   logic        s0_bist_men_a;
   logic        s0_bist_men_b;
   logic        s0_bist_wen;
@@ -418,7 +428,7 @@ module odc #(
   logic [31:0] s0_compare_data0;
   logic [31:0] unused_s0_compare;
 
-  logic [7:0]  s1_bist_addr;
+  logic [STRIP_ADDRESS_BITS-1:0] s1_bist_addr;
   logic        s1_bist_men_a;
   logic        s1_bist_men_b;
   logic        s1_bist_wen;
@@ -451,7 +461,9 @@ module odc #(
                     | waiting_on_hold;
   assign fail_now   = {avg_fail[0], s1_fail[0], s0_fail[0], tot_fail};
 
-  odc_mbist u_mbist (
+  odc_mbist #(
+    .STRIP_WORDS (STRIP_WORDS)
+  ) u_mbist (
     .clk            (mbist_clk),
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
@@ -487,9 +499,9 @@ module odc #(
     .tot_address    (tot_bist_addr),
     .tot_data_i     (tot_compare_data0),
     .tot_data_q     (tot_compare_data1),
-    .strip0_address (s0_bist_addr),
+    .strip0_address (8'(s0_bist_addr)),
     .strip0_data    (s0_compare_data0),
-    .strip1_address (s1_bist_addr),
+    .strip1_address (8'(s1_bist_addr)),
     .strip1_data    (s1_compare_data0),
     .avg_address    (avg_bist_addr),
     .avg_data       (avg_compare_data0)
@@ -713,7 +725,13 @@ module odc #(
     .busy         (fft_busy)
   );
 
+  // Both configurations name the strips alike, since the floorplan places
+  // their macros by instance name
+`ifdef ODC_STRIP64
+  odc_sram_dp64x32 u_strip0 (
+`else
   odc_sram_dp256x32 u_strip0 (
+`endif
     .clk     (fft_clk),
     .rd_en   (s0_rd_en),
     .rd_addr (s0_rd_addr),
@@ -732,11 +750,17 @@ module odc #(
     .bist_ren     (s0_bist_ren),
     .bist_addr    (s0_bist_addr),
     .bist_din     (s0_bist_din),
+`ifndef ODC_STRIP64
     .bist_bm      (s0_bist_bm),
+`endif
     .bist_rdata_b (s0_bist_rdata_b)
   );
 
+`ifdef ODC_STRIP64
+  odc_sram_dp64x32 u_strip1 (
+`else
   odc_sram_dp256x32 u_strip1 (
+`endif
     .clk     (fft_clk),
     .rd_en   (s1_rd_en),
     .rd_addr (s1_rd_addr),
@@ -755,15 +779,18 @@ module odc #(
     .bist_ren     (s1_bist_ren),
     .bist_addr    (s1_bist_addr),
     .bist_din     (s1_bist_din),
+`ifndef ODC_STRIP64
     .bist_bm      (s1_bist_bm),
+`endif
     .bist_rdata_b (s1_bist_rdata_b)
   );
 
   odc_mbist_collar #(
-    .ADDRESS_BITS (8),
+    .ADDRESS_BITS (STRIP_ADDRESS_BITS),
     .DATA_BITS    (32),
     .TWO_MEMORIES (1'b0),
-    .TWO_PORTS    (1'b1)
+    .TWO_PORTS    (1'b1),
+    .REST_AT_ZERO (STRIP_WORDS != 256)
   ) u_mbist_strip0 (
     .clk            (mbist_clk),
     .rst_n          (core_rst_sync_n),
@@ -797,10 +824,11 @@ module odc #(
   );
 
   odc_mbist_collar #(
-    .ADDRESS_BITS (8),
+    .ADDRESS_BITS (STRIP_ADDRESS_BITS),
     .DATA_BITS    (32),
     .TWO_MEMORIES (1'b0),
-    .TWO_PORTS    (1'b1)
+    .TWO_PORTS    (1'b1),
+    .REST_AT_ZERO (STRIP_WORDS != 256)
   ) u_mbist_strip1 (
     .clk            (mbist_clk),
     .rst_n          (core_rst_sync_n),

@@ -2,7 +2,9 @@
 // odc_mbist.sv : memory test sequencer and test registers
 // ============================================================================
 
-module odc_mbist (
+module odc_mbist #(
+  parameter int STRIP_WORDS = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -66,6 +68,10 @@ module odc_mbist (
   localparam logic [2:0] PHASE_BIT_MASK_A = 3'd2;
   localparam logic [2:0] PHASE_BIT_MASK_B = 3'd5;
   localparam logic [2:0] PHASE_CROSS      = 3'd6;
+
+  // The 64-word strips have no bit mask, so they skip both bit-mask phases
+  localparam bit         STRIP_BIT_MASK   = STRIP_WORDS == 256;
+  localparam logic [7:0] STRIP_LAST       = 8'(STRIP_WORDS - 1);
 
   // ==========================================================================
   // Element plans
@@ -158,8 +164,11 @@ module odc_mbist (
   logic [2:0]  last_phase;
   logic [10:0] plan;
   logic        finish;
+  logic        shared;
+  logic [2:0]  next_phase;
 
   assign strips       = run_q[2] | run_q[3];
+  assign shared       = run_q[0] | run_q[1] | run_q[4];
   assign last_phase   = strips ? PHASE_CROSS : PHASE_BIT_MASK_A;
   assign all_idle     = &collar_idle;
   assign last_element = (phase_q == PHASE_CROSS) ? 3'd2
@@ -167,6 +176,18 @@ module odc_mbist (
                       : 3'd5;
   assign finish       = (state_q == TEST_RUN) & ~start_q & all_idle & (element_q == last_element)
                       & (phase_q == last_phase);
+
+  // Phases that no selected memory runs are passed over
+  always_comb begin
+    next_phase = phase_q + 3'd1;
+    if (!STRIP_BIT_MASK) begin
+      if (phase_q == 3'd1 && !shared) begin
+        next_phase = 3'd3;
+      end else if (phase_q == 3'd4) begin
+        next_phase = PHASE_CROSS;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,7 +223,7 @@ module odc_mbist (
             if (element_q != last_element) begin
               element_q <= element_q + 3'd1;
             end else begin
-              phase_q   <= phase_q + 3'd1;
+              phase_q   <= next_phase;
               element_q <= '0;
             end
           end
@@ -226,9 +247,12 @@ module odc_mbist (
   assign plan_mask    = plan[1:0];
 
   // Phases 3 to 6 test the strips alone
+  logic strip_phase;
+
+  assign strip_phase  = STRIP_BIT_MASK | ((phase_q != PHASE_BIT_MASK_A) & (phase_q != PHASE_BIT_MASK_B));
   assign start_tot    = start_q & (run_q[0] | run_q[1]) & (phase_q <= PHASE_BIT_MASK_A);
-  assign start_strip0 = start_q & run_q[2];
-  assign start_strip1 = start_q & run_q[3];
+  assign start_strip0 = start_q & run_q[2] & strip_phase;
+  assign start_strip1 = start_q & run_q[3] & strip_phase;
   assign start_avg    = start_q & run_q[4] & (phase_q <= PHASE_BIT_MASK_A);
   assign selected     = run_q;
 
@@ -417,6 +441,9 @@ module odc_mbist (
     end
     if (first_memory_q == 3'd4) begin
       first_address[7:6] = 2'b00;
+    end
+    if (first_memory_q == 3'd2 || first_memory_q == 3'd3) begin
+      first_address = first_address & STRIP_LAST;
     end
   end
 

@@ -6,7 +6,8 @@ module odc_mbist_collar #(
   parameter int ADDRESS_BITS  = 8,
   parameter int DATA_BITS     = 32,
   parameter bit TWO_MEMORIES  = 1'b0,
-  parameter bit TWO_PORTS     = 1'b0
+  parameter bit TWO_PORTS     = 1'b0,
+  parameter bit REST_AT_ZERO  = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -118,6 +119,9 @@ module odc_mbist_collar #(
       end
       default: begin
         stage_d = STAGE_IDLE;
+        if (REST_AT_ZERO) begin
+          address_d = '0;
+        end
       end
     endcase
   end
@@ -137,9 +141,14 @@ module odc_mbist_collar #(
   logic bm_even_q;
   logic bm_odd_q;
   logic flip;
+  logic pattern_enable;
 
   // checkerboard: bit i of D(a) is (i + a) mod 2
   assign flip = plan_checker & address_d[0];
+
+  // Pins that reach a macro through a functional select rest at 0 between
+  // elements and outside a test, so the select's test side stands still.
+  assign pattern_enable = REST_AT_ZERO ? access & write : 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,8 +176,8 @@ module odc_mbist_collar #(
       bm_even_q  <= 1'b0;
       bm_odd_q   <= 1'b0;
     end else begin
-      din_even_q <= value[1] ^ flip;
-      din_odd_q  <= value[0] ^ flip;
+      din_even_q <= (value[1] ^ flip) & pattern_enable;
+      din_odd_q  <= (value[0] ^ flip) & pattern_enable;
       bm_even_q  <= plan_mask[1];
       bm_odd_q   <= plan_mask[0];
     end

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module odc_regs #(
-  parameter int LANES = 16
+  parameter int LANES       = 16,
+  parameter int STRIP_WORDS = 256
 ) (
   input  logic        clk,
   input  logic        sync_clk,
@@ -88,6 +89,7 @@ module odc_regs #(
   localparam logic [9:0] ADDR_ECHO         = 10'h00D;
   localparam logic [9:0] ADDR_FRAMES       = 10'h00E;
   localparam logic [9:0] ADDR_MBIST_CTRL   = 10'h010;
+  localparam logic [9:0] ADDR_CONFIG       = 10'h020;
 
   // Version code of this release (specification, section on the register
   // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13 and release
@@ -105,6 +107,26 @@ module odc_regs #(
   );
 
   assign id_value = {16'h0DC1, version_code, 8'(LANES)};
+
+  // Configuration word of a derivative, 0 in the reference configuration.
+  // The derivative's own revision code sits in tie pairs as the version does.
+  localparam logic [7:0] DERIVATIVE_CODE = 8'h01;
+
+  logic [31:0] config_value;
+
+  if (STRIP_WORDS != 256) begin : g_config
+    logic [7:0] revision_code;
+
+    odc_rev_code #(
+      .CODE (DERIVATIVE_CODE)
+    ) u_rev (
+      .code (revision_code)
+    );
+
+    assign config_value = {16'd0, revision_code, 8'(STRIP_WORDS)};
+  end else begin : g_no_config
+    assign config_value = 32'd0;
+  end
 
   // ==========================================================================
   // Request synchronizer and transfer control
@@ -531,6 +553,7 @@ module odc_regs #(
       ADDR_MARGIN:       register_data = iso_valid ? {{15{margin[16]}}, margin} : 32'd0;
       ADDR_ECHO:         register_data = {16'd0, echo_db16};
       ADDR_FRAMES:       register_data = frames_count;
+      ADDR_CONFIG:       register_data = config_value;
       default:           register_data = test_region ? test_rdata : 32'd0;
     endcase
   end
