@@ -12,7 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from odc_arith import LOG_TABLE, TWIDDLES, Fft, Growth, butterfly, estimate_isolation, log2_code
-from odc_model import ESTIMATE_SAMPLES, Odc, test_word_cycles
+from odc_model import (ESTIMATE_SAMPLES, Odc, failure_word, test_cycle_bounds, test_length,
+                       test_phase_spans, test_word_cycles)
 
 failures = []
 
@@ -687,6 +688,63 @@ def with_test(model):
 
 
 expect("test then enable", after(with_test) == after(lambda model: None), "outputs differ")
+
+
+# ----------------------------------------------------------------------------
+# Derivative with 64-word strips
+# ----------------------------------------------------------------------------
+
+# lengths of the specification's table for the reference, and the
+# derivative's, which differ wherever a strip is selected
+lengths = {0x03: (6466, 6466), 0x01: (6466, 6466), 0x04: (13966, 2926), 0x08: (13966, 2926),
+           0x0C: (13966, 2926), 0x10: (1666, 1666), 0x1F: (13966, 8062), 0x05: (13966, 8062),
+           0x1C: (13966, 3262)}
+for select, (reference, derivative) in lengths.items():
+    expect("test length", (test_length(select), test_length(select, 64)) == (reference, derivative),
+           f"{select:#x}: {test_length(select)} {test_length(select, 64)}")
+expect("reference bounds kept", test_cycle_bounds(0x1F) == (13824, 14336), str(test_cycle_bounds(0x1F)))
+expect("derivative bounds", test_cycle_bounds(0x1F, 64) == (8062, 8062), str(test_cycle_bounds(0x1F, 64)))
+expect("derivative word cycles", (test_word_cycles(0x0C, 64), test_word_cycles(0x1F, 64)) == (2816, 7936),
+       f"{test_word_cycles(0x0C, 64)} {test_word_cycles(0x1F, 64)}")
+
+# passes: no bit mask on the strips, port B and cross-port at 64 words
+spans = test_phase_spans(0x0C, 64)
+expect("strip passes", [phase for phase, _, _ in spans] == [0, 1, 3, 4, 6]
+       and [last - first + 1 for _, first, last in spans] == [664, 664, 664, 664, 268], str(spans))
+spans = test_phase_spans(0x1F, 64)
+expect("all passes", [phase for phase, _, _ in spans] == [0, 1, 2, 3, 4, 6]
+       and spans[3][1] == 6465 and spans[-1][2] == 8060, str(spans))
+spans = test_phase_spans(0x1F)
+expect("reference passes", [phase for phase, _, _ in spans] == list(range(7)) and spans[-1][2] == 13964,
+       str(spans))
+
+# CONFIG at 0x020 names the derivative, and the ID word stays
+model = Odc(16, 64)
+expect("config", (model.read(0x020), Odc().read(0x020)) == (0x140, 0), hex(model.read(0x020)))
+expect("derivative identity", model.read(0x000) == 0x0DC11410, hex(model.read(0x000)))
+
+# failure addresses are six bits on the derivative's strips
+expect("failure word", failure_word(3, 1, 6, 1, 63, 64) == 0x31613F, hex(failure_word(3, 1, 6, 1, 63, 64)))
+raised = False
+try:
+    failure_word(2, 0, 0, 1, 64, 64)
+except ValueError:
+    raised = True
+expect("strip address width", raised and failure_word(2, 0, 0, 1, 200) == 0x2001C8, "address 64 taken")
+
+# the derivative's test ends within its own length, and fails under
+# test_mode as the reference does
+model.write(0x010, 0x10C)
+first, last = model.test_end_bounds()
+expect("derivative end", first == model.test_start + 2926 // 9 and last == model.test_start + 327,
+       f"{first} {last}")
+model.idle(last - model.time)
+expect("derivative done", test_status(model) == 0x02 and model.read(0x015) == 2926, hex(test_status(model)))
+model.set_test_mode(True)
+model.write(0x010, 0x108)
+model.end_test()
+expect("derivative under test_mode", (test_status(model), model.read(0x012), model.read(0x013))
+       == (0x0806, 0x300100, 0xAAAAAAAA), hex(test_status(model)))
 
 
 # ----------------------------------------------------------------------------

@@ -52,6 +52,7 @@ ADDRESS_MBIST_FAIL    = 0x012
 ADDRESS_MBIST_BITS    = 0x013
 ADDRESS_MBIST_BITS_HI = 0x014
 ADDRESS_MBIST_CYCLES  = 0x015
+ADDRESS_CONFIG        = 0x020
 ADDRESS_TOTAL_I       = 0x100
 ADDRESS_TOTAL_Q       = 0x180
 ADDRESS_AVG           = 0x200
@@ -61,6 +62,20 @@ ADDRESS_SPACE         = 0x400
 # Releases 1.0 to 1.2 read version code 0x01
 VERSION_CODE = 0x14
 IDENTITY     = 0x0DC1 << 16 | VERSION_CODE << 8
+
+# The derivative names itself in CONFIG by its strip size and its own
+# revision code. The reference configuration leaves 0x020 unmapped.
+STRIP_SIZES         = (256, 64)
+DERIVATIVE_REVISION = 0x01
+
+
+def config_word(strip_words=256):
+    """CONFIG register of a configuration."""
+    if strip_words not in STRIP_SIZES:
+        raise ValueError("strip_words must be 256 or 64")
+    if strip_words == 256:
+        return 0
+    return DERIVATIVE_REVISION << 8 | strip_words
 
 
 # ----------------------------------------------------------------------------
@@ -91,26 +106,93 @@ SAMPLE_CYCLES       = 9
 # address, pass and port of a failure under test_mode
 BLIND_FAIL_FIELDS = 0x000170FF
 
+# Passes in their order: phase, elements, accesses per word and the
+# memories that run it. The 64x32 strip macro has no bit mask, so the
+# derivative's strips skip both bit-mask passes, and a pass that no selected
+# memory runs is skipped whole.
+PASSES = (
+    (0, 6, 10, "all"),
+    (1, 6, 10, "all"),
+    (2, 4, 5,  "masked"),
+    (3, 6, 10, "strips"),
+    (4, 6, 10, "strips"),
+    (5, 4, 5,  "masked strips"),
+    (6, 3, 4,  "strips"),
+)
 
-def last_test_read(index):
-    """Output word of a memory after a whole test: the bit-mask pass's last
-    read, or on a strip the cross-port pass's r1 at address 255 on port A."""
-    if index in (2, 3):
-        return 0xAAAAAAAA
-    return 0x5555555555555555 if index == 4 else 0x55555555
+# The measured length of an element is its accesses and four cycles more,
+# and the switching of the test pins adds two cycles to a test.
+DERIVATIVE_ELEMENT_CYCLES = 4
+DERIVATIVE_SWITCH_CYCLES  = 2
 
 
-def test_word_cycles(select):
+def memory_words(strip_words=256):
+    """Words of each memory in a configuration."""
+    if strip_words not in STRIP_SIZES:
+        raise ValueError("strip_words must be 256 or 64")
+    return (256, 256, strip_words, strip_words, 64)
+
+
+def address_bits(index, strip_words=256):
+    """Width of a memory's failure address."""
+    return (memory_words(strip_words)[index] - 1).bit_length()
+
+
+def failure_word(index, port, phase, element, address, strip_words=256):
+    """MBIST_FAIL of a first failure."""
+    if not 0 <= address < 1 << address_bits(index, strip_words):
+        raise ValueError(f"address {address} outside memory {index}")
+    return index << 20 | port << 16 | phase << 12 | element << 8 | address
+
+
+def test_passes(select, strip_words=256):
+    """Phase, elements and words per element of every pass that runs."""
+    words   = memory_words(strip_words)
+    masked  = range(5) if strip_words == 256 else (0, 1, 4)
+    members = {
+        "all":           range(5),
+        "masked":        masked,
+        "strips":        (2, 3),
+        "masked strips": [index for index in (2, 3) if index in masked],
+    }
+    passes = []
+    for phase, elements, accesses, group in PASSES:
+        taking = [words[index] for index in members[group] if select >> index & 1]
+        if taking:
+            passes.append((phase, elements, accesses * max(taking)))
+    return passes
+
+
+def test_word_cycles(select, strip_words=256):
     """Cycles of the test's reads and writes alone."""
-    words  = max(MEMORY_WORDS[index] for index in range(5) if select >> index & 1)
-    cycles = SHARED_CYCLES_PER_WORD * words
-    if select & STRIPS:
-        cycles += STRIP_CYCLES_PER_WORD * 256
-    return cycles
+    return sum(cycles for _, _, cycles in test_passes(select, strip_words))
 
 
-def test_cycle_bounds(select):
+def test_length(select, strip_words=256):
+    """Core cycles from an accepted start to done, by the measured rule."""
+    elements = sum(count for _, count, _ in test_passes(select, strip_words))
+    return (test_word_cycles(select, strip_words) + DERIVATIVE_ELEMENT_CYCLES * elements
+            + DERIVATIVE_SWITCH_CYCLES)
+
+
+def test_phase_spans(select, strip_words=256):
+    """First and last cycle of each pass, counted from the accepting edge."""
+    spans = []
+    cycle = DERIVATIVE_SWITCH_CYCLES // 2
+    for phase, elements, cycles in test_passes(select, strip_words):
+        length = cycles + DERIVATIVE_ELEMENT_CYCLES * elements
+        spans.append((phase, cycle, cycle + length - 1))
+        cycle += length
+    return spans
+
+
+def test_cycle_bounds(select, strip_words=256):
     """Least and most core cycles from an accepted start to done."""
+    # The reference configuration's cases were written with the bound, and
+    # the derivative's take the length exactly.
+    if strip_words != 256:
+        cycles = test_length(select, strip_words)
+        return cycles, cycles
     cycles = test_word_cycles(select)
     if ELEMENT_CYCLES is None or SWITCH_CYCLES is None:
         return cycles, cycles + TEST_OVERHEAD_LIMIT
@@ -119,11 +201,23 @@ def test_cycle_bounds(select):
     return cycles, cycles
 
 
+def last_test_read(index):
+    """Output word of a memory after a whole test: the bit-mask pass's last
+    read, or on a strip the cross-port pass's r1 at its last, odd address
+    on port A, in either configuration."""
+    if index in (2, 3):
+        return 0xAAAAAAAA
+    return 0x5555555555555555 if index == 4 else 0x55555555
+
+
 class Odc:
-    def __init__(self, lanes=16):
+    def __init__(self, lanes=16, strip_words=256):
         if lanes not in (8, 16, 32):
             raise ValueError("lanes must be 8, 16 or 32")
+        if strip_words not in STRIP_SIZES:
+            raise ValueError("strip_words must be 256 or 64")
         self.lanes             = lanes
+        self.strip_words       = strip_words
         self.windows_per_sweep = 128 // lanes
 
         # Time, logs and frame numbers run on through a core reset.
@@ -551,7 +645,7 @@ class Odc:
 
     def test_end_bounds(self):
         """First and last sample time at which the running test may end."""
-        low, high = test_cycle_bounds(self.test_running)
+        low, high = test_cycle_bounds(self.test_running, self.strip_words)
         return (self.test_start + low // SAMPLE_CYCLES,
                 self.test_start + -(-high // SAMPLE_CYCLES) + 1)
 
@@ -559,7 +653,7 @@ class Odc:
         """The running test ends now, after cycles if they are known."""
         if not self.test_busy:
             return
-        low, high = test_cycle_bounds(self.test_running)
+        low, high = test_cycle_bounds(self.test_running, self.strip_words)
         self.test_busy     = False
         self.test_done     = True
         self.test_cycles   = cycles if cycles is not None else (low if low == high else None)
@@ -582,7 +676,7 @@ class Odc:
             index = selected[0]
             word  = self.held[index]
             ones  = (1 << (64 if index == 4 else 32)) - 1
-            self.test_fail_word = index << 20 | (1 if word else 2) << 8
+            self.test_fail_word = failure_word(index, 0, 0, 1 if word else 2, 0, self.strip_words)
             self.test_fail_bits = word if word else ones
 
     def _test_timeout(self, time):
@@ -712,6 +806,8 @@ class Odc:
             return self.echo_db16
         if address == ADDRESS_FRAMES:
             return self.frames_count
+        if address == ADDRESS_CONFIG:
+            return config_word(self.strip_words)
 
         # Test status, the count unknown while a test runs
         if address == ADDRESS_MBIST_CTRL:

@@ -65,6 +65,7 @@ $(eval $(call fault_case,MBIST_FAULTS,force-m1,     couple_force 1   2    17  25
 $(eval $(call fault_case,MBIST_FAULTS,alias-m1,     alias        1   255  -   0   -   -,     1   A   255  all 0))
 $(eval $(call fault_case,MBIST_FAULTS,mask-m1,      mask         1   99   6   -   -   -,     1   A   99   6   2))
 
+ifeq ($(DERIVATIVE),)
 $(eval $(call fault_case,MBIST_FAULTS,stuck0-m2,    stuck0       2   12   1   -   -   -,     2   A   12   1   0))
 $(eval $(call fault_case,MBIST_FAULTS,stuck1-m2,    stuck1       2   254  28  -   -   -,     2   A   254  28  0))
 $(eval $(call fault_case,MBIST_FAULTS,no-rise-m2,   no_rise      2   77   31  -   -   -,     2   A   77   31  0))
@@ -88,6 +89,45 @@ $(eval $(call fault_case,MBIST_FAULTS,mask-m3-a,    mask         3   255  30  - 
 $(eval $(call fault_case,MBIST_FAULTS,mask-m3-b,    mask         3   0    31  -   -   B,     3   B   0    31  5))
 $(eval $(call fault_case,MBIST_FAULTS,read-m3-a,    port_read    3   255  31  -   0   A,     3   A   255  31  0))
 $(eval $(call fault_case,MBIST_FAULTS,read-m3-b,    port_read    3   0    0   -   1   B,     3   B   0    0   3))
+else
+# The derivative's strips have no bit mask, and each fault acts on one port
+# alone. A fault on port A shows first in March C- on port A (phase 0), and
+# one on port B in March C- on port B (phase 3).
+#                                   name            kind         mem addr bit oth val port   mem port addr bit phase
+$(eval $(call fault_case,MBIST_FAULTS,stuck0-m2-a,  stuck0       2   12   1   -   -   A,     2   A   12   1   0))
+$(eval $(call fault_case,MBIST_FAULTS,stuck1-m2-a,  stuck1       2   62   28  -   -   A,     2   A   62   28  0))
+$(eval $(call fault_case,MBIST_FAULTS,no-rise-m2-a, no_rise      2   45   31  -   -   A,     2   A   45   31  0))
+$(eval $(call fault_case,MBIST_FAULTS,no-fall-m2-a, no_fall      2   0    14  -   -   A,     2   A   0    14  0))
+$(eval $(call fault_case,MBIST_FAULTS,flip-m2-a,    couple_flip  2   5    8   60  -   A,     2   A   5    8   0))
+$(eval $(call fault_case,MBIST_FAULTS,force-m2-a,   couple_force 2   58   21  5   1   A,     2   A   58   21  0))
+$(eval $(call fault_case,MBIST_FAULTS,alias-m2-a,   alias        2   16   -   17  -   A,     2   A   17   all 0))
+$(eval $(call fault_case,MBIST_FAULTS,read-m2-a,    port_read    2   30   4   -   1   A,     2   A   30   4   0))
+$(eval $(call fault_case,MBIST_FAULTS,stuck0-m2-b,  stuck0       2   13   2   -   -   B,     2   B   13   2   3))
+$(eval $(call fault_case,MBIST_FAULTS,stuck1-m2-b,  stuck1       2   63   27  -   -   B,     2   B   63   27  3))
+$(eval $(call fault_case,MBIST_FAULTS,no-rise-m2-b, no_rise      2   44   30  -   -   B,     2   B   44   30  3))
+$(eval $(call fault_case,MBIST_FAULTS,no-fall-m2-b, no_fall      2   1    15  -   -   B,     2   B   1    15  3))
+$(eval $(call fault_case,MBIST_FAULTS,flip-m2-b,    couple_flip  2   6    9   61  -   B,     2   B   6    9   3))
+$(eval $(call fault_case,MBIST_FAULTS,force-m2-b,   couple_force 2   57   20  4   0   B,     2   B   57   20  3))
+$(eval $(call fault_case,MBIST_FAULTS,alias-m2-b,   alias        2   40   -   20  -   B,     2   B   40   all 3))
+$(eval $(call fault_case,MBIST_FAULTS,read-m2-b,    port_read    2   31   5   -   0   B,     2   B   31   5   3))
+
+$(eval $(call fault_case,MBIST_FAULTS,stuck0-m3-a,  stuck0       3   63   0   -   -   A,     3   A   63   0   0))
+$(eval $(call fault_case,MBIST_FAULTS,stuck1-m3-a,  stuck1       3   32   15  -   -   A,     3   A   32   15  0))
+$(eval $(call fault_case,MBIST_FAULTS,no-rise-m3-a, no_rise      3   3    2   -   -   A,     3   A   3    2   0))
+$(eval $(call fault_case,MBIST_FAULTS,no-fall-m3-a, no_fall      3   50   31  -   -   A,     3   A   50   31  0))
+$(eval $(call fault_case,MBIST_FAULTS,flip-m3-a,    couple_flip  3   40   0   39  -   A,     3   A   40   0   0))
+$(eval $(call fault_case,MBIST_FAULTS,force-m3-a,   couple_force 3   7    31  8   0   A,     3   A   7    31  0))
+$(eval $(call fault_case,MBIST_FAULTS,alias-m3-a,   alias        3   1    -   33  -   A,     3   A   33   all 0))
+$(eval $(call fault_case,MBIST_FAULTS,read-m3-a,    port_read    3   63   31  -   0   A,     3   A   63   31  0))
+$(eval $(call fault_case,MBIST_FAULTS,stuck0-m3-b,  stuck0       3   0    0   -   -   B,     3   B   0    0   3))
+$(eval $(call fault_case,MBIST_FAULTS,stuck1-m3-b,  stuck1       3   33   16  -   -   B,     3   B   33   16  3))
+$(eval $(call fault_case,MBIST_FAULTS,no-rise-m3-b, no_rise      3   2    3   -   -   B,     3   B   2    3   3))
+$(eval $(call fault_case,MBIST_FAULTS,no-fall-m3-b, no_fall      3   51   30  -   -   B,     3   B   51   30  3))
+$(eval $(call fault_case,MBIST_FAULTS,flip-m3-b,    couple_flip  3   41   1   40  -   B,     3   B   41   1   3))
+$(eval $(call fault_case,MBIST_FAULTS,force-m3-b,   couple_force 3   9    30  10  1   B,     3   B   9    30  3))
+$(eval $(call fault_case,MBIST_FAULTS,alias-m3-b,   alias        3   62   -   2   -   B,     3   B   62   all 3))
+$(eval $(call fault_case,MBIST_FAULTS,read-m3-b,    port_read    3   0    0   -   1   B,     3   B   0    0   3))
+endif
 
 $(eval $(call fault_case,MBIST_FAULTS,stuck0-m4,    stuck0       4   63   63  -   -   -,     4   A   63   63  0))
 $(eval $(call fault_case,MBIST_FAULTS,stuck1-m4,    stuck1       4   0    32  -   -   -,     4   A   0    32  0))
@@ -113,6 +153,21 @@ MBIST_ARGS_select-avg    := +select=16 +fault=stuck1 +fault_mem=2 +fault_addr=12
 MBIST_ARGS_select-strip1 := +select=8 +fault=stuck1 +fault_mem=3 +fault_addr=12 +fault_bit=1 +expect=fail \
                             +expect_mem=3 +expect_port=A +expect_addr=12 +expect_bit=1 +expect_phase=0
 
+# The derivative's resets fall in the strips' own passes as well, after 300
+# of the 704 test writes of strip 0's port B (March C- on port B) and after
+# 660 of strip 1's (the cross-port pass). Under test_mode every selected
+# memory fails, the lowest first, at address 0 on the word that its outputs
+# hold from the fault-free test before it, and no memory sees an access.
+ifneq ($(DERIVATIVE),)
+MBIST_FREE += reset-strip-b reset-cross test-mode-strips test-mode-all
+MBIST_ARGS_reset-strip-b    := +fault=none +expect=pass +reset_mem=2 +reset_port=B +reset_writes=300
+MBIST_ARGS_reset-cross      := +fault=none +expect=pass +reset_mem=3 +reset_port=B +reset_writes=660
+MBIST_ARGS_test-mode-strips := +fault=none +test_mode +select=12 +expect=fail +expect_mems=12 +expect_mem=2 \
+                               +expect_port=A +expect_addr=0 +expect_phase=0 +expect_word=aaaaaaaa
+MBIST_ARGS_test-mode-all    := +fault=none +test_mode +select=31 +expect=fail +expect_mems=31 +expect_mem=0 \
+                               +expect_port=A +expect_addr=0 +expect_phase=0 +expect_word=55555555
+endif
+
 # Every fault and fault-free run with the slot low and with it high
 MBIST_CASES ?= $(foreach slot,$(MBIST_SLOTS),$(addsuffix -slot$(slot),$(MBIST_FREE) $(MBIST_FAULTS)))
 
@@ -134,6 +189,18 @@ $(eval $(call fault_case,MBIST_BAD,bad-unheld,        stuck0       0   37   5   
 MBIST_BAD += bad-timeout bad-monitor
 MBIST_ARGS_bad-timeout := +fault=none +expect=pass +timeout_us=20
 MBIST_ARGS_bad-monitor := +fault=none +expect=pass +no_memory_access
+
+# The derivative's strips also refuse a masked bit and an address beyond
+# 63, a test under test_mode expected to pass fails, and so does a reset
+# after the last test write of a strip port
+ifneq ($(DERIVATIVE),)
+$(eval $(call fault_case,MBIST_BAD,bad-strip-mask,    mask         2   10   3   -   -   A,     2   A   10   3   2))
+$(eval $(call fault_case,MBIST_BAD,bad-strip-address, stuck0       3   64   0   -   -   A,     3   A   64   0   0))
+$(eval $(call fault_case,MBIST_BAD,bad-strip-phase,   stuck1       2   63   27  -   -   B,     2   B   63   27  4))
+MBIST_BAD += bad-test-mode bad-reset-late
+MBIST_ARGS_bad-test-mode  := +fault=none +test_mode +select=12 +expect=pass
+MBIST_ARGS_bad-reset-late := +fault=none +expect=pass +reset_mem=2 +reset_port=B +reset_writes=704 +timeout_us=100
+endif
 MBIST_BAD_CASES := $(addsuffix -slot0,$(MBIST_BAD))
 
 # ============================================================================
@@ -221,3 +288,31 @@ scan-quiet-bad:
 	@grep -m1 -A1 'sram model .*: access with' $(BUILD)/scan_quiet_bad/shift.log \
 	  || { echo "scan-quiet-bad: failed without a memory access"; exit 1; }
 	@echo "scan-quiet-bad: the shift failed at a memory access, as it must"
+
+# ============================================================================
+# Pin checks of the strip model
+# ============================================================================
+# The 64x32 strip model flags a port that writes and reads at once, and
+# enables away from their functional values outside a test. A run within
+# the rules must pass and each of two that break one of them must fail.
+MBIST_MODEL_DIR := $(BUILD)/mbist_model
+
+.PHONY: mbist-model-bad
+
+mbist-model-bad: verif/odc_sram_fault.sv verif/odc_sram_model_tb.sv
+	@mkdir -p $(MBIST_MODEL_DIR)
+	@printf '$(CURDIR)/%s\n' verif/odc_sram_fault.sv verif/odc_sram_model_tb.sv > $(MBIST_MODEL_DIR)/files.f
+	@$(call simulate_four_state,$(MBIST_MODEL_DIR)/files.f,odc_sram_model_tb) > $(MBIST_MODEL_DIR)/none.log 2>&1 \
+	  && grep -q '^SRAM MODEL PASS' $(MBIST_MODEL_DIR)/none.log \
+	  || { tail -3 $(MBIST_MODEL_DIR)/none.log; echo "mbist-model-bad: the run within the rules failed"; exit 1; }
+	@for violation in both static; do \
+	  ! $(call simulate_four_state,$(MBIST_MODEL_DIR)/files.f,odc_sram_model_tb) +violation=$$violation \
+	    > $(MBIST_MODEL_DIR)/$$violation.log 2>&1 || { echo "mbist-model-bad: +violation=$$violation passed"; exit 1; }; \
+	done
+	@grep -m1 'port A: MEN, WEN and REN high together' $(MBIST_MODEL_DIR)/both.log \
+	  || { echo "mbist-model-bad: no message for a write and read at once"; exit 1; }
+	@grep -m1 'port A: WEN 1 REN 0 outside a test' $(MBIST_MODEL_DIR)/static.log \
+	  || { echo "mbist-model-bad: no message for a write on port A outside a test"; exit 1; }
+	@echo "mbist-model-bad: the strip model passed the run within the rules and failed both others"
+
+mbist-faults-bad: mbist-model-bad

@@ -39,6 +39,7 @@ module odc_mbist_tb;
   localparam logic [9:0] MBIST_FAIL_BITS = 10'h013;
   localparam logic [9:0] MBIST_FAIL_HI   = 10'h014;
   localparam logic [9:0] MBIST_CYCLES    = 10'h015;
+  localparam logic [9:0] CONFIG          = 10'h020;
   localparam logic [9:0] TOTAL_FIRST     = 10'h100;
   localparam logic [9:0] AVG_FIRST       = 10'h200;
 
@@ -47,16 +48,27 @@ module odc_mbist_tb;
 
   // Test accesses of each port from the algorithm's table, in words: reads
   // and writes of March C- (5 and 5 a background), the bit mask (2 and 3)
-  // and, on the strips, the cross-port pass (1 and 1 on each port)
+  // and, on the strips, the cross-port pass (1 and 1 on each port). The
+  // derivative's strips have no bit-mask pass.
+`ifdef ODC_STRIP64
+  localparam int          STRIP_WORDS  = 64;
+  localparam logic [31:0] CONFIG_WORD  = 32'h0000_0140;
+  localparam int          STRIP_READS  = 11;
+  localparam int          STRIP_WRITES = 11;
+  localparam int          STRIP_CYCLES = 44;
+`else
+  localparam int          STRIP_WORDS  = 256;
+  localparam logic [31:0] CONFIG_WORD  = 32'h0;
+  localparam int          STRIP_READS  = 13;
+  localparam int          STRIP_WRITES = 14;
+  localparam int          STRIP_CYCLES = 54;
+`endif
   localparam int SINGLE_READS  = 12;
   localparam int SINGLE_WRITES = 13;
-  localparam int STRIP_READS   = 13;
-  localparam int STRIP_WRITES  = 14;
   localparam int SINGLE_CYCLES = 25;
-  localparam int STRIP_CYCLES  = 54;
 
   localparam string MEMORY_NAMES [5] = '{"u_tot_i", "u_tot_q", "u_strip0", "u_strip1", "u_avg"};
-  localparam int    WORDS        [5] = '{256, 256, 256, 256, 64};
+  localparam int    WORDS        [5] = '{256, 256, STRIP_WORDS, STRIP_WORDS, 64};
 
   // ==========================================================================
   // Design under test
@@ -140,10 +152,15 @@ module odc_mbist_tb;
   int          expect_addr  = -1;
   int          expect_phase = -1;
   logic [63:0] expect_bits  = '0;
+  int          expect_mems  = -1;
   int          select       = 5'h1F;
   int          timeout_us   = 400;
   bit          extras       = 1'b0;
+  bit          blind        = 1'b0;
   int          reset_after  = -1;
+  int          reset_writes = -1;
+  int          reset_mem    = 0;
+  int          reset_port   = 0;
   string       fault_name   = "none";
 
   // problems listed on the result line
@@ -172,7 +189,11 @@ module odc_mbist_tb;
     void'($value$plusargs("select=%d", select));
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("reset_after=%d", reset_after));
+    void'($value$plusargs("reset_writes=%d", reset_writes));
+    void'($value$plusargs("reset_mem=%d", reset_mem));
+    if ($value$plusargs("reset_port=%s", text)) reset_port = (text == "B") ? 1 : 0;
     extras = $test$plusargs("extras");
+    blind  = $test$plusargs("test_mode");
 
     if (!$value$plusargs("expect=%s", text)) begin
       problem("no +expect=pass or +expect=fail given");
@@ -184,12 +205,13 @@ module odc_mbist_tb;
       if (!$value$plusargs("expect_addr=%d", expect_addr)) problem("no +expect_addr given");
       void'($value$plusargs("expect_phase=%d", expect_phase));
       if ($value$plusargs("expect_port=%s", text)) expect_port = (text == "B") ? 1 : 0;
+      if (!$value$plusargs("expect_mems=%d", expect_mems)) expect_mems = 1 << expect_mem;
       if ($value$plusargs("expect_bits=%s", text) && text == "all") begin
         expect_bits = (expect_mem == 4) ? {64{1'b1}} : 64'h0000_0000_FFFF_FFFF;
       end else if ($value$plusargs("expect_bit=%d", bit_index)) begin
         expect_bits = 64'd1 << bit_index;
-      end else begin
-        problem("no +expect_bit or +expect_bits=all given");
+      end else if (!$value$plusargs("expect_word=%h", expect_bits)) begin
+        problem("no +expect_bit, +expect_bits=all or +expect_word given");
       end
     end else if (text != "pass") begin
       problem($sformatf("+expect=%s is neither pass nor fail", text));
@@ -476,7 +498,7 @@ module odc_mbist_tb;
       if (fail_word != 0 || bits != 0)             problem("failure registers not 0");
     end else begin
       if (!is_fail(status))                         problem("fail not flagged");
-      if (status[12:8] != 5'(1 << expect_mem))      problem($sformatf("fail_mem 0x%02h", status[12:8]));
+      if (status[12:8] != 5'(expect_mems))          problem($sformatf("fail_mem 0x%02h", status[12:8]));
       if (memory != expect_mem)                     problem($sformatf("failing memory %0d", memory));
       if (port != expect_port)                      problem($sformatf("failing port %s", port_name(port)));
       if (address != expect_addr)                   problem($sformatf("failing address %0d", address));
@@ -494,7 +516,7 @@ module odc_mbist_tb;
     for (int memory = 0; memory < 5; memory++) begin
       words = WORDS[memory];
       for (int port = 0; port < 2; port++) begin
-        if (!select[memory] || (port == 1 && memory != 2 && memory != 3)) begin
+        if (blind || !select[memory] || (port == 1 && memory != 2 && memory != 3)) begin
           reads  = 0;
           writes = 0;
         end else if (memory == 2 || memory == 3) begin
@@ -510,6 +532,10 @@ module odc_mbist_tb;
                             bist_writes[memory][port], reads, writes));
       end
     end
+  endfunction
+
+  function automatic int test_writes(input int memory);
+    return ((memory == 2 || memory == 3) ? STRIP_WRITES : SINGLE_WRITES) * WORDS[memory];
   endfunction
 
   function automatic int least_cycles();
@@ -557,19 +583,30 @@ module odc_mbist_tb;
     if (data !== 32'h1F) problem($sformatf("MBIST_CTRL 0x%08h after reset", data));
     read_reg(MBIST_STATUS, data);
     if (data !== 32'h0) problem($sformatf("MBIST_STATUS 0x%08h after reset", data));
+    read_reg(CONFIG, data);
+    if (data !== CONFIG_WORD) problem($sformatf("CONFIG 0x%08h, expected 0x%08h", data, CONFIG_WORD));
 
     // A core reset in mid-test, then the test again. The reset falls 2 ns
-    // after an edge that launched a write of the totals.
-    if (reset_after >= 0 && problems == "") begin
+    // after an edge that launched a test write of the chosen memory and
+    // port, after a number of cycles or of that port's test writes.
+    if ((reset_after >= 0 || reset_writes >= 0) && problems == "") begin
+      testing = 1'b1;
       start_test();
-      repeat (reset_after) @(posedge core_clk);
+      if (reset_after >= 0) repeat (reset_after) @(posedge core_clk);
+      while (bist_writes[reset_mem][reset_port] < reset_writes && $realtime < real'(timeout_us) * 1000.0)
+        @(posedge core_clk);
       do begin
         @(posedge core_clk);
         #(2.0);
-      end while (!write_pending[0]);
-      if (bist_writes[0][0] == 0 || bist_writes[0][0] >= SINGLE_WRITES * WORDS[0])
-        problem($sformatf("core reset after %0d test writes, not in mid-test", bist_writes[0][0]));
+      end while (!write_pending[reset_mem][reset_port] && $realtime < real'(timeout_us) * 1000.0);
+      if (bist_writes[reset_mem][reset_port] == 0 || bist_writes[reset_mem][reset_port] >= test_writes(reset_mem))
+        problem($sformatf("core reset after %0d test writes of %s port %s, not in mid-test",
+                          bist_writes[reset_mem][reset_port], MEMORY_NAMES[reset_mem], port_name(reset_port)));
+      else
+        $display("odc_mbist_tb: core reset after %0d test writes of %s port %s", bist_writes[reset_mem][reset_port],
+                 MEMORY_NAMES[reset_mem], port_name(reset_port));
       core_reset();
+      testing = 1'b0;
       read_reg(MBIST_STATUS, data);
       if (data !== 32'h0) problem($sformatf("MBIST_STATUS 0x%08h after a core reset in test", data));
       read_reg(MBIST_FAIL, data);
@@ -578,14 +615,30 @@ module odc_mbist_tb;
 
     if (extras && problems == "") refused_start();
 
+    // Under test_mode every selected memory fails on the word that its
+    // outputs hold, so a fault-free test first leaves known words there
+    if (blind && problems == "") begin
+      testing = 1'b1;
+      start_test();
+      wait_done();
+      testing = 1'b0;
+      if (finished) begin
+        read_results();
+        if (is_fail(status)) problem($sformatf("test before test_mode failed, MBIST_STATUS 0x%08h", status));
+      end
+      test_mode = 1'b1;
+    end
+
     if (problems == "") begin
       clear_counts();
       test_window = 1'b1;
+      testing     = 1'b1;
       start_test();
       if (slot_run) slot_on = 1'b1;
       if (extras) during_test();
       wait_done();
       test_window = 1'b0;
+      testing     = 1'b0;
       slot_on     = 1'b0;
       if (finished) begin
         if (!busy_seen && !is_done(status)) problem("test never seen running");

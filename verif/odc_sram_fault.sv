@@ -23,8 +23,13 @@ package odc_sram_fault_pkg;
   realtime bist_first  [5] = '{default: -1.0};
   realtime bist_last   [5] = '{default: -1.0};
 
-  // a test write on port A waits for the next edge
-  bit      write_pending [5];
+  // a test write on each port waits for the next edge
+  bit      write_pending [5][2];
+
+  // Set by a testbench while a memory test may run. A macro without test
+  // pins counts its accesses in that time as test accesses, and outside it
+  // expects its enables at their functional values.
+  bit      testing = 1'b0;
 
   // latest edge with an unknown enable or BIST_EN
   realtime last_unknown = -1.0;
@@ -54,7 +59,8 @@ endpackage
 module odc_sram_fault_core #(
   parameter int ADDR_BITS = 8,
   parameter int BITS      = 32,
-  parameter int PORTS     = 1
+  parameter int PORTS     = 1,
+  parameter bit TEST_PINS = 1'b1
 ) (
   input  logic [PORTS-1:0]                clk,
   input  logic [PORTS-1:0]                men,
@@ -163,13 +169,15 @@ module odc_sram_fault_core #(
         $fatal(1, "sram model %s: second address %0d unusable", name, fault_other);
       if (fault_port >= PORTS)
         $fatal(1, "sram model %s: no port B", name);
+      if (kind == MASK && !TEST_PINS)
+        $fatal(1, "sram model %s: no bit mask", name);
       if (kind == PORT_READ && fault_port < 0)
         $fatal(1, "sram model %s: a read fault needs +fault_port", name);
       if (fault_value != 0 && fault_value != 1)
         $fatal(1, "sram model %s: fault value %0d is not a bit", name, fault_value);
 
-      if (kind == STUCK0) cells[fault_addr][fault_bit] = 1'b0;
-      if (kind == STUCK1) cells[fault_addr][fault_bit] = 1'b1;
+      if (kind == STUCK0 && fault_port < 0) cells[fault_addr][fault_bit] = 1'b0;
+      if (kind == STUCK1 && fault_port < 0) cells[fault_addr][fault_bit] = 1'b1;
       armed++;
       $display("sram model %s: fault %s address %0d bit %0d second address %0d value %0d port %s",
                name, text, fault_addr, fault_bit, fault_other, fault_value,
@@ -187,12 +195,18 @@ module odc_sram_fault_core #(
     activations++;
   endfunction
 
+  // A fault with a port acts on that port's accesses alone, as a fault of
+  // its decoder, write driver or sense amplifier would
+  function automatic bit on_port(input int port);
+    return fault_port < 0 || fault_port == port;
+  endfunction
+
   // Stuck and transition faults act on the one cell as it is written
-  function automatic logic [BITS-1:0] settle(input int word, input logic [BITS-1:0] value);
+  function automatic logic [BITS-1:0] settle(input int port, input int word, input logic [BITS-1:0] value);
     logic [BITS-1:0] result;
 
     result = value;
-    if (word == fault_addr) begin
+    if (word == fault_addr && on_port(port)) begin
       case (kind)
         STUCK0:  result[fault_bit] = 1'b0;
         STUCK1:  result[fault_bit] = 1'b1;
@@ -225,18 +239,18 @@ module odc_sram_fault_core #(
       activated();
     end
 
-    stored = settle(word, (cells[word] & ~write_mask) | (data & write_mask));
+    stored = settle(port, word, (cells[word] & ~write_mask) | (data & write_mask));
     cells[word] <= stored;
 
     // an aliased word takes the same write
-    if (kind == ALIAS && (word == fault_addr || word == fault_other)) begin
+    if (kind == ALIAS && on_port(port) && (word == fault_addr || word == fault_other)) begin
       int partner = (word == fault_addr) ? fault_other : fault_addr;
       cells[partner] <= (cells[partner] & ~write_mask) | (data & write_mask);
       activated();
     end
 
     // a write to the aggressor flips or forces the victim bit
-    if ((kind == COUPLE_FLIP || kind == COUPLE_FORCE) && word == fault_other) begin
+    if ((kind == COUPLE_FLIP || kind == COUPLE_FORCE) && on_port(port) && word == fault_other) begin
       victim = cells[fault_addr];
       if (kind == COUPLE_FLIP) victim[fault_bit] = ~victim[fault_bit];
       else                     victim[fault_bit] = 1'(fault_value);
@@ -253,8 +267,8 @@ module odc_sram_fault_core #(
     word  = int'(address);
     value = cells[word];
     if (word == fault_addr) begin
-      if (kind == STUCK0) value[fault_bit] = 1'b0;
-      if (kind == STUCK1) value[fault_bit] = 1'b1;
+      if (kind == STUCK0 && on_port(port)) value[fault_bit] = 1'b0;
+      if (kind == STUCK1 && on_port(port)) value[fault_bit] = 1'b1;
       if (kind == PORT_READ && port == fault_port && value[fault_bit] !== 1'(fault_value)) begin
         value[fault_bit] = 1'(fault_value);
         activated();
@@ -287,6 +301,14 @@ module odc_sram_fault_core #(
 
     if (enable === 1'b0) return;
     accesses++;
+
+    // Without test pins a test access is told from a functional one by the
+    // time and, for a write, by its data: every test write carries one of
+    // the four backgrounds, and the function may write port B again as
+    // soon as the test is done, before the testbench has seen it.
+    if (!TEST_PINS)
+      bist = testing && (write !== 1'b1 || data === '0 || data === '1 || data === {(BITS / 2){2'b01}}
+                         || data === {(BITS / 2){2'b10}});
     if (bist && index >= 0 && (write === 1'b1 || read === 1'b1)) begin
       if (write === 1'b1) bist_writes[index][port]++;
       if (read === 1'b1)  bist_reads[index][port]++;
@@ -345,6 +367,16 @@ module odc_sram_fault_core #(
     if ($isunknown({men[port], bist_men[port], bist_en[port]})) last_unknown = $realtime;
     if (monitor && access)
       violation(port, $sformatf("access with MEN %b BIST_MEN %b", men[port], bist_men[port]));
+
+    // Without test pins the wrapper's select feeds every input. No access
+    // writes and reads at once, and outside a test port A reads and port B
+    // writes, as in operation.
+    if (!TEST_PINS && men[port] === 1'b1) begin
+      if (wen[port] === 1'b1 && ren[port] === 1'b1)
+        violation(port, "MEN, WEN and REN high together");
+      if (!testing && (wen[port] !== 1'(port) || ren[port] !== 1'(port == 0)))
+        violation(port, $sformatf("WEN %b REN %b outside a test", wen[port], ren[port]));
+    end
     if (en_changed[port] && access)
       violation(port, "access at the edge after a BIST_EN change");
     en_changed[port]  = 1'b0;
@@ -397,10 +429,10 @@ module odc_sram_fault_core #(
 
     always @(bist_en[port]) en_check(port);
 
-    if (port == 0) begin : pending
-      always @(bist_men[0], bist_wen[0], bist_en[0])
-        if (index >= 0) write_pending[index] = bist_en[0] === 1'b1 && bist_men[0] === 1'b1 && bist_wen[0] === 1'b1;
-    end
+    always @(men[port], wen[port], bist_men[port], bist_wen[port], bist_en[port], testing)
+      if (index >= 0)
+        write_pending[index][port] = TEST_PINS ? bist_en[port] === 1'b1 && bist_men[port] === 1'b1 && bist_wen[port] === 1'b1
+                                               : testing && men[port] === 1'b1 && wen[port] === 1'b1;
 
   end
 
@@ -550,6 +582,53 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     .bist_addr ({B_BIST_ADDR, A_BIST_ADDR}),
     .bist_din  ({B_BIST_DIN, A_BIST_DIN}),
     .bist_bm   ({B_BIST_BM, A_BIST_BM}),
+    .dout      (dout)
+  );
+
+endmodule
+
+// The derivative's strip macro has no test pins and no bit mask, so the
+// wrapper's select drives its functional pins in a test as well
+module RM_IHPSG13_2P_64x32_c2 (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [5:0]  A_ADDR,
+  input  wire [31:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [31:0] A_DOUT,
+  input  wire        B_CLK,
+  input  wire        B_MEN,
+  input  wire        B_WEN,
+  input  wire        B_REN,
+  input  wire [5:0]  B_ADDR,
+  input  wire [31:0] B_DIN,
+  input  wire        B_DLY,
+  output wire [31:0] B_DOUT
+);
+
+  logic [1:0][31:0] dout;
+
+  assign A_DOUT = dout[0];
+  assign B_DOUT = dout[1];
+
+  odc_sram_fault_core #(.ADDR_BITS(6), .BITS(32), .PORTS(2), .TEST_PINS(1'b0)) u_core (
+    .clk       ({B_CLK, A_CLK}),
+    .men       ({B_MEN, A_MEN}),
+    .wen       ({B_WEN, A_WEN}),
+    .ren       ({B_REN, A_REN}),
+    .addr      ({B_ADDR, A_ADDR}),
+    .din       ({B_DIN, A_DIN}),
+    .bm        ({2{32'hFFFF_FFFF}}),
+    .bist_clk  (2'b00),
+    .bist_en   (2'b00),
+    .bist_men  (2'b00),
+    .bist_wen  (2'b00),
+    .bist_ren  (2'b00),
+    .bist_addr ('0),
+    .bist_din  ('0),
+    .bist_bm   ('0),
     .dout      (dout)
   );
 

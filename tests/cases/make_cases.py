@@ -4,7 +4,9 @@
 # ============================================================================
 
 import copy
+import difflib
 import math
+import multiprocessing
 import os
 import sys
 
@@ -14,7 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from odc_arith import Fft, bin_power, log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
 from odc_model import (BLIND_FAIL_FIELDS, DECISION_SAMPLES, ESTIMATE_SAMPLES,  # noqa: E402
-                       EVENT_ESTIMATE, Odc, test_cycle_bounds)
+                       EVENT_ESTIMATE, Odc, test_cycle_bounds, test_phase_spans)
 
 
 # ----------------------------------------------------------------------------
@@ -80,6 +82,7 @@ FNV_PRIME  = 16777619
 # ----------------------------------------------------------------------------
 
 LANES         = 16
+STRIP_WORDS   = 256
 FRAME         = 64
 FILL          = 128
 SAMPLE_CYCLES = 9
@@ -105,6 +108,7 @@ MBIST_FAIL    = 0x012
 MBIST_BITS    = 0x013
 MBIST_BITS_HI = 0x014
 MBIST_CYCLES  = 0x015
+CONFIG        = 0x020
 TOTAL_I       = 0x100
 TOTAL_Q       = 0x180
 AVG           = 0x200
@@ -138,6 +142,10 @@ ESTIMATE_SPREAD = 30
 # waits for the engines' own cycles first, up to 4*LANES + 132 cycles.
 SPACING        = 12
 SPACING_MEMORY = 30
+
+# A sync waits for the register port for a time that the model does not
+# count, up to this many sample periods.
+SYNC_SLACK = 10
 
 READ_CHECKS = {
     STATUS:    ("frame", "estimate", "grid"),
@@ -262,6 +270,9 @@ class Case:
         self.last_gain   = 0
         self.poll_limits = 0
         self.frozen      = False
+        self.test_syncs  = 0
+        self.text        = None
+        self.summary     = None
         self.new_model()
 
     # ------------------------------------------------------------------------
@@ -270,7 +281,7 @@ class Case:
 
     def new_model(self):
         test_mode        = self.model.test_mode if hasattr(self, "model") else False
-        self.model       = Odc(LANES)
+        self.model       = Odc(LANES, STRIP_WORDS)
         self.model.set_test_mode(test_mode)
         self.slot_sample = 0
         self.slot_base   = 0
@@ -575,6 +586,8 @@ class Case:
         self.settle()
         self.emit(OP_SYNC, 0, "wait for the register port")
         self.syncs += 1
+        if self.model.test_busy:
+            self.test_syncs += 1
 
     def configure(self, *writes):
         if self.mode_valid:
@@ -628,6 +641,8 @@ class Case:
         before = model.test_start
         self.write(MBIST_CTRL, START | select, comment=comment or f"memory test start, select 0x{select:02x}")
         self.settle()
+        if accepted:
+            self.test_syncs = 0
         if (model.test_start != before) != accepted:
             raise CaseError(f"{self.name}: the model {'refuses' if accepted else 'accepts'} the start")
         self.frozen = self.frozen or accepted
@@ -649,7 +664,7 @@ class Case:
         self.frozen = False
 
     def read_cycles(self):
-        low, high = test_cycle_bounds(self.model.test_running)
+        low, high = test_cycle_bounds(self.model.test_running, STRIP_WORDS)
         if low == high:
             self.read(MBIST_CYCLES, comment="test length")
         else:
@@ -709,9 +724,33 @@ class Case:
     # Resets
     # ------------------------------------------------------------------------
 
-    def reset_core(self, trigger, delay_ns):
+    # A core reset in a test must fall while the design is busy with it,
+    # and inside the pass it is meant for, wherever the start landed. The
+    # start lands up to REACH - 1 periods after the model's, and each sync
+    # since may have taken SYNC_SLACK periods more.
+    def check_reset_in_test(self, phase):
+        model = self.model
+        if not model.test_busy:
+            if phase is not None:
+                raise CaseError(f"{self.name}: core reset meant for pass {phase} with no memory test running")
+            return
+        elapsed = model.time - model.test_start
+        first   = (elapsed - (REACH - 1)) * SAMPLE_CYCLES - SAMPLE_CYCLES
+        last    = (elapsed + SYNC_SLACK * self.test_syncs) * SAMPLE_CYCLES + SAMPLE_CYCLES
+        low, _  = test_cycle_bounds(model.test_running, STRIP_WORDS)
+        if first < 0 or last >= low:
+            raise CaseError(f"{self.name}: core reset {first} to {last} cycles into a test of {low} cycles")
+        if phase is None:
+            return
+        spans = {number: (start, end) for number, start, end in test_phase_spans(model.test_running, STRIP_WORDS)}
+        if phase not in spans or not spans[phase][0] <= first <= last <= spans[phase][1]:
+            raise CaseError(f"{self.name}: core reset {first} to {last} cycles into the test misses pass "
+                            f"{phase} at {spans.get(phase)}")
+
+    def reset_core(self, trigger, delay_ns, phase=None):
         self.settle()
         self.check_tx()
+        self.check_reset_in_test(phase)
         self.emit(OP_RESET, delay_ns << 16 | trigger << 8, f"core reset, trigger {trigger}, {delay_ns} ns")
         self.retire_model(reset_time=self.model.time)
         self.in_reset = True
@@ -753,21 +792,20 @@ class Case:
 
         cycles   = (self.periods + 400 * self.syncs + self.poll_limits) * SAMPLE_CYCLES
         watchdog = cycles * 3 // 2 + 20000
-        path = os.path.join(HERE, f"{self.name}.hex")
-        with open(path, "w") as output:
-            output.write(f"// {self.name}.hex : generated by make_cases.py, do not edit\n")
-            output.write(f"{MAGIC:04x}{LANES:02x}00{watchdog:08x}  // magic, lanes, watchdog cycles\n")
-            output.write(f"{len(self.decisions):08x}{len(self.records):08x}  // decisions, records\n")
-            for word, comment in self.records:
-                output.write(f"{word:016x}" + (f"  // {comment}\n" if comment else "\n"))
-            for word, comment in self.decisions:
-                output.write(f"{word:016x}  // {comment}\n")
-        print(f"{self.name:12s} {self.periods:7d} periods {len(self.records):6d} records "
-              f"{len(self.decisions):5d} decisions")
+        lines    = [f"// {self.name}.hex : generated by make_cases.py, do not edit\n",
+                    f"{MAGIC:04x}{LANES:02x}00{watchdog:08x}  // magic, lanes, watchdog cycles\n",
+                    f"{len(self.decisions):08x}{len(self.records):08x}  // decisions, records\n"]
+        for word, comment in self.records:
+            lines.append(f"{word:016x}" + (f"  // {comment}\n" if comment else "\n"))
+        for word, comment in self.decisions:
+            lines.append(f"{word:016x}  // {comment}\n")
+        self.text    = "".join(lines)
+        self.summary = (f"{self.name:20s} {self.periods:7d} periods {len(self.records):6d} records "
+                        f"{len(self.decisions):5d} decisions")
 
 
-def write_cosine():
-    with open(os.path.join(HERE, "cosine.hex"), "w") as output:
+def write_cosine(folder):
+    with open(os.path.join(folder, "cosine.hex"), "w") as output:
         output.write("// cosine.hex : generated by make_cases.py, do not edit\n")
         for value in COSINE:
             output.write(f"{value & 0xFFFF:04x}\n")
@@ -789,11 +827,14 @@ def growth_cfg(short_shift, long_shift, ratio, settle):
 
 
 def open_case(name, seed):
-    case = Case(name)
+    case = Case(name + SUFFIX)
     case.seed(seed)
     case.idle(4)
     case.read(ID)
     case.run(1)
+    if CONFIG_READ:
+        case.read(CONFIG, comment="configuration")
+        case.run(1)
     case.sync()
     return case
 
@@ -2018,7 +2059,12 @@ def case_mbist_run():
 
 # The slot rises while the test runs and falls before its end. Nothing is
 # taken into a frame, so gain_load stays low and gain_word holds the value
-# of the decisions before the test, while the stream passes unchanged.
+# of the decisions before the test, while the stream passes unchanged. The
+# derivative's shorter test takes shorter stretches of the slot.
+SLOT_IN_TEST = {256: (6 * FRAME + 17, 5 * FRAME, 3 * FRAME),
+                64:  (2 * FRAME + 17, 2 * FRAME, FRAME)}
+
+
 def case_mbist_slot():
     case = open_case("mbist_slot", 0xB5C0FBCF)
     case.tone(19, 1100)
@@ -2029,15 +2075,16 @@ def case_mbist_slot():
     end_slot(case)
     frames = case.model.read(FRAMES)
 
+    first, second, third = SLOT_IN_TEST[STRIP_WORDS]
     case.start_test(SELECT_ALL)
     case.run(20)
-    case.slot(6 * FRAME + 17)
+    case.slot(first)
     read_quiet(case, MBIST_STATUS, FRAMES)
     case.spaced()
     case.write(GAIN, 0x0560)
-    case.slot(5 * FRAME)
+    case.slot(second)
     read_quiet(case, GAIN, FRAMES, STATUS)
-    case.slot(3 * FRAME)
+    case.slot(third)
     case.mode(False, True)
     case.run(40)
     end_slot(case)
@@ -2129,16 +2176,41 @@ def case_mbist_refuse():
 
 # A core reset ends the test at once and clears its status, in the passes of
 # every memory and in the strips' own passes. A whole test and the function
-# follow.
+# follow. The derivative's resets fall in the middle of the passes that the
+# model gives, among them the strips' port B and cross-port passes, with no
+# sync between the start and the reset.
+RESET_POINTS = ((SELECT_ALL, 150), (0x0C, 1000))
+RESET_PASSES = ((SELECT_ALL, 0), (SELECT_ALL, 3), (0x0C, 4), (0x0C, 6))
+READ_LEAD    = 20
+
+
+def reset_in_pass(case, select, phase):
+    model = case.model
+    case.start_test(select)
+    spans  = {number: (first, last) for number, first, last in test_phase_spans(select, STRIP_WORDS)}
+    if phase not in spans:
+        raise CaseError(f"{case.name}: select 0x{select:02x} runs no pass {phase}")
+    first, last = spans[phase]
+    target = model.test_start + (first + last) // 2 // SAMPLE_CYCLES + 1
+    case.run(target - READ_LEAD - model.time)
+    case.read(MBIST_STATUS, comment=f"test running in pass {phase}")
+    case.run(target - model.time)
+    case.reset_core(TRIGGER_NOW, 0, phase)
+
+
 def case_mbist_reset():
     case = open_case("mbist_reset", 0x59F111F1)
-    for select, periods in ((SELECT_ALL, 150), (0x0C, 1000)):
-        case.start_test(select)
-        case.run(periods)
-        case.read(MBIST_STATUS, comment="test running")
-        case.run(20)
-        case.sync()
-        case.reset_core(TRIGGER_NOW, 0)
+    points = RESET_POINTS if STRIP_WORDS == 256 else RESET_PASSES
+    for select, point in points:
+        if STRIP_WORDS == 256:
+            case.start_test(select)
+            case.run(point)
+            case.read(MBIST_STATUS, comment="test running")
+            case.run(20)
+            case.sync()
+            case.reset_core(TRIGGER_NOW, 0)
+        else:
+            reset_in_pass(case, select, point)
         case.run(16)
         case.release_core()
         case.run(4)
@@ -2163,6 +2235,10 @@ def case_mbist_reset():
 # behave as outside a test.
 REGISTERS_DURING_TEST = (TOTAL_I, TOTAL_I + 77, TOTAL_Q + 5, AVG - 1, AVG, AVG + 1, AVG + 2 * 33,
                          AVG + 2 * 33 + 1, AVG + 127)
+
+
+# sample periods between the two groups of reads during the test
+REGS_PAUSE = {256: 400, 64: 100}
 
 
 def case_mbist_regs():
@@ -2194,7 +2270,7 @@ def case_mbist_regs():
         case.read(address)
         case.run(1)
     case.sync()
-    case.run(400)
+    case.run(REGS_PAUSE[STRIP_WORDS])
     for address in REGISTERS_DURING_TEST[::2]:
         case.read(address)
         case.run(1)
@@ -2278,14 +2354,148 @@ CASES = {
 }
 
 
+# ----------------------------------------------------------------------------
+# Configurations
+# ----------------------------------------------------------------------------
+
+# The derivative replaces a locked case by one of its own wherever its model
+# gives other words. Only a memory-test case may differ, and the
+# derivative's own cases also read CONFIG after the ID word.
+DERIVATIVE        = 64
+DERIVATIVE_SUFFIX = "_strip64"
+DIFFERENCES       = "strip64_cases.txt"
+JOBS              = 4
+SUFFIX            = ""
+CONFIG_READ       = False
+
+CASE_REASONS = {
+    "mbist_slot":  "the slot in the test is shorter, as the test is",
+    "mbist_reset": "the resets fall in the middle of passes that the model gives",
+    "mbist_regs":  "the pause between the reads in the test is shorter, as the test is",
+}
+
+
+def memory_test_case(name):
+    return name.startswith("mbist_")
+
+
+def build(job):
+    global STRIP_WORDS, SUFFIX, CONFIG_READ
+    name, strip_words, config_read = job
+    STRIP_WORDS = strip_words
+    SUFFIX      = "" if strip_words == 256 else DERIVATIVE_SUFFIX
+    CONFIG_READ = config_read
+    case = CASES[name]()
+    return case.name, case.text, case.summary
+
+
+def write_case(folder, name, text, summary):
+    with open(os.path.join(folder, f"{name}.hex"), "w") as output:
+        output.write(text)
+    print(summary)
+
+
+def reason(name, line, before, after, config_line, previous):
+    text    = after or before
+    comment = text.partition("//")[2].strip()
+    opcode  = int(text[:2], 16)
+    if line == 2:
+        return "watchdog cycles follow the case's length"
+    if line == 3:
+        return "numbers of decisions and records"
+    if comment == "configuration" or (before is None and opcode == OP_RUN and abs(line - config_line) == 1):
+        return "CONFIG names the derivative"
+    if comment.startswith(("test length", "upper bound")):
+        return "test length at 64 strip words"
+    if before is None and opcode == OP_RUN and previous.endswith("// test length"):
+        return "the exact test length is read with a period to spare, as every exact read is"
+    if comment == "until the memory test is done":
+        return "poll limit follows the test length"
+    if comment.startswith("frame ending at period") and name not in CASE_REASONS:
+        return "frame ends of the decisions move with the test length"
+    if opcode == OP_RUN and name not in CASE_REASONS:
+        return "sample periods to the test's end follow its length"
+    return CASE_REASONS.get(name, "test length at 64 strip words")
+
+
+def record_key(text):
+    return text[:2] + text.partition("//")[2].split(",")[0]
+
+
+def differences(name, reference, derivative):
+    old     = reference.splitlines()
+    new     = derivative.splitlines()
+    config  = next(index + 1 for index, text in enumerate(new) if text.endswith("// configuration"))
+    matcher = difflib.SequenceMatcher(None, [record_key(text) for text in old[1:]],
+                                      [record_key(text) for text in new[1:]], autojunk=False)
+    rows    = []
+    for tag, old_first, old_end, new_first, new_end in matcher.get_opcodes():
+
+        # records of the same kind pair up, others are listed as removed and added
+        if old_end - old_first == new_end - new_first:
+            pairs = [(1 + old_first + offset, 1 + new_first + offset) for offset in range(new_end - new_first)]
+        else:
+            pairs = ([(1 + index, None) for index in range(old_first, old_end)]
+                     + [(None, 1 + index) for index in range(new_first, new_end)])
+        for old_index, new_index in pairs:
+            before = old[old_index] if old_index is not None else None
+            after  = new[new_index] if new_index is not None else None
+            if before == after:
+                continue
+            line = 1 + (new_index if new_index is not None else 1 + new_first)
+            rows.append(f"  {line:6d}  {(before or '-')[:16]:16s}  {(after or '-')[:16]:16s}  "
+                        f"{reason(name, line, before, after, config, new[line - 2])}\n")
+
+    counts = {}
+    for row in rows:
+        text = row[46:].strip()
+        counts[text] = counts.get(text, 0) + 1
+    header = [f"{name}{DERIVATIVE_SUFFIX}.hex replaces {name}.hex, {len(rows)} lines differ\n"]
+    header += [f"  {count:4d}  {text}\n" for text, count in counts.items()]
+    header.append(f"\n  {'line':>6s}  {'locked':16s}  {'derivative':16s}  reason\n")
+    return "".join(header) + "".join(rows)
+
+
 def main(arguments):
     global LANES
-    if arguments[:1] == ["--lanes"]:
-        LANES     = int(arguments[1])
+    folder = HERE
+    while arguments[:1] in (["--lanes"], ["--out"]):
+        if arguments[0] == "--lanes":
+            LANES = int(arguments[1])
+        else:
+            folder = arguments[1]
         arguments = arguments[2:]
-    write_cosine()
-    for name in arguments or CASES:
-        CASES[name]()
+    names = arguments or list(CASES)
+    os.makedirs(folder, exist_ok=True)
+    write_cosine(folder)
+
+    # every case in both configurations, the derivative's without CONFIG
+    context = multiprocessing.get_context("fork")
+    work    = [(name, 256, False) for name in names] + [(name, DERIVATIVE, False) for name in names]
+    with context.Pool(JOBS) as pool:
+        results = pool.map(build, work)
+    reference  = dict(zip(names, results[:len(names)]))
+    derivative = dict(zip(names, results[len(names):]))
+
+    own = []
+    for name in names:
+        write_case(folder, *reference[name])
+        differs = reference[name][1].splitlines()[1:] != derivative[name][1].splitlines()[1:]
+        if differs and not memory_test_case(name):
+            raise CaseError(f"{name}: the words depend on the strip size")
+        if differs:
+            own.append(name)
+
+    with context.Pool(JOBS) as pool:
+        results = pool.map(build, [(name, DERIVATIVE, True) for name in own])
+    listing = [f"// {DIFFERENCES} : the derivative's cases against the locked ones, "
+               f"generated by make_cases.py, do not edit\n"]
+    for name, result in zip(own, results):
+        write_case(folder, *result)
+        listing.append("\n" + differences(name, reference[name][1], result[1]))
+    if not arguments:
+        with open(os.path.join(folder, DIFFERENCES), "w") as output:
+            output.writelines(listing)
 
 
 if __name__ == "__main__":
