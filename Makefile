@@ -31,7 +31,8 @@ SUFFIX         := $(if $(DERIVATIVE),_$(DERIVATIVE))
 SIGNOFF_CONFIG := signoff/odc$(SUFFIX).toml
 SIGNOFF_NAME   := odc$(if $(DERIVATIVE),-$(DERIVATIVE))
 BUILD     ?= build/odc$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(LANES),/lanes$(LANES))
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON  := $(if $(DERIVATIVE),designs/odc_$(DERIVATIVE).json,design.json)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_FILES    ?= $(DESIGN_FILES)
 
 # Releases keep their own RTL under release/, so a change of rtl/ or of
@@ -616,6 +617,7 @@ antenna-strict-bad: scripts/antenna_strict.py
 # Spare groups and revision tie pairs of the final layout, and the same
 # check on faulty copies, each of which it must fail with its own message
 SPARE_CHECK := python3 $(CURDIR)/scripts/spare_check.py --settings $(CURDIR)/flow/settings.tcl \
+               $(if $(FLOW_OVERLAY),--settings $(CURDIR)/$(FLOW_OVERLAY)) \
                --share 1.0 --reach 150 --pair-gap 10
 SPARE_BAD   := $(BUILD)/spare_check_bad
 
@@ -849,7 +851,7 @@ lef-pins-bad: views scripts/lef_pins.py
 # ============================================================================
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
-include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk
+include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk
 
 # ============================================================================
 # Continuous integration

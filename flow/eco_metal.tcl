@@ -129,7 +129,7 @@ proc is_spare {name} {
 }
 
 proc is_revision_tie {name} {
-  return [regexp {^u_regs\.u_rev\.g_bit\[\d+\]\.u_(high|low)$} $name]
+  return [regexp {^u_regs\.(g_config\.)?u_rev\.g_bit\[\d+\]\.u_(high|low)$} $name]
 }
 
 proc edit_pin {where instance_name pin_name} {

@@ -125,6 +125,10 @@ set spare_reach         130.0
 # power until a metal-only change moves a flop onto a running leaf net
 set spare_clock_gate    u_cg_mbist.u_cell
 
+# Tie pairs that a metal-only change can move, eight bits a code: the ID
+# word's version code
+set revision_codes      {u_regs.u_rev}
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -244,25 +244,27 @@ puts "spare groups: $group_index, spare cells: $spare_count (ties not counted)"
 # ============================================================================
 # The idle cell of each pair goes beside the one in use, so that metal alone
 # can move the bit from one to the other
-for {set bit 0} {$bit < 8} {incr bit} {
-  set pair {}
-  foreach {half pin} {u_high L_HI u_low L_LO} {
-    set inst [$block findInst "u_regs.u_rev.g_bit\\\[$bit\\\].$half"]
-    if {$inst eq "NULL"} {
-      error "spares: revision tie u_regs.u_rev.g_bit\[$bit\].$half not found"
+foreach code $revision_codes {
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set pair {}
+    foreach {half pin} {u_high L_HI u_low L_LO} {
+      set inst [$block findInst "$code.g_bit\\\[$bit\\\].$half"]
+      if {$inst eq "NULL"} {
+        error "spares: revision tie $code.g_bit\[$bit\].$half not found"
+      }
+      $inst setDoNotTouch 1
+      set net [[$inst findITerm $pin] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [expr {[llength [$net getITerms]] - 1}]
+      }
+      lappend pair [list $inst $loads]
     }
-    $inst setDoNotTouch 1
-    set net [[$inst findITerm $pin] getNet]
-    set loads 0
-    if {$net ne "NULL"} {
-      set loads [expr {[llength [$net getITerms]] - 1}]
+    lassign [lsort -integer -decreasing -index 1 $pair] used idle
+    if {[lindex $used 1] != 1 || [lindex $idle 1] != 0} {
+      error "spares: revision bit $bit of $code has [lindex $used 1] and [lindex $idle 1] loads on its tie pair"
     }
-    lappend pair [list $inst $loads]
+    lassign [[lindex $used 0] getLocation] x y
+    place_cell [lindex $idle 0] [expr {[um $x] + [um [[[lindex $used 0] getMaster] getWidth]]}] [um $y]
   }
-  lassign [lsort -integer -decreasing -index 1 $pair] used idle
-  if {[lindex $used 1] != 1 || [lindex $idle 1] != 0} {
-    error "spares: revision bit $bit has [lindex $used 1] and [lindex $idle 1] loads on its tie pair"
-  }
-  lassign [[lindex $used 0] getLocation] x y
-  place_cell [lindex $idle 0] [expr {[um $x] + [um [[[lindex $used 0] getMaster] getWidth]]}] [um $y]
 }

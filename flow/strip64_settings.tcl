@@ -9,6 +9,9 @@ set memories {
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 
+# The configuration register's revision code is a second set of tie pairs
+set revision_codes {u_regs.u_rev u_regs.g_config.u_rev}
+
 # Height of release 1.4's strip macro, whose pin places the derivative keeps
 set strip_reference_height 136.97
 

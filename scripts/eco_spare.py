@@ -29,7 +29,7 @@ from eco_diff import Netlist, Refused, read_liberty  # noqa: E402
 
 PATTERNS = 4096
 SPARE = re.compile(r"^spare_(\d+)_(inv|nand|nor|xor|xnor|mux|andor|aoi|buf|flop|gate|low|high)(\d*)$")
-REVISION = re.compile(r"^u_regs\.u_rev\.g_bit\[(\d+)\]\.u_(high|low)$")
+REVISION = re.compile(r"^(u_regs\.(?:g_config\.)?u_rev)\.g_bit\[(\d+)\]\.u_(high|low)$")
 CONSTANT_PORTS = {"scan_en": 0, "test_mode": 0}
 SCAN_OUTPUTS = ("scan_out",)
 SOLVER_SECONDS = 60
@@ -233,7 +233,7 @@ class Side:
         if kind == "tie":
             found = REVISION.match(plain(name))
             if found:
-                return ("revision", int(found.group(1)))
+                return ("revision", f"{found.group(1)}[{found.group(2)}]")
             return ("const", self.library[instance["cell"]]["value"])
         if kind == "flop":
             if name not in self.register_of:
@@ -899,7 +899,8 @@ class Patch:
                 if not found:
                     continue
                 net = next(iter(instance["pins"].values()), "")
-                bits[int(found.group(1))][found.group(2)] = (plain(name), net, bool(net and side.loads.get(net)))
+                bits[f"{found.group(1)}[{found.group(2)}]"][found.group(3)] = (plain(name), net,
+                                                                     bool(net and side.loads.get(net)))
             return bits
 
         self.tie_moves = []

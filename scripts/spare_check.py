@@ -2,7 +2,7 @@
 # ============================================================================
 # spare_check.py : spare groups and revision ties of a routed layout
 # ============================================================================
-"""Usage: spare_check.py --netlist V --def DEF --settings TCL --report FILE
+"""Usage: spare_check.py --netlist V --def DEF --settings TCL [--settings TCL] --report FILE
                       [--share PERCENT] [--reach UM] [--pair-gap UM]
 
 Exits 1 unless every spare group holds each kind of flow/settings.tcl with
@@ -12,7 +12,10 @@ or cfg_clk tree (through spare_clock_gate of the settings, where one is set)
 and whose enable is tied low, every spare output is open,
 spares (ties not counted) are at least --share percent of the standard
 cells, every unit's registers lie within --reach of a group of their clock
-domain, and each revision bit has its tie pair side by side.
+domain, and each bit of every revision code (revision_codes of the
+settings) has its tie pair side by side. A later --settings file overrides
+an earlier one, as the flow reads a configuration's settings after the
+common ones.
 """
 
 import argparse
@@ -46,20 +49,34 @@ class Failed(Exception):
     pass
 
 
+def last_setting(settings, pattern):
+    """The match in the last settings file that sets the value."""
+    found = None
+    for path in settings:
+        found = re.search(pattern, Path(path).read_text(), re.S | re.M) or found
+    return found
+
+
 def read_spare_kinds(settings):
-    text = Path(settings).read_text()
-    found = re.search(r"^set spare_cells \{(.*?)^\}", text, re.S | re.M)
+    found = last_setting(settings, r"^set spare_cells \{(.*?)^\}")
     if not found:
-        raise Failed(f"{settings}: no spare_cells list")
+        raise Failed(f"{' '.join(settings)}: no spare_cells list")
     words = found.group(1).split()
     if not words or len(words) % 2:
-        raise Failed(f"{settings}: spare_cells is not a list of kind and master pairs")
+        raise Failed(f"{' '.join(settings)}: spare_cells is not a list of kind and master pairs")
     return dict(zip(words[::2], words[1::2]))
 
 
 def read_clock_gate(settings):
-    found = re.search(r"^set spare_clock_gate\s+(\S*)\s*$", Path(settings).read_text(), re.M)
+    found = last_setting(settings, r"^set spare_clock_gate[ \t]+(\S*)[ \t]*$")
     return found.group(1).strip("{}") if found else ""
+
+
+def read_revision_codes(settings):
+    found = last_setting(settings, r"^set revision_codes[ \t]+\{([^}]*)\}")
+    if not found or not found.group(1).split():
+        raise Failed(f"{' '.join(settings)}: no revision_codes list")
+    return found.group(1).split()
 
 
 def read_places(def_file):
@@ -79,7 +96,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--report", required=True)
     parser.add_argument("--share", type=float, default=1.0)
     parser.add_argument("--reach", type=float, default=150.0)
@@ -96,6 +113,7 @@ def main():
     try:
         kinds = read_spare_kinds(arguments.settings)
         clock_gate = read_clock_gate(arguments.settings)
+        codes = read_revision_codes(arguments.settings)
         instances = read_instances(arguments.netlist)
         places = read_places(arguments.def_file)
     except (Failed, OSError, ValueError, AttributeError) as error:
@@ -261,21 +279,22 @@ def main():
 
     # Revision tie pairs
     lines.append("")
-    for bit in range(8):
-        high = f"u_regs.u_rev.g_bit[{bit}].u_high"
-        low = f"u_regs.u_rev.g_bit[{bit}].u_low"
+    for code, bit in ((code, bit) for code in codes for bit in range(8)):
+        high = f"{code}.g_bit[{bit}].u_high"
+        low = f"{code}.g_bit[{bit}].u_low"
         if high not in instances or low not in instances or high not in places or low not in places:
-            fail(f"revision bit {bit}: tie pair incomplete")
+            fail(f"revision bit {bit} of {code}: tie pair incomplete")
             continue
         high_loads = len(loads.get(instances[high][1].get("L_HI"), [])) if instances[high][1].get("L_HI") else 0
         low_loads = len(loads.get(instances[low][1].get("L_LO"), [])) if instances[low][1].get("L_LO") else 0
         gap = math.hypot(places[high][1] - places[low][1], places[high][2] - places[low][2])
         value = 1 if high_loads else 0
-        lines.append(f"revision bit {bit}: {value}, loads high {high_loads} low {low_loads}, cells {gap:.2f} um apart")
+        lines.append(f"revision bit {bit} of {code}: {value}, loads high {high_loads} low {low_loads}, "
+                     f"cells {gap:.2f} um apart")
         if sorted((high_loads, low_loads)) != [0, 1]:
-            fail(f"revision bit {bit}: loads {high_loads} and {low_loads} on its pair")
+            fail(f"revision bit {bit} of {code}: loads {high_loads} and {low_loads} on its pair")
         if gap > arguments.pair_gap:
-            fail(f"revision bit {bit}: tie pair {gap:.2f} um apart")
+            fail(f"revision bit {bit} of {code}: tie pair {gap:.2f} um apart")
 
     verdict = "SPARE CHECK FAIL" if failures else "SPARE CHECK PASS"
     lines.append("")
