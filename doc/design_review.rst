@@ -392,3 +392,109 @@ table.
        an estimate is in flight and with each enable set, and an accepted
        start with ``hold`` alone.
      - no fault shown, case open
+
+The plan of the derivative with 64-word FFT strips (release 1.5,
+specification, section 10) was reviewed in the same way, against the
+requirements, the released RTL, model, case generator and documents, and the
+kit's datasheets, Liberty views and abstracts of both two-port macros. The
+review confirmed the macro areas, the read, write and idle-edge energies and
+the saving of about 0.64 mW a strip. It corrected the idle-edge cost (about
+0.11 mW a strip), the number of selects (164) and the die (about
+1,512,000 um^2), and found the cases in Table 3. Each was fixed in the plan,
+and the derivative's RTL follows the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 28 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R26
+     - Release 1.4's strip wrapper ties ``A_WEN`` = 0, ``A_REN`` = 1,
+       ``B_WEN`` = 1 and ``B_REN`` = 0. A select on address, data and
+       ``MEN`` alone leaves them so. The test's first ``up(w0)`` on port A
+       is then a read, and the next ``r0`` fails on a good strip at address
+       0. Every test read on port B is a write of ``B_DIN``, so a read fault
+       on port B alone is never seen.
+     - high
+     - Release 1.5. All five inputs of each port (``ADDR``, ``DIN``,
+       ``MEN``, ``WEN``, ``REN``) go through the select. The functional side
+       keeps the static values, the test side takes the collar's enables,
+       and a wrapper assertion checks that no port has ``MEN``, ``WEN`` and
+       ``REN`` high together.
+     - ``make mbist-faults STRIP_WORDS=64``: every fault class on each strip
+       port alone, flagged with its memory, port and address, with the slot
+       low and with it high. The derivative's fault-free memory-test cases
+       (``test=mbist_run_strip64`` and the other ``mbist_*_strip64``).
+     - fixed, run open
+   * - R27
+     - The plan gated only ``MEN`` with ``scan_en``. A test under
+       ``test_mode`` would reach the strips through the select and pass,
+       where the model and cases expect every selected memory to fail with
+       ``BIST_EN`` held off. The case that resets the core 9,000 cycles
+       after a strips-only start would, with 64-word strips (about 2,930
+       cycles), reset after the test had ended, so no reset fell inside the
+       port B and cross-port passes.
+     - medium
+     - Release 1.5. The select is held off while ``test_mode`` is high, as
+       ``BIST_EN`` is. The derivative's reset points come from the model's
+       pass boundaries, and the case generator checks that the test is busy
+       at each.
+     - ``test=mbist_reset_strip64``, core resets inside the strips' port B
+       and cross-port passes with the wrapper assertions on, each followed
+       by a fault-free test. The ``test_mode`` runs of ``make mbist-faults
+       STRIP_WORDS=64``, in which each selected strip must fail.
+     - fixed, run open
+   * - R28
+     - The specification puts the FFT in two 256x32 two-port SRAMs, and the
+       repository holds one design. A second configuration with its own
+       memories, outline and views could be read as a second design or as
+       a changed requirement.
+     - medium
+     - Release 1.5. The derivative is a build-time configuration of the same
+       RTL, testbench and flow, as ``LANES`` is (define ``ODC_STRIP64``,
+       ``make STRIP_WORDS=64``). The reference configuration keeps release
+       1.4's layout, views and manifest and heads the README, and the
+       specification, section 10.1, states the one departure and its reason,
+       64 of 256 words used.
+     - ``make release-1.4``, release 1.4 rebuilt to its manifest from the
+       same tree. ``make reference-equiv``, the reference configuration of
+       the present RTL proved equal to release 1.4's routed netlist. The
+       README's first table is the reference configuration's.
+     - fixed, run open
+   * - R29
+     - The power check weighs ``MEN``, ``WEN`` and ``REN`` as independent.
+       With ``B_WEN`` following the writes (high on 224 of 576 cycles,
+       p = 0.39) it charges writes on p^2 = 0.15 of the cycles, about 1.5 mW
+       low for each strip, so the 17.70 mW goal would be judged on a figure
+       near 14.4 mW.
+     - medium
+     - Release 1.5. ``WEN`` and ``REN`` stay static in operation, as in
+       release 1.4, and ``MEN`` alone marks an access. The plan's saving
+       counts the idle edges at those values.
+     - The derivative's sustained power run, with each strip's internal
+       power in the power table beside the figure that 224 reads, 224 writes
+       and 352 idle edges a frame give from the Liberty energies (``make
+       power-table STRIP_WORDS=64``).
+     - fixed, run open
+   * - R30
+     - Every locked case reads the ID word, and the register port check
+       expects 0x0DC1_1410, so the derivative reads it too, although its
+       memory test differs (8,062 cycles for all five memories in place of
+       13,966). Software could not tell the derivative from release 1.4,
+       against the rule of finding R17.
+     - medium
+     - Release 1.5. The read-only register ``CONFIG`` at 0x020 gives the
+       strip size and the derivative's revision code, from pairs of tie
+       cells that a metal-only change can set, and reads 0x0000_0140. It
+       reads 0 in release 1.4, and no case reads 0x020 as unmapped. The
+       interface document states that the ID word and ``CONFIG`` together
+       name the design.
+     - Every derivative case reads ``CONFIG``. The metal-only ECO stage's
+       test change on the derivative (``make eco-metal STRIP_WORDS=64``,
+       patch ``eco/strip64_change/change.patch``) changes its revision code.
+     - fixed, run open

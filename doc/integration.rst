@@ -490,7 +490,135 @@ The test runs in the functional timing mode at 138.24 MHz and needs nothing
 of the chip's clocking beyond what the function needs. Its power while it
 runs is not part of the sustained or idle figures of section 6.
 
-11 Open items
+11 Derivative with 64-word FFT strips
+=====================================
+
+Release 1.5 adds a derivative of the block, a build-time configuration of the
+same design whose two FFT strips are the kit's ``RM_IHPSG13_2P_64x32_c2`` in
+place of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (specification, section 10). It
+has the function, ports, registers, clocks and modes of release 1.4 on a
+smaller die and with a lower power goal. Release 1.4 stays the reference
+configuration, with its layout, views and manifest.
+
+11.1 Choosing the derivative
+----------------------------
+
+A chip that wants a smaller and cooler detector chooses the derivative. Its
+die is about 1,512,000 um^2 against release 1.4's 1,611,142 um^2, and its
+power goal is at most 17.70 mW an instance at the typical corner in the
+sustained workload, against release 1.4's 18.66 mW (section 6). Its sample
+streams, gain word and register port behave as release 1.4's, and the two
+configurations differ for the chip in the following points alone.
+
+- The derivative reads ``CONFIG`` = 0x0000_0140 at register address 0x020,
+  where release 1.4 reads 0.
+- Its memory test takes 8,062 core cycles (58.3 us) for all five memories in
+  place of 13,966 (101.0 us), and reports a strip's failure address in six
+  bits.
+- Its outline and pin positions are new, so its views replace release 1.4's
+  in the chip's floorplan and timing.
+
+A chip whose floorplan already holds release 1.4's die keeps release 1.4.
+Both configurations name their cell ``odc``, so the chip's two instances are
+of one configuration.
+
+11.2 Build and views
+--------------------
+
+``make STRIP_WORDS=64 layout views`` builds the derivative in
+``build/odc_strip64`` and writes its views to ``build/odc_strip64/views``.
+The files and their content are those of Table 5, with the 64-word strips in
+the GDS and the netlist views, and the manifest of the derivative's release
+run is ``release/1.5/manifest.txt``. The derivative has its own sign-off run,
+a variant of the block's with the same limits. ``make`` without
+``STRIP_WORDS``, or with ``STRIP_WORDS=256``, builds the reference
+configuration in ``build/odc``, and ``make release-1.4`` rebuilds release 1.4
+to its manifest from the same tree.
+
+11.3 Pins and outline
+---------------------
+
+The derivative's pins have the names and directions of release 1.4's, lie on
+the same edges, and keep release 1.4's order along each edge. Their positions
+and the outline are new. The outline is a rectangle of 1.5:1 drawn by the rule
+of the specification, section 10.4, about 1503 x 1005 um, and the exact
+outline and pin positions are those of the derivative's LEF view, from its
+layout. Within each group the pins keep their spacing, and Table 9 gives the
+feature of the floorplan with which each group moves.
+
+===== ============================================= =============================================
+Edge  Ports                                         Pins move with
+===== ============================================= =============================================
+west  ``tx_in_i[13:0]``, ``tx_in_q[13:0]``,         the butterfly band between the strips
+      ``tx_in_valid``, ``tx_in_slot``
+east  ``tx_out_i[13:0]``, ``tx_out_q[13:0]``,       the butterfly band between the strips
+      ``tx_out_valid``
+south ``res_in_i[13:0]``, ``res_in_q[13:0]``,       the middle of the core
+      ``res_in_valid``
+north ``gain_word[15:0]``, ``gain_load``, the       the gap between ``u_avg`` and the totals
+      register port, the clocks and resets,         memories, or the east side of the totals
+      ``scan_en``, ``test_mode``,                   memories, whichever the pin lies beside
+      ``scan_in[7:0]``, ``scan_out[7:0]``
+===== ============================================= =============================================
+
+The partners of Table 1 and the port budgets of the interface document,
+section 1, stay. ``make lef-diff STRIP_WORDS=64`` compares the derivative's
+LEF pins with release 1.4's and fails on a pin whose name, direction, edge or
+place in the order differs, and ``make lef-pins-bad`` runs the comparison on
+three faulty copies, each of which it must refuse. The chip times the
+derivative with its own timing models and views, and its clock insertion
+delays and power figures are in the run record of its layout, in place of
+Tables 2 and 3.
+
+11.4 Telling the configurations apart
+-------------------------------------
+
+Software reads the ID word at 0x000 and ``CONFIG`` at 0x020 (interface
+document, section 9.1). The ID word's version field names the function
+release and reads 0x14 in both configurations. Table 10 gives the words.
+
+=============== =============== =====================================================
+ID              ``CONFIG``      Design
+=============== =============== =====================================================
+0x0DC1_1410     0x0000_0000     release 1.4, the reference configuration
+0x0DC1_1410     0x0000_0140     release 1.5, the derivative, revision code 0x01
+=============== =============== =====================================================
+
+The revision code in ``CONFIG`` bits [15:8] comes from eight pairs of tie
+cells, as the version field's bits do (section 9.1), so a metal-only change
+of the derivative can set a code of its own there. The spare groups and the
+metal-only ECO stage of section 9 carry over. ``make eco-metal
+STRIP_WORDS=64`` makes a change on the derivative's routed database, and the
+checks of Table 8 hold it to that database in place of release 1.4's. The
+stage's test change on the derivative, ``eco/strip64_change/change.patch``,
+changes the revision code.
+
+11.5 Memory test
+----------------
+
+The derivative's memory test uses the registers of section 10 with the same
+rules. The chip's power-on or maintenance test runs as follows:
+
+1. with ``core_clk`` running, clear ``CTRL`` outside a slot, and wait at
+   least 400 core cycles (2.9 us) for the last frame's decision;
+2. write 0x11F to ``MBIST_CTRL`` (0x010), which selects all five memories
+   and starts the test;
+3. poll ``MBIST_STATUS`` (0x011) until ``done`` (bit 1) is 1, which takes
+   8,062 core cycles (58.3 us at 138.24 MHz) from the accepted start, and
+   check that ``refused`` (bit 3) is 0;
+4. read ``fail`` (bit 2) and ``fail_mem`` (bits 12:8); on a failure,
+   ``MBIST_FAIL`` (0x012) gives the memory, port, pass, element and address
+   of the first failure, six bits wide on a strip, and ``MBIST_FAIL_BITS``
+   (0x013 and 0x014) the failing bits;
+5. set the enables in ``CTRL`` again and carry on.
+
+A test of the strips alone takes 2,926 cycles (21.2 us), of the totals
+memories alone 6,466 (46.8 us) and of the averages alone 1,666 (12.1 us). The
+strips get no bit-mask pass, since their macro has no mask. The block's
+behaviour during a test and the minimum core reset of 160 ns are those of
+section 10.
+
+12 Open items
 =============
 
 The following items stay open at release 1.4.

@@ -218,7 +218,7 @@ Addr  Register           Field          Bits    Access Reset  Notes
 0x011 MBIST_STATUS       refused        [3]     RO     0      the last start request was refused
 0x011 MBIST_STATUS       ctrl_ignored   [4]     RO     0      a ``CTRL`` write that set an enable was ignored during the test
 0x011 MBIST_STATUS       fail_mem       [12:8]  RO     0      failing memories, one bit for each memory index
-0x012 MBIST_FAIL         address        [7:0]   RO     0      word address of the first failure
+0x012 MBIST_FAIL         address        [7:0]   RO     0      word address of the first failure, bits [5:0] on the derivative's strips
 0x012 MBIST_FAIL         element        [10:8]  RO     0      element of the pass, Table 8
 0x012 MBIST_FAIL         phase          [14:12] RO     0      pass, Table 8
 0x012 MBIST_FAIL         port           [16]    RO     0      0 for port A, 1 for port B
@@ -226,6 +226,8 @@ Addr  Register           Field          Bits    Access Reset  Notes
 0x013 MBIST_FAIL_BITS    bits           [31:0]  RO     0      read data XOR expected data of the first failure, bits 31:0
 0x014 MBIST_FAIL_BITS_HI bits            [31:0]  RO     0      bits 63:32, averages memory only
 0x015 MBIST_CYCLES       cycles         [15:0]  RO     0      ``core_clk`` cycles of the last test, from the accepted start to ``done``
+0x020 CONFIG             strip_words    [7:0]   RO     0x40   words of each FFT strip in the derivative, 0 in the reference configuration
+0x020 CONFIG             revision       [15:8]  RO     0x01   the derivative's revision code, 0 in the reference configuration
 0x100 TOTAL_I            total          [31:0]  RO            I total of lag ``addr - 0x100`` in the finished half
 0x180 TOTAL_Q            total          [31:0]  RO            Q total of lag ``addr - 0x180`` in the finished half
 0x200 AVG_LOW            word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
@@ -241,6 +243,12 @@ metal-only change can reconnect, so a metal revision also gives a new code.
 The metal-only ECO stage's test change on release 1.3, which is not a
 release, also set 0x14, so a chip that reads 0x14 with the sticky status
 flag of that change is not release 1.4.
+
+``CONFIG`` exists only in the derivative with 64-word FFT strips
+(specification, section 10). In the reference configuration 0x020 is
+unmapped and reads 0. The version field names the function release and reads
+0x14 in both configurations, so the ID word and ``CONFIG`` together name the
+design (section 9).
 
 The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
@@ -470,7 +478,8 @@ test ends with ``busy`` at 0 and ``done`` at 1, and the master polls
    frame's decision, at most 400 core cycles after the slot ends;
 2. write 0x11F to ``MBIST_CTRL`` to test all five memories;
 3. read ``MBIST_STATUS`` until ``done`` is 1, or for longer than the test
-   length of section 8.2, and check that ``refused`` is 0;
+   length (specification, section 4.1, and for the derivative section 9.2),
+   and check that ``refused`` is 0;
 4. read ``fail`` and ``fail_mem``, and on a failure ``MBIST_FAIL`` and
    ``MBIST_FAIL_BITS``;
 5. set the enables again in ``CTRL``.
@@ -538,3 +547,62 @@ core reset or since an enable was set (the first window writes the totals,
 the first frame seeds the averages, and the strips are written before they
 are read), so a test followed by setting the enables gives the same outputs
 as a core reset followed by the same writes.
+
+9 Derivative with 64-word FFT strips
+====================================
+
+The derivative is a build-time configuration of the block with the two FFT
+strips on the 64-word macro ``RM_IHPSG13_2P_64x32_c2`` (specification, section
+10). Its ports, their timing, the sample streams, the register port and every
+register of sections 1 to 7 are those of the reference configuration. It
+differs at the registers in ``CONFIG`` and in the memory test alone.
+
+9.1 Configuration register
+--------------------------
+
+``CONFIG`` at 0x020 is read-only. Bits [7:0] give the words of each FFT
+strip, 0x40, bits [15:8] the derivative's revision code, 0x01 in release 1.5,
+and bits [31:16] read 0. The revision code comes from tie cells that a
+metal-only change can reconnect, as the version field's do, so a metal
+revision of the derivative reads a new code here. Table 9 gives the two
+words that name the design.
+
+================================================= ============== ==============
+Design                                            ID (0x000)     ``CONFIG`` (0x020)
+================================================= ============== ==============
+release 1.4, the reference configuration          0x0DC1_1410    0x0000_0000
+release 1.5, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
+================================================= ============== ==============
+
+Software reads the ID word first and ``CONFIG`` after it. A ``CONFIG`` of 0
+names the reference configuration, and a nonzero ``CONFIG`` names the
+derivative, its strip size and its revision.
+
+9.2 Memory test
+---------------
+
+The derivative's test is started and read through the same registers, 0x010
+to 0x015, with the same memory indices, sequence and behaviour as section 8.
+Indices 2 and 3 (``u_strip0`` and ``u_strip1``) are 64 x 32 words. The
+strips get March C- on the solid and the checkerboard background on each
+port (phases 0, 1, 3 and 4 of Table 8) and the cross-port pass (phase 6),
+all over 64 words. They have no bit-mask pass, since the macro has no mask,
+so a strip's failure never reports phase 2 or 5. Phase 2 runs for the
+totals and averages memories when one of them is selected, and phase 5
+never runs. A strip's failure address in ``MBIST_FAIL`` is six bits wide
+(bits [5:0]), and bits [7:6] read 0 for it. A test under ``test_mode`` fails
+on every selected memory, the strips included, as in the reference
+configuration.
+
+Table 10 gives the length from the accepted start to ``done``, which
+``MBIST_CYCLES`` reads, beside the reference configuration's.
+
+============================ ============ ========= ===================
+Memories selected            Derivative,  Time (us) Reference, cycles
+                             cycles
+============================ ============ ========= ===================
+``u_tot_i`` and ``u_tot_q``  6,466        46.8      6,466
+``u_strip0`` or ``u_strip1`` 2,926        21.2      13,966
+``u_avg``                    1,666        12.1      1,666
+all five                     8,062        58.3      13,966
+============================ ============ ========= ===================

@@ -18,7 +18,9 @@ The block is one flat IHP SG13G2 macro with the top module ``odc``, closed at
 138.24 MHz. It contains about 32,000 placed cells and five SRAMs. The number of
 correlator lanes is the top-level parameter ``LANES`` (8, 16 or 32). The trial
 placement of section 7 sets it at 16, the count nearest 32,000 placed cells,
-and a lag sweep takes ``S = 128/LANES`` windows.
+and a lag sweep takes ``S = 128/LANES`` windows. A derivative with 64-word FFT
+strips is a build-time configuration of the same design, described in section
+10. Sections 1 to 9 describe the reference configuration.
 
 Table 1 lists the units in the order of the data flow.
 
@@ -34,6 +36,8 @@ Gain controller       ``odc_gain``                    steps the gain word down a
 Register port         ``odc_reg_port``, ``odc_regs``  four-phase handshake on ``cfg_clk``, register file on ``core_clk``
 Wrappers              ``odc_sram_sp256x32``,          SRAM macros, clock gates and synchronizers
                       ``odc_sram_dp256x32``,
+                      ``odc_sram_dp64x32``
+                      (section 10),
                       ``odc_sram_sp64x64``,
                       ``odc_clock_gate``,
                       ``odc_sync``,
@@ -428,6 +432,11 @@ Instance     Macro                               Content                Port use
 
 On a strip, a read and a write of the same address in one cycle are not
 allowed, and the schedule of section 5.4 does not produce one.
+
+The derivative of section 10 builds both strips from
+``RM_IHPSG13_2P_64x32_c2``, a 64-word macro without BIST pins, behind the
+wrapper ``odc_sram_dp64x32``. This is its one departure from the
+specification's memory list, and section 10.1 gives the reason.
 
 4.1 Memory test
 ---------------
@@ -933,3 +942,232 @@ of 1.08 V. A rail segment of 75.6 um between straps (0.44 um
 wide, 0.135 ohm/sq, 0.31 ohm/um) fed from both ends drops below 0.1 mV. These
 are estimates, and the static drop from the sustained workload's activity is
 kept in runs/.
+
+10 Derivative with 64-word FFT strips
+=====================================
+
+Each FFT strip holds two frame buffers of 32 words (section 3.4), so the
+transform uses 64 of each strip's 256 words, and address bits 7 and 6 of both
+strips are always 0 (section 5.4). The derivative is a build-time
+configuration of the same design, as ``LANES`` is, for a chip that wants a
+smaller and cooler detector with the same function. Its two strips are the
+kit's ``RM_IHPSG13_2P_64x32_c2`` (702.83 x 74.87 um) in place of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um). The block of
+sections 1 to 9 is the reference configuration, and it keeps release 1.4's
+layout, views and manifest.
+
+10.1 Configuration
+------------------
+
+The Verilog define ``ODC_STRIP64`` selects the derivative. It sets the
+top-level parameter ``STRIP_WORDS`` to 64 in place of 256, and the parameter
+reaches the strip wrappers, the memory test and the register file. ``make
+STRIP_WORDS=64`` passes the define to synthesis, simulation and the
+equivalence check and builds in ``build/odc_strip64``, while the default,
+``STRIP_WORDS=256``, builds the reference configuration in ``build/odc``.
+Both are built from one tree by the same RTL, testbench, constraints and flow.
+
+The derivative's RTL differs from release 1.4's only in the strip wrappers
+(``odc_sram_dp64x32`` in place of ``odc_sram_dp256x32``), the memory test's
+handling of the strips, and one read-only register. Every other memory, unit,
+port, clock, mode, constraint and register stays, and ``LANES`` stays 16.
+``A_DLY`` and ``B_DLY`` are tied to 1 on the new macro as well.
+
+The specification puts the FFT in two 256x32 two-port SRAMs (Reuss-ODC block
+implementation specification, section Function). The derivative departs from
+that memory list, and only there, because the transform uses 64 of each
+strip's 256 words (finding R28 of the design review). The frame buffers, the
+strip schedule of section 5.4, the six-cycle butterfly, the latency of 369
+cycles and every output are the same in both configurations.
+
+The ID word reads 0x0DC1_1410 in both configurations, because every case of
+the testbench reads it and its version field names the function release. The
+read-only register ``CONFIG`` at address 0x020 names the derivative. In the
+reference configuration that address is unmapped and reads 0, as in release
+1.4, and no case of the testbench reads it as an unmapped address. Table 20
+gives its fields.
+
+======= ============== ========= ===========================================
+Bits    Field          Reference Derivative
+======= ============== ========= ===========================================
+[7:0]   strip words    0         0x40
+[15:8]  revision code  0         0x01 in release 1.5, from eight pairs of tie
+                                 cells that a metal-only change can set
+[31:16] unused         0         0
+======= ============== ========= ===========================================
+
+The derivative therefore reads ``CONFIG`` = 0x0000_0140, and the ID word and
+``CONFIG`` together name the design (finding R30). The register map is in the
+interface document, section 4.
+
+10.2 Strip wrapper
+------------------
+
+The 64x32 macro has no BIST pins and no bit mask. Its wrapper therefore puts a
+two-way select in front of every functional input of both ports (``ADDR``,
+``DIN``, ``MEN``, ``WEN`` and ``REN``), 41 inputs a port and 164 selects in
+the two strips. The select is switched by the memory test's ``BIST_EN``
+register, which rises one cycle after the test-active level and falls one
+cycle before it, and it is held off while ``test_mode`` is high, as
+``BIST_EN`` is on the other memories (section 4.1). Like ``BIST_EN``, the
+select changes only after a cycle with both ports' ``MEN`` low, and the next
+access waits a cycle. Table 21 gives each input on either side of the
+select.
+
+========== ======================================= ===========================
+Input      Functional side                         Test side
+========== ======================================= ===========================
+``A_ADDR`` butterfly and bin read address, bits    collar address
+           5:0
+``A_DIN``  0                                       collar pattern
+``A_MEN``  read enable                             collar's port A enable
+``A_WEN``  0                                       collar's write enable
+``A_REN``  1                                       collar's read enable
+``B_ADDR`` write address, bits 5:0                 collar address
+``B_DIN``  butterfly write-back and queued samples collar pattern
+``B_MEN``  write enable                            collar's port B enable
+``B_WEN``  1                                       collar's write enable
+``B_REN``  0                                       collar's read enable
+========== ======================================= ===========================
+
+``WEN`` and ``REN`` keep release 1.4's static values in operation (port A
+reads, port B writes), and ``MEN`` alone marks an access. This is because the
+power check weighs ``MEN``, ``WEN`` and ``REN`` as independent of one another
+(finding R29). With ``B_WEN`` following the writes, high on 224 of 576 cycles,
+it would charge a write on about 0.15 of the cycles in place of 0.39 and read
+about 1.5 mW low for each strip. On the test side the collar drives all five
+inputs, so either port can write and read (finding R26). The strip collars
+hold their address, pattern and enables at 0 outside a test and between
+elements, so the test side of the select stands still in operation.
+
+Each ``MEN`` is ANDed with the inverse of ``scan_en`` after the select, so no
+strip sees an access during shift, whichever side the scan flops select.
+Assertions in the wrapper check, in every run, that neither port's ``MEN`` is
+high in the cycle before or after the select changes, that no port has
+``MEN``, ``WEN`` and ``REN`` high together, that no functional access comes
+while the select is on, that the test side is at rest outside a test, and
+that functional addresses stay in the low 64 words.
+
+Every path through the select ends on a macro pin with a Liberty check, so it
+is timed in ``func`` with no exception. The 64x32 macro's setup and hold
+tables equal the 256x32 macro's, and its clock-to-output is slightly shorter.
+The butterfly's read address and write data paths gain one select level, and
+the six-cycle butterfly and the one-cycle gain loop stay.
+
+10.3 Memory test
+----------------
+
+The strips are tested through the select at 138.24 MHz by the same sequencer,
+collars and registers. Each strip port gets March C- on the solid and on the
+checkerboard background, and the cross-port pass follows, all over 64 words.
+The macro has no mask, so the strips have no bit-mask pass. When the totals
+memories or the averages memory are selected, the bit-mask pass on port A
+still runs for them and the strips wait, and the bit-mask pass on port B
+never runs. A strip's failure address is six bits wide. Because the select
+is held off under ``test_mode``, a test under ``test_mode`` fails on every
+selected memory, the strips included, as in release 1.4.
+
+The length follows the rule of section 4.1, ``2 + sum(k * N) + 4 * E`` core
+cycles. Table 22 gives it for each memory alone and for all five, as the
+reference model computes it, and ``MBIST_CYCLES`` reads the same figures in
+simulation of the derivative's RTL. With all five selected, the totals
+memories now set the length.
+
+============================ ======== ================== ====== =========
+Memories selected            Elements Accesses           Cycles Time (us)
+============================ ======== ================== ====== =========
+``u_tot_i`` and ``u_tot_q``  16       25 x 256 = 6,400   6,466  46.8
+``u_strip0`` or ``u_strip1`` 27       44 x 64 = 2,816    2,926  21.2
+``u_avg``                    16       25 x 64 = 1,600    1,666  12.1
+all five                     31       25 x 256 + 24 x 64 8,062  58.3
+                                      = 7,936
+============================ ======== ================== ====== =========
+
+The derivative's cases reset the core in mid-test inside the strips' port B
+and cross-port passes, at points taken from the model's pass boundaries, and
+the case generator checks that the test is busy at each (finding R27).
+
+10.4 Outline and floorplan
+--------------------------
+
+The derivative has an outline of its own, drawn by the rule of section 7. The
+core is a rectangle of 1.5:1, long along the data flow, at 52% starting
+utilization of the synthesized cells and the five memories, and the die adds
+a margin of 10 um, rounded up to whole sites (10.08 um) at the sides and to
+whole rows (11.34 um) at the top and bottom. Table 23 adds up the memories.
+
+=================================== ===== =================== ========= ==================
+Macro                               Count Size (um)           Area      Area with halos
+                                                              (um^2)    (um^2)
+=================================== ===== =================== ========= ==================
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` 2     416.64 x 118.78      98,977   145,011
+``RM_IHPSG13_2P_64x32_c2``          2     702.83 x 74.87      105,242   170,658
+``RM_IHPSG13_1P_64x64_c2_bm_bist``  1     784.48 x 64.36       50,489    86,043
+total                               5                         254,708   401,712
+=================================== ===== =================== ========= ==================
+
+The core is therefore ``A_core = (A_cells + 254,708 um^2) / 0.52``, with its
+height snapped down to whole rows and its width to whole sites. With release
+1.4's 503,403 um^2 of synthesized cells it gives a core of 1483.2 x 982.8 um
+and a die of 1503.4 x 1005.5 um, about 1,512,000 um^2, 6% below release
+1.4's 1,611,142 um^2. The derivative's own synthesis sets the final figures,
+which are in the run record of its layout. The sign-off holds the die to at
+most 1,530,585 um^2, 5% below release 1.4's.
+
+The floorplan follows section 8. The strips, now 74.87 um high, face each
+other across the butterfly band in the west half, the averages memory lies
+along the north edge, and the totals memories face each other in the east
+half above the lanes. The west half's macros take ``74.87 * 2 + 64.36 =
+214.1 um`` of its height in place of 338.3 um.
+
+Every port keeps its edge and its order along that edge (Table 18), and the
+pins of each group keep their spacing. Each group moves with the feature that
+it faces: the west and east pins with the butterfly band, the south pins with
+the middle of the core, and the north pins with the gap between ``u_avg`` and
+the totals memories and with the totals memories' east side.
+
+The power grid is that of section 9, with TopMetal1 pairs every 75.6 um. The
+strips' shortest supply segment, the ``VDDARRAY!`` pin of 21.5 um, is longer
+than ``u_avg``'s 18.9 um, so the Metal5 strap pitch over the macros stays. The
+static drop run takes its feed points from the derivative's own layout.
+
+10.5 Power
+----------
+
+Each strip takes 224 reads, 224 writes and 352 idle edges a frame in the
+sustained workload. The typical Liberty view charges the 64x32 macro 20.4 pJ a
+read and 26.5 pJ a write, against 26.0 pJ and 33.4 pJ for the 256x32 macro.
+At release 1.4's static ``WEN`` and ``REN`` a 64x32 strip therefore draws
+about 2.62 mW against 3.26 mW, the idle edges (about 0.11 mW a strip)
+included. Release 1.4's 18.66 mW less twice the difference gives about
+17.4 mW for the derivative, before the cost of the selects and their hold
+buffers.
+
+The derivative's power goal is at most 17.70 mW at the typical corner in the
+sustained workload, measured by the same power check that gave release 1.4's
+18.657 mW (run r21), and so at least 5% below it. The idle limits of section
+6 apply unchanged. The power table lists each strip's internal power
+beside the figure that 224 reads, 224 writes and 352 idle edges a frame give
+from the Liberty energies.
+
+The spare groups (at least 1% of the standard cells, near every unit), the
+revision code and the metal-only ECO stage carry over to the derivative. A
+metal-only change of the derivative sets its revision code in ``CONFIG``.
+
+10.6 Verification and build
+---------------------------
+
+The testbench and its cases are locked. Every locked case applies to the
+derivative unchanged, except the memory-test cases whose words depend on the
+strips' size, which the derivative replaces by cases of its own from the same
+generator (``mbist_run_strip64`` and the like). Every derivative case reads
+``CONFIG``. The fault bench gets a model of the 64x32 macro with every fault
+class but the masked bit, and the scan shift through every chain checks that
+no memory is accessed.
+
+Release 1.4 is rebuilt to its manifest from a frozen copy of its RTL under
+``release/1.4`` (``make release-1.4``), and ``make reference-equiv`` proves the
+reference configuration of the present RTL equal to release 1.4's routed
+netlist. The derivative has its own build folder, sign-off run (a variant of
+the block's, so the same limits apply), views in ``build/odc_strip64/views``
+and manifest ``release/1.5/manifest.txt``.
