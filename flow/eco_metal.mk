@@ -16,7 +16,13 @@ ECO_METAL_STRIP    := $(if $(DERIVATIVE),RM_IHPSG13_2P_64x32_c2,RM_IHPSG13_2P_25
 ECO_METAL_MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist $(ECO_METAL_STRIP) RM_IHPSG13_1P_64x64_c2_bm_bist
 ECO_METAL_LIBERTY  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                       $(foreach memory,$(ECO_METAL_MEMORIES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
-ECO_METAL_ARGS     := $(addprefix --liberty ,$(ECO_METAL_LIBERTY)) --def $(ECO_METAL_START)/odc.def
+
+# On the derivative the new register's leaf arrives 0.45 ns ahead of the
+# gated register that it feeds at the fast corner, and two spare buffers left
+# hold 30 ps short
+ECO_METAL_HOLD_BUFFERS ?= $(if $(DERIVATIVE),4,2)
+ECO_METAL_ARGS     := $(addprefix --liberty ,$(ECO_METAL_LIBERTY)) --def $(ECO_METAL_START)/odc.def \
+                      --hold-buffers $(ECO_METAL_HOLD_BUFFERS)
 
 # The design's sources with the patch applied, in a folder of their own. A
 # patch of any file outside the design's list would be lost, so it stops here.

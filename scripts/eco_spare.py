@@ -1186,8 +1186,9 @@ class Design:
     Operands are ('routed', net), ('const', bit), ('cell', index) and
     ('flop', register)."""
 
-    def __init__(self, patch):
+    def __init__(self, patch, hold_buffers=2):
         self.patch = patch
+        self.hold_buffers = hold_buffers
         self.cells = []
         self.flops = {}
         self.pins = []
@@ -1241,7 +1242,7 @@ class Design:
                 key = ("hold", plan[1])
                 if key not in self.emitted:
                     source = ("flop", plan[1])
-                    for _ in range(HOLD_BUFFERS):
+                    for _ in range(self.hold_buffers):
                         self.cells.append({"kind": "buf", "inputs": [source],
                                            "label": f"{plan[1]} Q, delayed for hold"})
                         source = ("cell", len(self.cells) - 1)
@@ -1356,7 +1357,8 @@ CLOCK_DRIVE_MIN = 4
 
 # Spare buffers behind a new register on the ungated clock. Its leaf comes
 # about 0.4 ns ahead of the gated registers' at the fast corner, and one
-# buffer of drive 4 adds about 60 ps.
+# buffer of drive 4 adds about 60 to 70 ps. --hold-buffers sets another count
+# for a layout whose leaves lie farther apart.
 HOLD_BUFFERS = 2
 
 
@@ -1960,6 +1962,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=PATTERNS)
     parser.add_argument("--reach", type=float, default=300.0, help="farthest spare from its inputs and loads, um")
     parser.add_argument("--no-exact", action="store_true", help="trust the random patterns alone")
+    parser.add_argument("--hold-buffers", type=int, default=HOLD_BUFFERS,
+                        help="spare buffers behind a new register on the ungated clock")
     parser.add_argument("--verify", action="store_true", help="check an existing edit list instead")
     parser.add_argument("routed")
     parser.add_argument("new")
@@ -1991,7 +1995,7 @@ def main():
         if not patch.changed and not patch.added and not patch.tie_moves:
             raise Refused("the netlists have equal functions, so there is nothing to patch")
 
-        design = Design(patch).build()
+        design = Design(patch, arguments.hold_buffers).build()
         places, ports = read_def(arguments.def_file)
         layout = Layout(routed, spares, places, ports, arguments.reach)
         chosen = layout.assign(design)
