@@ -334,7 +334,8 @@ $(VIEWS)/odc_scan_chains.txt: $(VIEWS)/odc.v scripts/scan_chains.py
 # the routed block. CHECK_JOBS sessions run side by side, one thread each.
 CHECK_JOBS  ?= 4
 CHECK_ARGS  := --def $(FINAL)/odc.def --stitch $(STITCH_REPORT) \
-               --corners $(VIEW_CORNERS) --jobs $(CHECK_JOBS)
+               --corners $(VIEW_CORNERS) --jobs $(CHECK_JOBS) \
+               --settings $(CURDIR)/flow/settings.tcl $(if $(FLOW_OVERLAY),--settings $(CURDIR)/$(FLOW_OVERLAY))
 
 check-views: views scripts/check_views.py scripts/read_views.tcl scripts/read_abstract.tcl scripts/read_gds.py
 	@$(call logged,check_views,python3 scripts/check_views.py $(CHECK_ARGS) --views $(VIEWS) \
@@ -351,7 +352,7 @@ check-views-bad: views scripts/bad_views.py scripts/check_views.py
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function fourstate port-reset gate-check ci clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing picture check-floorplan ci-flow early equiv function bench fourstate port-reset gate-check ci clean-flow FORCE
 .PHONY: cts grt drt final gds final-timing final-picture spare-picture test-picture layout views check-views check-views-bad
 
 synth:     $(BUILD)/synth/odc.v
@@ -401,9 +402,13 @@ equiv: $(BUILD)/place/odc.odb
 	@$(call logged,equiv,$(call prove_equal,$(BUILD)/place/odc.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL_FILES)))
 	@grep -h "Verdict" $(BUILD)/equiv/equiv.log
 
-# Design description and testbench runs on the RTL
+# Design description and testbench runs on the RTL, with and without the
+# mutants and coverage
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(SUFFIX)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench$(SUFFIX)
 
 # No control output is unknown after reset, in a four-state simulation with
 # the kit's cell and memory models
@@ -865,7 +870,7 @@ ci: function fourstate port-reset gate-check memory-access memory-access-bad ben
 	$(MAKE) release-1.2
 	$(MAKE) release-1.3
 	$(MAKE) release-1.4
-	$(MAKE) STRIP_WORDS=64 function fourstate mbist-faults ci-flow early
+	$(MAKE) STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad ci-flow early
 	$(MAKE) STRIP_WORDS=64 layout
 	$(MAKE) STRIP_WORDS=64 equiv-final spare-check spare-check-bad
 

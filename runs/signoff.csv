@@ -18,3 +18,22 @@ odc,setup_slack_ns,0.534502
 odc,synth_cells,30689
 odc,timed_endpoints,27414
 odc,wire_length_um,2.11118e+06
+odc-strip64,bench_frame_interval_cycles,576
+odc-strip64,bench_gain_latency_cycles,369
+odc-strip64,bench_idle_end_ns,295383
+odc-strip64,bench_idle_start_ns,34959
+odc-strip64,bench_steady_end_ns,504308
+odc-strip64,bench_steady_start_ns,8982
+odc-strip64,cell_area_um2,639788
+odc-strip64,core_area_um2,1.45533e+06
+odc-strip64,die_area_um2,1.50919e+06
+odc-strip64,excepted_endpoints,186
+odc-strip64,exceptions,12
+odc-strip64,hold_slack_ns,0.038326
+odc-strip64,max_delays_ns,7.2
+odc-strip64,period_ns,7.2338
+odc-strip64,power_mw,17.0397
+odc-strip64,setup_slack_ns,0.525881
+odc-strip64,synth_cells,30624
+odc-strip64,timed_endpoints,27146
+odc-strip64,wire_length_um,1.99376e+06

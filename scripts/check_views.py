@@ -42,13 +42,16 @@ WARNING = re.compile(r"^(Warning|Error)\b|\[(WARNING|ERROR)\b")
 # ============================================================================
 # Inputs from the repository and the kit
 # ============================================================================
-def read_settings(path):
-    text = Path(path).read_text()
-    settings = {}
-    for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M):
-        settings[name] = value
-    block = re.search(r"^set memories \{([^}]*)\}", text, re.M)
-    settings["memories"] = block.group(1).split() if block else []
+def read_settings(paths):
+    """Flow settings, a later file overriding an earlier one as in the flow"""
+    settings = {"memories": []}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M):
+            settings[name] = value
+        block = re.search(r"^set memories \{([^}]*)\}", text, re.M)
+        if block:
+            settings["memories"] = block.group(1).split()
     return settings
 
 
@@ -637,6 +640,8 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--corners", nargs="+", default=["slow_1p08V_125C", "fast_1p32V_m40C", "typ_1p20V_25C"])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--settings", action="append", type=Path,
+                        help="flow settings, in the flow's order (default flow/settings.tcl)")
     arguments = parser.parse_args()
 
     report = Report()
@@ -656,7 +661,7 @@ def run(arguments, report):
     try:
         platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
         sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
-        settings = read_settings(ROOT / "flow" / "settings.tcl")
+        settings = read_settings(arguments.settings or [ROOT / "flow" / "settings.tcl"])
         die = read_die(arguments.def_file)
         netlist = views / f"{TOP}.v"
         ports = read_ports(netlist)
