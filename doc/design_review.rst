@@ -430,7 +430,7 @@ and the derivative's RTL follows the fixes.
        port alone, flagged with its memory, port and address, with the slot
        low and with it high. The derivative's fault-free memory-test cases
        (``test=mbist_run_strip64`` and the other ``mbist_*_strip64``).
-     - fixed, run open
+     - fixed, covered (run r23: 130 fault runs pass, fault-free cases pass in the sign-off bench)
    * - R27
      - The plan gated only ``MEN`` with ``scan_en``. A test under
        ``test_mode`` would reach the strips through the select and pass,
@@ -448,7 +448,7 @@ and the derivative's RTL follows the fixes.
        and cross-port passes with the wrapper assertions on, each followed
        by a fault-free test. The ``test_mode`` runs of ``make mbist-faults
        STRIP_WORDS=64``, in which each selected strip must fail.
-     - fixed, run open
+     - fixed, covered (run r23: mid-test resets in pass 4 and pass 6, test_mode runs fail every selected memory)
    * - R28
      - The specification puts the FFT in two 256x32 two-port SRAMs, and the
        repository holds one design. A second configuration with its own
@@ -465,7 +465,7 @@ and the derivative's RTL follows the fixes.
        same tree. ``make reference-equiv``, the reference configuration of
        the present RTL proved equal to release 1.4's routed netlist. The
        README's first table is the reference configuration's.
-     - fixed, run open
+     - fixed, covered (run r23: release 1.4 rebuilt to its 12 views, reference configuration equivalent)
    * - R29
      - The power check weighs ``MEN``, ``WEN`` and ``REN`` as independent.
        With ``B_WEN`` following the writes (high on 224 of 576 cycles,
@@ -480,7 +480,7 @@ and the derivative's RTL follows the fixes.
        power in the power table beside the figure that 224 reads, 224 writes
        and 352 idle edges a frame give from the Liberty energies (``make
        power-table STRIP_WORDS=64``).
-     - fixed, run open
+     - fixed, covered (run r23: 2.72 mW each in the check beside 2.62 mW by the Liberty energies)
    * - R30
      - Every locked case reads the ID word, and the register port check
        expects 0x0DC1_1410, so the derivative reads it too, although its
@@ -497,4 +497,4 @@ and the derivative's RTL follows the fixes.
      - Every derivative case reads ``CONFIG``. The metal-only ECO stage's
        test change on the derivative (``make eco-metal STRIP_WORDS=64``,
        patch ``eco/strip64_change/change.patch``) changes its revision code.
-     - fixed, run open
+     - fixed, covered (run r23: CONFIG reads 0x0000_0140; run r24: the test change sets revision 0x02)

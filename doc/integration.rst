@@ -621,7 +621,7 @@ section 10.
 12 Open items
 =============
 
-The following items stay open at release 1.4.
+The following items stay open at release 1.5, in both configurations.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and
@@ -639,7 +639,13 @@ The following items stay open at release 1.4.
 - A flop or clock gate that a metal-only fix takes from a spare group moves
   its clock pin onto the nearest net of the ungated tree, which can lie
   farther away than the group's own gate, since the groups' gates hang on
-  the memory test's clock.
+  the memory test's clock. On the derivative that leaf came 0.45 ns ahead of
+  the register file's read data register at the fast corner, and the stage
+  puts four spare buffers behind such a flop there, against two on release
+  1.4.
+- The derivative's 64x32 strips are black boxes in LVS as well, and their
+  memory test was run against the kit's behavioural model and the project's
+  own fault model of that macro.
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.

@@ -1110,9 +1110,10 @@ The core is therefore ``A_core = (A_cells + 254,708 um^2) / 0.52``, with its
 height snapped down to whole rows and its width to whole sites. With release
 1.4's 503,403 um^2 of synthesized cells it gives a core of 1483.2 x 982.8 um
 and a die of 1503.4 x 1005.5 um, about 1,512,000 um^2, 6% below release
-1.4's 1,611,142 um^2. The derivative's own synthesis sets the final figures,
-which are in the run record of its layout. The sign-off holds the die to at
-most 1,530,585 um^2, 5% below release 1.4's.
+1.4's 1,611,142 um^2. The derivative's own synthesis gives 501,998 um^2 of
+cells, so its core is 1480.80 x 982.80 um and its die 1500.96 x 1005.48 um,
+1,509,185 um^2 and 6.3% below release 1.4's (run r23). The sign-off holds
+the die to at most 1,530,585 um^2, 5% below release 1.4's.
 
 The floorplan follows section 8. The strips, now 74.87 um high, face each
 other across the butterfly band in the west half, the averages memory lies
