@@ -36,10 +36,13 @@ r19   355682c    release      +0.528    0.000    +0.055    0         0      34,2
 r20   81830f0    metal ECO    +0.528    0.000    +0.055    0         0      34,287      605,300
 r21   11266f2    release      +0.535    0.000    +0.064    0         0      36,766      644,034
 r22   e4ac8cf    metal ECO    +0.426    0.000    +0.056    0         0      36,766      644,034
+r23   1400d46    release      +0.526    0.000    +0.038    0         0      36,605      639,788
+r24   1400d46    metal ECO    +0.526    0.000    +0.038    0         0      36,605      639,788
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
-area column). The hold figure at placement is before any hold repair.
+area column; 254,708 um2 on the derivative with 64-word strips, runs r23 and
+r24). The hold figure at placement is before any hold repair.
 
 The records below give the cause and the decision of each run.
 
@@ -89,6 +92,14 @@ The records below give the cause and the decision of each run.
   fanout, slew and hold rules that the stopped spare clock needed, and the
   ECO layout's checks.
 
-``signoff.csv`` holds the figures of the layout of r21, which the sign-off
-command's record check compares later runs with. It was written by a
-``--record`` run of the figure-producing checks on that layout (r21).
+- r23_release_1_5.rst: release 1.5, the derivative with 64-word FFT strips:
+  the RTL difference, trial synthesis, outline and pin order, the clock
+  tree's skew limit and power, timing, cells and the fault runs.
+- r24_metal_eco_1_5.rst: the metal-only ECO stage on the derivative, its
+  second set of revision tie pairs and the hold buffers it needed.
+
+``signoff.csv`` holds the figures that the sign-off command's record check
+compares later runs with: under ``odc`` those of release 1.4's layout,
+written by a ``--record`` run of the figure-producing checks on it (r21),
+and under ``odc-strip64`` those of the derivative's layout, written by the
+whole ``--record`` run of r23.

@@ -10,6 +10,12 @@ core clock and is started and read through the register port. It is a flat
 IHP SG13G2 macro for a 138.24 MHz core clock, with 16 correlator lanes, about
 32,000 placed cells and five SRAMs.
 
+The block as specified is the reference configuration, whose last release is
+release 1.4. Release 1.5 adds a derivative, a build-time configuration of the
+same design (`make STRIP_WORDS=64`, the define `ODC_STRIP64`), whose two FFT
+strips are 64-word macros in place of 256-word ones, on an outline of its own
+(specification, section 10).
+
 ![Routed layout](doc/odc_layout.png)
 
 The routed layout above (release 1.4, drawn by `make final-picture` from the
@@ -25,7 +31,7 @@ spare-picture`) the 44 groups of spare cells in red.
 
 ![Spare cell groups](doc/odc_spares.png)
 
-## Release 1.4
+## Reference configuration: release 1.4
 
 Release 1.4 is commit 11266f2. It is a new layout of the full flow, inside
 release 1.3's die and pins, with a built-in self-test of the five SRAMs.
@@ -40,7 +46,44 @@ build gave SIGNOFF PASS with 31 checks and the release bars (run r21). The
 metal-only ECO stage's test change was made again on release 1.4's routed
 database and passed its own sign-off run (run r22). Later commits mend that
 stage for release 1.4's spare clock and add records and documents; they
-change neither release 1.4's layout nor its views.
+change neither release 1.4's layout nor its views. Release 1.4 now rebuilds
+from its own copy of the RTL and constraints under `release/1.4`
+(`make release-1.4`, all 12 views equal to its manifest), and the reference
+configuration of the present RTL is proved equal to its routed netlist
+(`make reference-equiv`).
+
+### Targets and results
+
+The table compares the specification's targets with sign-off run r21 and
+with the project's own checks of the same layout.
+
+| Target | Specification | Result (run r21) | Status |
+|---|---|---|---|
+| Sustained power, typical corner | at most 18.67 mW (release 1.1 less 10%) | 18.657 mW; slow corner 15.82 mW, fast 23.24 mW | met, 0.013 mW to spare |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.535 ns, extracted | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.064 ns at the fast corner, on a memory test path | met |
+| Scan shift, both clocks | 40 ns | setup +19.06 ns, hold +0.092 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.069 ns | met |
+| Clock tree | (flow's own skew limit 0.15 ns) | insertion 1.754 ns over the flops at the slow corner, spread 0.252 ns over the flops | met |
+| Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
+| Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
+| Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
+| Gain loop | one cycle | `gain_word` to `gain_word` in one cycle, in the worst-path report | met |
+| Placed cells | about 32,000 (estimate) | 36,766 standard cells, of them 660 spares with their 220 ties and 1,676 of the memory test; 34,210 without them (6.9% over) | near the estimate |
+| Memory test | (release 1.4) every memory and port, faults flagged, at most 30,000 um2 | 13,966 cycles (101.0 us); 46 injected faults flagged, slot low and high; 27,438 um2 | met |
+| Spare cells | (release 1.3) at least 1% of the standard cells, groups near every unit | 660 (1.80% of 36,766), every unit's registers within 131 um of a group | met |
+| Outline | 1.5:1, 52% starting utilization, die area at most 1,620,000 um2 | release 1.3's die, 1549.9 x 1039.5 um, 1,611,142 um2; 54.4% at the start | die and pins kept, start above 52% |
+| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the view read-back | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.052% (VDD), 0.063% (VSS) at the chip strap crossings | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.88%, 99.50% (`make idle-power`) | met |
+| DRC, LVS and antennas | kit decks, no waiver | clean, and no violation of the antenna deck without diode credit | met |
+| Register read under a core reset | whole words only (review finding R16) | `make port-reset` passes | met |
+| Revision code | (review finding R17) a code for each release | 0x14, from tie pairs that metal alone can set | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 1.9 ps of the block's own timing | met |
+| Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final`), also in CI | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and with the release bars | met |
+
+### Changes in release 1.4
 
 Changes since release 1.3 (commit 355682c, run r19):
 
@@ -96,66 +139,170 @@ idle power.
 | fast, 1.32 V, -40 C | 23.24 mW | 23.07 mW |
 | idle, typical | 0.40 mW | 0.82 mW |
 
-## Targets and results
+## Release 1.5: derivative with 64-word FFT strips
 
-The table compares the specification's targets with sign-off run r21 and
-with the project's own checks of the same layout.
+Release 1.5 is commit 1400d46. It adds the derivative, a build-time
+configuration of the same RTL, testbench, constraints and flow, for a chip
+that wants a smaller and cooler detector with the same function. Each FFT
+strip holds two frame buffers of 32 words, so the transform uses 64 of each
+strip's 256 words; the derivative's strips are the kit's
+`RM_IHPSG13_2P_64x32_c2` (52,621 um2 against 96,267 um2). This is its one
+departure from the specification's memory list (specification, section
+10.1). The reference configuration keeps release 1.4's layout, views and
+manifest.
 
-| Target | Specification | Result (run r21) | Status |
+`make signoff` on a clean clone of 1400d46, with an empty build folder and
+an empty `HOME`, rebuilt releases 1.0 to 1.4 to their manifests, proved the
+reference configuration of the RTL equal to release 1.4's routed netlist,
+checked every case against its generator, built the derivative, whose 12
+views equal `release/1.5/manifest.txt`, passed every own check and gave
+SIGNOFF PASS with 29 checks in 86 minutes beside other runs on the
+machine, the power and die goals and the record check among them; the lock
+comparison had nothing to compare in the clone's folder (run r23).
+`signoff run signoff/odc_strip64.toml --release` on the same layout in the
+working build gave SIGNOFF PASS with 30 checks and the release bars, the
+lock comparison among them (run r23). `.ci/run` passed on a clean clone of
+1400d46 with an empty `HOME` in 30 minutes, beside both of those runs. The
+metal-only ECO stage's test change on the derivative passed its own sign-off
+run (run r24). Later commits add records, documents and tool notes; they
+change neither the layouts nor the views.
+
+![Routed layout of the derivative](doc/odc_strip64_layout.png)
+
+The derivative's routed layout above (`make final-picture STRIP_WORDS=64`,
+run r23, scaled to 800 pixels) keeps the reference floorplan's order: the
+75 um strips face each other across the butterfly band in the west half, the
+averages memory lies along the north edge and the totals memories face each
+other in the east half. Each port keeps its edge and its place in release
+1.4's order along it.
+
+### Targets of the derivative
+
+The table compares the specification's targets and the derivative's goals
+with sign-off run r23 and the project's own checks of the same layout. Every
+target of the reference configuration's table applies, and those not listed
+here are met as there.
+
+| Target | Specification or goal | Result (run r23) | Status |
 |---|---|---|---|
-| Sustained power, typical corner | at most 18.67 mW (release 1.1 less 10%) | 18.657 mW; slow corner 15.82 mW, fast 23.24 mW | met, 0.013 mW to spare |
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.535 ns, extracted | met |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.064 ns at the fast corner, on a memory test path | met |
-| Scan shift, both clocks | 40 ns | setup +19.06 ns, hold +0.092 ns | met |
-| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.069 ns | met |
-| Clock tree | (flow's own skew limit 0.15 ns) | insertion 1.754 ns over the flops at the slow corner, spread 0.252 ns over the flops | met |
+| Sustained power, typical corner | at most 17.70 mW (release 1.4 less 5%, the derivative's goal) | 17.040 mW; slow corner 14.685 mW, fast 20.953 mW | met, 0.66 mW to spare |
+| Die area | at most 1,530,585 um2 (release 1.4 less 5%, a goal) | 1,509,185 um2 (1500.96 x 1005.48 um), 6.3% below release 1.4 | met |
+| Outline | 1.5:1 core, 52% starting utilization, 10 um margin | core 1480.80 x 982.80 um (1.51:1), 52.0% at the start | met |
+| Pins | release 1.4's edges and order along each edge | 204 signal pins, names, directions, edges and order as release 1.4's (`make lef-diff STRIP_WORDS=64`) | met |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz) | setup slack +0.526 ns, extracted | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.038 ns at the fast corner, on the averages memory's address | met |
+| Scan shift, both clocks | 40 ns | setup +18.77 ns, hold +0.060 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.134 ns | met |
+| Clock tree | (the derivative's skew limit 0.25 ns) | insertion 1.834 ns over the flops at the slow corner, spread 0.417 ns | met |
 | Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | met |
 | Frame interval in the sustained workload | 576 cycles | 576 cycles | met |
 | Butterfly read to write-back | six cycles | six, held by an assertion in every run | met |
 | Gain loop | one cycle | `gain_word` to `gain_word` in one cycle, in the worst-path report | met |
-| Placed cells | about 32,000 (estimate) | 36,766 standard cells, of them 660 spares with their 220 ties and 1,676 of the memory test; 34,210 without them (6.9% over) | near the estimate |
-| Memory test | (release 1.4) every memory and port, faults flagged, at most 30,000 um2 | 13,966 cycles (101.0 us); 46 injected faults flagged, slot low and high; 27,438 um2 | met |
-| Spare cells | (release 1.3) at least 1% of the standard cells, groups near every unit | 660 (1.80% of 36,766), every unit's registers within 131 um of a group | met |
-| Outline | 1.5:1, 52% starting utilization, die area at most 1,620,000 um2 | release 1.3's die, 1549.9 x 1039.5 um, 1,611,142 um2; 54.4% at the start | die and pins kept, start above 52% |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | held by the sign-off routing check and the view read-back | met |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.052% (VDD), 0.063% (VSS) at the chip strap crossings | met |
-| Idle power | at most 14% of full load, 90% of flops gated | 3.88%, 99.50% (`make idle-power`) | met |
+| Placed cells | about 32,000 (estimate) | 36,605 standard cells, of them 705 spares with their 235 ties and 1,622 of the memory test; 34,043 without them | near the estimate |
+| Memory test | every memory and port, faults flagged | 8,062 cycles (58.3 us) for all five; 130 fault runs flagged (`make mbist-faults STRIP_WORDS=64`) | met |
+| Spare cells | at least 1% of the standard cells, groups near every unit | 705 (1.93% of 36,605), every unit's registers within 130 um of a group | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.044% at the chip strap crossings | met |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.26%, 99.50% (`make idle-power STRIP_WORDS=64`) | met |
 | DRC, LVS and antennas | kit decks, no waiver | clean, and no violation of the antenna deck without diode credit | met |
-| Register read under a core reset | whole words only (review finding R16) | `make port-reset` passes | met |
-| Revision code | (review finding R17) a code for each release | 0x14, from tie pairs that metal alone can set | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | built by `make views`, read back by `make check-views`: model figures within 1.9 ps of the block's own timing | met |
-| Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final`), also in CI | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and with the release bars | met |
+| Configuration register | (review finding R30) names the derivative | CONFIG reads 0x0000_0140; the metal-only test change sets revision 0x02 (run r24) | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | `build/odc_strip64/views`, read back by `make check-views STRIP_WORDS=64`; manifest `release/1.5/manifest.txt` | met |
+| Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final STRIP_WORDS=64`), also in CI | met |
+| Testbench | the locked bench and cases pass on both configurations | twelve runs pass on each; the derivative's six memory-test cases are its own | met |
+| Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks with the release bars; 29 checks in `make signoff` on a clean clone | met |
+
+### Changes in release 1.5
+
+- Configuration (review finding R28). The define `ODC_STRIP64`, set by
+  `make STRIP_WORDS=64`, selects the derivative and sets the parameter
+  `STRIP_WORDS` to 64. It builds in `build/odc_strip64` from
+  `designs/odc_strip64.json` with the settings of
+  `flow/strip64_settings.tcl`, and `signoff/odc_strip64.toml` signs it off
+  as `odc-strip64`, a variant of `odc` under the locked limits, with goals
+  of 17.70 mW and of a die 5% below release 1.4's. `git diff v1.4 -- rtl`
+  is the whole RTL difference (run r23): the strip wrapper, the memory
+  test's handling of the strips and one register.
+- Strip wrapper (R26, R27, R29). `odc_sram_dp64x32` puts a select in front
+  of ADDR, DIN, MEN, WEN and REN of both ports, switched by `BIST_EN` and
+  held off under `test_mode`. The functional side keeps release 1.4's static
+  WEN and REN, MEN is gated by `scan_en` after the select, and the test side
+  rests at 0 outside a test. Assertions check the switch rule, one access a
+  port, no functional access in test and the test side at rest. The select
+  costs 112 cells (1,117 um2) a strip in synthesis, and the whole design
+  synthesizes to 501,998 um2 against 503,403 um2.
+- Memory test. The strips get March C- on both backgrounds on each port and
+  the cross-port pass, with no bit-mask pass, over 64 words. All five
+  memories take 8,062 cycles (58.3 us), the strips alone 2,926. A strip's
+  failure address is 6 bits wide.
+- Configuration register (R30). CONFIG at 0x020 reads the strip words and
+  the derivative's revision code from tie pairs: 0x0000_0140. The ID word
+  reads 0x0DC1_1410 in both configurations, and the two together name the
+  design. In the reference configuration 0x020 stays unmapped.
+- Outline and floorplan. The die rule gives 1500.96 x 1005.48 um at 52.0%.
+  The 75 um strips face each other across the butterfly band as before, and
+  each group of pins moves with the feature it faces, keeping release 1.4's
+  edges and order.
+- Power. The strips draw 2.72 mW each in the power check against 3.36 mW,
+  beside 2.62 mW by their Liberty energies (`make power-table
+  STRIP_WORDS=64`). At release 1.4's clock skew limit the derivative's tree
+  took 207 more balancing nets for 0.38 mW; its settings take 0.25 ns, and
+  the derivative draws 17.040 mW.
+- Testbench. The locked bench and cases pass unchanged on both
+  configurations, but the derivative's six memory-test cases, which the case
+  generator writes for it (`tests/cases/*_strip64.hex`, each changed word
+  listed with its reason in `tests/cases/strip64_cases.txt`). Its reset case
+  resets inside the strips' port B and cross-port passes. `make cases-check`
+  regenerates every case and compares it byte for byte, in CI. The fault
+  bench has a model of the 64x32 macro with every fault class but the masked
+  bit, on each strip port alone: 130 runs pass and 14 wrong expectations
+  fail.
+- Metal-only ECO. The stage knows the derivative's revision tie pairs and
+  takes a count of hold buffers; its test change on the derivative sets the
+  revision code to 0x02 and passes its own sign-off run (run r24).
+- Release 1.4 rebuilds from its own copy of the RTL and constraints
+  (`make release-1.4`), and the reference configuration of the present RTL
+  is proved equal to its routed netlist (`make reference-equiv`).
 
 ## What is closed and what is open
 
 Closed: the specification and interface document, the bit-exact reference
-model, the full-size RTL at 16 lanes with the memory test, the self-checking
-testbench (twelve runs, all passing, compared with the model; 29 of 30 and
-19 of 20 mutants caught by the sign-off command, 99.3% line and 98.0% branch
-coverage), the fault-injection bench of the memory test, the design
-review's findings R1 to R24, constraints for both modes, the flow from
-synthesis to GDS with scan chains, clock tree, spare cells, routing and the
-hand-off views, the functional ECO stage of release 1.1, the power goal of
-release 1.2, and the metal-only ECO stage with its base-layer check. The
-sign-off command passes every check, with the outline and power goals and
-the frozen comparison with release 1.3, and the project's own checks pass:
-the view read-back, the four-state reset run, the register port reset check,
-the idle clock-gate check, the memory access check, the failed-assertion
-run, the memory test's fault runs, the long margin run at N*W of 8,192,
-32,768 and 65,536, the scan shift through all eight chains with no memory
-access, the idle-power ratio, the strict antenna deck, the spare check and
-the rebuild of releases 1.0, 1.1, 1.2 and 1.3 to their manifests.
+model, the full-size RTL at 16 lanes with the memory test in both
+configurations, the self-checking testbench (twelve runs on each
+configuration, all passing, compared with the model; on the derivative 29 of
+30 and 19 of 20 mutants caught by the sign-off command, 99.3% line and
+98.0% branch coverage, as on release 1.4), the fault-injection bench of the
+memory test on both strip macros, the case generator's byte-for-byte check,
+the design review's findings R1 to R24 and R26 to R30, constraints for both
+modes, the flow from synthesis to GDS with scan chains, clock tree, spare
+cells, routing and the hand-off views, the functional ECO stage of release
+1.1, the power goals of releases 1.2 and 1.5, the die goal of release 1.5,
+and the metal-only ECO stage with its base-layer check on both
+configurations. On the derivative the sign-off command passes every check,
+with the power and die goals, and the project's own checks pass: the view
+read-back, the LEF pin comparison with release 1.4, the four-state reset
+run, the register port reset check, the idle clock-gate check, the memory
+access check, the failed-assertion run, the memory test's fault runs, the
+long margin run at N*W of 8,192, 32,768 and 65,536, the scan shift through
+all eight chains with no memory access, the idle-power ratio, the strict
+antenna deck, the spare check, the equivalence of the routed netlist with
+the RTL, the rebuild of releases 1.0 to 1.4 to their manifests and the
+proof of the reference configuration against release 1.4.
 `signoff/pending` is absent, since nothing is pending.
 
 Open, each with its reason in the run records and the integration notes:
 
-- The power goal holds with 0.013 mW to spare (18.657 against 18.67 mW).
-  The spare groups' clock cost, the place that release 1.3 named for
-  recovering power, has been recovered already. The memory test adds
+- Release 1.4's power goal holds with 0.013 mW to spare (18.657 against
+  18.67 mW). The spare groups' clock cost, the place that release 1.3 named
+  for recovering power, has been recovered already. The memory test adds
   0.020 mW of its own, and the rest of the rise over release 1.3 lies in
   the units' clock trees and repair buffers of the denser layout (run r21).
-- Of the two mutants that the sign-off bench leaves, `u_fft.bin_index`
+  The derivative holds its goal with 0.66 mW to spare (17.040 against
+  17.70 mW, run r23).
+- The derivative's clock tree is built with a skew limit of 0.25 ns in
+  place of 0.15 ns, which saved 0.38 mW; its flops' insertion delay spreads
+  over 0.417 ns at the slow corner against 0.252 ns, and hold at the fast
+  corner keeps +0.038 ns (run r23).
+- Of the two mutants that the sign-off bench leaves, on both
+  configurations, `u_fft.bin_index`
   without a reset survives every check, as in earlier releases, since it is
   read only with its valid, which is set only on an edge that loads it. The
   other, `u_mbist_strip0.address_q` without a reset, changes no port: the
@@ -165,7 +312,8 @@ Open, each with its reason in the run records and the integration notes:
   with the link down and then starts a test. The review found no fault
   there, since a register access opens every coarse gate.
 - The memory test was run against the kit's behavioural memory models and
-  the project's own fault models. The macros are black boxes in DRC and LVS,
+  the project's own fault models, the derivative's 64x32 strips included.
+  The macros are black boxes in DRC and LVS,
   so nothing checks the BIST multiplexers inside them against their layout.
   The power that a running test draws was not measured.
 - The first failure is recorded once, in the sequencer, so the compared
@@ -182,11 +330,14 @@ Open, each with its reason in the run records and the integration notes:
   now takes its clock from the nearest net of the ungated tree, which can
   lie farther away than its group.
 - The metal-only ECO layout's routed netlist is proved equal to the patched
-  RTL only through the patched synthesis, in two proofs (run r22).
+  RTL only through the patched synthesis, in two proofs (runs r22 and r24).
+  On the derivative the stage puts four spare buffers behind a new register
+  on the ungated clock for hold, against two on release 1.4, where two left
+  hold 30 ps short (run r24).
 - The SRAMs' power is an estimate, because the power check weighs the
   conditions of a memory's internal power as independent of one another.
 - The SRAMs' fast timing view is at -55 C in place of -40 C, and the corner
-  SPEF views are the nominal extraction scaled.
+  SPEF views are the nominal extraction scaled, in both configurations.
 - The timing models cover the functional mode alone; the chip times scan
   shift with the netlist, SPEF and shift SDC views.
 - A residual case of R16 found by reasoning, not by simulation: a core reset
@@ -200,8 +351,10 @@ Open, each with its reason in the run records and the integration notes:
 
 ## Hand-off views
 
-`make views` builds every view from the routed database into
-`build/odc/views`: the GDS merged with the SRAM layouts, the abstract LEF,
+`make views STRIP_WORDS=64` builds every view of the derivative from its
+routed database into `build/odc_strip64/views` (release 1.5, manifest
+`release/1.5/manifest.txt`), and `make release-1.4` those of release 1.4
+into `build/odc_1.4/views`: the GDS merged with the SRAM layouts, the abstract LEF,
 Liberty models at the slow, typical and fast corners (each written with its
 corner alone loaded), the netlist with its scan chains and a list of the
 chains, SPEF for each corner, SDC for the `func` and `shift` modes, and a
@@ -210,8 +363,9 @@ view back in a session of its own and compares the models with the block's
 own timing; `make check-views-bad` shows it failing on faulty copies. The
 integration notes (`doc/integration.rst`) tell how the chip integrates and
 times the block, how it runs the memory test, what changed for the chip in
-release 1.4 and how a metal-only fix is made, and the release run's record
-lists the manifest.
+release 1.4, how a chip chooses and integrates the derivative (section 11)
+and how a metal-only fix is made, and each release run's record lists the
+manifest.
 
 ## Building and testing
 
@@ -219,27 +373,30 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, testbench, coverage and mutant
-checks, a four-state simulation of the outputs after reset, the register port
-reset check (`make port-reset`), the idle clock-gate check
-(`make gate-check`), the memory access check and its failing copy
-(`make memory-access`, `make memory-access-bad`), the failed-assertion run
-(`make bench-assert-bad`), the memory test's fault runs and their failing
-copies (`make mbist-faults`, `make mbist-faults-bad`), synthesis through
-placement with scan, the floorplan and scan check, and the early sign-off run
-on the placed layout. It then rebuilds releases 1.0, 1.1, 1.2 and 1.3 and
-compares their views with their manifests (`make release-1.1`,
-`make release-1.2`, `make release-1.3`), builds release 1.4's layout
-(`make layout`), proves its routed netlist equal to the RTL
-(`make equiv-final`), runs the sign-off command's frozen check against
-release 1.3 (`make frozen`) and checks the spare cells (`make spare-check`,
+It runs, on the reference configuration, the sign-off command's lock,
+design, testbench, coverage and mutant checks, a four-state simulation of
+the outputs after reset, the register port reset check (`make port-reset`),
+the idle clock-gate check (`make gate-check`), the memory access check and
+its failing copy (`make memory-access`, `make memory-access-bad`), the
+failed-assertion run (`make bench-assert-bad`) and the memory test's fault
+runs and their failing copies (`make mbist-faults`, `make mbist-faults-bad`),
+and the case generator's byte-for-byte check and its failing copy
+(`make cases-check`, `make cases-check-bad`). It then rebuilds releases 1.0
+to 1.4 and compares their views with their manifests (`make release-1.1` to
+`make release-1.4`). On the derivative (`STRIP_WORDS=64`) it runs the
+sign-off command's lock, design and testbench checks (`make bench`), the
+four-state run, the fault runs and their failing copies, synthesis through
+placement with scan, the floorplan and scan check and the early sign-off
+run, builds the layout, proves its routed netlist equal to the RTL
+(`make equiv-final`) and checks the spare cells (`make spare-check`,
 `make spare-check-bad`).
 
 Each release is built from this tree, with its own RTL kept under `release/`.
 Release 1.3's sources are in `release/1.3/rtl`, listed in
 `release/1.3/files.txt`, release 1.2's in `release/1.2/rtl` and release
 1.1's in `release/1.1/rtl`, each with its list. Release 1.0's are release
-1.1's with the three files of `release/1.0/rtl` in their place. Releases 1.0
+1.1's with the three files of `release/1.0/rtl` in their place. Release 1.4's are in `release/1.4/rtl` with
+its constraints in `release/1.4/constraints`. Releases 1.0
 to 1.3 take the constraints kept in `release/1.3/constraints`, and each keeps
 the flow settings that it was built with (`release/1.0/flow_settings.tcl`
 for 1.0 and 1.1, `release/1.2/flow_settings.tcl` for 1.2, which turn the
@@ -250,22 +407,30 @@ release 1.0's RTL in `build/odc_1.0`, and fails unless every view equals
 `release/1.0/manifest.txt` in size and digest. `make release-1.1` then
 synthesizes release 1.1's RTL in `build/odc_1.1`, makes the ECO on release
 1.0's routed database and netlist there, and builds the views of its result,
-which must equal `release/1.1/manifest.txt`. `make release-1.2` and
-`make release-1.3` run the full flow with their release's RTL in
-`build/odc_1.2` and `build/odc_1.3`, whose views must equal their
-manifests.
+which must equal `release/1.1/manifest.txt`. `make release-1.2`,
+`make release-1.3` and `make release-1.4` run the full flow with their
+release's RTL in `build/odc_1.2`, `build/odc_1.3` and `build/odc_1.4`, whose
+views must equal their manifests. `make reference-equiv` proves the
+reference configuration of `rtl/` equal to release 1.4's routed netlist.
 
-`make signoff` builds release 1.4: it rebuilds the four earlier releases
-that way, runs the full flow on the current RTL in `build/odc` with release
-1.3's die and pins (`flow/interface_1_1.tcl`, which release 1.2 took from
-release 1.1), builds the views, runs the project's own checks (among them
+`make signoff` builds release 1.5, the derivative: it rebuilds the five
+earlier releases that way, proves the reference configuration against
+release 1.4 and checks the cases against their generator, runs the full flow
+on the current RTL with `STRIP_WORDS=64` in `build/odc_strip64`, with the
+outline drawn by the die rule and release 1.4's pin order
+(`flow/interface_1_1.tcl`, which keeps release 1.1's pins), builds the
+views, runs the project's own checks on the derivative (among them
 `make check-views`, `make long-margin`, `make antenna-strict`,
 `make equiv-final`, `make power-corners`, `make lef-diff`,
-`make spare-check`, `make scan-shift` and `make mbist-faults`) and the whole
-sign-off, and then writes the clock-tree,
+`make lef-pins-bad`, `make spare-check`, `make scan-shift` and
+`make mbist-faults`) and the whole sign-off
+(`signoff run signoff/odc_strip64.toml`), and then writes the clock-tree,
 worst-path, power and output-port slack reports (`make clock-tree`,
 `make worst-paths`, `make power-table`, `make port-slack`) from the sign-off
-run's extraction and power check. `make ir-pitch` repeats the static drop
+run's extraction and power check. Each of these targets takes
+`STRIP_WORDS=64` for the derivative and works on the reference
+configuration without it, in `build/odc`, where `signoff/odc.toml` signs
+off the layout of `build/odc_1.4`. `make ir-pitch` repeats the static drop
 with sparser chip straps, an analysis apart from the sign-off run. Single
 stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make cts`, `make grt`, `make drt`, `make gds`, `make views`
@@ -273,11 +438,13 @@ and `make layout`. Release 1.1's ECO is judged with
 `signoff run signoff/odc.toml -D layout=eco` once `make release-1.1` has
 built it.
 
-A metal-only fix on release 1.4 is made with `make eco-metal
-ECO_METAL_PATCH=FILE` (by default the stage's test change in
-`eco/test_change`, which is not a release) in `build/odc/eco_metal`, and
-judged with `make eco-metal-base`, `make eco-metal-equiv` and
-`make eco-metal-signoff` (integration notes, section 9.2).
+A metal-only fix is made with `make eco-metal ECO_METAL_PATCH=FILE
+ECO_METAL_START=FOLDER` on a routed layout, by default the stage's test
+change in `eco/test_change` on `build/odc/final`, and with `STRIP_WORDS=64`
+the derivative's test change in `eco/strip64_change` on
+`build/odc_strip64/final` (neither is a release), and judged with
+`make eco-metal-base`, `make eco-metal-equiv` and `make eco-metal-signoff`
+(integration notes, section 9.2).
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator,
 Yosys, KLayout, Python 3, and the `signoff` command, which is the project's
@@ -289,17 +456,18 @@ them.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, integration notes |
+| `designs/` | the derivative's design description |
+| `doc/` | specification, interface, design review table, integration notes, layout pictures |
 | `model/` | bit-exact reference model and its self-check |
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/` | top-level testbench, four-state reset, register port reset, clock-gate and scan checks |
-| `verif/` | memory access check, the memory test's fault models and bench, and the make rules of the base-layer, faulty-netlist and fault runs |
-| `tests/cases/` | testbench cases generated from the model by `make_cases.py` |
+| `verif/` | memory access check, the memory test's fault models and bench, and the make rules of the base-layer, faulty-netlist, fault and case runs |
+| `tests/cases/` | testbench cases generated from the model by `make_cases.py`, the derivative's own memory-test cases among them |
 | `constraints/` | constraints of the functional and shift modes |
-| `flow/` | layout scripts by stage, the spare cells, both ECO stages, and release 1.1's die and pins |
+| `flow/` | layout scripts by stage, the derivative's settings, the spare cells, both ECO stages, and release 1.1's die and pins |
 | `scripts/` | own checks, view read-back, the ECO patch finder, clock-tree, worst-path, power, LEF and supply reports |
-| `signoff/` | sign-off configuration, its layout files with the frozen comparison, and the specification's limits |
-| `release/` | the RTL, constraints, flow settings and view manifests of releases 1.0 to 1.3, and release 1.4's manifest |
+| `signoff/` | sign-off configurations of both configurations, their shared settings, layout files with the frozen comparison, feed points, and the specification's limits |
+| `release/` | the RTL, constraints, flow settings and view manifests of releases 1.0 to 1.4, and release 1.5's manifest |
 | `runs/` | run table and run records |
-| `eco/` | the metal-only ECO stage's test change, not a release |
+| `eco/` | the metal-only ECO stage's test changes of both configurations, not releases |
 | `tools/` | tool commands, synthesis script and tool notes |
