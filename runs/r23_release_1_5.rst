@@ -35,7 +35,7 @@ RTL difference
 
 The derivative's RTL differs from release 1.4's in the strip wrappers, the
 memory test's handling of the strips and one register, all behind the define
-and the parameter ``STRIP_WORDS`` that it sets. ``git diff v1.4 -- rtl``
+and the parameter ``STRIP_WORDS`` that it sets. ``git diff 11266f2 -- rtl`` (release 1.4)
 gives it in full, 216 lines added and 18 changed in five files::
 
   rtl/odc.sv              |  48 ++++++++++++++++-----

@@ -218,7 +218,7 @@ here are met as there.
   `designs/odc_strip64.json` with the settings of
   `flow/strip64_settings.tcl`, and `signoff/odc_strip64.toml` signs it off
   as `odc-strip64`, a variant of `odc` under the locked limits, with goals
-  of 17.70 mW and of a die 5% below release 1.4's. `git diff v1.4 -- rtl`
+  of 17.70 mW and of a die 5% below release 1.4's. `git diff 11266f2 -- rtl`
   is the whole RTL difference (run r23): the strip wrapper, the memory
   test's handling of the strips and one register.
 - Strip wrapper (R26, R27, R29). `odc_sram_dp64x32` puts a select in front
