@@ -23,7 +23,8 @@ and nothing pending (``excerpts/r23_release_summary.txt``). The figures
 below come from the working build's whole run with ``--record``, which
 passed 29 checks and wrote the derivative's rows of ``signoff.csv``, and from
 the own checks on the same layout. ``.ci/run`` passed on a clean clone of
-1400d46 with an empty ``HOME`` in 1,806 s, beside the two runs above. ::
+1400d46 with an empty ``HOME`` in 1,806 s, beside the two runs above, and on
+a clean clone of 9d3287f in 1,374 s with the machine otherwise idle. ::
 
   release 1.4: all 12 views equal the release's
   Verdict: EQUIVALENT (exit 0)           (make reference-equiv)

@@ -162,7 +162,9 @@ comparison had nothing to compare in the clone's folder (run r23).
 `signoff run signoff/odc_strip64.toml --release` on the same layout in the
 working build gave SIGNOFF PASS with 30 checks and the release bars, the
 lock comparison among them (run r23). `.ci/run` passed on a clean clone of
-1400d46 with an empty `HOME` in 30 minutes, beside both of those runs. The
+1400d46 with an empty `HOME` in 30 minutes, beside both of those runs, and on
+a clean clone of 9d3287f, whose later commits change only documents, records
+and tool notes, in 23 minutes with the machine otherwise idle. The
 metal-only ECO stage's test change on the derivative passed its own sign-off
 run (run r24). Later commits add records, documents and tool notes; they
 change neither the layouts nor the views.
