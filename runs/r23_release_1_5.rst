@@ -14,8 +14,9 @@ configuration of the RTL equal to release 1.4's routed netlist, checked the
 cases against their generator, built the derivative and its views (equal to
 those of the working build, ``release/1.5/manifest.txt``), passed every own
 check and ended in SIGNOFF PASS with 29 checks in 86 minutes,
-beside other runs on the same machine (``excerpts/r23_make_signoff.txt``);
-the lock comparison had nothing to compare in the clone's folder.
+beside other runs on the same machine (``excerpts/r23_make_signoff.txt``,
+with the proofs' verdicts in ``tools/logs/proofs_1_5.txt``); the lock
+comparison had nothing to compare in the clone's folder.
 ``signoff run signoff/odc_strip64.toml --release --out
 build/signoff/release15`` on the same layout in the working build took 17
 minutes and ended in SIGNOFF PASS with 30 checks, the release bars applied
@@ -27,7 +28,7 @@ the own checks on the same layout. ``.ci/run`` passed on a clean clone of
 a clean clone of 9d3287f in 1,374 s with the machine otherwise idle. ::
 
   release 1.4: all 12 views equal the release's
-  Verdict: EQUIVALENT (exit 0)           (make reference-equiv)
+  reference configuration against release 1.4: equivalent (make reference-equiv)
   CASES CHECK PASS                       (27 of 27 files as generated)
   SIGNOFF PASS odc-strip64: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
@@ -68,9 +69,8 @@ File                               Change
 Without the define every change folds to release 1.4's logic. ``make
 reference-equiv`` proves the present RTL's reference configuration equal to
 release 1.4's routed netlist (rebuilt by ``make release-1.4``, all 12 views
-equal to its manifest) ::
-
-  Verdict: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 5
+equal to its manifest): the proof ends equivalent with exit 0, the five
+memories compared at their pins (``tools/logs/proofs_1_5.txt``).
 
 Trial synthesis and floorplan
 -----------------------------
