@@ -23,15 +23,36 @@ DERIVATIVE := strip64
 else ifneq ($(STRIP_WORDS),256)
 $(error STRIP_WORDS is 256 or 64, not $(STRIP_WORDS))
 endif
-DEFINES   := $(if $(DERIVATIVE),ODC_STRIP64)
+
+# SPEED_GRADE=153 builds the speed grade of the reference configuration at
+# 153.6 MHz, ten cycles a sample, in a folder of its own; the RTL takes it as
+# the define ODC_153MHZ
+SPEED_GRADE ?= 138
+ifeq ($(SPEED_GRADE),153)
+GRADE := 153mhz
+else ifneq ($(SPEED_GRADE),138)
+$(error SPEED_GRADE is 138 or 153, not $(SPEED_GRADE))
+endif
+ifneq ($(and $(DERIVATIVE),$(GRADE)),)
+$(error the 153.6 MHz grade is a grade of the reference configuration, so STRIP_WORDS stays 256)
+endif
+
+VARIANT   := $(DERIVATIVE)$(GRADE)
+DEFINES   := $(if $(DERIVATIVE),ODC_STRIP64)$(if $(GRADE),ODC_153MHZ)
 
 # Each configuration has its own sign-off configuration, and its runs their
 # own folders
-SUFFIX         := $(if $(DERIVATIVE),_$(DERIVATIVE))
+SUFFIX         := $(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG := signoff/odc$(SUFFIX).toml
-SIGNOFF_NAME   := odc$(if $(DERIVATIVE),-$(DERIVATIVE))
-BUILD     ?= build/odc$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(LANES),/lanes$(LANES))
-DESIGN_JSON  := $(if $(DERIVATIVE),designs/odc_$(DERIVATIVE).json,design.json)
+SIGNOFF_NAME   := odc$(if $(VARIANT),-$(VARIANT))
+BUILD     ?= build/odc$(SUFFIX)$(if $(LANES),/lanes$(LANES))
+DESIGN_JSON  := $(if $(VARIANT),designs/odc_$(VARIANT).json,design.json)
+
+# Core period and cycles a sample of the benches: the configuration's clock,
+# and ten cycles at 153.6 MHz
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+SAMPLE_CYCLES  := $(if $(GRADE),10,9)
+CADENCE_ARGS   := +period_ns=$(CORE_PERIOD_NS) +sample_cycles=$(SAMPLE_CYCLES)
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_FILES    ?= $(DESIGN_FILES)
 
@@ -99,12 +120,19 @@ ifeq ($(BUILD),$(RELEASE_1_4))
 ifeq ($(FILES_1_4),)
 $(error no file list in release/1.4/files.txt)
 endif
-ifneq ($(DERIVATIVE),)
-$(error release 1.4 is the reference configuration)
+ifneq ($(VARIANT),)
+$(error release 1.4 is the reference configuration at 138.24 MHz)
 endif
 override RTL_FILES := $(RTL_FILES_1_4)
 SDC_FUNC           := release/1.4/constraints/odc_func.sdc
 SDC_SHIFT          := release/1.4/constraints/odc_shift.sdc
+endif
+
+# The speed grade keeps release 1.4's outline, pins and floorplan, and takes
+# its own period and crossing bound from the constraints
+ifneq ($(GRADE),)
+SDC_FUNC     := constraints/odc_$(GRADE)_func.sdc
+FLOW_OVERLAY := flow/$(GRADE)_settings.tcl
 endif
 
 # The derivative has an outline of its own, drawn by the same rule as the
@@ -433,7 +461,7 @@ simulation_list = { echo "+define+FUNCTIONAL"; \
 fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 	@mkdir -p $(BUILD)/fourstate
 	@$(call simulation_list,$(BUILD)/fourstate/files.f,$(RTL_FILES) tb/odc_reset_tb.sv)
-	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb))
+	@$(call logged,fourstate,$(call simulate_four_state,$(BUILD)/fourstate/files.f,odc_reset_tb) $(CADENCE_ARGS))
 	@tail -2 $(LOGS)/fourstate.log
 
 # Register writes and reads cut by either reset at every phase of both clocks,
@@ -442,20 +470,18 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 port-reset: $(RTL_FILES) tb/odc_port_tb.sv
 	@mkdir -p $(BUILD)/port_reset
 	@$(call simulation_list,$(BUILD)/port_reset/files.f,$(RTL_FILES) tb/odc_port_tb.sv)
-	@$(call logged,port_reset,$(call simulate_four_state,$(BUILD)/port_reset/files.f,odc_port_tb))
+	@$(call logged,port_reset,$(call simulate_four_state,$(BUILD)/port_reset/files.f,odc_port_tb) $(CADENCE_ARGS))
 	@sed -n '/^Port reset summary/,$$p' $(LOGS)/port_reset.log
 	@grep -q '^PORT RESET PASS' $(LOGS)/port_reset.log || { echo "port_reset: no PASS line"; exit 1; }
 
 # Every coarse clock gate closed through the idle run's marked stretch, and
 # in time after the slot before it. The stretch that the check finds must be
 # the one that the testbench marks.
-CORE_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-
 gate-check: $(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv
 	@mkdir -p $(BUILD)/gate_check
 	@$(call simulation_list,$(BUILD)/gate_check/files.f,$(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv)
 	@$(call logged,gate_check,$(call simulate_four_state,$(BUILD)/gate_check/files.f,odc_gate_tb) \
-	  +test=idle +period_ns=$(CORE_PERIOD_NS))
+	  +test=idle $(CADENCE_ARGS))
 	@sed -n '/^Gate check summary/,$$p' $(LOGS)/gate_check.log
 	@grep -q '^BENCH PASS' $(LOGS)/gate_check.log || { echo "gate_check: no BENCH PASS line"; exit 1; }
 	@awk '/^FIGURE idle_start_ns/ {mark_start = $$3} /^FIGURE idle_end_ns/ {mark_end = $$3} \
@@ -472,7 +498,7 @@ memory-access: $(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv
 	@mkdir -p $(BUILD)/memory_access
 	@$(call simulation_list,$(BUILD)/memory_access/files.f,$(RTL_FILES) tb/odc_tb.sv verif/odc_memory_tb.sv)
 	@$(call logged,memory_access,$(call simulate_four_state,$(BUILD)/memory_access/files.f,odc_memory_tb) \
-	  +test=workload +period_ns=$(CORE_PERIOD_NS))
+	  +test=workload $(CADENCE_ARGS))
 	@sed -n '/^Memory access summary/,$$p' $(LOGS)/memory_access.log
 	@grep -q '^BENCH PASS' $(LOGS)/memory_access.log || { echo "memory_access: no BENCH PASS line"; exit 1; }
 	@grep -q '^MEMORY ACCESS PASS' $(LOGS)/memory_access.log || { echo "memory_access: no PASS line"; exit 1; }
@@ -504,7 +530,7 @@ bench-assert-bad: $(RTL_FILES) tb/odc_tb.sv
 	@sed -i "s/ || stage_valid_q != '0 || / || {1'b1, stage_valid_q[2:0]} != '0 || /" $(ASSERT_BAD)/rtl/odc_iso.sv
 	@! cmp -s rtl/odc_iso.sv $(ASSERT_BAD)/rtl/odc_iso.sv || { echo "bench-assert-bad: the busy term was not found"; exit 1; }
 	@$(call simulation_list,$(ASSERT_BAD)/files.f,$(addprefix $(ASSERT_BAD)/rtl/,$(notdir $(RTL_FILES))) tb/odc_tb.sv)
-	@! $(call simulate_four_state,$(ASSERT_BAD)/files.f,odc_tb) +test=workload +period_ns=$(CORE_PERIOD_NS) \
+	@! $(call simulate_four_state,$(ASSERT_BAD)/files.f,odc_tb) +test=workload $(CADENCE_ARGS) \
 	  > $(ASSERT_BAD)/bench.log 2>&1 || { echo "bench-assert-bad: the run passed"; exit 1; }
 	@! grep -q '^BENCH PASS' $(ASSERT_BAD)/bench.log || { echo "bench-assert-bad: BENCH PASS after a failed assertion"; exit 1; }
 	@grep -q 'swap_after_estimate' $(ASSERT_BAD)/bench.log || { echo "bench-assert-bad: no failed assertion"; exit 1; }
@@ -519,7 +545,7 @@ long-margin: $(RTL_FILES) tb/odc_tb.sv tests/cases/margin_wide.hex
 	@mkdir -p $(BUILD)/long_margin
 	@$(call simulation_list,$(BUILD)/long_margin/files.f,$(RTL_FILES) tb/odc_tb.sv)
 	@$(call logged,long_margin,timeout 1200 $(call simulate_four_state,$(BUILD)/long_margin/files.f,odc_tb) \
-	  +test=margin_wide +period_ns=$(CORE_PERIOD_NS))
+	  +test=margin_wide $(CADENCE_ARGS))
 	@tail -3 $(LOGS)/long_margin.log
 	@[ "$$(tail -1 $(LOGS)/long_margin.log)" = "BENCH PASS" ] || { echo "long_margin: no BENCH PASS line"; exit 1; }
 
@@ -692,6 +718,22 @@ worst-paths: $(FINAL)/odc.odb scripts/worst_paths.tcl
 	    OUT_FILE=$(REPORTS)/paths_$${mode}_$$corner.rpt $(call lay_out,scripts/worst_paths.tcl)); \
 	done; done
 
+# Slack by path class (memory reads, the stage after them, units, ports,
+# crossings) of a stage's database: setup at the slow corner and hold at the
+# fast one, each in a session of its own. CLASS_STAGE names the stage; the
+# final stage takes its extraction, the others the placement's estimate.
+CLASS_STAGE ?= grt
+CLASS_SPEF  := $(if $(filter final,$(CLASS_STAGE)),$(FINAL)/odc.spef)
+
+.PHONY: slack-classes
+slack-classes: $(BUILD)/$(CLASS_STAGE)/odc.odb scripts/slack_classes.tcl
+	@for side in slow:max fast:min; do \
+	  $(call logged,classes_$(CLASS_STAGE)_$${side%%:*},CORNER=$${side%%:*} PATH_DELAY=$${side#*:} \
+	    DB_FILE=$(BUILD)/$(CLASS_STAGE)/odc.odb SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(CLASS_SPEF) \
+	    OUT_FILE=$(REPORTS)/classes_$(CLASS_STAGE)_$${side%%:*}.rpt $(call lay_out,scripts/slack_classes.tcl)); \
+	  sed -n '1,/^all /p' $(REPORTS)/classes_$(CLASS_STAGE)_$${side%%:*}.rpt; \
+	done
+
 # Output-port slack of the path reports against the sign-off run's, by
 # check and clock: the reports time a budget's reference register as a
 # capturing clock, the sign-off command as a launching one
@@ -811,14 +853,18 @@ frozen: $(FINAL)/odc.odb
 eco-frozen:
 	$(SIGNOFF) run signoff/odc.toml -D layout=eco --only frozen --out build/signoff/frozen_1_1
 
-# Release 1.4's abstract view against release 1.3's: anything but the pins'
-# antenna figures fails. The derivative's against release 1.4's: its pins
-# keep their names, directions, edges and order along each edge.
+# Release 1.4's abstract view against release 1.3's, and the speed grade's
+# against release 1.4's: anything but the pins' antenna figures fails. The
+# derivative's against release 1.4's: its pins keep their names, directions,
+# edges and order along each edge.
+LEF_REFERENCE := $(if $(GRADE),1.4,1.3)
+
 .PHONY: lef-diff
 ifeq ($(DERIVATIVE),)
 lef-diff: views scripts/lef_diff.py
-	python3 scripts/lef_diff.py $(RELEASE_1_3)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_diff_1_3.rpt
-	@head -3 $(REPORTS)/lef_diff_1_3.rpt
+	python3 scripts/lef_diff.py build/odc_$(LEF_REFERENCE)/views/odc.lef $(BUILD)/views/odc.lef \
+	  > $(REPORTS)/lef_diff_$(subst .,_,$(LEF_REFERENCE)).rpt
+	@head -3 $(REPORTS)/lef_diff_$(subst .,_,$(LEF_REFERENCE)).rpt
 else
 lef-diff: views scripts/lef_pins.py
 	python3 scripts/lef_pins.py $(RELEASE_1_4)/views/odc.lef $(BUILD)/views/odc.lef > $(REPORTS)/lef_pins_1_4.rpt
@@ -856,7 +902,7 @@ lef-pins-bad: views scripts/lef_pins.py
 # ============================================================================
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
-include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk
+include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
 
 # ============================================================================
 # Continuous integration

@@ -5,7 +5,11 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 7.2338 [get_ports core_clk]
+# The speed grade's constraints set both bounds before reading this file
+if {![info exists core_period_ns]}  { set core_period_ns  7.2338 }
+if {![info exists crossing_max_ns]} { set crossing_max_ns 7.2 }
+
+create_clock -name core_clk -period $core_period_ns [get_ports core_clk]
 create_clock -name cfg_clk  -period 40.0   [get_ports cfg_clk]
 
 # ----------------------------------------------------------------------------
@@ -24,8 +28,8 @@ source [file join [file dirname [info script]] odc_common.sdc]
 # two-stage synchronizers, address, data and read data held stable while their
 # qualifier is high. The bound keeps the held words ahead of the synchronized
 # qualifier; hold is meaningless between asynchronous clocks.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $crossing_max_ns -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_max_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
@@ -35,7 +39,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # Reset pins are asserted asynchronously and released through synchronizers
 # of each domain; only the synchronizers see the pins in this mode.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay 7.2 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_max_ns -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,14 @@ module odc #(
 `endif
   localparam int STRIP_ADDRESS_BITS = $clog2(STRIP_WORDS);
 
+  // Clock plan of the 153.6 MHz speed grade: ten cycles a sample. The
+  // configurations at 138.24 MHz leave the field at 0.
+`ifdef ODC_153MHZ
+  localparam int CLOCK_PLAN = 10;
+`else
+  localparam int CLOCK_PLAN = 0;
+`endif
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -321,7 +329,8 @@ module odc #(
 
   odc_regs #(
     .LANES       (LANES),
-    .STRIP_WORDS (STRIP_WORDS)
+    .STRIP_WORDS (STRIP_WORDS),
+    .CLOCK_PLAN  (CLOCK_PLAN)
   ) u_regs (
     .clk               (regs_clk),
     .sync_clk          (core_clk),

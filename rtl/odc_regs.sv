@@ -4,7 +4,8 @@
 
 module odc_regs #(
   parameter int LANES       = 16,
-  parameter int STRIP_WORDS = 256
+  parameter int STRIP_WORDS = 256,
+  parameter int CLOCK_PLAN  = 0
 ) (
   input  logic        clk,
   input  logic        sync_clk,
@@ -108,22 +109,25 @@ module odc_regs #(
 
   assign id_value = {16'h0DC1, version_code, 8'(LANES)};
 
-  // Configuration word of a derivative, 0 in the reference configuration.
-  // The derivative's own revision code sits in tie pairs as the version does.
+  // Configuration word of the derivative and of the speed grade, 0 in the
+  // reference configuration. Each has its own revision code in tie pairs, as
+  // the version has. The strip field reads 0 for the 256-word strips.
   localparam logic [7:0] DERIVATIVE_CODE = 8'h01;
+  localparam logic [7:0] GRADE_CODE      = 8'h01;
+  localparam logic [7:0] STRIP_FIELD     = STRIP_WORDS != 256 ? 8'(STRIP_WORDS) : 8'd0;
 
   logic [31:0] config_value;
 
-  if (STRIP_WORDS != 256) begin : g_config
+  if (STRIP_WORDS != 256 || CLOCK_PLAN != 0) begin : g_config
     logic [7:0] revision_code;
 
     odc_rev_code #(
-      .CODE (DERIVATIVE_CODE)
+      .CODE (CLOCK_PLAN != 0 ? GRADE_CODE : DERIVATIVE_CODE)
     ) u_rev (
       .code (revision_code)
     );
 
-    assign config_value = {16'd0, revision_code, 8'(STRIP_WORDS)};
+    assign config_value = {12'd0, 4'(CLOCK_PLAN), revision_code, STRIP_FIELD};
   end else begin : g_no_config
     assign config_value = 32'd0;
   end

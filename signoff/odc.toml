@@ -10,6 +10,7 @@ patience = 3
 # judges release 1.1, the ECO on release 1.0 (odc_eco.toml). The idle-power
 # run sets the workload with -D, see scripts/idle_ratio.py.
 [vars]
+func_sdc     = "constraints/odc_func.sdc"
 layout       = "flow"
 power_corner = "typ_1p20V_25C"   # make power-corners sets the slow and fast ones
 workload   = "test=workload"

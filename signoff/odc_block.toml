@@ -1,15 +1,17 @@
 # ============================================================================
 # odc_block.toml : sign-off settings of both configurations of odc
 # ============================================================================
-# The reference configuration (odc.toml) and the 64-word strip derivative
-# (odc_strip64.toml) share the modes, ports, scan, structure and crossings.
+# The reference configuration (odc.toml), the 64-word strip derivative
+# (odc_strip64.toml) and the 153.6 MHz grade (odc_153mhz.toml) share the
+# modes, ports, scan, structure and crossings. Each names its own functional
+# constraints as func_sdc.
 
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/odc_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -13,6 +13,7 @@ patience = 3
 # by make eco-metal-signoff STRIP_WORDS=64. The idle-power run sets the
 # workload with -D.
 [vars]
+func_sdc        = "constraints/odc_func.sdc"
 layout          = "flow_strip64"
 power_corner    = "typ_1p20V_25C"
 workload        = "test=workload"
