@@ -30,6 +30,12 @@ if {[llength $cts_buf_list]} {
 clock_tree_synthesis {*}$tree_options
 detailed_placement
 
+# Memory clock pins earlier than their capture registers, where the settings
+# ask
+if {[info exists macro_clock_advance] && $macro_clock_advance > 0} {
+  source [file join [file dirname [info script]] macro_clock.tcl]
+}
+
 # Spare flops and their clock gates on the tree, now kept like the rest of
 # the spares
 foreach inst [[ord::get_db_block] getInsts] {

@@ -123,6 +123,11 @@ foreach port [all_inputs] {
 }
 detailed_placement
 
+# Memory capture registers against their pins, where the settings ask
+if {[info exists capture_at_pins] && $capture_at_pins} {
+  source [file join [file dirname [info script]] capture.tcl]
+}
+
 # Scan enable and test mode are held by case analysis in the functional mode,
 # yet still need a buffer tree for their thousands of loads
 estimate_parasitics -placement
