@@ -229,6 +229,7 @@ $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt:
 	  SDC_FILE=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $(call lay_out,flow/report_timing.tcl))
 	@head -2 $@
 
+
 $(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
 	@$(call logged,picture,STAGE_IN=$(BUILD)/place IMAGE=$@ $(call draw,flow/picture.tcl))
 
@@ -272,6 +273,14 @@ $(REPORTS)/final_timing.rpt: $(FINAL)/odc.odb flow/final_timing.tcl $(SCENES)
 
 $(FINAL)/odc.png: $(FINAL)/odc.odb flow/picture.tcl
 	@$(call logged,final_picture,STAGE_IN=$(FINAL) IMAGE=$@ $(call draw,flow/picture.tcl))
+
+# The global route's congested edges over the final layout
+$(FINAL)/congestion.png: $(FINAL)/odc.gds scripts/congestion_picture.py
+	@$(call logged,congestion_picture,klayout -zz -r scripts/congestion_picture.py -rd gds_file=$(FINAL)/odc.gds \
+	  -rd report=$(REPORTS)/grt_congestion.rpt -rd image=$@)
+
+.PHONY: congestion-picture
+congestion-picture: $(FINAL)/congestion.png
 
 # The GDS with the spare groups marked over the memories, straps and cells
 $(FINAL)/odc_spares.png: $(FINAL)/odc.gds scripts/spare_picture.py
@@ -467,9 +476,11 @@ fourstate: $(RTL_FILES) tb/odc_reset_tb.sv
 # Register writes and reads cut by either reset at every phase of both clocks,
 # with the transfer path's strobes and enables held to their own clock's
 # edges, and a short sweep with test_mode high
-port-reset: $(RTL_FILES) tb/odc_port_tb.sv
+PORT_BENCH ?= tb/odc_port_tb.sv
+
+port-reset: $(RTL_FILES) $(PORT_BENCH)
 	@mkdir -p $(BUILD)/port_reset
-	@$(call simulation_list,$(BUILD)/port_reset/files.f,$(RTL_FILES) tb/odc_port_tb.sv)
+	@$(call simulation_list,$(BUILD)/port_reset/files.f,$(RTL_FILES) $(PORT_BENCH))
 	@$(call logged,port_reset,$(call simulate_four_state,$(BUILD)/port_reset/files.f,odc_port_tb) $(CADENCE_ARGS))
 	@sed -n '/^Port reset summary/,$$p' $(LOGS)/port_reset.log
 	@grep -q '^PORT RESET PASS' $(LOGS)/port_reset.log || { echo "port_reset: no PASS line"; exit 1; }
@@ -477,9 +488,11 @@ port-reset: $(RTL_FILES) tb/odc_port_tb.sv
 # Every coarse clock gate closed through the idle run's marked stretch, and
 # in time after the slot before it. The stretch that the check finds must be
 # the one that the testbench marks.
-gate-check: $(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv
+GATE_BENCH ?= tb/odc_gate_tb.sv
+
+gate-check: $(RTL_FILES) tb/odc_tb.sv $(GATE_BENCH)
 	@mkdir -p $(BUILD)/gate_check
-	@$(call simulation_list,$(BUILD)/gate_check/files.f,$(RTL_FILES) tb/odc_tb.sv tb/odc_gate_tb.sv)
+	@$(call simulation_list,$(BUILD)/gate_check/files.f,$(RTL_FILES) tb/odc_tb.sv $(GATE_BENCH))
 	@$(call logged,gate_check,$(call simulate_four_state,$(BUILD)/gate_check/files.f,odc_gate_tb) \
 	  +test=idle $(CADENCE_ARGS))
 	@sed -n '/^Gate check summary/,$$p' $(LOGS)/gate_check.log
@@ -569,7 +582,8 @@ scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv verif/odc_sram_fault.sv
 idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_full$(SUFFIX)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_idle$(SUFFIX) \
-	  -D workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+	  -D workload="test=idle$(if $(GRADE), +sample_cycles=$(SAMPLE_CYCLES))" \
+	  -D power_from=idle_start_ns -D power_to=idle_end_ns
 	python3 scripts/idle_ratio.py build/signoff/power_full$(SUFFIX)/report.json \
 	  build/signoff/power_idle$(SUFFIX)/report.json $(FINAL)/odc.v
 
@@ -577,7 +591,8 @@ idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
 # POWER_RUN can name in place of the last whole run
 POWER_RUN   ?= $(SIGNOFF_OUT)
 POWER_BAD   := $(BUILD)/power_table_bad
-POWER_FILES := report.json power/instances.tsv activity/activity.tcl layout/final.v
+POWER_FILES := report.json power/instances.tsv power/mode.sdc activity/activity.tcl activity/run.log.cmd \
+               layout/final.v
 # $(call power_figures,STATEMENT) rewrites good/report.json to stdout
 power_figures = python3 -c 'import json; report = json.load(open("good/report.json")); $(1); print(json.dumps(report))'
 
@@ -720,18 +735,27 @@ worst-paths: $(FINAL)/odc.odb scripts/worst_paths.tcl
 
 # Slack by path class (memory reads, the stage after them, units, ports,
 # crossings) of a stage's database: setup at the slow corner and hold at the
-# fast one, each in a session of its own. CLASS_STAGE names the stage; the
-# final stage takes its extraction, the others the placement's estimate.
+# fast one, each in a session of its own. CLASS_STAGE names the stage, which
+# must exist, since the report never builds one; the final stage takes its
+# extraction, the others the placement's estimate.
 CLASS_STAGE ?= grt
+CLASS_DIR   := $(if $(filter final,$(CLASS_STAGE)),$(FINAL),$(BUILD)/$(CLASS_STAGE))
 CLASS_SPEF  := $(if $(filter final,$(CLASS_STAGE)),$(FINAL)/odc.spef)
 
+# CLASS_SIGNOFF names a sign-off run of the final stage, whose extraction of
+# each corner then stands in for the flow's
+CLASS_SIGNOFF ?=
+class_spef = $(if $(CLASS_SIGNOFF),$(CLASS_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef,$(CLASS_SPEF))
+
 .PHONY: slack-classes
-slack-classes: $(BUILD)/$(CLASS_STAGE)/odc.odb scripts/slack_classes.tcl
-	@for side in slow:max fast:min; do \
-	  $(call logged,classes_$(CLASS_STAGE)_$${side%%:*},CORNER=$${side%%:*} PATH_DELAY=$${side#*:} \
-	    DB_FILE=$(BUILD)/$(CLASS_STAGE)/odc.odb SDC_FILE=$(SDC_FUNC) SPEF_FILE=$(CLASS_SPEF) \
-	    OUT_FILE=$(REPORTS)/classes_$(CLASS_STAGE)_$${side%%:*}.rpt $(call lay_out,scripts/slack_classes.tcl)); \
-	  sed -n '1,/^all /p' $(REPORTS)/classes_$(CLASS_STAGE)_$${side%%:*}.rpt; \
+slack-classes: scripts/slack_classes.tcl
+	@[ -s $(CLASS_DIR)/odc.odb ] || { echo "slack-classes: no $(CLASS_DIR)/odc.odb"; exit 1; }
+	@for side in slow:max:$(call class_spef,slow) fast:min:$(call class_spef,fast); do \
+	  corner=$${side%%:*}; rest=$${side#*:}; \
+	  $(call logged,classes_$(CLASS_STAGE)_$$corner,CORNER=$$corner PATH_DELAY=$${rest%%:*} \
+	    DB_FILE=$(CLASS_DIR)/odc.odb SDC_FILE=$(SDC_FUNC) SPEF_FILE=$${rest#*:} \
+	    OUT_FILE=$(REPORTS)/classes_$(CLASS_STAGE)_$$corner.rpt $(call lay_out,scripts/slack_classes.tcl)); \
+	  sed -n '1,/^all /p' $(REPORTS)/classes_$(CLASS_STAGE)_$$corner.rpt; \
 	done
 
 # Output-port slack of the path reports against the sign-off run's, by
@@ -784,7 +808,7 @@ power-corners: $(FINAL)/odc.odb
 # and the project's own checks on the derivative
 signoff: release-1.1 release-1.2 release-1.3 release-1.4
 	$(MAKE) reference-equiv cases-check cases-check-bad
-	$(MAKE) STRIP_WORDS=64 layout views
+	$(MAKE) release-1.5
 	$(MAKE) STRIP_WORDS=64 check-views ir-sources fourstate port-reset gate-check long-margin scan-shift \
 	  idle-power antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad \
 	  lef-diff lef-pins-bad spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad
@@ -810,8 +834,9 @@ MANIFEST_1_1 ?= release/1.1/manifest.txt
 MANIFEST_1_2 ?= release/1.2/manifest.txt
 MANIFEST_1_3 ?= release/1.3/manifest.txt
 MANIFEST_1_4 ?= release/1.4/manifest.txt
+MANIFEST_1_5 ?= release/1.5/manifest.txt
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
 
 release-1.0:
 	$(MAKE) layout views BUILD=$(RELEASE_1_0) STRIP_WORDS=256
@@ -843,6 +868,13 @@ release-1.4:
 	$(MAKE) layout views BUILD=$(RELEASE_1_4) STRIP_WORDS=256
 	@diff $(MANIFEST_1_4) $(RELEASE_1_4)/views/manifest.txt || { echo "release 1.4 differs from its manifest"; exit 1; }
 	@echo "release 1.4: all $$(grep -vc '^#' $(MANIFEST_1_4)) views equal the release's"
+
+# Release 1.5 is the derivative with 64-word strips, built from rtl/ with its
+# define in its own folder
+release-1.5:
+	$(MAKE) layout views STRIP_WORDS=64 SPEED_GRADE=138
+	@diff $(MANIFEST_1_5) build/odc_strip64/views/manifest.txt || { echo "release 1.5 differs from its manifest"; exit 1; }
+	@echo "release 1.5: all $$(grep -vc '^#' $(MANIFEST_1_5)) views equal the release's"
 
 # What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
@@ -903,6 +935,7 @@ lef-pins-bad: views scripts/lef_pins.py
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
+include verif/grade_benches.mk verif/cadence.mk
 
 # ============================================================================
 # Continuous integration

@@ -70,7 +70,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
-      "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status"
+      "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold"
     ]
   },
   "spec": "doc/specification.rst",

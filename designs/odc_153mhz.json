@@ -73,7 +73,7 @@
       "+test=echo_change +sample_cycles=10",
       "+test=profile +sample_cycles=10",
       "+test=steady_tone,growth +sample_cycles=10",
-      "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status +sample_cycles=10"
+      "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold,config_153mhz +sample_cycles=10"
     ]
   },
   "spec": "doc/specification.rst",

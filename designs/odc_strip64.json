@@ -74,7 +74,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
-      "+test=mbist_run_strip64,mbist_slot_strip64,mbist_refuse_strip64,mbist_reset_strip64,mbist_regs_strip64,mbist_status_strip64"
+      "+test=mbist_run_strip64,mbist_slot_strip64,mbist_refuse_strip64,mbist_reset_strip64,mbist_regs_strip64,mbist_status_strip64,mbist_hold_strip64"
     ]
   },
   "spec": "doc/specification.rst",

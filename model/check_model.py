@@ -12,8 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from odc_arith import LOG_TABLE, TWIDDLES, Fft, Growth, butterfly, estimate_isolation, log2_code
-from odc_model import (ESTIMATE_SAMPLES, Odc, failure_word, test_cycle_bounds, test_length,
-                       test_phase_spans, test_word_cycles)
+from odc_model import (ESTIMATE_SAMPLES, Odc, config_word, decision_samples, estimate_span, failure_word,
+                       test_cycle_bounds, test_length, test_phase_spans, test_word_cycles)
 
 failures = []
 
@@ -745,6 +745,44 @@ model.write(0x010, 0x108)
 model.end_test()
 expect("derivative under test_mode", (test_status(model), model.read(0x012), model.read(0x013))
        == (0x0806, 0x300100, 0xAAAAAAAA), hex(test_status(model)))
+
+
+# ----------------------------------------------------------------------------
+# Ten cycles a sample at 153.6 MHz
+# ----------------------------------------------------------------------------
+
+# a decision reaches the first sample 367 cycles or more after the frame's
+# last one, and the estimate lands within 360 cycles of the swap
+expect("decision samples", (decision_samples(9), decision_samples(10)) == (41, 37),
+       str((decision_samples(9), decision_samples(10))))
+expect("estimate span", (estimate_span(9), estimate_span(10)) == ((10, 40), (9, 36)),
+       str((estimate_span(9), estimate_span(10))))
+
+model = Odc(16, 256, 10)
+model.write(0x003, 100 << 8 | 4 << 4)
+model.write(0x001, 1)
+for index in range(128 + 128 + 3 * 64):
+    model.step(0, 0, 0, 0, True)
+times = [decision["sample"] for decision in model.decisions]
+expect("decision times at 10 cycles", times == [64 * frame + 63 + 37 for frame in range(len(times))], str(times))
+expect("estimate at 10 cycles", model.estimates[0]["sample"] == 255 + 36, str(model.estimates[0]["sample"]))
+
+# the test ends after fewer samples
+model = Odc(16, 256, 10)
+model.write(0x010, 0x11F)
+first, last = model.test_end_bounds()
+expect("test bounds at 10 cycles", (first, last) == (model.test_start + 1382, model.test_start + 1435),
+       f"{first} {last}")
+
+# CONFIG of the speed grade
+expect("grade config", (model.read(0x020), config_word(64, 10), config_word(256, 9))
+       == (0x000A0100, 0x000A0140, 0), hex(model.read(0x020)))
+raised = False
+try:
+    Odc(16, 256, 11)
+except ValueError:
+    raised = True
+expect("cadence refused", raised, "11 cycles a sample taken")
 
 
 # ----------------------------------------------------------------------------

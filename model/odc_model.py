@@ -13,14 +13,45 @@ from odc_arith import (Fft, Growth, ProbeGenerator, bin_power, estimate_isolatio
 # Timing rules
 # ----------------------------------------------------------------------------
 
-# Time is the global sample index. Every effect of a frame (averages, rise
-# test, gain decision, restart) takes place DECISION_SAMPLES after the frame's
-# last sample. An estimate is published ESTIMATE_SAMPLES after the swap of its
-# integration, which is the last window's end sample unless hold delays it.
-FILL_SAMPLES     = 128
-FRAME_SAMPLES    = 64
-DECISION_SAMPLES = 41
-ESTIMATE_SAMPLES = 40
+# Time is the global sample index, with a sample every 9 cycles at
+# 138.24 MHz or every 10 at 153.6 MHz. Every effect of a frame (averages,
+# rise test, gain decision, restart) takes place at the first sample whose
+# valid comes GAIN_REACH_CYCLES or more after the frame's last valid, which
+# is 41 samples after the frame's last sample at 9 cycles and 37 at 10.
+#
+# An estimate is published after the swap of its integration, which is the
+# last window's end sample unless hold delays it. The design's estimate
+# lands 185 to 260 cycles after that sample's valid at 16 lanes (the final
+# drain and the estimator), and the model allows ESTIMATE_CYCLES for it and
+# publishes at the latest, 40 samples after the swap at 9 cycles and 36 at 10.
+SAMPLE_CYCLES     = 9
+CADENCES          = (9, 10)
+GAIN_REACH_CYCLES = 367
+ESTIMATE_CYCLES   = (90, 360)
+FILL_SAMPLES      = 128
+FRAME_SAMPLES     = 64
+
+
+def check_cadence(sample_cycles):
+    if sample_cycles not in CADENCES:
+        raise ValueError("sample_cycles must be 9 or 10")
+
+
+def decision_samples(sample_cycles=SAMPLE_CYCLES):
+    """Samples from a frame's last sample to the one its decision reaches."""
+    check_cadence(sample_cycles)
+    return -(-GAIN_REACH_CYCLES // sample_cycles)
+
+
+def estimate_span(sample_cycles=SAMPLE_CYCLES):
+    """First and last sample after the swap at which an estimate may land."""
+    check_cadence(sample_cycles)
+    first, last = ESTIMATE_CYCLES
+    return -(-first // sample_cycles), last // sample_cycles
+
+
+DECISION_SAMPLES = decision_samples()
+ESTIMATE_SAMPLES = estimate_span()[1]
 
 # events due at one sample run in this order
 EVENT_ESTIMATE = 0
@@ -63,19 +94,26 @@ ADDRESS_SPACE         = 0x400
 VERSION_CODE = 0x14
 IDENTITY     = 0x0DC1 << 16 | VERSION_CODE << 8
 
-# The derivative names itself in CONFIG by its strip size and its own
-# revision code. The reference configuration leaves 0x020 unmapped.
+# The derivative and the 153.6 MHz speed grade name themselves in CONFIG by
+# their strip size (0 for 256 words) and cycles a sample (0 for 9), with a
+# revision code of their own. The reference configuration leaves 0x020
+# unmapped.
 STRIP_SIZES         = (256, 64)
 DERIVATIVE_REVISION = 0x01
+GRADE_REVISION      = 0x01
 
 
-def config_word(strip_words=256):
+def config_word(strip_words=256, sample_cycles=SAMPLE_CYCLES):
     """CONFIG register of a configuration."""
     if strip_words not in STRIP_SIZES:
         raise ValueError("strip_words must be 256 or 64")
-    if strip_words == 256:
+    check_cadence(sample_cycles)
+    if strip_words == 256 and sample_cycles == SAMPLE_CYCLES:
         return 0
-    return DERIVATIVE_REVISION << 8 | strip_words
+    if sample_cycles == SAMPLE_CYCLES:
+        return DERIVATIVE_REVISION << 8 | strip_words
+    strip_field = 0 if strip_words == 256 else strip_words
+    return sample_cycles << 16 | GRADE_REVISION << 8 | strip_field
 
 
 # ----------------------------------------------------------------------------
@@ -101,7 +139,6 @@ STRIP_ELEMENTS         = 19
 ELEMENT_CYCLES      = None
 SWITCH_CYCLES       = None
 TEST_OVERHEAD_LIMIT = 512
-SAMPLE_CYCLES       = 9
 
 # address, pass and port of a failure under test_mode
 BLIND_FAIL_FIELDS = 0x000170FF
@@ -211,13 +248,16 @@ def last_test_read(index):
 
 
 class Odc:
-    def __init__(self, lanes=16, strip_words=256):
+    def __init__(self, lanes=16, strip_words=256, sample_cycles=SAMPLE_CYCLES):
         if lanes not in (8, 16, 32):
             raise ValueError("lanes must be 8, 16 or 32")
         if strip_words not in STRIP_SIZES:
             raise ValueError("strip_words must be 256 or 64")
         self.lanes             = lanes
         self.strip_words       = strip_words
+        self.sample_cycles     = sample_cycles
+        self.decision_samples  = decision_samples(sample_cycles)
+        self.estimate_samples  = estimate_span(sample_cycles)[1]
         self.windows_per_sweep = 128 // lanes
 
         # Time, logs and frame numbers run on through a core reset.
@@ -378,7 +418,7 @@ class Odc:
         # frame end
         if len(self.frame_samples) == FRAME_SAMPLES:
             spectrum = self.fft.transform(self.frame_samples)
-            self._schedule(now + DECISION_SAMPLES, EVENT_DECISION,
+            self._schedule(now + self.decision_samples, EVENT_DECISION,
                            {"end_sample": now, "spectrum": spectrum})
             self.frame_samples = []
 
@@ -501,7 +541,7 @@ class Odc:
                                     integration["w_log2"], integration["level"],
                                     integration["gain_at_start"])
         result.update(integration)
-        self._schedule(time + ESTIMATE_SAMPLES, EVENT_ESTIMATE, result)
+        self._schedule(time + self.estimate_samples, EVENT_ESTIMATE, result)
 
     # ------------------------------------------------------------------------
     # Isolation estimator
@@ -646,8 +686,8 @@ class Odc:
     def test_end_bounds(self):
         """First and last sample time at which the running test may end."""
         low, high = test_cycle_bounds(self.test_running, self.strip_words)
-        return (self.test_start + low // SAMPLE_CYCLES,
-                self.test_start + -(-high // SAMPLE_CYCLES) + 1)
+        return (self.test_start + low // self.sample_cycles,
+                self.test_start + -(-high // self.sample_cycles) + 1)
 
     def end_test(self, cycles=None):
         """The running test ends now, after cycles if they are known."""
@@ -807,7 +847,7 @@ class Odc:
         if address == ADDRESS_FRAMES:
             return self.frames_count
         if address == ADDRESS_CONFIG:
-            return config_word(self.strip_words)
+            return config_word(self.strip_words, self.sample_cycles)
 
         # Test status, the count unknown while a test runs
         if address == ADDRESS_MBIST_CTRL:

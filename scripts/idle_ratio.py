@@ -5,18 +5,21 @@
 """Usage: idle_ratio.py FULL_LOAD_REPORT IDLE_REPORT NETLIST
 
 The two reports are the sign-off command's report.json of a power run on the
-sustained workload and on the idle run. Standard-cell power is the total less
-the memories' power. The netlist is the final flat Verilog, in which every
-flop's clock is traced back through buffers and inverters to a clock gate or
-to a clock port.
+sustained workload and on the idle run. Both runs must share the core_clk
+period of their constraints and the workload's +sample_cycles (nine by
+default). Standard-cell power is the total less the memories' power. The
+netlist is the final flat Verilog, in which every flop's clock is traced back
+through buffers and inverters to a clock gate or to a clock port.
 """
 
 import json
 import re
 import sys
+from pathlib import Path
 
 MAX_IDLE_RATIO = 0.14
 MIN_GATED_SHARE = 0.90
+DEFAULT_SAMPLE_CYCLES = 9
 
 CLOCK_GATE = "sg13g2_slgcp_1"
 FLOP = re.compile(r"^sg13g2_s?df")
@@ -35,6 +38,24 @@ def cell_power(path):
         if name not in figures:
             sys.exit(f"FAIL {path}: no figure {name}")
     return figures["power_mw"] - figures["macro_power_mw"]
+
+
+# ----------------------------------------------------------------------------
+# Clock and cadence of a run
+# ----------------------------------------------------------------------------
+def cadence(report):
+    run = Path(report).parent
+    sdc, command = run / "power" / "mode.sdc", run / "activity" / "run.log.cmd"
+    for path in (sdc, command):
+        if not path.is_file():
+            sys.exit(f"FAIL {path}: missing")
+    periods = re.findall(r"create_clock\s+-name\s+core_clk\s+-period\s+([\d.]+)", sdc.read_text())
+    if len(periods) != 1:
+        sys.exit(f"FAIL {sdc}: {len(periods)} periods of core_clk, one expected")
+    cycles = re.findall(r"\+sample_cycles=(\d+)", command.read_text())
+    if len(cycles) > 1:
+        sys.exit(f"FAIL {command}: +sample_cycles given {len(cycles)} times")
+    return float(periods[0]), int(cycles[0]) if cycles else DEFAULT_SAMPLE_CYCLES
 
 
 # ----------------------------------------------------------------------------
@@ -72,6 +93,10 @@ def gated_share(path):
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
+    full_clock, idle_clock = cadence(sys.argv[1]), cadence(sys.argv[2])
+    if abs(full_clock[0] - idle_clock[0]) > 1e-4 or full_clock[1] != idle_clock[1]:
+        sys.exit(f"FAIL the full-load run has core_clk at {full_clock[0]:.4f} ns and {full_clock[1]} cycles a sample, "
+                 f"the idle run {idle_clock[0]:.4f} ns and {idle_clock[1]}")
     full = cell_power(sys.argv[1])
     idle = cell_power(sys.argv[2])
     if full <= 0.0:

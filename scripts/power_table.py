@@ -4,7 +4,10 @@
 # ============================================================================
 """Usage: power_table.py RUN_FOLDER [--out FILE]
 
-RUN_FOLDER is the output folder of a finished sign-off run.
+RUN_FOLDER is the output folder of a finished sign-off run. The core clock
+and the frame come from the run itself: the period of core_clk in its
+constraints gives the cycles a sample at 15.36 MS/s, which the workload's
++sample_cycles (nine by default) and the simulated core_clk must match.
 
 Units. Memories, clock gates, clock tree cells, spare cells and fill, tap,
 tie and antenna cells are units of their own. Flops and latches take the unit of their
@@ -27,10 +30,11 @@ import textwrap
 from collections import Counter, defaultdict, deque
 from pathlib import Path
 
-CORE_RATE = 2 * 138.24e6
+SAMPLE_HZ = 15.36e6
+SAMPLES_PER_FRAME = 64
+DEFAULT_SAMPLE_CYCLES = 9
+CADENCE_TOLERANCE = 1e-4
 RATE_TOLERANCE = 1e-3
-CYCLES_PER_FRAME = 576
-CORE_HZ = 138.24e6
 SRAM_LIB_DIR = f"{os.environ.get('PDK_ROOT', '/opt/pdk')}/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 CLOCK_PORTS = ("core_clk", "cfg_clk")
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -157,6 +161,46 @@ def load_activity(path):
     if not activity:
         fail(f"{path}: no activity")
     return activity
+
+
+class Clock:
+    def __init__(self, sample_cycles):
+        self.hz = SAMPLE_HZ * sample_cycles
+        self.rate = 2 * self.hz
+        self.frame_cycles = SAMPLES_PER_FRAME * sample_cycles
+
+
+def load_clock(sdc_path, command_path, activity):
+    periods = re.findall(r"create_clock\s+-name\s+core_clk\s+-period\s+(\S+)", read(sdc_path))
+    if len(periods) != 1:
+        fail(f"{sdc_path}: {len(periods)} periods of core_clk, one expected")
+    try:
+        period_ns = float(periods[0])
+    except ValueError:
+        fail(f"{sdc_path}: cannot parse the period of core_clk: {periods[0]}")
+    cycles = round(1 / (SAMPLE_HZ * period_ns * 1e-9)) if period_ns > 0 else 0
+    if cycles < 1 or abs(SAMPLE_HZ * cycles * period_ns * 1e-9 - 1) > CADENCE_TOLERANCE:
+        fail(f"core_clk at {period_ns:.4f} ns is no whole number of cycles a sample at {SAMPLE_HZ / 1e6:.2f} MS/s")
+
+    # The workload's cadence, from the bench's command line
+    command = read(command_path)
+    if "+test=" not in command:
+        fail(f"{command_path}: no +test= in the bench command")
+    given = re.findall(r"\+sample_cycles=(\S*)", command)
+    if len(given) > 1 or (given and not given[0].isdigit()):
+        fail(f"{command_path}: cannot parse +sample_cycles: {' '.join(given)}")
+    workload = int(given[0]) if given else DEFAULT_SAMPLE_CYCLES
+    if workload != cycles:
+        fail(f"the workload runs {workload} cycles a sample, but core_clk at {period_ns:.4f} ns in the constraints "
+             f"gives {cycles}")
+
+    clock = Clock(cycles)
+    if "core_clk" not in activity:
+        fail("no activity on core_clk")
+    if abs(activity["core_clk"][0] / clock.rate - 1) > RATE_TOLERANCE:
+        fail(f"core_clk toggles {activity['core_clk'][0]:.5g} times/s in the workload, not the "
+             f"{clock.rate:.5g} of its period of {period_ns:.4f} ns")
+    return clock
 
 
 # ----------------------------------------------------------------------------
@@ -326,10 +370,10 @@ def check(label, found_mw, figure_mw):
         fail(f"{label}: {found_mw:.4f} mW here, {figure_mw:.4f} mW in report.json")
 
 
-def rate_of(activity, pin):
+def rate_of(activity, pin, clock):
     if pin not in activity:
         fail(f"no activity on {pin}")
-    return activity[pin][0], activity[pin][1], abs(activity[pin][0] / CORE_RATE - 1) <= RATE_TOLERANCE
+    return activity[pin][0], activity[pin][1], abs(activity[pin][0] / clock.rate - 1) <= RATE_TOLERANCE
 
 
 # ----------------------------------------------------------------------------
@@ -340,7 +384,7 @@ def group_rows(values, make):
             if any(unit in values for unit in names)]
 
 
-def by_class(power, network, figures, total):
+def by_class(power, network, figures, total, workload="the sustained workload", corner="typical"):
     groups = defaultdict(list)
     for name, (cell, parts) in power.items():
         groups["macro" if MACRO.match(cell) else "pad" if PAD.match(cell) else "clock" if name in network
@@ -352,7 +396,7 @@ def by_class(power, network, figures, total):
         check(f"{CLASSES[kind]} class", 1e3 * summed(groups[kind])["total"], figures[f"{kind}_power_mw"])
     rows = [power_row(CLASSES[kind], summed(groups[kind]), total) for kind in CLASSES]
     return ["Power by class\n--------------\n", paragraph(
-        f"Table 1 gives the power of the sustained workload ({figures['workload_ns'] / 1e3:.1f} us) at the typical "
+        f"Table 1 gives the power of {workload} ({figures['workload_ns'] / 1e3:.1f} us) at the {corner} "
         "corner by class of cell. The clock network is every buffer, inverter and clock gate reached from core_clk "
         "or cfg_clk through buffers, inverters and clock gates, but the spare groups' clock gates, whose enables "
         "are tied low and which the sign-off run counts as combinational. Every class total and the internal, switching and "
@@ -380,11 +424,11 @@ def by_unit(power, units, rule, network, cells, total):
                   "fine gates below them.")]
 
 
-def by_clock_rate(power, units, sinks, cells, activity):
+def by_clock_rate(power, units, sinks, cells, activity, clock):
     flops = defaultdict(list)
     for (name, pin), (root, level) in sinks.items():
         if FLOP.match(cells[name]):
-            kind = "cfg" if root == "cfg_clk" else "full" if rate_of(activity, f"{name}.{pin}")[2] else "gated"
+            kind = "cfg" if root == "cfg_clk" else "full" if rate_of(activity, f"{name}.{pin}", clock)[2] else "gated"
             flops[units[name]].append((kind, level > 0, power[name][1]["total"]))
     # Spare flops sit behind gates held off, which the trace does not enter
     needed = sum(1 for name, cell in cells.items() if FLOP.match(cell) and not SPARE.match(name))
@@ -399,35 +443,36 @@ def by_clock_rate(power, units, sinks, cells, activity):
     rows = group_rows(flops, row) + [row("Total", [entry for entries in flops.values() for entry in entries])]
     return [paragraph(
         "Table 3 counts the flops and latches of each unit by the rate at their clock pin. Full rate is "
-        f"{CORE_RATE / 1e6:.2f}e6 transitions/s within {100 * RATE_TOLERANCE:.1f}% (core_clk in every cycle), and "
+        f"{clock.rate / 1e6:.2f}e6 transitions/s within {100 * RATE_TOLERANCE:.1f}% (core_clk in every cycle), and "
         "gated is any lower rate on core_clk. Those on cfg_clk are counted apart. Behind a gate counts those with a "
         "clock gate between them and their clock port. The power is that of the flops alone."),
         table(["Unit", "Flops", "Behind a gate", "Full rate", "mW", "Gated", "mW", "cfg_clk", "mW"], rows)]
 
 
-def memory_accesses(cells, activity):
+def memory_accesses(cells, activity, clock):
     rows = []
     for sram in SRAMS:
         macro = f"{sram}.u_macro"
         if macro not in cells:
             fail(f"no memory {macro} in the netlist")
         for port in ("A", "B") if "_2P_" in cells[macro] else ("A",):
-            clock, enable, write = (rate_of(activity, f"{macro}.{port}_{pin}") for pin in ("CLK", "MEN", "WEN"))
-            if not clock[2]:
-                fail(f"{macro}.{port}_CLK toggles {clock[0]:.5g} times/s, not at the full core rate, "
+            pin_clock, enable, write = (rate_of(activity, f"{macro}.{port}_{pin}", clock)
+                                        for pin in ("CLK", "MEN", "WEN"))
+            if not pin_clock[2]:
+                fail(f"{macro}.{port}_CLK toggles {pin_clock[0]:.5g} times/s, not at the full core rate, "
                      "so the duty of MEN does not count its accesses")
             need = NEEDED.get((sram, port), ("not given by the specification", "", "", ""))
-            rows.append([f"{sram} {port}", f"{clock[0] / 1e6:.2f}", f"{enable[1]:.4f}",
-                         f"{CYCLES_PER_FRAME * enable[1]:.1f}", f"{CYCLES_PER_FRAME * write[1]:.1f}",
+            rows.append([f"{sram} {port}", f"{pin_clock[0] / 1e6:.2f}", f"{enable[1]:.4f}",
+                         f"{clock.frame_cycles * enable[1]:.1f}", f"{clock.frame_cycles * write[1]:.1f}",
                          f"{need[0]:g}", "" if need[1] is None else f"{need[1]:g}", need[3]])
     described = defaultdict(list)
     for (sram, port), need in NEEDED.items():
         described[need[2]].append(f"{sram} {port}")
     return ["Memory accesses\n---------------\n", paragraph(
-        f"Table 4 gives the accesses of each memory port per frame of {CYCLES_PER_FRAME} cycles, the duty of its "
-        f"MEN pin times {CYCLES_PER_FRAME}. The CLK pin of every port toggles at the full core rate in the workload "
+        f"Table 4 gives the accesses of each memory port per frame of {clock.frame_cycles} cycles, the duty of its "
+        f"MEN pin times {clock.frame_cycles}. The CLK pin of every port toggles at the full core rate in the workload "
         "(CLK rate, in 1e6 transitions/s), so each cycle with MEN high is one access. WEN high is the duty of WEN "
-        f"times {CYCLES_PER_FRAME}. WEN can be high outside an access, so it bounds the writes from above only. The "
+        f"times {clock.frame_cycles}. WEN can be high outside an access, so it bounds the writes from above only. The "
         f"needed accesses and writes per frame are counted from {SPEC}, in the sections given. For the totals "
         f"memories the count takes W = {WINDOW} and N = {SWEEPS}, the correlator setting of the sustained workload, "
         f"at {LANE_COUNT} lanes, and it leaves out register reads. Slot starts, where the first 128 samples only "
@@ -462,11 +507,11 @@ def clock_energies(path):
     return energies
 
 
-def strip_energy(power, cells, corner):
+def strip_energy(power, cells, corner, clock):
     rows = []
     reads, writes = STRIP_READS[0], STRIP_WRITES[0]
-    idle = CYCLES_PER_FRAME - reads
-    frames_per_s = CORE_HZ / CYCLES_PER_FRAME
+    idle = clock.frame_cycles - reads
+    frames_per_s = clock.hz / clock.frame_cycles
     for sram in ("u_strip0", "u_strip1"):
         macro = f"{sram}.u_macro"
         cell = cells.get(macro)
@@ -484,11 +529,59 @@ def strip_energy(power, cells, corner):
     return ["Strip energy\n------------\n", paragraph(
         f"Table 5 sets each FFT strip's internal power in the power check beside the power that its Liberty view "
         f"({corner}) gives for {reads} reads on port A, {writes} writes on port B and {idle} idle edges on each "
-        f"port a frame of {CYCLES_PER_FRAME} cycles, at {frames_per_s / 1e3:.0f} thousand frames a second. Read, "
+        f"port a frame of {clock.frame_cycles} cycles, at {frames_per_s / 1e3:.0f} thousand frames a second. Read, "
         "write and idle energies are those of a CLK edge in pJ, with the functional side's static WEN and REN "
         "(port A reads, port B writes). The difference is the check's own weighing of the enables."),
         table(["Strip", "Memory", "Read pJ", "Write pJ", "Idle pJ A / B", "Idle mW", "Liberty mW", "Check mW",
                "Difference"], rows), ""]
+
+
+# ----------------------------------------------------------------------------
+# Memory test window
+# ----------------------------------------------------------------------------
+# Accesses of each memory's test with all five selected (specification,
+# section 4.1, Table 9)
+TEST_ACCESSES = {"u_tot_i": 25 * 256, "u_tot_q": 25 * 256, "u_strip0": 54 * 256, "u_strip1": 54 * 256,
+                 "u_avg": 25 * 64}
+
+
+def test_window(power, cells, activity, figures, total, clock):
+    cycles = figures["workload_ns"] * 1e-9 * clock.hz
+    rows, macros = [], []
+    for sram in SRAMS:
+        macro = f"{sram}.u_macro"
+        if macro not in cells:
+            fail(f"no memory {macro} in the netlist")
+        counts, rates = defaultdict(list), []
+        for port in ("A", "B") if "_2P_" in cells[macro] else ("A",):
+            for pins in ("", "BIST_"):
+                pin_clock, enable, write = (rate_of(activity, f"{macro}.{port}_{pins}{pin}", clock)
+                                            for pin in ("CLK", "MEN", "WEN"))
+                rates.append(pin_clock[0])
+                counts[pins, "accesses"].append(cycles * enable[1])
+                counts[pins, "writes"].append(cycles * write[1])
+        parts = power[macro][1]
+        macros.append(parts)
+        rows.append([sram, f"{100 * min(rates) / clock.rate:.2f}",
+                     *(" / ".join(f"{value:.0f}" for value in counts[key])
+                       for key in (("BIST_", "accesses"), ("BIST_", "writes"), ("", "accesses"))),
+                     f"{TEST_ACCESSES[sram]:,}", f"{1e3 * parts['internal']:.4f}", f"{1e3 * parts['total']:.4f}",
+                     f"{100 * parts['total'] / total:.2f}"])
+    together = summed(macros)
+    rows.append(["All five", "", "", "", "", f"{sum(TEST_ACCESSES.values()):,}", f"{1e3 * together['internal']:.4f}",
+                 f"{1e3 * together['total']:.4f}", f"{100 * together['total'] / total:.2f}"])
+    return ["Memory test window\n------------------\n", paragraph(
+        f"The window spans {figures['workload_ns'] / 1e3:.1f} us, {cycles:,.0f} core cycles at "
+        f"{clock.hz / 1e6:.2f} MHz, and draws {figures['workload_energy_nj']:.1f} nJ. Table 4 gives each memory's "
+        "accesses in the window on its BIST pins and on its functional pins, the duty of the MEN pins times the "
+        "window's cycles (port A / port B), and the BIST_WEN duty in the same way. Needed is the count of its test "
+        "with all five memories selected, from the specification (section 4.1). Clock is the slowest of its CLK "
+        "and BIST_CLK pins in % of the full core rate. The memories' clock stops when their gate closes after the "
+        "test, so a window that reaches past the test's end has a clock below the full rate, and a cycle with MEN "
+        "high on a stopped clock would still count as an access. The power is that of the macro alone. Cells that "
+        "reach its pins first, the test's collars among them, are in Table 2."),
+        table(["Memory", "Clock %", "BIST accesses", "BIST_WEN high", "Functional accesses", "Needed",
+               "Internal mW", "Total mW", "Share %"], rows), ""]
 
 
 def main():
@@ -496,6 +589,8 @@ def main():
     parser.add_argument("run", type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--corner", default="typ_1p20V_25C")
+    parser.add_argument("--window", choices=("sustained", "test"), default="sustained",
+                        help="test: a window over one memory test, in place of the sustained workload's frames")
     options = parser.parse_args()
     if options.out:
         options.out.unlink(missing_ok=True)
@@ -504,6 +599,7 @@ def main():
     figures = load_figures(run / "report.json")
     power = load_instances(run / "power" / "instances.tsv")
     activity = load_activity(run / "activity" / "activity.tcl")
+    clock = load_clock(run / "power" / "mode.sdc", run / "activity" / "run.log.cmd", activity)
     cells, pins, drivers, loads = parse_netlist(run / "layout" / "final.v")
 
     # Fill cells are left out of the netlist
@@ -521,11 +617,14 @@ def main():
     check("total power", 1e3 * total, figures["power_mw"])
 
     text = "\n".join([f"Generated by scripts/power_table.py from {run}.\n",
-                      *by_class(power, network, figures, total),
+                      *(by_class(power, network, figures, total, "the memory test's window",
+                                 options.corner.split("_")[0].replace("typ", "typical"))
+                        if options.window == "test" else by_class(power, network, figures, total)),
                       *by_unit(power, units, rule, network, cells, total),
-                      *by_clock_rate(power, units, sinks, cells, activity),
-                      *memory_accesses(cells, activity),
-                      *strip_energy(power, cells, options.corner)])
+                      *by_clock_rate(power, units, sinks, cells, activity, clock),
+                      *(test_window(power, cells, activity, figures, total, clock) if options.window == "test" else
+                        [*memory_accesses(cells, activity, clock),
+                         *strip_energy(power, cells, options.corner, clock)])])
     print(text)
     if options.out:
         options.out.parent.mkdir(parents=True, exist_ok=True)

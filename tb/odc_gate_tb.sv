@@ -10,8 +10,7 @@ module odc_gate_tb;
   // Limits
   // ==========================================================================
 
-  localparam int GATES         = 6;
-  localparam int PERIOD_CYCLES = 9;
+  localparam int GATES = 6;
 
   // The longest work that a slot leaves behind is a frame whose last sample
   // is the slot's last. Its decision comes 369 cycles later and is held to
@@ -49,18 +48,20 @@ module odc_gate_tb;
   // odc_tb marks the stretch with a FIGURE line and nothing else, so it is
   // found here from the records around the mark instead. The MODE record
   // that ends the slot is seen as the fall of bench.mode_valid, and every
-  // idle period after it is nine cycles long. The Makefile compares the
-  // times printed here with the bench's own FIGURE lines.
+  // idle period after it is one sample long, +sample_cycles cycles as in the
+  // bench (nine by default). The Makefile compares the times printed here
+  // with the bench's own FIGURE lines.
 
-  string  setup_error  = "";
-  int     lead_periods = 0;
-  int     mark_periods = 0;
-  int     valid_falls  = 0;
-  longint edge_count   = 0;
-  longint stretch_from = -1;
-  longint stretch_to   = -1;
-  longint start_ns     = -1;
-  longint end_ns       = -1;
+  int     sample_cycles = 9;
+  string  setup_error   = "";
+  int     lead_periods  = 0;
+  int     mark_periods  = 0;
+  int     valid_falls   = 0;
+  longint edge_count    = 0;
+  longint stretch_from  = -1;
+  longint stretch_to    = -1;
+  longint start_ns      = -1;
+  longint end_ns        = -1;
 
   function automatic void find_stretch();
     logic [63:0] word;
@@ -105,12 +106,13 @@ module odc_gate_tb;
   endfunction
 
   initial begin : locate
+    void'($value$plusargs("sample_cycles=%d", sample_cycles));
     @(posedge bench.started);
     find_stretch();
     if (setup_error == "") begin
       repeat (valid_falls) @(negedge bench.mode_valid);
-      stretch_from = edge_count + longint'(lead_periods * PERIOD_CYCLES);
-      stretch_to   = stretch_from + longint'(mark_periods * PERIOD_CYCLES);
+      stretch_from = edge_count + longint'(lead_periods * sample_cycles);
+      stretch_to   = stretch_from + longint'(mark_periods * sample_cycles);
     end
   end
 

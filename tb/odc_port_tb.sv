@@ -58,16 +58,37 @@ module odc_port_tb;
   // Clocks
   // ==========================================================================
 
-  localparam real CORE_PERIOD = 7.2338;
-  localparam real CFG_PERIOD  = 40.0;
-  localparam real CFG_PHASE   = 13.0417;
+  localparam real CFG_PERIOD = 40.0;
+  localparam real CFG_PHASE  = 13.0417;
+
+  // One sample at 15.36 MS/s, and the cycles a sample of the build
+  localparam real SAMPLE_NS    = 1000.0 / 15.36;
+`ifdef ODC_153MHZ
+  localparam int  BUILD_CYCLES = 10;
+`else
+  localparam int  BUILD_CYCLES = 9;
+`endif
 
   logic    core_clk  = 1'b0;
   logic    cfg_clk   = 1'b0;
   realtime core_edge = 0.0;
   realtime cfg_edge  = 0.0;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // The core period and the cycles a sample come from +period_ns and
+  // +sample_cycles, and must be the clock plan of the build
+  real core_period   = 7.2338;
+  int  sample_cycles = 9;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("sample_cycles=%d", sample_cycles));
+    if (sample_cycles != BUILD_CYCLES)
+      $fatal(1, "+sample_cycles=%0d, but the build runs %0d cycles a sample", sample_cycles, BUILD_CYCLES);
+    if (core_period * sample_cycles < SAMPLE_NS - 0.001 || core_period * sample_cycles > SAMPLE_NS + 0.001)
+      $fatal(1, "+period_ns=%0.4f does not give %0d cycles a sample at 15.36 MS/s, which takes %0.4f ns",
+             core_period, sample_cycles, SAMPLE_NS / sample_cycles);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(CFG_PHASE);
@@ -84,9 +105,12 @@ module odc_port_tb;
   // of its acknowledge (phase G). The two clocks drift against each other
   // from one access to the next, so the resets also land in every phase of
   // core_clk. The write strobe and the core's load of a plain read are high
-  // between the third and fourth core_clk edges after the request level, 94
-  // to 117 ns after the request edge, and that band is swept again every
-  // FINE_STEP. SHORT_PULSE is below the documented minimum on purpose.
+  // between the third and fourth core_clk edges after the request level,
+  // which rises two cfg_clk cycles after the request edge. That band is swept
+  // again every FINE_STEP, from the earliest third edge to a core period past
+  // the latest fourth (94 to 117 ns at 7.2338 ns), and the strobes of the
+  // write sweeps that no reset reached must fall inside it. SHORT_PULSE is
+  // below the documented minimum on purpose.
   // The capture sweep times a core reset from the cfg_clk edge that raises
   // the read data load instead, every FINE_STEP through the whole cycle up
   // to and including the capture edge, because a memory read's capture edge
@@ -94,8 +118,6 @@ module odc_port_tb;
 
   localparam real STEP         = 0.25;
   localparam real SPAN         = 520.0;
-  localparam real FINE_FROM    = 94.0;
-  localparam real FINE_TO      = 117.0;
   localparam real FINE_STEP    = 0.05;
   localparam real SHORT_PULSE  = 3.0;
   localparam real LONG_PULSE   = 5.0 * CFG_PERIOD;
@@ -106,7 +128,11 @@ module odc_port_tb;
   localparam int  PRINTED      = 2;      // lines for each kind of violation
   localparam real NEAR         = 0.001;  // ns, same time step
   localparam real PHASE_BIN    = 0.05;   // ns, core_clk phase coverage
-  localparam int  PHASE_BINS   = $rtoi(CORE_PERIOD / PHASE_BIN) + 1;
+
+  // Fine band and phase bins of the core period, set once it is read
+  real fine_from;
+  real fine_to;
+  int  phase_bins;
 
   // Test mode takes only a short sweep, at a stride that shares no period
   // with either clock. Its pulses keep the documented minimum, because
@@ -315,7 +341,7 @@ module odc_port_tb;
   int          in_capture  [SWEEPS];
   int          at_capture  [SWEEPS];
   int          capture_kinds [KINDS];
-  int          phase_hits  [PHASE_BINS];
+  int          phase_hits  [];
   real         phase_min = 1.0e9;
   real         phase_max;
   int          loads_withdrawn;
@@ -367,7 +393,7 @@ module odc_port_tb;
       return;
     end
     last   = core_side ? core_edge : cfg_edge;
-    period = core_side ? CORE_PERIOD : CFG_PERIOD;
+    period = core_side ? core_period : CFG_PERIOD;
     if ($realtime == last) begin
       return;
     end
@@ -418,6 +444,25 @@ module odc_port_tb;
   always @(posedge dut.u_regs.u_cg_latch.enable) begin
     if (sweeping) begin
       latch_rises[sweep]++;
+    end
+  end
+
+  // ==========================================================================
+  // Write strobe against the fine band
+  // ==========================================================================
+  // Times after the request edge, in the write sweeps, of strobes that rise
+  // and fall ahead of their trial's reset
+
+  real strobe_first = 1.0e9;
+  real strobe_last  = -1.0;
+
+  always @(dut.u_regs.write_strobe) begin
+    if (sweeping && sweep < 2 && assert_time < raise_time) begin
+      if (dut.u_regs.write_strobe === 1'b1) begin
+        strobe_first = ($realtime - raise_time < strobe_first) ? $realtime - raise_time : strobe_first;
+      end else if (dut.u_regs.write_strobe === 1'b0) begin
+        strobe_last = ($realtime - raise_time > strobe_last) ? $realtime - raise_time : strobe_last;
+      end
     end
   end
 
@@ -750,7 +795,7 @@ module odc_port_tb;
     cfg_gap         = $realtime - cfg_edge;
     trial_on_edge   = cfg_gap < 0.001 || (cfg_gap > CFG_PERIOD - 0.001 && cfg_gap < CFG_PERIOD + 0.001);
     trial_withdrawn = withdraw && outstanding;
-    gap = core_edge + CORE_PERIOD - $realtime;
+    gap = core_edge + core_period - $realtime;
     if (dut.u_regs.write_strobe === 1'b1) begin
       strobe_hits[sweep]++;
       closest[sweep] = (gap < closest[sweep]) ? gap : closest[sweep];
@@ -772,7 +817,7 @@ module odc_port_tb;
       if (sweep == CAPTURE) begin
         capture_kinds[trial_kind]++;
         core_phase = $realtime - core_edge;
-        core_phase = (core_phase > CORE_PERIOD - NEAR) ? 0.0 : core_phase;
+        core_phase = (core_phase > core_period - NEAR) ? 0.0 : core_phase;
         phase_min  = (core_phase < phase_min) ? core_phase : phase_min;
         phase_max  = (core_phase > phase_max) ? core_phase : phase_max;
         phase_hits[$rtoi(core_phase / PHASE_BIN)]++;
@@ -1089,6 +1134,10 @@ module odc_port_tb;
     end
 
     repeat (8) @(posedge cfg_clk);
+    fine_from  = $floor(2.0 * CFG_PERIOD + 2.0 * core_period);
+    fine_to    = $ceil(2.0 * CFG_PERIOD + 5.0 * core_period);
+    phase_bins = $rtoi(core_period / PHASE_BIN) + 1;
+    phase_hits = new[phase_bins];
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     repeat (4) @(posedge cfg_clk);
@@ -1141,8 +1190,8 @@ module odc_port_tb;
           cut_write(step * STEP, pulse, trial % REGISTERS, (trial / REGISTERS) % 2);
           trial++;
         end
-        for (int step = 0; FINE_FROM + step * FINE_STEP < FINE_TO; step++) begin
-          cut_write(FINE_FROM + step * FINE_STEP, pulse, trial % REGISTERS, (trial / REGISTERS) % 2);
+        for (int step = 0; fine_from + step * FINE_STEP < fine_to; step++) begin
+          cut_write(fine_from + step * FINE_STEP, pulse, trial % REGISTERS, (trial / REGISTERS) % 2);
           trial++;
         end
       end
@@ -1158,6 +1207,13 @@ module odc_port_tb;
       if (first_cycle[sweep] == 0) begin
         violation("no request in the first cycle after a reset", "coverage");
       end
+    end
+    if (strobe_last < 0.0) begin
+      violation("no write strobe ahead of a reset", "coverage");
+    end else if (strobe_first < fine_from || strobe_last > fine_to) begin
+      violation("write strobe outside the fine band",
+                $sformatf("%.3f to %.3f ns after the request edge, band %.1f to %.1f ns", strobe_first, strobe_last,
+                          fine_from, fine_to));
     end
 
     // Memory contents, and the span of the slowest read
@@ -1176,8 +1232,8 @@ module odc_port_tb;
           cut_read(step * STEP, pulse, trial % KINDS, (trial / KINDS) % 2);
           trial++;
         end
-        for (int step = 0; FINE_FROM + step * FINE_STEP < FINE_TO; step++) begin
-          cut_read(FINE_FROM + step * FINE_STEP, pulse, trial % KINDS, (trial / KINDS) % 2);
+        for (int step = 0; fine_from + step * FINE_STEP < fine_to; step++) begin
+          cut_read(fine_from + step * FINE_STEP, pulse, trial % KINDS, (trial / KINDS) % 2);
           trial++;
         end
       end
@@ -1226,7 +1282,7 @@ module odc_port_tb;
     if (phase_hits.sum() with (int'(item == 0)) != 0) begin
       violation("core_clk phase not covered by the capture sweep",
                 $sformatf("%0d of %0d bins of %.2f ns missed", phase_hits.sum() with (int'(item == 0)),
-                          PHASE_BINS, PHASE_BIN));
+                          phase_bins, PHASE_BIN));
     end
 
     // With test_mode high the reset pins clear the transfer control
@@ -1300,8 +1356,8 @@ module odc_port_tb;
              ack_min, ack_max, memory_ack_max, read_span);
     $display("capture sweep: core resets every %.2f ns through the capture cycle, %s", FINE_STEP, kind_counts());
     $display("capture sweep: core_clk phase at the reset %.3f to %.3f ns, %0d of %0d bins of %.2f ns hit",
-             (phase_min < 1.0e9) ? phase_min : 0.0, phase_max, PHASE_BINS - phase_hits.sum() with (int'(item == 0)),
-             PHASE_BINS, PHASE_BIN);
+             (phase_min < 1.0e9) ? phase_min : 0.0, phase_max, phase_bins - phase_hits.sum() with (int'(item == 0)),
+             phase_bins, PHASE_BIN);
     $display("%0d clock gates in u_regs", census_count);
     foreach (violation_count[key]) begin
       $display("  %s%6d", padded(key, 66), violation_count[key]);

@@ -6,8 +6,15 @@
 
 module odc_reset_tb;
 
-  localparam real CORE_PERIOD = 7.2338;
-  localparam real CFG_PERIOD  = 40.0;
+  localparam real CFG_PERIOD = 40.0;
+
+  // One sample at 15.36 MS/s, and the cycles a sample of the build
+  localparam real SAMPLE_NS    = 1000.0 / 15.36;
+`ifdef ODC_153MHZ
+  localparam int  BUILD_CYCLES = 10;
+`else
+  localparam int  BUILD_CYCLES = 9;
+`endif
 
   logic        core_clk = 1'b0;
   logic        cfg_clk  = 1'b0;
@@ -37,7 +44,22 @@ module odc_reset_tb;
   int failures;
   int loads;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // The core period and the cycles a sample come from +period_ns and
+  // +sample_cycles, and must be the clock plan of the build
+  real core_period   = 7.2338;
+  int  sample_cycles = 9;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("sample_cycles=%d", sample_cycles));
+    if (sample_cycles != BUILD_CYCLES)
+      $fatal(1, "+sample_cycles=%0d, but the build runs %0d cycles a sample", sample_cycles, BUILD_CYCLES);
+    if (core_period * sample_cycles < SAMPLE_NS - 0.001 || core_period * sample_cycles > SAMPLE_NS + 0.001)
+      $fatal(1, "+period_ns=%0.4f does not give %0d cycles a sample at 15.36 MS/s, which takes %0.4f ns",
+             core_period, sample_cycles, SAMPLE_NS / sample_cycles);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #(CFG_PERIOD / 2.0)  cfg_clk  = ~cfg_clk;
 
   odc dut (
@@ -158,7 +180,7 @@ module odc_reset_tb;
       @(posedge core_clk);
       tx_in_valid  <= 1'b0;
       res_in_valid <= 1'b0;
-      repeat (8) @(posedge core_clk);
+      repeat (sample_cycles - 1) @(posedge core_clk);
     end
     tx_in_slot <= 1'b0;
     repeat (600) @(posedge core_clk);

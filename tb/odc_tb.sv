@@ -42,6 +42,11 @@ module odc_tb;
   localparam int RULE_EITHER     = 2;
   localparam int RULE_LAST_WRITE = 3;
 
+  // memory test registers
+  localparam logic [9:0] ADDRESS_MBIST_CTRL   = 10'h010;
+  localparam logic [9:0] ADDRESS_MBIST_STATUS = 10'h011;
+  localparam logic [9:0] ADDRESS_MBIST_CYCLES = 10'h015;
+
   // reset triggers
   localparam int TRIGGER_NOW          = 0;
   localparam int TRIGGER_REQUEST_RISE = 1;
@@ -60,6 +65,12 @@ module odc_tb;
   localparam int  RESET_SETTLE    = 8;
   localparam real DRIVE_NS        = 1.0;
   localparam real RESET_WIDTH_NS  = 160.0;
+
+  // Sample periods at 15.36 MS/s. Case files count their watchdog at nine
+  // cycles a period.
+  localparam int  CASE_SAMPLE_CYCLES = 9;
+  localparam int  VALID_CYCLE        = 5;
+  localparam real SAMPLE_NS          = 1000.0 / 15.36;
 
   // ==========================================================================
   // Design under test
@@ -153,6 +164,7 @@ module odc_tb;
 
   string  test_name;
   real    core_period_ns;
+  int     sample_cycles = CASE_SAMPLE_CYCLES;
   int     command_count;
   int     decision_count;
   int     lanes;
@@ -261,10 +273,11 @@ module odc_tb;
     #(DRIVE_NS);
   endtask
 
-  // One period is nine cycles with the valid in the fifth. A slot opens zero
-  // to two cycles ahead of its first valid, as the case file sets, and closes
-  // in the cycle after its last. A lead of zero raises tx_in_slot in the
-  // valid cycle itself, the tightest timing that the interface allows.
+  // One period is sample_cycles cycles (9 or 10) with the valid in the fifth
+  // and the rest idle after it. A slot opens zero to two cycles ahead of its
+  // first valid, as the case file sets, and closes in the cycle after its
+  // last. A lead of zero raises tx_in_slot in the valid cycle itself, the
+  // tightest timing that the interface allows.
   task automatic sample_period(input bit next_slot);
     logic [13:0] tx_i;
     logic [13:0] tx_q;
@@ -275,12 +288,12 @@ module odc_tb;
     if (mode_slot && !tx_in_slot) begin
       slot_sample = 0;
       out_sample  = 0;
-      core_edges(4 - mode_lead);
+      core_edges(VALID_CYCLE - 1 - mode_lead);
       tx_in_slot = 1'b1;
       if (mode_lead != 0) core_edges(mode_lead);
     end else begin
       tx_in_slot = mode_slot;
-      core_edges(4);
+      core_edges(VALID_CYCLE - 1);
     end
 
     // valid cycle
@@ -309,7 +322,7 @@ module odc_tb;
       res_in_i     = ~res_in_i;
       res_in_q     = ~res_in_q;
     end
-    core_edges(4);
+    core_edges(sample_cycles - VALID_CYCLE);
   endtask
 
   // Slot level of the period after the present record's last one
@@ -344,6 +357,7 @@ module odc_tb;
     int          rule;
     int          withdraw;
     int          record;
+    bit          test_start;
   } access_t;
 
   access_t access_queue [$];
@@ -374,6 +388,17 @@ module odc_tb;
   bit          poll_met  = 1'b0;
   logic [31:0] poll_data = '0;
 
+  // The first memory test of a run is marked for a power window. It starts
+  // at the acknowledge of the accepted start, which the FREEZE record before
+  // it flags, and lasts the MBIST_CYCLES that the case reads after done. The
+  // poll for done comes where the case file puts it, which at ten cycles a
+  // sample is long after the end.
+  bit  start_flagged = 1'b0;
+  bit  test_marked   = 1'b0;
+  bit  test_running  = 1'b0;
+  bit  test_done     = 1'b0;
+  real test_start_ns = 0.0;
+
   function automatic void check_read(input access_t access, input logic [31:0] data);
     logic [31:0] expected;
     bit          after_reset;
@@ -382,6 +407,10 @@ module odc_tb;
       poll_data = data;
       poll_met  = (data & access.mask) == (access.data & access.mask);
       return;
+    end
+    if (test_done && access.address == ADDRESS_MBIST_CYCLES) begin
+      $display("FIGURE test_end_ns %0d", longint'(test_start_ns + real'(data[15:0]) * core_period_ns));
+      test_done = 1'b0;
     end
     after_reset = core_reset_ns >= access_start_ns && ack_rise_ns > core_reset_ns;
     reads_checked++;
@@ -505,6 +534,12 @@ module odc_tb;
     end else if (!cut) begin
       if (access.write) last_write_after_reset = core_reset_ns >= access_start_ns && ack_rise_ns > core_reset_ns;
       else              check_read(access, reg_rdata);
+      if (access.test_start && !test_marked) begin
+        test_start_ns = ack_rise_ns;
+        $display("FIGURE test_start_ns %0d", longint'(test_start_ns));
+        test_marked   = 1'b1;
+        test_running  = 1'b1;
+      end
       reg_req = 1'b0;
 
       // release
@@ -639,6 +674,8 @@ module odc_tb;
 
   always @(negedge core_rst_n) begin
     if (started) begin
+      test_running = 1'b0;
+      test_done    = 1'b0;
       frame_ends.delete();
       core_reset_ns   = $realtime;
       reset_in_access = 1'b1;
@@ -679,6 +716,34 @@ module odc_tb;
       cfg_rst_n = 1'b1;
     end
   endtask
+
+  // ==========================================================================
+  // Sample stream checks
+  // ==========================================================================
+  // The bench's own strobes against the rules of its cadence: valids never
+  // closer than sample_cycles, and exactly that far apart within a slot. A
+  // core reset starts the count again.
+
+  longint last_valid   = -1;
+  bit     slot_running = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !started) begin
+      last_valid   = -1;
+      slot_running = 1'b0;
+    end else begin
+      if (tx_in_valid && last_valid >= 0) begin
+        if (cycle - last_valid < longint'(sample_cycles))
+          fail($sformatf("valid %0d cycles after the previous one, fewer than %0d", cycle - last_valid, sample_cycles));
+        else if (slot_running && tx_in_slot && cycle - last_valid != longint'(sample_cycles))
+          fail($sformatf("valid %0d cycles after the previous one in a slot, not %0d", cycle - last_valid,
+                         sample_cycles));
+      end
+      if (!tx_in_slot)      slot_running = 1'b0;
+      else if (tx_in_valid) slot_running = 1'b1;
+      if (tx_in_valid) last_valid = cycle;
+    end
+  end
 
   // ==========================================================================
   // Transmit path checks
@@ -724,6 +789,7 @@ module odc_tb;
   bit          steady_on       = 1'b0;
   longint      steady_last     = -1;
   int          interval_max    = -1;
+  bit          print_decisions = 1'b0;
 
   task automatic check_decision();
     logic [63:0] word;
@@ -740,6 +806,8 @@ module odc_tb;
       fail($sformatf("decision %0d: no step down (0x%04h after 0x%04h)", decision_index, gain_word, decision_gain));
     if (word[17] && gain_word < decision_gain)
       fail($sformatf("decision %0d: step down (0x%04h after 0x%04h)", decision_index, gain_word, decision_gain));
+    if (print_decisions)
+      $display("DECISION %s %0d frame end period %0d gain 0x%04h", test_name, decision_index, word[63:32], gain_word);
     decision_gain = gain_word;
     decision_index++;
   endtask
@@ -804,6 +872,8 @@ module odc_tb;
     access.rule        = int'(word[49:48]);
     access.withdraw    = access.write ? 0 : int'(word[47:44]);
     access.record      = record;
+    access.test_start  = start_flagged && access.write && access.address == ADDRESS_MBIST_CTRL && access.data[8];
+    if (access.test_start) start_flagged = 1'b0;
     access_queue.push_back(access);
     accesses_open++;
   endtask
@@ -827,6 +897,7 @@ module odc_tb;
     access.rule        = RULE_EXACT;
     access.withdraw    = 0;
     access.record      = record;
+    access.test_start  = 1'b0;
     periods            = 0;
     reads              = 0;
     forever begin
@@ -848,6 +919,10 @@ module odc_tb;
     if (poll_met)
       $display("poll of 0x%03h (record %0d) met after %0d reads and %0d sample periods",
                access.address, record, reads, periods);
+    if (poll_met && test_running && access.address == ADDRESS_MBIST_STATUS && access.data[1]) begin
+      test_running = 1'b0;
+      test_done    = 1'b1;
+    end
   endtask
 
   // Release one period early and leave that period without a valid, so the
@@ -861,7 +936,7 @@ module odc_tb;
     out_sample  = 0;
     tx_hash     = 32'h811C9DC5;
     tx_count    = 0;
-    core_edges(9);
+    core_edges(sample_cycles);
   endtask
 
   task automatic process_commands();
@@ -936,7 +1011,10 @@ module odc_tb;
           else            poll_register(word, pc, mask);
         end
 
-        OP_FREEZE: frames_stopped = word[0];
+        OP_FREEZE: begin
+          frames_stopped = word[0];
+          start_flagged  = word[0];
+        end
 
         OP_SYNC: begin
           if (mode_valid) case_error(pc, "sync inside the sample stream");
@@ -1018,7 +1096,7 @@ module odc_tb;
       $finish;
     end
     lanes           = int'(case_words[0][47:40]);
-    watchdog_cycles = longint'(case_words[0][31:0]);
+    watchdog_cycles = longint'(case_words[0][31:0]) * sample_cycles / CASE_SAMPLE_CYCLES;
     command_count   = int'(case_words[1][31:0]);
     decision_count  = int'(case_words[1][63:32]);
     $display("case %s: %0d records, %0d decisions, LANES %0d", test_name, command_count,
@@ -1097,6 +1175,16 @@ module odc_tb;
       $display("BENCH FAIL: no +test given");
       $finish;
     end
+    if ($value$plusargs("sample_cycles=%d", sample_cycles) && sample_cycles != 9 && sample_cycles != 10) begin
+      $display("BENCH FAIL: +sample_cycles=%0d, a sample comes every 9 or 10 cycles", sample_cycles);
+      $fatal(1, "+sample_cycles must be 9 or 10");
+    end
+    if (core_period_ns * sample_cycles < SAMPLE_NS - 0.001 || core_period_ns * sample_cycles > SAMPLE_NS + 0.001) begin
+      $display("BENCH FAIL: +period_ns=%0.4f does not give %0d cycles a sample at 15.36 MS/s, which takes %0.4f ns",
+               core_period_ns, sample_cycles, SAMPLE_NS / sample_cycles);
+      $fatal(1, "+period_ns and +sample_cycles disagree");
+    end
+    print_decisions = $test$plusargs("decisions");
     split_cases(case_list, case_names);
     load_case(case_names[0]);
     watchdog_ns = core_period_ns * real'(watchdog_cycles);

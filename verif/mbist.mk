@@ -217,7 +217,7 @@ $(MBIST_DIR)/files.f: $(MBIST_SOURCES) verif/mbist.mk
 $(MBIST_DIR)/%.line: $(MBIST_DIR)/files.f FORCE
 	@case_name=$*; slot=$${case_name##*-slot}; base=$${case_name%-slot*}; log=$(MBIST_DIR)/$*.log; \
 	  rm -f $@; \
-	  timeout $(MBIST_LIMIT_S) $(call simulate_four_state,$<,odc_mbist_tb) --threads 1 \
+	  timeout $(MBIST_LIMIT_S) $(call simulate_four_state,$<,odc_mbist_tb) --threads 1 $(CADENCE_ARGS) \
 	    $(MBIST_ARGS_$(patsubst %-slot0,%,$(patsubst %-slot1,%,$*))) +case=$$base +slot=$$slot \
 	    > $$log 2>&1 && status=0 || status=$$?; \
 	  line=$$(grep -m1 '^MBIST ' $$log || true); \

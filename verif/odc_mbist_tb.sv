@@ -12,7 +12,6 @@ module odc_mbist_tb;
   // Clocks and limits
   // ==========================================================================
 
-  localparam real CORE_PERIOD  = 7.2338;
   localparam real CFG_PERIOD   = 40.0;
   localparam real CFG_PHASE    = 13.7;
   localparam real DRIVE        = 1.0;
@@ -20,12 +19,15 @@ module odc_mbist_tb;
   localparam int  ACK_LIMIT    = 200;      // cfg_clk edges for one access
   localparam int  QUICK_ACK    = 12;       // cfg_clk edges, a plain register access
 
-  // The power-on reset falls before the first core_clk edge and BIST_EN
-  // clears two edges later, so every memory enable is known from the third
-  localparam real SETTLED      = 2.5 * CORE_PERIOD;
+  localparam int  TX_DELAY     = 3;
 
-  localparam int  SAMPLE_CYCLES = 9;
-  localparam int  TX_DELAY      = 3;
+  // One sample at 15.36 MS/s, and the cycles a sample of the build
+  localparam real SAMPLE_NS    = 1000.0 / 15.36;
+`ifdef ODC_153MHZ
+  localparam int  BUILD_CYCLES = 10;
+`else
+  localparam int  BUILD_CYCLES = 9;
+`endif
 
   // ==========================================================================
   // Registers
@@ -58,10 +60,14 @@ module odc_mbist_tb;
   localparam int          STRIP_CYCLES = 44;
 `else
   localparam int          STRIP_WORDS  = 256;
-  localparam logic [31:0] CONFIG_WORD  = 32'h0;
   localparam int          STRIP_READS  = 13;
   localparam int          STRIP_WRITES = 14;
   localparam int          STRIP_CYCLES = 54;
+`ifdef ODC_153MHZ
+  localparam logic [31:0] CONFIG_WORD  = 32'h000A_0100;   // ten cycles a sample, revision 1
+`else
+  localparam logic [31:0] CONFIG_WORD  = 32'h0;
+`endif
 `endif
   localparam int SINGLE_READS  = 12;
   localparam int SINGLE_WRITES = 13;
@@ -129,7 +135,25 @@ module odc_mbist_tb;
     .scan_out     (scan_out)
   );
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // The core period and the cycles a sample come from +period_ns and
+  // +sample_cycles, and must be the clock plan of the build. The power-on
+  // reset falls before the first core_clk edge and BIST_EN clears two edges
+  // later, so every memory enable is known from the third.
+  real core_period   = 7.2338;
+  int  sample_cycles = 9;
+  real settled;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("sample_cycles=%d", sample_cycles));
+    if (sample_cycles != BUILD_CYCLES)
+      $fatal(1, "+sample_cycles=%0d, but the build runs %0d cycles a sample", sample_cycles, BUILD_CYCLES);
+    if (core_period * sample_cycles < SAMPLE_NS - 0.001 || core_period * sample_cycles > SAMPLE_NS + 0.001)
+      $fatal(1, "+period_ns=%0.4f does not give %0d cycles a sample at 15.36 MS/s, which takes %0.4f ns",
+             core_period, sample_cycles, SAMPLE_NS / sample_cycles);
+    settled = 2.5 * core_period;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(CFG_PHASE);
@@ -275,8 +299,8 @@ module odc_mbist_tb;
   // ==========================================================================
   // Slot during the test
   // ==========================================================================
-  // A slot rises after the start is accepted, with a valid every nine
-  // cycles. The transmit stream must pass unchanged three cycles later, and
+  // A slot rises after the start is accepted, with a valid every sample
+  // period. The transmit stream must pass unchanged three cycles later, and
   // gain_load must stay low until the test is seen done.
 
   bit          slot_on      = 1'b0;
@@ -294,7 +318,7 @@ module odc_mbist_tb;
       #(DRIVE);
       tx_in_slot = 1'b1;
       while (slot_on) begin
-        repeat (SAMPLE_CYCLES - 1) begin
+        repeat (sample_cycles - 1) begin
           @(posedge core_clk);
           #(DRIVE);
           tx_in_valid  = 1'b0;
@@ -357,7 +381,7 @@ module odc_mbist_tb;
     repeat (RESET_CYCLES) @(posedge core_clk);
     #(DRIVE);
     core_rst_n = 1'b1;
-    repeat (2 * SAMPLE_CYCLES) @(posedge core_clk);
+    repeat (2 * sample_cycles) @(posedge core_clk);
   endtask
 
   task automatic core_reset();
@@ -365,7 +389,7 @@ module odc_mbist_tb;
     repeat (RESET_CYCLES) @(posedge core_clk);
     #(DRIVE);
     core_rst_n = 1'b1;
-    repeat (2 * SAMPLE_CYCLES) @(posedge core_clk);
+    repeat (2 * sample_cycles) @(posedge core_clk);
   endtask
 
   // ==========================================================================
@@ -651,19 +675,19 @@ module odc_mbist_tb;
     end
 
     if (slot_run) begin
-      repeat (4 * SAMPLE_CYCLES) @(posedge core_clk);
+      repeat (4 * sample_cycles) @(posedge core_clk);
       if (sent == 0 || passed != sent) problem($sformatf("%0d samples passed of %0d sent", passed, sent));
       if (loads != 0) problem($sformatf("%0d gain_load pulses in the test", loads));
     end
     if (violations != 0) problem($sformatf("%0d memory rule violations", violations));
-    if (last_unknown >= SETTLED)
+    if (last_unknown >= settled)
       problem($sformatf("unknown memory enable at the edge of %0.1f ns", last_unknown));
 
     span = 0.0;
     for (int memory = 0; memory < 5; memory++)
       if (bist_last[memory] - bist_first[memory] > span) span = bist_last[memory] - bist_first[memory];
     $display("odc_mbist_tb: test accesses span %0d cycles, fault activations %0d, samples passed %0d, last unknown enable %0.1f ns",
-             $rtoi(span / CORE_PERIOD + 0.5) + 1, activations, passed, last_unknown);
+             $rtoi(span / core_period + 0.5) + 1, activations, passed, last_unknown);
 
     $display("MBIST %s slot %0d fault %s: expected %s | read %s | %s", case_name, slot_run, fault_name,
              expectation(), reading(), (problems == "") ? "PASS" : {"FAIL: ", problems});

@@ -13,10 +13,15 @@ module odc_memory_tb;
   localparam int PORTS = 7;
 
   // A frame's transform, bin stream and averages update end 366 cycles after
-  // its last sample, and the next frame's begin 578 cycles after it. Each
-  // frame's count closes at 400, which also takes in the drain and estimate
-  // of a correlator window that ends with the frame.
+  // its last sample, and the next frame's begin 64 samples and two cycles
+  // after it (578 cycles at nine cycles a sample, 642 at ten). Each frame's
+  // count closes CLOSE_PHASE cycles after the last valid within FRAME_CLOSE
+  // cycles (400 at nine cycles a sample, 404 at ten), which also takes in
+  // the drain and estimate of a correlator window that ends with the frame.
+  // A close on a valid would count that sample's need in one frame and its
+  // write in the next.
   localparam int FRAME_CLOSE = 400;
+  localparam int CLOSE_PHASE = 4;
 
   localparam int BUTTERFLIES = 6 * 32;
   localparam int BIN_READS   = 32;
@@ -95,15 +100,19 @@ module odc_memory_tb;
   // write alone in the first sweep. An estimate reads all 128 lags.
 
   longint needs [PORTS];
-  int     slot_sample  = 0;
-  bit     seeded       = 1'b0;
-  bit     request_last = 1'b0;
-  longint close_edge   = -1;
-  bit     closing      = 1'b0;
-  int     frames       = 0;
-  int     frames_all   = 0;
+  int     sample_cycles = 9;
+  int     slot_sample   = 0;
+  bit     seeded        = 1'b0;
+  bit     request_last  = 1'b0;
+  longint close_edge    = -1;
+  bit     closing       = 1'b0;
+  int     frames        = 0;
+  int     frames_all    = 0;
 
   initial foreach (needs[port]) needs[port] = 0;
+
+  // Cycles a sample as the bench takes them
+  initial void'($value$plusargs("sample_cycles=%d", sample_cycles));
 
   function automatic void need_both_totals(input int count);
     needs[TOT_I] += count;
@@ -129,7 +138,7 @@ module odc_memory_tb;
         end else begin
           seeded = 1'b0;
         end
-        close_edge = edge_count + FRAME_CLOSE;
+        close_edge = edge_count + FRAME_CLOSE / sample_cycles * sample_cycles + CLOSE_PHASE;
         frames++;
       end
       slot_sample++;

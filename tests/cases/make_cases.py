@@ -15,8 +15,8 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from odc_arith import Fft, bin_power, log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
-from odc_model import (BLIND_FAIL_FIELDS, DECISION_SAMPLES, ESTIMATE_SAMPLES,  # noqa: E402
-                       EVENT_ESTIMATE, Odc, test_cycle_bounds, test_phase_spans)
+from odc_model import (BLIND_FAIL_FIELDS, CADENCES, EVENT_ESTIMATE, Odc,  # noqa: E402
+                       estimate_span, test_cycle_bounds, test_phase_spans)
 
 
 # ----------------------------------------------------------------------------
@@ -81,11 +81,16 @@ FNV_PRIME  = 16777619
 # Design constants
 # ----------------------------------------------------------------------------
 
-LANES         = 16
-STRIP_WORDS   = 256
-FRAME         = 64
-FILL          = 128
-SAMPLE_CYCLES = 9
+LANES          = 16
+STRIP_WORDS    = 256
+SAMPLE_CYCLES  = 9
+OTHER_CADENCES = [10]
+FRAME          = 64
+FILL           = 128
+
+# The header's watchdog counts nine cycles a sample period, and the bench
+# scales it to its own cadence
+WATCHDOG_SAMPLE_CYCLES = 9
 
 ID            = 0x000
 CTRL          = 0x001
@@ -129,14 +134,15 @@ RESET_CORR_CFG     = 0x00000064
 RESET_GAIN_RELEASE = 480
 
 # Register effects that an access must stay clear of. An access lands in the
-# design between its first and third sample period. A frame's effects land
-# between 20 and 47 periods after its last sample. An integration's swap
-# follows its last drain by up to 5 periods, and its estimate lands between
-# 10 and 40 periods after the swap, where the model publishes it.
-REACH           = 3
-FRAME_FIRST     = 20
-FRAME_LAST      = 47
-ESTIMATE_SPREAD = 30
+# design between its first and third sample period, which the register
+# port's handshake times in nanoseconds, so at either cadence. A frame's
+# effects land between 20 and 47 periods after its last sample at either
+# cadence. An integration's swap follows its last drain by up to 5 periods,
+# and its estimate lands in the model's span after the swap (10 to 40
+# periods at 9 cycles, 9 to 36 at 10), at whose end the model publishes it.
+REACH       = 3
+FRAME_FIRST = 20
+FRAME_LAST  = 47
 
 # Sample periods between accesses inside the sample stream. A memory read
 # waits for the engines' own cycles first, up to 4*LANES + 132 cycles.
@@ -271,6 +277,7 @@ class Case:
         self.poll_limits = 0
         self.frozen      = False
         self.test_syncs  = 0
+        self.misses      = []
         self.text        = None
         self.summary     = None
         self.new_model()
@@ -279,10 +286,16 @@ class Case:
     # Models
     # ------------------------------------------------------------------------
 
+    # The model at the case's own cadence times the records, and a model at
+    # each other cadence takes the same records, so that one case file
+    # serves every clock plan. Each read and decision must agree.
     def new_model(self):
         test_mode        = self.model.test_mode if hasattr(self, "model") else False
-        self.model       = Odc(LANES, STRIP_WORDS)
-        self.model.set_test_mode(test_mode)
+        self.model       = Odc(LANES, STRIP_WORDS, SAMPLE_CYCLES)
+        self.others      = [Odc(LANES, STRIP_WORDS, cadence) for cadence in OTHER_CADENCES]
+        self.models      = [self.model] + self.others
+        for model in self.models:
+            model.set_test_mode(test_mode)
         self.slot_sample = 0
         self.slot_base   = 0
         self.tx_index    = 0
@@ -294,6 +307,17 @@ class Case:
         self.last_gain   = 0
         self.probe_blind = False
 
+    def cadence(self, model):
+        return "" if model is self.model else f" at {model.sample_cycles} cycles a sample"
+
+    # At another cadence a value that differs fails the case, and timing
+    # that the model cannot settle is listed for the bench to decide
+    def refuse(self, model, message, listed=False):
+        if model is not self.model and listed:
+            self.misses.append(f"{message}{self.cadence(model)}")
+            return
+        raise CaseError(f"{self.name}: {message}{self.cadence(model)}")
+
     def gain_enabled_at(self, time):
         control = 0
         for start, value in self.controls:
@@ -301,40 +325,55 @@ class Case:
                 control = value
         return control & GAIN_EN
 
-    def retire_model(self, reset_time=None):
-        model     = self.model
+    # Decisions of one model that the bench sees, with the model's estimates
+    # held clear of accesses and decisions, and its decisions of the reset
+    def check_effects(self, model, reset_time):
         decisions = model.decisions
         if reset_time is not None:
             for end in self.frame_ends:
-                if reset_time - 5 <= end + DECISION_SAMPLES <= reset_time + 9:
-                    raise CaseError(f"{self.name}: frame ending at {end} is decided near the core reset")
+                if reset_time - 5 <= end + model.decision_samples <= reset_time + 9:
+                    self.refuse(model, f"frame ending at {end} is decided near the core reset of record "
+                                       f"{len(self.records) + 1}", listed=True)
             decisions = [decision for decision in decisions if decision["sample"] < reset_time]
-        elif len(decisions) != len(self.frame_ends):
-            raise CaseError(f"{self.name}: {len(self.frame_ends)} frames but {len(decisions)} decisions")
 
-        # register effects near an access
-        estimates = model.estimates
+        # estimates near an access
+        first, last = estimate_span(model.sample_cycles)
+        estimates   = model.estimates
         for time, kinds, what, own in self.checks:
-            if "frame" in kinds:
-                for end in self.frame_ends:
-                    if end + FRAME_FIRST - REACH <= time <= end + FRAME_LAST:
-                        raise CaseError(f"{self.name}: {what} at {time} meets the frame ending at {end}")
             if "estimate" in kinds:
                 for estimate in estimates:
                     published = estimate["sample"]
-                    if own is not None and abs(published - own) <= 2:
+                    if own is not None and abs(published - (own + 1 + last)) <= 2:
                         continue
-                    if published - ESTIMATE_SAMPLES - REACH <= time <= published + 2:
-                        raise CaseError(f"{self.name}: {what} at {time} meets the estimate at {published}")
+                    if published - last - REACH <= time <= published + 2:
+                        self.refuse(model, f"{what} at {time} meets the estimate at {published}", listed=True)
 
         # estimates that could land on either side of a decision
         for decision in decisions:
             if not self.gain_enabled_at(decision["sample"]):
                 continue
             for estimate in estimates:
-                if estimate["sample"] - ESTIMATE_SPREAD <= decision["sample"] < estimate["sample"]:
-                    raise CaseError(f"{self.name}: decision at {decision['sample']} meets the estimate "
-                                    f"at {estimate['sample']}")
+                if estimate["sample"] - (last - first) <= decision["sample"] < estimate["sample"]:
+                    self.refuse(model, f"decision at {decision['sample']} meets the estimate "
+                                       f"at {estimate['sample']}", listed=True)
+        return decisions
+
+    def retire_model(self, reset_time=None):
+        for time, kinds, what, _ in self.checks:
+            if "frame" in kinds:
+                for end in self.frame_ends:
+                    if end + FRAME_FIRST - REACH <= time <= end + FRAME_LAST:
+                        raise CaseError(f"{self.name}: {what} at {time} meets the frame ending at {end}")
+        for model in self.models:
+            decisions = self.check_effects(model, reset_time)
+            if model is self.model:
+                expected = decisions
+            elif [(item["end_sample"], item["gain"]) for item in decisions] \
+                    != [(item["end_sample"], item["gain"]) for item in expected]:
+                self.refuse(model, "the decisions differ")
+        decisions = expected
+        if reset_time is None and len(decisions) != len(self.frame_ends):
+            raise CaseError(f"{self.name}: {len(self.frame_ends)} frames but {len(decisions)} decisions")
 
         # expected decisions with their intended direction
         for decision in decisions:
@@ -448,12 +487,16 @@ class Case:
             if self.probe_blind and in_slot and model.probe_en and not self.probe_silent():
                 raise CaseError(f"{self.name}: probe sequence not known after an enable change in a slot")
             if not self.in_reset:
-                if in_slot and model.test_busy and model.time >= model.test_end_bounds()[0] - REACH:
-                    raise CaseError(f"{self.name}: slot open where the memory test may end")
+                for other in self.models:
+                    if in_slot and other.test_busy and other.time >= other.test_end_bounds()[0] - REACH:
+                        self.refuse(other, "slot open where the memory test may end", listed=True)
+                    if in_slot and self.frozen and not other.test_busy:
+                        self.refuse(other, "slot open after the memory test")
                 if self.frozen and not model.test_busy:
                     raise CaseError(f"{self.name}: memory test ends without a wait for it")
                 testing = model.test_busy
-                model.step(*sample, 1 if in_slot else 0)
+                for other in self.models:
+                    other.step(*sample, 1 if in_slot else 0)
                 if in_slot and not testing and self.slot_sample % FRAME == FRAME - 1:
                     self.frame_ends[model.time - 1] = self.periods
             if in_slot:
@@ -463,7 +506,8 @@ class Case:
             if not self.in_reset:
                 if self.frozen and not model.test_busy:
                     raise CaseError(f"{self.name}: memory test ends without a wait for it")
-                model.idle(1)
+                for other in self.models:
+                    other.idle(1)
         self.periods += 1
         self.resolve()
 
@@ -504,9 +548,11 @@ class Case:
             memory = False
             if not self.mode_valid:
                 self.spaced()
-            first, last = model.test_end_bounds()
-            if first - REACH <= model.time <= last + REACH:
-                raise CaseError(f"{self.name}: {what} at {model.time} meets the end of the memory test")
+        for other in self.models:
+            if other.test_busy:
+                first, last = other.test_end_bounds()
+                if first - REACH <= other.time <= last + REACH:
+                    self.refuse(other, f"{what} at {other.time} meets the end of the memory test", listed=True)
         if self.mode_valid:
             if self.periods < self.next_access:
                 raise CaseError(f"{self.name}: {what} follows the previous access too closely")
@@ -551,14 +597,15 @@ class Case:
 
             # the estimate that a released hold starts is the write's own
             if self.model.read(CTRL) & HOLD and not data & HOLD:
-                own = self.model.time + 1 + ESTIMATE_SAMPLES
+                own = self.model.time
         if checks is None:
             checks = WRITE_CHECKS.get(address, ())
         self.note_access(checks, what, own=own)
         self.emit(OP_WRITE, address << 32 | data & MASK32, comment or what)
 
         def apply():
-            self.model.write(address, data)
+            for model in self.models:
+                model.write(address, data)
             if address == CTRL:
                 self.controls.append((self.model.time, data))
 
@@ -571,7 +618,12 @@ class Case:
         record = self.emit(OP_READ, address << 32, comment or what)
 
         def apply():
-            value = self.model.read(address) if expected is None else expected
+            values = [model.read(address) for model in self.models]
+            for other, other_value in zip(self.others, values[1:]):
+                if (other_value is None) != (values[0] is None) and mask \
+                        or None not in (other_value, values[0]) and (other_value ^ values[0]) & mask:
+                    self.refuse(other, f"{what} at {self.model.time} reads {values[0]} and {other_value}")
+            value = values[0] if expected is None else expected
             if value is None and mask:
                 raise CaseError(f"{self.name}: {what} of undefined contents")
             if value is not None:
@@ -638,13 +690,14 @@ class Case:
             if self.mode_slot or model.units_busy() or model.test_busy:
                 raise CaseError(f"{self.name}: memory test started with work in flight")
             self.emit(OP_FREEZE, 1, "frames stop for the memory test")
-        before = model.test_start
+        before = [other.test_start for other in self.models]
         self.write(MBIST_CTRL, START | select, comment=comment or f"memory test start, select 0x{select:02x}")
         self.settle()
         if accepted:
             self.test_syncs = 0
-        if (model.test_start != before) != accepted:
-            raise CaseError(f"{self.name}: the model {'refuses' if accepted else 'accepts'} the start")
+        for other, start in zip(self.models, before):
+            if (other.test_start != start) != accepted:
+                self.refuse(other, f"the model {'refuses' if accepted else 'accepts'} the start")
         self.frozen = self.frozen or accepted
 
     # The end is known only within the test's cycle bounds, so the bench
@@ -659,7 +712,8 @@ class Case:
         self.run(max(0, first - REACH - model.time))
         limit = last - model.time + first - model.test_start
         self.poll(MBIST_STATUS, DONE, BUSY | DONE, limit, "until the memory test is done")
-        model.end_test()
+        for other in self.models:
+            other.end_test()
         self.emit(OP_FREEZE, 0, "frames run again")
         self.frozen = False
 
@@ -702,6 +756,9 @@ class Case:
     def check_tx(self):
         self.settle()
         tx_out = self.model.tx_out
+        for other in self.others:
+            if other.tx_out[self.tx_index:] != tx_out[self.tx_index:]:
+                self.refuse(other, "tx_out differs")
         for out_i, out_q in tx_out[self.tx_index:]:
             value = (out_i & 0x3FFF) << 14 | (out_q & 0x3FFF)
             self.tx_hash = ((self.tx_hash ^ value) * FNV_PRIME) & MASK32
@@ -729,23 +786,26 @@ class Case:
     # start lands up to REACH - 1 periods after the model's, and each sync
     # since may have taken SYNC_SLACK periods more.
     def check_reset_in_test(self, phase):
-        model = self.model
-        if not model.test_busy:
+        if not self.model.test_busy:
             if phase is not None:
                 raise CaseError(f"{self.name}: core reset meant for pass {phase} with no memory test running")
             return
-        elapsed = model.time - model.test_start
-        first   = (elapsed - (REACH - 1)) * SAMPLE_CYCLES - SAMPLE_CYCLES
-        last    = (elapsed + SYNC_SLACK * self.test_syncs) * SAMPLE_CYCLES + SAMPLE_CYCLES
-        low, _  = test_cycle_bounds(model.test_running, STRIP_WORDS)
-        if first < 0 or last >= low:
-            raise CaseError(f"{self.name}: core reset {first} to {last} cycles into a test of {low} cycles")
-        if phase is None:
-            return
-        spans = {number: (start, end) for number, start, end in test_phase_spans(model.test_running, STRIP_WORDS)}
-        if phase not in spans or not spans[phase][0] <= first <= last <= spans[phase][1]:
-            raise CaseError(f"{self.name}: core reset {first} to {last} cycles into the test misses pass "
-                            f"{phase} at {spans.get(phase)}")
+        for model in self.models:
+            cycles  = model.sample_cycles
+            elapsed = model.time - model.test_start
+            first   = (elapsed - (REACH - 1)) * cycles - cycles
+            last    = (elapsed + SYNC_SLACK * self.test_syncs) * cycles + cycles
+            low, _  = test_cycle_bounds(model.test_running, STRIP_WORDS)
+            if first < 0 or last >= low:
+                self.refuse(model, f"core reset {first} to {last} cycles into a test of {low} cycles",
+                            listed=True)
+            if phase is None:
+                continue
+            spans = {number: (start, end) for number, start, end
+                     in test_phase_spans(model.test_running, STRIP_WORDS)}
+            if phase not in spans or not spans[phase][0] <= first <= last <= spans[phase][1]:
+                self.refuse(model, f"core reset {first} to {last} cycles into the test misses pass "
+                                   f"{phase} at {spans.get(phase)}", listed=True)
 
     def reset_core(self, trigger, delay_ns, phase=None):
         self.settle()
@@ -770,7 +830,8 @@ class Case:
                   f"cfg reset, trigger {trigger}, {delay_ns} ns")
 
     def test_mode(self, value):
-        self.model.set_test_mode(value)
+        for model in self.models:
+            model.set_test_mode(value)
         self.emit(OP_TEST, 1 if value else 0, "test_mode " + ("on" if value else "off"))
 
     def covered(self, kind):
@@ -790,7 +851,7 @@ class Case:
         self.retire_model()
         self.emit(OP_END, 0, "end")
 
-        cycles   = (self.periods + 400 * self.syncs + self.poll_limits) * SAMPLE_CYCLES
+        cycles   = (self.periods + 400 * self.syncs + self.poll_limits) * WATCHDOG_SAMPLE_CYCLES
         watchdog = cycles * 3 // 2 + 20000
         lines    = [f"// {self.name}.hex : generated by make_cases.py, do not edit\n",
                     f"{MAGIC:04x}{LANES:02x}00{watchdog:08x}  // magic, lanes, watchdog cycles\n",
@@ -1094,14 +1155,16 @@ def frame_quiet(sample):
 
 # A write made at the start of the period of slot sample s always lands
 # between the valids of samples s + 1 and s + 2, because the handshake
-# takes 15 to 21 core cycles from there. Made ahead samples before boundary
-# b, it lands just before b (ahead 2) or just after it (ahead 1), and either
-# way the window that starts at b is discarded and the next integration
-# starts at b + W. A write that takes effect on the very edge that samples
-# b's valid cannot be placed, for the same reason. Inside an integration the
-# boundary is taken where the restarted one ends clear of frame decisions.
-# At the end of an integration it lands in the final drain, which must
-# complete, so only frames are kept clear.
+# takes 15 to 21 core cycles from there at 138.24 MHz, about 108 to 152 ns,
+# and at 153.6 MHz those valids come 98 and 163 ns after that start. Made
+# ahead samples before boundary b, it lands just before b (ahead 2) or just
+# after it (ahead 1), and either way the window that starts at b is
+# discarded and the next integration starts at b + W. A write that takes
+# effect on the very edge that samples b's valid cannot be placed, for the
+# same reason. Inside an integration the boundary is taken where the
+# restarted one ends clear of frame decisions. At the end of an integration
+# it lands in the final drain, which must complete, so only frames are kept
+# clear.
 def gain_at_boundary(case, value, ahead, final):
     model = case.model
 
@@ -2331,6 +2394,62 @@ def case_mbist_status():
     return case
 
 
+# A completed integration waits on hold with the link down, where a start is
+# refused and the registers keep the estimate and totals of the integration
+# before it. Clearing hold swaps the waiting one at once and its estimate
+# follows, after which a start is accepted. The test leaves the estimate's
+# registers as they were.
+HOLD_LAG = 26
+
+
+def read_held(case, what):
+    for address in (STATUS, ISOLATION, ECHO, TOTAL_I + HOLD_LAG, TOTAL_Q + HOLD_LAG):
+        case.read(address, comment=f"0x{address:03x}, {what}")
+        case.run(1)
+    case.sync()
+
+
+def case_mbist_hold():
+    case = open_case("mbist_hold", 0xD807AA98)
+    case.tone(7, 900)
+    case.noise(7, 4)
+    case.echo(HOLD_LAG, 12, 0.5)
+    case.configure((CORR_CFG, corr_cfg(0, 4, 120)),
+                   (GAIN,     0x0400),
+                   (CTRL,     PROBE_EN))
+    case.slot(FILL)
+    slot_until_estimate(case)
+    case.to_quiet()
+    case.write(CTRL, PROBE_EN | HOLD)
+    case.run_until(lambda: case.model.waiting)
+    end_slot(case)
+
+    # link down with the probe off, the integration still waiting
+    case.configure((CTRL, HOLD))
+    model = case.model
+    if not model.waiting or model.running or model.events or model.frame_samples:
+        raise CaseError("mbist_hold: the waiting integration is not the only work in flight")
+    read_held(case, "earlier integration held")
+    case.start_test(SELECT_ALL, accepted=False)
+    read_quiet(case, MBIST_STATUS, STATUS)
+    case.run(1)
+    case.sync()
+    case.run(2 * REACH)
+
+    done = estimates_done(case)
+    case.write(CTRL, 0, comment="hold cleared, the waiting integration swaps")
+    case.run_until(lambda: estimates_done(case) > done)
+    case.run(4)
+    read_held(case, "released integration")
+
+    test_and_wait(case, SELECT_ALL)
+    for address in (STATUS, ISOLATION, ECHO, CTRL):
+        case.read(address, comment=f"0x{address:03x} after the test")
+        case.run(1)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload":    case_workload,
     "idle":        case_idle,
@@ -2351,7 +2470,25 @@ CASES = {
     "mbist_reset":  case_mbist_reset,
     "mbist_regs":   case_mbist_regs,
     "mbist_status": case_mbist_status,
+    "mbist_hold":   case_mbist_hold,
 }
+
+
+# ----------------------------------------------------------------------------
+# Speed grade at 153.6 MHz
+# ----------------------------------------------------------------------------
+
+# CONFIG of the grade's own build, read after the ID word
+def case_config_153mhz():
+    case = open_case("config_153mhz", 0x12835B01)
+    case.finish()
+    return case
+
+
+GRADE_CASES = {
+    "config_153mhz": case_config_153mhz,
+}
+GRADE_SAMPLE_CYCLES = 10
 
 
 # ----------------------------------------------------------------------------
@@ -2364,6 +2501,7 @@ CASES = {
 DERIVATIVE        = 64
 DERIVATIVE_SUFFIX = "_strip64"
 DIFFERENCES       = "strip64_cases.txt"
+CADENCE_LIST      = "cadence_cases.txt"
 JOBS              = 4
 SUFFIX            = ""
 CONFIG_READ       = False
@@ -2379,20 +2517,35 @@ def memory_test_case(name):
     return name.startswith("mbist_")
 
 
+# The reference configuration's cases are checked at both cadences, and the
+# derivative's and the speed grade's own at their one cadence
 def build(job):
-    global STRIP_WORDS, SUFFIX, CONFIG_READ
-    name, strip_words, config_read = job
-    STRIP_WORDS = strip_words
-    SUFFIX      = "" if strip_words == 256 else DERIVATIVE_SUFFIX
-    CONFIG_READ = config_read
-    case = CASES[name]()
-    return case.name, case.text, case.summary
+    global STRIP_WORDS, SUFFIX, CONFIG_READ, SAMPLE_CYCLES, OTHER_CADENCES
+    name, strip_words, config_read, sample_cycles = job
+    STRIP_WORDS    = strip_words
+    SUFFIX         = "" if strip_words == 256 else DERIVATIVE_SUFFIX
+    CONFIG_READ    = config_read
+    SAMPLE_CYCLES  = sample_cycles
+    OTHER_CADENCES = [cadence for cadence in CADENCES
+                      if cadence != sample_cycles and strip_words == 256 and name in CASES]
+    case = CASES[name]() if name in CASES else GRADE_CASES[name]()
+    return case.name, case.text, case.summary, case.misses
 
 
-def write_case(folder, name, text, summary):
+def write_case(folder, name, text, summary, _):
     with open(os.path.join(folder, f"{name}.hex"), "w") as output:
         output.write(text)
     print(summary)
+
+
+def cadence_listing(results):
+    lines = [f"// {CADENCE_LIST} : timing that the model leaves to the bench at the other cadence, "
+             f"generated by make_cases.py, do not edit\n"]
+    for name, _, _, misses in results:
+        if misses:
+            lines.append(f"\n{name}.hex\n")
+            lines += [f"  {miss}\n" for miss in misses]
+    return lines
 
 
 def reason(name, line, before, after, config_line, previous):
@@ -2457,25 +2610,38 @@ def differences(name, reference, derivative):
 
 
 def main(arguments):
-    global LANES
+    global LANES, SAMPLE_CYCLES
     folder = HERE
-    while arguments[:1] in (["--lanes"], ["--out"]):
+    while arguments[:1] in (["--lanes"], ["--out"], ["--sample-cycles"]):
         if arguments[0] == "--lanes":
             LANES = int(arguments[1])
+        elif arguments[0] == "--sample-cycles":
+            SAMPLE_CYCLES = int(arguments[1])
+            if SAMPLE_CYCLES not in CADENCES:
+                raise CaseError("--sample-cycles takes 9 or 10")
         else:
             folder = arguments[1]
         arguments = arguments[2:]
-    names = arguments or list(CASES)
+    unknown = [name for name in arguments if name not in CASES and name not in GRADE_CASES]
+    if unknown:
+        raise CaseError(f"no case {', '.join(unknown)}")
+    names  = [name for name in arguments if name in CASES] if arguments else list(CASES)
+    grades = [name for name in arguments if name in GRADE_CASES] if arguments else list(GRADE_CASES)
     os.makedirs(folder, exist_ok=True)
     write_cosine(folder)
 
-    # every case in both configurations, the derivative's without CONFIG
+    # every case in both configurations, the derivative's without CONFIG,
+    # and the speed grade's own cases with it
     context = multiprocessing.get_context("fork")
-    work    = [(name, 256, False) for name in names] + [(name, DERIVATIVE, False) for name in names]
+    work    = ([(name, 256, False, SAMPLE_CYCLES) for name in names]
+               + [(name, DERIVATIVE, False, SAMPLE_CYCLES) for name in names]
+               + [(name, 256, True, GRADE_SAMPLE_CYCLES) for name in grades])
     with context.Pool(JOBS) as pool:
         results = pool.map(build, work)
     reference  = dict(zip(names, results[:len(names)]))
-    derivative = dict(zip(names, results[len(names):]))
+    derivative = dict(zip(names, results[len(names):2 * len(names)]))
+    for result in results[2 * len(names):]:
+        write_case(folder, *result)
 
     own = []
     for name in names:
@@ -2487,7 +2653,7 @@ def main(arguments):
             own.append(name)
 
     with context.Pool(JOBS) as pool:
-        results = pool.map(build, [(name, DERIVATIVE, True) for name in own])
+        results = pool.map(build, [(name, DERIVATIVE, True, SAMPLE_CYCLES) for name in own])
     listing = [f"// {DIFFERENCES} : the derivative's cases against the locked ones, "
                f"generated by make_cases.py, do not edit\n"]
     for name, result in zip(own, results):
@@ -2496,6 +2662,8 @@ def main(arguments):
     if not arguments:
         with open(os.path.join(folder, DIFFERENCES), "w") as output:
             output.writelines(listing)
+        with open(os.path.join(folder, CADENCE_LIST), "w") as output:
+            output.writelines(cadence_listing(reference[name] for name in names))
 
 
 if __name__ == "__main__":
