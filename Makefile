@@ -578,11 +578,13 @@ scan-shift: $(FINAL)/odc.odb tb/odc_scan_tb.sv verif/odc_sram_fault.sv
 	@grep -qx 'SCAN SHIFT PASS' $(LOGS)/scan_shift.log || { echo "scan_shift: no PASS line"; exit 1; }
 
 # Idle-power ratio and gated-flop share, from the sustained workload and the
-# idle run on the final netlist
+# idle run on the final netlist. The grade's idle run is the bench's run of
+# that name at ten cycles a sample.
+comma := ,
 idle-power: $(FINAL)/odc.odb scripts/idle_ratio.py
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_full$(SUFFIX)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power --out build/signoff/power_idle$(SUFFIX) \
-	  -D workload="test=idle$(if $(GRADE), +sample_cycles=$(SAMPLE_CYCLES))" \
+	  -D workload=test=idle$(if $(GRADE),$(comma)sample_cycles=$(SAMPLE_CYCLES)) \
 	  -D power_from=idle_start_ns -D power_to=idle_end_ns
 	python3 scripts/idle_ratio.py build/signoff/power_full$(SUFFIX)/report.json \
 	  build/signoff/power_idle$(SUFFIX)/report.json $(FINAL)/odc.v
@@ -935,16 +937,20 @@ lef-pins-bad: views scripts/lef_pins.py
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
-include verif/grade_benches.mk verif/cadence.mk
+include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # The releases are rebuilt to their manifests, the cases from their
 # generator, and the derivative's routed netlist is proved against the RTL
-# and checked for its spare cells
+# and checked for its spare cells. The benches also run at the speed grade's
+# ten cycles a sample and 6.5104 ns, with the checks that must fail on a
+# wrong cadence.
 ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
     mbist-faults mbist-faults-bad cases-check cases-check-bad
+	$(MAKE) -j4 cadence-compare cadence-checks-bad cadence-bad gate-marks-bad grade-config
+	$(MAKE) -j4 SPEED_GRADE=153 bench fourstate port-reset gate-check memory-access mbist-faults mbist-faults-bad
 	$(MAKE) release-1.1
 	$(MAKE) release-1.2
 	$(MAKE) release-1.3
