@@ -387,11 +387,13 @@ table.
        clearing ``hold`` swaps a waiting integration at once (interface,
        section 5), so the correlator finishes and the next start is
        accepted.
-     - No case yet holds an integration on ``hold`` with the link down and
-       then starts a test. ``test=mbist_refuse`` covers refused starts while
-       an estimate is in flight and with each enable set, and an accepted
-       start with ``hold`` alone.
-     - no fault shown, case open
+     - ``test=mbist_hold`` (run r25) holds a completed integration on
+       ``hold`` with the link down, has a start refused, clears ``hold``
+       and then runs a test of all five memories, at nine and at ten cycles
+       a sample. ``test=mbist_refuse`` covers refused starts while an
+       estimate is in flight and with each enable set, and an accepted start
+       with ``hold`` alone.
+     - covered, run r25: the case passes at both cadences
 
 The plan of the derivative with 64-word FFT strips (release 1.5,
 specification, section 10) was reviewed in the same way, against the
@@ -498,3 +500,71 @@ and the derivative's RTL follows the fixes.
        test change on the derivative (``make eco-metal STRIP_WORDS=64``,
        patch ``eco/strip64_change/change.patch``) changes its revision code.
      - fixed, covered (run r23: CONFIG reads 0x0000_0140; run r24: the test change sets revision 0x02)
+
+Table 4 gives the findings on the plan of the speed grade at 153.6 MHz
+(specification, section 11), which is in qualification. The plan follows
+the fixes, and the closure of R31 is left to the grade's timing closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 28 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R31
+     - The memory reads cannot meet 6.5104 ns as laid out. The slow Liberty
+       view of the two-port 256x32 macro gives 5.25 to 5.57 ns from
+       ``A_CLK`` to ``A_DOUT``, about 5.85 ns with the 5% derate. With
+       0.22 ns of uncertainty and the capture flop's setup, about 0.3 ns of
+       the period remain for the wire, the load and the skew to the capture
+       flop, against about 1.0 ns at 138.24 MHz.
+     - high
+     - Speed grade. One capture flop for each memory output bit against its
+       pin, with no buffer between them, and the readers fanned out after
+       it. The memories' clock pins are clocked early by as much as the
+       stage after the capture flop can give. Register changes that this
+       needs go behind the grade's switch (R32).
+     - The trial layout at 6.5104 ns (run r25) gives the slack of the read
+       paths and of the stages after them, which sizes the early clock.
+       The grade's sign-off timing at the slow corner holds the closure.
+     - open: the trials of run r25 meet 6.5104 ns (+0.047 ns, and
+       +0.281 ns with the capture registers at the pins and the memory
+       clocks early); the closure is to come
+   * - R32
+     - Moving registers in the shared RTL breaks the proof against release
+       1.4. A register moved, added or duplicated for timing in the RTL
+       that every configuration shares changes the reference
+       configuration's state, so it can no longer be proved equal to
+       release 1.4's routed netlist, and the derivative no longer matches
+       release 1.5.
+     - medium
+     - Speed grade. Register changes for timing go behind the grade's
+       switch (define ``ODC_153MHZ``), so the reference configuration and
+       the derivative keep the RTL of their releases. Logic between
+       unchanged registers may be restructured in the shared RTL, where the
+       proof holds it.
+     - ``make reference-equiv``, the reference configuration of the present
+       RTL proved equal to release 1.4's routed netlist, and the rebuild of
+       release 1.5 to its manifest in ``make signoff``.
+     - fixed in the plan; the trials needed no register change, and
+       ``make reference-equiv`` and the derivative's rebuild to its manifest
+       pass with the grade's RTL (run r25)
+   * - R33
+     - Only the top-level bench was to take the cadence. The plan gave ten
+       cycles a sample to the top-level testbench alone, so the project's
+       other benches would run the grade's RTL at the reference
+       configuration's nine cycles and period, and a fault that shows only
+       at ten cycles or at 6.5104 ns would pass them.
+     - medium
+     - Speed grade. Every bench takes the period and the cycles a sample
+       (``+period_ns`` and ``+sample_cycles``), which ``make
+       SPEED_GRADE=153`` sets to 6.5104 ns and 10.
+     - Every bench of the grade's build at 6.5104 ns and ten cycles a
+       sample, and of the reference configuration at 7.2338 ns and nine
+       (run r25).
+     - covered, run r25: every bench passes at both cadences and fails on
+       a wrong one

@@ -52,10 +52,11 @@ to be measured.
 3 Clocks and resets
 ===================
 
-``core_clk`` at 138.24 MHz is derived from the sample clock, and ``cfg_clk``
-at 25 MHz is asynchronous to it. Both pins sit at the centre of the north edge,
-and the block's clock tree starts at them. In the ``shift`` mode the tester
-drives both clocks at 40 ns from one source.
+``core_clk`` at 138.24 MHz is derived from the sample clock (153.6 MHz in
+the speed grade of section 12), and ``cfg_clk`` at 25 MHz is asynchronous to
+it. Both pins sit at the centre of the north edge, and the block's clock tree
+starts at them. In the ``shift`` mode the tester drives both clocks at 40 ns
+from one source.
 
 ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through synchronizers inside the block. Either may be asserted alone. Each must
@@ -618,7 +619,109 @@ strips get no bit-mask pass, since their macro has no mask. The block's
 behaviour during a test and the minimum core reset of 160 ns are those of
 section 10.
 
-12 Open items
+12 Speed grade at 153.6 MHz
+===========================
+
+The speed grade is a build-time configuration of the reference configuration
+for a chip whose core clock runs at 153.6 MHz, ten cycles a sample
+(specification, section 11). It keeps release 1.4's function and cycle
+behaviour at every port, and it is to keep release 1.4's die of 1549.92 x
+1039.50 um and its pins, so that a chip can place either grade in the same
+site. The grade is in qualification. A trial layout at 6.5104 ns sizes its
+timing closure (run r25), and its views come with its release.
+
+12.1 Choosing the grade
+-----------------------
+
+The chip's clock plan chooses the grade. Table 11 gives the two plans that
+take the core clock from the chip's 30.72 MHz reference.
+
+=============== ============ =============== ==========================================
+Clock plan      ``core_clk`` Cycles a sample Configuration
+=============== ============ =============== ==========================================
+30.72 MHz x 4.5 138.24 MHz   9               reference configuration (release 1.4) or
+                                             derivative (release 1.5)
+30.72 MHz x 5   153.6 MHz    10              speed grade, in qualification
+=============== ============ =============== ==========================================
+
+Each configuration is timed at its own clock alone. The cycles a sample must
+stay constant while ``core_rst_n`` is high (interface document, section
+2.1), so a chip that changes its clock plan holds the core reset low across
+the change. The grade's sample streams, gain word, register port and pins
+behave as release 1.4's at ten cycles a sample. A frame's decision comes 369
+core cycles after its last sample at either clock, 2.67 us at 138.24 MHz and
+2.40 us at 153.6 MHz.
+
+The port budgets of the interface document, section 1, stay in nanoseconds
+at 153.6 MHz, because the chip's logic and wires beside the block set them.
+The grade's functional constraints bound the crossings and the release of
+both resets by 6.5 ns (one core period) in place of the 7.2 ns of section 4,
+and its ``func`` SDC view will carry that bound, so the chip needs no
+exception of its own for them. Both grades name their cell
+``odc``, so the chip's two instances are of one configuration.
+
+12.2 Telling the configurations apart
+-------------------------------------
+
+Software reads the ID word at 0x000 first and ``CONFIG`` at 0x020 after it
+(interface document, sections 9.1 and 10.2). Table 12 gives the words of the
+three configurations.
+
+=============== =============== ==============================================================
+ID              ``CONFIG``      Design
+=============== =============== ==============================================================
+0x0DC1_1410     0x0000_0000     release 1.4, the reference configuration
+0x0DC1_1410     0x0000_0140     release 1.5, the derivative, revision code 0x01
+0x0DC1_1410     0x000A_0100     speed grade at 153.6 MHz, revision code 0x01, in qualification
+=============== =============== ==============================================================
+
+Bits [19:16] of ``CONFIG`` give the cycles a sample for which the block was
+built, 10 in the grade and 0 in the configurations at 138.24 MHz, so
+software can check them against the chip's clock plan.
+
+12.3 Memory test time
+---------------------
+
+The grade runs the memory test of section 10 with the same registers, steps
+and core cycles. Table 13 gives the time of a test at each clock.
+
+============================ ====== ========== =========
+Memories selected            Cycles 138.24 MHz 153.6 MHz
+============================ ====== ========== =========
+all five                     13,966 101.0 us   90.9 us
+``u_tot_i`` and ``u_tot_q``  6,466  46.8 us    42.1 us
+``u_avg``                    1,666  12.1 us    10.8 us
+============================ ====== ========== =========
+
+The wait of 400 core cycles for the last frame's decision before a test
+takes 2.60 us at 153.6 MHz, and the core reset's minimum of 160 ns is 24
+core cycles there.
+
+12.4 Memory test power
+----------------------
+
+A test of all five memories draws less than the sustained workload at every
+corner, so the chip's power and thermal budget can take the sustained
+figures for the test too. Table 14 gives the test's power on release 1.4 at
+138.24 MHz (run r25), averaged over the 13,966 cycles of the test.
+
+=====================  ========  ==============  ====================
+Corner                 Power     Energy a test   Sustained workload
+=====================  ========  ==============  ====================
+slow, 1.08 V, 125 C    13.19 mW  1.33 uJ         15.82 mW
+typical, 1.2 V, 25 C   15.81 mW  1.60 uJ         18.66 mW
+fast, 1.32 V, -40 C    20.36 mW  2.06 uJ         23.24 mW
+=====================  ========  ==============  ====================
+
+At the typical corner the memories draw 64% of the test's power (the two
+strips 3.9 mW each, the totals memories 0.95 mW each and the averages
+memory 0.27 mW), the clock network 16%, the flops 13% and the other logic
+7%. The rest of the core is largely stopped during a test. The figures
+leave out glitch power. A test of fewer memories, a test under
+``test_mode`` and the tests of the derivative and of the speed grade were
+not measured.
+
+13 Open items
 =============
 
 The following items stay open at release 1.5, in both configurations.
@@ -646,6 +749,9 @@ The following items stay open at release 1.5, in both configurations.
 - The derivative's 64x32 strips are black boxes in LVS as well, and their
   memory test was run against the kit's behavioural model and the project's
   own fault model of that macro.
+
+The speed grade of section 12 is in qualification, and its timing closure
+at 6.5104 ns is open (finding R31 of the design review).
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.

@@ -20,13 +20,13 @@ the die. The scan ports' budgets are those of the ``shift`` mode.
 ================ === ===== ============ ===== ========== =======================================================================
 Name             Dir Width Clock        Edge  Budget     Description
 ================ === ===== ============ ===== ========== =======================================================================
-``core_clk``     in  1                  north period     core clock, 138.24 MHz (7.2338 ns), nine cycles a sample
+``core_clk``     in  1                  north period     core clock, 138.24 MHz (7.2338 ns), nine cycles a sample, or 153.6 MHz (6.5104 ns) and ten in the speed grade (section 10)
 ``cfg_clk``      in  1                  north period     configuration clock, 25 MHz (40 ns), asynchronous to ``core_clk``
 ``core_rst_n``   in  1     async        north async      core reset, active low
 ``cfg_rst_n``    in  1     async        north async      configuration reset, active low
 ``tx_in_i``      in  14    ``core_clk`` west  in 2.9 ns  transmit sample, I, signed
 ``tx_in_q``      in  14    ``core_clk`` west  in 2.9 ns  transmit sample, Q, signed
-``tx_in_valid``  in  1     ``core_clk`` west  in 2.9 ns  sample strobe, one cycle in nine
+``tx_in_valid``  in  1     ``core_clk`` west  in 2.9 ns  sample strobe, one cycle in ``C`` (section 2.1)
 ``tx_in_slot``   in  1     ``core_clk`` west  in 2.9 ns  high during this direction's TDD slots
 ``tx_out_i``     out 14    ``core_clk`` east  out 3.6 ns transmit sample with probe, I, signed
 ``tx_out_q``     out 14    ``core_clk`` east  out 3.6 ns transmit sample with probe, Q, signed
@@ -54,18 +54,22 @@ Name             Dir Width Clock        Edge  Budget     Description
 2.1 Rules for the inputs
 ------------------------
 
-The chip must keep the following rules.
+Within a slot the chip delivers a sample every ``C`` core cycles. ``C`` is
+fixed by the chip's clock plan, nine at 138.24 MHz in the reference
+configuration and the derivative and ten at 153.6 MHz in the speed grade
+(section 10). The chip must keep the following rules.
 
+#. ``C`` stays constant while ``core_rst_n`` is high.
 #. ``tx_in_valid`` and ``res_in_valid`` are high for one cycle, always in the
-   same cycle, and never less than nine cycles apart. Within a slot they come
-   every nine cycles until ``tx_in_slot`` falls.
+   same cycle, and never less than ``C`` cycles apart. Within a slot they come
+   every ``C`` cycles until ``tx_in_slot`` falls.
 #. A sample belongs to a slot when ``tx_in_slot`` is high in its valid cycle.
    Samples outside a slot are ignored and change no state.
 #. Every rise of ``tx_in_slot`` starts a slot. The rise may come in the same
    cycle as the first valid of the slot, and that valid's sample is then the
    slot's first.
 #. After ``core_rst_n`` rises, the first valid comes at least one sample
-   period (nine cycles) later. If ``tx_in_slot`` is already high then, a slot
+   period (``C`` cycles) later. If ``tx_in_slot`` is already high then, a slot
    starts with that sample.
 
 The in-slot samples are counted from 0 in each slot as the slot sample index
@@ -99,8 +103,9 @@ changes.
 ``gain_word`` shows the decision's value in the cycle of ``gain_load`` and
 holds it until the next pulse. The pulse comes exactly 369 cycles after the
 cycle in which the frame's last sample is on ``tx_in_valid``, against the
-specification's limit of 400, and the pulses of a continuous slot are 576
-cycles apart.
+specification's limit of 400, at either cadence. The pulses of a continuous
+slot are ``64*C`` cycles apart, 576 at nine cycles a sample and 640 at ten,
+4.167 us in both.
 
 3 Register port protocol
 ========================
@@ -226,8 +231,9 @@ Addr  Register           Field          Bits    Access Reset  Notes
 0x013 MBIST_FAIL_BITS    bits           [31:0]  RO     0      read data XOR expected data of the first failure, bits 31:0
 0x014 MBIST_FAIL_BITS_HI bits            [31:0]  RO     0      bits 63:32, averages memory only
 0x015 MBIST_CYCLES       cycles         [15:0]  RO     0      ``core_clk`` cycles of the last test, from the accepted start to ``done``
-0x020 CONFIG             strip_words    [7:0]   RO     0x40   words of each FFT strip in the derivative, 0 in the reference configuration
-0x020 CONFIG             revision       [15:8]  RO     0x01   the derivative's revision code, 0 in the reference configuration
+0x020 CONFIG             strip_words    [7:0]   RO     0x40   words of each FFT strip in the derivative, 0 in the reference configuration and the speed grade
+0x020 CONFIG             revision       [15:8]  RO     0x01   revision code of the derivative or the speed grade, 0 in the reference configuration
+0x020 CONFIG             sample_cycles  [19:16] RO     10     the clock plan's ``C`` in the speed grade, 0 in the reference configuration and the derivative
 0x100 TOTAL_I            total          [31:0]  RO            I total of lag ``addr - 0x100`` in the finished half
 0x180 TOTAL_Q            total          [31:0]  RO            Q total of lag ``addr - 0x180`` in the finished half
 0x200 AVG_LOW            word[31:0]     [31:0]  RO            at ``0x200 + 2*bin``, latches ``word[63:32]``
@@ -245,10 +251,12 @@ release, also set 0x14, so a chip that reads 0x14 with the sticky status
 flag of that change is not release 1.4.
 
 ``CONFIG`` exists only in the derivative with 64-word FFT strips
-(specification, section 10). In the reference configuration 0x020 is
-unmapped and reads 0. The version field names the function release and reads
-0x14 in both configurations, so the ID word and ``CONFIG`` together name the
-design (section 9).
+(specification, section 10) and in the speed grade at 153.6 MHz
+(specification, section 11). The reset column gives the derivative's strip
+size and revision code and the speed grade's cycles a sample. In the
+reference configuration 0x020 is unmapped and reads 0. The version field
+names the function release and reads 0x14 in every configuration, so the ID
+word and ``CONFIG`` together name the design (section 9).
 
 The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
@@ -565,18 +573,21 @@ strip, 0x40, bits [15:8] the derivative's revision code, 0x01 in release 1.5,
 and bits [31:16] read 0. The revision code comes from tie cells that a
 metal-only change can reconnect, as the version field's do, so a metal
 revision of the derivative reads a new code here. Table 9 gives the two
-words that name the design.
+words that name each design, the speed grade of section 10 among them.
 
 ================================================= ============== ==============
 Design                                            ID (0x000)     ``CONFIG`` (0x020)
 ================================================= ============== ==============
 release 1.4, the reference configuration          0x0DC1_1410    0x0000_0000
 release 1.5, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
+speed grade at 153.6 MHz, in qualification        0x0DC1_1410    0x000A_0100
 ================================================= ============== ==============
 
 Software reads the ID word first and ``CONFIG`` after it. A ``CONFIG`` of 0
-names the reference configuration, and a nonzero ``CONFIG`` names the
-derivative, its strip size and its revision.
+names the reference configuration. Otherwise bits [19:16] give the clock
+plan's cycles a sample, 10 in the speed grade and 0 in the derivative, bits
+[7:0] the derivative's strip size, and bits [15:8] the revision code of
+either.
 
 9.2 Memory test
 ---------------
@@ -606,3 +617,62 @@ Memories selected            Derivative,  Time (us) Reference, cycles
 ``u_avg``                    1,666        12.1      1,666
 all five                     8,062        58.3      13,966
 ============================ ============ ========= ===================
+
+10 Speed grade at 153.6 MHz
+===========================
+
+The speed grade is a build-time configuration of the reference configuration
+for a chip that runs the core clock at 153.6 MHz, ten cycles a sample
+(specification, section 11). It is in qualification and has no release yet.
+Its ports, port budgets, sample streams, register port and registers are
+those of sections 1 to 8 with ``C`` = 10, and it differs from the reference
+configuration in its clock and in ``CONFIG`` alone.
+
+10.1 Clocks
+-----------
+
+Table 11 gives the grade's clocks. ``core_clk`` must keep ten cycles a sample
+while ``core_rst_n`` is high (section 2.1).
+
+============ ====== ============ =============================================
+Clock        Mode   Period       Use
+============ ====== ============ =============================================
+``core_clk`` func   6.5104 ns    153.6 MHz, ten cycles a sample at 15.36 MS/s
+``cfg_clk``  func   40 ns        25 MHz, asynchronous to ``core_clk``
+``core_clk`` shift  40 ns        scan shift
+``cfg_clk``  shift  40 ns        scan shift
+============ ====== ============ =============================================
+
+The port budgets of Table 1 stay in nanoseconds. A frame's ``gain_load``
+comes 369 cycles (2.40 us) after the cycle of its last sample, against the
+limit of 400 cycles (2.60 us), and the pulses of a continuous slot are 640
+cycles (4.167 us) apart. The register port keeps its handshake, and the
+unit's waits of a memory read are the same in core cycles, so they are
+shorter in time. The reset minimum of 160 ns (section 7.1) is 24 core
+cycles.
+
+10.2 Configuration register
+---------------------------
+
+``CONFIG`` at 0x020 reads 0x000A_0100. Bits [7:0] read 0 for the reference
+configuration's 256-word strips, bits [15:8] give the grade's revision code,
+0x01, from tie cells that a metal-only change can reconnect, and bits
+[19:16] give the clock plan's cycles a sample, 10. The ID word reads
+0x0DC1_1410, and Table 9 gives the words of each design.
+
+10.3 Memory test
+----------------
+
+The grade's memory test is that of section 8 in every register, pass and
+cycle, and ``MBIST_CYCLES`` reads the lengths of Table 10's reference
+column. Table 12 gives the time that they take at the grade's clock.
+
+============================ ====== ========== ==========
+Memories selected            Cycles 138.24 MHz 153.6 MHz
+                                    (us)       (us)
+============================ ====== ========== ==========
+``u_tot_i`` and ``u_tot_q``  6,466  46.8       42.1
+``u_strip0`` or ``u_strip1`` 13,966 101.0      90.9
+``u_avg``                    1,666  12.1       10.8
+all five                     13,966 101.0      90.9
+============================ ====== ========== ==========

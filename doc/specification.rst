@@ -20,7 +20,9 @@ correlator lanes is the top-level parameter ``LANES`` (8, 16 or 32). The trial
 placement of section 7 sets it at 16, the count nearest 32,000 placed cells,
 and a lag sweep takes ``S = 128/LANES`` windows. A derivative with 64-word FFT
 strips is a build-time configuration of the same design, described in section
-10. Sections 1 to 9 describe the reference configuration.
+10. A speed grade of the reference configuration at 153.6 MHz, for a chip that
+runs the core clock at ten cycles a sample, is described in section 11 and is
+in qualification. Sections 1 to 9 describe the reference configuration.
 
 Table 1 lists the units in the order of the data flow.
 
@@ -68,9 +70,11 @@ Detection for Flight Testing using AutoEncoder and LSTM, section III-B
 2 Clocks, resets and modes
 ==========================
 
-Table 2 gives the clocks. ``core_clk`` is derived from the sample clock, nine
+Table 2 gives the clocks. ``core_clk`` is derived from the sample clock, ``C``
 cycles for each sample at 15.36 MS/s, so the valid strobes carry the sample
-phase across the boundary and no divided clock enters the block.
+phase across the boundary and no divided clock enters the block. ``C`` is nine
+in the reference configuration and the derivative, and ten in the speed grade
+of section 11.
 
 ============ ====== ============ ===============================================
 Clock        Mode   Period       Use
@@ -244,11 +248,12 @@ first in-slot sample whose valid cycle at the pin is ``t - 1`` or later. The
 window holding that sample is discarded, even when the sample would start it,
 nothing more is drained into that half, and a new integration starts at the
 next window boundary after it. A change decided for the frame that ends at slot
-sample ``e`` therefore reaches slot sample ``e + 41`` (section 5.1), and when
-``e + 41`` lies beyond the end of the slot, the new integration starts at
-``m = 128`` of the next slot. A change after the last sample of an
-integration's last window does not stop that integration. It swaps and is
-estimated, but it gives no ``iso_fresh``.
+sample ``e`` therefore reaches slot sample ``e + 41`` at nine cycles a sample
+(section 5.1) and ``e + 37`` at ten (section 11.1). When that sample lies
+beyond the end of the slot, the new integration starts at ``m = 128`` of the
+next slot. A change after the last sample of an integration's last window does
+not stop that integration. It swaps and is estimated, but it gives no
+``iso_fresh``.
 
 3.3 Isolation estimator
 -----------------------
@@ -637,7 +642,7 @@ that the rounding took from the energy.
 The drain of one window holds each totals memory for ``2*LANES + 2`` cycles (a
 read and a write for each lag, and two pipeline cycles). It starts seven cycles
 after the window's last sample, and it must end before the next window moves
-into the holding bank ``9*W`` cycles later. The shortest window is
+into the holding bank ``C*W`` cycles later. The shortest window is
 ``9 * 16 = 144`` cycles. Table 12 gives the figures for each lane count.
 
 ========= ======= ======= ========= ========= ================ ==============
@@ -671,9 +676,9 @@ On the strips, pass ``p`` issues butterfly ``j`` in cycle
 pass takes 38 cycles and six take 228. Each address is read once and written
 six cycles later within a pass, and the next pass reads only after the last
 write, so no address is read and written in one cycle. Port B is busy for 32
-cycles of each pass and free in its first six. A sample arrives every nine
-cycles, so at most four arrive while port B is busy, and the six free cycles
-write them all. The highest occupancy of the six-entry queue is four, measured
+cycles of each pass and free in its first six. Samples arrive at least nine
+cycles apart, so at most four arrive while port B is busy, and the six free
+cycles write them all. The highest occupancy of the six-entry queue is four, measured
 in simulation, so no sample waits more than 32 cycles and the FFT never
 stalls. Sample writes go to the loading buffer and the transform works on the
 other one, so the two never share an address, and address bits 7 and 6 of both
@@ -993,7 +998,8 @@ Bits    Field          Reference Derivative
 [7:0]   strip words    0         0x40
 [15:8]  revision code  0         0x01 in release 1.5, from eight pairs of tie
                                  cells that a metal-only change can set
-[31:16] unused         0         0
+[19:16] sample cycles  0         0 (the speed grade's field, section 11.3)
+[31:20] unused         0         0
 ======= ============== ========= ===========================================
 
 The derivative therefore reads ``CONFIG`` = 0x0000_0140, and the ID word and
@@ -1172,3 +1178,192 @@ reference configuration of the present RTL equal to release 1.4's routed
 netlist. The derivative has its own build folder, sign-off run (a variant of
 the block's, so the same limits apply), views in ``build/odc_strip64/views``
 and manifest ``release/1.5/manifest.txt``.
+
+11 Speed grade at 153.6 MHz
+===========================
+
+A chip whose clock plan takes the core clock from its 30.72 MHz reference
+times five runs the block at 153.6 MHz (6.5104 ns) and still delivers the
+15.36 MS/s stream, one sample every ten core cycles. The speed grade is a
+build-time configuration of the reference configuration for such a chip. It
+keeps release 1.4's function and cycle behaviour at every port, and it is to
+be closed at 153.6 MHz inside release 1.4's die of 1549.92 x 1039.50 um and
+with its pins, so that a chip can place either grade in the same site. The
+reference configuration at 138.24 MHz keeps release 1.4's layout, and the
+derivative of section 10 keeps release 1.5's.
+
+The grade is in qualification. Its cadence is qualified in this
+specification, the reference model and every testbench, it has a build and a
+sign-off configuration of its own, and a trial layout at 6.5104 ns sizes its
+timing closure (run r25). The closure and the release come later.
+
+11.1 Cadence
+------------
+
+Within a slot the chip delivers a sample every ``C`` core cycles, where ``C``
+is 9 or 10, fixed by its clock plan and constant while the block is out of
+reset (interface document, section 2.1). The valid strobes stay at least
+``C`` cycles apart, and a slot still opens zero to two cycles ahead of its
+first valid, as the testbench drives it (finding R10 of the design review).
+The function needs no RTL change for ``C = 10``.
+
+Every figure of sections 1 to 9 that is counted in cycles and does not depend
+on ``C`` holds for the grade. Table 24 gives those that do.
+
+================================================ =============== =============== =======
+Figure                                           ``C = 9``       ``C = 10``      Section
+================================================ =============== =============== =======
+frame interval, ``64*C`` cycles                  576             640             5.1
+frame interval in time                           4.167 us        4.167 us        5.1
+decision ahead of the next frame's last sample   207 cycles      271 cycles      5.1
+first slot sample that a gain change reaches     ``e + 41``      ``e + 37``      3.2
+lanes clocked at full load                       one cycle in 9  one cycle in 10 6
+shortest window, ``16*C`` cycles                 144             160             5.4
+spare cycles of a drain at 8, 16 and 32 lanes    126, 110, 78    142, 126, 94    5.4
+shortest integration at 8, 16 and 32 lanes       2,304, 1,152,   2,560, 1,280,   5.4
+                                                 576             640
+queue entries used at strip port B, at most      4 of 6          4 of 6          5.4
+================================================ =============== =============== =======
+
+A gain change in cycle ``t0 + 368`` reaches the first sample whose valid
+comes at ``t0 + 367`` or later. At ten cycles a sample, that is slot sample
+``e + 37``, with its valid at ``t0 + 370``. Window boundaries fall on
+multiples of 16 slot samples, so ``e + 37`` and ``e + 41`` lie in the same
+window for every ``W``, and the restart discards the same window at either
+cadence.
+
+The FFT input queue and the correlator's drain each gain one free cycle a
+sample. Strip port B is busy for 32 cycles of each pass, and samples ten
+cycles apart still arrive at most four times in that span, so at most four
+of the queue's six entries are used. The drain of a window keeps its length
+of ``2*LANES + 2`` cycles, and the shortest window grows by 16 cycles. The
+longest waits of register reads in section 5.4 (``4*LANES + 137`` cycles for
+a total and 132 for an averages word) are bounds that hold at either cadence.
+
+Every step of Table 10 is counted from the valid cycle of the frame's last
+sample, and none waits for a later sample, so the latency to ``gain_load`` is
+369 cycles at either cadence and does not depend on ``C``. The limit of 400
+cycles is 2.60 us at 153.6 MHz, inside the 2.9 us that it gives in the
+reference configuration, and 369 cycles are 2.40 us. The grade's testbench
+runs hold the latency to 400 cycles and the frame interval to 640.
+
+11.2 Clocks and timing
+----------------------
+
+Table 25 gives the grade's clocks. The uncertainties, the 5% OCV and the
+corners are those of section 2.
+
+============ ====== ============ ===============================================
+Clock        Mode   Period       Use
+============ ====== ============ ===============================================
+``core_clk`` func   6.5104 ns    153.6 MHz, ten cycles a sample, all units, memories and the register file
+``cfg_clk``  func   40 ns        25 MHz, asynchronous, the register port's boundary registers only
+``core_clk`` shift  40 ns        scan shift, with ``scan_en`` and ``test_mode`` high
+``cfg_clk``  shift  40 ns        scan shift
+============ ====== ============ ===============================================
+
+The held address, write data and read data of the register port's crossings,
+and the release paths of the asynchronous resets, carry a maximum delay of
+6.5 ns, one core period, in place of 7.2 ns. The grade's functional
+constraints set the period and this bound and take everything else from the
+reference configuration's.
+
+The port budgets of the interface document, section 1, stay in nanoseconds,
+because the logic and wires of the neighbours set them. The block therefore
+keeps less of each period after its inputs and before its outputs, as Table
+26 shows before the uncertainty is taken. The register port keeps its budget
+of 20 ns on ``cfg_clk``.
+
+============ ===== ========== ==================== ====================
+Ports        Edge  Budget     Left at 7.2338 ns    Left at 6.5104 ns
+============ ===== ========== ==================== ====================
+``tx_in_*``  west  in 2.9 ns  4.3 ns               3.6 ns
+``res_in_*`` south in 2.9 ns  4.3 ns               3.6 ns
+``tx_out_*`` east  out 3.6 ns 3.6 ns               2.9 ns
+``gain_*``   north out 3.3 ns 3.9 ns               3.2 ns
+============ ===== ========== ==================== ====================
+
+The memory read is the limiting path. The slow Liberty view of the two-port
+256x32 macro gives 5.25 to 5.57 ns from ``A_CLK`` to ``A_DOUT`` over its
+slew and load table, about 5.85 ns with the 5% derate, and the single-port
+macros give 5.13 to 5.46 ns. The period less 0.22 ns of uncertainty, the
+derated read and at least 0.13 ns of setup at the capture flop leaves about
+0.3 ns for the wire, the flop's load and the clock skew between macro and
+flop, against about 1.0 ns at 138.24 MHz.
+
+The closure is therefore planned with one capture flop for each memory
+output bit against its pin, with no buffer between them, and with the
+readers fanned out after that flop. The memories' clock pins are to be
+clocked early by as much as the stage after the capture flop can give. The
+trial layouts of run r25 give the slack of the read paths and of the stages
+after them. Placed and repaired at 6.5104 ns with release 1.4's floorplan,
+the block meets timing with +0.047 ns at strip 0's next stage. With the
+capture registers at the pins and the memory clocks two buffer stages
+early, which the flow does alone, the strip reads keep +0.49 ns, their next
+stage +0.28 ns and the block +0.28 ns. Release 1.4's layout timed at the
+grade's period misses by 0.08 ns at the strips' next stage.
+
+11.3 Configuration and build
+----------------------------
+
+The Verilog define ``ODC_153MHZ`` selects the grade. ``make SPEED_GRADE=153``
+passes it to synthesis, simulation and the equivalence check and builds in
+``build/odc_153mhz``, while the default, ``SPEED_GRADE=138``, builds the
+configurations at 138.24 MHz. The grade exists for the reference
+configuration alone, so ``STRIP_WORDS`` stays 256, and the build refuses the
+two switches together.
+
+Registers that the closure moves, adds or duplicates for timing are placed
+behind the grade's switch, so the reference configuration and the derivative
+keep the RTL of their releases. Logic between unchanged registers may be
+restructured in the shared RTL, because ``make reference-equiv`` proves the
+reference configuration equal to release 1.4's routed netlist, and release
+1.5 is rebuilt to its manifest in ``make signoff`` (finding R32 of the design
+review).
+
+The ID word reads 0x0DC1_1410, as in releases 1.4 and 1.5. ``CONFIG`` at
+0x020 names the grade, and Table 27 gives its fields in the three
+configurations.
+
+======= ============== ========= ========== ========================================
+Bits    Field          Reference Derivative Speed grade
+======= ============== ========= ========== ========================================
+[7:0]   strip words    0         0x40       0, the reference configuration's strips
+[15:8]  revision code  0         0x01       0x01, from eight pairs of tie cells that
+                                            a metal-only change can set
+[19:16] sample cycles  0         0          10, the clock plan's core cycles a sample
+[31:20] unused         0         0          0
+======= ============== ========= ========== ========================================
+
+The grade therefore reads ``CONFIG`` = 0x000A_0100. The reference
+configuration reads 0, because 0x020 is unmapped there, and the derivative
+reads 0x0000_0140. The configurations at 138.24 MHz run at nine cycles a
+sample and leave bits [19:16] at 0.
+
+The grade's sign-off configuration, ``signoff/odc_153mhz.toml``, is named
+``odc-153mhz`` and includes its locked limits,
+``signoff/odc_153mhz.limits.toml``. They are the reference configuration's
+limits with the core period of 6.5104 ns, the maximum delay of 6.5 ns and a
+frame interval of 640 cycles, and they keep the latency limit of 400 cycles
+and the die area of at most 1,620,000 um^2. The frozen comparison holds the
+grade to release 1.4's ports, pins, pin order and outline. Its testbench runs
+take the period and the cadence as plusargs (``+period_ns=6.5104`` and
+``+sample_cycles=10``).
+
+11.4 Memory test and power
+--------------------------
+
+The memory test takes the same 13,966 core cycles for all five memories,
+90.9 us at 153.6 MHz against 101.0 us at 138.24 MHz. The totals memories
+alone take 6,466 cycles (42.1 us) and the averages memory alone 1,666
+(10.8 us). The core reset's minimum of 160 ns is 24 core cycles at
+153.6 MHz.
+
+The grade's power goal is set from the trial layout before the closure, and
+its sign-off configuration holds none yet. About 3.4 mW of release 1.4's
+18.657 mW follows the clock rather than the samples, which puts the grade
+near 19.0 mW at the typical corner in the sustained workload before the
+closure adds its buffers. The idle limits of section 6 (at most 14% of full
+load and at least 90% of flops gated) hold at 153.6 MHz with an idle ratio of
+about 4.2%, against 3.88% measured on release 1.4. Both figures are
+estimates.
