@@ -942,9 +942,9 @@ include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The releases are rebuilt to their manifests, the cases from their
-# generator, and the derivative's routed netlist is proved against the RTL
-# and checked for its spare cells. The benches also run at the speed grade's
+# The releases, the derivative's among them, are rebuilt to their manifests,
+# the cases from their generator, and the derivative's routed netlist is
+# proved against the RTL and checked for its spare cells. The benches also run at the speed grade's
 # ten cycles a sample and 6.5104 ns, with the checks that must fail on a
 # wrong cadence.
 ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
@@ -956,7 +956,7 @@ ci: function fourstate port-reset gate-check memory-access memory-access-bad ben
 	$(MAKE) release-1.3
 	$(MAKE) release-1.4
 	$(MAKE) STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad ci-flow early
-	$(MAKE) STRIP_WORDS=64 layout
+	$(MAKE) release-1.5
 	$(MAKE) STRIP_WORDS=64 equiv-final spare-check spare-check-bad
 
 clean-flow:
