@@ -5,6 +5,8 @@ odc,bench_idle_end_ns,295383
 odc,bench_idle_start_ns,34959
 odc,bench_steady_end_ns,504308
 odc,bench_steady_start_ns,8982
+odc,bench_test_end_ns,106501
+odc,bench_test_start_ns,5474
 odc,cell_area_um2,644034
 odc,core_area_um2,1.55549e+06
 odc,die_area_um2,1.61114e+06
@@ -24,6 +26,8 @@ odc-strip64,bench_idle_end_ns,295383
 odc-strip64,bench_idle_start_ns,34959
 odc-strip64,bench_steady_end_ns,504308
 odc-strip64,bench_steady_start_ns,8982
+odc-strip64,bench_test_end_ns,64233
+odc-strip64,bench_test_start_ns,5914
 odc-strip64,cell_area_um2,639788
 odc-strip64,core_area_um2,1.45533e+06
 odc-strip64,die_area_um2,1.50919e+06
