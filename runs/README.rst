@@ -38,6 +38,7 @@ r21   11266f2    release      +0.535    0.000    +0.064    0         0      36,7
 r22   e4ac8cf    metal ECO    +0.426    0.000    +0.056    0         0      36,766      644,034
 r23   1400d46    release      +0.526    0.000    +0.038    0         0      36,605      639,788
 r24   1400d46    metal ECO    +0.526    0.000    +0.038    0         0      36,605      639,788
+r25   943ca0c    grade trial  +0.047    0.000    +0.065    0         0      37,481      647,211
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -97,6 +98,13 @@ The records below give the cause and the decision of each run.
   tree's skew limit and power, timing, cells and the fault runs.
 - r24_metal_eco_1_5.rst: the metal-only ECO stage on the derivative, its
   second set of revision tie pairs and the hold buffers it needed.
+- r25_grade_153mhz.rst: the speed grade at 153.6 MHz in qualification: the
+  cadence in the model and every bench, the grade's build and sign-off
+  configuration, trial layouts at 6.5104 ns with slack by class, the
+  capture trial, the derivative at the grade's period, power, the power of
+  a running memory test on release 1.4, and the closure plan. The row gives
+  the grade trial, timed at 6.5104 ns; the capture trial reached +0.281 ns
+  and +0.070 ns.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares later runs with: under ``odc`` those of release 1.4's layout,

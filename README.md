@@ -14,7 +14,11 @@ The block as specified is the reference configuration, whose last release is
 release 1.4. Release 1.5 adds a derivative, a build-time configuration of the
 same design (`make STRIP_WORDS=64`, the define `ODC_STRIP64`), whose two FFT
 strips are 64-word macros in place of 256-word ones, on an outline of its own
-(specification, section 10).
+(specification, section 10). A speed grade of the reference configuration
+at 153.6 MHz, ten cycles a sample (`make SPEED_GRADE=153`, the define
+`ODC_153MHZ`), is in qualification: its cadence, build and sign-off
+configuration and trial layouts are in place, and it is neither closed nor
+released (specification, section 11; run r25).
 
 ![Routed layout](doc/odc_layout.png)
 
@@ -264,6 +268,97 @@ here are met as there.
   (`make release-1.4`), and the reference configuration of the present RTL
   is proved equal to its routed netlist (`make reference-equiv`).
 
+## Speed grade at 153.6 MHz: in qualification
+
+A chip whose clock plan takes the core clock from its 30.72 MHz reference
+times five runs the block at 153.6 MHz (6.5104 ns) and still delivers
+15.36 MS/s, one sample every ten cycles. The speed grade is to be release
+1.4's function and cycle behaviour at every port, closed at 153.6 MHz inside
+release 1.4's die and pins. This step qualifies the cadence in the
+specification, the model and every testbench, gives the grade its build
+switch (`make SPEED_GRADE=153`, define `ODC_153MHZ`, folder
+`build/odc_153mhz`) and its sign-off configuration (`signoff/odc_153mhz.toml`,
+named `odc-153mhz`, under the locked `odc_153mhz.limits.toml`), and sizes
+the closure with trial layouts at 6.5104 ns. The closure, the power goal and
+the release come in the next step. The figures below are those of run r25,
+made from commit 943ca0c with the records and documents of the later
+commits; the derivative's rebuild, the reference configuration's proof and
+the re-runs of the released layouts' sign-off are in the same run.
+
+![Trial layout of the speed grade](doc/odc_153mhz_layout.png)
+
+The trial layout above (`make grade-trial`, run r25, scaled to 800 pixels)
+is release 1.4's floorplan placed and routed at 6.5104 ns. The congestion
+map (`make congestion-picture SPEED_GRADE=153`) marks the global route's
+edges over their adjusted capacity, in yellow by 1 to 3 tracks and in red by
+4 or more; all have free tracks left.
+
+![Congestion of the trial](doc/odc_153mhz_congestion.png)
+
+### Trials against the grade's limits
+
+The table compares the grade's limits with the two trials of run r25: the
+grade trial with release 1.4's RTL, die, pins and floorplan, and the capture
+trial, which also moves each memory output bit's register to its pin and
+clocks the memories two buffer stages early, in the flow alone (review
+finding R31). Slack is the sign-off command's. Neither trial is a release,
+and checks the trials did not run are marked so.
+
+| Target | Grade's limit | Grade trial | Capture trial | Status |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.5104 ns (153.6 MHz) | setup +0.047 ns, at strip 0's next stage | setup +0.281 ns | met in both trials |
+| Hold, slow and fast corners | no negative slack | +0.065 ns at the fast corner | +0.070 ns | met in both trials |
+| Crossings and reset release | 6.5 ns | +1.33 ns worst (core to cfg) | +1.35 ns | met |
+| Port budgets | 2.9, 3.6, 2.9, 3.3, 20 ns | west +0.88, south +1.40, east +0.92, north +1.54 ns | +0.66, +1.24, +0.99, +1.46 ns | met |
+| Die and pins | release 1.4's (at most 1,620,000 um2) | 1,611,142 um2, release 1.4's outline, pins and order (frozen check) | the same | met |
+| Frame interval, sustained workload | 640 cycles | 640 cycles at ten cycles a sample | -- | met (bench) |
+| Last sample of a frame to `gain_load` | at most 400 cycles (2.60 us) | 369 cycles in every run at both cadences | -- | met (bench) |
+| Sustained power, typical corner | goal to be set from the trial | 18.544 mW | 18.569 mW | measured |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.78%, 99.50% | not run | met in the grade trial |
+| Utilization and routing | no overflow | 63.6%; 29 edges over adjusted capacity, all with free tracks; detailed route clean | 63.6%; 33 edges, all with free tracks | met |
+| Memory test | same cycles | 13,966 cycles, 90.9 us | -- | met (bench) |
+| Routed netlist against the RTL | proved | equivalent (`make equiv-final SPEED_GRADE=153`) | equivalent | met |
+| DRC, LVS, antennas, static drop, gate-level and mutant runs | sign-off | not run on the trials | not run | open |
+
+Slack by class (`make slack-classes`) puts the strips' reads at +0.19 ns
+and their next stage at +0.05 and +0.18 ns in the grade trial, and at +0.49
+and +0.51 ns and +0.28 and +0.33 ns in the capture trial; every other
+class keeps more than 0.2 ns of setup (run r25). Release 1.4's own layout,
+timed at 6.5104 ns in the flow's extraction, misses by 0.079 ns at the
+strips' next stage, as review finding R31 expected. The closure plan of run r25 takes the capture trial's flow
+settings, needs no register change, and estimates +0.28 ns of setup, +0.07
+ns of hold and about 18.6 mW. Release 1.4's die and floorplan hold the grade.
+
+### Changes in this step
+
+- Build switch and configuration register. `make SPEED_GRADE=153` builds the
+  grade with `constraints/odc_153mhz_func.sdc` (6.5104 ns, 6.5 ns on the
+  crossings and reset releases), `flow/153mhz_settings.tcl` and
+  `designs/odc_153mhz.json`, whose bench runs take ten cycles a sample.
+  CONFIG at 0x020 reads 0x000A_0100 in the grade (clock plan field and its
+  own revision code from tie pairs). The reference configuration and the
+  derivative are unchanged: the derivative rebuilt from this tree equals
+  release 1.5's manifest, and `make reference-equiv` proves the reference
+  configuration equal to release 1.4.
+- Cadence. The model, the case generator and every bench take the cycles a
+  sample (`+sample_cycles`) and the period (`+period_ns`) from the build,
+  nine and 7.2338 ns by default, and refuse a pair that does not give
+  15.36 MS/s. At the defaults every bench prints what it did before. At ten
+  cycles and 6.5104 ns every case passes with the same gain decisions
+  (`make cadence-compare`), the frame interval is 640 and the latency 369
+  cycles, and the gate, port-reset, four-state, memory-access and
+  memory-test fault benches pass. Each new check fails on a bad input.
+- Review finding R25. The case `mbist_hold` holds a completed integration on
+  `hold` with the link down and then runs a memory test; it passes at both
+  cadences and on the derivative.
+- Trials. `make grade-trial`, `make grade-capture-trial` and
+  `make derivative-grade-trial` lay out and judge the trials; `make
+  slack-classes` reports slack by class of path.
+- Memory test power. `make test-power` measures a running test of all five
+  memories on release 1.4: 15.806 mW at the typical corner (13.193 mW slow,
+  20.356 mW fast), below the sustained workload at every corner (run r25,
+  integration notes section 12.4).
+
 ## What is closed and what is open
 
 Closed: the specification and interface document, the bit-exact reference
@@ -273,7 +368,8 @@ configuration, all passing, compared with the model; on the derivative 29 of
 30 and 19 of 20 mutants caught by the sign-off command, 99.3% line and
 98.0% branch coverage, as on release 1.4), the fault-injection bench of the
 memory test on both strip macros, the case generator's byte-for-byte check,
-the design review's findings R1 to R24 and R26 to R30, constraints for both
+the design review's findings R1 to R30 and R33, the cadence of nine and ten
+cycles a sample in the model and every bench, constraints for both
 modes, the flow from synthesis to GDS with scan chains, clock tree, spare
 cells, routing and the hand-off views, the functional ECO stage of release
 1.1, the power goals of releases 1.2 and 1.5, the die goal of release 1.5,
@@ -310,21 +406,36 @@ Open, each with its reason in the run records and the integration notes:
   other, `u_mbist_strip0.address_q` without a reset, changes no port: the
   counter is loaded at the start of every element before any access, and
   the enables are 0 until then.
-- Review finding R25: no case holds a completed integration on `hold`
-  with the link down and then starts a test. The review found no fault
-  there, since a register access opens every coarse gate.
 - The memory test was run against the kit's behavioural memory models and
   the project's own fault models, the derivative's 64x32 strips included.
   The macros are black boxes in DRC and LVS,
   so nothing checks the BIST multiplexers inside them against their layout.
-  The power that a running test draws was not measured.
+  The power of a running test was measured on release 1.4 alone, over a
+  window that starts 18 cycles after the test does (the testbench marks the
+  start at the starting write's acknowledge); a run over the test's own
+  window gave 0.25% more (run r25).
 - The first failure is recorded once, in the sequencer, so the compared
   words of all collars (192 bits, held at 0 outside a test) cross the die,
   where the plan had only control bits cross. One record in place of four
   kept the test logic within its area budget.
 - `margin_long` takes up to about 15 s of the bench's 20 s limit for one run
-  on a loaded machine, and all runs together 44 s, above the 40 s that the
-  sign-off command advises for its gate-level and mutant runs.
+  on a loaded machine, and all runs together 44 s (46 s at ten cycles a
+  sample), above the 40 s that the sign-off command advises for its
+  gate-level and mutant runs.
+- The speed grade at 153.6 MHz is in qualification, not closed: its trials
+  were judged by the sign-off command's layout, timing and power checks
+  and the proof of their netlists, without DRC, LVS, antennas, the static
+  drop or the gate-level, coverage and mutant runs; it has no power goal, spare check,
+  views or metal-only ECO yet, and the scan shift was not run at ten cycles.
+  The closure plan is in run r25.
+- At ten cycles a sample the case generator finds five core resets of
+  `reset_core` within its reach of a frame's decision, which the bench
+  passes with 13 to 67 cycles to spare; they are listed in
+  `tests/cases/cadence_cases.txt`. `make cases-check` now takes about a
+  minute, against 41 s.
+- The derivative at 6.5104 ns, a comparison and not a target, misses setup
+  by 0.060 ns from strip 1's capture register to the memory test's failure
+  record (run r25).
 - On a netlist with one gate changed deep in the growth unit's rise test
   (release 1.2's `_47573_`), the equivalence proof with both resets named
   still ends with no answer (exit 2). The flow counts that as a failure.
@@ -389,9 +500,16 @@ to 1.4 and compares their views with their manifests (`make release-1.1` to
 sign-off command's lock, design and testbench checks (`make bench`), the
 four-state run, the fault runs and their failing copies, synthesis through
 placement with scan, the floorplan and scan check and the early sign-off
-run, builds the layout, proves its routed netlist equal to the RTL
+run, rebuilds release 1.5 and compares its views with its manifest
+(`make release-1.5`), proves its routed netlist equal to the RTL
 (`make equiv-final`) and checks the spare cells (`make spare-check`,
-`make spare-check-bad`).
+`make spare-check-bad`). For the speed grade it runs the twelve bench runs
+at nine and ten cycles a sample and compares their gain decisions
+(`make cadence-compare`), the checks that must fail on a wrong cadence
+(`make cadence-checks-bad`, `make cadence-bad`, `make gate-marks-bad`), the
+grade's CONFIG case (`make grade-config`), and, with `SPEED_GRADE=153`, the
+sign-off command's bench checks, the four-state, port-reset, gate,
+memory-access and memory-test fault runs at 6.5104 ns.
 
 Each release is built from this tree, with its own RTL kept under `release/`.
 Release 1.3's sources are in `release/1.3/rtl`, listed in
@@ -431,8 +549,9 @@ worst-path, power and output-port slack reports (`make clock-tree`,
 `make worst-paths`, `make power-table`, `make port-slack`) from the sign-off
 run's extraction and power check. Each of these targets takes
 `STRIP_WORDS=64` for the derivative and works on the reference
-configuration without it, in `build/odc`, where `signoff/odc.toml` signs
-off the layout of `build/odc_1.4`. `make ir-pitch` repeats the static drop
+configuration without it, in `build/odc`. `signoff run signoff/odc.toml`
+signs off the layout in `build/odc`, and with `-D layout=flow_1_4` release
+1.4 as `make release-1.4` rebuilds it in `build/odc_1.4`. `make ir-pitch` repeats the static drop
 with sparser chip straps, an analysis apart from the sign-off run. Single
 stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
 `make place`, `make cts`, `make grt`, `make drt`, `make gds`, `make views`
