@@ -368,11 +368,50 @@ decide it are the strip reads' +0.49 and +0.51 ns and their next stage's
 release 1.4's 63.6%, a global route without overflow (33 edges over their
 adjusted capacity, all with free tracks) and a clean detailed route.
 
+Released layouts
+----------------
+
+With the changed benches the sign-off command still passes release 1.4 and
+release 1.5 with their recorded figures. The first whole runs passed every
+check but the record check, which listed the testbench's two new figures
+``bench_test_start_ns`` and ``bench_test_end_ns`` as missing from
+``runs/signoff.csv``. ``--only bench --record`` on each layout added them,
+with the other bench figures unchanged (commit d996640), and the whole runs
+made again gave SIGNOFF PASS: ``signoff run signoff/odc.toml -D
+layout=flow_1_4`` on release 1.4 as ``make release-1.4`` rebuilds it, 31
+checks, and ``signoff run signoff/odc_strip64.toml`` on release 1.5, 30
+checks (``excerpts/r25_released_signoff.txt``). Every recorded figure is
+within the record check's 2%, and setup, hold and power equal those of runs
+r21 and r23: +0.535 and +0.526 ns, +0.064 and +0.038 ns, 18.657 and
+17.040 mW. Mutants are 29 of 30 and 19 of 20 on both, with the same two
+survivors.
+
+Whole sign-off run of the capture trial
+---------------------------------------
+
+``signoff run signoff/odc_153mhz.toml -D layout=flow_153mhz_capture --out
+build/signoff/grade_capture_full`` ran every check on the capture trial. 30
+checks pass, DRC (no violation, 54 minutes beside other runs), LVS, antennas,
+the static drop (0.059%), the bench at ten cycles, the gate-level runs, the
+goals of 640 cycles, 400 cycles and the die, coverage (99.3% of lines, 98.0%
+of branches) and mutants (29 of 30 and 19 of 20, the survivors
+``u_fft.bin_index`` and ``u_mbist_strip0.address_q`` as on the other
+configurations) among them. The record check ends in ERROR, since
+``runs/signoff.csv`` has no figures of ``odc-153mhz``; they are to be
+recorded from the grade's release layout, not from a trial. ::
+
+  PASS  drc          3 of 3 items passed, 3254 s
+  PASS  mutants      2 of 2 items passed, 951 s
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for odc-153mhz: run once with --record, and commit it
+  SIGNOFF FAIL odc-153mhz (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
 What was not run
 ----------------
 
-The trials were not signed off in full: DRC, LVS, antennas, the static drop
-and the bench-based checks (gatesim, coverage, mutants) were not run on
-them. The grade's spare groups, views and
+The grade trial was judged by the layout, timing and power checks alone;
+DRC, LVS, antennas, the static drop and the bench-based checks ran on the
+capture trial only. The grade's spare groups, views and
 metal-only ECO were not built. The scan bench was not run at ten cycles,
 since it needs the final layout of the grade's release.

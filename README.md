@@ -318,7 +318,9 @@ and checks the trials did not run are marked so.
 | Utilization and routing | no overflow | 63.6%; 29 edges over adjusted capacity, all with free tracks; detailed route clean | 63.6%; 33 edges, all with free tracks | met |
 | Memory test | same cycles | 13,966 cycles, 90.9 us | -- | met (bench) |
 | Routed netlist against the RTL | proved | equivalent (`make equiv-final SPEED_GRADE=153`) | equivalent | met |
-| DRC, LVS, antennas, static drop, gate-level and mutant runs | sign-off | not run on the trials | not run | open |
+| DRC, LVS, antennas, static drop | kit decks, 3% a rail | not run | clean; drop 0.059% | met in the capture trial |
+| Bench, gate-level, coverage and mutant runs at ten cycles | sign-off | bench only (16 of 16) | all pass: mutants 29 of 30 and 19 of 20, coverage 99.3% and 98.0% | met in the capture trial |
+| Whole sign-off run | SIGNOFF PASS | not run | 30 checks pass; the record check finds no recorded figures of the grade | open until the release |
 
 Slack by class (`make slack-classes`) puts the strips' reads at +0.19 ns
 and their next stage at +0.05 and +0.18 ns in the grade trial, and at +0.49
@@ -354,6 +356,11 @@ ns of hold and about 18.6 mW. Release 1.4's die and floorplan hold the grade.
 - Trials. `make grade-trial`, `make grade-capture-trial` and
   `make derivative-grade-trial` lay out and judge the trials; `make
   slack-classes` reports slack by class of path.
+- Released layouts. With the changed benches, `signoff run signoff/odc.toml
+  -D layout=flow_1_4` on release 1.4 gives SIGNOFF PASS with 31 checks and
+  `signoff run signoff/odc_strip64.toml` on release 1.5 with 30, the record
+  check among them, once the two new test-window figures were recorded;
+  setup, hold and power are those of runs r21 and r23 (run r25).
 - Memory test power. `make test-power` measures a running test of all five
   memories on release 1.4: 15.806 mW at the typical corner (13.193 mW slow,
   20.356 mW fast), below the sustained workload at every corner (run r25,
@@ -422,12 +429,13 @@ Open, each with its reason in the run records and the integration notes:
   on a loaded machine, and all runs together 44 s (46 s at ten cycles a
   sample), above the 40 s that the sign-off command advises for its
   gate-level and mutant runs.
-- The speed grade at 153.6 MHz is in qualification, not closed: its trials
-  were judged by the sign-off command's layout, timing and power checks
-  and the proof of their netlists, without DRC, LVS, antennas, the static
-  drop or the gate-level, coverage and mutant runs; it has no power goal, spare check,
-  views or metal-only ECO yet, and the scan shift was not run at ten cycles.
-  The closure plan is in run r25.
+- The speed grade at 153.6 MHz is in qualification, not closed or
+  released. The capture trial passes 30 checks of a whole sign-off run, but
+  the grade has no recorded figures, so the record check cannot pass yet,
+  and no power goal; the grade trial was judged by the layout, timing and
+  power checks alone. The grade has no spare check, views or metal-only ECO
+  yet, and the scan shift was not run at ten cycles. The closure plan is in
+  run r25.
 - At ten cycles a sample the case generator finds five core resets of
   `reset_core` within its reach of a frame's decision, which the bench
   passes with 13 to 67 cycles to spare; they are listed in
