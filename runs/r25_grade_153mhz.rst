@@ -386,6 +386,17 @@ r21 and r23: +0.535 and +0.526 ns, +0.064 and +0.038 ns, 18.657 and
 17.040 mW. Mutants are 29 of 30 and 19 of 20 on both, with the same two
 survivors.
 
+``make signoff`` on a clean clone of commit aecc098, with an empty build
+folder and an empty ``HOME``, rebuilt releases 1.0 to 1.5 to their
+manifests (release 1.5 with the new ``make release-1.5``), proved the
+reference configuration against release 1.4, checked every case against its
+generator, passed every own check on the derivative and gave SIGNOFF PASS
+``odc-strip64`` with 29 checks, the record check among them, in 80 minutes
+beside the CI run below and the trials' runs; the lock comparison had
+nothing to compare in the clone's folder (``excerpts/r25_make_signoff.txt``).
+``.ci/run`` passed on a clean clone of d8fd557 with an empty ``HOME`` in
+1,849 s, beside ``make signoff``.
+
 Whole sign-off run of the capture trial
 ---------------------------------------
 
