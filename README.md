@@ -360,7 +360,11 @@ ns of hold and about 18.6 mW. Release 1.4's die and floorplan hold the grade.
   -D layout=flow_1_4` on release 1.4 gives SIGNOFF PASS with 31 checks and
   `signoff run signoff/odc_strip64.toml` on release 1.5 with 30, the record
   check among them, once the two new test-window figures were recorded;
-  setup, hold and power are those of runs r21 and r23 (run r25).
+  setup, hold and power are those of runs r21 and r23 (run r25). `make
+  signoff` on a clean clone of aecc098 with an empty build folder and an
+  empty `HOME` rebuilt releases 1.0 to 1.5 to their manifests, proved the
+  reference configuration against release 1.4 and gave SIGNOFF PASS
+  `odc-strip64` with 29 checks in 80 minutes, beside other runs.
 - Memory test power. `make test-power` measures a running test of all five
   memories on release 1.4: 15.806 mW at the typical corner (13.193 mW slow,
   20.356 mW fast), below the sustained workload at every corner (run r25,
@@ -547,7 +551,7 @@ release 1.4 and checks the cases against their generator, runs the full flow
 on the current RTL with `STRIP_WORDS=64` in `build/odc_strip64`, with the
 outline drawn by the die rule and release 1.4's pin order
 (`flow/interface_1_1.tcl`, which keeps release 1.1's pins), builds the
-views, runs the project's own checks on the derivative (among them
+views and compares them with `release/1.5/manifest.txt` (`make release-1.5`), runs the project's own checks on the derivative (among them
 `make check-views`, `make long-margin`, `make antenna-strict`,
 `make equiv-final`, `make power-corners`, `make lef-diff`,
 `make lef-pins-bad`, `make spare-check`, `make scan-shift` and
