@@ -395,7 +395,8 @@ generator, passed every own check on the derivative and gave SIGNOFF PASS
 beside the CI run below and the trials' runs; the lock comparison had
 nothing to compare in the clone's folder (``excerpts/r25_make_signoff.txt``).
 ``.ci/run`` passed on a clean clone of d8fd557 with an empty ``HOME`` in
-1,849 s, beside ``make signoff``.
+1,849 s, beside ``make signoff``, and on a clean clone of d72373c in
+1,748 s, beside the capture trial's rebuild for its first ten minutes.
 
 Whole sign-off run of the capture trial
 ---------------------------------------
@@ -424,5 +425,10 @@ What was not run
 The grade trial was judged by the layout, timing and power checks alone;
 DRC, LVS, antennas, the static drop and the bench-based checks ran on the
 capture trial only. The grade's spare groups, views and
-metal-only ECO were not built. The scan bench was not run at ten cycles,
-since it needs the final layout of the grade's release.
+metal-only ECO were not built. The scan bench shifts at its own 40 ns and
+does not depend on the core period or the cadence; it was run on the
+capture trial's final netlist alone, rebuilt from commit d72373c (``make
+SPEED_GRADE=153 BUILD=build/odc_153mhz_capture
+FLOW_OVERLAY=flow/153mhz_capture_settings.tcl layout scan-shift``), and
+passed through all eight chains of 741 and 742 bits with no memory access
+(``SCAN SHIFT PASS``). The grade trial's netlist was not shifted.

@@ -364,7 +364,8 @@ ns of hold and about 18.6 mW. Release 1.4's die and floorplan hold the grade.
   signoff` on a clean clone of aecc098 with an empty build folder and an
   empty `HOME` rebuilt releases 1.0 to 1.5 to their manifests, proved the
   reference configuration against release 1.4 and gave SIGNOFF PASS
-  `odc-strip64` with 29 checks in 80 minutes, beside other runs.
+  `odc-strip64` with 29 checks in 80 minutes, beside other runs. `.ci/run`
+  passed on a clean clone of d72373c with an empty `HOME` in 1,748 s.
 - Memory test power. `make test-power` measures a running test of all five
   memories on release 1.4: 15.806 mW at the typical corner (13.193 mW slow,
   20.356 mW fast), below the sustained workload at every corner (run r25,
@@ -438,8 +439,8 @@ Open, each with its reason in the run records and the integration notes:
   the grade has no recorded figures, so the record check cannot pass yet,
   and no power goal; the grade trial was judged by the layout, timing and
   power checks alone. The grade has no spare check, views or metal-only ECO
-  yet, and the scan shift was not run at ten cycles. The closure plan is in
-  run r25.
+  yet. The scan shift, which does not depend on the period, passed on the
+  capture trial's netlist alone. The closure plan is in run r25.
 - At ten cycles a sample the case generator finds five core resets of
   `reset_core` within its reach of a frame's decision, which the bench
   passes with 13 to 67 cycles to spare; they are listed in
