@@ -221,7 +221,7 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE) $(PIN_ORDER_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE) PIN_ORDER_FILE=$(PIN_ORDER_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
-$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl,STAGE_IN=$(BUILD)/pdn))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl flow/capture.tcl,STAGE_IN=$(BUILD)/pdn))
 
 # Placed timing of both modes at the slow corner
 $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt: $(BUILD)/place/odc.odb flow/report_timing.tcl
@@ -241,7 +241,7 @@ $(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
 SCENES    := flow/corners.tcl
 SCENE_ENV := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES),STAGE_IN=$(BUILD)/place $(SCENE_ENV)))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES) flow/macro_clock.tcl,STAGE_IN=$(BUILD)/place $(SCENE_ENV)))
 $(eval $(call layout_stage,grt,flow/grt.tcl,$(BUILD)/cts/odc.odb $(SCENES),STAGE_IN=$(BUILD)/cts $(SCENE_ENV)))
 $(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/grt $(SCENE_ENV)))
 $(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/drt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/drt $(SCENE_ENV)))

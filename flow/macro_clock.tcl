@@ -6,7 +6,8 @@
 # are taken off their leaf net and joined to a net nearer the root, up to
 # macro_clock_advance buffer stages earlier. The walk passes buffers, and
 # inverters only in pairs, and stops at a clock gate, so the memory keeps its
-# gated clock and its polarity.
+# gated clock and its polarity. A net is taken only where its driver keeps
+# within macro_clock_fanout loads.
 
 set block [ord::get_db_block]
 
@@ -43,11 +44,11 @@ foreach inst [$block getInsts] {
   }
 
   # Walk up from the first pin's net; an even count of inverters keeps the
-  # polarity
-  set net       [[lindex $clock_pins 0] getNet]
-  set target    $net
-  set stages    0
-  set inverters 0
+  # polarity. Each net so reached is a candidate, the farthest first.
+  set net        [[lindex $clock_pins 0] getNet]
+  set candidates [list [list 0 $net]]
+  set stages     0
+  set inverters  0
   while {$stages < $macro_clock_advance} {
     set driver [tree_driver $net]
     if {$driver eq ""} {
@@ -67,8 +68,28 @@ foreach inst [$block getInsts] {
     }
     incr stages
     if {$inverters % 2 == 0} {
-      set target $net
+      set candidates [linsert $candidates 0 [list $stages $net]]
     }
+  }
+
+  # The farthest net whose driver keeps within the fanout limit with the
+  # memory's pins added. In the first layout of release 1.6 both strips'
+  # pins joined one net two stages up, whose driver then had nine loads.
+  foreach candidate $candidates {
+    lassign $candidate advance target
+    set loads 0
+    foreach iterm [$target getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $clock_pins $iterm] < 0} {
+        incr loads
+      }
+    }
+    if {$loads + [llength $clock_pins] <= $macro_clock_fanout} {
+      break
+    }
+  }
+  if {$loads + [llength $clock_pins] > $macro_clock_fanout} {
+    set advance 0
+    set target [[lindex $clock_pins 0] getNet]
   }
 
   foreach iterm $clock_pins {
@@ -77,5 +98,5 @@ foreach inst [$block getInsts] {
       $iterm connect $target
     }
   }
-  puts "[$inst getName]: clock pins on [$target getName], $stages stages up"
+  puts "[$inst getName]: clock pins on [$target getName], $advance of $stages stages up, [expr {$loads + [llength $clock_pins]}] loads"
 }

@@ -82,7 +82,20 @@ puts "tie cells added: $tie_count"
 # ============================================================================
 # Global placement
 # ============================================================================
+# Where the settings ask for capture registers at the memory pins, the
+# memory output nets are kept from the placer's repair first, and the
+# registers are moved after it, before the chains are ordered by place
+set capture [expr {[info exists capture_at_pins] && $capture_at_pins}]
+if {$capture} {
+  source [file join [file dirname [info script]] capture.tcl]
+  capture_hold_nets
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+if {$capture} {
+  capture_move_registers $::env(REPORT_DIR)/capture_registers.rpt
+}
 
 # ============================================================================
 # Scan chains
@@ -121,12 +134,20 @@ foreach port [all_inputs] {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
     -buffer_name port_buffer -net_name port_net
 }
-detailed_placement
 
-# Memory capture registers against their pins, where the settings ask
-if {[info exists capture_at_pins] && $capture_at_pins} {
-  source [file join [file dirname [info script]] capture.tcl]
+# Port nets kept from repair where the settings ask, so that no repair
+# takes a port's buffer out again
+if {[info exists hold_port_nets] && $hold_port_nets} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "port nets kept from repair: $held"
 }
+detailed_placement
 
 # Scan enable and test mode are held by case analysis in the functional mode,
 # yet still need a buffer tree for their thousands of loads
