@@ -937,7 +937,7 @@ lef-pins-bad: views scripts/lef_pins.py
 # Metal-only ECO on the spare cells, and the checks it needs
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
-include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk
+include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk verif/capture.mk
 
 # ============================================================================
 # Continuous integration
