@@ -938,7 +938,7 @@ lef-pins-bad: views scripts/lef_pins.py
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
 include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk verif/capture.mk
-include verif/lib_diff.mk
+include verif/lib_diff.mk verif/clock_power.mk
 
 # ============================================================================
 # Continuous integration

@@ -97,8 +97,11 @@ NEEDED = {("u_strip0", "A"): STRIP_READS, ("u_strip1", "A"): STRIP_READS, ("u_st
           ("u_tot_i", "A"): TOTALS, ("u_tot_q", "A"): TOTALS}
 
 
+PROGRAM = "power_table"
+
+
 def fail(message):
-    sys.exit(f"power_table: FAIL {message}")
+    sys.exit(f"{PROGRAM}: FAIL {message}")
 
 
 def read(path):
@@ -257,6 +260,18 @@ def parse_netlist(path):
             else:
                 loads[net].append((name, pin))
     return cells, pins, drivers, loads
+
+
+def join_power(power, cells, pins):
+    # Fill cells are left out of the netlist
+    for name, (cell, _) in power.items():
+        if name not in pins and not PHYSICAL.match(cell):
+            fail(f"{name} ({cell}) has power but is not in the netlist")
+        if cells.setdefault(name, cell) != cell:
+            fail(f"{name} is {cell} in the power table and {cells[name]} in the netlist")
+        pins.setdefault(name, [])
+    if missing := [name for name in cells if name not in power]:
+        fail(f"{len(missing)} netlist instances have no power, for example {missing[0]}")
 
 
 # ----------------------------------------------------------------------------
@@ -602,15 +617,7 @@ def main():
     clock = load_clock(run / "power" / "mode.sdc", run / "activity" / "run.log.cmd", activity)
     cells, pins, drivers, loads = parse_netlist(run / "layout" / "final.v")
 
-    # Fill cells are left out of the netlist
-    for name, (cell, _) in power.items():
-        if name not in pins and not PHYSICAL.match(cell):
-            fail(f"{name} ({cell}) has power but is not in the netlist")
-        if cells.setdefault(name, cell) != cell:
-            fail(f"{name} is {cell} in the power table and {cells[name]} in the netlist")
-        pins.setdefault(name, [])
-    if missing := [name for name in cells if name not in power]:
-        fail(f"{len(missing)} netlist instances have no power, for example {missing[0]}")
+    join_power(power, cells, pins)
     network, sinks = trace_clocks(cells, pins, loads)
     units, rule = assign_units(cells, pins, drivers, loads, network)
     total = sum(parts["total"] for _, parts in power.values())
