@@ -807,16 +807,21 @@ power-corners: $(FINAL)/odc.odb
 
 # Every check from a clean build: the releases to their manifests, the
 # reference configuration's RTL against release 1.4, then the sign-off command
-# and the project's own checks on the derivative
+# and the project's own checks on the latest release, the 153.6 MHz grade.
+# The grade shares release 1.4's die, grid and supply feed points.
+GRADE_CHECKS := check-views fourstate port-reset gate-check long-margin scan-shift idle-power \
+  antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad \
+  lef-diff lef-pins-bad lib-diff lib-diff-bad capture-check capture-check-bad spare-check spare-check-bad \
+  bench-assert-bad mbist-faults mbist-faults-bad
+
 signoff: release-1.1 release-1.2 release-1.3 release-1.4
 	$(MAKE) reference-equiv cases-check cases-check-bad
 	$(MAKE) release-1.5
-	$(MAKE) STRIP_WORDS=64 check-views ir-sources fourstate port-reset gate-check long-margin scan-shift \
-	  idle-power antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad \
-	  lef-diff lef-pins-bad spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad
-	$(SIGNOFF) run signoff/odc_strip64.toml
-	$(MAKE) STRIP_WORDS=64 clock-tree worst-paths power-table
-	$(MAKE) STRIP_WORDS=64 port-slack
+	$(MAKE) release-1.6
+	$(MAKE) SPEED_GRADE=153 $(GRADE_CHECKS)
+	$(SIGNOFF) run signoff/odc_153mhz.toml
+	$(MAKE) SPEED_GRADE=153 clock-tree worst-paths power-table
+	$(MAKE) SPEED_GRADE=153 port-slack
 
 # The reference configuration of rtl/ against release 1.4's routed netlist
 .PHONY: reference-equiv
@@ -837,8 +842,9 @@ MANIFEST_1_2 ?= release/1.2/manifest.txt
 MANIFEST_1_3 ?= release/1.3/manifest.txt
 MANIFEST_1_4 ?= release/1.4/manifest.txt
 MANIFEST_1_5 ?= release/1.5/manifest.txt
+MANIFEST_1_6 ?= release/1.6/manifest.txt
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-1.6
 
 release-1.0:
 	$(MAKE) layout views BUILD=$(RELEASE_1_0) STRIP_WORDS=256
@@ -877,6 +883,14 @@ release-1.5:
 	$(MAKE) layout views STRIP_WORDS=64 SPEED_GRADE=138
 	@diff $(MANIFEST_1_5) build/odc_strip64/views/manifest.txt || { echo "release 1.5 differs from its manifest"; exit 1; }
 	@echo "release 1.5: all $$(grep -vc '^#' $(MANIFEST_1_5)) views equal the release's"
+
+# Release 1.6 is the speed grade of the reference configuration at
+# 153.6 MHz, built from rtl/ with its define in its own folder, inside
+# release 1.4's die and pins
+release-1.6:
+	$(MAKE) layout views SPEED_GRADE=153 STRIP_WORDS=256
+	@diff $(MANIFEST_1_6) build/odc_153mhz/views/manifest.txt || { echo "release 1.6 differs from its manifest"; exit 1; }
+	@echo "release 1.6: all $$(grep -vc '^#' $(MANIFEST_1_6)) views equal the release's"
 
 # What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
@@ -945,7 +959,9 @@ include verif/lib_diff.mk verif/clock_power.mk
 # ============================================================================
 # The releases, the derivative's among them, are rebuilt to their manifests,
 # the cases from their generator, and the derivative's routed netlist is
-# proved against the RTL and checked for its spare cells. The benches also run at the speed grade's
+# proved against the RTL and checked for its spare cells, as is the speed
+# grade's, with its capture registers, abstract and timing models against
+# release 1.4's. The benches also run at the speed grade's
 # ten cycles a sample and 6.5104 ns, with the checks that must fail on a
 # wrong cadence.
 ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
@@ -959,6 +975,8 @@ ci: function fourstate port-reset gate-check memory-access memory-access-bad ben
 	$(MAKE) STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad ci-flow early
 	$(MAKE) release-1.5
 	$(MAKE) STRIP_WORDS=64 equiv-final spare-check spare-check-bad
+	$(MAKE) release-1.6
+	$(MAKE) SPEED_GRADE=153 equiv-final capture-check capture-check-bad spare-check lef-diff lib-diff lib-diff-bad
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

@@ -20,6 +20,27 @@ odc,setup_slack_ns,0.534502
 odc,synth_cells,30689
 odc,timed_endpoints,27414
 odc,wire_length_um,2.11118e+06
+odc-153mhz,bench_frame_interval_cycles,640
+odc-153mhz,bench_gain_latency_cycles,369
+odc-153mhz,bench_idle_end_ns,295356
+odc-153mhz,bench_idle_start_ns,34956
+odc-153mhz,bench_steady_end_ns,504262
+odc-153mhz,bench_steady_start_ns,8982
+odc-153mhz,bench_test_end_ns,96398
+odc-153mhz,bench_test_start_ns,5474
+odc-153mhz,cell_area_um2,651417
+odc-153mhz,core_area_um2,1.55549e+06
+odc-153mhz,die_area_um2,1.61114e+06
+odc-153mhz,excepted_endpoints,186
+odc-153mhz,exceptions,12
+odc-153mhz,hold_slack_ns,0.072864
+odc-153mhz,max_delays_ns,6.5
+odc-153mhz,period_ns,6.5104
+odc-153mhz,power_mw,18.5598
+odc-153mhz,setup_slack_ns,0.195841
+odc-153mhz,synth_cells,31124
+odc-153mhz,timed_endpoints,27414
+odc-153mhz,wire_length_um,2.10917e+06
 odc-strip64,bench_frame_interval_cycles,576
 odc-strip64,bench_gain_latency_cycles,369
 odc-strip64,bench_idle_end_ns,295383

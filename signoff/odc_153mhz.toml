@@ -23,12 +23,18 @@ power_to        = "steady_end_ns"
 # ----------------------------------------------------------------------------
 # Power: the sustained workload's steady state at ten cycles a sample
 # ----------------------------------------------------------------------------
-# The goal is set from the trial layout's figure before the closure
 [power]
 corner   = "$power_corner"
 workload = "$workload"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# Within the reference configuration's budget of 18.67 mW, so that one
+# thermal design serves both grades; run r25's capture trial drew 18.569 mW
+# before spares and closure buffers
+[[goal]]
+figure = "power_mw"
+max    = 18.67
 
 # ----------------------------------------------------------------------------
 # Memories
