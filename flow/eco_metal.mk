@@ -10,7 +10,7 @@
 # repository root. These rules never build the start.
 ECO_METAL       ?= $(BUILD)/eco_metal
 ECO_METAL_START ?= $(BUILD)/final
-ECO_METAL_PATCH ?= eco/$(if $(DERIVATIVE),$(DERIVATIVE)_change,test_change)/change.patch
+ECO_METAL_PATCH ?= eco/$(if $(VARIANT),$(VARIANT)_change,test_change)/change.patch
 
 ECO_METAL_STRIP    := $(if $(DERIVATIVE),RM_IHPSG13_2P_64x32_c2,RM_IHPSG13_2P_256x32_c2_bm_bist)
 ECO_METAL_MEMORIES := RM_IHPSG13_1P_256x32_c2_bm_bist $(ECO_METAL_STRIP) RM_IHPSG13_1P_64x64_c2_bm_bist

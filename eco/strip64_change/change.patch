@@ -3,19 +3,17 @@
 # ============================================================================
 --- a/rtl/odc_regs.sv
 +++ b/rtl/odc_regs.sv
-@@ -109,8 +109,9 @@
-   assign id_value = {16'h0DC1, version_code, 8'(LANES)};
- 
-   // Configuration word of a derivative, 0 in the reference configuration.
--  // The derivative's own revision code sits in tie pairs as the version does.
+@@ -112,7 +112,8 @@
+   // Configuration word of the derivative and of the speed grade, 0 in the
+   // reference configuration. Each has its own revision code in tie pairs, as
+   // the version has. The strip field reads 0 for the 256-word strips.
 -  localparam logic [7:0] DERIVATIVE_CODE = 8'h01;
-+  // The derivative's own revision code sits in tie pairs as the version does:
-+  // release 1.5 reads 0x01 and its metal-only test change 0x02.
++  // Release 1.5 reads 0x01 and its metal-only test change 0x02.
 +  localparam logic [7:0] DERIVATIVE_CODE = 8'h02;
+   localparam logic [7:0] GRADE_CODE      = 8'h01;
+   localparam logic [7:0] STRIP_FIELD     = STRIP_WORDS != 256 ? 8'(STRIP_WORDS) : 8'd0;
  
-   logic [31:0] config_value;
- 
-@@ -487,6 +488,18 @@
+@@ -491,6 +492,18 @@
      end
    end
  
@@ -34,7 +32,7 @@
    // Gain word lives in the gain controller
    assign reg_gain_we    = write_strobe & (access_addr == ADDR_GAIN);
    assign reg_gain_wdata = access_wdata[15:0];
-@@ -538,8 +551,8 @@
+@@ -542,8 +555,8 @@
      case (access_addr)
        ADDR_ID:           register_data = id_value;
        ADDR_CTRL:         register_data = {28'd0, hold, gain_en, growth_en, probe_en};
