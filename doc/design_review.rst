@@ -502,8 +502,8 @@ and the derivative's RTL follows the fixes.
      - fixed, covered (run r23: CONFIG reads 0x0000_0140; run r24: the test change sets revision 0x02)
 
 Table 4 gives the findings on the plan of the speed grade at 153.6 MHz
-(specification, section 11), which is in qualification. The plan follows
-the fixes, and the closure of R31 is left to the grade's timing closure.
+(specification, section 11), which is release 1.6. The plan follows the
+fixes, and release 1.6's sign-off run (run r26) covers them.
 
 .. list-table::
    :header-rows: 1
@@ -531,9 +531,10 @@ the fixes, and the closure of R31 is left to the grade's timing closure.
      - The trial layout at 6.5104 ns (run r25) gives the slack of the read
        paths and of the stages after them, which sizes the early clock.
        The grade's sign-off timing at the slow corner holds the closure.
-     - open: the trials of run r25 meet 6.5104 ns (+0.047 ns, and
-       +0.281 ns with the capture registers at the pins and the memory
-       clocks early); the closure is to come
+     - fixed, covered (run r26: release 1.6 meets 6.5104 ns with +0.196 ns
+       of setup and +0.073 ns of hold, the strips' reads +0.40 and +0.38 ns
+       and their next stage +0.27 and +0.21 ns, every memory output bit on
+       its capture registers with no buffer; run r25: the trials)
    * - R32
      - Moving registers in the shared RTL breaks the proof against release
        1.4. A register moved, added or duplicated for timing in the RTL
@@ -550,9 +551,10 @@ the fixes, and the closure of R31 is left to the grade's timing closure.
      - ``make reference-equiv``, the reference configuration of the present
        RTL proved equal to release 1.4's routed netlist, and the rebuild of
        release 1.5 to its manifest in ``make signoff``.
-     - fixed in the plan; the trials needed no register change, and
-       ``make reference-equiv`` and the derivative's rebuild to its manifest
-       pass with the grade's RTL (run r25)
+     - fixed, covered (run r26: release 1.6 needed no register change, and
+       ``make signoff`` on a clean clone proves the reference configuration
+       against release 1.4 and rebuilds release 1.5 to its manifest; run
+       r25)
    * - R33
      - Only the top-level bench was to take the cadence. The plan gave ten
        cycles a sample to the top-level testbench alone, so the project's
@@ -566,5 +568,6 @@ the fixes, and the closure of R31 is left to the grade's timing closure.
      - Every bench of the grade's build at 6.5104 ns and ten cycles a
        sample, and of the reference configuration at 7.2338 ns and nine
        (run r25).
-     - covered, run r25: every bench passes at both cadences and fails on
-       a wrong one
+     - covered (run r25: every bench passes at both cadences and fails on
+       a wrong one; run r26: release 1.6's sign-off run and its own benches
+       at ten cycles and 6.5104 ns)

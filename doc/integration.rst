@@ -625,10 +625,12 @@ section 10.
 The speed grade is a build-time configuration of the reference configuration
 for a chip whose core clock runs at 153.6 MHz, ten cycles a sample
 (specification, section 11). It keeps release 1.4's function and cycle
-behaviour at every port, and it is to keep release 1.4's die of 1549.92 x
-1039.50 um and its pins, so that a chip can place either grade in the same
-site. The grade is in qualification. A trial layout at 6.5104 ns sizes its
-timing closure (run r25), and its views come with its release.
+behaviour at every port, and it keeps release 1.4's die of 1549.92 x
+1039.50 um, its pins, pin order and power grid, so that a chip can place
+either grade in the same site. Release 1.6 is the grade, closed at
+153.6 MHz (run r26). Its views are in ``build/odc_153mhz/views`` after
+``make release-1.6``, which rebuilds them and compares them with
+``release/1.6/manifest.txt``; the views are those of section 8.
 
 12.1 Choosing the grade
 -----------------------
@@ -641,7 +643,7 @@ Clock plan      ``core_clk`` Cycles a sample Configuration
 =============== ============ =============== ==========================================
 30.72 MHz x 4.5 138.24 MHz   9               reference configuration (release 1.4) or
                                              derivative (release 1.5)
-30.72 MHz x 5   153.6 MHz    10              speed grade, in qualification
+30.72 MHz x 5   153.6 MHz    10              speed grade (release 1.6)
 =============== ============ =============== ==========================================
 
 Each configuration is timed at its own clock alone. The cycles a sample must
@@ -660,6 +662,26 @@ and its ``func`` SDC view will carry that bound, so the chip needs no
 exception of its own for them. Both grades name their cell
 ``odc``, so the chip's two instances are of one configuration.
 
+The grade is a drop-in for release 1.4's site: its abstract equals release
+1.4's in size, pins, pin order, layers and obstructions, and differs only
+in the pins' antenna figures (``make SPEED_GRADE=153 lef-diff``). Its timing
+models have release 1.4's pins and arcs (``make SPEED_GRADE=153
+lib-diff``), with other timing: the grade's port registers sit later on its
+clock tree, so at the slow corner its outputs leave up to 0.77 ns later
+after the clock pin (clock to output up to 5.21 ns in the model's tables,
+against 4.85 ns), and its inputs need up to 0.94 ns less setup and up to
+1.09 ns more hold. Both are within the port budgets of section 4, which the
+sign-off run holds: the east outputs keep +1.03 ns, the north gain word
++1.67 ns, the west inputs +0.90 ns and the south inputs +1.15 ns at the slow
+corner, and hold at the inputs at least +0.06 ns at the fast corner
+(run r26). A chip that times its own paths to the block with the models
+takes the grade's models, not release 1.4's.
+
+The grade draws 18.560 mW in the sustained workload at the typical corner
+(15.73 mW slow, 23.12 mW fast), within the reference configuration's
+budget of 18.67 mW, so one thermal design serves both grades. Idle, the
+standard cells draw 3.2% of their full-load power.
+
 12.2 Telling the configurations apart
 -------------------------------------
 
@@ -672,7 +694,7 @@ ID              ``CONFIG``      Design
 =============== =============== ==============================================================
 0x0DC1_1410     0x0000_0000     release 1.4, the reference configuration
 0x0DC1_1410     0x0000_0140     release 1.5, the derivative, revision code 0x01
-0x0DC1_1410     0x000A_0100     speed grade at 153.6 MHz, revision code 0x01, in qualification
+0x0DC1_1410     0x000A_0100     release 1.6, speed grade at 153.6 MHz, revision code 0x01
 =============== =============== ==============================================================
 
 Bits [19:16] of ``CONFIG`` give the cycles a sample for which the block was
@@ -701,30 +723,33 @@ core cycles there.
 ----------------------
 
 A test of all five memories draws less than the sustained workload at every
-corner, so the chip's power and thermal budget can take the sustained
-figures for the test too. Table 14 gives the test's power on release 1.4 at
-138.24 MHz (run r25), averaged over the 13,966 cycles of the test.
+corner in both grades, so the chip's power and thermal budget can take the
+sustained figures for the test too. Table 14 gives the test's power on
+release 1.4 at 138.24 MHz (run r25) and on release 1.6 at 153.6 MHz (run
+r26), averaged over the 13,966 cycles of the test.
 
-=====================  ========  ==============  ====================
-Corner                 Power     Energy a test   Sustained workload
-=====================  ========  ==============  ====================
-slow, 1.08 V, 125 C    13.19 mW  1.33 uJ         15.82 mW
-typical, 1.2 V, 25 C   15.81 mW  1.60 uJ         18.66 mW
-fast, 1.32 V, -40 C    20.36 mW  2.06 uJ         23.24 mW
-=====================  ========  ==============  ====================
+=====================  =============  ==========  =============  ==========  ===================
+Corner                 1.4, 138.24    1.4 energy  1.6, 153.6     1.6 energy  Sustained, 1.4/1.6
+=====================  =============  ==========  =============  ==========  ===================
+slow, 1.08 V, 125 C    13.19 mW       1.33 uJ     14.52 mW       1.32 uJ     15.82 / 15.73 mW
+typical, 1.2 V, 25 C   15.81 mW       1.60 uJ     17.40 mW       1.58 uJ     18.66 / 18.56 mW
+fast, 1.32 V, -40 C    20.36 mW       2.06 uJ     22.41 mW       2.04 uJ     23.24 / 23.12 mW
+=====================  =============  ==========  =============  ==========  ===================
 
-At the typical corner the memories draw 64% of the test's power (the two
-strips 3.9 mW each, the totals memories 0.95 mW each and the averages
-memory 0.27 mW), the clock network 16%, the flops 13% and the other logic
-7%. The rest of the core is largely stopped during a test. The figures
-leave out glitch power. A test of fewer memories, a test under
-``test_mode`` and the tests of the derivative and of the speed grade were
-not measured.
+The test clocks all five memories on every cycle, so at 153.6 MHz it draws
+10% more power than at 138.24 MHz, and about 1% less energy, since it is
+shorter (90.9 us against 101.0 us). At the typical corner the memories
+draw 64% of the test's power in both grades (in release 1.6 the two strips
+4.4 mW each, the totals memories 1.06 mW each and the averages memory
+0.29 mW), the clock network 16%, the flops 13% and the other logic 7%. The
+rest of the core is largely stopped during a test. The figures leave out
+glitch power. A test of fewer memories, a test under ``test_mode`` and the
+derivative's test were not measured.
 
 13 Open items
 =============
 
-The following items stay open at release 1.5, in both configurations.
+The following items stay open at release 1.6, in every configuration.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and
@@ -738,7 +763,9 @@ The following items stay open at release 1.5, in both configurations.
   project's own fault models, not against the macros' layout.
 - The corner SPEF views are scaled from the nominal extraction.
 - The timing models cover the ``func`` mode alone.
-- The power that the memory test draws while it runs was not measured.
+- The memory test's power was measured on releases 1.4 and 1.6, over a
+  window that starts 18 cycles after the test does; the derivative's was
+  not measured.
 - A flop or clock gate that a metal-only fix takes from a spare group moves
   its clock pin onto the nearest net of the ungated tree, which can lie
   farther away than the group's own gate, since the groups' gates hang on
@@ -750,8 +777,9 @@ The following items stay open at release 1.5, in both configurations.
   memory test was run against the kit's behavioural model and the project's
   own fault model of that macro.
 
-The speed grade of section 12 is in qualification, and its timing closure
-at 6.5104 ns is open (finding R31 of the design review).
+- The metal-only ECO stage was not run on the speed grade's layout, since
+  no fix was left on it; its spare groups and both sets of revision tie
+  pairs are in place and checked (run r26).
 
 The block is signed off only when the sign-off run passes, and the README
 states its present status.

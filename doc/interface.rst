@@ -580,7 +580,7 @@ Design                                            ID (0x000)     ``CONFIG`` (0x0
 ================================================= ============== ==============
 release 1.4, the reference configuration          0x0DC1_1410    0x0000_0000
 release 1.5, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
-speed grade at 153.6 MHz, in qualification        0x0DC1_1410    0x000A_0100
+release 1.6, the speed grade at 153.6 MHz         0x0DC1_1410    0x000A_0100
 ================================================= ============== ==============
 
 Software reads the ID word first and ``CONFIG`` after it. A ``CONFIG`` of 0
@@ -623,7 +623,7 @@ all five                     8,062        58.3      13,966
 
 The speed grade is a build-time configuration of the reference configuration
 for a chip that runs the core clock at 153.6 MHz, ten cycles a sample
-(specification, section 11). It is in qualification and has no release yet.
+(specification, section 11), and release 1.6 is its release.
 Its ports, port budgets, sample streams, register port and registers are
 those of sections 1 to 8 with ``C`` = 10, and it differs from the reference
 configuration in its clock and in ``CONFIG`` alone.

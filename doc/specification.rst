@@ -22,7 +22,7 @@ and a lag sweep takes ``S = 128/LANES`` windows. A derivative with 64-word FFT
 strips is a build-time configuration of the same design, described in section
 10. A speed grade of the reference configuration at 153.6 MHz, for a chip that
 runs the core clock at ten cycles a sample, is described in section 11 and is
-in qualification. Sections 1 to 9 describe the reference configuration.
+release 1.6. Sections 1 to 9 describe the reference configuration.
 
 Table 1 lists the units in the order of the data flow.
 
@@ -1192,10 +1192,10 @@ with its pins, so that a chip can place either grade in the same site. The
 reference configuration at 138.24 MHz keeps release 1.4's layout, and the
 derivative of section 10 keeps release 1.5's.
 
-The grade is in qualification. Its cadence is qualified in this
-specification, the reference model and every testbench, it has a build and a
-sign-off configuration of its own, and a trial layout at 6.5104 ns sizes its
-timing closure (run r25). The closure and the release come later.
+Its cadence is qualified in this specification, the reference model and
+every testbench (run r25), and it has a build and a sign-off configuration
+of its own. Release 1.6 is the grade, closed at 153.6 MHz inside release
+1.4's die and pins (run r26).
 
 11.1 Cadence
 ------------
@@ -1301,7 +1301,12 @@ the block meets timing with +0.047 ns at strip 0's next stage. With the
 capture registers at the pins and the memory clocks two buffer stages
 early, which the flow does alone, the strip reads keep +0.49 ns, their next
 stage +0.28 ns and the block +0.28 ns. Release 1.4's layout timed at the
-grade's period misses by 0.08 ns at the strips' next stage.
+grade's period misses by 0.08 ns at the strips' next stage. The capture
+placement and the early memory clocks are the grade's flow. In release 1.6
+every one of the 256 memory output bits drives its capture registers with no
+buffer, the strips' reads keep +0.40 and +0.38 ns, their next stage +0.27
+and +0.21 ns, and the block +0.196 ns of setup and +0.073 ns of hold
+(run r26). No register change was needed.
 
 11.3 Configuration and build
 ----------------------------
@@ -1359,11 +1364,12 @@ alone take 6,466 cycles (42.1 us) and the averages memory alone 1,666
 (10.8 us). The core reset's minimum of 160 ns is 24 core cycles at
 153.6 MHz.
 
-The grade's power goal is set from the trial layout before the closure, and
-its sign-off configuration holds none yet. About 3.4 mW of release 1.4's
-18.657 mW follows the clock rather than the samples, which puts the grade
-near 19.0 mW at the typical corner in the sustained workload before the
-closure adds its buffers. The idle limits of section 6 (at most 14% of full
-load and at least 90% of flops gated) hold at 153.6 MHz with an idle ratio of
-about 4.2%, against 3.88% measured on release 1.4. Both figures are
-estimates.
+The grade's power goal is the reference configuration's budget: at most
+18.67 mW at the typical corner in the sustained workload at ten cycles a
+sample, so that one thermal design serves both grades. The plan estimated
+about 19.0 mW, from about 3.4 mW of release 1.4's 18.657 mW that was taken
+to follow the clock. Release 1.6 draws 18.560 mW: its clock network is
+smaller than release 1.4's, and the part that follows the clock draws
+1.685 mW against release 1.4's 1.696 mW (run r26). The idle limits of
+section 6 (at most 14% of full load and at least 90% of flops gated) hold at
+153.6 MHz: 3.21% and 99.50% in release 1.6.
