@@ -7,11 +7,12 @@
 #
 # capture_hold_nets, before global placement: every memory output net is
 # kept from repair. Timing-driven global placement repairs as it goes and
-# keeps what it adds; in the capture trial of run r25, which held the nets
-# only after global placement, it had already put buffers or inverter pairs
-# on 43 output bits, whose registers then sat behind them and were not
-# moved, and a buffer beside the register on 27 more. Held from the start,
-# every output bit drives its register loads directly.
+# keeps what it adds. The capture trial of run r25 held the nets only after
+# global placement, when 43 output bits no longer had a register as a direct
+# load, so their registers were not moved, and 27 had more than one register
+# or other loads; a global placement of that trial's database, repeated in
+# run r26, left a buffer or an inverter as the only load of 47 bits. Held
+# from the start, every output bit drives its register loads directly.
 #
 # capture_move_registers, after global placement and before the scan chains
 # are stitched, so that the chains are ordered with the registers where they
