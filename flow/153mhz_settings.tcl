@@ -4,7 +4,8 @@
 # Read after flow/settings.tcl when the grade is built (make SPEED_GRADE=153)
 
 # The configuration register's revision code is a second set of tie pairs,
-# which a metal-only change can move like the ID word's
+# which a metal-only change can move like the ID word's (run r25; the test
+# change eco/153mhz_change moved two of them in run r26)
 set revision_codes {u_regs.u_rev u_regs.g_config.u_rev}
 
 # Each memory output bit's registers against its pin, on a net kept from
@@ -25,19 +26,19 @@ set macro_clock_advance 2
 
 # The memories' pins join a net only where its driver keeps the cells'
 # fanout limit: in the first layout of release 1.6 both strips joined one
-# net two stages up, whose driver then had nine loads
+# net two stages up, whose driver then had nine loads (run r26)
 set macro_clock_fanout 8
 
 # Port nets kept from repair once each port has its buffer. In the first
-# layout of release 1.6 the placement's repair took core_rst_n's buffer out, and the
-# port met an AND gate directly.
+# layout of release 1.6 the placement's repair took core_rst_n's buffer out,
+# and the port met an AND gate directly (run r26).
 set hold_port_nets 1
 
 # Clock tree skew limit of the derivative. At release 1.4's 0.15 ns the first
 # layout of release 1.6 drew 18.736 mW in the sustained workload, above the
-# grade's goal of 18.67 mW, 2.778 mW of it in the clock network; at 0.25 ns
-# the same layout drew 18.594 mW, 2.629 mW in the clock network, with hold
-# at the fast corner at +0.071 ns and port skew at 0.067 ns (run r26).
+# grade's goal of 18.67 mW, 2.778 mW of it in the clock network; laid out
+# again at 0.25 ns it drew 18.594 mW, 2.629 mW in the clock network, with
+# hold at the fast corner at +0.071 ns and port skew at 0.067 ns (run r26).
 set cts_max_skew 0.25
 
 # Repair aims 0.2 ns past zero. The flow's extraction is the rules' nominal
