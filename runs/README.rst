@@ -39,6 +39,7 @@ r22   e4ac8cf    metal ECO    +0.426    0.000    +0.056    0         0      36,7
 r23   1400d46    release      +0.526    0.000    +0.038    0         0      36,605      639,788
 r24   1400d46    metal ECO    +0.526    0.000    +0.038    0         0      36,605      639,788
 r25   943ca0c    grade trial  +0.047    0.000    +0.065    0         0      37,481      647,211
+r26   01cad7d    release      +0.196    0.000    +0.073    0         0      38,092      651,417
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -105,9 +106,17 @@ The records below give the cause and the decision of each run.
   a running memory test on release 1.4, and the closure plan. The row gives
   the grade trial, timed at 6.5104 ns; the capture trial reached +0.281 ns
   and +0.070 ns.
+- r26_release_1_6.rst: release 1.6, the speed grade at 153.6 MHz closed:
+  the capture registers and early memory clocks as the grade's flow, the
+  layouts on the way with their causes, the capture drive, slack by class
+  beside the capture trial and release 1.4, the clock network's power by
+  part, the memory test's power, the views against release 1.4's, the
+  metal-only ECO stage's test change, and the sign-off, make signoff and
+  release runs.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares later runs with: under ``odc`` those of release 1.4's layout,
 written by a ``--record`` run of the figure-producing checks on it (r21),
-and under ``odc-strip64`` those of the derivative's layout, written by the
-whole ``--record`` run of r23.
+under ``odc-strip64`` those of the derivative's layout, written by the
+whole ``--record`` run of r23, and under ``odc-153mhz`` those of the speed
+grade's release layout, written by the whole ``--record`` run of r26.

@@ -14,11 +14,10 @@ The block as specified is the reference configuration, whose last release is
 release 1.4. Release 1.5 adds a derivative, a build-time configuration of the
 same design (`make STRIP_WORDS=64`, the define `ODC_STRIP64`), whose two FFT
 strips are 64-word macros in place of 256-word ones, on an outline of its own
-(specification, section 10). A speed grade of the reference configuration
-at 153.6 MHz, ten cycles a sample (`make SPEED_GRADE=153`, the define
-`ODC_153MHZ`), is in qualification: its cadence, build and sign-off
-configuration and trial layouts are in place, and it is neither closed nor
-released (specification, section 11; run r25).
+(specification, section 10). Release 1.6, the latest, is a speed grade of the
+reference configuration at 153.6 MHz, ten cycles a sample (`make
+SPEED_GRADE=153`, the define `ODC_153MHZ`), closed to SIGNOFF PASS inside
+release 1.4's die and pins (specification, section 11; run r26).
 
 ![Routed layout](doc/odc_layout.png)
 
@@ -268,135 +267,176 @@ here are met as there.
   (`make release-1.4`), and the reference configuration of the present RTL
   is proved equal to its routed netlist (`make reference-equiv`).
 
-## Speed grade at 153.6 MHz: in qualification
+## Release 1.6: speed grade at 153.6 MHz
 
-A chip whose clock plan takes the core clock from its 30.72 MHz reference
-times five runs the block at 153.6 MHz (6.5104 ns) and still delivers
-15.36 MS/s, one sample every ten cycles. The speed grade is to be release
-1.4's function and cycle behaviour at every port, closed at 153.6 MHz inside
-release 1.4's die and pins. This step qualifies the cadence in the
-specification, the model and every testbench, gives the grade its build
-switch (`make SPEED_GRADE=153`, define `ODC_153MHZ`, folder
-`build/odc_153mhz`) and its sign-off configuration (`signoff/odc_153mhz.toml`,
-named `odc-153mhz`, under the locked `odc_153mhz.limits.toml`), and sizes
-the closure with trial layouts at 6.5104 ns. The closure, the power goal and
-the release come in the next step. The figures below are those of run r25,
-made from commit 943ca0c with the records and documents of the later
-commits; the derivative's rebuild, the reference configuration's proof and
-the re-runs of the released layouts' sign-off are in the same run.
+Release 1.6 is commit 01cad7d (tag `v1.6`, local). It is the speed grade of
+the reference configuration for a chip whose clock plan takes the core clock
+from its 30.72 MHz reference times five: 153.6 MHz (6.5104 ns), one sample
+every ten cycles, the same 15.36 MS/s. It is a build-time configuration of
+the same RTL, testbench and flow (`make SPEED_GRADE=153`, define
+`ODC_153MHZ`, folder `build/odc_153mhz`, sign-off configuration
+`signoff/odc_153mhz.toml` named `odc-153mhz` under the locked
+`odc_153mhz.limits.toml`), with release 1.4's function and cycle behaviour at
+every port, closed inside release 1.4's die, pins, pin order and grid
+(specification, section 11). Its RTL differs from the reference
+configuration only in the configuration register, which reads 0x000A_0100.
+The reference configuration keeps release 1.4's layout, views and manifest,
+and the derivative release 1.5's. The figures below are those of run r26
+(`runs/r26_release_1_6.rst`), made from the layout that commit 01cad7d
+builds; the commits after it add the metal-only ECO stage's test change on
+the grade, records, documents and comments of the grade's flow, and change
+neither the layout nor the views.
 
-![Trial layout of the speed grade](doc/odc_153mhz_layout.png)
+`make signoff` on a clean clone of 803d5f3, with an empty build folder and
+an empty `HOME`, rebuilt releases 1.0 to 1.5 to their manifests, proved the
+reference configuration against release 1.4, checked every case against its
+generator, rebuilt release 1.6, whose 12 views equal
+`release/1.6/manifest.txt`, passed every own check on it and gave SIGNOFF
+PASS `odc-153mhz` with 30 checks in 88 minutes beside other runs on the
+machine, the power, die, frame-interval and latency goals and the record
+check among them; the lock comparison had nothing to compare in the clone's
+folder (run r26). `signoff run signoff/odc_153mhz.toml --release` on the
+same layout in the working build gave SIGNOFF PASS with 31 checks and the
+release bars, the lock comparison among them. `.ci/run` passed on a clean
+clone of 803d5f3 with an empty `HOME` in 2,102 s (35 minutes) beside
+`make signoff` and the release run, with release 1.6's rebuild to its
+manifest in it. The commits after 803d5f3 change records, documents, tool
+notes and two comments in the grade's flow; release 1.6 rebuilds to its
+manifest after them.
 
-The trial layout above (`make grade-trial`, run r25, scaled to 800 pixels)
-is release 1.4's floorplan placed and routed at 6.5104 ns. The congestion
-map (`make congestion-picture SPEED_GRADE=153`) marks the global route's
-edges over their adjusted capacity, in yellow by 1 to 3 tracks and in red by
-4 or more; all have free tracks left.
+![Routed layout of the speed grade](doc/odc_153mhz_layout.png)
 
-![Congestion of the trial](doc/odc_153mhz_congestion.png)
+The routed layout above (`make final-picture SPEED_GRADE=153`, run r26,
+scaled to 800 pixels) keeps release 1.4's floorplan: the strips face each
+other in the west half, the averages memory lies along the north edge and
+the totals memories in the east half. Each memory output bit's capture
+registers sit in the rows just outside the memory's halo, in line with the
+pin. The congestion map (`make congestion-picture SPEED_GRADE=153`) marks
+the global route's edges over their adjusted capacity, in yellow by 1 to 3
+tracks and in red by 4 or more; all have free tracks left.
 
-### Trials against the grade's limits
+![Congestion of release 1.6](doc/odc_153mhz_congestion.png)
 
-The table compares the grade's limits with the two trials of run r25: the
-grade trial with release 1.4's RTL, die, pins and floorplan, and the capture
-trial, which also moves each memory output bit's register to its pin and
-clocks the memories two buffer stages early, in the flow alone (review
-finding R31). Slack is the sign-off command's. Neither trial is a release,
-and checks the trials did not run are marked so.
+### Targets of the grade beside releases 1.4 and 1.5
 
-| Target | Grade's limit | Grade trial | Capture trial | Status |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.5104 ns (153.6 MHz) | setup +0.047 ns, at strip 0's next stage | setup +0.281 ns | met in both trials |
-| Hold, slow and fast corners | no negative slack | +0.065 ns at the fast corner | +0.070 ns | met in both trials |
-| Crossings and reset release | 6.5 ns | +1.33 ns worst (core to cfg) | +1.35 ns | met |
-| Port budgets | 2.9, 3.6, 2.9, 3.3, 20 ns | west +0.88, south +1.40, east +0.92, north +1.54 ns | +0.66, +1.24, +0.99, +1.46 ns | met |
-| Die and pins | release 1.4's (at most 1,620,000 um2) | 1,611,142 um2, release 1.4's outline, pins and order (frozen check) | the same | met |
-| Frame interval, sustained workload | 640 cycles | 640 cycles at ten cycles a sample | -- | met (bench) |
-| Last sample of a frame to `gain_load` | at most 400 cycles (2.60 us) | 369 cycles in every run at both cadences | -- | met (bench) |
-| Sustained power, typical corner | goal to be set from the trial | 18.544 mW | 18.569 mW | measured |
-| Idle power | at most 14% of full load, 90% of flops gated | 3.78%, 99.50% | not run | met in the grade trial |
-| Utilization and routing | no overflow | 63.6%; 29 edges over adjusted capacity, all with free tracks; detailed route clean | 63.6%; 33 edges, all with free tracks | met |
-| Memory test | same cycles | 13,966 cycles, 90.9 us | -- | met (bench) |
-| Routed netlist against the RTL | proved | equivalent (`make equiv-final SPEED_GRADE=153`) | equivalent | met |
-| DRC, LVS, antennas, static drop | kit decks, 3% a rail | not run | clean; drop 0.059% | met in the capture trial |
-| Bench, gate-level, coverage and mutant runs at ten cycles | sign-off | bench only (16 of 16) | all pass: mutants 29 of 30 and 19 of 20, coverage 99.3% and 98.0% | met in the capture trial |
-| Whole sign-off run | SIGNOFF PASS | not run | 30 checks pass; the record check finds no recorded figures of the grade | open until the release |
+The table compares the grade's limits (`signoff/odc_153mhz.limits.toml` and
+its configuration's goals) with sign-off run r26 and the project's own
+checks of release 1.6's layout, beside release 1.4 (run r21) and release 1.5
+(run r23) at 138.24 MHz under their own limits. Every target of the
+reference configuration's table applies to the grade, with the period, the
+crossing bound and the frame interval of ten cycles a sample.
 
-Slack by class (`make slack-classes`) puts the strips' reads at +0.19 ns
-and their next stage at +0.05 and +0.18 ns in the grade trial, and at +0.49
-and +0.51 ns and +0.28 and +0.33 ns in the capture trial; every other
-class keeps more than 0.2 ns of setup (run r25). Release 1.4's own layout,
-timed at 6.5104 ns in the flow's extraction, misses by 0.079 ns at the
-strips' next stage, as review finding R31 expected. The closure plan of run r25 takes the capture trial's flow
-settings, needs no register change, and estimates +0.28 ns of setup, +0.07
-ns of hold and about 18.6 mW. Release 1.4's die and floorplan hold the grade.
+| Target | Grade's limit | Release 1.6 (run r26) | Release 1.4 (run r21) | Release 1.5 (run r23) | Status of 1.6 |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 6.5104 ns (153.6 MHz); 7.2338 ns for 1.4 and 1.5 | setup +0.196 ns, at a correlator lane's accumulator | +0.535 ns | +0.526 ns | met |
+| Memory reads and their next stage | (review finding R31) | strips' reads +0.400 and +0.378 ns, next stage +0.270 and +0.214 ns; every memory output bit on its capture registers with no buffer (`make capture-check`) | +0.696 and +0.636, +0.542 and +0.535 ns | -- | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.073 ns at the fast corner | +0.064 ns | +0.038 ns | met |
+| Scan shift, both clocks | 40 ns | setup +18.92 ns, hold +0.080 ns; eight chains pass `make scan-shift` | +19.06, +0.092 ns | +18.77, +0.060 ns | met |
+| Crossings and reset releases | 6.5 ns (7.2 ns for 1.4 and 1.5) | core to cfg +1.16 ns, cfg to core +3.69 ns, reset +5.43 ns | held | held | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | west +0.90, south +1.15, east +1.03, north +1.67 ns; port skew 0.054 ns | port skew 0.069 ns | port skew 0.134 ns | met |
+| Clock tree | (flow's skew limit 0.25 ns; 0.15 ns in 1.4) | insertion 1.913 ns over the flops at the slow corner, spread 0.214 ns; memories' clock pins 1.332 to 1.781 ns | 1.754 ns, spread 0.252 ns | 1.834 ns, spread 0.417 ns | met |
+| Sustained power, typical corner | at most 18.67 mW (the reference configuration's budget) | 18.560 mW; slow 15.734 mW, fast 23.12 mW | 18.657 mW (goal 18.67) | 17.040 mW (goal 17.70) | met, 0.11 mW to spare |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.21%, 99.50% (`make idle-power SPEED_GRADE=153`) | 3.88%, 99.50% | 3.26%, 99.50% | met |
+| Frame interval in the sustained workload | 640 cycles (576 for 1.4 and 1.5) | 640 cycles | 576 | 576 | met |
+| Last sample of a frame to `gain_load` | at most 400 cycles (2.60 us at 153.6 MHz) | 369 cycles in every testbench run | 369 | 369 | met |
+| Butterfly read to write-back, gain loop | six cycles, one cycle | six and one, as in release 1.4 | met | met | met |
+| Die and pins | release 1.4's (die at most 1,620,000 um2) | 1549.9 x 1039.5 um, 1,611,142 um2; abstract equal to release 1.4's but for antenna figures (`make lef-diff SPEED_GRADE=153`) | 1,611,142 um2 | 1,509,185 um2 | met |
+| Utilization and routing | no overflow, clean detailed route | 63.9%; 36 global-route edges over adjusted capacity, all with free tracks; no router violation | 63.5% | -- | met |
+| Placed cells | about 32,000 (estimate), ceiling 64,000 | 38,092 standard cells, of them 675 spares with their 225 ties and 1,733 of the memory test | 36,766 | 36,605 | near the estimate |
+| Memory test | same cycles | 13,966 cycles, 90.9 us; the fault bench passes at ten cycles | 13,966, 101.0 us | 8,062, 58.3 us | met |
+| Memory test power, typical corner | (section 6 of the specification) | 17.398 mW, 1.58 uJ a test (`make test-power SPEED_GRADE=153`) | 15.806 mW, 1.60 uJ (run r25) | not measured | measured |
+| Spare cells | at least 1% of the standard cells, groups near every unit | 675 (1.77%), every unit's registers within 135 um of a group, both revision codes' tie pairs (`make spare-check SPEED_GRADE=153`) | 660 (1.80%) | 705 (1.93%) | met |
+| Static IR drop | 3% per rail | 0.062% | 0.063% | 0.044% | met |
+| DRC, LVS and antennas | kit decks, no waiver | clean, and the strict antenna deck passes | clean | clean | met |
+| Configuration register | names the grade | CONFIG 0x000A_0100, ID 0x0DC1_1410; the metal-only test change sets revision 0x02 | 0 | 0x0000_0140 | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | `build/odc_153mhz/views`, manifest `release/1.6/manifest.txt`, read back by `make check-views SPEED_GRADE=153`; models' pins and arcs as release 1.4's (`make lib-diff SPEED_GRADE=153`) | manifest 1.4 | manifest 1.5 | met |
+| Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final SPEED_GRADE=153`), also in CI | equivalent | equivalent | met |
+| Coverage and mutants | sign-off | 99.3% of lines, 98.0% of branches; 29 of 30 and 19 of 20 mutants | the same | the same | met |
+| Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 31 checks with the release bars; 30 checks in `make signoff` on a clean clone | SIGNOFF PASS | SIGNOFF PASS | met |
 
-### Changes in this step
+### Changes in release 1.6
 
-- Build switch and configuration register. `make SPEED_GRADE=153` builds the
-  grade with `constraints/odc_153mhz_func.sdc` (6.5104 ns, 6.5 ns on the
-  crossings and reset releases), `flow/153mhz_settings.tcl` and
-  `designs/odc_153mhz.json`, whose bench runs take ten cycles a sample.
-  CONFIG at 0x020 reads 0x000A_0100 in the grade (clock plan field and its
-  own revision code from tie pairs). The reference configuration and the
-  derivative are unchanged: the derivative rebuilt from this tree equals
-  release 1.5's manifest, and `make reference-equiv` proves the reference
-  configuration equal to release 1.4.
-- Cadence. The model, the case generator and every bench take the cycles a
-  sample (`+sample_cycles`) and the period (`+period_ns`) from the build,
-  nine and 7.2338 ns by default, and refuse a pair that does not give
-  15.36 MS/s. At the defaults every bench prints what it did before. At ten
-  cycles and 6.5104 ns every case passes with the same gain decisions
-  (`make cadence-compare`), the frame interval is 640 and the latency 369
-  cycles, and the gate, port-reset, four-state, memory-access and
-  memory-test fault benches pass. Each new check fails on a bad input.
-- Review finding R25. The case `mbist_hold` holds a completed integration on
-  `hold` with the link down and then runs a memory test; it passes at both
-  cadences and on the derivative.
-- Trials. `make grade-trial`, `make grade-capture-trial` and
-  `make derivative-grade-trial` lay out and judge the trials; `make
-  slack-classes` reports slack by class of path.
-- Released layouts. With the changed benches, `signoff run signoff/odc.toml
-  -D layout=flow_1_4` on release 1.4 gives SIGNOFF PASS with 31 checks and
-  `signoff run signoff/odc_strip64.toml` on release 1.5 with 30, the record
-  check among them, once the two new test-window figures were recorded;
-  setup, hold and power are those of runs r21 and r23 (run r25). `make
-  signoff` on a clean clone of aecc098 with an empty build folder and an
-  empty `HOME` rebuilt releases 1.0 to 1.5 to their manifests, proved the
-  reference configuration against release 1.4 and gave SIGNOFF PASS
-  `odc-strip64` with 29 checks in 80 minutes, beside other runs. `.ci/run`
-  passed on a clean clone of d72373c with an empty `HOME` in 1,748 s.
-- Memory test power. `make test-power` measures a running test of all five
-  memories on release 1.4: 15.806 mW at the typical corner (13.193 mW slow,
-  20.356 mW fast), below the sustained workload at every corner (run r25,
-  integration notes section 12.4).
+- Flow (review finding R31). `flow/153mhz_settings.tcl` holds the grade's
+  settings, each with its reason and run. The memory output nets are kept
+  from repair before global placement, since timing-driven placement had
+  buffered 43 of them in run r25's capture trial; after it, and before the
+  scan chains are stitched, each bit's registers move to the rows outside
+  the halo in line with the pin (`flow/capture.tcl`, 320 registers for 256
+  bits). The memories' clock pins join a net up to two stages nearer the
+  root where its driver keeps the fanout limit (`flow/macro_clock.tcl`). The
+  port nets are kept from repair once buffered. The clock tree takes the
+  derivative's skew limit of 0.25 ns, which brought the first layout's
+  18.736 mW under the goal, and repair aims 0.2 ns past zero, since the
+  flow's nominal extraction had kept 0.33 ns more slack than sign-off. The
+  capture trial's overlay and the grade's plain trial are gone.
+- Capture drive. The plan's 2x capture registers were tried on all 320: the
+  strips' reads lost up to 0.29 ns, the worst path moved by 0.007 ns and power
+  rose by 0.035 mW, so they keep synthesis' drive and repair sizes them
+  (58 are 2x). The cause of the slow path was the long net behind a capture
+  register, which the repair margin buffers (run r26).
+- RTL. None changed: no register moved (R32), so the grade differs from the
+  reference configuration only in the configuration register.
+- Checks. `make capture-check` (with `capture-check-bad`) shows every memory
+  output bit on its registers with no buffer, against its pin, in the routed
+  and the ECO database; `make lib-diff` (with `lib-diff-bad`) compares a
+  configuration's timing models with release 1.4's; `make clock-power`
+  (with `clock-power-bad`) splits the clock network's power by part; `make
+  test-power SPEED_GRADE=153` measures the memory test on the grade.
+- Clock network power. The grade's clock network draws 2.631 mW against
+  release 1.4's 2.718 mW. Its full-rate part (the tree above the gates, the
+  gates, the branches below the first-level gates, which are open on every
+  cycle, and the memories' clock edges) drew 12.27 pJ a cycle in release 1.4
+  and 10.97 pJ in the grade, so about the same power at 11.1% more cycles;
+  the branches below the second-level gates follow the samples and drew
+  65.2 and 60.7 pJ a sample (`make clock-power`, run r26).
+- Sign-off configuration. `signoff/odc_153mhz.toml` takes the power goal of
+  at most 18.67 mW, and `runs/signoff.csv` the grade's recorded figures.
+- Releases. `make release-1.6` rebuilds the grade and compares its views
+  with `release/1.6/manifest.txt`; `make signoff` ends with the grade.
+- Metal-only ECO. No fix was left on the routed database. The stage's test
+  change on the grade (`eco/153mhz_change`) sets revision 0x02 and the
+  sticky flag; its base-layer check, proof and capture check pass (run r26).
+  The derivative's test change was renewed to apply to the present RTL.
+
+### The qualification step before it (run r25)
+
+Run r25 qualified the ten-cycle cadence in the specification, the model,
+the case generator and every bench (each takes `+sample_cycles` and
+`+period_ns`, nine and 7.2338 ns by default), gave the grade its build and
+sign-off configuration, and sized the closure with two trial layouts: with
+release 1.4's flow the grade kept +0.047 ns, and with the capture registers
+at the pins and the memory clocks early +0.281 ns. At ten cycles every case
+passes with the same gain decisions (`make cadence-compare`), the frame
+interval is 640 and the latency 369 cycles. The memory test on release 1.4
+draws 15.806 mW at the typical corner (integration notes, section 12.4).
 
 ## What is closed and what is open
 
 Closed: the specification and interface document, the bit-exact reference
-model, the full-size RTL at 16 lanes with the memory test in both
-configurations, the self-checking testbench (twelve runs on each
-configuration, all passing, compared with the model; on the derivative 29 of
-30 and 19 of 20 mutants caught by the sign-off command, 99.3% line and
-98.0% branch coverage, as on release 1.4), the fault-injection bench of the
-memory test on both strip macros, the case generator's byte-for-byte check,
-the design review's findings R1 to R30 and R33, the cadence of nine and ten
-cycles a sample in the model and every bench, constraints for both
-modes, the flow from synthesis to GDS with scan chains, clock tree, spare
-cells, routing and the hand-off views, the functional ECO stage of release
-1.1, the power goals of releases 1.2 and 1.5, the die goal of release 1.5,
-and the metal-only ECO stage with its base-layer check on both
-configurations. On the derivative the sign-off command passes every check,
-with the power and die goals, and the project's own checks pass: the view
-read-back, the LEF pin comparison with release 1.4, the four-state reset
-run, the register port reset check, the idle clock-gate check, the memory
-access check, the failed-assertion run, the memory test's fault runs, the
-long margin run at N*W of 8,192, 32,768 and 65,536, the scan shift through
-all eight chains with no memory access, the idle-power ratio, the strict
-antenna deck, the spare check, the equivalence of the routed netlist with
-the RTL, the rebuild of releases 1.0 to 1.4 to their manifests and the
-proof of the reference configuration against release 1.4.
-`signoff/pending` is absent, since nothing is pending.
+model, the full-size RTL at 16 lanes with the memory test in every
+configuration, the self-checking testbench (twelve runs on each
+configuration, all passing, compared with the model; 29 of 30 and 19 of 20
+mutants caught by the sign-off command, 99.3% line and 98.0% branch
+coverage, on releases 1.4, 1.5 and 1.6), the fault-injection bench of the
+memory test on both strip macros and at both cadences, the case generator's
+byte-for-byte check, the design review's findings R1 to R33, the cadence of
+nine and ten cycles a sample in the model and every bench, constraints for
+both modes and both clocks, the flow from synthesis to GDS with scan chains,
+clock tree, capture registers, spare cells, routing and the hand-off views,
+the functional ECO stage of release 1.1, the power goals of releases 1.2,
+1.5 and 1.6, the die goal of release 1.5, and the metal-only ECO stage with
+its base-layer check on every configuration. On release 1.6 the sign-off
+command passes every check, with the power and die goals and the record
+check, and the project's own checks pass: the view read-back, the abstract
+and timing-model comparisons with release 1.4, the capture check, the
+four-state reset run, the register port reset check, the idle clock-gate
+check, the memory access check, the failed-assertion run, the memory
+test's fault runs, the long margin run, the scan shift through all eight
+chains with no memory access, the idle-power ratio, the strict antenna
+deck, the spare check, the equivalence of the routed netlist with the RTL,
+the rebuild of releases 1.0 to 1.5 to their manifests and the proof of the
+reference configuration against release 1.4. `signoff/pending` is absent,
+since nothing is pending.
 
 Open, each with its reason in the run records and the integration notes:
 
@@ -406,11 +446,22 @@ Open, each with its reason in the run records and the integration notes:
   0.020 mW of its own, and the rest of the rise over release 1.3 lies in
   the units' clock trees and repair buffers of the denser layout (run r21).
   The derivative holds its goal with 0.66 mW to spare (17.040 against
-  17.70 mW, run r23).
-- The derivative's clock tree is built with a skew limit of 0.25 ns in
-  place of 0.15 ns, which saved 0.38 mW; its flops' insertion delay spreads
-  over 0.417 ns at the slow corner against 0.252 ns, and hold at the fast
-  corner keeps +0.038 ns (run r23).
+  17.70 mW, run r23), and the speed grade with 0.11 mW (18.560 against
+  18.67 mW, run r26).
+- The derivative's and the speed grade's clock trees are built with a skew
+  limit of 0.25 ns in place of 0.15 ns, which saved 0.38 and 0.15 mW; the
+  derivative's flops' insertion delay spreads over 0.417 ns at the slow
+  corner against 0.252 ns, and hold at the fast corner keeps +0.038 ns (run
+  r23); the grade's spreads over 0.214 ns with hold at +0.073 ns (run r26).
+- The speed grade's repair aims 0.2 ns past zero, because the flow's
+  extraction is the rules' nominal one while sign-off times the slow corner
+  with 1.12 times its capacitance; in the grade's first layout the flow kept
+  0.33 ns more slack than sign-off. The other configurations' flows repair
+  to zero (run r26).
+- In the speed grade the strips' clock pins are one buffer stage nearer the
+  root than their leaf, not two: the net above holds too many loads for the
+  fanout limit. They arrive at 1.781 ns against a mean of 1.913 ns over the
+  flops, and the strips' reads keep +0.40 and +0.38 ns (run r26).
 - Of the two mutants that the sign-off bench leaves, on both
   configurations, `u_fft.bin_index`
   without a reset survives every check, as in earlier releases, since it is
@@ -422,25 +473,20 @@ Open, each with its reason in the run records and the integration notes:
   the project's own fault models, the derivative's 64x32 strips included.
   The macros are black boxes in DRC and LVS,
   so nothing checks the BIST multiplexers inside them against their layout.
-  The power of a running test was measured on release 1.4 alone, over a
+  The power of a running test was measured on releases 1.4 and 1.6, over a
   window that starts 18 cycles after the test does (the testbench marks the
-  start at the starting write's acknowledge); a run over the test's own
-  window gave 0.25% more (run r25).
+  start at the starting write's acknowledge); on release 1.4 a run over the
+  test's own window gave 0.25% more (run r25). The derivative's test power
+  was not measured.
 - The first failure is recorded once, in the sequencer, so the compared
   words of all collars (192 bits, held at 0 outside a test) cross the die,
   where the plan had only control bits cross. One record in place of four
   kept the test logic within its area budget.
 - `margin_long` takes up to about 15 s of the bench's 20 s limit for one run
   on a loaded machine, and all runs together 44 s (46 s at ten cycles a
-  sample), above the 40 s that the sign-off command advises for its
-  gate-level and mutant runs.
-- The speed grade at 153.6 MHz is in qualification, not closed or
-  released. The capture trial passes 30 checks of a whole sign-off run, but
-  the grade has no recorded figures, so the record check cannot pass yet,
-  and no power goal; the grade trial was judged by the layout, timing and
-  power checks alone. The grade has no spare check, views or metal-only ECO
-  yet. The scan shift, which does not depend on the period, passed on the
-  capture trial's netlist alone. The closure plan is in run r25.
+  sample in run r25, 37.5 s in release 1.6's sign-off run), near or above
+  the 40 s that the sign-off command advises for its gate-level and mutant
+  runs.
 - At ten cycles a sample the case generator finds five core resets of
   `reset_core` within its reach of a frame's decision, which the bench
   passes with 13 to 67 cycles to spare; they are listed in
@@ -448,13 +494,27 @@ Open, each with its reason in the run records and the integration notes:
   minute, against 41 s.
 - The derivative at 6.5104 ns, a comparison and not a target, misses setup
   by 0.060 ns from strip 1's capture register to the memory test's failure
-  record (run r25).
+  record (run r25); the grade's capture flow was not tried on it.
+- The speed grade's clock network draws less than release 1.4's because its
+  tree is smaller (1,253 cells against 1,318); which of the grade's settings
+  made it smaller was not isolated (run r26).
+- The grade's layouts on the way (run r26, Table 1) were judged by the
+  power, slack, clock and electrical checks alone; only the release layout
+  ran the whole sign-off.
+- The derivative's metal-only test change was renewed to apply to the
+  present RTL (the configuration register's comment had changed) and was not
+  run again.
 - On a netlist with one gate changed deep in the growth unit's rise test
   (release 1.2's `_47573_`), the equivalence proof with both resets named
   still ends with no answer (exit 2). The flow counts that as a failure.
 - A flop that a metal-only fix takes into use is in no scan chain, and it
   now takes its clock from the nearest net of the ungated tree, which can
   lie farther away than its group.
+- On the speed grade no fix was left for the metal-only ECO stage; its test
+  change (`eco/153mhz_change`) passed the base-layer check, the proof of the
+  patched synthesis and the capture check, and its sign-off run of the
+  frozen, proof, DRC, LVS, antenna and timing checks passed 13 checks (run
+  r26).
 - The metal-only ECO layout's routed netlist is proved equal to the patched
   RTL only through the patched synthesis, in two proofs (runs r22 and r24).
   On the derivative the stage puts four spare buffers behind a new register
@@ -477,8 +537,10 @@ Open, each with its reason in the run records and the integration notes:
 
 ## Hand-off views
 
-`make views STRIP_WORDS=64` builds every view of the derivative from its
-routed database into `build/odc_strip64/views` (release 1.5, manifest
+`make views SPEED_GRADE=153` builds every view of the speed grade from its
+routed database into `build/odc_153mhz/views` (release 1.6, manifest
+`release/1.6/manifest.txt`), `make views STRIP_WORDS=64` those of the
+derivative into `build/odc_strip64/views` (release 1.5, manifest
 `release/1.5/manifest.txt`), and `make release-1.4` those of release 1.4
 into `build/odc_1.4/views`: the GDS merged with the SRAM layouts, the abstract LEF,
 Liberty models at the slow, typical and fast corners (each written with its
@@ -490,8 +552,11 @@ own timing; `make check-views-bad` shows it failing on faulty copies. The
 integration notes (`doc/integration.rst`) tell how the chip integrates and
 times the block, how it runs the memory test, what changed for the chip in
 release 1.4, how a chip chooses and integrates the derivative (section 11)
-and how a metal-only fix is made, and each release run's record lists the
-manifest.
+and the speed grade (section 12, with its port timing, power and test
+power), and how a metal-only fix is made, and each release run's record
+lists the manifest. `make lef-diff SPEED_GRADE=153` and `make lib-diff
+SPEED_GRADE=153` compare the grade's abstract and timing models with
+release 1.4's.
 
 ## Building and testing
 
@@ -516,7 +581,12 @@ placement with scan, the floorplan and scan check and the early sign-off
 run, rebuilds release 1.5 and compares its views with its manifest
 (`make release-1.5`), proves its routed netlist equal to the RTL
 (`make equiv-final`) and checks the spare cells (`make spare-check`,
-`make spare-check-bad`). For the speed grade it runs the twelve bench runs
+`make spare-check-bad`). It rebuilds release 1.6, the speed grade, and
+compares its views with its manifest (`make release-1.6`), proves its routed
+netlist equal to the RTL, checks its capture registers, spare cells,
+abstract and timing models (`make capture-check`, `make capture-check-bad`,
+`make spare-check`, `make lef-diff`, `make lib-diff`, `make lib-diff-bad`,
+all with `SPEED_GRADE=153`). For the speed grade it also runs the twelve bench runs
 at nine and ten cycles a sample and compares their gain decisions
 (`make cadence-compare`), the checks that must fail on a wrong cadence
 (`make cadence-checks-bad`, `make cadence-bad`, `make gate-marks-bad`), the
@@ -546,23 +616,30 @@ release's RTL in `build/odc_1.2`, `build/odc_1.3` and `build/odc_1.4`, whose
 views must equal their manifests. `make reference-equiv` proves the
 reference configuration of `rtl/` equal to release 1.4's routed netlist.
 
-`make signoff` builds release 1.5, the derivative: it rebuilds the five
-earlier releases that way, proves the reference configuration against
-release 1.4 and checks the cases against their generator, runs the full flow
-on the current RTL with `STRIP_WORDS=64` in `build/odc_strip64`, with the
-outline drawn by the die rule and release 1.4's pin order
-(`flow/interface_1_1.tcl`, which keeps release 1.1's pins), builds the
-views and compares them with `release/1.5/manifest.txt` (`make release-1.5`), runs the project's own checks on the derivative (among them
-`make check-views`, `make long-margin`, `make antenna-strict`,
-`make equiv-final`, `make power-corners`, `make lef-diff`,
-`make lef-pins-bad`, `make spare-check`, `make scan-shift` and
-`make mbist-faults`) and the whole sign-off
-(`signoff run signoff/odc_strip64.toml`), and then writes the clock-tree,
-worst-path, power and output-port slack reports (`make clock-tree`,
-`make worst-paths`, `make power-table`, `make port-slack`) from the sign-off
-run's extraction and power check. Each of these targets takes
-`STRIP_WORDS=64` for the derivative and works on the reference
-configuration without it, in `build/odc`. `signoff run signoff/odc.toml`
+`make signoff` builds release 1.6, the speed grade: it rebuilds the six
+earlier releases that way (release 1.5 with `make release-1.5`, the
+derivative from the current RTL with `STRIP_WORDS=64`), proves the
+reference configuration against release 1.4 and checks the cases against
+their generator, runs the full flow on the current RTL with
+`SPEED_GRADE=153` in `build/odc_153mhz`, inside release 1.4's outline and
+pins (`flow/interface_1_1.tcl`), builds the views and compares them with
+`release/1.6/manifest.txt` (`make release-1.6`), runs the project's own
+checks on the grade (among them `make check-views`, `make long-margin`,
+`make antenna-strict`, `make equiv-final`, `make power-corners`,
+`make lef-diff`, `make lib-diff`, `make capture-check`,
+`make spare-check`, `make scan-shift` and `make mbist-faults`) and the
+whole sign-off (`signoff run signoff/odc_153mhz.toml`), and then writes the
+clock-tree, worst-path, power and output-port slack reports
+(`make clock-tree`, `make worst-paths`, `make power-table`,
+`make port-slack`) from the sign-off run's extraction and power check.
+Each of these targets takes
+`SPEED_GRADE=153` for the grade or `STRIP_WORDS=64` for the derivative and
+works on the reference configuration without either, in `build/odc`.
+`signoff run signoff/odc_strip64.toml` signs off release 1.5 as
+`make release-1.5` rebuilds it. `make clock-power-runs clock-power` splits
+the clock network's power of release 1.4 and the grade by part, and
+`make test-power SPEED_GRADE=153` measures a running memory test on the
+grade. `signoff run signoff/odc.toml`
 signs off the layout in `build/odc`, and with `-D layout=flow_1_4` release
 1.4 as `make release-1.4` rebuilds it in `build/odc_1.4`. `make ir-pitch` repeats the static drop
 with sparser chip straps, an analysis apart from the sign-off run. Single
@@ -574,9 +651,11 @@ built it.
 
 A metal-only fix is made with `make eco-metal ECO_METAL_PATCH=FILE
 ECO_METAL_START=FOLDER` on a routed layout, by default the stage's test
-change in `eco/test_change` on `build/odc/final`, and with `STRIP_WORDS=64`
+change in `eco/test_change` on `build/odc/final`, with `STRIP_WORDS=64`
 the derivative's test change in `eco/strip64_change` on
-`build/odc_strip64/final` (neither is a release), and judged with
+`build/odc_strip64/final`, and with `SPEED_GRADE=153` the grade's in
+`eco/153mhz_change` on `build/odc_153mhz/final` (none is a release), and
+judged with
 `make eco-metal-base`, `make eco-metal-equiv` and `make eco-metal-signoff`
 (integration notes, section 9.2).
 
@@ -590,7 +669,7 @@ them.
 
 | Folder | Contents |
 |---|---|
-| `designs/` | the derivative's design description |
+| `designs/` | the derivative's and the speed grade's design descriptions |
 | `doc/` | specification, interface, design review table, integration notes, layout pictures |
 | `model/` | bit-exact reference model and its self-check |
 | `rtl/` | SystemVerilog RTL, one module a file |
@@ -598,10 +677,10 @@ them.
 | `verif/` | memory access check, the memory test's fault models and bench, and the make rules of the base-layer, faulty-netlist, fault and case runs |
 | `tests/cases/` | testbench cases generated from the model by `make_cases.py`, the derivative's own memory-test cases among them |
 | `constraints/` | constraints of the functional and shift modes |
-| `flow/` | layout scripts by stage, the derivative's settings, the spare cells, both ECO stages, and release 1.1's die and pins |
-| `scripts/` | own checks, view read-back, the ECO patch finder, clock-tree, worst-path, power, LEF and supply reports |
-| `signoff/` | sign-off configurations of both configurations, their shared settings, layout files with the frozen comparison, feed points, and the specification's limits |
-| `release/` | the RTL, constraints, flow settings and view manifests of releases 1.0 to 1.4, and release 1.5's manifest |
+| `flow/` | layout scripts by stage, the derivative's and the speed grade's settings, the capture registers and early memory clocks, the spare cells, both ECO stages, and release 1.1's die and pins |
+| `scripts/` | own checks, view read-back, the ECO patch finder, clock-tree, worst-path, slack-class, power, clock-power, LEF, Liberty, capture and supply reports |
+| `signoff/` | sign-off configurations of every configuration, their shared settings, layout files with the frozen comparison, feed points, and the specification's limits |
+| `release/` | the RTL, constraints, flow settings and view manifests of releases 1.0 to 1.4, and the manifests of releases 1.5 and 1.6 |
 | `runs/` | run table and run records |
-| `eco/` | the metal-only ECO stage's test changes of both configurations, not releases |
+| `eco/` | the metal-only ECO stage's test changes of every configuration, not releases |
 | `tools/` | tool commands, synthesis script and tool notes |
