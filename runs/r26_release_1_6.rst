@@ -504,6 +504,22 @@ notes and comments of ``flow/capture.tcl`` and ``flow/153mhz_settings.tcl``;
 after each comment change ``make release-1.6`` rebuilt the grade in the
 working build equal to its manifest.
 
+Released layouts
+----------------
+
+With the tree of commit d0a64b2, ``signoff run signoff/odc.toml -D
+layout=flow_1_4`` on release 1.4 as ``make release-1.4`` rebuilds it gave
+SIGNOFF PASS with 31 checks (+0.535 ns, +0.064 ns, 18.657 mW), once
+``make release-1.3`` had rebuilt the layout that its frozen check compares
+with (a first run without it ended the frozen check in ERROR: no release
+1.3 DEF in the working build), and ``signoff run signoff/odc_strip64.toml``
+on release 1.5 as ``make release-1.5`` rebuilds it gave SIGNOFF PASS with 30
+checks (+0.526 ns, +0.038 ns, 17.040 mW), the record check among them in
+both: the figures of runs r21 and r23
+(``runs/excerpts/r26_released_signoff.txt``). ``.ci/run`` passed on a clean
+clone of d0a64b2 with an empty ``HOME`` in 3,032 s, beside both of those
+runs.
+
 What was not run
 ----------------
 

@@ -300,9 +300,14 @@ same layout in the working build gave SIGNOFF PASS with 31 checks and the
 release bars, the lock comparison among them. `.ci/run` passed on a clean
 clone of 803d5f3 with an empty `HOME` in 2,102 s (35 minutes) beside
 `make signoff` and the release run, with release 1.6's rebuild to its
-manifest in it. The commits after 803d5f3 change records, documents, tool
-notes and two comments in the grade's flow; release 1.6 rebuilds to its
-manifest after them.
+manifest in it, and on a clean clone of d0a64b2 in 3,032 s beside the two
+whole sign-off runs of the released layouts below; on an idle machine it
+took 1,454 s before release 1.6 joined it. The commits after 803d5f3 change
+records, documents, tool notes and two comments in the grade's flow;
+release 1.6 rebuilds to its manifest after them. With the tree of d0a64b2,
+`signoff run signoff/odc.toml -D layout=flow_1_4` on release 1.4 gives
+SIGNOFF PASS with 31 checks and `signoff run signoff/odc_strip64.toml` on
+release 1.5 with 30, with the figures of runs r21 and r23 (run r26).
 
 ![Routed layout of the speed grade](doc/odc_153mhz_layout.png)
 
