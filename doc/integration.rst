@@ -128,7 +128,9 @@ Under ``core_rst_n``, ``reg_ack`` falls and ``reg_rdata`` keeps its value. An
 access that the core has taken is always made whole, and an access that is
 cut is served again or dropped as the interface document, section 7.2,
 states for each phase. After either reset rises, the first request is
-acknowledged at ``cfg_clk`` edge ``n + 10`` (section 7.3).
+acknowledged at ``cfg_clk`` edge ``n + 10``, or later when ``cfg_rst_n`` cut a
+read of the totals or averages that still holds the core (interface document,
+section 7.3).
 
 ``reg_rdata`` changes only on a ``cfg_clk`` edge, and under a core reset it
 either keeps its value or takes the whole data of the read in flight, never a

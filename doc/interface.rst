@@ -65,9 +65,9 @@ configuration and the derivative and ten at 153.6 MHz in the speed grade
    every ``C`` cycles until ``tx_in_slot`` falls.
 #. A sample belongs to a slot when ``tx_in_slot`` is high in its valid cycle.
    Samples outside a slot are ignored and change no state.
-#. Every rise of ``tx_in_slot`` starts a slot. The rise may come in the same
-   cycle as the first valid of the slot, and that valid's sample is then the
-   slot's first.
+#. Every rise of ``tx_in_slot`` starts a slot. The rise may come in the cycle
+   of the slot's first valid or any number of cycles before it, and that
+   valid's sample is the slot's first.
 #. After ``core_rst_n`` rises, the first valid comes at least one sample
    period (``C`` cycles) later. If ``tx_in_slot`` is already high then, a slot
    starts with that sample.
@@ -91,15 +91,26 @@ The residual of slot samples 0 to 127 is not used. From ``m = 128`` it is
 correlated with the probe in windows of ``W`` samples. A window that the end of
 the slot cuts short is discarded and repeated in the next slot.
 
+An integration starts only on a slot sample ``m = 128 + k*W`` (``k`` = 0, 1,
+2 and so on), with ``W`` from ``CORR_CFG`` when that sample reaches the
+correlator. It starts on the first such sample that comes while
+``CTRL.probe_en`` is 1 and no integration runs or waits on ``CTRL.hold``,
+which happens after the write that sets ``probe_en``, after a completed
+integration, after a restart by a gain change (specification, section 3.2)
+and when ``hold`` clears. After a completed integration this is the boundary
+that ends its last window when ``CORR_CFG.w`` is unchanged, and after a change
+of ``w`` the next boundary of the new grid.
+
 2.4 Gain word
 -------------
 
 A frame is 64 consecutive in-slot samples, counted from the start of each
-slot, so frame ``f`` ends on slot sample ``64f + 63``. A partial frame at the
-end of a slot is discarded and gives no decision and no ``gain_load``, and the
-next slot starts a new frame at its sample 0. Every complete frame gives one
-decision and one ``gain_load`` pulse of one cycle, whether or not the word
-changes.
+slot, so frame ``f`` ends on slot sample ``64f + 63`` (after a memory test that
+ends inside a slot, frames count from the first sample after it). A partial
+frame at the end of a slot is discarded and gives no decision and no
+``gain_load``, and the next slot starts a new frame at its sample 0. Every
+complete frame gives one decision and one ``gain_load`` pulse of one cycle,
+whether or not the word changes.
 ``gain_word`` shows the decision's value in the cycle of ``gain_load`` and
 holds it until the next pulse. The pulse comes exactly 369 cycles after the
 cycle in which the frame's last sample is on ``tx_in_valid``, against the
@@ -165,7 +176,9 @@ as derived in section 6. It delays ``reg_ack`` by at most 31, 37 or 48
 A master that drops ``reg_req`` before it has seen ``reg_ack`` withdraws the
 access, which may or may not be performed. ``reg_ack`` can still pulse for it,
 so the master waits two ``cfg_clk`` cycles and then for ``reg_ack`` low before
-it raises the next request.
+it raises the next request. A withdrawn read of ``TOTAL_I``, ``TOTAL_Q`` or
+``AVG_LOW`` can still hold the core for up to its unit's wait, and the next
+access is then acknowledged later than Table 2 gives by as much.
 
 4 Register map
 ==============
@@ -283,25 +296,33 @@ seeding frame.
 
 A setting is latched where its engine needs one value for a whole operation.
 Table 4 gives the point from which each write applies, counted from the
-``core_clk`` cycle in which the write is performed. ``frame_done`` comes 366
-cycles after the cycle that carries a frame's last sample, three cycles
-before its ``gain_load``.
+``core_clk`` edge at which the write takes effect (section 3). ``frame_done``
+comes 366 cycles after the cycle that carries a frame's last sample, three
+cycles before its ``gain_load``.
 
 ============================== =================================================================================================
 Setting                        Takes effect
 ============================== =================================================================================================
 ``CORR_CFG``                   at the start of the next integration, for the correlation, the estimate and the injected level
 ``GROWTH_CFG``, ``RISE_FLOOR`` from the next frame whose bin update starts after the write, for all 64 bins of that frame
-0x006 to 0x009                 for every frame whose ``frame_done`` comes two or more ``core_clk`` cycles after the write
+0x006 to 0x008                 for every frame whose ``frame_done`` cycle begins on or after the ``core_clk`` edge at which the
+                               write takes effect, all of them and ``CTRL.gain_en`` together
+0x009                          for every frame whose ``frame_done`` cycle begins one or more ``core_clk`` cycles after the edge
+                               at which the write takes effect, because ``iso_limit`` registers ``margin_min`` first
+                               (specification, section 3.6)
 ``GAIN``                       at once, see section 6.4
-``CTRL.probe_en`` set          from the next in-slot sample for injection, and an integration starts at the next window boundary
-``CTRL.probe_en`` cleared      from the next in-slot sample, which the running integration does not add because it is
-                               abandoned there, and a completed integration that waits on ``hold`` is kept
+``CTRL.probe_en``              the injection and the LFSRs take the new value from the in-slot sample whose valid is sampled on
+                               the ``core_clk`` edge before the one at which the write takes effect, and the correlator from
+                               the sample whose valid is sampled on that edge
+``CTRL.probe_en`` set          an integration starts as section 2.3 states
+``CTRL.probe_en`` cleared      the running integration is abandoned at the first sample that the correlator takes with the new
+                               value, which it does not add, and a completed integration that waits on ``hold`` is kept
 ``CTRL.growth_en`` set         the next frame whose bin update starts after the write seeds the averages, and settling follows
 ``CTRL.growth_en`` cleared     from the next such frame, with no update and ``rise_any`` at 0
-``CTRL.gain_en``               for every frame whose ``frame_done`` comes after the write
-``CTRL.hold`` set              an integration that completes afterwards waits without a swap
-``CTRL.hold`` cleared          a waiting integration swaps at once, and the next starts at the next window boundary
+``CTRL.gain_en``               as 0x006 to 0x008, together with them
+``CTRL.hold`` set              an integration whose last sample's valid is sampled on the ``core_clk`` edge at which the write
+                               takes effect, or later, waits without a swap
+``CTRL.hold`` cleared          a waiting integration swaps at once, and the next starts as section 2.3 states
 ============================== =================================================================================================
 
 6 Shared resources
@@ -317,8 +338,15 @@ drained total. A register read waits at most for two drains, the estimator and
 its own pipeline, ``128 + 2*(2*LANES + 2) + 5 = 4*LANES + 137`` core cycles
 (201 at 16 lanes, and 167 is the longest wait measured in simulation). It
 returns the half that is finished in the cycle it is performed, so a read that
-waits across a swap returns the new finished half. While ``CTRL.hold`` is 1 no
-swap happens, and all reads of a profile come from one integration.
+waits across a swap returns the new finished half. A write that sets
+``CTRL.hold`` stops the swap of an integration whose last sample's valid is
+sampled on the ``core_clk`` edge at which the write takes effect or later
+(Table 4). An integration whose last sample came earlier still swaps at the
+end of its final drain, at most ``2*LANES + 10`` core cycles after that edge
+(42 at 16 lanes). At 8 and 16 lanes that swap comes before any later access
+can be performed, because the next access is performed at least 13 ``cfg_clk``
+cycles (about 72 core cycles) after the write, so all reads made while
+``hold`` is 1 come from one integration.
 
 6.2 Strips
 ----------
@@ -350,7 +378,7 @@ change (restarting the integration and the release count), and wins over a
 decision in the same cycle. The restart discards the window that holds the
 first in-slot sample whose valid is sampled on the ``core_clk`` edge at which
 the write takes effect (section 3) or later, even when that sample would start
-the window, and the next integration starts at the boundary that ends it. The
+the window, and the next integration starts as section 2.3 states. The
 next decision starts from the written value, and the port shows its result at
 that decision's ``gain_load``, which is the written value while ``gain_en`` is
 0. When the write and a decision fall in the same cycle, that decision's
@@ -434,7 +462,10 @@ cleared until the fourth ``cfg_clk`` edge, because the reset passes a reset
 synchronizer and a two-stage synchronizer on its way there. A request that
 rises after the first ``cfg_clk`` edge following the rise of either reset is
 then served, and ``reg_ack`` is sampled high at edge ``n + 10``. A later
-request is served like any other.
+request is served like any other. A read of ``TOTAL_I``, ``TOTAL_Q`` or
+``AVG_LOW`` that ``cfg_rst_n`` cut in phase C can still hold the core for up
+to its unit's wait (section 3), and the first access after the reset is then
+acknowledged later by as much.
 
 7.4 Test mode
 -------------
@@ -468,7 +499,8 @@ Index Instance     Macro                               Words x bits Ports
 ------------------
 
 A test is started by a write to ``MBIST_CTRL`` with ``start`` at 1 and a
-nonzero ``select``. The write always stores ``select``. The start is accepted
+nonzero ``select``. The write always stores ``select``, and a write with
+``start`` at 1 and ``select`` at 0 is refused. The start is accepted
 when ``CTRL.probe_en``, ``CTRL.growth_en`` and ``CTRL.gain_en`` are all 0, no
 unit has work in flight, and no test runs. Work in flight is a slot in
 progress (``slot_q`` high), a frame that is loading or in the transform, a
@@ -537,8 +569,8 @@ While ``busy`` is 1 the block behaves as follows:
   probe is off and the path uses no memory;
 - the transform takes no samples and completes no frame, whatever
   ``tx_in_slot`` and ``tx_in_valid`` do, so ``gain_load`` does not pulse and
-  ``gain_word`` holds, and the next frame after the test starts from its
-  first sample, as after a core reset;
+  ``gain_word`` holds, and frames start again with the first in-slot sample
+  after the test, while the slot sample index ``m`` runs on;
 - a register read of ``TOTAL_I``, ``TOTAL_Q``, ``AVG_LOW`` or ``AVG_HIGH`` is
   acknowledged without a memory access and returns 0, so the handshake never
   waits on the test;
@@ -553,8 +585,8 @@ test needs a new start. The memories hold the test's last pattern after a
 test. The block never reads a memory word that it has not written since a
 core reset or since an enable was set (the first window writes the totals,
 the first frame seeds the averages, and the strips are written before they
-are read), so a test followed by setting the enables gives the same outputs
-as a core reset followed by the same writes.
+are read), so no result after a test depends on the pattern that the test
+left.
 
 9 Derivative with 64-word FFT strips
 ====================================

@@ -188,7 +188,8 @@ Q      17     ``17'h1FFFF`` ``new = s[16] ^ s[13]``, ``s <= {s[15:0], new}``, ``
 
 Sign 0 stands for ``+L`` and sign 1 for ``-L``, where ``L`` is the 8-bit probe
 level latched by the correlator at the start of the present integration (0
-after reset, before the first integration). The output is
+after reset, before the first integration, and the last latched level between
+integrations). The output is
 ``tx_out_i = sat14(tx_i +/- L)``, and Q likewise. With ``probe_en`` at 0 nothing
 is added and the LFSRs hold. The two signs go to the correlator with a strobe in
 the cycle the output register loads, and both are 0 while ``probe_en`` is 0.
@@ -226,17 +227,21 @@ window's last sample (42 cycles at 16 lanes), and when that window completes
 an integration the halves swap on the same edge.
 
 An integration starts at a window boundary when ``probe_en`` is 1 and no
-integration is running, that is after reset or enable, at the boundary that
-ends the last window of a completed integration, or after a restart. ``n``,
-``w``, the probe level and the gain word are latched at the start. Clearing
-``probe_en`` abandons the running integration, because its residual no longer
-carries the probe. The first in-slot sample that finds ``probe_en`` at 0 is not
-added, and a completed integration that waits on ``hold`` is kept. When the
-last window of sweep ``N - 1`` has drained and ``CTRL.hold`` is 0, the halves
-swap, and the finished half goes to the estimator and becomes the half that
-register reads see. While ``hold`` is 1 a completed integration waits without a
-swap, and no new integration starts. The swap follows when ``hold`` clears, and
-the next integration starts at the next window boundary.
+integration is running, that is after enable, after a completed integration,
+after a restart, or when ``hold`` clears. The boundaries are those of the grid
+that ``CORR_CFG`` gives when the boundary's sample reaches the correlator, so
+after a change of ``w`` the next start waits for a boundary of the new grid
+(interface document, section 2.3). ``n``, ``w``, the probe level and the gain
+word are latched at the start. Clearing ``probe_en`` abandons the running
+integration, because its residual no longer carries the probe. The first
+in-slot sample that the correlator takes with ``probe_en`` at 0 (interface
+document, section 5) is not added, and a completed integration that waits on
+``hold`` is kept. The correlator takes ``CTRL.hold`` when the last sample of
+sweep ``N - 1`` reaches it. If ``hold`` is 0 then, the halves swap when the
+last window has drained, even if ``hold`` is set during the drain, and the
+finished half goes to the estimator and becomes the half that register reads
+see. If ``hold`` is 1, the completed integration waits without a swap, and no
+new integration starts. The swap follows when ``hold`` clears.
 
 A window that the end of a slot cuts short is discarded, and the integration
 continues in the next slot with that window at ``m = 128``. Every lag of an
@@ -281,17 +286,19 @@ echo level           ``((q(E) + 64*s)*1541 + 512) >> 10``, unsigned 16 bits
 The factor ``1541/1024`` converts these units of energy into 1/16 dB, close to
 ``16 * 10*log10(2) / 32 = 1.5051``.
 
-With a nonzero level, zero energy gives the isolation 65535, sets
-``zero_energy`` and ``iso_valid``, and gives an echo level of 0. A latched
-level of 0 gives no new isolation. It leaves the isolation and ``iso_valid`` as
-they were, sets ``no_level``, clears ``zero_energy`` even when the energy is
-zero, and still updates the echo level. Otherwise both flags are 0 and
-``iso_valid`` is set, and once set it stays set until a core reset. The new
-results, the count of completed integrations (16 bits, wrapping) and a
+Zero energy gives an echo level of 0 at any level. With a nonzero level it
+also gives the isolation 65535 and sets ``zero_energy`` and ``iso_valid``. A
+latched level of 0 gives no new isolation. It leaves the isolation and
+``iso_valid`` as they were, sets ``no_level``, clears ``zero_energy`` even when
+the energy is zero, and still updates the echo level. Otherwise both flags are
+0 and ``iso_valid`` is set, and once set it stays set until a core reset. The
+new results, the count of completed integrations (16 bits, wrapping) and a
 one-cycle ``iso_fresh`` pulse appear in the same cycle, 143 to 218 cycles after
 the swap at 16 lanes. ``iso_fresh`` comes only when no gain change has happened
 between the start of the integration and the pulse, and it also comes for the
-zero-energy and zero-level cases.
+zero-energy and zero-level cases. A gain change whose new gain word first
+appears in the cycle of the pulse does not cancel it, and the pulse then counts
+for the release as coming after that change (section 3.6).
 
 The isolation reads low when ``N*W`` is small. Each lag's total also collects
 the echo against the probe at the other 127 lags, a pseudo-noise term with
@@ -303,9 +310,11 @@ at 1,024.
 --------------
 
 A frame is 64 consecutive in-slot transmit samples. The frame counter restarts
-at each slot, so a frame ends on slot sample ``64f + 63``. A partial frame at
-the end of a slot is discarded. It gives no decision and no ``gain_load``, and
-it is not work pending for the FFT's clock gate. The input word is
+at each slot, so a frame ends on slot sample ``64f + 63``. A memory test that
+ends inside a slot restarts it with the first in-slot sample after the test
+(interface document, section 8.3). A partial frame at the end of a slot is
+discarded. It gives no decision and no ``gain_load``, and it is not work
+pending for the FFT's clock gate. The input word is
 ``re = 2*tx_i`` and ``im = 2*tx_q`` in 16 bits each, packed as ``[31:16] re``
 and ``[15:0] im``.
 
@@ -366,7 +375,8 @@ decision. The seeding write does not depend on the memory's contents, so an
 averages memory that starts unknown never reaches a decision. A four-state
 simulation checks this over a slot of eight frames after reset.
 
-A bin rises when ``short*16384 > ratio*long`` and ``short > (floor << 4)``, with
+A bin rises when, with its averages after this frame's update,
+``short*16384 > ratio*long`` and ``short > (floor << 4)``, with
 ``ratio`` the unsigned Q4.4 ``rise_ratio`` and ``floor`` from ``RISE_FLOOR``.
 ``rise_any`` is the OR over the 64 bins, formed only while ``growth_en`` is 1
 and no settling is in progress, and it goes to the gain controller with
@@ -395,15 +405,19 @@ release allowed     ``gain_max`` if ``gain > max_less_up``, else ``gain + step_u
 otherwise           unchanged
 =================== ==================================================================
 
-The release is allowed when at least ``release_frames`` decisions have passed
-since the last change (a 16-bit saturating count) and an ``iso_fresh`` pulse
-has come since then. A change clears both, and pulses ``gain_changed`` to the
-correlator. A write to the ``GAIN`` register loads the word at once and counts
+The release is allowed when at least ``release_frames`` earlier decisions,
+with ``gain_en`` at 0 or 1, have passed since the last change, the deciding
+frame not counted (a 16-bit saturating count), and an ``iso_fresh`` pulse has
+come since then (section 3.3 states how a pulse next to a change counts). A
+change clears both, and pulses ``gain_changed`` to the correlator.
+A write to the ``GAIN`` register loads the word at once and counts
 as a change, even when the value is the same, and it wins over a decision in
-the same cycle. ``gain_en`` and the gain settings are taken in the cycle of
-``frame_done``, and ``iso_limit`` is registered on every cycle. The limits are
-compared as integers without wrap, so ``min_plus_down`` needs 17 unsigned bits
-and ``max_less_up`` 17 signed bits.
+the same cycle. ``gain_en``, the limits, the steps and ``release_frames`` are
+registered together at the end of the ``frame_done`` cycle. ``iso_limit`` is
+registered on every cycle, so a new ``margin_min`` reaches a decision one
+cycle later than they do (interface document, section 5). The limits are
+compared as integers without wrap, so ``min_plus_down`` needs 17 unsigned bits,
+and ``max_less_up`` and ``iso_limit`` 17 signed bits.
 
 3.7 Register file
 -----------------
@@ -660,16 +674,18 @@ and the shortest integration has ``N = 1`` and ``W = 16``.
 
 The estimator needs 128 read cycles on both totals memories, and it starts
 when the final drain of an integration has ended and the halves have swapped.
-The next integration starts at the window boundary that ends the last window,
-so its first drain comes one window after the final one. With ``W = 16`` that
-is 144 cycles, less than the final drain and the estimator together, and one
-drain can fall inside the estimator's reads. The drain after that comes 288
-cycles after the final one, when the estimator has finished. A register read
-of a total therefore waits at most for two drains, the estimator and five
-cycles of its own pipeline, ``128 + 2*(2*LANES + 2) + 5 = 4*LANES + 137``
-cycles. The longest wait measured in simulation at 16 lanes is 167 cycles. The
-finished half stays unchanged for at least one integration, at least 576
-cycles, so the estimator always reads a complete half.
+The next integration starts at the window boundary that ends the last window
+or later (interface document, section 2.3), so its first drain comes one window
+or more after the final one. With ``W = 16`` that can be 144 cycles, less than
+the final drain and the estimator together, and one drain can fall inside the
+estimator's reads. The drain after that comes 288 cycles or more after the
+final one, when the estimator has finished. A later start only delays these
+drains. A register read of a total therefore waits at most for two drains, the
+estimator and five cycles of its own pipeline,
+``128 + 2*(2*LANES + 2) + 5 = 4*LANES + 137`` cycles. The longest wait
+measured in simulation at 16 lanes is 167 cycles. The finished half stays
+unchanged for at least one integration, at least 576 cycles, so the estimator
+always reads a complete half.
 
 On the strips, pass ``p`` issues butterfly ``j`` in cycle
 ``frame_start + 1 + 38p + j`` and writes it back exactly six cycles later, so a
@@ -1203,9 +1219,8 @@ of its own. Release 1.6 is the grade, closed at 153.6 MHz inside release
 Within a slot the chip delivers a sample every ``C`` core cycles, where ``C``
 is 9 or 10, fixed by its clock plan and constant while the block is out of
 reset (interface document, section 2.1). The valid strobes stay at least
-``C`` cycles apart, and a slot still opens zero to two cycles ahead of its
-first valid, as the testbench drives it (finding R10 of the design review).
-The function needs no RTL change for ``C = 10``.
+``C`` cycles apart, and the other rules of that section hold unchanged. The
+function needs no RTL change for ``C = 10``.
 
 Every figure of sections 1 to 9 that is counted in cycles and does not depend
 on ``C`` holds for the grade. Table 24 gives those that do.
@@ -1228,9 +1243,9 @@ queue entries used at strip port B, at most      4 of 6          4 of 6         
 A gain change in cycle ``t0 + 368`` reaches the first sample whose valid
 comes at ``t0 + 367`` or later. At ten cycles a sample, that is slot sample
 ``e + 37``, with its valid at ``t0 + 370``. Window boundaries fall on
-multiples of 16 slot samples, so ``e + 37`` and ``e + 41`` lie in the same
-window for every ``W``, and the restart discards the same window at either
-cadence.
+multiples of 16 slot samples, so for a frame that ends on slot sample
+``64f + 63`` (section 3.4), ``e + 37`` and ``e + 41`` lie in the same window
+for every ``W``, and the restart discards the same window at either cadence.
 
 The FFT input queue and the correlator's drain each gain one free cycle a
 sample. Strip port B is busy for 32 cycles of each pass, and samples ten
