@@ -24,11 +24,6 @@ set capture_at_pins 1
 # reads' +0.49 ns above includes, with hold at the fast corner at +0.070 ns.
 set macro_clock_advance 2
 
-# The memories' pins join a net only where its driver keeps the cells'
-# fanout limit: in the first layout of release 1.6 both strips joined one
-# net two stages up, whose driver then had nine loads (run r26)
-set macro_clock_fanout 8
-
 # Port nets kept from repair once each port has its buffer. In the first
 # layout of release 1.6 the placement's repair took core_rst_n's buffer out,
 # and the port met an AND gate directly (run r26).

@@ -30,10 +30,11 @@ if {[llength $cts_buf_list]} {
 clock_tree_synthesis {*}$tree_options
 detailed_placement
 
-# Memory clock pins earlier than their capture registers, where the settings
-# ask
-if {[info exists macro_clock_advance] && $macro_clock_advance > 0} {
-  source [file join [file dirname [info script]] macro_clock.tcl]
+# Memory clock pins earlier than their capture registers where the settings
+# ask, and each test clock pin on its port's clock net. The releases before
+# 1.7 are rebuilt with the step that they were built with.
+if {$::env(MACRO_CLOCK_SCRIPT) ne ""} {
+  source $::env(MACRO_CLOCK_SCRIPT)
 }
 
 # Spare flops and their clock gates on the tree, now kept like the rest of

@@ -1,13 +1,17 @@
 # ============================================================================
-# macro_clock.tcl : memory clock pins moved up the clock tree
+# macro_clock.tcl : memory clock pins on the clock tree
 # ============================================================================
-# Sourced by cts.tcl after the tree is built when macro_clock_advance is set.
-# The tree builder ignores latencies set on pins, so each memory's clock pins
-# are taken off their leaf net and joined to a net nearer the root, up to
-# macro_clock_advance buffer stages earlier. The walk passes buffers, and
-# inverters only in pairs, and stops at a clock gate, so the memory keeps its
-# gated clock and its polarity. A net is taken only where its driver keeps
-# within macro_clock_fanout loads.
+# Sourced by cts.tcl after the tree is built. Where macro_clock_advance is
+# set, the tree builder has ignored latencies set on pins, so each memory's
+# clock pins are taken off their leaf net and joined to a net nearer the
+# root, up to macro_clock_advance buffer stages earlier. The walk passes
+# buffers, and inverters only in pairs, and stops at a clock gate, so the
+# memory keeps its gated clock and its polarity. A net is taken only where
+# its driver keeps within macro_clock_fanout loads. Each port's BIST_CLK pin
+# moves with its CLK pin, since the array takes its clock from BIST_CLK
+# during a memory test and the test is timed by the CLK pin's arcs. The tree
+# builder can also leave the two pins of a port on neighbouring leaves, and
+# they are joined on one net at the end.
 
 set block [ord::get_db_block]
 
@@ -29,13 +33,27 @@ proc driver_input_net {driver} {
   return "NULL"
 }
 
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+if {![info exists macro_clock_advance]} {
+  set macro_clock_advance 0
+}
+
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || $macro_clock_advance == 0} {
     continue
   }
   set clock_pins {}
   foreach iterm [$inst getITerms] {
-    if {[string match {[AB]_CLK} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[regexp {^[AB]_(BIST_)?CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend clock_pins $iterm
     }
   }
@@ -99,4 +117,38 @@ foreach inst [$block getInsts] {
     }
   }
   puts "[$inst getName]: clock pins on [$target getName], $advance of $stages stages up, [expr {$loads + [llength $clock_pins]}] loads"
+}
+
+# ============================================================================
+# Test clock pins on their port's clock net
+# ============================================================================
+# The pin that moves is the one whose new driver keeps the fanout limit
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach port {A B} {
+    set clock_pin [$inst findITerm ${port}_CLK]
+    set test_pin  [$inst findITerm ${port}_BIST_CLK]
+    if {$clock_pin eq "NULL" || $test_pin eq "NULL"} {
+      continue
+    }
+    set clock_net [$clock_pin getNet]
+    set test_net  [$test_pin getNet]
+    if {$clock_net eq "NULL" || $test_net eq "NULL" || $clock_net eq $test_net} {
+      continue
+    }
+    if {[input_loads $clock_net] < $macro_clock_fanout} {
+      $test_pin disconnect
+      $test_pin connect $clock_net
+      set joined $clock_net
+    } elseif {[input_loads $test_net] < $macro_clock_fanout} {
+      $clock_pin disconnect
+      $clock_pin connect $test_net
+      set joined $test_net
+    } else {
+      error "[$inst getName]: ${port}_CLK and ${port}_BIST_CLK on full nets [$clock_net getName] and [$test_net getName]"
+    }
+    puts "[$inst getName]: ${port}_CLK and ${port}_BIST_CLK joined on [$joined getName]"
+  }
 }

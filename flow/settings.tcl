@@ -139,6 +139,11 @@ set revision_codes      {u_regs.u_rev}
 set cts_cluster_size    8
 set cts_max_skew        0.15
 
+# The memories' clock pins join another net only where its driver keeps the
+# fanout limit: in the first layout of release 1.6 both strips joined one
+# net two stages up, whose driver then had nine loads (run r26)
+set macro_clock_fanout  8
+
 # Left to pick its own cells, the builder kept release 1.3's tree to buffers
 # alone, for 1.1 mW more clock power than release 1.2's tree of inverters and
 # buffers, so the list holds it to the cells that release 1.2's tree used
