@@ -68,6 +68,8 @@ FILES_1_3     := $(file < release/1.3/files.txt)
 RTL_FILES_1_3 := $(addprefix release/1.3/,$(FILES_1_3))
 FILES_1_4     := $(file < release/1.4/files.txt)
 RTL_FILES_1_4 := $(addprefix release/1.4/,$(FILES_1_4))
+FILES_1_6     := $(file < release/1.6/files.txt)
+RTL_FILES_1_6 := $(addprefix release/1.6/,$(DESIGN_FILES))
 RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
 
 # Each release's build folder always takes that release's RTL and layout, so
@@ -78,6 +80,8 @@ RELEASE_1_1 := build/odc_1.1
 RELEASE_1_2 := build/odc_1.2
 RELEASE_1_3 := build/odc_1.3
 RELEASE_1_4 := build/odc_1.4
+RELEASE_1_5 := build/odc_1.5
+RELEASE_1_6 := build/odc_1.6
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
 ifeq ($(FILES_1_1),)
@@ -126,6 +130,35 @@ endif
 override RTL_FILES := $(RTL_FILES_1_4)
 SDC_FUNC           := release/1.4/constraints/odc_func.sdc
 SDC_SHIFT          := release/1.4/constraints/odc_shift.sdc
+endif
+
+# Releases 1.5 and 1.6 share one copy of the RTL. The memory clock step
+# after the tree came with release 1.6, which keeps its own copy, and the
+# releases before it have none.
+MACRO_CLOCK_SCRIPT ?= flow/macro_clock.tcl
+
+ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5),$(BUILD)),)
+override MACRO_CLOCK_SCRIPT :=
+endif
+
+ifneq ($(filter $(RELEASE_1_5) $(RELEASE_1_6),$(BUILD)),)
+ifneq ($(filter-out $(FILES_1_6),$(DESIGN_FILES)),)
+$(error release/1.6/files.txt lacks $(filter-out $(FILES_1_6),$(DESIGN_FILES)))
+endif
+override RTL_FILES := $(RTL_FILES_1_6)
+endif
+
+ifeq ($(BUILD),$(RELEASE_1_5))
+ifeq ($(DERIVATIVE),)
+$(error release 1.5 is the derivative, STRIP_WORDS=64)
+endif
+endif
+
+ifeq ($(BUILD),$(RELEASE_1_6))
+ifeq ($(GRADE),)
+$(error release 1.6 is the speed grade, SPEED_GRADE=153)
+endif
+override MACRO_CLOCK_SCRIPT := release/1.6/macro_clock.tcl
 endif
 
 # The speed grade keeps release 1.4's outline, pins and floorplan, and takes
@@ -241,7 +274,7 @@ $(BUILD)/place/odc.png: $(BUILD)/place/odc.odb flow/picture.tcl
 SCENES    := flow/corners.tcl
 SCENE_ENV := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
-$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES) flow/macro_clock.tcl,STAGE_IN=$(BUILD)/place $(SCENE_ENV)))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES) $(MACRO_CLOCK_SCRIPT),STAGE_IN=$(BUILD)/place $(SCENE_ENV) MACRO_CLOCK_SCRIPT=$(MACRO_CLOCK_SCRIPT)))
 $(eval $(call layout_stage,grt,flow/grt.tcl,$(BUILD)/cts/odc.odb $(SCENES),STAGE_IN=$(BUILD)/cts $(SCENE_ENV)))
 $(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/grt $(SCENE_ENV)))
 $(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/drt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/drt $(SCENE_ENV)))
@@ -805,28 +838,45 @@ power-corners: $(FINAL)/odc.odb
 	    build/signoff/power$(SUFFIX)_$$corner/report.json $$corner; \
 	done | tee $(REPORTS)/power_corners.rpt
 
-# Every check from a clean build: the releases to their manifests, the
-# reference configuration's RTL against release 1.4, then the sign-off command
-# and the project's own checks on the latest release, the 153.6 MHz grade.
-# The grade shares release 1.4's die, grid and supply feed points.
-GRADE_CHECKS := check-views fourstate port-reset gate-check long-margin scan-shift idle-power \
+# Every check from a clean build: the releases to their manifests and the
+# cases against their generator, then release 1.7 in all three
+# configurations, each with the project's own checks and the sign-off
+# command. The speed grade shares release 1.4's die, grid and supply feed
+# points.
+OWN_CHECKS := check-views fourstate port-reset gate-check long-margin scan-shift idle-power \
   antenna-strict antenna-strict-bad equiv-final power-corners memory-access memory-access-bad \
-  lef-diff lef-pins-bad lib-diff lib-diff-bad capture-check capture-check-bad spare-check spare-check-bad \
-  bench-assert-bad mbist-faults mbist-faults-bad
+  lef-diff spare-check spare-check-bad bench-assert-bad mbist-faults mbist-faults-bad \
+  bist-en-arrival bist-en-arrival-bad macro-clock-check macro-clock-check-bad
+GRADE_CHECKS := $(OWN_CHECKS) lef-pins-bad lib-diff lib-diff-bad capture-check capture-check-bad
+SIGNOFF_REPORTS := clock-tree worst-paths power-table port-slack
 
-signoff: release-1.1 release-1.2 release-1.3 release-1.4
-	$(MAKE) reference-equiv cases-check cases-check-bad
-	$(MAKE) release-1.5
-	$(MAKE) release-1.6
+signoff: cases-check cases-check-bad
+	$(MAKE) -j4 release-1.1 release-1.2 release-1.3 release-1.4
+	$(MAKE) -j2 release-1.5 release-1.6
+	$(MAKE) release-1.7
+	$(MAKE) -j3 signoff-reference signoff-derivative signoff-grade
+
+.PHONY: signoff-reference signoff-derivative signoff-grade
+signoff-reference:
+	$(MAKE) STRIP_WORDS=256 SPEED_GRADE=138 $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/odc.toml
+	$(MAKE) STRIP_WORDS=256 SPEED_GRADE=138 $(SIGNOFF_REPORTS)
+
+signoff-derivative:
+	$(MAKE) STRIP_WORDS=64 $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/odc_strip64.toml
+	$(MAKE) STRIP_WORDS=64 $(SIGNOFF_REPORTS)
+
+signoff-grade:
 	$(MAKE) SPEED_GRADE=153 $(GRADE_CHECKS)
 	$(SIGNOFF) run signoff/odc_153mhz.toml
-	$(MAKE) SPEED_GRADE=153 clock-tree worst-paths power-table
-	$(MAKE) SPEED_GRADE=153 port-slack
+	$(MAKE) SPEED_GRADE=153 $(SIGNOFF_REPORTS)
 
-# The reference configuration of rtl/ against release 1.4's routed netlist
+# The reference configuration of the RTL of releases 1.5 and 1.6 against
+# release 1.4's routed netlist
 .PHONY: reference-equiv
 reference-equiv: release-1.4
-	@$(call logged,reference_equiv,$(call prove_equal,$(RELEASE_1_4)/final/odc.v,$(RELEASE_1_4)/synth/stages,$(BUILD)/reference_equiv,$(DESIGN_FILES)))
+	@$(call logged,reference_equiv,$(call prove_equal,$(RELEASE_1_4)/final/odc.v,$(RELEASE_1_4)/synth/stages,$(BUILD)/reference_equiv,$(addprefix release/1.6/,$(DESIGN_FILES))))
 	@grep -h "Verdict" $(BUILD)/reference_equiv/equiv.log
 
 # ============================================================================
@@ -877,20 +927,35 @@ release-1.4:
 	@diff $(MANIFEST_1_4) $(RELEASE_1_4)/views/manifest.txt || { echo "release 1.4 differs from its manifest"; exit 1; }
 	@echo "release 1.4: all $$(grep -vc '^#' $(MANIFEST_1_4)) views equal the release's"
 
-# Release 1.5 is the derivative with 64-word strips, built from rtl/ with its
-# define in its own folder
+# Release 1.5 is the derivative with 64-word strips, and release 1.6 the
+# speed grade at 153.6 MHz inside release 1.4's die and pins, both built from
+# the RTL kept under release/1.6 in folders of their own
 release-1.5:
-	$(MAKE) layout views STRIP_WORDS=64 SPEED_GRADE=138
-	@diff $(MANIFEST_1_5) build/odc_strip64/views/manifest.txt || { echo "release 1.5 differs from its manifest"; exit 1; }
+	$(MAKE) layout views BUILD=$(RELEASE_1_5) STRIP_WORDS=64 SPEED_GRADE=138
+	@diff $(MANIFEST_1_5) $(RELEASE_1_5)/views/manifest.txt || { echo "release 1.5 differs from its manifest"; exit 1; }
 	@echo "release 1.5: all $$(grep -vc '^#' $(MANIFEST_1_5)) views equal the release's"
 
-# Release 1.6 is the speed grade of the reference configuration at
-# 153.6 MHz, built from rtl/ with its define in its own folder, inside
-# release 1.4's die and pins
 release-1.6:
-	$(MAKE) layout views SPEED_GRADE=153 STRIP_WORDS=256
-	@diff $(MANIFEST_1_6) build/odc_153mhz/views/manifest.txt || { echo "release 1.6 differs from its manifest"; exit 1; }
+	$(MAKE) layout views BUILD=$(RELEASE_1_6) SPEED_GRADE=153 STRIP_WORDS=256
+	@diff $(MANIFEST_1_6) $(RELEASE_1_6)/views/manifest.txt || { echo "release 1.6 differs from its manifest"; exit 1; }
 	@echo "release 1.6: all $$(grep -vc '^#' $(MANIFEST_1_6)) views equal the release's"
+
+# Release 1.7 is every configuration of rtl/ in its own working folder: the
+# reference configuration in release 1.4's die and pins, the derivative in
+# release 1.5's, and the speed grade in release 1.4's
+RELEASE_1_7_CONFIGS := reference:STRIP_WORDS=256:SPEED_GRADE=138: \
+                       derivative:STRIP_WORDS=64:SPEED_GRADE=138:_strip64 \
+                       grade:STRIP_WORDS=256:SPEED_GRADE=153:_153mhz
+
+.PHONY: release-1.7
+release-1.7:
+	@for config in $(RELEASE_1_7_CONFIGS); do \
+	  IFS=: read -r name words grade suffix <<< "$$config"; \
+	  $(MAKE) layout views BUILD=build/odc$$suffix $$words $$grade || exit 1; \
+	  diff release/1.7/manifest$$suffix.txt build/odc$$suffix/views/manifest.txt \
+	    || { echo "release 1.7, $$name: views differ from the manifest"; exit 1; }; \
+	  echo "release 1.7, $$name: all $$(grep -vc '^#' release/1.7/manifest$$suffix.txt) views equal the release's"; \
+	done
 
 # What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
@@ -952,31 +1017,31 @@ lef-pins-bad: views scripts/lef_pins.py
 # ============================================================================
 include flow/eco_metal.mk verif/base_layers.mk verif/equiv.mk verif/mbist.mk verif/cases.mk verif/test_power.mk
 include verif/grade_benches.mk verif/cadence.mk flow/grade_trials.mk verif/capture.mk
-include verif/lib_diff.mk verif/clock_power.mk
+include verif/lib_diff.mk verif/clock_power.mk verif/bist_pins.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The releases, the derivative's among them, are rebuilt to their manifests,
-# the cases from their generator, and the derivative's routed netlist is
-# proved against the RTL and checked for its spare cells, as is the speed
-# grade's, with its capture registers, abstract and timing models against
-# release 1.4's. The benches also run at the speed grade's
-# ten cycles a sample and 6.5104 ns, with the checks that must fail on a
-# wrong cadence.
+# The releases are rebuilt to their manifests and the cases from their
+# generator. Release 1.7's three layouts are proved against the RTL and
+# checked for their spare cells, memory clock pins and BIST_EN arrival, the
+# speed grade's also for its capture registers, abstract and timing models
+# against release 1.4's. The benches also run at the speed grade's ten cycles
+# a sample and 6.5104 ns, with the checks that must fail on a wrong cadence.
+LAYOUT_CHECKS := equiv-final spare-check spare-check-bad bist-en-arrival bist-en-arrival-bad \
+  macro-clock-check macro-clock-check-bad
+
 ci: function fourstate port-reset gate-check memory-access memory-access-bad bench-assert-bad \
     mbist-faults mbist-faults-bad cases-check cases-check-bad
 	$(MAKE) -j4 cadence-compare cadence-checks-bad cadence-bad gate-marks-bad grade-config
 	$(MAKE) -j4 SPEED_GRADE=153 bench fourstate port-reset gate-check memory-access mbist-faults mbist-faults-bad
-	$(MAKE) release-1.1
-	$(MAKE) release-1.2
-	$(MAKE) release-1.3
-	$(MAKE) release-1.4
-	$(MAKE) STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad ci-flow early
-	$(MAKE) release-1.5
-	$(MAKE) STRIP_WORDS=64 equiv-final spare-check spare-check-bad
-	$(MAKE) release-1.6
-	$(MAKE) SPEED_GRADE=153 equiv-final capture-check capture-check-bad spare-check lef-diff lib-diff lib-diff-bad
+	$(MAKE) -j4 STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad
+	$(MAKE) STRIP_WORDS=64 ci-flow early
+	$(MAKE) -j4 release-1.1 release-1.2 release-1.3 release-1.4
+	$(MAKE) -j3 release-1.5 release-1.6 release-1.7
+	$(MAKE) STRIP_WORDS=256 SPEED_GRADE=138 $(LAYOUT_CHECKS)
+	$(MAKE) STRIP_WORDS=64 $(LAYOUT_CHECKS)
+	$(MAKE) SPEED_GRADE=153 $(LAYOUT_CHECKS) capture-check capture-check-bad lef-diff lib-diff lib-diff-bad
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
