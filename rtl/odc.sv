@@ -576,7 +576,7 @@ module odc #(
     .n_log2             (n_log2),
     .w_log2             (w_log2),
     .probe_level        (probe_level),
-    .gain_word          (gain_value),
+    .gain_word          (gain_word),
     .gain_changed       (gain_changed),
     .probe_level_active (probe_level_active),
     .tot_en             (tot_en),

@@ -1006,10 +1006,13 @@ module odc_corr #(
   // Busy
   // ==========================================================================
 
-  // The coarse gate must stay open for one edge after the slot falls or a
-  // valid is registered, so neither is left standing when the clock stops.
+  // The coarse gate must stay open for one edge after the slot falls or an
+  // in-slot valid is registered, so neither is left standing when the clock
+  // stops. A valid outside the slot is no work: a register access that holds
+  // this clock open can register it, and it may stand until the slot rises,
+  // when the edge that registers the slot also registers a new valid.
   assign busy = in_slot_q
-             || res_valid_q
+             || sample_strobe
              || tag_sample_q != '0
              || drain_active_q
              || (complete_q && !hold_wait_q)

@@ -122,7 +122,10 @@ module odc_gain (
   logic [15:0] gain_raised;
   logic [15:0] gain_decided;
   logic        decision_change;
+  logic        write_pending;
+  logic        write_shown;
   logic        change;
+  logic        count_clear;
 
   // Compares run beside the subtract and the add, so the loop ends in one
   // three-way select.
@@ -148,8 +151,13 @@ module odc_gain (
     end
   end
 
+  // A written word reaches the port with the next decision's gain_load, so
+  // the correlator counts the write as a change only at that decision. The
+  // write itself clears the release count at once.
   assign decision_change = decide_valid & (gain_decided != gain_word);
-  assign change          = reg_gain_we | decision_change;
+  assign write_shown     = decide_valid & (write_pending | reg_gain_we);
+  assign change          = decision_change | write_shown;
+  assign count_clear     = reg_gain_we | change;
 
   assign frames_saturated = (frames_since_change == 16'hFFFF);
 
@@ -160,10 +168,11 @@ module odc_gain (
     .gated_clk   (gain_clk)
   );
 
-  // A register write in the decision cycle wins and counts as a change.
+  // A register write in the decision cycle wins, and that decision shows it.
   always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_word           <= 16'd0;
+      write_pending       <= 1'b0;
       frames_since_change <= 16'd0;
       fresh_since_change  <= 1'b0;
     end else begin
@@ -173,13 +182,15 @@ module odc_gain (
         gain_word <= gain_decided;
       end
 
-      if (change) begin
+      write_pending <= (write_pending | reg_gain_we) & ~decide_valid;
+
+      if (count_clear) begin
         frames_since_change <= 16'd0;
       end else if (decide_valid && !frames_saturated) begin
         frames_since_change <= frames_since_change + 16'd1;
       end
 
-      if (change) begin
+      if (count_clear) begin
         fresh_since_change <= 1'b0;
       end else if (iso_fresh) begin
         fresh_since_change <= 1'b1;
@@ -238,7 +249,7 @@ module odc_gain (
 
   odc_clock_gate u_gate_pipe (
     .clk         (clk),
-    .enable      (frame_done | change | decide_valid | output_pending | gain_load | gain_changed),
+    .enable      (frame_done | decide_valid | output_pending | gain_load | gain_changed),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );

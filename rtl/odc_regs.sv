@@ -507,9 +507,13 @@ module odc_regs #(
 
   logic        latch_load;
   logic        latch_clk;
+  logic        latch_blank;
   logic [31:0] average_latch;
 
-  assign latch_load = (state == MEMORY) & reg_avg_req & reg_avg_ack;
+  // An AVG_LOW read during a memory test returns 0 without a memory read,
+  // and the latch takes the high half of that word, 0, as well
+  assign latch_blank = (state == ACCESS) & ~access_we & average_region & ~access_addr[0] & test_busy;
+  assign latch_load  = ((state == MEMORY) & reg_avg_req & reg_avg_ack) | latch_blank;
 
   odc_clock_gate u_cg_latch (
     .clk         (clk),
@@ -522,7 +526,7 @@ module odc_regs #(
     if (!rst_n) begin
       average_latch <= '0;
     end else begin
-      average_latch <= reg_avg_data[63:32];
+      average_latch <= latch_blank ? 32'd0 : reg_avg_data[63:32];
     end
   end
 
