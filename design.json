@@ -61,8 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_core,reset_cfg",
       "+test=slot_edge",
       "+test=settle",
       "+test=margin",
@@ -70,6 +69,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
+      "+test=gain_write,mbist_strobe,mbist_latch",
       "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold"
     ]
   },

@@ -64,8 +64,7 @@
     "plusargs": [
       "+test=workload +sample_cycles=10",
       "+test=idle +sample_cycles=10",
-      "+test=reset_core +sample_cycles=10",
-      "+test=reset_cfg +sample_cycles=10",
+      "+test=reset_core,reset_cfg +sample_cycles=10",
       "+test=slot_edge +sample_cycles=10",
       "+test=settle +sample_cycles=10",
       "+test=margin +sample_cycles=10",
@@ -73,6 +72,7 @@
       "+test=echo_change +sample_cycles=10",
       "+test=profile +sample_cycles=10",
       "+test=steady_tone,growth +sample_cycles=10",
+      "+test=gain_write,mbist_strobe,mbist_latch +sample_cycles=10",
       "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold,config_153mhz +sample_cycles=10"
     ]
   },

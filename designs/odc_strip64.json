@@ -65,8 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_core,reset_cfg",
       "+test=slot_edge",
       "+test=settle",
       "+test=margin",
@@ -74,6 +73,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
+      "+test=gain_write,mbist_strobe_strip64,mbist_latch_strip64",
       "+test=mbist_run_strip64,mbist_slot_strip64,mbist_refuse_strip64,mbist_reset_strip64,mbist_regs_strip64,mbist_status_strip64,mbist_hold_strip64"
     ]
   },

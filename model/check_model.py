@@ -320,9 +320,9 @@ for index in range(1024):
 gains  = [decision["gain"] for decision in model.decisions]
 times  = [decision["sample"] for decision in model.decisions]
 starts = [estimate["start_sample"] for estimate in model.estimates]
-expect("release and clamp", gains == [65520] * 4 + [65528] * 5 + [65535] * 6, str(gains))
+expect("release and clamp", gains == [65520] * 5 + [65528] * 5 + [65535] * 5, str(gains))
 expect("decision times", times == [64 * frame + 63 + 41 for frame in range(15)], str(times))
-expect("restart", starts == [128, 368, 496, 688, 816], str(starts))
+expect("restart", starts == [128, 256, 432, 560, 752], str(starts))
 expect("freshness", all(estimate["fresh"] for estimate in model.estimates), "stale estimate")
 
 
@@ -412,18 +412,48 @@ model.idle(ESTIMATE_SAMPLES)
 expect("probe off under hold", [estimate["start_sample"] for estimate in model.estimates] == [128],
        str(model.estimates))
 
-# A gain write before sample 208 discards the window starting there, and one
-# before sample 207 discards the window that ends there.
-for boundary, start in ((208, 224), (207, 208)):
-    model = configure(16, 0, 4, 100, 1)
-    for index in range(boundary):
-        model.step(5, -5, 0, 0, True)
-    model.write(0x00A, 0)
-    for index in range(400 - boundary):
-        model.step(5, -5, 0, 0, True)
-    model.idle(ESTIMATE_SAMPLES)
-    expect("gain write restart", [estimate["start_sample"] for estimate in model.estimates] == [start],
-           f"write before {boundary}: {model.estimates}")
+# A GAIN write before sample 240 reaches the port with the decision at 296.
+# The integration from 128 runs on, its estimate at 295 is fresh, and the
+# decision restarts at 304 with the written word. A second write of the same
+# word at 450 abandons the integration from 432 at the decision at 488.
+model = configure(16, 0, 4, 100, 1)
+for index in range(240):
+    model.step(5, -5, 0, 0, True)
+model.write(0x00A, 300)
+written = (model.read(0x00A), model.frames_since_change, model.fresh_since_change, model.decisions[-1]["gain"])
+for index in range(56):
+    model.step(5, -5, 0, 0, True)
+before = (model.fresh_since_change, len(model.decisions))
+model.step(5, -5, 0, 0, True)
+shown = (model.decisions[-1]["sample"], model.decisions[-1]["gain"], model.frames_since_change,
+         model.fresh_since_change)
+for index in range(450 - 297):
+    model.step(5, -5, 0, 0, True)
+model.write(0x00A, 300)
+for index in range(700 - 450):
+    model.step(5, -5, 0, 0, True)
+model.idle(ESTIMATE_SAMPLES)
+kept = [(estimate["start_sample"], estimate["gain_at_start"], estimate["fresh"]) for estimate in model.estimates]
+expect("gain write held", written == (300, 0, False, 0), str(written))
+expect("gain write estimate", before == (True, 3), str(before))
+expect("gain write shown", shown == (296, 300, 0, False), str(shown))
+expect("gain write restart", kept == [(128, 0, True), (304, 300, True), (496, 300, True)], str(kept))
+
+# A write before a decision's sample is shown by that decision, even with
+# gain_en set and the decision stepping the word, and the change is counted
+# once.
+model = configure(16, 0, 4, 0, 1 | 2 | 4)
+model.write(0x004, 0 << 16 | 0x30 << 8 | 8 << 4 | 2)
+model.write(0x00A, 200)
+for index in range(168):
+    model.step(1000 if 64 <= index < 128 else 10, 0, 0, 0, True)
+model.write(0x00A, 100)
+for index in range(10):
+    model.step(10, 0, 0, 0, True)
+gains   = [(decision["sample"], decision["gain"]) for decision in model.decisions]
+changes = model.gain_changes
+expect("gain write with a step", gains == [(104, 200), (168, 52)] and changes == 2,
+       f"{gains}, {changes} changes")
 
 
 # ----------------------------------------------------------------------------
@@ -605,6 +635,19 @@ model.end_test(1666)
 expect("cycles", test_status(model) == 0x02 and model.read(0x015) == 1666, str(model.read(0x015)))
 expect("memories undefined after a test", model.read(0x100) is None and model.read(0x200) is None
        and model.read(0x201) is None, "totals or averages read")
+
+# An AVG_LOW read during a test loads the latch with the high half of its 0
+model = Odc()
+model.write(0x001, 2)
+stream(model, 4 * 64)
+model.idle(60)
+model.write(0x001, 0)
+words = [model.read(0x20A), model.read(0x20B)]
+model.write(0x010, 0x103)
+words.append(model.read(0x20A))
+model.end_test()
+words.append(model.read(0x20B))
+expect("latch in a test", words[1] != 0 and words[2:] == [0, 0], str(words))
 
 # Under test_mode every selected memory fails in the first pass at address 0.
 model = Odc()

@@ -295,8 +295,10 @@ class Odc:
         self.release_frames = 480
         self.margin_min     = 160
 
-        # gain controller
+        # gain controller, and the word at the port that the gain stage applies
         self.gain                = 0
+        self.gain_applied        = 0
+        self.write_pending       = False
         self.frames_since_change = 0
         self.fresh_since_change  = False
         self.gain_changes        = 0
@@ -482,7 +484,7 @@ class Odc:
             "n_log2":        self.n_log2,
             "w_log2":        self.w_log2,
             "level":         self.probe_level,
-            "gain_at_start": self.gain,
+            "gain_at_start": self.gain_applied,
             "gain_changes":  self.gain_changes,
             "start_sample":  self.time,
         }
@@ -611,12 +613,15 @@ class Odc:
                     gain = gain + self.step_up
 
         # The counter holds the decisions before this one, so it is compared
-        # first and advanced after.
-        if gain != self.gain:
+        # first and advanced after. A written word reaches the port with this
+        # decision, which counts it as a change even where the word stays.
+        if gain != self.gain or self.write_pending:
             self.gain = gain
             self._gain_changed()
         else:
             self.frames_since_change = min(self.frames_since_change + 1, 0xFFFF)
+        self.write_pending = False
+        self.gain_applied  = self.gain
 
         self.decisions.append({
             "frame":      self.frame_number,
@@ -794,9 +799,13 @@ class Odc:
         elif address == ADDRESS_MARGIN_MIN:
             self.margin_min = data & 0xFFFF
 
+        # The integration in progress runs on, since the port keeps the old
+        # word until the next decision shows the new one.
         elif address == ADDRESS_GAIN:
-            self.gain = data & 0xFFFF
-            self._gain_changed()
+            self.gain                = data & 0xFFFF
+            self.write_pending       = True
+            self.frames_since_change = 0
+            self.fresh_since_change  = False
 
     def read(self, address):
         """Register read of the present state, None for undefined memory."""
@@ -868,8 +877,11 @@ class Odc:
                 return None
             return self.test_fail_bits >> (32 if address == ADDRESS_MBIST_BITS_HI else 0) & 0xFFFFFFFF
 
-        # totals and averages are not read during a test
+        # Totals and averages are not read during a test. An AVG_LOW read
+        # still loads the latch with the high half of the 0 that it returns.
         if self.test_busy and ADDRESS_TOTAL_I <= address < ADDRESS_AVG_END:
+            if address >= ADDRESS_AVG and not address & 1:
+                self.avg_latch = 0
             return 0
 
         # Lag totals of the finished half. The other totals memory may be

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from odc_arith import Fft, bin_power, log2_code, log2_to_db16, round_half_up, saturate  # noqa: E402
-from odc_model import (BLIND_FAIL_FIELDS, CADENCES, EVENT_ESTIMATE, Odc,  # noqa: E402
+from odc_model import (BLIND_FAIL_FIELDS, CADENCES, EVENT_DECISION, EVENT_ESTIMATE, Odc,  # noqa: E402
                        estimate_span, test_cycle_bounds, test_phase_spans)
 
 
@@ -540,7 +540,7 @@ class Case:
             self.mask = mask
             self.emit(OP_MASK, mask, "read mask")
 
-    def note_access(self, kinds, what, memory=False, own=None):
+    def note_access(self, kinds, what, memory=False, own=None, queued=False):
         # Accesses during a test are spaced outside the stream as well, so
         # each lands where the model takes it. Memory reads answer at once.
         model = self.model
@@ -554,7 +554,7 @@ class Case:
                 if first - REACH <= other.time <= last + REACH:
                     self.refuse(other, f"{what} at {other.time} meets the end of the memory test", listed=True)
         if self.mode_valid:
-            if self.periods < self.next_access:
+            if self.periods < self.next_access and not queued:
                 raise CaseError(f"{self.name}: {what} follows the previous access too closely")
             if "grid" in kinds and self.mode_slot and self.slot_sample % 16 >= 14:
                 raise CaseError(f"{self.name}: {what} at slot sample {self.slot_sample} meets a window edge")
@@ -588,7 +588,7 @@ class Case:
     # it is made, and with lands=2 from the sample after that, which is where
     # a write made in the sample stream takes effect in the design (see
     # gain_at_boundary).
-    def write(self, address, data, comment="", checks=None, lands=1):
+    def write(self, address, data, comment="", checks=None, lands=1, queued=False):
         what = f"write 0x{address:03x}"
         own  = None
         if address == CTRL:
@@ -600,8 +600,8 @@ class Case:
                 own = self.model.time
         if checks is None:
             checks = WRITE_CHECKS.get(address, ())
-        self.note_access(checks, what, own=own)
-        self.emit(OP_WRITE, address << 32 | data & MASK32, comment or what)
+        self.note_access(checks, what, own=own, queued=queued)
+        self.emit(OP_WRITE, (1 << 50 if queued else 0) | address << 32 | data & MASK32, comment or what)
 
         def apply():
             for model in self.models:
@@ -684,14 +684,15 @@ class Case:
 
     # A start is made outside a slot with no work in flight, where the
     # design's busy units and the model's agree.
-    def start_test(self, select, accepted=True, comment=""):
+    def start_test(self, select, accepted=True, comment="", queued=False):
         model = self.model
         if accepted:
             if self.mode_slot or model.units_busy() or model.test_busy:
                 raise CaseError(f"{self.name}: memory test started with work in flight")
             self.emit(OP_FREEZE, 1, "frames stop for the memory test")
         before = [other.test_start for other in self.models]
-        self.write(MBIST_CTRL, START | select, comment=comment or f"memory test start, select 0x{select:02x}")
+        self.write(MBIST_CTRL, START | select, comment=comment or f"memory test start, select 0x{select:02x}",
+                   queued=queued)
         self.settle()
         if accepted:
             self.test_syncs = 0
@@ -1051,9 +1052,14 @@ def case_slot_edge():
     read_quiet(case, FRAMES, STATUS, ISOLATION, ECHO)
 
     # GAIN writes that land just before and just after a window boundary,
-    # inside an integration and at the end of the one it restarts
+    # inside an integration and at the end of the one that its decision
+    # restarts. At W = 16 the integration that a decision restarts ends 48
+    # samples after a frame's last one, and a write two samples ahead of that
+    # end falls in the 47 samples that the frame's effects may take, so these
+    # take W = 32.
     case.tone(3, 2000)
     case.noise(8, 5)
+    case.configure((CORR_CFG, corr_cfg(0, 5, 90)))
     for value, ahead in ((0x0440, 2), (0x0480, 1)):
         case.slot(FILL + FRAME)
         gain_at_boundary(case, value, ahead, False)
@@ -1140,17 +1146,15 @@ def gain_change_between_slots(case):
     end_slot(case)
     read_gap_results(case)
 
-    # GAIN write between slots
+    # A GAIN write between slots leaves the integration running until the
+    # next slot's first decision shows the word at m = 104.
     case.configure((GAIN, 0x01F0))
-    check_abandoned(case, "the GAIN write")
+    if not case.model.running:
+        raise CaseError(f"{case.name}: the GAIN write between slots stops the integration")
     slot_after_change(case)
     end_slot(case)
     read_gap_results(case)
     case.intent(FLAG_NO_DOWN, after, case.periods)
-
-
-def frame_quiet(sample):
-    return not FRAME_FIRST - REACH <= (sample + 1) % FRAME <= FRAME_LAST
 
 
 # A write made at the start of the period of slot sample s always lands
@@ -1158,13 +1162,11 @@ def frame_quiet(sample):
 # takes 15 to 21 core cycles from there at 138.24 MHz, about 108 to 152 ns,
 # and at 153.6 MHz those valids come 98 and 163 ns after that start. Made
 # ahead samples before boundary b, it lands just before b (ahead 2) or just
-# after it (ahead 1), and either way the window that starts at b is
-# discarded and the next integration starts at b + W. A write that takes
-# effect on the very edge that samples b's valid cannot be placed, for the
-# same reason. Inside an integration the boundary is taken where the
-# restarted one ends clear of frame decisions. At the end of an integration
-# it lands in the final drain, which must complete, so only frames are kept
-# clear.
+# after it (ahead 1). Either way the integration in progress runs on, and
+# the decision that shows the written word restarts at the first boundary
+# after it, which is the same at both cadences for W of 16 and more. At the
+# end of an integration the write lands in the final drain, which must
+# complete, so only frames are kept clear.
 def gain_at_boundary(case, value, ahead, final):
     model = case.model
 
@@ -1179,17 +1181,27 @@ def gain_at_boundary(case, value, ahead, final):
         published = model.estimates[-1]["sample"] if model.estimates else -1
         return ((case.slot_sample + ahead - model.window_start) % width == 0
                 and case.slot_sample + ahead <= last
-                and frame_quiet(case.slot_sample + width * (count + 1))
                 and not any(event[1] == EVENT_ESTIMATE for event in model.events)
                 and published + 2 < model.time)
 
     case.run_until(ready, limit=4 * SLOT)
-    running  = model.active
-    boundary = model.time + ahead + (1 << model.w_log2)
+    running = model.active
+    decided = len(model.decisions)
     case.write(GAIN, value, checks=("frame",) if final else ("frame", "estimate"), lands=2)
-    case.run_until(lambda: model.running and model.active is not running)
-    if model.active["start_sample"] != boundary or ("end_sample" in running) != final:
-        raise CaseError(f"{case.name}: GAIN write before {boundary} restarts at {model.active['start_sample']}")
+    case.run(2)
+    if final != ("end_sample" in running) or not final and model.active is not running:
+        raise CaseError(f"{case.name}: GAIN write at {model.time} restarts the integration")
+
+    # restart after the decision that shows the word, in slot samples
+    case.run_until(lambda: len(model.decisions) > decided)
+    opened   = model.time - model.slot_sample
+    shown    = model.decisions[-1]["sample"] - opened
+    width    = 1 << model.w_log2
+    boundary = FILL + ((shown - FILL) // width + 1) * width
+    case.run_until(lambda: model.running)
+    if model.active["start_sample"] - opened != boundary:
+        raise CaseError(f"{case.name}: the decision at {shown} restarts at "
+                        f"{model.active['start_sample'] - opened}, not at {boundary}")
 
 
 # ----------------------------------------------------------------------------
@@ -1785,7 +1797,9 @@ def check_estimate(case, n_log2, w_log2, level, gain, fresh):
 # A GAIN write that lands after the last sample of an integration and before
 # its estimate is out neither stops the estimate nor changes the gain word
 # it refers to. It lands seven or eight samples after that last sample, past
-# the swap and at least twelve samples ahead of the estimator's result.
+# the swap and at least twelve samples ahead of the estimator's result. The
+# decision that shows the word comes after the estimate here, which is
+# therefore fresh.
 def gain_during_estimate(case, value):
     count    = estimates_done(case)
     estimate = next_estimate(case)
@@ -1807,7 +1821,7 @@ def settings_during_integration(case):
     case.to_quiet()
     case.write(CORR_CFG, corr_cfg(1, 5, 255))
     gain_during_estimate(case, 0x03A0)
-    check_estimate(case, 1, 5, 64, 0x0340, False)
+    check_estimate(case, 1, 5, 64, 0x0340, True)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
 
     case.run(3 * FRAME)
@@ -1822,6 +1836,112 @@ def settings_during_integration(case):
     check_estimate(case, 2, 6, 128, 0x03A0, True)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS, CORR_CFG)
     end_slot(case)
+
+
+# ----------------------------------------------------------------------------
+# GAIN writes in an echo loop driven by the applied gain word
+# ----------------------------------------------------------------------------
+
+# The residual is the probe on tx_out delayed by 40 samples, through a loop
+# of 60 dB isolation scaled by the word that the gain stage applies. That is
+# the port's word, which takes a written value only with the next decision,
+# and each residual sample takes the word that the model's decisions have
+# put at the port by that sample. An integration restarted by the decision
+# starts at least 8 samples after it at either cadence, so it sees the new
+# loop alone. Such an estimate reads 48 to 60 dB (LOOP_READING, in 1/16 dB),
+# the loop's 60 dB less the estimator's bias of 9.5 dB at N*W = 16 and
+# 1.4 dB more at 20 dB of gain, where the probe's echo rounds to 3 in place
+# of 2.55.
+LOOP_LAG       = 40
+LOOP_ISOLATION = 60
+LOOP_SETTLE    = 2240
+LOOP_READING   = (768, 960)
+
+
+# A decision due at the next sample puts its word at the port for that sample
+def applied_gain(model):
+    if not any(time <= model.time and kind == EVENT_DECISION for time, kind, _, _ in model.events):
+        return model.gain_applied
+    probe = copy.deepcopy(model)
+    probe.idle(1)
+    return probe.gain_applied
+
+
+def loop_sample(case):
+    below = LOOP_ISOLATION - applied_gain(case.model) / 16
+    if (case.stream.echo_delay, case.stream.echo_gain_i) != (LOOP_LAG, echo_gain(below)):
+        case.echo(LOOP_LAG, below)
+    case.slot(1)
+
+
+def loop_until(case, condition, limit=SLOT):
+    for _ in range(limit):
+        if condition():
+            return
+        loop_sample(case)
+    raise CaseError(f"{case.name}: condition not reached")
+
+
+def loop_read(case, *addresses):
+    for address in addresses:
+        loop_until(case, lambda: case.quiet("grid" in read_checks(address)))
+        case.read(address)
+
+
+# clear of the running integration's estimate at either cadence
+def estimate_clear(case):
+    model = case.model
+    if any(event[1] == EVENT_ESTIMATE for event in model.events):
+        return False
+    if model.estimates and model.time <= model.estimates[-1]["sample"] + 2:
+        return False
+    if not model.running:
+        return True
+    width = 1 << model.active["w_log2"]
+    count = (1 << model.active["n_log2"]) * model.windows_per_sweep
+    last  = model.window_start + (count - model.window_index) * width - 1
+    return last - case.slot_sample > REACH
+
+
+# Each estimate after the write is read, up to the first of an integration
+# that the decision showing the word restarted, which must refer to the word.
+def loop_gain_write(case, value):
+    model = case.model
+    loop_until(case, lambda: case.quiet(True) and estimate_clear(case))
+    decided = len(model.decisions)
+    case.write(GAIN, value)
+    loop_read(case, GAIN)
+    loop_until(case, lambda: len(model.decisions) > decided)
+    shown = model.decisions[-1]["sample"]
+    if model.decisions[-1]["gain"] != value:
+        raise CaseError(f"{case.name}: the decision at {shown} does not show the written word")
+    while True:
+        count = estimates_done(case)
+        loop_until(case, lambda: estimates_done(case) > count)
+        for _ in range(4):
+            loop_sample(case)
+        loop_read(case, ISOLATION, MARGIN, ECHO)
+        estimate = model.estimates[-1]
+        if estimate["start_sample"] > shown:
+            break
+    if estimate["gain_at_start"] != value or not LOOP_READING[0] <= estimate["isolation"] <= LOOP_READING[1]:
+        raise CaseError(f"{case.name}: estimate of {estimate['isolation']} at gain {estimate['gain_at_start']}")
+
+
+def case_gain_write():
+    case = open_case("gain_write", 0x8C3D5F21)
+    case.tone(0, 0)
+    case.noise(0, 0)
+    case.configure((GAIN,     320),
+                   (CORR_CFG, corr_cfg(0, 4, 255)),
+                   (CTRL,     PROBE_EN))
+    loop_until(case, lambda: case.slot_sample >= LOOP_SETTLE)
+    loop_read(case, ISOLATION, MARGIN, ECHO, STATUS)
+    for value in (800, 320):
+        loop_gain_write(case, value)
+    end_slot(case)
+    case.finish()
+    return case
 
 
 # ----------------------------------------------------------------------------
@@ -2450,6 +2570,79 @@ def case_mbist_hold():
     return case
 
 
+# A start is accepted at every phase of the strobes that come outside a slot
+# once nothing is in flight. The bench starts an access at the first
+# cfg_clk edge after its record, which comes at a fixed point of the sample
+# period, so a start made alone lands in about 40 ns of the 65.1 ns period.
+# Reads queued ahead of it move it by their handshakes, whole cfg_clk
+# periods, and with none, one or two of them and a drifting number of
+# strobes before each try the starts reach every cycle of the period.
+STROBE_TRIES  = 36
+STROBE_SELECT = 0x10
+
+
+def case_mbist_strobe():
+    case = open_case("mbist_strobe", 0x1B873593)
+    case.tone(9, 700)
+    case.noise(6, 3)
+    case.slot(2 * FRAME)
+    end_slot(case)
+    identity = case.model.read(ID)
+    for index in range(STROBE_TRIES):
+        ahead = index % 3
+        case.mode(False, True)
+        case.run(SPACING + index % 5)
+        for _ in range(ahead):
+            case.raw_access(False, ID, identity, queued=True, comment="read ahead of the start")
+        case.start_test(STROBE_SELECT, queued=ahead != 0,
+                        comment=f"memory test start among strobes, {ahead} reads ahead")
+        case.run(20 + SPACING * ahead)
+        case.read(MBIST_STATUS, comment="test running")
+        case.run(1)
+        case.idle(1)
+        case.sync()
+        case.wait_test()
+        read_test_result(case, DONE)
+    case.finish()
+    return case
+
+
+# An AVG_LOW read during a test returns 0 and loads the latch with the high
+# half of that 0, which the AVG_HIGH read after the test returns.
+LATCH_BIN = 21
+
+
+def case_mbist_latch():
+    case = open_case("mbist_latch", 0x6B43A9B5)
+    case.tone(LATCH_BIN, 1500)
+    case.noise(6, 3)
+    case.configure((CTRL, GROWTH_EN))
+    case.slot(4 * FRAME)
+    end_slot(case)
+    case.configure((CTRL, 0))
+    low, high = AVG + 2 * LATCH_BIN, AVG + 2 * LATCH_BIN + 1
+    for address in (low, high):
+        case.read(address)
+        case.run(1)
+    case.sync()
+    if not case.model.read(high):
+        raise CaseError(f"{case.name}: the high half of bin {LATCH_BIN} is 0 before the test")
+
+    case.start_test(0x03)
+    case.run(20)
+    case.read(low, comment="AVG_LOW during the test")
+    case.run(1)
+    case.sync()
+    case.wait_test()
+    read_test_result(case, DONE)
+    for address in (high, low, high):
+        case.read(address)
+        case.run(1)
+    case.sync()
+    case.finish()
+    return case
+
+
 CASES = {
     "workload":    case_workload,
     "idle":        case_idle,
@@ -2471,6 +2664,9 @@ CASES = {
     "mbist_regs":   case_mbist_regs,
     "mbist_status": case_mbist_status,
     "mbist_hold":   case_mbist_hold,
+    "gain_write":   case_gain_write,
+    "mbist_strobe": case_mbist_strobe,
+    "mbist_latch":  case_mbist_latch,
 }
 
 
