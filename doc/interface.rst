@@ -368,21 +368,32 @@ is the longest wait measured in simulation) and returns a word from a complete
 update, either before or after the frame that it waited for. An ``AVG_LOW``
 read loads the latch with the same word, so the two halves read from
 ``0x200 + 2*bin`` and then ``0x201 + 2*bin`` always come from one word, even
-when an update falls between the two reads.
+when an update falls between the two reads. During a memory test an
+``AVG_LOW`` read returns 0 and loads the latch with 0 (section 8.3).
 
 6.4 Gain word register
 ----------------------
 
-A write to ``GAIN`` loads the gain word register at once, counts as a gain
-change (restarting the integration and the release count), and wins over a
-decision in the same cycle. The restart discards the window that holds the
-first in-slot sample whose valid is sampled on the ``core_clk`` edge at which
-the write takes effect (section 3) or later, even when that sample would start
-the window, and the next integration starts as section 2.3 states. The
-next decision starts from the written value, and the port shows its result at
-that decision's ``gain_load``, which is the written value while ``gain_en`` is
-0. When the write and a decision fall in the same cycle, that decision's
-``gain_load`` shows the written value.
+A write to ``GAIN`` loads the gain word register at once and wins over a
+decision in the same cycle. ``GAIN`` and ``MARGIN`` read the written value from
+then on, the release count and its fresh estimate are cleared, and the next
+decision starts from the written value. A write that takes effect on or before
+the ``core_clk`` edge at which a decision's word enters the register (``t0 +
+368``, specification, section 5.1) is shown at that decision's ``gain_load``,
+and a later one at the next decision's. The port shows the decision's result,
+which is the written value while ``gain_en`` is 0.
+
+The correlator takes a written value when the gain stage does, at that
+``gain_load``. The decision that shows it counts as a gain change even when
+neither the decision nor the write moved the word. It pulses ``gain_changed``
+in the cycle in which a decision's own change does, which restarts the
+integration and clears the release count again, the deciding frame not
+counted. The restart discards the window that holds the first in-slot sample
+that the pulse reaches (specification, section 3.2), even when that sample
+would start the window, and the next integration starts as section 2.3
+states. An integration that runs at the write goes on and is estimated with
+the gain at the port, because every integration latches ``gain_word`` as the
+port shows it at its start.
 
 7 Resets
 ========
@@ -505,7 +516,8 @@ when ``CTRL.probe_en``, ``CTRL.growth_en`` and ``CTRL.gain_en`` are all 0, no
 unit has work in flight, and no test runs. Work in flight is a slot in
 progress (``slot_q`` high), a frame that is loading or in the transform, a
 window, a drain or an estimate, a completed integration that waits on
-``CTRL.hold``, or a gain decision. Otherwise the start is refused:
+``CTRL.hold``, or a gain decision. Samples outside a slot are no work, so a
+start is accepted at any phase of them. Otherwise the start is refused:
 ``refused`` is set and nothing else changes, so a running test goes on and
 the last results stay.
 
@@ -573,7 +585,8 @@ While ``busy`` is 1 the block behaves as follows:
   after the test, while the slot sample index ``m`` runs on;
 - a register read of ``TOTAL_I``, ``TOTAL_Q``, ``AVG_LOW`` or ``AVG_HIGH`` is
   acknowledged without a memory access and returns 0, so the handshake never
-  waits on the test;
+  waits on the test, and an ``AVG_LOW`` read loads the ``AVG_HIGH`` latch with
+  0;
 - a ``CTRL`` write with any of ``probe_en``, ``growth_en`` and ``gain_en`` set
   is ignored and sets ``ctrl_ignored``, and a ``CTRL`` write with all three at
   0 is performed;

@@ -232,7 +232,7 @@ after a restart, or when ``hold`` clears. The boundaries are those of the grid
 that ``CORR_CFG`` gives when the boundary's sample reaches the correlator, so
 after a change of ``w`` the next start waits for a boundary of the new grid
 (interface document, section 2.3). ``n``, ``w``, the probe level and the gain
-word are latched at the start. Clearing ``probe_en`` abandons the running
+word at the port, which the gain stage applies, are latched at the start. Clearing ``probe_en`` abandons the running
 integration, because its residual no longer carries the probe. The first
 in-slot sample that the correlator takes with ``probe_en`` at 0 (interface
 document, section 5) is not added, and a completed integration that waits on
@@ -247,8 +247,10 @@ A window that the end of a slot cuts short is discarded, and the integration
 continues in the next slot with that window at ``m = 128``. Every lag of an
 integration therefore sums the same number of samples.
 
-A change of the gain word abandons the running integration. The gain controller
-pulses ``gain_changed`` for one cycle, and a pulse in cycle ``t`` reaches the
+A gain change abandons the running integration. It is a decision that moves
+the gain word, or the decision whose ``gain_load`` first shows a written
+``GAIN`` value (section 3.6). The gain controller pulses ``gain_changed`` for
+one cycle, and a pulse in cycle ``t`` reaches the
 first in-slot sample whose valid cycle at the pin is ``t - 1`` or later. The
 window holding that sample is discarded, even when the sample would start it,
 nothing more is drained into that half, and a new integration starts at the
@@ -410,9 +412,11 @@ with ``gain_en`` at 0 or 1, have passed since the last change, the deciding
 frame not counted (a 16-bit saturating count), and an ``iso_fresh`` pulse has
 come since then (section 3.3 states how a pulse next to a change counts). A
 change clears both, and pulses ``gain_changed`` to the correlator.
-A write to the ``GAIN`` register loads the word at once and counts
-as a change, even when the value is the same, and it wins over a decision in
-the same cycle. ``gain_en``, the limits, the steps and ``release_frames`` are
+A write to the ``GAIN`` register loads the word at once, wins over a decision
+in the same cycle, and clears the count and the fresh flag. The gain stage
+applies the written value from the next decision's ``gain_load``, and that
+decision counts as a change even when neither it nor the write moved the word,
+so the integrations refer to the gain that the gain stage applies. ``gain_en``, the limits, the steps and ``release_frames`` are
 registered together at the end of the ``frame_done`` cycle. ``iso_limit`` is
 registered on every cycle, so a new ``margin_min`` reaches a decision one
 cycle later than they do (interface document, section 5). The limits are
@@ -488,9 +492,11 @@ so the read path keeps no logic before its register. The compare inputs are
 ANDed with the test-active level, so they do not switch on functional reads.
 
 Each ``A_BIST_CLK`` and ``B_BIST_CLK`` is joined to the clock net of the same
-port's ``A_CLK`` or ``B_CLK``. The Liberty views give the read data an arc
-from ``A_CLK`` alone and give ``A_BIST_EN`` no timing check, so the test runs
-at the functional clock and is timed in ``func``, with no new mode or clock.
+port's ``A_CLK`` or ``B_CLK``, and the layout keeps each pair on one net of the
+clock tree wherever the flow moves a memory's clock pins (``make
+macro-clock-check``). The Liberty views give the read data an arc from
+``A_CLK`` alone and give ``A_BIST_EN`` no timing check, so the test runs at
+the functional clock and is timed in ``func``, with no new mode or clock.
 The macro clocks are the units' gated clocks, so a registered test-active
 level, high from one cycle before ``BIST_EN`` rises to one cycle after it
 falls, joins the enables of the correlator, FFT and growth coarse gates. The
@@ -503,7 +509,11 @@ allows no read or write in the cycle before and the cycle after it changes,
 with ``MEN`` and ``BIST_MEN`` low. The sequencer therefore starts only when no
 unit has work in flight, holds both enables of every port low for a cycle,
 switches ``BIST_EN``, and waits a cycle before the first test access, and the
-same in reverse at the end. A core reset clears ``BIST_MEN``, ``BIST_WEN`` and
+same in reverse at the end. This holds only if ``BIST_EN`` reaches every
+memory within one core period, less the setup uncertainty, of the edge that
+switches it. No timing check covers these pins, so ``make bist-en-arrival``
+reports the latest arrival at each ``?_BIST_EN`` pin of the routed layout at
+the slow corner with the late derate and fails above that bound. A core reset clears ``BIST_MEN``, ``BIST_WEN`` and
 ``BIST_REN`` at once and drops ``BIST_EN`` two core edges later, through the
 test's gate, which the reset holds open, so the macro still sees a cycle with
 both enables low before the change. The core reset lasts at least 160 ns (22
