@@ -172,9 +172,27 @@ endif
 # reference configuration's first one, with the ports in release 1.4's order
 # along each edge
 ifneq ($(DERIVATIVE),)
+FLOW_OVERLAY := flow/$(DERIVATIVE)_settings.tcl
+endif
+
+# Releases 1.5 and 1.6 keep the settings that they were built with
+ifeq ($(BUILD),$(RELEASE_1_5))
+FLOW_OVERLAY := release/1.5/flow_settings.tcl
+endif
+ifeq ($(BUILD),$(RELEASE_1_6))
+FLOW_OVERLAY := release/1.6/flow_settings.tcl
+endif
+
+# Later layouts of the derivative keep release 1.5's die and pins, from
+# flow/interface_1_5.tcl (written by scripts/pin_interface.py from release
+# 1.5's routed DEF)
+ifneq ($(DERIVATIVE),)
+ifeq ($(BUILD),$(RELEASE_1_5))
 override INTERFACE_FILE :=
 PIN_ORDER_FILE          := flow/interface_1_1.tcl
-FLOW_OVERLAY            := flow/$(DERIVATIVE)_settings.tcl
+else
+override INTERFACE_FILE := flow/interface_1_5.tcl
+endif
 endif
 
 ifeq ($(BUILD),$(RELEASE_1_1))
@@ -727,11 +745,16 @@ spare-check-bad: $(FINAL)/odc.odb scripts/spare_check.py
 	  [ $$failed = 0 ] || { echo "spare-check-bad: FAIL"; exit 1; }; \
 	  echo "spare-check-bad: PASS, the check refused all 3 faulty copies"
 
-# The die and signal pins of release 1.1, which release 1.2 keeps
-.PHONY: interface
+# The die and signal pins of release 1.1, which release 1.2 keeps, and those
+# of release 1.5, which the derivative keeps from release 1.7 on
+.PHONY: interface interface-1.5
 interface: scripts/pin_interface.py
 	python3 scripts/pin_interface.py $(RELEASE_1_1)/eco/odc.def flow/interface_1_1.tcl \
 	  "the routed DEF of release 1.1 (make release-1.1, $(RELEASE_1_1)/eco/odc.def)"
+
+interface-1.5: scripts/pin_interface.py
+	python3 scripts/pin_interface.py $(RELEASE_1_5)/final/odc.def flow/interface_1_5.tcl \
+	  "the routed DEF of release 1.5 (make release-1.5, $(RELEASE_1_5)/final/odc.def)"
 
 # Supply feed points of the static drop run, from the final pins
 ir-sources: $(FINAL)/odc.odb scripts/ir_sources.py

@@ -24,6 +24,9 @@ set_dont_use $dont_use_cells
 # builder picks its own buffer spacing, since a fixed one of 40 rows stacked
 # 18 to 25 cells between the clock pin and a register.
 set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {[info exists cts_cluster_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 if {[llength $cts_buf_list]} {
   lappend tree_options -buf_list $cts_buf_list
 }

@@ -21,3 +21,10 @@ set strip_reference_height 136.97
 # the registers' port skew stays at 0.07 ns and hold at the fast corner
 # keeps 0.05 ns.
 set cts_max_skew 0.25
+
+# A leaf cluster of eight capture registers of strip 0, 144 um tall, took
+# one register on the far side of the strip, and its net was routed around
+# the macro (1.85 mm), so the leaf's inverter gave 258 ps at that pin at the
+# typical corner, against 150 ps allowed (run r27). A cluster now spans at
+# most 100 um.
+set cts_cluster_diameter 100

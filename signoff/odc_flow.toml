@@ -8,12 +8,12 @@ def   = "build/odc/final/odc.def"
 gds   = "build/odc/final/odc.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against release 1.3
+# Frozen against release 1.4
 # ----------------------------------------------------------------------------
-# Release 1.4 is a new layout with the memory test, inside release 1.3's
+# Release 1.7 is a new layout of the repaired RTL inside release 1.4's
 # outline and pins, so the chip keeps its integration: the ports, their pins
-# and order, and the outline of release 1.3, which make release-1.3 rebuilds.
+# and order, and the outline of release 1.4, which make release-1.4 rebuilds.
 [frozen]
-start  = "build/odc_1.3/final/odc.def"
+start  = "build/odc_1.4/final/odc.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is placed and routed anew with the memory test, inside release 1.3's outline and pins"
+reason = "release 1.7 is placed and routed anew with the repaired RTL, inside release 1.4's outline and pins"
