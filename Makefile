@@ -133,9 +133,10 @@ SDC_SHIFT          := release/1.4/constraints/odc_shift.sdc
 endif
 
 # Releases 1.5 and 1.6 share one copy of the RTL. The memory clock step
-# after the tree came with release 1.6, which keeps its own copy, and the
-# releases before it have none.
+# after the tree and the capture step came with release 1.6, which keeps its
+# own copies, and the releases before it have no memory clock step.
 MACRO_CLOCK_SCRIPT ?= flow/macro_clock.tcl
+CAPTURE_SCRIPT     ?= flow/capture.tcl
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5),$(BUILD)),)
 override MACRO_CLOCK_SCRIPT :=
@@ -159,6 +160,7 @@ ifeq ($(GRADE),)
 $(error release 1.6 is the speed grade, SPEED_GRADE=153)
 endif
 override MACRO_CLOCK_SCRIPT := release/1.6/macro_clock.tcl
+override CAPTURE_SCRIPT     := release/1.6/capture.tcl
 endif
 
 # The speed grade keeps release 1.4's outline, pins and floorplan, and takes
@@ -272,7 +274,7 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE) $(PIN_ORDER_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE) PIN_ORDER_FILE=$(PIN_ORDER_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
-$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl flow/capture.tcl,STAGE_IN=$(BUILD)/pdn))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl $(CAPTURE_SCRIPT),STAGE_IN=$(BUILD)/pdn CAPTURE_SCRIPT=$(CAPTURE_SCRIPT)))
 
 # Placed timing of both modes at the slow corner
 $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt: $(BUILD)/place/odc.odb flow/report_timing.tcl

@@ -17,6 +17,14 @@ set revision_codes {u_regs.u_rev u_regs.g_config.u_rev}
 # +0.51 ns and the stage after them +0.28 and +0.33 ns.
 set capture_at_pins 1
 
+# A register that legalization leaves outside the capture check's bounds
+# (its near edge in the first four rows outside the halo, its centre within
+# 12 um of the pin along the edge) is set on sites within them. Three
+# registers of strip 1 went 13.7 to 23.7 um along the row in release 1.7's
+# first layout of the grade (run r27).
+set capture_rows  4
+set capture_reach 12.0
+
 # Memory clock pins two buffer stages nearer the root than their leaf net
 # (flow/macro_clock.tcl), so the memories launch before the capture
 # registers they feed. In run r25's capture trial the memories' clock pins

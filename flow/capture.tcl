@@ -21,6 +21,14 @@
 # any further one in the row beyond, legalized and held there. Loads of a bit
 # that are not registers stay where placement put them, on the same
 # unbuffered net. Every bit is listed in capture_registers.rpt.
+#
+# A register that legalization leaves beyond capture_rows rows outside the
+# halo, or beyond capture_reach of its pin along the edge, then goes to the
+# nearest sites within both that hold no other capture register, fixed cell
+# or blockage, and the legalizer moves the other cells off them. Three
+# registers of strip 1 in release 1.7's first layout of the grade went 13.7
+# to 23.7 um along the row in legalization, where the rows within bounds had
+# no free sites left (run r27).
 
 proc capture_output_pins {} {
   set pins {}
@@ -46,12 +54,91 @@ proc capture_hold_nets {} {
   puts "capture: $count memory output nets kept from repair"
 }
 
+# Near edge's distance from the macro and centre's offset from the pin along
+# the edge, in microns
+proc capture_place_error {register pin_x box_y0 box_y1 below} {
+  set box [$register getBBox]
+  if {$below} {
+    set gap [expr {$box_y0 - [$box yMax]}]
+  } else {
+    set gap [expr {[$box yMin] - $box_y1}]
+  }
+  set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x)}]
+  return [list [expr {$gap / double([dbu 1])}] [expr {$offset / double([dbu 1])}]]
+}
+
+# The place nearest the pin for a register within the bounds, clear of the
+# capture registers, fixed cells and blockages: x, y and the row's
+# orientation
+proc capture_free_place {register pin_x box_y0 box_y1 below capture} {
+  global macro_halo row_height
+  set block  [ord::get_db_block]
+  set width  [[$register getMaster] getWidth]
+  set height [[$register getMaster] getHeight]
+  set gap_min [dbu $macro_halo]
+  set gap_max [dbu [expr {$macro_halo + $::capture_rows * $row_height}]]
+  set reach  [dbu $::capture_reach]
+
+  set best {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set gap [expr {$below ? $box_y0 - ($row_y + $height) : $row_y - $box_y1}]
+    if {$gap < $gap_min || $gap > $gap_max} {
+      continue
+    }
+    set site  [[$row getSite] getWidth]
+    set count [$row getSiteCount]
+
+    # Capture registers, fixed cells and blockages across this row near the
+    # pin
+    set spans {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $register || ([$inst getPlacementStatus] eq "PLACED" && ![dict exists $capture [$inst getName]])} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMax] > $row_y && [$box yMin] < $row_y + $height
+          && [$box xMax] > $pin_x - $reach - $width && [$box xMin] < $pin_x + $reach + $width} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMax] > $row_y && [$box yMin] < $row_y + $height} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+
+    # Four sites more than the cell, since repair can still size it up
+    set room [expr {$width + 4 * $site}]
+    for {set index 0} {$index * $site + $room <= $count * $site} {incr index} {
+      set x [expr {$row_x + $index * $site}]
+      set offset [expr {abs($x + $width / 2 - $pin_x)}]
+      if {$offset > $reach || ([llength $best] && $offset >= [lindex $best 0])} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $room > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $offset $x $row_y [$row getOrient]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 proc capture_move_registers {report_file} {
   global macro_halo row_height
   set halo_dbu [dbu $macro_halo]
   set row_dbu  [dbu $row_height]
   set moved    {}
-  set counts   [dict create registers 0 bits 0 several 0 others 0 none 0 resized 0]
+  set targets  {}
+  set counts   [dict create registers 0 bits 0 several 0 others 0 none 0 resized 0 placed 0]
   set capture_master ""
   if {[info exists ::capture_register_cell] && $::capture_register_cell ne ""} {
     set capture_master [[ord::get_db] findMaster $::capture_register_cell]
@@ -125,6 +212,7 @@ proc capture_move_registers {report_file} {
       $register setLocation [expr {$pin_x - $width / 2}] $y
       $register setPlacementStatus PLACED
       lappend moved $register
+      lappend targets [list $register $pin_x [$box yMin] [$box yMax] $below]
       lappend names [$register getName]
       dict incr counts registers
       incr step
@@ -134,14 +222,44 @@ proc capture_move_registers {report_file} {
       [expr {[llength $registers] + [llength $others]}] $kind [join $names " "]]
   }
 
-  # Legalize the moved registers among the rest, then hold them
+  # Legalize the moved registers among the rest, place any that went out of
+  # bounds on sites within them, hold them all, and legalize the cells that
+  # they displaced
   detailed_placement
+  set capture [dict create]
+  foreach register $moved {
+    dict set capture [$register getName] 1
+  }
+  foreach target $targets {
+    lassign $target register pin_x box_y0 box_y1 below
+    lassign [capture_place_error $register $pin_x $box_y0 $box_y1 $below] gap offset
+    if {$gap >= $macro_halo - 0.01 && $gap <= $macro_halo + $::capture_rows * $row_height + 0.01
+        && $offset <= $::capture_reach} {
+      continue
+    }
+    set place [capture_free_place $register $pin_x $box_y0 $box_y1 $below $capture]
+    if {![llength $place]} {
+      puts [format "capture register %s: %.2f um from the macro, %.2f um along the edge, no place within bounds" \
+        [$register getName] $gap $offset]
+      continue
+    }
+    lassign $place x y orient
+    $register setOrient $orient
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    dict incr counts placed
+    puts [format "capture register %s: from %.2f um from the macro and %.2f um along the edge to sites within bounds" \
+      [$register getName] $gap $offset]
+  }
   foreach register $moved {
     $register setPlacementStatus FIRM
   }
-  set summary [format "capture registers at the memory pins: %d moved for %d output bits, %d bits with more than one register, %d bits with other loads, %d bits without a register, %d registers given %s" \
+  if {[dict get $counts placed]} {
+    detailed_placement
+  }
+  set summary [format "capture registers at the memory pins: %d moved for %d output bits, %d bits with more than one register, %d bits with other loads, %d bits without a register, %d registers given %s, %d placed again within bounds" \
     [dict get $counts registers] [dict get $counts bits] [dict get $counts several] [dict get $counts others] [dict get $counts none] \
-    [dict get $counts resized] [expr {$capture_master eq "" ? "no other cell" : [$capture_master getName]}]]
+    [dict get $counts resized] [expr {$capture_master eq "" ? "no other cell" : [$capture_master getName]}] [dict get $counts placed]]
   puts $report "# $summary"
   close $report
   puts $summary

@@ -87,7 +87,7 @@ puts "tie cells added: $tie_count"
 # registers are moved after it, before the chains are ordered by place
 set capture [expr {[info exists capture_at_pins] && $capture_at_pins}]
 if {$capture} {
-  source [file join [file dirname [info script]] capture.tcl]
+  source $::env(CAPTURE_SCRIPT)
   capture_hold_nets
 }
 
