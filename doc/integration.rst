@@ -697,6 +697,9 @@ ID              ``CONFIG``      Design
 0x0DC1_1410     0x0000_0000     release 1.4, the reference configuration
 0x0DC1_1410     0x0000_0140     release 1.5, the derivative, revision code 0x01
 0x0DC1_1410     0x000A_0100     release 1.6, speed grade at 153.6 MHz, revision code 0x01
+0x0DC1_1410     0x0000_0000     release 1.7, the reference configuration
+0x0DC1_1410     0x0000_0140     release 1.7, the derivative, revision code 0x01
+0x0DC1_1410     0x000A_0100     release 1.7, speed grade at 153.6 MHz, revision code 0x01
 =============== =============== ==============================================================
 
 Bits [19:16] of ``CONFIG`` give the cycles a sample for which the block was
@@ -748,10 +751,49 @@ rest of the core is largely stopped during a test. The figures leave out
 glitch power. A test of fewer memories, a test under ``test_mode`` and the
 derivative's test were not measured.
 
-13 Open items
+13 Release 1.7
+==============
+
+Release 1.7 lays out the reference configuration, the derivative and the
+speed grade again from one RTL, each inside the die, pins, pin order and
+grid of its earlier release (1.4, 1.5 and 1.4), so a chip takes the new
+views into the same site. ``make release-1.7`` builds them into
+``build/odc/views``, ``build/odc_strip64/views`` and
+``build/odc_153mhz/views`` and compares them with ``release/1.7/manifest.txt``,
+``manifest_strip64.txt`` and ``manifest_153mhz.txt``. Three changes reach
+the chip's software (interface document, sections 6.3, 6.4 and 8.1):
+
+- A ``GAIN`` write restarts the integration only at the decision whose
+  ``gain_load`` shows the word, and every estimate refers to the gain at the
+  port. Software that writes ``GAIN`` and then reads ``ISOLATION`` or
+  ``MARGIN`` gets a figure of the gain that the gain stage applied over that
+  integration.
+- A memory test start is accepted at any phase of samples outside a slot,
+  so step 2 of the sequence of section 10 no longer fails about one start in
+  ``C``.
+- An ``AVG_LOW`` read during a memory test loads the ``AVG_HIGH`` latch with
+  0.
+
+Release 1.7 reads the same ID and ``CONFIG`` words as releases 1.4, 1.5 and
+1.6 (Table 12), so the chip records which views it took. In every
+configuration each memory's ``BIST_CLK`` pins share the net of the port's
+``CLK`` pin, and ``BIST_EN`` reaches every memory within the core period
+less the setup uncertainty (specification, section 4.1, run r27).
+
+14 Open items
 =============
 
-The following items stay open at release 1.6, in every configuration.
+The following items stay open at release 1.7, in every configuration.
+
+- Release 1.7 reads the ID and ``CONFIG`` words of releases 1.4, 1.5 and 1.6,
+  so the chip records which views it took (section 13).
+- The integration that a gain change restarts starts a few samples after
+  the change (section 6.4 of the interface document), so with a loop delay
+  of many samples its lags near that delay still collect echoes sent at the
+  old gain. In a 60 dB loop with a delay of 40 samples and the gain taken at
+  the transmitted sample, the estimate after a step from 50 to 20 dB read
+  27.2 dB (run r27). This holds for a decision's own step as for a written
+  word.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and

@@ -257,8 +257,11 @@ The version field tells the releases apart from release 1.3 on, and each
 later release reads a code of its own. Releases 1.0, 1.1 and 1.2 all read
 0x01, although release 1.1 changed what a read returns under a core reset
 (section 7.2), so software cannot tell those three apart. Release 1.3 reads
-0x13 and release 1.4 reads 0x14. The code is set by tie cells that a
-metal-only change can reconnect, so a metal revision also gives a new code.
+0x13 and release 1.4 reads 0x14. Release 1.7 also reads 0x14, in every
+configuration, because the testbench's locked cases read the ID word as
+0x0DC1_1410, so software cannot tell release 1.7 from releases 1.4, 1.5 and
+1.6 by its registers. The code is set by tie cells that a metal-only change
+can reconnect, so a metal revision also gives a new code.
 The metal-only ECO stage's test change on release 1.3, which is not a
 release, also set 0x14, so a chip that reads 0x14 with the sticky status
 flag of that change is not release 1.4.
@@ -626,6 +629,9 @@ Design                                            ID (0x000)     ``CONFIG`` (0x0
 release 1.4, the reference configuration          0x0DC1_1410    0x0000_0000
 release 1.5, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
 release 1.6, the speed grade at 153.6 MHz         0x0DC1_1410    0x000A_0100
+release 1.7, the reference configuration          0x0DC1_1410    0x0000_0000
+release 1.7, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
+release 1.7, the speed grade at 153.6 MHz         0x0DC1_1410    0x000A_0100
 ================================================= ============== ==============
 
 Software reads the ID word first and ``CONFIG`` after it. A ``CONFIG`` of 0

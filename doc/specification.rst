@@ -21,8 +21,10 @@ placement of section 7 sets it at 16, the count nearest 32,000 placed cells,
 and a lag sweep takes ``S = 128/LANES`` windows. A derivative with 64-word FFT
 strips is a build-time configuration of the same design, described in section
 10. A speed grade of the reference configuration at 153.6 MHz, for a chip that
-runs the core clock at ten cycles a sample, is described in section 11 and is
-release 1.6. Sections 1 to 9 describe the reference configuration.
+runs the core clock at ten cycles a sample, is described in section 11.
+Release 1.7 lays out all three configurations of the present RTL, each inside
+its earlier release's die and pins. Sections 1 to 9 describe the reference
+configuration.
 
 Table 1 lists the units in the order of the data flow.
 
@@ -984,8 +986,9 @@ configuration of the same design, as ``LANES`` is, for a chip that wants a
 smaller and cooler detector with the same function. Its two strips are the
 kit's ``RM_IHPSG13_2P_64x32_c2`` (702.83 x 74.87 um) in place of
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um). The block of
-sections 1 to 9 is the reference configuration, and it keeps release 1.4's
-layout, views and manifest.
+sections 1 to 9 is the reference configuration. Release 1.5 was the first
+derivative, and release 1.7 lays it out again inside release 1.5's die and
+pins.
 
 10.1 Configuration
 ------------------
@@ -1145,7 +1148,9 @@ and a die of 1503.4 x 1005.5 um, about 1,512,000 um^2, 6% below release
 1.4's 1,611,142 um^2. The derivative's own synthesis gives 501,998 um^2 of
 cells, so its core is 1480.80 x 982.80 um and its die 1500.96 x 1005.48 um,
 1,509,185 um^2 and 6.3% below release 1.4's (run r23). The sign-off holds
-the die to at most 1,530,585 um^2, 5% below release 1.4's.
+the die to at most 1,530,585 um^2, 5% below release 1.4's. Later layouts of
+the derivative keep release 1.5's die and pins, so that a chip keeps its
+site, and release 1.7 starts at 52.1% of that core (run r27).
 
 The floorplan follows section 8. The strips, now 74.87 um high, face each
 other across the butterfly band in the west half, the averages memory lies
@@ -1198,12 +1203,12 @@ generator (``mbist_run_strip64`` and the like). Every derivative case reads
 class but the masked bit, and the scan shift through every chain checks that
 no memory is accessed.
 
-Release 1.4 is rebuilt to its manifest from a frozen copy of its RTL under
-``release/1.4`` (``make release-1.4``), and ``make reference-equiv`` proves the
-reference configuration of the present RTL equal to release 1.4's routed
-netlist. The derivative has its own build folder, sign-off run (a variant of
-the block's, so the same limits apply), views in ``build/odc_strip64/views``
-and manifest ``release/1.5/manifest.txt``.
+Releases 1.4, 1.5 and 1.6 are rebuilt to their manifests from frozen copies
+of their RTL under ``release/1.4`` and ``release/1.6`` (``make release-1.4``
+to ``make release-1.6``). The derivative has its own build folder, sign-off
+run (a variant of the block's, so the same limits apply), views in
+``build/odc_strip64/views`` and, for release 1.7, manifest
+``release/1.7/manifest_strip64.txt``.
 
 11 Speed grade at 153.6 MHz
 ===========================
@@ -1214,14 +1219,13 @@ times five runs the block at 153.6 MHz (6.5104 ns) and still delivers the
 build-time configuration of the reference configuration for such a chip. It
 keeps release 1.4's function and cycle behaviour at every port, and it is to
 be closed at 153.6 MHz inside release 1.4's die of 1549.92 x 1039.50 um and
-with its pins, so that a chip can place either grade in the same site. The
-reference configuration at 138.24 MHz keeps release 1.4's layout, and the
-derivative of section 10 keeps release 1.5's.
+with its pins, so that a chip can place either grade in the same site.
 
 Its cadence is qualified in this specification, the reference model and
 every testbench (run r25), and it has a build and a sign-off configuration
-of its own. Release 1.6 is the grade, closed at 153.6 MHz inside release
-1.4's die and pins (run r26).
+of its own. Release 1.6 was the first grade, closed at 153.6 MHz inside
+release 1.4's die and pins (run r26), and release 1.7 lays it out again there
+(run r27).
 
 11.1 Cadence
 ------------
@@ -1344,14 +1348,13 @@ configuration alone, so ``STRIP_WORDS`` stays 256, and the build refuses the
 two switches together.
 
 Registers that the closure moves, adds or duplicates for timing are placed
-behind the grade's switch, so the reference configuration and the derivative
-keep the RTL of their releases. Logic between unchanged registers may be
-restructured in the shared RTL, because ``make reference-equiv`` proves the
-reference configuration equal to release 1.4's routed netlist, and release
-1.5 is rebuilt to its manifest in ``make signoff`` (finding R32 of the design
-review).
+behind the grade's switch, so that a closure step of the grade never changes
+the state of the other configurations (finding R32 of the design review).
+The RTL of releases 1.5 and 1.6 is kept under ``release/1.6``, and ``make
+reference-equiv`` proves its reference configuration equal to release 1.4's
+routed netlist.
 
-The ID word reads 0x0DC1_1410, as in releases 1.4 and 1.5. ``CONFIG`` at
+The ID word reads 0x0DC1_1410, as in releases 1.4, 1.5 and 1.7. ``CONFIG`` at
 0x020 names the grade, and Table 27 gives its fields in the three
 configurations.
 

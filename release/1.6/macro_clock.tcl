@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_clock.tcl : memory clock pins moved up the clock tree
+# macro_clock.tcl : memory clock pins of release 1.6 on the clock tree
 # ============================================================================
 # Sourced by cts.tcl after the tree is built when macro_clock_advance is set.
 # The tree builder ignores latencies set on pins, so each memory's clock pins
