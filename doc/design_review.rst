@@ -465,9 +465,9 @@ and the derivative's RTL follows the fixes.
        64 of 256 words used.
      - ``make release-1.4``, release 1.4 rebuilt to its manifest from the
        same tree. ``make reference-equiv``, the reference configuration of
-       the present RTL proved equal to release 1.4's routed netlist. The
-       README's first table is the reference configuration's.
-     - fixed, covered (run r23: release 1.4 rebuilt to its 12 views, reference configuration equivalent)
+       the RTL of releases 1.5 and 1.6 proved equal to release 1.4's routed
+       netlist. The README's first table is the reference configuration's.
+     - fixed, covered (run r23: release 1.4 rebuilt to its 12 views, reference configuration equivalent; run r27: release 1.7 lays out the repaired RTL in every configuration, and releases 1.4 to 1.6 rebuild to their manifests)
    * - R29
      - The power check weighs ``MEN``, ``WEN`` and ``REN`` as independent.
        With ``B_WEN`` following the writes (high on 224 of 576 cycles,
@@ -548,9 +548,10 @@ fixes, and release 1.6's sign-off run (run r26) covers them.
        the derivative keep the RTL of their releases. Logic between
        unchanged registers may be restructured in the shared RTL, where the
        proof holds it.
-     - ``make reference-equiv``, the reference configuration of the present
-       RTL proved equal to release 1.4's routed netlist, and the rebuild of
-       release 1.5 to its manifest in ``make signoff``.
+     - ``make reference-equiv``, the reference configuration of the RTL of
+       releases 1.5 and 1.6 proved equal to release 1.4's routed netlist,
+       and the rebuild of releases 1.5 and 1.6 to their manifests in ``make
+       signoff``.
      - fixed, covered (run r26: release 1.6 needed no register change, and
        ``make signoff`` on a clean clone proves the reference configuration
        against release 1.4 and rebuilds release 1.5 to its manifest; run

@@ -760,17 +760,15 @@ grid of its earlier release (1.4, 1.5 and 1.4), so a chip takes the new
 views into the same site. ``make release-1.7`` builds them into
 ``build/odc/views``, ``build/odc_strip64/views`` and
 ``build/odc_153mhz/views`` and compares them with ``release/1.7/manifest.txt``,
-``manifest_strip64.txt`` and ``manifest_153mhz.txt``. Three changes reach
-the chip's software (interface document, sections 6.3, 6.4 and 8.1):
+``manifest_strip64.txt`` and ``manifest_153mhz.txt``. Three behaviours at
+the register port differ from releases 1.4 to 1.6 (interface document,
+sections 6.3, 6.4 and 8.1):
 
 - A ``GAIN`` write restarts the integration only at the decision whose
   ``gain_load`` shows the word, and every estimate refers to the gain at the
-  port. Software that writes ``GAIN`` and then reads ``ISOLATION`` or
-  ``MARGIN`` gets a figure of the gain that the gain stage applied over that
-  integration.
-- A memory test start is accepted at any phase of samples outside a slot,
-  so step 2 of the sequence of section 10 no longer fails about one start in
-  ``C``.
+  port, so ``ISOLATION`` and ``MARGIN`` after a write describe the gain that
+  the gain stage applied over that integration.
+- A memory test start is accepted at any phase of samples outside a slot.
 - An ``AVG_LOW`` read during a memory test loads the ``AVG_HIGH`` latch with
   0.
 

@@ -40,11 +40,14 @@ r23   1400d46    release      +0.526    0.000    +0.038    0         0      36,6
 r24   1400d46    metal ECO    +0.526    0.000    +0.038    0         0      36,605      639,788
 r25   943ca0c    grade trial  +0.047    0.000    +0.065    0         0      37,481      647,211
 r26   01cad7d    release      +0.196    0.000    +0.073    0         0      38,092      651,417
+r27   218eab5    release      +0.294    0.000    +0.070    0         0      36,783      644,782
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
 area column; 254,708 um2 on the derivative with 64-word strips, runs r23 and
-r24). The hold figure at placement is before any hold repair.
+r24). The hold figure at placement is before any hold repair. Run r27's row
+gives release 1.7's reference configuration; its derivative kept +0.253 and
++0.051 ns (36,883 cells) and its grade +0.375 and +0.056 ns (37,516 cells).
 
 The records below give the cause and the decision of each run.
 
@@ -113,10 +116,15 @@ The records below give the cause and the decision of each run.
   part, the memory test's power, the views against release 1.4's, the
   metal-only ECO stage's test change, and the sign-off, make signoff and
   release runs.
+- r27_release_1_7.rst: release 1.7, three RTL faults and the memory test
+  pins repaired in all three configurations: the faults and their repair,
+  the new cases and their failures before the repair, the derivative's and
+  the grade's layouts on the way, the ``BIST_EN`` arrival and clock pin
+  checks on the earlier and the new layouts, the frozen releases, and the
+  sign-off runs.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
-compares later runs with: under ``odc`` those of release 1.4's layout,
-written by a ``--record`` run of the figure-producing checks on it (r21),
-under ``odc-strip64`` those of the derivative's layout, written by the
-whole ``--record`` run of r23, and under ``odc-153mhz`` those of the speed
-grade's release layout, written by the whole ``--record`` run of r26.
+compares later runs with: under ``odc``, ``odc-strip64`` and
+``odc-153mhz`` those of release 1.7's three layouts, each written by a whole
+``--record`` run of r27. Those of releases 1.4, 1.5 and 1.6 (runs r21, r23
+and r26) are in the file's history.

@@ -10,31 +10,157 @@ core clock and is started and read through the register port. It is a flat
 IHP SG13G2 macro for a 138.24 MHz core clock, with 16 correlator lanes, about
 32,000 placed cells and five SRAMs.
 
-The block as specified is the reference configuration, whose last release is
-release 1.4. Release 1.5 adds a derivative, a build-time configuration of the
-same design (`make STRIP_WORDS=64`, the define `ODC_STRIP64`), whose two FFT
-strips are 64-word macros in place of 256-word ones, on an outline of its own
-(specification, section 10). Release 1.6, the latest, is a speed grade of the
-reference configuration at 153.6 MHz, ten cycles a sample (`make
-SPEED_GRADE=153`, the define `ODC_153MHZ`), closed to SIGNOFF PASS inside
-release 1.4's die and pins (specification, section 11; run r26).
+The block as specified is the reference configuration. A derivative with
+64-word FFT strips (`make STRIP_WORDS=64`, the define `ODC_STRIP64`,
+specification, section 10) and a speed grade at 153.6 MHz, ten cycles a
+sample (`make SPEED_GRADE=153`, the define `ODC_153MHZ`, specification,
+section 11), are build-time configurations of the same design. Release 1.7,
+the latest, lays out all three configurations of the present RTL, each
+inside the die and pins of its earlier release: the reference configuration
+and the grade in release 1.4's, the derivative in release 1.5's.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (release 1.4, drawn by `make final-picture` from the
-layout of run r21 and scaled to 800 pixels) shows the FFT strips facing each
-other in the west half, the averages memory along the north edge, the totals
-memories facing each other in the east half above the correlator lanes, and
-the vertical TopMetal1 supply straps that are the block's power pins. The
-first map below (`make test-picture`, same layout) marks the registers and
-clock gates of the memory test in magenta, and the second (`make
-spare-picture`) the 44 groups of spare cells in red.
+The routed layout above (release 1.7's reference configuration, drawn by
+`make final-picture` from the layout of run r27 and scaled to 800 pixels)
+shows the FFT strips facing each other in the west half, the averages memory
+along the north edge, the totals memories facing each other in the east half
+above the correlator lanes, and the vertical TopMetal1 supply straps that are
+the block's power pins. The first map below (`make test-picture`, same
+layout) marks the registers and clock gates of the memory test in magenta,
+and the second (`make spare-picture`) the 44 groups of spare cells in red.
 
 ![Memory test registers](doc/odc_mbist.png)
 
 ![Spare cell groups](doc/odc_spares.png)
 
-## Reference configuration: release 1.4
+## Release 1.7: the repair in all three configurations
+
+Release 1.7 is commit 218eab5 (tag `v1.7`, local). Its figures are those of
+run r27 (`runs/r27_release_1_7.rst`), made from the layouts that `make
+release-1.7` builds from that commit in `build/odc`, `build/odc_strip64` and
+`build/odc_153mhz`, whose views equal `release/1.7/manifest.txt`,
+`manifest_strip64.txt` and `manifest_153mhz.txt`.
+
+`signoff run --record` on each of the three layouts in the working build gave
+SIGNOFF PASS with 30 checks, the power, die, frame-interval and latency goals
+and the frozen comparison with the earlier release among them, and wrote the
+figures that the record check compares later runs with (`runs/signoff.csv`).
+`signoff run --release` on each then gave SIGNOFF PASS with 31 checks and the
+release bars, the lock comparison and the record check among them. Every own check passes on each layout (run r27). Releases 1.4,
+1.5 and 1.6 rebuild to their manifests from their own RTL, settings and steps
+kept under `release/`.
+
+![Routed layout of the derivative](doc/odc_strip64_layout.png)
+
+![Routed layout of the speed grade](doc/odc_153mhz_layout.png)
+
+The derivative's routed layout (first picture above, `make final-picture
+STRIP_WORDS=64`) keeps the reference floorplan's order in release 1.5's die:
+the 75 um strips face each other across the butterfly band in the west half,
+the averages memory lies along the north edge and the totals memories face
+each other in the east half. In the speed grade's layout (second picture,
+`make final-picture SPEED_GRADE=153`) each memory output bit's capture
+registers sit in the rows just outside the memory's halo, in line with the
+pin. The congestion map (`make congestion-picture SPEED_GRADE=153`) marks
+the global route's edges over their adjusted capacity, in yellow by 1 to 3
+tracks and in red by 4 or more; all have free tracks left.
+
+![Congestion of the speed grade](doc/odc_153mhz_congestion.png)
+
+### Targets and results
+
+The table compares the specification's targets, and the derivative's and
+the grade's limits and goals, with sign-off run r27 and the project's own
+checks of release 1.7's three layouts. The derivative and the grade keep
+every target of the reference configuration, the grade with the period, the
+crossing bound and the frame interval of ten cycles a sample.
+
+| Target | Limit or goal | Reference configuration | Derivative | Speed grade | Status |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz); grade 6.5104 ns (153.6 MHz) | setup +0.294 ns, extracted | +0.253 ns | +0.375 ns | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.070 ns at the fast corner | +0.051 ns | +0.056 ns | met |
+| Scan shift, both clocks | 40 ns | setup +18.90 ns, hold +0.096 ns | +18.75, +0.095 ns | +18.56, +0.088 ns | met |
+| Crossings and reset releases | 7.2 ns; grade 6.5 ns | held by the sign-off timing checks | held | held | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.077 ns | 0.078 ns | 0.095 ns | met |
+| Clock tree | flow's skew limit 0.15 ns; 0.25 ns in the derivative and the grade | insertion 1.947 ns over the flops at the slow corner, spread 0.208 ns; memories' clock pins 1.803 to 1.883 ns | 1.857 ns, spread 0.363 ns; memories 1.646 to 1.707 ns | 1.810 ns, spread 0.213 ns; memories 1.331 to 1.637 ns | met |
+| Memory reads and their next stage (review finding R31) | grade: capture registers at the pins, no buffer | strips' reads +0.617 and +0.720 ns | -- | strips' reads +0.463 and +0.454 ns, next stage +0.517 and +0.376 ns; every bit on its registers with no buffer, each register within 12 um of its pin along the edge (`make capture-check`) | met |
+| Memory test enable | `BIST_EN` at every memory within one period less the setup uncertainty | 3.716 ns against 7.014 ns (`make bist-en-arrival`) | 3.405 against 7.014 ns | 4.370 against 6.290 ns | met |
+| Memory test clock pins | each `BIST_CLK` on its port's `CLK` net | 7 pairs (`make macro-clock-check`) | 3 pairs (strips have no test pins) | 7 pairs | met |
+| Sustained power, typical corner | 18.67 mW; derivative 17.70 mW | 18.446 mW | 17.180 mW | 18.496 mW | met, 0.224, 0.520 and 0.174 mW to spare |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.21%, 99.50% (`make idle-power`) | 3.24%, 99.49% | 4.12%, 99.50% | met |
+| Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | 369 | 369 | met |
+| Frame interval in the sustained workload | 576 cycles; grade 640 | 576 | 576 | 640 | met |
+| Butterfly read to write-back, gain loop | six cycles, one cycle | six, held by an assertion in every run; `gain_word` to `gain_word` in one cycle | as reference | as reference | met |
+| Die and pins | release 1.4's (1,611,142 um2); derivative release 1.5's, die at most 1,530,585 um2 | 1549.92 x 1039.50 um, frozen against release 1.4; abstract equal to release 1.3's but for antenna figures (`make lef-diff`) | 1500.96 x 1005.48 um, 1,509,185 um2, frozen against release 1.5; pins as release 1.4's | frozen against release 1.4; abstract equal but for antenna figures | met |
+| Utilization and routing | no overflow, clean detailed route | 63.4%; 36 global-route edges over adjusted capacity, all with free tracks; no router violation | 61.7%; 29 edges | 63.8%; 29 edges | met |
+| Placed cells | about 32,000 (estimate), ceiling 64,000 | 36,783 standard cells, 660 of them spares | 36,883, 645 spares | 37,516, 720 spares | near the estimate |
+| Memory test | every memory and port, faults flagged | 13,966 cycles (101.0 us); the fault bench passes | 8,062 cycles (58.3 us) | 13,966 cycles (90.9 us) | met |
+| Spare cells | at least 1% of the standard cells, groups near every unit | 660 (1.79%), every unit's registers within 132 um of a group | 645 (1.75%), within 134 um | 720 (1.92%), within 133 um | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.061% | 0.066% | 0.082% | met |
+| DRC, LVS and antennas | kit decks, no waiver | clean, and the strict antenna deck passes | clean | clean | met |
+| Configuration register | names each configuration | ID 0x0DC1_1410, `CONFIG` unmapped (0) | 0x0000_0140 | 0x000A_0100 | as releases 1.4 to 1.6, see the open items |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | `build/odc/views`, `release/1.7/manifest.txt`, read back by `make check-views` | `manifest_strip64.txt` | `manifest_153mhz.txt`; models' pins and arcs as release 1.4's (`make lib-diff`) | met |
+| Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final`), also in CI | equivalent | equivalent | met |
+| Testbench, coverage and mutants | sign-off | twelve runs pass; 99.2% of lines, 97.8% of branches; 30 of 30 and 19 of 20 mutants | 99.3%, 98.1%; 30 of 30, 19 of 20 | 99.3%, 98.0%; 30 of 30, 19 of 20 | met |
+| Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 31 checks with the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | met |
+
+### Changes in release 1.7
+
+- `GAIN` write (interface document, section 6.4; specification, sections
+  3.2 and 3.6). The write loads the register and clears the release count
+  at once. The correlator takes the written word when the gain stage does:
+  the decision whose `gain_load` shows it counts as the gain change that
+  restarts the integration, and every integration latches the gain word at
+  the port.
+- Memory test start (interface document, section 8.1). Samples outside a
+  slot are no work in flight, so a start is accepted at any phase of them.
+- `AVG_HIGH` latch (interface document, sections 6.3 and 8.3). An
+  `AVG_LOW` read during a memory test loads the latch with 0, the high half
+  of the word that it returns.
+- Memory clock pins (specification, section 4.1). Where the grade's flow
+  moves the memories' clock pins up the tree, each port's `BIST_CLK` pin
+  moves with its `CLK` pin, and after the tree every configuration keeps a
+  port's two pins on one net. `make macro-clock-check` shows each pair on
+  one net from the routed database.
+- `BIST_EN` arrival (specification, section 4.1). `make bist-en-arrival`
+  reports the latest arrival at every `?_BIST_EN` pin at the slow corner
+  with the late derate and fails above one period less the setup
+  uncertainty.
+- Testbench. The cases `gain_write`, `mbist_strobe` and `mbist_latch` test
+  the three behaviours above in a bench run of their own in every
+  configuration; `echo_change` and `slot_edge` follow the `GAIN` write's
+  timing, with every check kept; `reset_core` and `reset_cfg` share one run,
+  since the sign-off command takes twelve.
+- Flow. The derivative keeps release 1.5's die and pins
+  (`flow/interface_1_5.tcl`) and bounds its leaf clusters to 100 um; the
+  grade's capture step places a register that legalization moved out of the
+  capture check's bounds back within them. Releases 1.5 and 1.6 build from
+  their own RTL, settings and steps under `release/` in `build/odc_1.5` and
+  `build/odc_1.6`, and the sign-off layouts are frozen against release 1.4
+  (reference and grade) and release 1.5 (derivative).
+- Software cannot tell release 1.7 from releases 1.4 to 1.6 by its
+  registers: ID reads 0x0DC1_1410 and `CONFIG` the words of the earlier
+  releases, because the locked testbench cases read them (integration
+  notes, section 13).
+
+Table 1 gives the sustained power of each configuration at each corner, and
+the idle power.
+
+| Corner | Reference configuration | Derivative | Speed grade |
+|---|---|---|---|
+| slow, 1.08 V, 125 C | 15.637 mW | 14.801 mW | 15.679 mW |
+| typical, 1.2 V, 25 C | 18.446 mW | 17.180 mW | 18.496 mW |
+| fast, 1.32 V, -40 C | 22.988 mW | 21.124 mW | 23.033 mW |
+| idle, typical | 0.322 mW | 0.326 mW | 0.413 mW |
+
+## Earlier releases
+
+The sections below describe releases 1.4, 1.5 and 1.6 as they were signed
+off. Each still rebuilds to its manifest (`make release-1.4` to `make
+release-1.6`), and release 1.7 replaces them in the chip.
+
+### Reference configuration: release 1.4
 
 Release 1.4 is commit 11266f2. It is a new layout of the full flow, inside
 release 1.3's die and pins, with a built-in self-test of the five SRAMs.
@@ -49,13 +175,13 @@ build gave SIGNOFF PASS with 31 checks and the release bars (run r21). The
 metal-only ECO stage's test change was made again on release 1.4's routed
 database and passed its own sign-off run (run r22). Later commits mend that
 stage for release 1.4's spare clock and add records and documents; they
-change neither release 1.4's layout nor its views. Release 1.4 now rebuilds
-from its own copy of the RTL and constraints under `release/1.4`
-(`make release-1.4`, all 12 views equal to its manifest), and the reference
-configuration of the present RTL is proved equal to its routed netlist
-(`make reference-equiv`).
+change neither release 1.4's layout nor its views. Release 1.4 rebuilds from
+its own copy of the RTL and constraints under `release/1.4` (`make
+release-1.4`, all 12 views equal to its manifest), and `make
+reference-equiv` proves the reference configuration of releases 1.5 and
+1.6's RTL equal to its routed netlist.
 
-### Targets and results
+#### Targets and results of release 1.4
 
 The table compares the specification's targets with sign-off run r21 and
 with the project's own checks of the same layout.
@@ -86,7 +212,7 @@ with the project's own checks of the same layout.
 | Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final`), also in CI | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, and with the release bars | met |
 
-### Changes in release 1.4
+#### Changes in release 1.4
 
 Changes since release 1.3 (commit 355682c, run r19):
 
@@ -132,7 +258,8 @@ Changes since release 1.3 (commit 355682c, run r19):
 - Constraints. `BIST_EN` has no timing check in the memories' Liberty
   views, and the constraints give the written reason why it needs none.
 
-Table 1 gives the sustained power of one instance at each corner, and the
+The table below gives release 1.4's sustained power of one instance at each
+corner, and the
 idle power.
 
 | Corner | Release 1.4 | Release 1.3 |
@@ -142,7 +269,7 @@ idle power.
 | fast, 1.32 V, -40 C | 23.24 mW | 23.07 mW |
 | idle, typical | 0.40 mW | 0.82 mW |
 
-## Release 1.5: derivative with 64-word FFT strips
+### Release 1.5: derivative with 64-word FFT strips
 
 Release 1.5 is commit 1400d46. It adds the derivative, a build-time
 configuration of the same RTL, testbench, constraints and flow, for a chip
@@ -151,8 +278,8 @@ strip holds two frame buffers of 32 words, so the transform uses 64 of each
 strip's 256 words; the derivative's strips are the kit's
 `RM_IHPSG13_2P_64x32_c2` (52,621 um2 against 96,267 um2). This is its one
 departure from the specification's memory list (specification, section
-10.1). The reference configuration keeps release 1.4's layout, views and
-manifest.
+10.1). At release 1.5 the reference configuration kept release 1.4's layout,
+views and manifest.
 
 `make signoff` on a clean clone of 1400d46, with an empty build folder and
 an empty `HOME`, rebuilt releases 1.0 to 1.4 to their manifests, proved the
@@ -172,16 +299,10 @@ metal-only ECO stage's test change on the derivative passed its own sign-off
 run (run r24). Later commits add records, documents and tool notes; they
 change neither the layouts nor the views.
 
-![Routed layout of the derivative](doc/odc_strip64_layout.png)
+The derivative's layout keeps the reference floorplan's order, and each port
+keeps its edge and its place in release 1.4's order along it.
 
-The derivative's routed layout above (`make final-picture STRIP_WORDS=64`,
-run r23, scaled to 800 pixels) keeps the reference floorplan's order: the
-75 um strips face each other across the butterfly band in the west half, the
-averages memory lies along the north edge and the totals memories face each
-other in the east half. Each port keeps its edge and its place in release
-1.4's order along it.
-
-### Targets of the derivative
+#### Targets of the derivative, release 1.5
 
 The table compares the specification's targets and the derivative's goals
 with sign-off run r23 and the project's own checks of the same layout. Every
@@ -215,7 +336,7 @@ here are met as there.
 | Testbench | the locked bench and cases pass on both configurations | twelve runs pass on each; the derivative's six memory-test cases are its own | met |
 | Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 checks with the release bars; 29 checks in `make signoff` on a clean clone | met |
 
-### Changes in release 1.5
+#### Changes in release 1.5
 
 - Configuration (review finding R28). The define `ODC_STRIP64`, set by
   `make STRIP_WORDS=64`, selects the derivative and sets the parameter
@@ -264,10 +385,10 @@ here are met as there.
   takes a count of hold buffers; its test change on the derivative sets the
   revision code to 0x02 and passes its own sign-off run (run r24).
 - Release 1.4 rebuilds from its own copy of the RTL and constraints
-  (`make release-1.4`), and the reference configuration of the present RTL
-  is proved equal to its routed netlist (`make reference-equiv`).
+  (`make release-1.4`), and at release 1.5 the reference configuration of
+  the RTL was proved equal to its routed netlist (`make reference-equiv`).
 
-## Release 1.6: speed grade at 153.6 MHz
+### Release 1.6: speed grade at 153.6 MHz
 
 Release 1.6 is commit 01cad7d (tag `v1.6`, local). It is the speed grade of
 the reference configuration for a chip whose clock plan takes the core clock
@@ -280,8 +401,8 @@ the same RTL, testbench and flow (`make SPEED_GRADE=153`, define
 every port, closed inside release 1.4's die, pins, pin order and grid
 (specification, section 11). Its RTL differs from the reference
 configuration only in the configuration register, which reads 0x000A_0100.
-The reference configuration keeps release 1.4's layout, views and manifest,
-and the derivative release 1.5's. The figures below are those of run r26
+At release 1.6 the reference configuration kept release 1.4's layout, views
+and manifest, and the derivative release 1.5's. The figures below are those of run r26
 (`runs/r26_release_1_6.rst`), made from the layout that commit 01cad7d
 builds; the commits after it add the metal-only ECO stage's test change on
 the grade, records, documents and comments of the grade's flow, and change
@@ -309,20 +430,10 @@ release 1.6 rebuilds to its manifest after them. With the tree of d0a64b2,
 SIGNOFF PASS with 31 checks and `signoff run signoff/odc_strip64.toml` on
 release 1.5 with 30, with the figures of runs r21 and r23 (run r26).
 
-![Routed layout of the speed grade](doc/odc_153mhz_layout.png)
+The grade's layout keeps release 1.4's floorplan, with each memory output
+bit's capture registers in the rows just outside the memory's halo.
 
-The routed layout above (`make final-picture SPEED_GRADE=153`, run r26,
-scaled to 800 pixels) keeps release 1.4's floorplan: the strips face each
-other in the west half, the averages memory lies along the north edge and
-the totals memories in the east half. Each memory output bit's capture
-registers sit in the rows just outside the memory's halo, in line with the
-pin. The congestion map (`make congestion-picture SPEED_GRADE=153`) marks
-the global route's edges over their adjusted capacity, in yellow by 1 to 3
-tracks and in red by 4 or more; all have free tracks left.
-
-![Congestion of release 1.6](doc/odc_153mhz_congestion.png)
-
-### Targets of the grade beside releases 1.4 and 1.5
+#### Targets of the grade beside releases 1.4 and 1.5
 
 The table compares the grade's limits (`signoff/odc_153mhz.limits.toml` and
 its configuration's goals) with sign-off run r26 and the project's own
@@ -359,7 +470,7 @@ crossing bound and the frame interval of ten cycles a sample.
 | Coverage and mutants | sign-off | 99.3% of lines, 98.0% of branches; 29 of 30 and 19 of 20 mutants | the same | the same | met |
 | Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 31 checks with the release bars; 30 checks in `make signoff` on a clean clone | SIGNOFF PASS | SIGNOFF PASS | met |
 
-### Changes in release 1.6
+#### Changes in release 1.6
 
 - Flow (review finding R31). `flow/153mhz_settings.tcl` holds the grade's
   settings, each with its reason and run. The memory output nets are kept
@@ -403,7 +514,7 @@ crossing bound and the frame interval of ten cycles a sample.
   sticky flag; its base-layer check, proof and capture check pass (run r26).
   The derivative's test change was renewed to apply to the present RTL.
 
-### The qualification step before it (run r25)
+#### The qualification step before it (run r25)
 
 Run r25 qualified the ten-cycle cadence in the specification, the model,
 the case generator and every bench (each takes `+sample_cycles` and
@@ -420,115 +531,93 @@ draws 15.806 mW at the typical corner (integration notes, section 12.4).
 Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes with the memory test in every
 configuration, the self-checking testbench (twelve runs on each
-configuration, all passing, compared with the model; 29 of 30 and 19 of 20
-mutants caught by the sign-off command, 99.3% line and 98.0% branch
-coverage, on releases 1.4, 1.5 and 1.6), the fault-injection bench of the
-memory test on both strip macros and at both cadences, the case generator's
-byte-for-byte check, the design review's findings R1 to R33, the cadence of
-nine and ten cycles a sample in the model and every bench, constraints for
-both modes and both clocks, the flow from synthesis to GDS with scan chains,
-clock tree, capture registers, spare cells, routing and the hand-off views,
-the functional ECO stage of release 1.1, the power goals of releases 1.2,
-1.5 and 1.6, the die goal of release 1.5, and the metal-only ECO stage with
-its base-layer check on every configuration. On release 1.6 the sign-off
-command passes every check, with the power and die goals and the record
-check, and the project's own checks pass: the view read-back, the abstract
-and timing-model comparisons with release 1.4, the capture check, the
-four-state reset run, the register port reset check, the idle clock-gate
-check, the memory access check, the failed-assertion run, the memory
-test's fault runs, the long margin run, the scan shift through all eight
-chains with no memory access, the idle-power ratio, the strict antenna
-deck, the spare check, the equivalence of the routed netlist with the RTL,
-the rebuild of releases 1.0 to 1.5 to their manifests and the proof of the
-reference configuration against release 1.4. `signoff/pending` is absent,
-since nothing is pending.
+configuration, all passing, compared with the model; 30 of 30 mutants of
+the whole design and 19 of 20 control mutants caught by the sign-off command,
+99.2% to 99.3% line and 97.8% to 98.1% branch coverage, on release 1.7's
+three layouts), the fault-injection bench of the memory test on both strip
+macros and at both cadences, the case generator's byte-for-byte check, the
+design review's findings R1 to R33, the cadence of nine and ten cycles a
+sample in the model and every bench, constraints for both modes and both
+clocks, the flow from synthesis to GDS with scan chains, clock tree, capture
+registers, spare cells, routing and the hand-off views, the functional ECO
+stage of release 1.1, the metal-only ECO stage with its base-layer check,
+and the power and die goals of every configuration. On each of release
+1.7's three layouts the sign-off command passes every check, and the
+project's own checks pass: the view read-back, the abstract comparison with
+the earlier release and on the grade the timing-model comparison with
+release 1.4 and the capture check, the four-state reset run, the register
+port reset check, the idle clock-gate check, the memory access check, the
+failed-assertion run, the memory test's fault runs, the long margin run, the
+scan shift through all eight chains with no memory access, the idle-power
+ratio, the strict antenna deck, the spare check, the `BIST_EN` arrival and
+memory clock pin checks, and the equivalence of the routed netlist with the
+RTL; releases 1.0 to 1.6 rebuild to their manifests. `signoff/pending` is
+absent, since nothing is pending.
 
 Open, each with its reason in the run records and the integration notes:
 
-- Release 1.4's power goal holds with 0.013 mW to spare (18.657 against
-  18.67 mW). The spare groups' clock cost, the place that release 1.3 named
-  for recovering power, has been recovered already. The memory test adds
-  0.020 mW of its own, and the rest of the rise over release 1.3 lies in
-  the units' clock trees and repair buffers of the denser layout (run r21).
-  The derivative holds its goal with 0.66 mW to spare (17.040 against
-  17.70 mW, run r23), and the speed grade with 0.11 mW (18.560 against
-  18.67 mW, run r26).
-- The derivative's and the speed grade's clock trees are built with a skew
-  limit of 0.25 ns in place of 0.15 ns, which saved 0.38 and 0.15 mW; the
-  derivative's flops' insertion delay spreads over 0.417 ns at the slow
-  corner against 0.252 ns, and hold at the fast corner keeps +0.038 ns (run
-  r23); the grade's spreads over 0.214 ns with hold at +0.073 ns (run r26).
-- The speed grade's repair aims 0.2 ns past zero, because the flow's
-  extraction is the rules' nominal one while sign-off times the slow corner
-  with 1.12 times its capacitance; in the grade's first layout the flow kept
-  0.33 ns more slack than sign-off. The other configurations' flows repair
-  to zero (run r26).
-- In the speed grade the strips' clock pins are one buffer stage nearer the
-  root than their leaf, not two: the net above holds too many loads for the
-  fanout limit. They arrive at 1.781 ns against a mean of 1.913 ns over the
-  flops, and the strips' reads keep +0.40 and +0.38 ns (run r26).
-- Of the two mutants that the sign-off bench leaves, on both
-  configurations, `u_fft.bin_index`
-  without a reset survives every check, as in earlier releases, since it is
-  read only with its valid, which is set only on an edge that loads it. The
-  other, `u_mbist_strip0.address_q` without a reset, changes no port: the
-  counter is loaded at the start of every element before any access, and
-  the enables are 0 until then.
+- Software cannot tell release 1.7 from releases 1.4, 1.5 and 1.6 by its
+  registers: ID reads 0x0DC1_1410 and `CONFIG` the earlier releases' words,
+  because the locked testbench cases read them (run r27).
+- The integration that a gain change restarts, a written word's or a
+  decision's own, starts a few samples after the change, so with a loop
+  delay of many samples its lags near that delay still collect echoes sent
+  at the old gain. A probe of the `gain_write` case with the gain taken at
+  the transmitted sample, 40 samples before the residual, read 27.2 dB after
+  the step from 50 to 20 dB in a 60 dB loop; the case itself takes the gain
+  at the residual's sample (run r27).
+- `mbist_strobe` reaches every cycle of the sample period through queued
+  reads ahead of each start, as a probe of this RTL's register port timing
+  showed; a change of that timing needs the probe again (run r27).
+- Power margins: the reference configuration 0.224 mW (18.446 against
+  18.67 mW), the derivative 0.520 mW (17.180 against 17.70 mW), the grade
+  0.174 mW (18.496 against 18.67 mW).
+- The derivative's and the grade's clock trees are built with a skew limit
+  of 0.25 ns in place of 0.15 ns, the grade's repair aims 0.2 ns past zero
+  because the flow's nominal extraction kept 0.33 ns more slack than
+  sign-off (run r26), and the derivative bounds its leaf clusters to 100 um
+  across, since a cluster around strip 0 was routed around the macro (run
+  r27). The derivative's flops' insertion delay spreads over 0.363 ns.
+- In the grade both strips' clock pins, test clock pins with them, stay on
+  one leaf net, since a net further up would exceed the fanout limit with
+  their eight pins; the averages and totals memories' pins sit one or two
+  stages up. The strips' reads keep +0.463 and +0.454 ns (run r27).
+- Of the control mutants, `u_mbist_strip0.address_q` without a reset
+  survives: it changes no port, since the counter is loaded at the start of
+  every element before any access and the enables are 0 until then. In
+  earlier runs `u_fft.bin_index` without a reset survived too, since it is
+  read only with its valid; run r27's draws caught it.
 - The memory test was run against the kit's behavioural memory models and
   the project's own fault models, the derivative's 64x32 strips included.
-  The macros are black boxes in DRC and LVS,
-  so nothing checks the BIST multiplexers inside them against their layout.
-  The power of a running test was measured on releases 1.4 and 1.6, over a
-  window that starts 18 cycles after the test does (the testbench marks the
-  start at the starting write's acknowledge); on release 1.4 a run over the
-  test's own window gave 0.25% more (run r25). The derivative's test power
-  was not measured.
+  The macros are black boxes in DRC and LVS, so nothing checks the BIST
+  multiplexers inside them against their layout. The power of a running
+  test was measured on releases 1.4 and 1.6, over a window that starts 18
+  cycles after the test does; it was not measured on the derivative or on
+  release 1.7.
+- The `BIST_EN` arrival check and the other routed-database scripts use the
+  flow's extraction, scaled to the slow corner, not the sign-off command's.
 - The first failure is recorded once, in the sequencer, so the compared
-  words of all collars (192 bits, held at 0 outside a test) cross the die,
-  where the plan had only control bits cross. One record in place of four
-  kept the test logic within its area budget.
-- `margin_long` takes up to about 15 s of the bench's 20 s limit for one run
-  on a loaded machine, and all runs together 44 s (46 s at ten cycles a
-  sample in run r25, 37.5 s in release 1.6's sign-off run), near or above
-  the 40 s that the sign-off command advises for its gate-level and mutant
-  runs.
-- At ten cycles a sample the case generator finds five core resets of
-  `reset_core` within its reach of a frame's decision, which the bench
-  passes with 13 to 67 cycles to spare; they are listed in
-  `tests/cases/cadence_cases.txt`. `make cases-check` now takes about a
-  minute, against 41 s.
-- The derivative at 6.5104 ns, a comparison and not a target, misses setup
-  by 0.060 ns from strip 1's capture register to the memory test's failure
-  record (run r25); the grade's capture flow was not tried on it.
-- The speed grade's clock network draws less than release 1.4's because its
-  tree is smaller (1,253 cells against 1,318); which of the grade's settings
-  made it smaller was not isolated (run r26).
-- The grade's layouts on the way (run r26, Table 1) were judged by the
-  power, slack, clock and electrical checks alone; only the release layout
-  ran the whole sign-off.
-- The derivative's metal-only test change was renewed to apply to the
-  present RTL (the configuration register's comment had changed) and was not
-  run again.
+  words of all collars (192 bits, held at 0 outside a test) cross the die.
+- At ten cycles a sample five core resets of `reset_core` come within the
+  case generator's reach of a frame's decision, which the bench passes with
+  13 to 67 cycles to spare (`tests/cases/cadence_cases.txt`).
+- The derivative at 6.5104 ns, a comparison and not a target, missed setup
+  by 0.060 ns in run r25; it was not tried again.
+- The metal-only ECO stage's test changes still apply to the RTL, with line
+  offsets, but were not run on release 1.7's layouts. The stage's routed
+  netlist is proved equal to the patched RTL only through the patched
+  synthesis, in two proofs (runs r22 and r24), and a flop that a fix takes
+  into use is in no scan chain and takes its clock from the nearest net of
+  the ungated tree.
+- The layouts on the way to release 1.7 (run r27) were judged by the
+  sign-off slack, clock, electrical, power and frozen checks alone.
 - On a netlist with one gate changed deep in the growth unit's rise test
   (release 1.2's `_47573_`), the equivalence proof with both resets named
   still ends with no answer (exit 2). The flow counts that as a failure.
-- A flop that a metal-only fix takes into use is in no scan chain, and it
-  now takes its clock from the nearest net of the ungated tree, which can
-  lie farther away than its group.
-- On the speed grade no fix was left for the metal-only ECO stage; its test
-  change (`eco/153mhz_change`) passed the base-layer check, the proof of the
-  patched synthesis and the capture check, and its sign-off run of the
-  frozen, proof, DRC, LVS, antenna and timing checks passed 13 checks (run
-  r26).
-- The metal-only ECO layout's routed netlist is proved equal to the patched
-  RTL only through the patched synthesis, in two proofs (runs r22 and r24).
-  On the derivative the stage puts four spare buffers behind a new register
-  on the ungated clock for hold, against two on release 1.4, where two left
-  hold 30 ps short (run r24).
 - The SRAMs' power is an estimate, because the power check weighs the
   conditions of a memory's internal power as independent of one another.
 - The SRAMs' fast timing view is at -55 C in place of -40 C, and the corner
-  SPEF views are the nominal extraction scaled, in both configurations.
+  SPEF views are the nominal extraction scaled.
 - The timing models cover the functional mode alone; the chip times scan
   shift with the netlist, SPEF and shift SDC views.
 - A residual case of R16 found by reasoning, not by simulation: a core reset
@@ -537,31 +626,32 @@ Open, each with its reason in the run records and the integration notes:
   synchronizer catches the runt acknowledge does it take the torn word,
   without `reg_ack`. No change was made for it.
 - The sign-off command checks no density, and its release run leaves out the
-  kit's extra DRC rules for a block of over 10,000 cells. The whole sign-off
-  run of `make signoff` ran them with no violation (run r21).
+  kit's extra DRC rules for a block of over 10,000 cells.
 
 ## Hand-off views
 
-`make views SPEED_GRADE=153` builds every view of the speed grade from its
-routed database into `build/odc_153mhz/views` (release 1.6, manifest
-`release/1.6/manifest.txt`), `make views STRIP_WORDS=64` those of the
-derivative into `build/odc_strip64/views` (release 1.5, manifest
-`release/1.5/manifest.txt`), and `make release-1.4` those of release 1.4
-into `build/odc_1.4/views`: the GDS merged with the SRAM layouts, the abstract LEF,
-Liberty models at the slow, typical and fast corners (each written with its
-corner alone loaded), the netlist with its scan chains and a list of the
-chains, SPEF for each corner, SDC for the `func` and `shift` modes, and a
-manifest with each file's size and checksum. `make check-views` reads each
-view back in a session of its own and compares the models with the block's
-own timing; `make check-views-bad` shows it failing on faulty copies. The
-integration notes (`doc/integration.rst`) tell how the chip integrates and
-times the block, how it runs the memory test, what changed for the chip in
-release 1.4, how a chip chooses and integrates the derivative (section 11)
-and the speed grade (section 12, with its port timing, power and test
-power), and how a metal-only fix is made, and each release run's record
-lists the manifest. `make lef-diff SPEED_GRADE=153` and `make lib-diff
-SPEED_GRADE=153` compare the grade's abstract and timing models with
-release 1.4's.
+`make release-1.7` builds every view of release 1.7's three configurations
+from their routed databases into `build/odc/views`, `build/odc_strip64/views`
+and `build/odc_153mhz/views` and compares them with
+`release/1.7/manifest.txt`, `manifest_strip64.txt` and `manifest_153mhz.txt`
+(`make views` with `STRIP_WORDS=64` or `SPEED_GRADE=153` builds one). The
+views are the GDS merged with the SRAM layouts, the abstract LEF, Liberty
+models at the slow, typical and fast corners (each written with its corner
+alone loaded), the netlist with its scan chains and a list of the chains,
+SPEF for each corner, SDC for the `func` and `shift` modes, and a manifest
+with each file's size and checksum. `make check-views` reads each view back
+in a session of its own and compares the models with the block's own timing;
+`make check-views-bad` shows it failing on faulty copies. `make release-1.4`,
+`make release-1.5` and `make release-1.6` rebuild the earlier releases'
+views into `build/odc_1.4/views`, `build/odc_1.5/views` and
+`build/odc_1.6/views`. The integration notes (`doc/integration.rst`) tell
+how the chip integrates and times the block, how it runs the memory test,
+how a chip chooses and integrates the derivative (section 11) and the speed
+grade (section 12), what release 1.7 changes for the chip (section 13), and
+how a metal-only fix is made, and each release run's record lists the
+manifest. `make lef-diff` compares an abstract with the earlier release's,
+and `make lib-diff SPEED_GRADE=153` the grade's timing models with release
+1.4's.
 
 ## Building and testing
 
@@ -574,85 +664,81 @@ design, testbench, coverage and mutant checks, a four-state simulation of
 the outputs after reset, the register port reset check (`make port-reset`),
 the idle clock-gate check (`make gate-check`), the memory access check and
 its failing copy (`make memory-access`, `make memory-access-bad`), the
-failed-assertion run (`make bench-assert-bad`) and the memory test's fault
+failed-assertion run (`make bench-assert-bad`), the memory test's fault
 runs and their failing copies (`make mbist-faults`, `make mbist-faults-bad`),
 and the case generator's byte-for-byte check and its failing copy
-(`make cases-check`, `make cases-check-bad`). It then rebuilds releases 1.0
-to 1.4 and compares their views with their manifests (`make release-1.1` to
-`make release-1.4`). On the derivative (`STRIP_WORDS=64`) it runs the
-sign-off command's lock, design and testbench checks (`make bench`), the
-four-state run, the fault runs and their failing copies, synthesis through
-placement with scan, the floorplan and scan check and the early sign-off
-run, rebuilds release 1.5 and compares its views with its manifest
-(`make release-1.5`), proves its routed netlist equal to the RTL
-(`make equiv-final`) and checks the spare cells (`make spare-check`,
-`make spare-check-bad`). It rebuilds release 1.6, the speed grade, and
-compares its views with its manifest (`make release-1.6`), proves its routed
-netlist equal to the RTL, checks its capture registers, spare cells,
-abstract and timing models (`make capture-check`, `make capture-check-bad`,
-`make spare-check`, `make lef-diff`, `make lib-diff`, `make lib-diff-bad`,
-all with `SPEED_GRADE=153`). For the speed grade it also runs the twelve bench runs
-at nine and ten cycles a sample and compares their gain decisions
-(`make cadence-compare`), the checks that must fail on a wrong cadence
-(`make cadence-checks-bad`, `make cadence-bad`, `make gate-marks-bad`), the
-grade's CONFIG case (`make grade-config`), and, with `SPEED_GRADE=153`, the
-sign-off command's bench checks, the four-state, port-reset, gate,
-memory-access and memory-test fault runs at 6.5104 ns.
+(`make cases-check`, `make cases-check-bad`). At ten cycles a sample it runs
+the twelve bench runs beside the nine-cycle ones and compares their gain
+decisions (`make cadence-compare`), the checks that must fail on a wrong
+cadence (`make cadence-checks-bad`, `make cadence-bad`, `make
+gate-marks-bad`) and the grade's CONFIG case (`make grade-config`), and with
+`SPEED_GRADE=153` the sign-off command's bench checks, the four-state,
+port-reset, gate, memory-access and memory-test fault runs at 6.5104 ns. On
+the derivative (`STRIP_WORDS=64`) it runs the bench checks, the four-state
+run, the fault runs and their failing copies, synthesis through placement
+with scan, the floorplan and scan check and the early sign-off run. It then
+rebuilds releases 1.0 to 1.7 and compares their views with their manifests
+(`make release-1.1` to `make release-1.7`, three layouts in release 1.7),
+and on each of release 1.7's layouts proves the routed netlist equal to the
+RTL (`make equiv-final`) and runs the spare, `BIST_EN` arrival and memory
+clock pin checks with their failing copies (`make spare-check`, `make
+bist-en-arrival`, `make macro-clock-check` and their `-bad` targets), and on
+the grade the capture check and the abstract and timing-model comparisons
+with release 1.4 (`make capture-check`, `make lef-diff`, `make lib-diff`,
+with their failing copies).
 
 Each release is built from this tree, with its own RTL kept under `release/`.
 Release 1.3's sources are in `release/1.3/rtl`, listed in
 `release/1.3/files.txt`, release 1.2's in `release/1.2/rtl` and release
 1.1's in `release/1.1/rtl`, each with its list. Release 1.0's are release
-1.1's with the three files of `release/1.0/rtl` in their place. Release 1.4's are in `release/1.4/rtl` with
-its constraints in `release/1.4/constraints`. Releases 1.0
-to 1.3 take the constraints kept in `release/1.3/constraints`, and each keeps
-the flow settings that it was built with (`release/1.0/flow_settings.tcl`
-for 1.0 and 1.1, `release/1.2/flow_settings.tcl` for 1.2, which turn the
-spare cells off, and `release/1.3/flow_settings.tcl` for 1.3, which hangs
-the spare gates on the ungated tree).
-`make release-1.0` runs the full flow from synthesis to GDS and views with
-release 1.0's RTL in `build/odc_1.0`, and fails unless every view equals
-`release/1.0/manifest.txt` in size and digest. `make release-1.1` then
-synthesizes release 1.1's RTL in `build/odc_1.1`, makes the ECO on release
-1.0's routed database and netlist there, and builds the views of its result,
-which must equal `release/1.1/manifest.txt`. `make release-1.2`,
-`make release-1.3` and `make release-1.4` run the full flow with their
-release's RTL in `build/odc_1.2`, `build/odc_1.3` and `build/odc_1.4`, whose
-views must equal their manifests. `make reference-equiv` proves the
-reference configuration of `rtl/` equal to release 1.4's routed netlist.
+1.1's with the three files of `release/1.0/rtl` in their place. Release
+1.4's are in `release/1.4/rtl` with its constraints in
+`release/1.4/constraints`, and those of releases 1.5 and 1.6 in
+`release/1.6/rtl`. Releases 1.0 to 1.3 take the constraints kept in
+`release/1.3/constraints`, and each release keeps the flow settings that it
+was built with (`release/1.0/flow_settings.tcl` for 1.0 and 1.1, and
+`release/1.2`, `1.3`, `1.5` and `1.6/flow_settings.tcl`); release 1.6 also
+keeps its memory clock and capture steps (`release/1.6/macro_clock.tcl`,
+`release/1.6/capture.tcl`). `make release-1.0` runs the full flow from
+synthesis to GDS and views with release 1.0's RTL in `build/odc_1.0`, and
+fails unless every view equals `release/1.0/manifest.txt` in size and
+digest. `make release-1.1` then synthesizes release 1.1's RTL in
+`build/odc_1.1`, makes the ECO on release 1.0's routed database and netlist
+there, and builds the views of its result, which must equal
+`release/1.1/manifest.txt`. `make release-1.2` to `make release-1.6` run the
+full flow with their release's RTL in `build/odc_1.2` to `build/odc_1.6`,
+whose views must equal their manifests, and `make release-1.7` the three
+configurations of `rtl/` in `build/odc`, `build/odc_strip64` and
+`build/odc_153mhz`. `make reference-equiv` proves the reference
+configuration of releases 1.5 and 1.6's RTL equal to release 1.4's routed
+netlist.
 
-`make signoff` builds release 1.6, the speed grade: it rebuilds the six
-earlier releases that way (release 1.5 with `make release-1.5`, the
-derivative from the current RTL with `STRIP_WORDS=64`), proves the
-reference configuration against release 1.4 and checks the cases against
-their generator, runs the full flow on the current RTL with
-`SPEED_GRADE=153` in `build/odc_153mhz`, inside release 1.4's outline and
-pins (`flow/interface_1_1.tcl`), builds the views and compares them with
-`release/1.6/manifest.txt` (`make release-1.6`), runs the project's own
-checks on the grade (among them `make check-views`, `make long-margin`,
-`make antenna-strict`, `make equiv-final`, `make power-corners`,
-`make lef-diff`, `make lib-diff`, `make capture-check`,
-`make spare-check`, `make scan-shift` and `make mbist-faults`) and the
-whole sign-off (`signoff run signoff/odc_153mhz.toml`), and then writes the
-clock-tree, worst-path, power and output-port slack reports
-(`make clock-tree`, `make worst-paths`, `make power-table`,
-`make port-slack`) from the sign-off run's extraction and power check.
-Each of these targets takes
-`SPEED_GRADE=153` for the grade or `STRIP_WORDS=64` for the derivative and
-works on the reference configuration without either, in `build/odc`.
-`signoff run signoff/odc_strip64.toml` signs off release 1.5 as
-`make release-1.5` rebuilds it. `make clock-power-runs clock-power` splits
-the clock network's power of release 1.4 and the grade by part, and
-`make test-power SPEED_GRADE=153` measures a running memory test on the
-grade. `signoff run signoff/odc.toml`
-signs off the layout in `build/odc`, and with `-D layout=flow_1_4` release
-1.4 as `make release-1.4` rebuilds it in `build/odc_1.4`. `make ir-pitch` repeats the static drop
-with sparser chip straps, an analysis apart from the sign-off run. Single
-stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
-`make place`, `make cts`, `make grt`, `make drt`, `make gds`, `make views`
-and `make layout`. Release 1.1's ECO is judged with
-`signoff run signoff/odc.toml -D layout=eco` once `make release-1.1` has
-built it.
+`make signoff` builds release 1.7: it checks the cases against their
+generator, rebuilds releases 1.1 to 1.6 to their manifests, builds release
+1.7's three layouts and compares their views with their manifests, and then,
+for the three configurations side by side, runs the project's own checks
+(among them `make check-views`, `make long-margin`, `make antenna-strict`,
+`make equiv-final`, `make power-corners`, `make lef-diff`, `make
+spare-check`, `make scan-shift`, `make mbist-faults`, `make
+bist-en-arrival` and `make macro-clock-check`, and on the grade `make
+lib-diff` and `make capture-check`), the whole sign-off (`signoff run` with
+`signoff/odc.toml`, `signoff/odc_strip64.toml` and
+`signoff/odc_153mhz.toml`), and the clock-tree, worst-path, power and
+output-port slack reports (`make clock-tree`, `make worst-paths`, `make
+power-table`, `make port-slack`) from each sign-off run's extraction and
+power check. Each of these targets takes `SPEED_GRADE=153` for the grade or
+`STRIP_WORDS=64` for the derivative and works on the reference
+configuration without either, in `build/odc`. With `-D layout=flow_1_4`,
+`signoff run signoff/odc.toml` signs off release 1.4 as `make release-1.4`
+rebuilds it. `make clock-power-runs clock-power` splits the clock network's
+power of release 1.4 and the grade by part, and `make test-power
+SPEED_GRADE=153` measures a running memory test on the grade. `make
+ir-pitch` repeats the static drop with sparser chip straps, an analysis
+apart from the sign-off run. Single stages are `make synth`, `make
+floorplan`, `make scan`, `make pdn`, `make place`, `make cts`, `make grt`,
+`make drt`, `make gds`, `make views` and `make layout`. Release 1.1's ECO is
+judged with `signoff run signoff/odc.toml -D layout=eco` once `make
+release-1.1` has built it.
 
 A metal-only fix is made with `make eco-metal ECO_METAL_PATCH=FILE
 ECO_METAL_START=FOLDER` on a routed layout, by default the stage's test
@@ -685,7 +771,7 @@ them.
 | `flow/` | layout scripts by stage, the derivative's and the speed grade's settings, the capture registers and early memory clocks, the spare cells, both ECO stages, and release 1.1's die and pins |
 | `scripts/` | own checks, view read-back, the ECO patch finder, clock-tree, worst-path, slack-class, power, clock-power, LEF, Liberty, capture and supply reports |
 | `signoff/` | sign-off configurations of every configuration, their shared settings, layout files with the frozen comparison, feed points, and the specification's limits |
-| `release/` | the RTL, constraints, flow settings and view manifests of releases 1.0 to 1.4, and the manifests of releases 1.5 and 1.6 |
+| `release/` | the RTL, constraints, flow settings and steps, and view manifests of releases 1.0 to 1.7 (release 1.7's RTL is `rtl/`) |
 | `runs/` | run table and run records |
 | `eco/` | the metal-only ECO stage's test changes of every configuration, not releases |
 | `tools/` | tool commands, synthesis script and tool notes |
