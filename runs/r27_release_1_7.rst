@@ -227,7 +227,15 @@ Coverage, lines           99.2%         99.3%         99.3%
 Mutants, all and control  30/30, 19/20  30/30, 19/20  30/30, 19/20
 ========================  ============  ============  ============
 
-
+``make signoff`` on a clean clone of 218eab5, with an empty build folder and
+an empty ``HOME``, checked every case against its generator, rebuilt releases
+1.0 to 1.6 to their manifests, built release 1.7's three layouts equal to
+theirs, ran every own check on each, and gave SIGNOFF PASS for ``odc``,
+``odc-strip64`` and ``odc-153mhz`` with 30 checks each, the record check
+among them, in 3,142 s (``r27_make_signoff.txt``); the lock comparison had
+nothing to compare in the clone's folder. ``.ci/run`` passed on a clean clone
+of 218eab5 with an empty ``HOME`` in 1,386 s, beside the three release runs
+and ``make signoff``.
 
 Not run or open
 ---------------

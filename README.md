@@ -34,7 +34,7 @@ and the second (`make spare-picture`) the 44 groups of spare cells in red.
 
 ![Spare cell groups](doc/odc_spares.png)
 
-## Release 1.7: the repair in all three configurations
+## Release 1.7: the three configurations laid out again
 
 Release 1.7 is commit 218eab5 (tag `v1.7`, local). Its figures are those of
 run r27 (`runs/r27_release_1_7.rst`), made from the layouts that `make
@@ -49,7 +49,16 @@ figures that the record check compares later runs with (`runs/signoff.csv`).
 `signoff run --release` on each then gave SIGNOFF PASS with 31 checks and the
 release bars, the lock comparison and the record check among them. Every own check passes on each layout (run r27). Releases 1.4,
 1.5 and 1.6 rebuild to their manifests from their own RTL, settings and steps
-kept under `release/`.
+kept under `release/`. `make signoff` on a clean clone of 218eab5, with an
+empty build folder and an empty `HOME`, checked every case against its
+generator, rebuilt releases 1.0 to 1.6 to their manifests, built release
+1.7's three layouts equal to theirs, passed every own check on each and gave
+SIGNOFF PASS for `odc`, `odc-strip64` and `odc-153mhz` with 30 checks each,
+the record check among them, in 3,142 s (52 minutes); the lock comparison
+had nothing to compare in the clone's folder. `.ci/run` passed on a clean
+clone of 218eab5 with an empty `HOME` in 1,386 s (23 minutes), beside the
+three release runs and `make signoff`. The commits after 218eab5 change only
+the README, run records, excerpts and tool notes.
 
 ![Routed layout of the derivative](doc/odc_strip64_layout.png)
 
