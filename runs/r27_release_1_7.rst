@@ -235,7 +235,8 @@ theirs, ran every own check on each, and gave SIGNOFF PASS for ``odc``,
 among them, in 3,142 s (``r27_make_signoff.txt``); the lock comparison had
 nothing to compare in the clone's folder. ``.ci/run`` passed on a clean clone
 of 218eab5 with an empty ``HOME`` in 1,386 s, beside the three release runs
-and ``make signoff``.
+and ``make signoff``, and on a clean clone of 008079c, whose later commits
+change only records and the README, in 987 s on an otherwise idle machine.
 
 Not run or open
 ---------------

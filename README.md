@@ -57,8 +57,9 @@ SIGNOFF PASS for `odc`, `odc-strip64` and `odc-153mhz` with 30 checks each,
 the record check among them, in 3,142 s (52 minutes); the lock comparison
 had nothing to compare in the clone's folder. `.ci/run` passed on a clean
 clone of 218eab5 with an empty `HOME` in 1,386 s (23 minutes), beside the
-three release runs and `make signoff`. The commits after 218eab5 change only
-the README, run records, excerpts and tool notes.
+three release runs and `make signoff`, and on a clean clone of 008079c in
+987 s (16 minutes) with the machine otherwise idle. The commits after
+218eab5 change only the README, run records, excerpts and tool notes.
 
 ![Routed layout of the derivative](doc/odc_strip64_layout.png)
 
