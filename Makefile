@@ -70,6 +70,8 @@ FILES_1_4     := $(file < release/1.4/files.txt)
 RTL_FILES_1_4 := $(addprefix release/1.4/,$(FILES_1_4))
 FILES_1_6     := $(file < release/1.6/files.txt)
 RTL_FILES_1_6 := $(addprefix release/1.6/,$(DESIGN_FILES))
+FILES_1_7     := $(file < release/1.7/files.txt)
+RTL_FILES_1_7 := $(addprefix release/1.7/,$(DESIGN_FILES))
 RTL_FILES_1_0 := $(foreach file,$(FILES_1_1),$(or $(wildcard release/1.0/$(file)),release/1.1/$(file)))
 
 # Each release's build folder always takes that release's RTL and layout, so
@@ -82,6 +84,9 @@ RELEASE_1_3 := build/odc_1.3
 RELEASE_1_4 := build/odc_1.4
 RELEASE_1_5 := build/odc_1.5
 RELEASE_1_6 := build/odc_1.6
+
+# Release 1.7 has all three configurations, each in a folder of its own
+RELEASE_1_7_BUILDS := build/odc_1.7 build/odc_1.7_strip64 build/odc_1.7_153mhz
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1),$(BUILD)),)
 ifeq ($(FILES_1_1),)
@@ -153,6 +158,16 @@ ifeq ($(BUILD),$(RELEASE_1_5))
 ifeq ($(DERIVATIVE),)
 $(error release 1.5 is the derivative, STRIP_WORDS=64)
 endif
+endif
+
+ifneq ($(filter $(RELEASE_1_7_BUILDS),$(BUILD)),)
+ifneq ($(filter-out $(FILES_1_7),$(DESIGN_FILES)),)
+$(error release/1.7/files.txt lacks $(filter-out $(FILES_1_7),$(DESIGN_FILES)))
+endif
+ifneq ($(BUILD),build/odc_1.7$(SUFFIX))
+$(error $(BUILD) holds another configuration of release 1.7 than $(SUFFIX))
+endif
+override RTL_FILES := $(RTL_FILES_1_7)
 endif
 
 ifeq ($(BUILD),$(RELEASE_1_6))
@@ -864,7 +879,7 @@ power-corners: $(FINAL)/odc.odb
 	done | tee $(REPORTS)/power_corners.rpt
 
 # Every check from a clean build: the releases to their manifests and the
-# cases against their generator, then release 1.7 in all three
+# cases against their generator, then release 1.8 in all three
 # configurations, each with the project's own checks and the sign-off
 # command. The speed grade shares release 1.4's die, grid and supply feed
 # points.
@@ -877,8 +892,8 @@ SIGNOFF_REPORTS := clock-tree worst-paths power-table port-slack
 
 signoff: cases-check cases-check-bad
 	$(MAKE) -j4 release-1.1 release-1.2 release-1.3 release-1.4
-	$(MAKE) -j2 release-1.5 release-1.6
-	$(MAKE) release-1.7
+	$(MAKE) -j3 release-1.5 release-1.6 release-1.7
+	$(MAKE) release-1.8
 	$(MAKE) -j3 signoff-reference signoff-derivative signoff-grade
 
 .PHONY: signoff-reference signoff-derivative signoff-grade
@@ -965,22 +980,30 @@ release-1.6:
 	@diff $(MANIFEST_1_6) $(RELEASE_1_6)/views/manifest.txt || { echo "release 1.6 differs from its manifest"; exit 1; }
 	@echo "release 1.6: all $$(grep -vc '^#' $(MANIFEST_1_6)) views equal the release's"
 
-# Release 1.7 is every configuration of rtl/ in its own working folder: the
-# reference configuration in release 1.4's die and pins, the derivative in
-# release 1.5's, and the speed grade in release 1.4's
-RELEASE_1_7_CONFIGS := reference:STRIP_WORDS=256:SPEED_GRADE=138: \
-                       derivative:STRIP_WORDS=64:SPEED_GRADE=138:_strip64 \
-                       grade:STRIP_WORDS=256:SPEED_GRADE=153:_153mhz
+# Releases 1.7 and 1.8 have all three configurations: the reference
+# configuration in release 1.4's die and pins, the derivative in release
+# 1.5's, and the speed grade in release 1.4's. Release 1.7 is built from its
+# own copy of the RTL under release/1.7, release 1.8 from rtl/ in the
+# working folders.
+RELEASE_CONFIGS := reference:STRIP_WORDS=256:SPEED_GRADE=138: \
+                   derivative:STRIP_WORDS=64:SPEED_GRADE=138:_strip64 \
+                   grade:STRIP_WORDS=256:SPEED_GRADE=153:_153mhz
 
-.PHONY: release-1.7
+# $(call release_configs,RELEASE,FOLDER_PREFIX)
+release_configs = for config in $(RELEASE_CONFIGS); do \
+  IFS=: read -r name words grade suffix <<< "$$config"; \
+  $(MAKE) layout views BUILD=$(2)$$suffix $$words $$grade || exit 1; \
+  diff release/$(1)/manifest$$suffix.txt $(2)$$suffix/views/manifest.txt \
+    || { echo "release $(1), $$name: views differ from the manifest"; exit 1; }; \
+  echo "release $(1), $$name: all $$(grep -vc '^\#' release/$(1)/manifest$$suffix.txt) views equal the release's"; \
+done
+
+.PHONY: release-1.7 release-1.8
 release-1.7:
-	@for config in $(RELEASE_1_7_CONFIGS); do \
-	  IFS=: read -r name words grade suffix <<< "$$config"; \
-	  $(MAKE) layout views BUILD=build/odc$$suffix $$words $$grade || exit 1; \
-	  diff release/1.7/manifest$$suffix.txt build/odc$$suffix/views/manifest.txt \
-	    || { echo "release 1.7, $$name: views differ from the manifest"; exit 1; }; \
-	  echo "release 1.7, $$name: all $$(grep -vc '^#' release/1.7/manifest$$suffix.txt) views equal the release's"; \
-	done
+	@$(call release_configs,1.7,build/odc_1.7)
+
+release-1.8:
+	@$(call release_configs,1.8,build/odc)
 
 # What [frozen] keeps, alone: release 1.4 against release 1.3, and release
 # 1.1's ECO against release 1.0
@@ -1048,7 +1071,7 @@ include verif/lib_diff.mk verif/clock_power.mk verif/bist_pins.mk
 # Continuous integration
 # ============================================================================
 # The releases are rebuilt to their manifests and the cases from their
-# generator. Release 1.7's three layouts are proved against the RTL and
+# generator. Release 1.8's three layouts are proved against the RTL and
 # checked for their spare cells, memory clock pins and BIST_EN arrival, the
 # speed grade's also for its capture registers, abstract and timing models
 # against release 1.4's. The benches also run at the speed grade's ten cycles
@@ -1063,7 +1086,7 @@ ci: function fourstate port-reset gate-check memory-access memory-access-bad ben
 	$(MAKE) -j4 STRIP_WORDS=64 bench fourstate mbist-faults mbist-faults-bad
 	$(MAKE) STRIP_WORDS=64 ci-flow early
 	$(MAKE) -j4 release-1.1 release-1.2 release-1.3 release-1.4
-	$(MAKE) -j3 release-1.5 release-1.6 release-1.7
+	$(MAKE) -j4 release-1.5 release-1.6 release-1.7 release-1.8
 	$(MAKE) STRIP_WORDS=256 SPEED_GRADE=138 $(LAYOUT_CHECKS)
 	$(MAKE) STRIP_WORDS=64 $(LAYOUT_CHECKS)
 	$(MAKE) SPEED_GRADE=153 $(LAYOUT_CHECKS) capture-check capture-check-bad lef-diff lib-diff lib-diff-bad

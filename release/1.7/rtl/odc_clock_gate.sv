@@ -1,0 +1,20 @@
+// ============================================================================
+// odc_clock_gate.sv : integrated clock gate wrapper
+// ============================================================================
+
+module odc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Kit cell, latch before the AND, so the enable may change in the high phase
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
