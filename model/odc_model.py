@@ -90,8 +90,8 @@ ADDRESS_AVG           = 0x200
 ADDRESS_AVG_END       = 0x280
 ADDRESS_SPACE         = 0x400
 
-# Releases 1.0 to 1.2 read version code 0x01
-VERSION_CODE = 0x14
+# Version code of this release in the ID word (specification, section 11.3)
+VERSION_CODE = 0x18
 IDENTITY     = 0x0DC1 << 16 | VERSION_CODE << 8
 
 # The derivative and the 153.6 MHz speed grade name themselves in CONFIG by
@@ -304,9 +304,10 @@ class Odc:
         self.gain_changes        = 0
         self.frames_count        = 0
 
-        # probe
+        # probe: the enable and level that the last sample was sent with
         self.generator          = ProbeGenerator()
         self.probe_level_active = 0
+        self.probe_sent         = (0, 0)
 
         # slot, a slot in progress restarts at sample 0
         self.in_slot       = False
@@ -320,7 +321,7 @@ class Odc:
         # correlator
         self.running       = False
         self.waiting       = False
-        self.restart_block = False
+        self.settled       = 0
         self.window_start  = FILL_SAMPLES
         self.window_index  = 0
         self.active        = None
@@ -383,16 +384,34 @@ class Odc:
             self._open_slot()
         sample = self.slot_sample
 
-        # integration start, on the grid of the present window length
-        if (not self.running and not self.waiting and not self.restart_block
-                and self.probe_en and sample >= FILL_SAMPLES):
+        # Estimates and decisions due now. A decision reaches the correlator
+        # between the previous sample and this one: a restart discards the
+        # window that holds this sample, and this sample is the first sent
+        # with the new gain.
+        self._run_events(now + 1)
+
+        # The probe is sent at the running integration's level, and between
+        # integrations at the level of CORR_CFG. A change of the enable or of
+        # that level counts the samples sent with the same setting from this
+        # sample on again.
+        level = self.active["level"] if self.running else self.probe_level
+        sent  = (self.probe_en, level)
+        if sent != self.probe_sent:
+            self.probe_sent = sent
+            self.settled    = 0
+        self.probe_level_active = level
+
+        # Integration start, on the grid of the present window length, once
+        # the FILL_SAMPLES samples before this one were all sent with the
+        # present probe setting and gain
+        if (not self.running and not self.waiting and self.probe_en
+                and sample >= FILL_SAMPLES and self.settled >= FILL_SAMPLES):
             if (sample - FILL_SAMPLES) % (1 << self.w_log2) == 0:
                 self._start_integration(sample)
 
         # probe and transmit
         if self.probe_en:
             sign_i, sign_q = self.generator.advance()
-            level = self.probe_level_active
             out_i = saturate(tx_i - level if sign_i else tx_i + level, 14)
             out_q = saturate(tx_q - level if sign_q else tx_q + level, 14)
         else:
@@ -408,10 +427,7 @@ class Odc:
         if not self.test_busy:
             self.frame_samples.append((tx_i, tx_q))
 
-        # A restart due now also discards the window that holds this sample,
-        # even one that started here or ends here.
-        self._run_events(now + 1)
-        self.restart_block = False
+        self.settled = min(self.settled + 1, FILL_SAMPLES)
 
         # window end
         if self.running and sample == self.window_start + (1 << self.active["w_log2"]) - 1:
@@ -442,6 +458,7 @@ class Odc:
     def _open_slot(self):
         self.in_slot       = True
         self.slot_sample   = 0
+        self.settled       = 0
         self.residual_i    = []
         self.residual_q    = []
         self.probe_a       = []
@@ -479,7 +496,6 @@ class Odc:
         self.running            = True
         self.window_start       = sample
         self.window_index       = 0
-        self.probe_level_active = self.probe_level
         self.active = {
             "n_log2":        self.n_log2,
             "w_log2":        self.w_log2,
@@ -640,9 +656,9 @@ class Odc:
         self.gain_changes       += 1
         self._abandon()
 
-        # A change between samples also discards the window of the next
-        # in-slot sample, even when that sample would start one.
-        self.restart_block = True
+        # The samples sent with the new gain are counted from the next
+        # in-slot sample.
+        self.settled = 0
 
     # ------------------------------------------------------------------------
     # Memory test

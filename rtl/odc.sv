@@ -520,6 +520,7 @@ module odc #(
   // Probe injector
   // ==========================================================================
 
+  logic       probe_en_active;
   logic [7:0] probe_level_active;
   logic       probe_valid;
   logic       probe_sign_i;
@@ -532,7 +533,7 @@ module odc #(
     .tx_i         (tx_mid_i_q),
     .tx_q         (tx_mid_q_q),
     .tx_valid     (tx_mid_valid_q),
-    .probe_en     (probe_en),
+    .probe_en     (probe_en_active),
     .probe_level  (probe_level_active),
     .tx_out_i     (tx_out_i),
     .tx_out_q     (tx_out_q),
@@ -578,6 +579,7 @@ module odc #(
     .probe_level        (probe_level),
     .gain_word          (gain_word),
     .gain_changed       (gain_changed),
+    .probe_en_active    (probe_en_active),
     .probe_level_active (probe_level_active),
     .tot_en             (tot_en),
     .tot_we             (tot_we),

@@ -27,6 +27,7 @@ module odc_corr #(
   input  logic [7:0]  probe_level,
   input  logic [15:0] gain_word,
   input  logic        gain_changed,
+  output logic        probe_en_active,
   output logic [7:0]  probe_level_active,
 
   // totals memories u_tot_i and u_tot_q
@@ -148,7 +149,7 @@ module odc_corr #(
   // ==========================================================================
 
   logic                   running_q;
-  logic                   restart_block_q;
+  logic [7:0]             settled_q;
   logic                   complete_q;
   logic                   final_drained_q;
   logic                   hold_wait_q;
@@ -172,6 +173,8 @@ module odc_corr #(
   logic                   window_last;
   logic                   sweep_last;
   logic                   sample_in_grid;
+  logic                   settled;
+  logic                   sent_change;
   logic                   start;
   logic                   accumulate;
   logic                   window_end;
@@ -187,18 +190,22 @@ module odc_corr #(
   assign sweep_last     = sweep_q == low_mask(n_latched_q);
   assign sample_in_grid = sample_strobe && filled;
 
-  // A gain change in the cycle of a sample discards that sample's window.
-  // A sample that finds probe_en cleared is not added, and the running
-  // integration is abandoned there.
+  // An integration starts only once the 128 samples before its first were
+  // all sent with the probe enable, probe level and gain that it refers to,
+  // so that the echo of every lag comes from them. A gain change in the
+  // cycle of a sample discards that sample's window. A sample that finds
+  // probe_en cleared is not added, and the running integration is abandoned
+  // there.
+  assign settled        = settled_q[7];
   assign start          = sample_in_grid && !running_q && boundary && probe_en
-                          && !hold_wait_q && !restart_block_q && !gain_changed;
+                          && !hold_wait_q && settled && !sent_change && !gain_changed;
   assign accumulate     = sample_in_grid && ((running_q && probe_en) || start) && !gain_changed;
   assign window_end     = accumulate && window_last;
   assign window_final   = window_end && window_q == WINDOW_BITS'(WINDOWS - 1) && sweep_last;
   assign swap           = complete_q && final_drained_q && !hold_wait_q;
 
   logic                   running_d;
-  logic                   restart_block_d;
+  logic [7:0]             settled_d;
   logic                   complete_d;
   logic                   final_drained_d;
   logic                   hold_wait_d;
@@ -208,7 +215,7 @@ module odc_corr #(
 
   always_comb begin
     running_d       = running_q;
-    restart_block_d = restart_block_q;
+    settled_d       = settled_q;
     complete_d      = complete_q;
     final_drained_d = final_drained_q;
     hold_wait_d     = hold_wait_q;
@@ -216,14 +223,21 @@ module odc_corr #(
     window_d        = window_q;
     sweep_d         = sweep_q;
 
-    // restart or probe off; a change in the cycle of a sample blocks only that sample
+    // restart or probe off
     if (gain_changed || !probe_en) begin
       running_d = 1'b0;
     end
-    if (sample_strobe) begin
-      restart_block_d = 1'b0;
-    end else if (gain_changed) begin
-      restart_block_d = 1'b1;
+
+    // Samples sent with the present probe setting and gain, counted to 128
+    // from the first in-slot sample after a change, or from the one in its
+    // cycle. The first sample counted after a change is the first sent
+    // with the new setting.
+    if (!slot) begin
+      settled_d = '0;
+    end else if (gain_changed || sent_change) begin
+      settled_d = sample_strobe ? 8'd1 : 8'd0;
+    end else if (sample_strobe && !settled) begin
+      settled_d = settled_q + 8'd1;
     end
 
     // start
@@ -267,9 +281,9 @@ module odc_corr #(
 
   odc_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      ({fill_count_d, phase_d, running_d, restart_block_d, complete_d, final_drained_d,
+    .enable      ({fill_count_d, phase_d, running_d, settled_d, complete_d, final_drained_d,
                    hold_wait_d, half_d, window_d, sweep_d}
-                  != {fill_count_q, phase_q, running_q, restart_block_q, complete_q, final_drained_q,
+                  != {fill_count_q, phase_q, running_q, settled_q, complete_q, final_drained_q,
                    hold_wait_q, half_q, window_q, sweep_q}),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -280,7 +294,7 @@ module odc_corr #(
       fill_count_q    <= '0;
       phase_q         <= '0;
       running_q       <= 1'b0;
-      restart_block_q <= 1'b0;
+      settled_q       <= '0;
       complete_q      <= 1'b0;
       final_drained_q <= 1'b0;
       hold_wait_q     <= 1'b0;
@@ -291,7 +305,7 @@ module odc_corr #(
       fill_count_q    <= fill_count_d;
       phase_q         <= phase_d;
       running_q       <= running_d;
-      restart_block_q <= restart_block_d;
+      settled_q       <= settled_d;
       complete_q      <= complete_d;
       final_drained_q <= final_drained_d;
       hold_wait_q     <= hold_wait_d;
@@ -341,8 +355,45 @@ module odc_corr #(
     end
   end
 
-  assign probe_level_active = level_latched_q;
-  assign waiting_on_hold    = hold_wait_q;
+  assign waiting_on_hold = hold_wait_q;
+
+  // ==========================================================================
+  // Probe setting sent
+  // ==========================================================================
+
+  // The injector takes the enable and the level from here, one cycle after
+  // the registers: the running integration's level, and between
+  // integrations CORR_CFG's. A sample's valid reaches the injector one
+  // cycle after its strobe here, so a change made in the cycle of a strobe
+  // or before reaches that sample, which is then the first counted as sent
+  // with the new setting.
+  logic       sent_clk;
+  logic       probe_en_sent_q;
+  logic [7:0] level_sent_q;
+  logic [7:0] level_sent_d;
+
+  assign level_sent_d = running_q ? level_sent_q : probe_level;
+  assign sent_change  = {probe_en, level_sent_d} != {probe_en_sent_q, level_sent_q};
+
+  odc_clock_gate u_gate_sent (
+    .clk         (clk),
+    .enable      (sent_change),
+    .test_enable (scan_en),
+    .gated_clk   (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_en_sent_q <= 1'b0;
+      level_sent_q    <= '0;
+    end else begin
+      probe_en_sent_q <= probe_en;
+      level_sent_q    <= level_sent_d;
+    end
+  end
+
+  assign probe_en_active    = probe_en_sent_q;
+  assign probe_level_active = level_sent_q;
 
   // ==========================================================================
   // Sample pipeline tags

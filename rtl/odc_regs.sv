@@ -93,10 +93,10 @@ module odc_regs #(
   localparam logic [9:0] ADDR_CONFIG       = 10'h020;
 
   // Version code of this release (specification, section on the register
-  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13 and release
-  // 1.4 reads 0x14. The code comes from tie cells that a metal-only change
-  // can set bit by bit.
-  localparam logic [7:0] VERSION_CODE = 8'h14;
+  // map): releases 1.0 to 1.2 read 0x01, release 1.3 reads 0x13, releases
+  // 1.4 to 1.7 read 0x14 and release 1.8 reads 0x18. The code comes from tie
+  // cells that a metal-only change can set bit by bit.
+  localparam logic [7:0] VERSION_CODE = 8'h18;
 
   logic [7:0]  version_code;
   logic [31:0] id_value;

@@ -196,7 +196,7 @@ module odc_port_tb;
   localparam logic [31:0] WITNESS_RESET   = 32'h0008_0030;
 
   localparam logic [9:0]  ID_ADDRESS      = 10'h000;
-  localparam logic [31:0] ID_VALUE        = 32'h0DC1_1410;
+  localparam logic [31:0] ID_VALUE        = 32'h0DC1_1810;
 
   // Cut reads. The plain registers are GAIN_LIMITS and GAIN_STEPS, the
   // totals take 0x100 to 0x1FF and the averages 0x200 to 0x27F.

@@ -45,7 +45,7 @@ module odc_mbist_tb;
   localparam logic [9:0] TOTAL_FIRST     = 10'h100;
   localparam logic [9:0] AVG_FIRST       = 10'h200;
 
-  localparam logic [7:0] VERSION = 8'h14;
+  localparam logic [7:0] VERSION = 8'h18;
   localparam int         START   = 8;
 
   // Test accesses of each port from the algorithm's table, in words: reads
