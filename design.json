@@ -69,7 +69,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
-      "+test=gain_write,mbist_strobe,mbist_latch",
+      "+test=gain_write,gain_step,level_write,probe_reset,probe_slot,mbist_strobe,mbist_latch",
       "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold"
     ]
   },

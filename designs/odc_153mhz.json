@@ -72,7 +72,7 @@
       "+test=echo_change +sample_cycles=10",
       "+test=profile +sample_cycles=10",
       "+test=steady_tone,growth +sample_cycles=10",
-      "+test=gain_write,mbist_strobe,mbist_latch +sample_cycles=10",
+      "+test=gain_write,gain_step,level_write,probe_reset,probe_slot,mbist_strobe,mbist_latch +sample_cycles=10",
       "+test=mbist_run,mbist_slot,mbist_refuse,mbist_reset,mbist_regs,mbist_status,mbist_hold,config_153mhz +sample_cycles=10"
     ]
   },

@@ -73,7 +73,7 @@
       "+test=echo_change",
       "+test=profile",
       "+test=steady_tone,growth",
-      "+test=gain_write,mbist_strobe_strip64,mbist_latch_strip64",
+      "+test=gain_write,gain_step,level_write,probe_reset,probe_slot,mbist_strobe_strip64,mbist_latch_strip64",
       "+test=mbist_run_strip64,mbist_slot_strip64,mbist_refuse_strip64,mbist_reset_strip64,mbist_regs_strip64,mbist_status_strip64,mbist_hold_strip64"
     ]
   },

@@ -5,6 +5,7 @@
 
 import copy
 import difflib
+import functools
 import math
 import multiprocessing
 import os
@@ -35,7 +36,8 @@ OP_MODE     = 0x02    # 5:4 slot lead, 1 valid, 0 slot
 OP_SEED     = 0x03    # 31:0 noise state
 OP_TONE     = 0x04    # 21:16 bin step, 13:0 amplitude
 OP_NOISE    = 0x05    # 3:0 transmit bits, 11:8 residual bits
-OP_ECHO     = 0x06    # 47:32 gain I, 31:16 gain Q, 6:0 delay
+OP_ECHO     = 0x06    # 47:32 gain I, 31:16 gain Q, 8 loop, 6:0 delay
+OP_LOOP     = 0x07    # 47:32 gain I, 31:16 gain Q, 15:0 gain word
 OP_WRITE    = 0x10    # 50 queued, 41:32 address, 31:0 data
 OP_READ     = 0x11    # 50 queued, 49:48 rule, 47:44 withdrawal edge, 41:32 address, 31:0 expected
 OP_MASK     = 0x12    # 31:0 read mask
@@ -47,6 +49,7 @@ OP_CHECK_TX = 0x20    # 55:32 count, 31:0 hash
 OP_STEADY   = 0x21    # 0 on
 OP_MARK     = 0x22    # 0 idle start
 OP_FREEZE   = 0x23    # 0 frames stopped by a memory test
+OP_TX_OTHER = 0x24    # 31:0 hash that the next check also takes
 OP_RESET    = 0x30    # 47:32 duration ns, 31:16 delay ns, 9:8 trigger, 0 cfg
 OP_RELEASE  = 0x31
 OP_COVERED  = 0x32    # 1:0 core, cfg or withdrawal
@@ -192,6 +195,11 @@ def echo_gain(db_below):
     return gain if db_below < 0 else min(32767, gain)
 
 
+def echo_pair(db_below, angle):
+    magnitude = 0 if db_below is None else echo_gain(db_below)
+    return round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))
+
+
 def read_checks(address):
     if AVG <= address < AVG + 128:
         return ("frame",) if address % 2 == 0 else ()
@@ -215,6 +223,8 @@ class Stream:
         self.echo_delay     = 1
         self.echo_gain_i    = 0
         self.echo_gain_q    = 0
+        self.looped         = False
+        self.loop           = {}
 
     def draw(self):
         state = self.noise_state
@@ -233,7 +243,8 @@ class Stream:
     def tone(self, index):
         return (self.tone_amplitude * COSINE[index & 63] + 8192) >> 14
 
-    def sample(self, in_slot, slot_sample, history):
+    # One residual for each history, that of the model at each cadence
+    def sample(self, in_slot, slot_sample, histories):
         draws = [self.draw() for _ in range(4)]
 
         tone_i = self.tone(self.tone_phase)
@@ -242,14 +253,56 @@ class Stream:
         tx_i = saturate14(tone_i + self.noise(draws[0], self.tx_noise_bits))
         tx_q = saturate14(tone_q + self.noise(draws[1], self.tx_noise_bits))
 
-        echo_i = echo_q = 0
-        if in_slot and slot_sample >= self.echo_delay:
-            past_i, past_q = history(slot_sample - self.echo_delay)
-            echo_i = (self.echo_gain_i * past_i - self.echo_gain_q * past_q + 16384) >> 15
-            echo_q = (self.echo_gain_i * past_q + self.echo_gain_q * past_i + 16384) >> 15
-        res_i = saturate14(echo_i + self.noise(draws[2], self.res_noise_bits))
-        res_q = saturate14(echo_q + self.noise(draws[3], self.res_noise_bits))
-        return tx_i, tx_q, res_i, res_q
+        # In the loop the echo gain follows the gain word sent with the sample
+        residuals = []
+        for history in histories:
+            echo_i = echo_q = 0
+            if in_slot and slot_sample >= self.echo_delay:
+                past_i, past_q, word = history(slot_sample - self.echo_delay)
+                gain_i, gain_q = self.echo_gain_i, self.echo_gain_q
+                if self.looped:
+                    if word not in self.loop:
+                        raise CaseError(f"gain word {word:#06x} sent with no loop gain")
+                    gain_i, gain_q = self.loop[word]
+                echo_i = (gain_i * past_i - gain_q * past_q + 16384) >> 15
+                echo_q = (gain_i * past_q + gain_q * past_i + 16384) >> 15
+            residuals.append((saturate14(echo_i + self.noise(draws[2], self.res_noise_bits)),
+                              saturate14(echo_q + self.noise(draws[3], self.res_noise_bits))))
+        return tx_i, tx_q, residuals
+
+
+# ----------------------------------------------------------------------------
+# Integration timing in slot samples
+# ----------------------------------------------------------------------------
+
+def integration_last(model):
+    width = 1 << model.active["w_log2"]
+    count = (1 << model.active["n_log2"]) * model.windows_per_sweep
+    return model.window_start + (count - model.window_index) * width - 1
+
+
+# First boundary of the present grid at least FILL samples after slot sample
+# e, where an integration starts when e is the first sample sent with a new
+# probe setting or gain word
+def settled_boundary(model, first_sent):
+    width = 1 << model.w_log2
+    return FILL + -(-first_sent // width) * width
+
+
+# An access lands well inside the running integration, with no decision
+# that could stop it in reach
+def inside_integration(case):
+    model = case.model
+    if not model.running:
+        return False
+    if any(kind == EVENT_DECISION and time <= model.time + 2 + REACH for time, kind, _, _ in model.events):
+        return False
+    start = model.active["start_sample"] - (model.time - model.slot_sample)
+    return case.slot_sample - start > REACH and integration_last(model) - case.slot_sample > REACH
+
+
+def to_inside(case):
+    case.run_until(lambda: case.quiet(True) and inside_integration(case))
 
 
 # ----------------------------------------------------------------------------
@@ -298,6 +351,7 @@ class Case:
             model.set_test_mode(test_mode)
         self.slot_sample = 0
         self.slot_base   = 0
+        self.sent_gains  = [[] for _ in self.models]
         self.tx_index    = 0
         self.tx_hash     = FNV_OFFSET
         self.tx_count    = 0
@@ -436,9 +490,7 @@ class Case:
         self.emit(OP_NOISE, res_bits << 8 | tx_bits, f"noise {tx_bits} and {res_bits} bits")
 
     def echo(self, delay, db_below, angle=0.0):
-        magnitude = 0 if db_below is None else echo_gain(db_below)
-        gain_i    = round(magnitude * math.cos(angle))
-        gain_q    = round(magnitude * math.sin(angle))
+        gain_i, gain_q = echo_pair(db_below, angle)
         if max(abs(gain_i), abs(gain_q)) > 32767:
             raise CaseError(f"{self.name}: echo gain leaves 16 bits")
         if db_below is None:
@@ -450,17 +502,34 @@ class Case:
         self.stream.echo_delay  = delay
         self.stream.echo_gain_i = gain_i
         self.stream.echo_gain_q = gain_q
+        self.stream.looped      = False
         self.emit(OP_ECHO, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | delay, comment)
+
+    # An echo path of the given isolation behind the gain stage, which scales
+    # each sample by the gain word sent with it, for each word in words
+    def loop(self, delay, isolation, angle, words):
+        for word in sorted(set(words) - set(self.stream.loop)):
+            gain_i, gain_q = echo_pair(isolation - word / 16, angle)
+            if max(abs(gain_i), abs(gain_q)) > 32767:
+                raise CaseError(f"{self.name}: loop gain of word {word} leaves 16 bits")
+            self.stream.loop[word] = (gain_i, gain_q)
+            self.emit(OP_LOOP, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | word,
+                      f"loop gain of word {word}")
+        self.stream.echo_delay  = delay
+        self.stream.echo_gain_i = 0
+        self.stream.echo_gain_q = 0
+        self.stream.looped      = True
+        self.emit(OP_ECHO, 1 << 8 | delay, f"echo at lag {delay} through a loop of {isolation} dB")
 
     # ------------------------------------------------------------------------
     # Sample periods
     # ------------------------------------------------------------------------
 
-    def history(self, index):
+    def history(self, model, gains, index):
         position = self.slot_base + index
-        if position < len(self.model.tx_out):
-            return self.model.tx_out[position]
-        return (0, 0)
+        if position < len(model.tx_out):
+            return model.tx_out[position] + (gains[position],)
+        return (0, 0, 0)
 
     def run(self, count):
         if count <= 0:
@@ -483,7 +552,12 @@ class Case:
                 self.slot_base   = len(model.tx_out)
             if not in_slot:
                 self.slot_open = False
-            sample = self.stream.sample(in_slot, self.slot_sample, self.history)
+            histories = [functools.partial(self.history, other, gains)
+                         for other, gains in zip(self.models, self.sent_gains)]
+            try:
+                tx_i, tx_q, residuals = self.stream.sample(in_slot, self.slot_sample, histories)
+            except CaseError as error:
+                raise CaseError(f"{self.name}: {error}") from None
             if self.probe_blind and in_slot and model.probe_en and not self.probe_silent():
                 raise CaseError(f"{self.name}: probe sequence not known after an enable change in a slot")
             if not self.in_reset:
@@ -494,9 +568,13 @@ class Case:
                         self.refuse(other, "slot open after the memory test")
                 if self.frozen and not model.test_busy:
                     raise CaseError(f"{self.name}: memory test ends without a wait for it")
+
+                # A decision that reaches a sample sends it with its word
                 testing = model.test_busy
-                for other in self.models:
-                    other.step(*sample, 1 if in_slot else 0)
+                for other, gains, residual in zip(self.models, self.sent_gains, residuals):
+                    other.step(tx_i, tx_q, *residual, 1 if in_slot else 0)
+                    if in_slot:
+                        gains.append(other.gain_applied)
                 if in_slot and not testing and self.slot_sample % FRAME == FRAME - 1:
                     self.frame_ends[model.time - 1] = self.periods
             if in_slot:
@@ -566,7 +644,7 @@ class Case:
         stream = self.stream
         model  = self.model
         return (model.probe_level_active == 0 and model.probe_level == 0 and stream.res_noise_bits == 0
-                and stream.echo_gain_i == 0 and stream.echo_gain_q == 0)
+                and stream.echo_gain_i == 0 and stream.echo_gain_q == 0 and not stream.looped)
 
     def probe_change_in_slot(self, what):
         # The change lands one to three samples after the write, so the
@@ -577,22 +655,48 @@ class Case:
             raise CaseError(f"{self.name}: {what} changes the probe enable in a slot with a probe or residual")
         model = self.model
         if model.running:
-            width = 1 << model.active["w_log2"]
-            count = (1 << model.active["n_log2"]) * model.windows_per_sweep
-            last  = model.window_start + (count - model.window_index) * width - 1
+            last = integration_last(model)
             if self.slot_sample - 1 <= last <= self.slot_sample + 3:
                 raise CaseError(f"{self.name}: {what} meets the integration ending at slot sample {last}")
+        self.check_next_start(what)
+        self.probe_blind = True
+
+    # The next start is counted from the first sample sent with a change,
+    # which must give the same boundary for either landing
+    def same_start_either_landing(self):
+        model = self.model
+        return settled_boundary(model, self.slot_sample + 1) == settled_boundary(model, self.slot_sample + 2)
+
+    def check_next_start(self, what):
+        if not self.same_start_either_landing():
+            raise CaseError(f"{self.name}: {what} at slot sample {self.slot_sample} moves the next start "
+                            f"with its landing")
+
+    def level_change_in_slot(self, what):
+        # Between integrations the level goes out as written, on a sample
+        # that the model cannot place, like an enable change. Written well
+        # inside an integration it goes out from the sample after its last.
+        if inside_integration(self):
+            return
+        if not self.probe_silent():
+            raise CaseError(f"{self.name}: {what} at slot sample {self.slot_sample} changes the probe level "
+                            f"in a slot with a probe or residual, outside an integration or near its start or end")
+        self.check_next_start(what)
         self.probe_blind = True
 
     # The model takes a write from the sample after the one in whose period
     # it is made, and with lands=2 from the sample after that, which is where
     # a write made in the sample stream takes effect in the design (see
-    # gain_at_boundary).
-    def write(self, address, data, comment="", checks=None, lands=1, queued=False):
+    # gain_at_boundary). A placed write is one of a pair that write_twin
+    # makes, each with its own landing.
+    def write(self, address, data, comment="", checks=None, lands=1, queued=False, placed=False):
         what = f"write 0x{address:03x}"
         own  = None
+        if address == CORR_CFG and self.mode_slot and self.model.probe_en and not placed:
+            if (data >> 8) & 0xFF != self.model.probe_level:
+                self.level_change_in_slot(what)
         if address == CTRL:
-            if self.mode_slot and (data ^ self.model.read(CTRL)) & PROBE_EN:
+            if self.mode_slot and (data ^ self.model.read(CTRL)) & PROBE_EN and not placed:
                 self.probe_change_in_slot(what)
 
             # the estimate that a released hold starts is the write's own
@@ -631,6 +735,52 @@ class Case:
 
         self.pending.append((self.periods + 1, apply))
         return record
+
+    # A write that lands on either of two samples in the design, taken at
+    # s + 1 here and at s + 2 in the twin that this returns. Both must then
+    # take the same steps up to the end of the slot, and merge_twin keeps
+    # the records that they share, with a range for each read that differs
+    # and either hash for tx_out. Nothing after the merge may depend on the
+    # landing, so only the end of the case follows.
+    def write_twin(self, address, data, comment=""):
+        if self.pending:
+            raise CaseError(f"{self.name}: accesses in flight at a write with two landings")
+        twin = copy.deepcopy(self)
+        self.write(address, data, comment, placed=True)
+        twin.write(address, data, comment, lands=2, placed=True)
+        return twin
+
+    def merge_twin(self, twin):
+        self.settle()
+        twin.settle()
+        if len(self.records) != len(twin.records):
+            raise CaseError(f"{self.name}: the two landings take different steps")
+        merged = []
+        mask   = MASK32
+        for (word, comment), (other, _) in zip(self.records, twin.records):
+            opcode = word >> 56
+            if opcode == OP_MASK:
+                mask = word & MASK32
+            if word == other:
+                merged.append([word, comment])
+            elif opcode == OP_READ and word >> 32 == other >> 32 and mask == MASK32 \
+                    and (word & MASK32) >> 16 == (other & MASK32) >> 16:
+                low, high = sorted((word & MASK32, other & MASK32))
+                merged.append([OP_UPPER << 56 | high, "upper bound of the other landing"])
+                merged.append([word & ~MASK32 | low, f"{comment}, 0x{low:x} to 0x{high:x} for either landing"])
+            elif opcode == OP_CHECK_TX and word >> 32 == other >> 32:
+                merged.append([OP_TX_OTHER << 56 | other & MASK32, "hash of the other landing"])
+                merged.append([word, comment])
+            else:
+                raise CaseError(f"{self.name}: record {comment!r} differs between the landings")
+        for model, other in zip(self.models, twin.models):
+            if [(item["sample"], item["gain"]) for item in model.decisions] \
+                    != [(item["sample"], item["gain"]) for item in other.decisions] \
+                    or [item["sample"] for item in model.estimates] != [item["sample"] for item in other.estimates]:
+                self.refuse(model, "decisions or estimates move with the landing")
+        self.records     = merged
+        self.misses     += [miss for miss in twin.misses if miss not in self.misses]
+        self.probe_blind = True
 
     def sync(self):
         if self.mode_valid:
@@ -1077,10 +1227,12 @@ def case_slot_edge():
 
 # A frame that ends on the slot's last sample, halfway through an
 # integration, is decided after the slot and steps the gain down. The next
-# slot drops the half-done totals and starts a new integration at m = 128,
-# as it does after a GAIN write between slots. One integration of N = 2 and
-# W = 64 takes 1,024 samples, so one that ran on would complete at m = 639
-# with the old gain word instead of at m = 1151.
+# slot drops the half-done totals and starts a new integration at m = 128.
+# After a GAIN write between slots, the slot's first decision shows the word
+# at m = 104 (m = 100 at ten cycles a sample), and the new integration
+# starts at m = 256. One integration of N = 2 and W = 64 takes 1,024
+# samples, so one that ran on would complete at m = 639 with the old gain
+# word instead of at m = 1151 or m = 1279.
 GAP_LAGS = (9, 40)
 
 
@@ -1096,16 +1248,16 @@ def check_abandoned(case, what):
         raise CaseError(f"{case.name}: {what} between slots leaves the integration running")
 
 
-def slot_after_change(case):
+def slot_after_change(case, start=FILL):
     count  = estimates_done(case)
     opened = case.model.time
     case.slot(FILL + 9 * FRAME)
     read_quiet(case, STATUS)
     if estimates_done(case) != count:
-        raise CaseError(f"{case.name}: an estimate comes before m = 1151")
+        raise CaseError(f"{case.name}: an estimate comes before m = {start + 1023}")
     slot_until_estimate(case, 1)
-    if case.model.estimates[-1]["start_sample"] != opened + FILL:
-        raise CaseError(f"{case.name}: the integration after the gap does not start at m = 128")
+    if case.model.estimates[-1]["start_sample"] != opened + start:
+        raise CaseError(f"{case.name}: the integration after the gap does not start at m = {start}")
 
 
 def read_gap_results(case):
@@ -1125,9 +1277,10 @@ def gain_change_between_slots(case):
                    (GAIN,       0x0200),
                    (CTRL,       PROBE_EN | GROWTH_EN | GAIN_EN))
 
-    # a 6 dB step in the slot's last frame rises
+    # The first decision shows the written word, so the integration starts
+    # at m = 256, and a 6 dB step in the slot's last frame rises.
     first = case.periods
-    case.slot(FILL + 7 * FRAME)
+    case.slot(FILL + 9 * FRAME)
     case.tone(3, 600)
     step = case.periods
     case.slot(FRAME)
@@ -1151,7 +1304,7 @@ def gain_change_between_slots(case):
     case.configure((GAIN, 0x01F0))
     if not case.model.running:
         raise CaseError(f"{case.name}: the GAIN write between slots stops the integration")
-    slot_after_change(case)
+    slot_after_change(case, 2 * FILL)
     end_slot(case)
     read_gap_results(case)
     case.intent(FLAG_NO_DOWN, after, case.periods)
@@ -1162,11 +1315,11 @@ def gain_change_between_slots(case):
 # takes 15 to 21 core cycles from there at 138.24 MHz, about 108 to 152 ns,
 # and at 153.6 MHz those valids come 98 and 163 ns after that start. Made
 # ahead samples before boundary b, it lands just before b (ahead 2) or just
-# after it (ahead 1). Either way the integration in progress runs on, and
-# the decision that shows the written word restarts at the first boundary
-# after it, which is the same at both cadences for W of 16 and more. At the
-# end of an integration the write lands in the final drain, which must
-# complete, so only frames are kept clear.
+# after it (ahead 1). Either way the integration in progress runs on. The
+# decision that shows the written word reaches slot sample e, the first sent
+# with the word, and the next integration starts at the first boundary at or
+# after e + 128. At the end of an integration the write lands in the final
+# drain, which must complete, so only frames are kept clear.
 def gain_at_boundary(case, value, ahead, final):
     model = case.model
 
@@ -1174,8 +1327,7 @@ def gain_at_boundary(case, value, ahead, final):
         if not model.running or not case.quiet(grid=False):
             return False
         width = 1 << model.active["w_log2"]
-        count = (1 << model.active["n_log2"]) * model.windows_per_sweep
-        last  = model.window_start + (count - model.window_index) * width - 1
+        last  = integration_last(model)
         if final:
             return case.slot_sample + ahead == last + 1
         published = model.estimates[-1]["sample"] if model.estimates else -1
@@ -1196,8 +1348,7 @@ def gain_at_boundary(case, value, ahead, final):
     case.run_until(lambda: len(model.decisions) > decided)
     opened   = model.time - model.slot_sample
     shown    = model.decisions[-1]["sample"] - opened
-    width    = 1 << model.w_log2
-    boundary = FILL + ((shown - FILL) // width + 1) * width
+    boundary = settled_boundary(model, shown)
     case.run_until(lambda: model.running)
     if model.active["start_sample"] - opened != boundary:
         raise CaseError(f"{case.name}: the decision at {shown} restarts at "
@@ -1594,7 +1745,7 @@ def check_saturation(case, lag=LONG_LAG):
 
 
 def case_margin_long():
-    case = open_case("margin_long", 0x93BD04CF)
+    case = open_case("margin_long", 0x8FF34749)
     case.tone(13, 700)
     case.noise(8, 13)
     case.echo(LONG_LAG, -3, 0.75 * math.pi)
@@ -1680,7 +1831,7 @@ def read_wide(case, lag):
 
 
 def case_margin_wide():
-    case = open_case("margin_wide", 0xC19BF174)
+    case = open_case("margin_wide", 0xBE1E0863)
 
     # 3 dB above the probe at 135 degrees, I and Q saturated at s = 7
     case.tone(13, 700)
@@ -1760,14 +1911,14 @@ def case_echo_change():
 
     # N, W and level written in mid-integration take effect at the next start
     case.slot(FILL + 3 * FRAME)
-    case.to_quiet()
+    to_inside(case)
     case.write(CORR_CFG, corr_cfg(1, 7, 180))
     slot_until_estimate(case, 2)
     read_quiet(case, ISOLATION, MARGIN, ECHO)
-    case.to_quiet()
+    to_inside(case)
     case.write(CORR_CFG, corr_cfg(0, 6, 90))
     case.run(5 * FRAME)
-    case.to_quiet()
+    to_inside(case)
     case.write(CORR_CFG, corr_cfg(2, 6, 255))
     slot_until_estimate(case, 2)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS, CORR_CFG)
@@ -1818,14 +1969,14 @@ def settings_during_integration(case):
                    (CORR_CFG, corr_cfg(1, 5, 64)),
                    (GAIN,     0x0340))
     case.slot(FILL + 3 * FRAME)
-    case.to_quiet()
+    to_inside(case)
     case.write(CORR_CFG, corr_cfg(1, 5, 255))
     gain_during_estimate(case, 0x03A0)
     check_estimate(case, 1, 5, 64, 0x0340, True)
     read_quiet(case, ISOLATION, MARGIN, ECHO, STATUS)
 
     case.run(3 * FRAME)
-    case.to_quiet()
+    to_inside(case)
     case.write(CORR_CFG, corr_cfg(2, 6, 128))
     slot_until_estimate(case, 1)
     case.run(4)
@@ -1839,53 +1990,33 @@ def settings_during_integration(case):
 
 
 # ----------------------------------------------------------------------------
-# GAIN writes in an echo loop driven by the applied gain word
+# Echo loop: gain, level and probe changes against the samples they reach
 # ----------------------------------------------------------------------------
 
-# The residual is the probe on tx_out delayed by 40 samples, through a loop
-# of 60 dB isolation scaled by the word that the gain stage applies. That is
-# the port's word, which takes a written value only with the next decision,
-# and each residual sample takes the word that the model's decisions have
-# put at the port by that sample. An integration restarted by the decision
-# starts at least 8 samples after it at either cadence, so it sees the new
-# loop alone. Such an estimate reads 48 to 60 dB (LOOP_READING, in 1/16 dB),
-# the loop's 60 dB less the estimator's bias of 9.5 dB at N*W = 16 and
-# 1.4 dB more at 20 dB of gain, where the probe's echo rounds to 3 in place
-# of 2.55.
+# The residual is tx_out 40 samples earlier, turned by 0.4 rad, through an
+# echo path of 60 dB isolation behind the gain stage, which scales each
+# sample by the gain word at the port when the sample is sent. The transmit
+# samples are 0, so the loop carries the probe alone. An integration that
+# takes only echoes of samples sent with its own gain word and level reads
+# 49.5 to 61 dB (LOOP_READING, in 1/16 dB): the loop's 60 dB less up to the
+# estimator's bias of 9.5 dB at N*W = 16, with 1 dB to spare for the
+# rounding of the echo.
 LOOP_LAG       = 40
 LOOP_ISOLATION = 60
+LOOP_ANGLE     = 0.4
 LOOP_SETTLE    = 2240
-LOOP_READING   = (768, 960)
+LOOP_READING   = (792, 976)
+LOOP_GAIN      = 800
+LOOP_LEVEL     = 255
 
 
-# A decision due at the next sample puts its word at the port for that sample
-def applied_gain(model):
-    if not any(time <= model.time and kind == EVENT_DECISION for time, kind, _, _ in model.events):
-        return model.gain_applied
-    probe = copy.deepcopy(model)
-    probe.idle(1)
-    return probe.gain_applied
-
-
-def loop_sample(case):
-    below = LOOP_ISOLATION - applied_gain(case.model) / 16
-    if (case.stream.echo_delay, case.stream.echo_gain_i) != (LOOP_LAG, echo_gain(below)):
-        case.echo(LOOP_LAG, below)
-    case.slot(1)
-
-
-def loop_until(case, condition, limit=SLOT):
-    for _ in range(limit):
-        if condition():
-            return
-        loop_sample(case)
-    raise CaseError(f"{case.name}: condition not reached")
-
-
-def loop_read(case, *addresses):
-    for address in addresses:
-        loop_until(case, lambda: case.quiet("grid" in read_checks(address)))
-        case.read(address)
+# Every gain word that the case sends needs its loop gain, the reset word
+# among them
+def open_loop(case, words, *writes):
+    case.tone(0, 0)
+    case.noise(0, 0)
+    case.loop(LOOP_LAG, LOOP_ISOLATION, LOOP_ANGLE, (0,) + tuple(words))
+    case.configure(*writes)
 
 
 # clear of the running integration's estimate at either cadence
@@ -1897,49 +2028,241 @@ def estimate_clear(case):
         return False
     if not model.running:
         return True
-    width = 1 << model.active["w_log2"]
-    count = (1 << model.active["n_log2"]) * model.windows_per_sweep
-    last  = model.window_start + (count - model.window_index) * width - 1
-    return last - case.slot_sample > REACH
+    return integration_last(model) - case.slot_sample > REACH
+
+
+def loop_read(case, *addresses):
+    for address in addresses:
+        case.run_until(lambda: case.quiet("grid" in read_checks(address)) and estimate_clear(case))
+        case.read(address)
+
+
+def read_next_estimate(case):
+    count = estimates_done(case)
+    case.run_until(lambda: estimates_done(case) > count)
+    loop_read(case, ISOLATION, MARGIN, ECHO)
+    case.settle()
+    if estimates_done(case) != count + 1:
+        raise CaseError(f"{case.name}: a second estimate comes before the reads of the first")
+    return case.model.estimates[-1]
+
+
+def check_loop_estimate(case, estimate, gain, level):
+    kept = (estimate["gain_at_start"], estimate["level"])
+    if kept != (gain, level) or not LOOP_READING[0] <= estimate["isolation"] <= LOOP_READING[1]:
+        raise CaseError(f"{case.name}: estimate of {estimate['isolation']} at gain and level {kept}")
+
+
+# The integration after a change starts on the first boundary at least 128
+# samples after the first sample sent with the change, in the same slot
+def check_start(case, estimate, first_sent, what):
+    model    = case.model
+    opened   = model.time - model.slot_sample
+    expected = settled_boundary(model, first_sent - opened)
+    if estimate["start_sample"] - opened != expected:
+        raise CaseError(f"{case.name}: {what} at slot sample {first_sent - opened} is followed by a start at "
+                        f"{estimate['start_sample'] - opened}, not at {expected}")
+
+
+# Each estimate that comes before the condition holds is read
+def read_estimates_until(case, condition):
+    while not condition():
+        count = estimates_done(case)
+        case.run_until(lambda: estimates_done(case) > count or condition())
+        if estimates_done(case) > count:
+            loop_read(case, ISOLATION, MARGIN, ECHO)
+
+
+# Halfway through the first integration after a change, the estimate
+# registers still hold the last estimate before the change
+def read_held_estimate(case):
+    model = case.model
+    count = estimates_done(case)
+    case.run_until(lambda: model.running)
+    half = model.active["start_sample"] + integration_samples(model.active["n_log2"], model.active["w_log2"]) // 2
+    case.run_until(lambda: model.time >= half)
+    loop_read(case, ISOLATION, MARGIN, ECHO)
+    case.settle()
+    if estimates_done(case) != count:
+        raise CaseError(f"{case.name}: an estimate comes before the reads of the one held")
 
 
 # Each estimate after the write is read, up to the first of an integration
 # that the decision showing the word restarted, which must refer to the word.
 def loop_gain_write(case, value):
     model = case.model
-    loop_until(case, lambda: case.quiet(True) and estimate_clear(case))
+    case.run_until(lambda: case.quiet(True) and estimate_clear(case))
     decided = len(model.decisions)
     case.write(GAIN, value)
     loop_read(case, GAIN)
-    loop_until(case, lambda: len(model.decisions) > decided)
+    read_estimates_until(case, lambda: len(model.decisions) > decided)
     shown = model.decisions[-1]["sample"]
     if model.decisions[-1]["gain"] != value:
         raise CaseError(f"{case.name}: the decision at {shown} does not show the written word")
-    while True:
-        count = estimates_done(case)
-        loop_until(case, lambda: estimates_done(case) > count)
-        for _ in range(4):
-            loop_sample(case)
-        loop_read(case, ISOLATION, MARGIN, ECHO)
-        estimate = model.estimates[-1]
-        if estimate["start_sample"] > shown:
-            break
-    if estimate["gain_at_start"] != value or not LOOP_READING[0] <= estimate["isolation"] <= LOOP_READING[1]:
-        raise CaseError(f"{case.name}: estimate of {estimate['isolation']} at gain {estimate['gain_at_start']}")
+    read_held_estimate(case)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, shown, "the decision")
+    check_loop_estimate(case, estimate, value, LOOP_LEVEL)
 
 
 def case_gain_write():
     case = open_case("gain_write", 0x8C3D5F21)
-    case.tone(0, 0)
-    case.noise(0, 0)
-    case.configure((GAIN,     320),
-                   (CORR_CFG, corr_cfg(0, 4, 255)),
-                   (CTRL,     PROBE_EN))
-    loop_until(case, lambda: case.slot_sample >= LOOP_SETTLE)
+    open_loop(case, (320, 800),
+              (GAIN,     320),
+              (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)),
+              (CTRL,     PROBE_EN))
+    case.slot(LOOP_SETTLE)
     loop_read(case, ISOLATION, MARGIN, ECHO, STATUS)
     for value in (800, 320):
         loop_gain_write(case, value)
     end_slot(case)
+    case.finish()
+    return case
+
+
+# A slot with the probe off shows the written gain word, so that the
+# integrations of the next slot start at m = 128 and follow each other.
+# probe_reset reads the first of them, so the reads here begin with the
+# second and third.
+def loop_slot(case, control):
+    case.slot(FILL + 2 * FRAME)
+    end_slot(case)
+    case.configure((CTRL, control))
+    case.slot(1)
+    case.run_until(lambda: estimates_done(case) > 0)
+    for _ in range(2):
+        estimate = read_next_estimate(case)
+    check_loop_estimate(case, estimate, case.model.gain, LOOP_LEVEL)
+
+
+# With the gain enabled, the steady estimate at 50 dB of gain leaves less
+# margin than MARGIN_MIN's 10 dB, so the next decision steps the gain down
+# by 30 dB, and no later one moves it. Each estimate is read up to the first
+# of an integration that starts after the step, which must refer to the new
+# word.
+STEP_DOWN = 480
+
+
+def case_gain_step():
+    case = open_case("gain_step", 0x2F9A61C7)
+    open_loop(case, (LOOP_GAIN, LOOP_GAIN - STEP_DOWN),
+              (GAIN_STEPS, STEP_DOWN),
+              (GAIN,       LOOP_GAIN),
+              (CORR_CFG,   corr_cfg(0, 4, LOOP_LEVEL)))
+    loop_slot(case, PROBE_EN)
+
+    model = case.model
+    case.run_until(lambda: case.quiet(True) and estimate_clear(case))
+    enabled = case.periods
+    case.write(CTRL, PROBE_EN | GAIN_EN)
+    read_estimates_until(case, lambda: model.gain != LOOP_GAIN)
+    step = model.decisions[-1]
+    read_held_estimate(case)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, step["sample"], "the step")
+    check_loop_estimate(case, estimate, LOOP_GAIN - STEP_DOWN, LOOP_LEVEL)
+    loop_read(case, GAIN, STATUS)
+    end_slot(case)
+
+    period = case.frame_ends[step["end_sample"]]
+    case.intent(FLAG_NO_DOWN, enabled, period - 1)
+    case.intent(FLAG_DOWN, period, period)
+    case.intent(FLAG_NO_DOWN, period + 1, case.periods)
+    case.finish()
+    return case
+
+
+# A level written well inside an integration goes out from the sample after
+# its last, so the next integration starts on the first boundary at least
+# 128 samples later and takes echoes of the new level alone.
+LEVEL_LOW = 16
+
+
+def case_level_write():
+    case = open_case("level_write", 0x6D2B79F5)
+    open_loop(case, (LOOP_GAIN,),
+              (GAIN,     LOOP_GAIN),
+              (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
+    loop_slot(case, PROBE_EN)
+
+    model = case.model
+    case.run_until(lambda: case.quiet(True) and estimate_clear(case) and inside_integration(case))
+    running = model.active
+    case.write(CORR_CFG, corr_cfg(0, 4, LEVEL_LOW))
+    estimate = read_next_estimate(case)
+    if estimate["start_sample"] != running["start_sample"]:
+        raise CaseError(f"{case.name}: the level write does not land inside an integration")
+    read_held_estimate(case)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, running["end_sample"] + 1, "the level sent")
+    check_loop_estimate(case, estimate, LOOP_GAIN, LEVEL_LOW)
+    loop_read(case, CORR_CFG, STATUS)
+    end_slot(case)
+    case.finish()
+    return case
+
+
+# After a core reset the level of CORR_CFG goes out from the first sample
+# that the probe takes, so the first integration at m = 128 takes echoes of
+# that level alone. A slot with the probe off shows the gain word first.
+# From the probe sequence's seed this estimate stays in LOOP_READING at
+# 20 dB of gain, where the echo rounds more finely than at 50 dB.
+RESET_GAIN = 320
+
+
+def case_probe_reset():
+    case = open_case("probe_reset", 0x3243F6A8)
+    open_loop(case, (RESET_GAIN,),
+              (GAIN,     RESET_GAIN),
+              (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
+    case.slot(FILL + 2 * FRAME)
+    end_slot(case)
+    read_quiet(case, GAIN, STATUS)
+
+    case.configure((CTRL, PROBE_EN))
+    opened = case.model.time
+    case.slot(1)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, opened, "the slot")
+    check_loop_estimate(case, estimate, RESET_GAIN, LOOP_LEVEL)
+    loop_read(case, STATUS)
+    end_slot(case)
+    case.finish()
+    return case
+
+
+# The probe is enabled inside a slot after PROBE_OFF samples without it, and
+# the write lands on one of two samples that the model cannot tell apart.
+# It is made where both landings give the same start, and each read of an
+# estimate after it takes the range of the two landings' words, which must
+# both lie in LOOP_READING.
+PROBE_OFF = 400
+
+
+def case_probe_slot():
+    case = open_case("probe_slot", 0x1B03738C)
+    open_loop(case, (LOOP_GAIN,),
+              (GAIN,     LOOP_GAIN),
+              (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
+    loop_slot(case, PROBE_EN)
+    end_slot(case)
+
+    case.configure((CTRL, 0))
+    model = case.model
+    case.slot(PROBE_OFF)
+    case.run_until(lambda: case.quiet(True) and not case.pending and case.same_start_either_landing())
+    written = model.time
+    twin    = case.write_twin(CTRL, PROBE_EN, "probe enabled in the slot")
+    for world, lands in ((case, 1), (twin, 2)):
+        read_held_estimate(world)
+        estimate = read_next_estimate(world)
+        check_start(world, estimate, written + lands, "the probe enable")
+        check_loop_estimate(world, estimate, LOOP_GAIN, LOOP_LEVEL)
+        estimate = read_next_estimate(world)
+        check_loop_estimate(world, estimate, LOOP_GAIN, LOOP_LEVEL)
+        loop_read(world, STATUS)
+        end_slot(world)
+    case.merge_twin(twin)
     case.finish()
     return case
 
@@ -2089,7 +2412,7 @@ RING_FULL   = 8191
 # gives the next frame ahead of the model.
 def frame_power(case, index):
     stream  = copy.deepcopy(case.stream)
-    samples = [stream.sample(False, 0, None)[:2] for _ in range(FRAME)]
+    samples = [stream.sample(False, 0, [])[:2] for _ in range(FRAME)]
     re, im  = Fft().transform(samples)[index]
     return bin_power(re, im)
 
@@ -2665,6 +2988,10 @@ CASES = {
     "mbist_status": case_mbist_status,
     "mbist_hold":   case_mbist_hold,
     "gain_write":   case_gain_write,
+    "gain_step":    case_gain_step,
+    "level_write":  case_level_write,
+    "probe_reset":  case_probe_reset,
+    "probe_slot":   case_probe_slot,
     "mbist_strobe": case_mbist_strobe,
     "mbist_latch":  case_mbist_latch,
 }
