@@ -280,7 +280,9 @@ table.
        with one cell connected. The metal-only ECO stage's test change sets
        the code to 0x14 by metal alone, and its routed netlist is proved
        equal to the patched RTL (run r20).
-     - fixed, covered
+     - fixed, covered (releases 1.4 to 1.7 all read 0x14; release 1.8
+       reads 0x18 in every configuration, and every locked case and the
+       port and memory-test benches expect 0x0DC1_1810, run r28)
    * - R18
      - A maintenance test with ``tx_in_slot`` low and every enable at 0.
        Each macro clock, and so the joined ``BIST_CLK``, is a unit's gated

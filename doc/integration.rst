@@ -578,7 +578,9 @@ Tables 2 and 3.
 
 Software reads the ID word at 0x000 and ``CONFIG`` at 0x020 (interface
 document, section 9.1). The ID word's version field names the function
-release and reads 0x14 in both configurations. Table 10 gives the words.
+release and reads the same code in both configurations. Table 10 gives the
+words of the first derivative and the reference configuration it was built
+beside, and section 12.2 those of every later release.
 
 =============== =============== =====================================================
 ID              ``CONFIG``      Design
@@ -700,6 +702,9 @@ ID              ``CONFIG``      Design
 0x0DC1_1410     0x0000_0000     release 1.7, the reference configuration
 0x0DC1_1410     0x0000_0140     release 1.7, the derivative, revision code 0x01
 0x0DC1_1410     0x000A_0100     release 1.7, speed grade at 153.6 MHz, revision code 0x01
+0x0DC1_1810     0x0000_0000     release 1.8, the reference configuration
+0x0DC1_1810     0x0000_0140     release 1.8, the derivative, revision code 0x01
+0x0DC1_1810     0x000A_0100     release 1.8, speed grade at 153.6 MHz, revision code 0x01
 =============== =============== ==============================================================
 
 Bits [19:16] of ``CONFIG`` give the cycles a sample for which the block was
@@ -757,10 +762,11 @@ derivative's test were not measured.
 Release 1.7 lays out the reference configuration, the derivative and the
 speed grade again from one RTL, each inside the die, pins, pin order and
 grid of its earlier release (1.4, 1.5 and 1.4), so a chip takes the new
-views into the same site. ``make release-1.7`` builds them into
-``build/odc/views``, ``build/odc_strip64/views`` and
-``build/odc_153mhz/views`` and compares them with ``release/1.7/manifest.txt``,
-``manifest_strip64.txt`` and ``manifest_153mhz.txt``. Three behaviours at
+views into the same site. ``make release-1.7`` builds them from the RTL kept
+under ``release/1.7`` into ``build/odc_1.7``, ``build/odc_1.7_strip64`` and
+``build/odc_1.7_153mhz`` and compares their views with
+``release/1.7/manifest.txt``, ``manifest_strip64.txt`` and
+``manifest_153mhz.txt``. Three behaviours at
 the register port differ from releases 1.4 to 1.6 (interface document,
 sections 6.3, 6.4 and 8.1):
 
@@ -778,20 +784,40 @@ configuration each memory's ``BIST_CLK`` pins share the net of the port's
 ``CLK`` pin, and ``BIST_EN`` reaches every memory within the core period
 less the setup uncertainty (specification, section 4.1, run r27).
 
-14 Open items
+14 Release 1.8
+==============
+
+Release 1.8 lays out the three configurations again from one RTL, in the
+same dies, pins, pin orders and grids as release 1.7. ``make release-1.8``
+builds them into ``build/odc/views``, ``build/odc_strip64/views`` and
+``build/odc_153mhz/views`` and compares them with
+``release/1.8/manifest.txt``, ``manifest_strip64.txt`` and
+``manifest_153mhz.txt``. It reads version 0x18 in the ID word in every
+configuration (Table 12), and it differs from release 1.7 at its ports in
+where integrations start (interface document, sections 2.3 and 5).
+
+- An integration starts only once the 128 samples before its first were
+  all sent with the probe enable, probe level and gain word that it refers
+  to. After a gain change, the first start comes 128 samples or more after
+  the first sample sent with the new word, so every lag of every estimate
+  sees only echoes of samples sent at the gain that the estimate names, for
+  a loop delay of up to 127 samples.
+- The probe is sent at ``CORR_CFG``'s level between integrations, in place
+  of the level latched at the last start, so the samples before an
+  integration already carry its level. A level written while an integration
+  runs is sent from the sample after its last, and the next integration
+  starts 128 samples later.
+- After ``probe_en`` is set, the first integration starts 128 samples or
+  more after the first sample sent with the probe.
+
+A chip whose software waits for a fixed number of estimates after a gain
+step, a level change or an enable sees the first of them about 128 samples
+(8.3 us) later than with release 1.7.
+
+15 Open items
 =============
 
-The following items stay open at release 1.7, in every configuration.
-
-- Release 1.7 reads the ID and ``CONFIG`` words of releases 1.4, 1.5 and 1.6,
-  so the chip records which views it took (section 13).
-- The integration that a gain change restarts starts a few samples after
-  the change (section 6.4 of the interface document), so with a loop delay
-  of many samples its lags near that delay still collect echoes sent at the
-  old gain. In a 60 dB loop with a delay of 40 samples and the gain taken at
-  the transmitted sample, the estimate after a step from 50 to 20 dB read
-  27.2 dB (run r27). This holds for a decision's own step as for a written
-  word.
+The following items stay open at release 1.8, in every configuration.
 
 - A core reset that falls within a few tens of picoseconds of the
   ``core_clk`` edge that loads the core's read data can tear that word and

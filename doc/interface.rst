@@ -80,8 +80,10 @@ The in-slot samples are counted from 0 in each slot as the slot sample index
 
 For every in-slot sample, ``tx_out_valid`` is high three cycles after
 ``tx_in_valid``, and ``tx_out_i`` and ``tx_out_q`` carry the sample with the
-probe added, ``sat14(tx_in +/- L)``. With ``CTRL.probe_en`` at 0 they carry the
-sample unchanged. The outputs hold their value between valids and outside
+probe added, ``sat14(tx_in +/- L)``. ``L`` is the probe level of the running
+integration, and between integrations the level in ``CORR_CFG`` (section 5
+gives the sample from which a write is sent). With ``CTRL.probe_en`` at 0 they
+carry the sample unchanged. The outputs hold their value between valids and outside
 slots, where ``tx_out_valid`` stays low.
 
 2.3 Residual
@@ -94,12 +96,33 @@ the slot cuts short is discarded and repeated in the next slot.
 An integration starts only on a slot sample ``m = 128 + k*W`` (``k`` = 0, 1,
 2 and so on), with ``W`` from ``CORR_CFG`` when that sample reaches the
 correlator. It starts on the first such sample that comes while
-``CTRL.probe_en`` is 1 and no integration runs or waits on ``CTRL.hold``,
-which happens after the write that sets ``probe_en``, after a completed
-integration, after a restart by a gain change (specification, section 3.2)
-and when ``hold`` clears. After a completed integration this is the boundary
-that ends its last window when ``CORR_CFG.w`` is unchanged, and after a change
-of ``w`` the next boundary of the new grid.
+``CTRL.probe_en`` is 1 and no integration runs or waits on ``CTRL.hold``, and
+whose 128 preceding slot samples were all sent with the probe enable, probe
+level and gain word that the integration refers to. The echo that the
+residual carries at any lag from 0 to 127 then comes from samples sent with
+those settings. The 128 samples are counted again from the first sample sent
+with a new setting, which gives the following starts.
+
+- At the start of a slot, ``m = 128``, when the settings do not change in the
+  slot's first 128 samples.
+- After the write that sets ``probe_en``, and after a write of
+  ``CORR_CFG.probe_level`` that is sent between integrations, the first
+  boundary ``m >= e + 128``, where ``e`` is the first sample sent with the new
+  setting (section 5).
+- After a gain change (specification, section 3.2), the first boundary ``m >=
+  e + 128``, where ``e`` is the first sample whose ``tx_out_valid`` comes after
+  the cycle of the ``gain_load`` that shows the new word. For a decision of
+  the frame that ends on slot sample ``s`` this is ``e = s + 41`` at nine
+  cycles a sample and ``s + 37`` at ten.
+- After a completed integration whose last sample is ``f``, the boundary
+  ``f + 1`` that ends its last window when ``CORR_CFG.w`` and the level are
+  unchanged, and after a change of ``w`` the next boundary of the new grid. A
+  level written during the integration is sent from sample ``f + 1``, so the
+  next start is the first boundary ``m >= f + 129``.
+- When ``hold`` clears, the next boundary.
+
+When ``e + 128`` lies beyond the end of the slot, the next slot's first
+start is at ``m = 128``.
 
 2.4 Gain word
 -------------
@@ -194,7 +217,7 @@ each has one row in the table.
 Addr  Register           Field          Bits    Access Reset  Notes
 ===== ================== ============== ======= ====== ====== ==============================================================================
 0x000 ID                 identifier     [31:16] RO     0x0DC1
-0x000 ID                 version        [15:8]  RO     0x14   the release's code, see below
+0x000 ID                 version        [15:8]  RO     0x18   the release's code, see below
 0x000 ID                 lanes          [7:0]   RO     LANES  the synthesized ``LANES``
 0x001 CTRL               probe_en       [0]     RW     0      probe injection and correlation
 0x001 CTRL               growth_en      [1]     RW     0      averages update and rise test
@@ -253,15 +276,14 @@ Addr  Register           Field          Bits    Access Reset  Notes
 0x201 AVG_HIGH           word[63:32]    [31:0]  RO     0      at ``0x201 + 2*bin``, returns the latch
 ===== ================== ============== ======= ====== ====== ==============================================================================
 
-The version field tells the releases apart from release 1.3 on, and each
-later release reads a code of its own. Releases 1.0, 1.1 and 1.2 all read
-0x01, although release 1.1 changed what a read returns under a core reset
-(section 7.2), so software cannot tell those three apart. Release 1.3 reads
-0x13 and release 1.4 reads 0x14. Release 1.7 also reads 0x14, in every
-configuration, because the testbench's locked cases read the ID word as
-0x0DC1_1410, so software cannot tell release 1.7 from releases 1.4, 1.5 and
-1.6 by its registers. The code is set by tie cells that a metal-only change
-can reconnect, so a metal revision also gives a new code.
+The version field tells the releases apart from release 1.3 on. Releases
+1.0, 1.1 and 1.2 all read 0x01, although release 1.1 changed what a read
+returns under a core reset (section 7.2), so software cannot tell those
+three apart. Release 1.3 reads 0x13, and releases 1.4 to 1.7 read 0x14, so
+software cannot tell release 1.7 from releases 1.4, 1.5 and 1.6 by its
+registers. Release 1.8 reads 0x18 in every configuration. The code is set by
+tie cells that a metal-only change can reconnect, so a metal revision also
+gives a new code.
 The metal-only ECO stage's test change on release 1.3, which is not a
 release, also set 0x14, so a chip that reads 0x14 with the sticky status
 flag of that change is not release 1.4.
@@ -271,8 +293,8 @@ flag of that change is not release 1.4.
 (specification, section 11). The reset column gives the derivative's strip
 size and revision code and the speed grade's cycles a sample. In the
 reference configuration 0x020 is unmapped and reads 0. The version field
-names the function release and reads 0x14 in every configuration, so the ID
-word and ``CONFIG`` together name the design (section 9).
+names the function release and reads the same code in every configuration,
+so the ID word and ``CONFIG`` together name the design (section 9).
 
 The isolation, margin and echo values are computed as in the specification,
 section 3.3, and the gain decision as in section 3.6. ``MARGIN`` uses the gain
@@ -306,7 +328,11 @@ cycles before its ``gain_load``.
 ============================== =================================================================================================
 Setting                        Takes effect
 ============================== =================================================================================================
-``CORR_CFG``                   at the start of the next integration, for the correlation, the estimate and the injected level
+``CORR_CFG`` ``n``, ``w``      at the start of the next integration, and ``w`` for its grid as section 2.3 states
+``CORR_CFG`` ``probe_level``   sent from the in-slot sample whose valid is sampled on the ``core_clk`` edge at which the write
+                               takes effect, or later, while no integration runs, and otherwise from the first sample after the
+                               running integration ends or is abandoned. The next integration latches it and starts as section
+                               2.3 states
 ``GROWTH_CFG``, ``RISE_FLOOR`` from the next frame whose bin update starts after the write, for all 64 bins of that frame
 0x006 to 0x008                 for every frame whose ``frame_done`` cycle begins on or after the ``core_clk`` edge at which the
                                write takes effect, all of them and ``CTRL.gain_en`` together
@@ -314,9 +340,8 @@ Setting                        Takes effect
                                at which the write takes effect, because ``iso_limit`` registers ``margin_min`` first
                                (specification, section 3.6)
 ``GAIN``                       at once, see section 6.4
-``CTRL.probe_en``              the injection and the LFSRs take the new value from the in-slot sample whose valid is sampled on
-                               the ``core_clk`` edge before the one at which the write takes effect, and the correlator from
-                               the sample whose valid is sampled on that edge
+``CTRL.probe_en``              the injection, the LFSRs and the correlator take the new value from the in-slot sample whose
+                               valid is sampled on the ``core_clk`` edge at which the write takes effect, or later
 ``CTRL.probe_en`` set          an integration starts as section 2.3 states
 ``CTRL.probe_en`` cleared      the running integration is abandoned at the first sample that the correlator takes with the new
                                value, which it does not add, and a completed integration that waits on ``hold`` is kept
@@ -393,7 +418,8 @@ in the cycle in which a decision's own change does, which restarts the
 integration and clears the release count again, the deciding frame not
 counted. The restart discards the window that holds the first in-slot sample
 that the pulse reaches (specification, section 3.2), even when that sample
-would start the window, and the next integration starts as section 2.3
+would start the window, and the next integration starts 128 samples after
+the first sample sent with the new word at the earliest, as section 2.3
 states. An integration that runs at the write goes on and is estimated with
 the gain at the port, because every integration latches ``gain_word`` as the
 port shows it at its start.
@@ -632,6 +658,9 @@ release 1.6, the speed grade at 153.6 MHz         0x0DC1_1410    0x000A_0100
 release 1.7, the reference configuration          0x0DC1_1410    0x0000_0000
 release 1.7, the derivative with 64-word strips   0x0DC1_1410    0x0000_0140
 release 1.7, the speed grade at 153.6 MHz         0x0DC1_1410    0x000A_0100
+release 1.8, the reference configuration          0x0DC1_1810    0x0000_0000
+release 1.8, the derivative with 64-word strips   0x0DC1_1810    0x0000_0140
+release 1.8, the speed grade at 153.6 MHz         0x0DC1_1810    0x000A_0100
 ================================================= ============== ==============
 
 Software reads the ID word first and ``CONFIG`` after it. A ``CONFIG`` of 0

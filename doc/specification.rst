@@ -22,8 +22,8 @@ and a lag sweep takes ``S = 128/LANES`` windows. A derivative with 64-word FFT
 strips is a build-time configuration of the same design, described in section
 10. A speed grade of the reference configuration at 153.6 MHz, for a chip that
 runs the core clock at ten cycles a sample, is described in section 11.
-Release 1.7 lays out all three configurations of the present RTL, each inside
-its earlier release's die and pins. Sections 1 to 9 describe the reference
+Release 1.8 lays out all three configurations of the present RTL, each inside
+the die and pins of release 1.4 or 1.5, as release 1.7 did. Sections 1 to 9 describe the reference
 configuration.
 
 Table 1 lists the units in the order of the data flow.
@@ -189,12 +189,15 @@ Q      17     ``17'h1FFFF`` ``new = s[16] ^ s[13]``, ``s <= {s[15:0], new}``, ``
 ====== ====== ============= =================================================
 
 Sign 0 stands for ``+L`` and sign 1 for ``-L``, where ``L`` is the 8-bit probe
-level latched by the correlator at the start of the present integration (0
-after reset, before the first integration, and the last latched level between
-integrations). The output is
-``tx_out_i = sat14(tx_i +/- L)``, and Q likewise. With ``probe_en`` at 0 nothing
-is added and the LFSRs hold. The two signs go to the correlator with a strobe in
-the cycle the output register loads, and both are 0 while ``probe_en`` is 0.
+level that the correlator sends. It is the level that the running integration
+latched at its start, and between integrations the level in ``CORR_CFG``, so
+the samples before an integration's first already carry the level that it
+refers to. The correlator passes ``probe_en`` and ``L`` to the injector through
+registers, one cycle after the register file (interface document, section 5).
+The output is ``tx_out_i = sat14(tx_i +/- L)``, and Q likewise. With
+``probe_en`` at 0 nothing is added and the LFSRs hold. The two signs go to the
+correlator with a strobe in the cycle the output register loads, and both are
+0 while ``probe_en`` is 0.
 
 3.2 Lag correlator
 ------------------
@@ -228,13 +231,23 @@ last total is written ``2*LANES + 10`` cycles after the valid cycle of the
 window's last sample (42 cycles at 16 lanes), and when that window completes
 an integration the halves swap on the same edge.
 
-An integration starts at a window boundary when ``probe_en`` is 1 and no
-integration is running, that is after enable, after a completed integration,
-after a restart, or when ``hold`` clears. The boundaries are those of the grid
-that ``CORR_CFG`` gives when the boundary's sample reaches the correlator, so
-after a change of ``w`` the next start waits for a boundary of the new grid
-(interface document, section 2.3). ``n``, ``w``, the probe level and the gain
-word at the port, which the gain stage applies, are latched at the start. Clearing ``probe_en`` abandons the running
+An integration starts at a window boundary when ``probe_en`` is 1, no
+integration runs or waits on ``hold``, and the 128 slot samples before the
+boundary were all sent with the probe enable, the probe level and the gain
+word that it latches. Each residual sample of the integration then carries,
+at every lag from 0 to 127, only echoes of samples sent with those settings,
+as a slot's first 128 samples ensure at ``m = 128``. A change of the probe
+enable, of the level sent between integrations or of the gain word counts
+the 128 samples again from the first sample sent with the new value, so the
+next start is at the first boundary at least 128 samples after that sample.
+The count is an 8-bit saturating counter of in-slot samples, cleared with
+the slot. The boundaries are those of the grid that ``CORR_CFG`` gives when
+the boundary's sample reaches the correlator, so after a change of ``w`` the
+next start waits for a boundary of the new grid. The interface document,
+section 2.3, lists the starts after each event. ``n``, ``w``, the probe
+level and the gain word at the port, which the gain stage applies, are
+latched at the start, and a level written while the integration runs is sent
+from the sample after its last. Clearing ``probe_en`` abandons the running
 integration, because its residual no longer carries the probe. The first
 in-slot sample that the correlator takes with ``probe_en`` at 0 (interface
 document, section 5) is not added, and a completed integration that waits on
@@ -255,12 +268,15 @@ the gain word, or the decision whose ``gain_load`` first shows a written
 one cycle, and a pulse in cycle ``t`` reaches the
 first in-slot sample whose valid cycle at the pin is ``t - 1`` or later. The
 window holding that sample is discarded, even when the sample would start it,
-nothing more is drained into that half, and a new integration starts at the
-next window boundary after it. A change decided for the frame that ends at slot
-sample ``e`` therefore reaches slot sample ``e + 41`` at nine cycles a sample
-(section 5.1) and ``e + 37`` at ten (section 11.1). When that sample lies
-beyond the end of the slot, the new integration starts at ``m = 128`` of the
-next slot. A change after the last sample of an integration's last window does
+and nothing more is drained into that half. That sample is the first whose
+``tx_out_valid`` comes after the ``gain_load`` of the change, so it is the
+first sent with the new word, and the next integration starts at the first
+window boundary at least 128 samples after it. A change decided for the frame
+that ends at slot sample ``e`` therefore reaches slot sample ``e + 41`` at nine
+cycles a sample (section 5.1) and ``e + 37`` at ten (section 11.1), and the
+next start is at the first boundary at or after ``e + 169`` and ``e + 165``.
+When that boundary lies beyond the end of the slot, the new integration
+starts at ``m = 128`` of the next slot. A change after the last sample of an integration's last window does
 not stop that integration. It swaps and is estimated, but it gives no
 ``iso_fresh``.
 
@@ -418,7 +434,8 @@ A write to the ``GAIN`` register loads the word at once, wins over a decision
 in the same cycle, and clears the count and the fresh flag. The gain stage
 applies the written value from the next decision's ``gain_load``, and that
 decision counts as a change even when neither it nor the write moved the word,
-so the integrations refer to the gain that the gain stage applies. ``gain_en``, the limits, the steps and ``release_frames`` are
+so the integrations refer to the gain that the gain stage applies, and each
+starts only after 128 samples sent with it (section 3.2). ``gain_en``, the limits, the steps and ``release_frames`` are
 registered together at the end of the ``frame_done`` cycle. ``iso_limit`` is
 registered on every cycle, so a new ``margin_min`` reaches a decision one
 cycle later than they do (interface document, section 5). The limits are
@@ -987,8 +1004,8 @@ smaller and cooler detector with the same function. Its two strips are the
 kit's ``RM_IHPSG13_2P_64x32_c2`` (702.83 x 74.87 um) in place of
 ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um). The block of
 sections 1 to 9 is the reference configuration. Release 1.5 was the first
-derivative, and release 1.7 lays it out again inside release 1.5's die and
-pins.
+derivative, and releases 1.7 and 1.8 lay it out again inside release 1.5's
+die and pins.
 
 10.1 Configuration
 ------------------
@@ -1014,8 +1031,8 @@ strip's 256 words (finding R28 of the design review). The frame buffers, the
 strip schedule of section 5.4, the six-cycle butterfly, the latency of 369
 cycles and every output are the same in both configurations.
 
-The ID word reads 0x0DC1_1410 in both configurations, because every case of
-the testbench reads it and its version field names the function release. The
+The ID word reads the same in both configurations (0x0DC1_1810 in release
+1.8), because its version field names the function release. The
 read-only register ``CONFIG`` at address 0x020 names the derivative. In the
 reference configuration that address is unmapped and reads 0, as in release
 1.4, and no case of the testbench reads it as an unmapped address. Table 20
@@ -1203,12 +1220,12 @@ generator (``mbist_run_strip64`` and the like). Every derivative case reads
 class but the masked bit, and the scan shift through every chain checks that
 no memory is accessed.
 
-Releases 1.4, 1.5 and 1.6 are rebuilt to their manifests from frozen copies
-of their RTL under ``release/1.4`` and ``release/1.6`` (``make release-1.4``
-to ``make release-1.6``). The derivative has its own build folder, sign-off
-run (a variant of the block's, so the same limits apply), views in
-``build/odc_strip64/views`` and, for release 1.7, manifest
-``release/1.7/manifest_strip64.txt``.
+Releases 1.4 to 1.7 are rebuilt to their manifests from frozen copies of
+their RTL under ``release/1.4``, ``release/1.6`` and ``release/1.7`` (``make
+release-1.4`` to ``make release-1.7``). The derivative has its own build
+folder, sign-off run (a variant of the block's, so the same limits apply),
+views in ``build/odc_strip64/views`` and, for release 1.8, manifest
+``release/1.8/manifest_strip64.txt``.
 
 11 Speed grade at 153.6 MHz
 ===========================
@@ -1224,8 +1241,8 @@ with its pins, so that a chip can place either grade in the same site.
 Its cadence is qualified in this specification, the reference model and
 every testbench (run r25), and it has a build and a sign-off configuration
 of its own. Release 1.6 was the first grade, closed at 153.6 MHz inside
-release 1.4's die and pins (run r26), and release 1.7 lays it out again there
-(run r27).
+release 1.4's die and pins (run r26), and releases 1.7 and 1.8 lay it out
+again there (runs r27 and r28).
 
 11.1 Cadence
 ------------
@@ -1354,8 +1371,8 @@ The RTL of releases 1.5 and 1.6 is kept under ``release/1.6``, and ``make
 reference-equiv`` proves its reference configuration equal to release 1.4's
 routed netlist.
 
-The ID word reads 0x0DC1_1410, as in releases 1.4, 1.5 and 1.7. ``CONFIG`` at
-0x020 names the grade, and Table 27 gives its fields in the three
+The ID word reads 0x0DC1_1810 in release 1.8, in every configuration, and
+0x0DC1_1410 in releases 1.4 to 1.7. ``CONFIG`` at 0x020 names the grade, and Table 27 gives its fields in the three
 configurations.
 
 ======= ============== ========= ========== ========================================
