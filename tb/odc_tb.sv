@@ -20,7 +20,6 @@ module odc_tb;
   localparam logic [7:0] OP_TONE     = 8'h04;
   localparam logic [7:0] OP_NOISE    = 8'h05;
   localparam logic [7:0] OP_ECHO     = 8'h06;
-  localparam logic [7:0] OP_LOOP     = 8'h07;
   localparam logic [7:0] OP_WRITE    = 8'h10;
   localparam logic [7:0] OP_READ     = 8'h11;
   localparam logic [7:0] OP_MASK     = 8'h12;
@@ -32,7 +31,6 @@ module odc_tb;
   localparam logic [7:0] OP_STEADY   = 8'h21;
   localparam logic [7:0] OP_MARK     = 8'h22;
   localparam logic [7:0] OP_FREEZE   = 8'h23;
-  localparam logic [7:0] OP_TX_OTHER = 8'h24;
   localparam logic [7:0] OP_RESET    = 8'h30;
   localparam logic [7:0] OP_RELEASE  = 8'h31;
   localparam logic [7:0] OP_COVERED  = 8'h32;
@@ -189,16 +187,10 @@ module odc_tb;
   int          echo_gain_i    = 0;
   int          echo_gain_q    = 0;
 
-  // echo loop gains, I and Q, by the gain word sent with a sample
-  bit          echo_loop = 1'b0;
-  logic [31:0] loop_gain  [65536];
-  bit          loop_known [65536];
-
-  // Slot sample counts and the transmitted history for the echo, each
-  // sample with the gain word at the port in its tx_out_valid cycle
+  // slot sample counts and the transmitted history for the echo
   int          slot_sample = 0;
   int          out_sample  = 0;
-  logic [43:0] history [256];
+  logic [27:0] history [256];
 
   // ==========================================================================
   // Signal arithmetic
@@ -240,11 +232,8 @@ module odc_tb;
     int          tone_q;
     int          echo_i;
     int          echo_q;
-    logic [43:0] past;
     int          past_i;
     int          past_q;
-    int          gain_i;
-    int          gain_q;
 
     foreach (draw[k]) draw[k] = noise_draw();
 
@@ -259,20 +248,10 @@ module odc_tb;
     echo_i = 0;
     echo_q = 0;
     if (in_slot && slot_sample >= echo_delay) begin
-      past   = history[(slot_sample - echo_delay) & 255];
-      past_i = int'($signed(past[27:14]));
-      past_q = int'($signed(past[13:0]));
-      gain_i = echo_gain_i;
-      gain_q = echo_gain_q;
-      if (echo_loop) begin
-        if (!loop_known[past[43:28]])
-          fail($sformatf("gain word 0x%04h sent with slot sample %0d has no loop gain", past[43:28],
-                         slot_sample - echo_delay));
-        gain_i = int'($signed(loop_gain[past[43:28]][31:16]));
-        gain_q = int'($signed(loop_gain[past[43:28]][15:0]));
-      end
-      echo_i = round_echo(longint'(gain_i) * past_i - longint'(gain_q) * past_q);
-      echo_q = round_echo(longint'(gain_i) * past_q + longint'(gain_q) * past_i);
+      past_i = int'($signed(history[(slot_sample - echo_delay) & 255][27:14]));
+      past_q = int'($signed(history[(slot_sample - echo_delay) & 255][13:0]));
+      echo_i = round_echo(longint'(echo_gain_i) * past_i - longint'(echo_gain_q) * past_q);
+      echo_q = round_echo(longint'(echo_gain_i) * past_q + longint'(echo_gain_q) * past_i);
     end
     res_i = 14'(saturate14(echo_i + noise_value(draw[2], res_noise_bits)));
     res_q = 14'(saturate14(echo_q + noise_value(draw[3], res_noise_bits)));
@@ -770,13 +749,11 @@ module odc_tb;
   // Transmit path checks
   // ==========================================================================
 
-  logic [2:0]  valid_pipe     = '0;
-  logic [27:0] held_out       = '0;
-  logic [31:0] tx_hash        = 32'h811C9DC5;
-  int          tx_count       = 0;
-  int          tx_checked     = 0;
-  logic [31:0] tx_other_hash  = '0;
-  bit          tx_other_given = 1'b0;
+  logic [2:0]  valid_pipe   = '0;
+  logic [27:0] held_out     = '0;
+  logic [31:0] tx_hash      = 32'h811C9DC5;
+  int          tx_count     = 0;
+  int          tx_checked   = 0;
 
   function automatic logic [31:0] hash_step(input logic [31:0] hash, input logic [27:0] value);
     return (hash ^ {4'h0, value}) * 32'd16777619;
@@ -788,7 +765,7 @@ module odc_tb;
       fail($sformatf("tx_out_valid %0b, expected %0b three cycles after tx_in_valid",
                      tx_out_valid, valid_pipe[2]));
     if (tx_out_valid) begin
-      history[out_sample & 255] = {gain_word, tx_out_i, tx_out_q};
+      history[out_sample & 255] = {tx_out_i, tx_out_q};
       out_sample++;
       tx_hash  = hash_step(tx_hash, {tx_out_i, tx_out_q});
       tx_count++;
@@ -1010,14 +987,8 @@ module odc_tb;
 
         OP_ECHO: begin
           echo_delay  = int'(word[6:0]);
-          echo_loop   = word[8];
           echo_gain_q = int'($signed(word[31:16]));
           echo_gain_i = int'($signed(word[47:32]));
-        end
-
-        OP_LOOP: begin
-          loop_gain[word[15:0]]  = word[47:16];
-          loop_known[word[15:0]] = 1'b1;
         end
 
         OP_WRITE, OP_READ: begin
@@ -1050,22 +1021,13 @@ module odc_tb;
           while (accesses_open != 0) sample_period(1'b0);
         end
 
-        // The other hash is that of a write landing one sample later
-        OP_TX_OTHER: begin
-          tx_other_hash  = word[31:0];
-          tx_other_given = 1'b1;
-        end
-
         OP_CHECK_TX: begin
-          if (tx_count != int'(word[55:32])
-              || tx_hash != word[31:0] && !(tx_other_given && tx_hash == tx_other_hash))
-            fail($sformatf("tx_out samples %0d hash 0x%08h, expected %0d hash 0x%08h%s (record %0d)",
-                           tx_count, tx_hash, word[55:32], word[31:0],
-                           tx_other_given ? $sformatf(" or 0x%08h", tx_other_hash) : "", pc));
-          tx_checked    += tx_count;
-          tx_hash        = 32'h811C9DC5;
-          tx_count       = 0;
-          tx_other_given = 1'b0;
+          if (tx_count != int'(word[55:32]) || tx_hash != word[31:0])
+            fail($sformatf("tx_out samples %0d hash 0x%08h, expected %0d hash 0x%08h (record %0d)",
+                           tx_count, tx_hash, word[55:32], word[31:0], pc));
+          tx_checked += tx_count;
+          tx_hash     = 32'h811C9DC5;
+          tx_count    = 0;
         end
 
         OP_STEADY: begin
@@ -1176,9 +1138,6 @@ module odc_tb;
     echo_delay     = 1;
     echo_gain_i    = 0;
     echo_gain_q    = 0;
-    echo_loop      = 1'b0;
-    tx_other_given = 1'b0;
-    foreach (loop_known[k]) loop_known[k] = 1'b0;
     decision_index = 0;
     steady_on      = 1'b0;
     steady_last    = -1;

@@ -5,7 +5,6 @@
 
 import copy
 import difflib
-import functools
 import math
 import multiprocessing
 import os
@@ -36,8 +35,7 @@ OP_MODE     = 0x02    # 5:4 slot lead, 1 valid, 0 slot
 OP_SEED     = 0x03    # 31:0 noise state
 OP_TONE     = 0x04    # 21:16 bin step, 13:0 amplitude
 OP_NOISE    = 0x05    # 3:0 transmit bits, 11:8 residual bits
-OP_ECHO     = 0x06    # 47:32 gain I, 31:16 gain Q, 8 loop, 6:0 delay
-OP_LOOP     = 0x07    # 47:32 gain I, 31:16 gain Q, 15:0 gain word
+OP_ECHO     = 0x06    # 47:32 gain I, 31:16 gain Q, 6:0 delay
 OP_WRITE    = 0x10    # 50 queued, 41:32 address, 31:0 data
 OP_READ     = 0x11    # 50 queued, 49:48 rule, 47:44 withdrawal edge, 41:32 address, 31:0 expected
 OP_MASK     = 0x12    # 31:0 read mask
@@ -49,7 +47,6 @@ OP_CHECK_TX = 0x20    # 55:32 count, 31:0 hash
 OP_STEADY   = 0x21    # 0 on
 OP_MARK     = 0x22    # 0 idle start
 OP_FREEZE   = 0x23    # 0 frames stopped by a memory test
-OP_TX_OTHER = 0x24    # 31:0 hash that the next check also takes
 OP_RESET    = 0x30    # 47:32 duration ns, 31:16 delay ns, 9:8 trigger, 0 cfg
 OP_RELEASE  = 0x31
 OP_COVERED  = 0x32    # 1:0 core, cfg or withdrawal
@@ -223,8 +220,6 @@ class Stream:
         self.echo_delay     = 1
         self.echo_gain_i    = 0
         self.echo_gain_q    = 0
-        self.looped         = False
-        self.loop           = {}
 
     def draw(self):
         state = self.noise_state
@@ -243,8 +238,7 @@ class Stream:
     def tone(self, index):
         return (self.tone_amplitude * COSINE[index & 63] + 8192) >> 14
 
-    # One residual for each history, that of the model at each cadence
-    def sample(self, in_slot, slot_sample, histories):
+    def sample(self, in_slot, slot_sample, history):
         draws = [self.draw() for _ in range(4)]
 
         tone_i = self.tone(self.tone_phase)
@@ -253,22 +247,14 @@ class Stream:
         tx_i = saturate14(tone_i + self.noise(draws[0], self.tx_noise_bits))
         tx_q = saturate14(tone_q + self.noise(draws[1], self.tx_noise_bits))
 
-        # In the loop the echo gain follows the gain word sent with the sample
-        residuals = []
-        for history in histories:
-            echo_i = echo_q = 0
-            if in_slot and slot_sample >= self.echo_delay:
-                past_i, past_q, word = history(slot_sample - self.echo_delay)
-                gain_i, gain_q = self.echo_gain_i, self.echo_gain_q
-                if self.looped:
-                    if word not in self.loop:
-                        raise CaseError(f"gain word {word:#06x} sent with no loop gain")
-                    gain_i, gain_q = self.loop[word]
-                echo_i = (gain_i * past_i - gain_q * past_q + 16384) >> 15
-                echo_q = (gain_i * past_q + gain_q * past_i + 16384) >> 15
-            residuals.append((saturate14(echo_i + self.noise(draws[2], self.res_noise_bits)),
-                              saturate14(echo_q + self.noise(draws[3], self.res_noise_bits))))
-        return tx_i, tx_q, residuals
+        echo_i = echo_q = 0
+        if in_slot and slot_sample >= self.echo_delay:
+            past_i, past_q = history(slot_sample - self.echo_delay)
+            echo_i = (self.echo_gain_i * past_i - self.echo_gain_q * past_q + 16384) >> 15
+            echo_q = (self.echo_gain_i * past_q + self.echo_gain_q * past_i + 16384) >> 15
+        res_i = saturate14(echo_i + self.noise(draws[2], self.res_noise_bits))
+        res_q = saturate14(echo_q + self.noise(draws[3], self.res_noise_bits))
+        return tx_i, tx_q, res_i, res_q
 
 
 # ----------------------------------------------------------------------------
@@ -333,6 +319,7 @@ class Case:
         self.misses      = []
         self.text        = None
         self.summary     = None
+        self.loop_path   = None
         self.new_model()
 
     # ------------------------------------------------------------------------
@@ -351,7 +338,7 @@ class Case:
             model.set_test_mode(test_mode)
         self.slot_sample = 0
         self.slot_base   = 0
-        self.sent_gains  = [[] for _ in self.models]
+        self.sent_words  = []
         self.tx_index    = 0
         self.tx_hash     = FNV_OFFSET
         self.tx_count    = 0
@@ -359,7 +346,6 @@ class Case:
         self.frame_ends  = {}
         self.controls    = [(0, 0)]
         self.last_gain   = 0
-        self.probe_blind = False
 
     def cadence(self, model):
         return "" if model is self.model else f" at {model.sample_cycles} cycles a sample"
@@ -502,44 +488,64 @@ class Case:
         self.stream.echo_delay  = delay
         self.stream.echo_gain_i = gain_i
         self.stream.echo_gain_q = gain_q
-        self.stream.looped      = False
+        self.loop_path          = None
         self.emit(OP_ECHO, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | delay, comment)
 
     # An echo path of the given isolation behind the gain stage, which scales
-    # each sample by the gain word sent with it, for each word in words
-    def loop(self, delay, isolation, angle, words):
-        for word in sorted(set(words) - set(self.stream.loop)):
-            gain_i, gain_q = echo_pair(isolation - word / 16, angle)
-            if max(abs(gain_i), abs(gain_q)) > 32767:
-                raise CaseError(f"{self.name}: loop gain of word {word} leaves 16 bits")
-            self.stream.loop[word] = (gain_i, gain_q)
-            self.emit(OP_LOOP, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | word,
-                      f"loop gain of word {word}")
+    # each sample by the gain word sent with it. The bench's echo takes one
+    # gain, so it is changed before each residual whose echoed sample went
+    # out with another word than the sample before, as the case's own model
+    # sends them. At ten cycles a sample a decision reaches its sample four
+    # samples sooner, and those few echoes take the word before it there.
+    def loop(self, delay, isolation, angle):
+        self.loop_path = (delay, isolation, angle)
+        self.loop_echo(self.model.gain_applied)
+
+    def loop_pair(self, word):
+        _, isolation, angle = self.loop_path
+        gain_i, gain_q = echo_pair(isolation - word / 16, angle)
+        if max(abs(gain_i), abs(gain_q)) > 32767:
+            raise CaseError(f"{self.name}: loop gain of word {word} leaves 16 bits")
+        return gain_i, gain_q
+
+    def loop_echo(self, word):
+        delay, isolation, _ = self.loop_path
+        gain_i, gain_q = self.loop_pair(word)
         self.stream.echo_delay  = delay
-        self.stream.echo_gain_i = 0
-        self.stream.echo_gain_q = 0
-        self.stream.looped      = True
-        self.emit(OP_ECHO, 1 << 8 | delay, f"echo at lag {delay} through a loop of {isolation} dB")
+        self.stream.echo_gain_i = gain_i
+        self.stream.echo_gain_q = gain_q
+        self.emit(OP_ECHO, (gain_i & 0xFFFF) << 32 | (gain_q & 0xFFFF) << 16 | delay,
+                  f"echo at lag {delay}, {isolation} dB loop at word {word}")
+
+    def follow_loop(self):
+        if not self.slot_open or not self.mode_slot or self.in_reset:
+            return
+        delay = self.loop_path[0]
+        if self.slot_sample < delay:
+            return
+        word = self.sent_words[self.slot_base + self.slot_sample - delay]
+        if self.loop_pair(word) != (self.stream.echo_gain_i, self.stream.echo_gain_q):
+            self.loop_echo(word)
 
     # ------------------------------------------------------------------------
     # Sample periods
     # ------------------------------------------------------------------------
 
-    def history(self, model, gains, index):
+    def history(self, index):
         position = self.slot_base + index
-        if position < len(model.tx_out):
-            return model.tx_out[position] + (gains[position],)
-        return (0, 0, 0)
+        if position < len(self.model.tx_out):
+            return self.model.tx_out[position]
+        return (0, 0)
 
     def run(self, count):
-        if count <= 0:
-            return
-        last = self.records[-1] if self.records else None
-        if last and last[0] >> 56 == OP_RUN and last[1] == "":
-            last[0] += count
-        else:
-            self.emit(OP_RUN, count)
         for _ in range(count):
+            if self.loop_path:
+                self.follow_loop()
+            last = self.records[-1] if self.records else None
+            if last and last[0] >> 56 == OP_RUN and last[1] == "":
+                last[0] += 1
+            else:
+                self.emit(OP_RUN, 1)
             self.period()
 
     def period(self):
@@ -552,14 +558,7 @@ class Case:
                 self.slot_base   = len(model.tx_out)
             if not in_slot:
                 self.slot_open = False
-            histories = [functools.partial(self.history, other, gains)
-                         for other, gains in zip(self.models, self.sent_gains)]
-            try:
-                tx_i, tx_q, residuals = self.stream.sample(in_slot, self.slot_sample, histories)
-            except CaseError as error:
-                raise CaseError(f"{self.name}: {error}") from None
-            if self.probe_blind and in_slot and model.probe_en and not self.probe_silent():
-                raise CaseError(f"{self.name}: probe sequence not known after an enable change in a slot")
+            sample = self.stream.sample(in_slot, self.slot_sample, self.history)
             if not self.in_reset:
                 for other in self.models:
                     if in_slot and other.test_busy and other.time >= other.test_end_bounds()[0] - REACH:
@@ -571,10 +570,10 @@ class Case:
 
                 # A decision that reaches a sample sends it with its word
                 testing = model.test_busy
-                for other, gains, residual in zip(self.models, self.sent_gains, residuals):
-                    other.step(tx_i, tx_q, *residual, 1 if in_slot else 0)
-                    if in_slot:
-                        gains.append(other.gain_applied)
+                for other in self.models:
+                    other.step(*sample, 1 if in_slot else 0)
+                if in_slot:
+                    self.sent_words.append(model.gain_applied)
                 if in_slot and not testing and self.slot_sample % FRAME == FRAME - 1:
                     self.frame_ends[model.time - 1] = self.periods
             if in_slot:
@@ -640,68 +639,29 @@ class Case:
         if kinds:
             self.checks.append((self.model.time, kinds, what, own))
 
-    def probe_silent(self):
-        stream = self.stream
-        model  = self.model
-        return (model.probe_level_active == 0 and model.probe_level == 0 and stream.res_noise_bits == 0
-                and stream.echo_gain_i == 0 and stream.echo_gain_q == 0 and not stream.looped)
-
-    def probe_change_in_slot(self, what):
-        # The change lands one to three samples after the write, so the
-        # probe's sequence is known no longer and the injection may start or
-        # stop on either side. Both only stay hidden at level 0 with a silent
-        # residual, and the running integration must not end in that span.
-        if not self.probe_silent():
-            raise CaseError(f"{self.name}: {what} changes the probe enable in a slot with a probe or residual")
+    def changes_probe(self, address, data):
         model = self.model
-        if model.running:
-            last = integration_last(model)
-            if self.slot_sample - 1 <= last <= self.slot_sample + 3:
-                raise CaseError(f"{self.name}: {what} meets the integration ending at slot sample {last}")
-        self.check_next_start(what)
-        self.probe_blind = True
-
-    # The next start is counted from the first sample sent with a change,
-    # which must give the same boundary for either landing
-    def same_start_either_landing(self):
-        model = self.model
-        return settled_boundary(model, self.slot_sample + 1) == settled_boundary(model, self.slot_sample + 2)
-
-    def check_next_start(self, what):
-        if not self.same_start_either_landing():
-            raise CaseError(f"{self.name}: {what} at slot sample {self.slot_sample} moves the next start "
-                            f"with its landing")
-
-    def level_change_in_slot(self, what):
-        # Between integrations the level goes out as written, on a sample
-        # that the model cannot place, like an enable change. Written well
-        # inside an integration it goes out from the sample after its last.
-        if inside_integration(self):
-            return
-        if not self.probe_silent():
-            raise CaseError(f"{self.name}: {what} at slot sample {self.slot_sample} changes the probe level "
-                            f"in a slot with a probe or residual, outside an integration or near its start or end")
-        self.check_next_start(what)
-        self.probe_blind = True
+        if address == CTRL:
+            return bool((data ^ model.read(CTRL)) & PROBE_EN)
+        return address == CORR_CFG and (data >> 8) & 0xFF != model.probe_level
 
     # The model takes a write from the sample after the one in whose period
     # it is made, and with lands=2 from the sample after that, which is where
     # a write made in the sample stream takes effect in the design (see
-    # gain_at_boundary). A placed write is one of a pair that write_twin
-    # makes, each with its own landing.
-    def write(self, address, data, comment="", checks=None, lands=1, queued=False, placed=False):
+    # gain_at_boundary). A change of the probe's enable or level in a slot is
+    # taken from that sample as well, so it takes lands=2. Queued behind
+    # another access it lands later by a time that the model cannot know.
+    def write(self, address, data, comment="", checks=None, lands=1, queued=False):
         what = f"write 0x{address:03x}"
         own  = None
-        if address == CORR_CFG and self.mode_slot and self.model.probe_en and not placed:
-            if (data >> 8) & 0xFF != self.model.probe_level:
-                self.level_change_in_slot(what)
-        if address == CTRL:
-            if self.mode_slot and (data ^ self.model.read(CTRL)) & PROBE_EN and not placed:
-                self.probe_change_in_slot(what)
+        if self.mode_slot and self.changes_probe(address, data):
+            if queued:
+                raise CaseError(f"{self.name}: {what} changes the probe in a slot behind another access")
+            lands = 2
 
-            # the estimate that a released hold starts is the write's own
-            if self.model.read(CTRL) & HOLD and not data & HOLD:
-                own = self.model.time
+        # the estimate that a released hold starts is the write's own
+        if address == CTRL and self.model.read(CTRL) & HOLD and not data & HOLD:
+            own = self.model.time
         if checks is None:
             checks = WRITE_CHECKS.get(address, ())
         self.note_access(checks, what, own=own, queued=queued)
@@ -735,52 +695,6 @@ class Case:
 
         self.pending.append((self.periods + 1, apply))
         return record
-
-    # A write that lands on either of two samples in the design, taken at
-    # s + 1 here and at s + 2 in the twin that this returns. Both must then
-    # take the same steps up to the end of the slot, and merge_twin keeps
-    # the records that they share, with a range for each read that differs
-    # and either hash for tx_out. Nothing after the merge may depend on the
-    # landing, so only the end of the case follows.
-    def write_twin(self, address, data, comment=""):
-        if self.pending:
-            raise CaseError(f"{self.name}: accesses in flight at a write with two landings")
-        twin = copy.deepcopy(self)
-        self.write(address, data, comment, placed=True)
-        twin.write(address, data, comment, lands=2, placed=True)
-        return twin
-
-    def merge_twin(self, twin):
-        self.settle()
-        twin.settle()
-        if len(self.records) != len(twin.records):
-            raise CaseError(f"{self.name}: the two landings take different steps")
-        merged = []
-        mask   = MASK32
-        for (word, comment), (other, _) in zip(self.records, twin.records):
-            opcode = word >> 56
-            if opcode == OP_MASK:
-                mask = word & MASK32
-            if word == other:
-                merged.append([word, comment])
-            elif opcode == OP_READ and word >> 32 == other >> 32 and mask == MASK32 \
-                    and (word & MASK32) >> 16 == (other & MASK32) >> 16:
-                low, high = sorted((word & MASK32, other & MASK32))
-                merged.append([OP_UPPER << 56 | high, "upper bound of the other landing"])
-                merged.append([word & ~MASK32 | low, f"{comment}, 0x{low:x} to 0x{high:x} for either landing"])
-            elif opcode == OP_CHECK_TX and word >> 32 == other >> 32:
-                merged.append([OP_TX_OTHER << 56 | other & MASK32, "hash of the other landing"])
-                merged.append([word, comment])
-            else:
-                raise CaseError(f"{self.name}: record {comment!r} differs between the landings")
-        for model, other in zip(self.models, twin.models):
-            if [(item["sample"], item["gain"]) for item in model.decisions] \
-                    != [(item["sample"], item["gain"]) for item in other.decisions] \
-                    or [item["sample"] for item in model.estimates] != [item["sample"] for item in other.estimates]:
-                self.refuse(model, "decisions or estimates move with the landing")
-        self.records     = merged
-        self.misses     += [miss for miss in twin.misses if miss not in self.misses]
-        self.probe_blind = True
 
     def sync(self):
         if self.mode_valid:
@@ -1310,16 +1224,22 @@ def gain_change_between_slots(case):
     case.intent(FLAG_NO_DOWN, after, case.periods)
 
 
-# A write made at the start of the period of slot sample s always lands
-# between the valids of samples s + 1 and s + 2, because the handshake
-# takes 15 to 21 core cycles from there at 138.24 MHz, about 108 to 152 ns,
-# and at 153.6 MHz those valids come 98 and 163 ns after that start. Made
-# ahead samples before boundary b, it lands just before b (ahead 2) or just
-# after it (ahead 1). Either way the integration in progress runs on. The
-# decision that shows the written word reaches slot sample e, the first sent
-# with the word, and the next integration starts at the first boundary at or
-# after e + 128. At the end of an integration the write lands in the final
-# drain, which must complete, so only frames are kept clear.
+# A write made at the start of the period of slot sample s, DRIVE_NS after the
+# core_clk edge that begins it (edge 0), is taken by the master on the first
+# cfg_clk edge after edge 0. req_level rises two cfg_clk edges later, 80 to
+# 120 ns after edge 0, and the write takes effect on the fourth core_clk edge
+# after that. This is edge 15 to 20 at 138.24 MHz and edge 16 to 22 at
+# 153.6 MHz, after the edge that samples the valid of s + 1 (14 or 15) and no
+# later than that of s + 2 (23 or 25), so s + 2 is the first sample that takes
+# the write. The margins are 0.43 and 24.7 ns at 138.24 MHz and 1.9 and
+# 23.2 ns at 153.6 MHz, with the master idle, which the bench checks for every
+# access in the sample stream that is not queued. Made ahead samples before
+# boundary b, it lands just before b (ahead 2) or just after it (ahead 1).
+# Either way the integration in progress runs on. The decision that shows the
+# written word reaches slot sample e, the first sent with the word, and the
+# next integration starts at the first boundary at or after e + 128. At the
+# end of an integration the write lands in the final drain, which must
+# complete, so only frames are kept clear.
 def gain_at_boundary(case, value, ahead, final):
     model = case.model
 
@@ -2010,12 +1930,10 @@ LOOP_GAIN      = 800
 LOOP_LEVEL     = 255
 
 
-# Every gain word that the case sends needs its loop gain, the reset word
-# among them
-def open_loop(case, words, *writes):
+def open_loop(case, *writes):
     case.tone(0, 0)
     case.noise(0, 0)
-    case.loop(LOOP_LAG, LOOP_ISOLATION, LOOP_ANGLE, (0,) + tuple(words))
+    case.loop(LOOP_LAG, LOOP_ISOLATION, LOOP_ANGLE)
     case.configure(*writes)
 
 
@@ -2107,7 +2025,7 @@ def loop_gain_write(case, value):
 
 def case_gain_write():
     case = open_case("gain_write", 0x8C3D5F21)
-    open_loop(case, (320, 800),
+    open_loop(case,
               (GAIN,     320),
               (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)),
               (CTRL,     PROBE_EN))
@@ -2145,7 +2063,7 @@ STEP_DOWN = 480
 
 def case_gain_step():
     case = open_case("gain_step", 0x2F9A61C7)
-    open_loop(case, (LOOP_GAIN, LOOP_GAIN - STEP_DOWN),
+    open_loop(case,
               (GAIN_STEPS, STEP_DOWN),
               (GAIN,       LOOP_GAIN),
               (CORR_CFG,   corr_cfg(0, 4, LOOP_LEVEL)))
@@ -2180,7 +2098,7 @@ LEVEL_LOW = 16
 
 def case_level_write():
     case = open_case("level_write", 0x6D2B79F5)
-    open_loop(case, (LOOP_GAIN,),
+    open_loop(case,
               (GAIN,     LOOP_GAIN),
               (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
     loop_slot(case, PROBE_EN)
@@ -2212,7 +2130,7 @@ RESET_GAIN = 320
 
 def case_probe_reset():
     case = open_case("probe_reset", 0x3243F6A8)
-    open_loop(case, (RESET_GAIN,),
+    open_loop(case,
               (GAIN,     RESET_GAIN),
               (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
     case.slot(FILL + 2 * FRAME)
@@ -2231,17 +2149,16 @@ def case_probe_reset():
     return case
 
 
-# The probe is enabled inside a slot after PROBE_OFF samples without it, and
-# the write lands on one of two samples that the model cannot tell apart.
-# It is made where both landings give the same start, and each read of an
-# estimate after it takes the range of the two landings' words, which must
-# both lie in LOOP_READING.
+# The probe is enabled inside a slot after PROBE_OFF samples without it. The
+# write made in the period of slot sample s lands on s + 2, the first sample
+# sent with the probe, and the next integration starts on the first boundary
+# at least 128 samples after it.
 PROBE_OFF = 400
 
 
 def case_probe_slot():
     case = open_case("probe_slot", 0x1B03738C)
-    open_loop(case, (LOOP_GAIN,),
+    open_loop(case,
               (GAIN,     LOOP_GAIN),
               (CORR_CFG, corr_cfg(0, 4, LOOP_LEVEL)))
     loop_slot(case, PROBE_EN)
@@ -2250,19 +2167,17 @@ def case_probe_slot():
     case.configure((CTRL, 0))
     model = case.model
     case.slot(PROBE_OFF)
-    case.run_until(lambda: case.quiet(True) and not case.pending and case.same_start_either_landing())
+    case.to_quiet()
     written = model.time
-    twin    = case.write_twin(CTRL, PROBE_EN, "probe enabled in the slot")
-    for world, lands in ((case, 1), (twin, 2)):
-        read_held_estimate(world)
-        estimate = read_next_estimate(world)
-        check_start(world, estimate, written + lands, "the probe enable")
-        check_loop_estimate(world, estimate, LOOP_GAIN, LOOP_LEVEL)
-        estimate = read_next_estimate(world)
-        check_loop_estimate(world, estimate, LOOP_GAIN, LOOP_LEVEL)
-        loop_read(world, STATUS)
-        end_slot(world)
-    case.merge_twin(twin)
+    case.write(CTRL, PROBE_EN, "probe enabled in the slot")
+    read_held_estimate(case)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, written + 2, "the probe enable")
+    check_loop_estimate(case, estimate, LOOP_GAIN, LOOP_LEVEL)
+    estimate = read_next_estimate(case)
+    check_loop_estimate(case, estimate, LOOP_GAIN, LOOP_LEVEL)
+    loop_read(case, STATUS)
+    end_slot(case)
     case.finish()
     return case
 
@@ -2412,7 +2327,7 @@ RING_FULL   = 8191
 # gives the next frame ahead of the model.
 def frame_power(case, index):
     stream  = copy.deepcopy(case.stream)
-    samples = [stream.sample(False, 0, [])[:2] for _ in range(FRAME)]
+    samples = [stream.sample(False, 0, None)[:2] for _ in range(FRAME)]
     re, im  = Fft().transform(samples)[index]
     return bin_power(re, im)
 
