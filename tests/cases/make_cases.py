@@ -1916,11 +1916,11 @@ def settings_during_integration(case):
 # The residual is tx_out 40 samples earlier, turned by 0.4 rad, through an
 # echo path of 60 dB isolation behind the gain stage, which scales each
 # sample by the gain word at the port when the sample is sent. The transmit
-# samples are 0, so the loop carries the probe alone. An integration that
-# takes only echoes of samples sent with its own gain word and level reads
-# 49.5 to 61 dB (LOOP_READING, in 1/16 dB): the loop's 60 dB less up to the
-# estimator's bias of 9.5 dB at N*W = 16, with 1 dB to spare for the
-# rounding of the echo.
+# samples are 0, so the loop carries the probe alone. An integration at
+# level 255 that takes only echoes of samples sent with its own gain word
+# and level reads 49.5 to 61 dB (LOOP_READING, in 1/16 dB): the loop's
+# 60 dB less up to the estimator's bias of 9.5 dB at N*W = 16, with 1 dB to
+# spare for the rounding of the echo.
 LOOP_LAG       = 40
 LOOP_ISOLATION = 60
 LOOP_ANGLE     = 0.4
@@ -2096,6 +2096,36 @@ def case_gain_step():
 LEVEL_LOW = 16
 
 
+# With no integration running, as while a finished one waits on hold, a
+# level written in the period of slot sample s goes out from s + 2. Hold is
+# cleared soon after and the swap's estimate is read, but the next
+# integration still starts on the first boundary at least 128 samples after
+# s + 2. The held integration at level 16 reads 48.9 dB, below LOOP_READING,
+# because its echo of about 5 rounds coarsely, so only its start is checked.
+def level_write_waiting(case, level):
+    model = case.model
+    case.run_until(lambda: case.quiet(True) and estimate_clear(case) and inside_integration(case))
+    held = model.active
+    case.write(CTRL, PROBE_EN | HOLD)
+    case.run_until(lambda: model.waiting)
+    loop_read(case, STATUS)
+
+    # level, then release
+    case.to_quiet()
+    written = model.time
+    case.write(CORR_CFG, corr_cfg(0, 4, level))
+    case.to_quiet()
+    case.write(CTRL, PROBE_EN)
+
+    estimate = read_next_estimate(case)
+    if estimate["start_sample"] != held["start_sample"]:
+        raise CaseError(f"{case.name}: the estimate after the release is not that of the held integration")
+    read_held_estimate(case)
+    estimate = read_next_estimate(case)
+    check_start(case, estimate, written + 2, "the level sent while waiting")
+    check_loop_estimate(case, estimate, LOOP_GAIN, level)
+
+
 def case_level_write():
     case = open_case("level_write", 0x6D2B79F5)
     open_loop(case,
@@ -2114,6 +2144,9 @@ def case_level_write():
     estimate = read_next_estimate(case)
     check_start(case, estimate, running["end_sample"] + 1, "the level sent")
     check_loop_estimate(case, estimate, LOOP_GAIN, LEVEL_LOW)
+    loop_read(case, CORR_CFG, STATUS)
+
+    level_write_waiting(case, LOOP_LEVEL)
     loop_read(case, CORR_CFG, STATUS)
     end_slot(case)
     case.finish()
