@@ -140,11 +140,19 @@ endif
 # Releases 1.5 and 1.6 share one copy of the RTL. The memory clock step
 # after the tree and the capture step came with release 1.6, which keeps its
 # own copies, and the releases before it have no memory clock step.
-MACRO_CLOCK_SCRIPT ?= flow/macro_clock.tcl
-CAPTURE_SCRIPT     ?= flow/capture.tcl
+MACRO_CLOCK_SCRIPT  ?= flow/macro_clock.tcl
+CAPTURE_SCRIPT      ?= flow/capture.tcl
+REVISION_TIE_SCRIPT ?= flow/revision_ties.tcl
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5),$(BUILD)),)
 override MACRO_CLOCK_SCRIPT :=
+endif
+
+# The step that holds the revision tie pairs side by side came with release
+# 1.8, so the releases before it are built without it
+ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5) $(RELEASE_1_6) \
+                $(RELEASE_1_7_BUILDS),$(BUILD)),)
+override REVISION_TIE_SCRIPT :=
 endif
 
 ifneq ($(filter $(RELEASE_1_5) $(RELEASE_1_6),$(BUILD)),)
@@ -289,7 +297,7 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(BUILD)/synth/odc.v $(INTERFACE_FILE) $(PIN_ORDER_FILE),NETLIST=$(BUILD)/synth/odc.v INTERFACE_FILE=$(INTERFACE_FILE) PIN_ORDER_FILE=$(PIN_ORDER_FILE)))
 $(eval $(call layout_stage,scan,flow/scan_replace.tcl,$(BUILD)/floorplan/odc.odb,STAGE_IN=$(BUILD)/floorplan))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(BUILD)/scan/odc.odb,STAGE_IN=$(BUILD)/scan))
-$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl $(CAPTURE_SCRIPT),STAGE_IN=$(BUILD)/pdn CAPTURE_SCRIPT=$(CAPTURE_SCRIPT)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/pdn/odc.odb flow/scan_stitch.tcl flow/spares.tcl $(CAPTURE_SCRIPT) $(REVISION_TIE_SCRIPT),STAGE_IN=$(BUILD)/pdn CAPTURE_SCRIPT=$(CAPTURE_SCRIPT) REVISION_TIE_SCRIPT=$(REVISION_TIE_SCRIPT)))
 
 # Placed timing of both modes at the slow corner
 $(REPORTS)/timing_func.rpt $(REPORTS)/timing_shift.rpt: $(REPORTS)/timing_%.rpt: $(BUILD)/place/odc.odb flow/report_timing.tcl

@@ -149,6 +149,11 @@ if {[info exists hold_port_nets] && $hold_port_nets} {
 }
 detailed_placement
 
+# Revision tie pairs held side by side, where the build names the step
+if {[info exists ::env(REVISION_TIE_SCRIPT)] && $::env(REVISION_TIE_SCRIPT) ne ""} {
+  source $::env(REVISION_TIE_SCRIPT)
+}
+
 # Scan enable and test mode are held by case analysis in the functional mode,
 # yet still need a buffer tree for their thousands of loads
 estimate_parasitics -placement
