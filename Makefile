@@ -143,16 +143,19 @@ endif
 MACRO_CLOCK_SCRIPT  ?= flow/macro_clock.tcl
 CAPTURE_SCRIPT      ?= flow/capture.tcl
 REVISION_TIE_SCRIPT ?= flow/revision_ties.tcl
+ROUTE_REPAIR_SCRIPT ?= flow/route_repair.tcl
 
 ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5),$(BUILD)),)
 override MACRO_CLOCK_SCRIPT :=
 endif
 
-# The step that holds the revision tie pairs side by side came with release
-# 1.8, so the releases before it are built without it
-ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5) $(RELEASE_1_6) \
+# The steps that hold the revision tie pairs side by side and repair the
+# routed nets came with release 1.8, so the releases before it are built
+# without them
+ifneq ($(filter $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5) $(RELEASE_1_6) \
                 $(RELEASE_1_7_BUILDS),$(BUILD)),)
 override REVISION_TIE_SCRIPT :=
+override ROUTE_REPAIR_SCRIPT :=
 endif
 
 ifneq ($(filter $(RELEASE_1_5) $(RELEASE_1_6),$(BUILD)),)
@@ -319,7 +322,7 @@ SCENE_ENV := SHIFT_SDC_FILE=$(SDC_SHIFT)
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place/odc.odb $(SCENES) $(MACRO_CLOCK_SCRIPT),STAGE_IN=$(BUILD)/place $(SCENE_ENV) MACRO_CLOCK_SCRIPT=$(MACRO_CLOCK_SCRIPT)))
 $(eval $(call layout_stage,grt,flow/grt.tcl,$(BUILD)/cts/odc.odb $(SCENES),STAGE_IN=$(BUILD)/cts $(SCENE_ENV)))
-$(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/grt $(SCENE_ENV)))
+$(eval $(call layout_stage,drt,flow/drt.tcl,$(BUILD)/grt/odc.odb $(SCENES) $(ROUTE_REPAIR_SCRIPT),STAGE_IN=$(BUILD)/grt $(SCENE_ENV) ROUTE_REPAIR_SCRIPT=$(ROUTE_REPAIR_SCRIPT)))
 $(eval $(call layout_stage,final,flow/finish.tcl,$(BUILD)/drt/odc.odb $(SCENES),STAGE_IN=$(BUILD)/drt $(SCENE_ENV)))
 
 # ============================================================================

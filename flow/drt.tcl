@@ -33,6 +33,15 @@ if {$violations > 0} {
   error "detailed route left $violations violations, see $violation_file"
 }
 
+# Electrical repair of the routed nets, where the build names the step
+if {[info exists ::env(ROUTE_REPAIR_SCRIPT)] && $::env(ROUTE_REPAIR_SCRIPT) ne ""} {
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  source $::env(ROUTE_REPAIR_SCRIPT)
+}
+
 check_antennas -report_file $::env(REPORT_DIR)/drt_antenna.rpt
 
 # ============================================================================
