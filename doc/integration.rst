@@ -393,10 +393,13 @@ register port           cfg_clk   86        62.4      108.5     121.2
 
 Each of the eight version bits of the ID register comes from a pair of tie
 cells, ``u_regs.u_rev.g_bit[k].u_high`` and ``u_low``, placed side by side
-(at most 7.7 um apart). The bit's net is driven by one of them, and the other
-drives an empty net. A metal revision sets a bit by moving its load from one
-cell of the pair to the other, so the code of a metal revision can change
-with it. Release 1.3's code is 0x13 and release 1.4's 0x14.
+(at most 10 um apart, which ``make spare-check`` holds; from release 1.8 on
+the flow holds both cells of a pair in place after the first legalization,
+and they lie at most 4.24 um apart). The bit's net is driven by one of them,
+and the other drives an empty net. A metal revision sets a bit by moving its
+load from one cell of the pair to the other, so the code of a metal revision
+can change with it. Release 1.3's code is 0x13, that of releases 1.4 to 1.7
+0x14 and release 1.8's 0x18.
 
 9.2 Metal-only changes
 ----------------------
