@@ -41,6 +41,7 @@ r24   1400d46    metal ECO    +0.526    0.000    +0.038    0         0      36,6
 r25   943ca0c    grade trial  +0.047    0.000    +0.065    0         0      37,481      647,211
 r26   01cad7d    release      +0.196    0.000    +0.073    0         0      38,092      651,417
 r27   218eab5    release      +0.294    0.000    +0.070    0         0      36,783      644,782
+r28   f423ab2    release      +0.312    0.000    +0.051    0         0      37,006      650,101
 ====  =========  ===========  ========  =======  ========  ========  =====  ==========  =======
 
 Cells count standard cells without the five memories (341,999 um2, not in the
@@ -48,6 +49,9 @@ area column; 254,708 um2 on the derivative with 64-word strips, runs r23 and
 r24). The hold figure at placement is before any hold repair. Run r27's row
 gives release 1.7's reference configuration; its derivative kept +0.253 and
 +0.051 ns (36,883 cells) and its grade +0.375 and +0.056 ns (37,516 cells).
+Run r28's row gives release 1.8's reference configuration; its derivative
+kept +0.191 and +0.062 ns (37,713 cells) and its grade +0.428 and +0.059 ns
+(37,532 cells).
 
 The records below give the cause and the decision of each run.
 
@@ -122,9 +126,15 @@ The records below give the cause and the decision of each run.
   the grade's layouts on the way, the ``BIST_EN`` arrival and clock pin
   checks on the earlier and the new layouts, the frozen releases, and the
   sign-off runs.
+- r28_release_1_8.rst: release 1.8, where integrations start after a
+  change of gain, probe level or probe enable, and version 0x18, in all
+  three configurations: the fault and its repair, the new cases and their
+  failures before the repair, the layouts on the way with the tie pair and
+  routed-net repair steps, slack by class, the frozen releases, and the
+  sign-off runs.
 
 ``signoff.csv`` holds the figures that the sign-off command's record check
 compares later runs with: under ``odc``, ``odc-strip64`` and
-``odc-153mhz`` those of release 1.7's three layouts, each written by a whole
-``--record`` run of r27. Those of releases 1.4, 1.5 and 1.6 (runs r21, r23
-and r26) are in the file's history.
+``odc-153mhz`` those of release 1.8's three layouts, each written by a whole
+``--record`` run of r28. Those of releases 1.4 to 1.7 (runs r21, r23, r26
+and r27) are in the file's history.

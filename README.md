@@ -14,52 +14,43 @@ The block as specified is the reference configuration. A derivative with
 64-word FFT strips (`make STRIP_WORDS=64`, the define `ODC_STRIP64`,
 specification, section 10) and a speed grade at 153.6 MHz, ten cycles a
 sample (`make SPEED_GRADE=153`, the define `ODC_153MHZ`, specification,
-section 11), are build-time configurations of the same design. Release 1.7,
+section 11), are build-time configurations of the same design. Release 1.8,
 the latest, lays out all three configurations of the present RTL, each
-inside the die and pins of its earlier release: the reference configuration
+inside the die and pins that release 1.7 kept: the reference configuration
 and the grade in release 1.4's, the derivative in release 1.5's.
 
 ![Routed layout](doc/odc_layout.png)
 
-The routed layout above (release 1.7's reference configuration, drawn by
-`make final-picture` from the layout of run r27 and scaled to 800 pixels)
+The routed layout above (release 1.8's reference configuration, drawn by
+`make final-picture` from the layout of run r28 and scaled to 800 pixels)
 shows the FFT strips facing each other in the west half, the averages memory
 along the north edge, the totals memories facing each other in the east half
 above the correlator lanes, and the vertical TopMetal1 supply straps that are
 the block's power pins. The first map below (`make test-picture`, same
 layout) marks the registers and clock gates of the memory test in magenta,
-and the second (`make spare-picture`) the 44 groups of spare cells in red.
+and the second (`make spare-picture`) the 45 groups of spare cells in red.
 
 ![Memory test registers](doc/odc_mbist.png)
 
 ![Spare cell groups](doc/odc_spares.png)
 
-## Release 1.7: the three configurations laid out again
+## Release 1.8: integrations start after a change, and version 0x18
 
-Release 1.7 is commit 218eab5 (tag `v1.7`, local). Its figures are those of
-run r27 (`runs/r27_release_1_7.rst`), made from the layouts that `make
-release-1.7` builds from that commit in `build/odc`, `build/odc_strip64` and
-`build/odc_153mhz`, whose views equal `release/1.7/manifest.txt`,
+Release 1.8 is commit f423ab2 (tag `v1.8`, local). Its figures are those of
+run r28 (`runs/r28_release_1_8.rst`), made from the layouts that `make
+release-1.8` builds from that commit in `build/odc`, `build/odc_strip64` and
+`build/odc_153mhz`, whose views equal `release/1.8/manifest.txt`,
 `manifest_strip64.txt` and `manifest_153mhz.txt`.
 
-`signoff run --record` on each of the three layouts in the working build gave
-SIGNOFF PASS with 30 checks, the power, die, frame-interval and latency goals
-and the frozen comparison with the earlier release among them, and wrote the
-figures that the record check compares later runs with (`runs/signoff.csv`).
-`signoff run --release` on each then gave SIGNOFF PASS with 31 checks and the
-release bars, the lock comparison and the record check among them. Every own check passes on each layout (run r27). Releases 1.4,
-1.5 and 1.6 rebuild to their manifests from their own RTL, settings and steps
-kept under `release/`. `make signoff` on a clean clone of 218eab5, with an
-empty build folder and an empty `HOME`, checked every case against its
-generator, rebuilt releases 1.0 to 1.6 to their manifests, built release
-1.7's three layouts equal to theirs, passed every own check on each and gave
-SIGNOFF PASS for `odc`, `odc-strip64` and `odc-153mhz` with 30 checks each,
-the record check among them, in 3,142 s (52 minutes); the lock comparison
-had nothing to compare in the clone's folder. `.ci/run` passed on a clean
-clone of 218eab5 with an empty `HOME` in 1,386 s (23 minutes), beside the
-three release runs and `make signoff`, and on a clean clone of 008079c in
-987 s (16 minutes) with the machine otherwise idle. The commits after
-218eab5 change only the README, run records, excerpts and tool notes.
+`signoff run --record` on each of the three layouts wrote the figures that
+the record check compares later runs with (`runs/signoff.csv`), with SIGNOFF
+PASS and 30 checks each. `make signoff` in the working build then checked
+every case against its generator, rebuilt releases 1.0 to 1.7 to their
+manifests, built release 1.8's three layouts equal to theirs, passed every
+own check on each and gave SIGNOFF PASS for `odc`, `odc-strip64` and
+`odc-153mhz` with 31 checks each, the lock comparison and the record check
+among them. `signoff run --release` on each layout at commit f423ab2 then
+gave SIGNOFF PASS with 31 checks and the release bars.
 
 ![Routed layout of the derivative](doc/odc_strip64_layout.png)
 
@@ -74,101 +65,117 @@ each other in the east half. In the speed grade's layout (second picture,
 registers sit in the rows just outside the memory's halo, in line with the
 pin. The congestion map (`make congestion-picture SPEED_GRADE=153`) marks
 the global route's edges over their adjusted capacity, in yellow by 1 to 3
-tracks and in red by 4 or more; all have free tracks left.
+tracks and in red by 4 or more; the detailed route has no violation.
 
 ![Congestion of the speed grade](doc/odc_153mhz_congestion.png)
 
 ### Targets and results
 
 The table compares the specification's targets, and the derivative's and
-the grade's limits and goals, with sign-off run r27 and the project's own
-checks of release 1.7's three layouts. The derivative and the grade keep
+the grade's limits and goals, with sign-off run r28 and the project's own
+checks of release 1.8's three layouts. The derivative and the grade keep
 every target of the reference configuration, the grade with the period, the
 crossing bound and the frame interval of ten cycles a sample.
 
 | Target | Limit or goal | Reference configuration | Derivative | Speed grade | Status |
 |---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz); grade 6.5104 ns (153.6 MHz) | setup +0.294 ns, extracted | +0.253 ns | +0.375 ns | met |
-| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.070 ns at the fast corner | +0.051 ns | +0.056 ns | met |
-| Scan shift, both clocks | 40 ns | setup +18.90 ns, hold +0.096 ns | +18.75, +0.095 ns | +18.56, +0.088 ns | met |
+| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.2338 ns (138.24 MHz); grade 6.5104 ns (153.6 MHz) | setup +0.312 ns, extracted | +0.191 ns | +0.428 ns | met |
+| Hold, slow and fast corners, 50 ps uncertainty | no negative slack | +0.051 ns at the fast corner | +0.062 ns | +0.059 ns | met |
+| Scan shift, both clocks | 40 ns | setup +18.89 ns, hold +0.096 ns | +18.68, +0.065 ns | +18.91, +0.095 ns | met |
 | Crossings and reset releases | 7.2 ns; grade 6.5 ns | held by the sign-off timing checks | held | held | met |
-| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.077 ns | 0.078 ns | 0.095 ns | met |
-| Clock tree | flow's skew limit 0.15 ns; 0.25 ns in the derivative and the grade | insertion 1.947 ns over the flops at the slow corner, spread 0.208 ns; memories' clock pins 1.803 to 1.883 ns | 1.857 ns, spread 0.363 ns; memories 1.646 to 1.707 ns | 1.810 ns, spread 0.213 ns; memories 1.331 to 1.637 ns | met |
-| Memory reads and their next stage (review finding R31) | grade: capture registers at the pins, no buffer | strips' reads +0.617 and +0.720 ns | -- | strips' reads +0.463 and +0.454 ns, next stage +0.517 and +0.376 ns; every bit on its registers with no buffer, each register within 12 um of its pin along the edge (`make capture-check`) | met |
-| Memory test enable | `BIST_EN` at every memory within one period less the setup uncertainty | 3.716 ns against 7.014 ns (`make bist-en-arrival`) | 3.405 against 7.014 ns | 4.370 against 6.290 ns | met |
+| Port budgets, west, east, south, north, register port | 2.9, 3.6, 2.9, 3.3, 20 ns | held by the sign-off timing checks; port skew 0.069 ns | 0.097 ns | 0.071 ns | met |
+| Clock tree | flow's skew limit 0.15 ns; 0.25 ns in the derivative and the grade | mean insertion 1.716 ns over the flops at the slow corner, spread 0.223 ns; memories' clock pins 1.604 to 1.651 ns | 1.805 ns, spread 0.346 ns; memories 1.593 to 1.741 ns | 1.808 ns, spread 0.185 ns; memories 1.384 to 1.683 ns | met |
+| Memory reads and their next stage (review finding R31) | grade: capture registers at the pins, no buffer | strips' reads +0.381 and +0.508 ns | -- | strips' reads +0.585 and +0.426 ns, next stage +0.465 and +0.412 ns; every bit on its registers with no buffer, each register within 12 um of its pin along the edge (`make capture-check`) | met |
+| Memory test enable | `BIST_EN` at every memory within one period less the setup uncertainty | 3.608 ns against 7.014 ns (`make bist-en-arrival`) | 3.547 ns against 7.014 ns | 3.047 ns against 6.290 ns | met |
 | Memory test clock pins | each `BIST_CLK` on its port's `CLK` net | 7 pairs (`make macro-clock-check`) | 3 pairs (strips have no test pins) | 7 pairs | met |
-| Sustained power, typical corner | 18.67 mW; derivative 17.70 mW | 18.446 mW | 17.180 mW | 18.496 mW | met, 0.224, 0.520 and 0.174 mW to spare |
-| Idle power | at most 14% of full load, 90% of flops gated | 3.21%, 99.50% (`make idle-power`) | 3.24%, 99.49% | 4.12%, 99.50% | met |
+| Sustained power, typical corner | 18.67 mW; derivative 17.70 mW | 18.492 mW | 17.300 mW | 18.473 mW | met, 0.178, 0.400 and 0.197 mW to spare |
+| Idle power | at most 14% of full load, 90% of flops gated | 3.99%, 99.5% (`make idle-power`) | 3.62%, 99.5% | 3.71%, 99.5% | met |
 | Last sample of a frame to `gain_load` | at most 400 cycles | 369 cycles in every testbench run | 369 | 369 | met |
 | Frame interval in the sustained workload | 576 cycles; grade 640 | 576 | 576 | 640 | met |
 | Butterfly read to write-back, gain loop | six cycles, one cycle | six, held by an assertion in every run; `gain_word` to `gain_word` in one cycle | as reference | as reference | met |
 | Die and pins | release 1.4's (1,611,142 um2); derivative release 1.5's, die at most 1,530,585 um2 | 1549.92 x 1039.50 um, frozen against release 1.4; abstract equal to release 1.3's but for antenna figures (`make lef-diff`) | 1500.96 x 1005.48 um, 1,509,185 um2, frozen against release 1.5; pins as release 1.4's | frozen against release 1.4; abstract equal but for antenna figures | met |
-| Utilization and routing | no overflow, clean detailed route | 63.4%; 36 global-route edges over adjusted capacity, all with free tracks; no router violation | 61.7%; 29 edges | 63.8%; 29 edges | met |
-| Placed cells | about 32,000 (estimate), ceiling 64,000 | 36,783 standard cells, 660 of them spares | 36,883, 645 spares | 37,516, 720 spares | near the estimate |
+| Utilization and routing | no overflow, clean detailed route | 63.8%; 31 global-route edges over adjusted capacity; no router violation | 62.4%; 164 edges | 63.9%; 31 edges | met |
+| Placed cells | about 32,000 (estimate), ceiling 64,000 | 37,006 standard cells, 675 of them spares | 37,713, 720 spares | 37,532, 720 spares | near the estimate |
 | Memory test | every memory and port, faults flagged | 13,966 cycles (101.0 us); the fault bench passes | 8,062 cycles (58.3 us) | 13,966 cycles (90.9 us) | met |
-| Spare cells | at least 1% of the standard cells, groups near every unit | 660 (1.79%), every unit's registers within 132 um of a group | 645 (1.75%), within 134 um | 720 (1.92%), within 133 um | met |
-| Static IR drop | 3% per rail, 1% of it the block's | 0.061% | 0.066% | 0.082% | met |
+| Spare cells | at least 1% of the standard cells, groups near every unit, revision tie pairs side by side | 675 (1.82%), pairs within 4.24 um | 720 (1.91%), within 3.90 um | 720 (1.92%), within 4.24 um | met |
+| Static IR drop | 3% per rail, 1% of it the block's | 0.062% | 0.073% | 0.060% | met |
 | DRC, LVS and antennas | kit decks, no waiver | clean, and the strict antenna deck passes | clean | clean | met |
-| Configuration register | names each configuration | ID 0x0DC1_1410, `CONFIG` unmapped (0) | 0x0000_0140 | 0x000A_0100 | as releases 1.4 to 1.6, see the open items |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | `build/odc/views`, `release/1.7/manifest.txt`, read back by `make check-views` | `manifest_strip64.txt` | `manifest_153mhz.txt`; models' pins and arcs as release 1.4's (`make lib-diff`) | met |
+| Configuration register | names each configuration | ID 0x0DC1_1810, `CONFIG` unmapped (0) | 0x0000_0140 | 0x000A_0100 | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC for both modes | `build/odc/views`, `release/1.8/manifest.txt`, read back by `make check-views` | `manifest_strip64.txt` | `manifest_153mhz.txt`; models' pins and arcs as release 1.4's (`make lib-diff`) | met |
 | Equivalence of the routed netlist and the RTL | proved, every compare point decided | equivalent (`make equiv-final`), also in CI | equivalent | equivalent | met |
-| Testbench, coverage and mutants | sign-off | twelve runs pass; 99.2% of lines, 97.8% of branches; 30 of 30 and 19 of 20 mutants | 99.3%, 98.1%; 30 of 30, 19 of 20 | 99.3%, 98.0%; 30 of 30, 19 of 20 | met |
+| Testbench, coverage and mutants | sign-off | twelve runs pass; 99.3% of lines, 97.7% of branches; 30 of 30 and 19 of 20 mutants | 99.3%, 97.9%; 29 of 30, 19 of 20 | 99.3%, 98.0%; 30 of 30, 19 of 20 | met |
 | Sign-off | SIGNOFF PASS under `--release` | SIGNOFF PASS, 31 checks with the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | met |
 
-### Changes in release 1.7
+### Changes in release 1.8
 
-- `GAIN` write (interface document, section 6.4; specification, sections
-  3.2 and 3.6). The write loads the register and clears the release count
-  at once. The correlator takes the written word when the gain stage does:
-  the decision whose `gain_load` shows it counts as the gain change that
-  restarts the integration, and every integration latches the gain word at
-  the port.
-- Memory test start (interface document, section 8.1). Samples outside a
-  slot are no work in flight, so a start is accepted at any phase of them.
-- `AVG_HIGH` latch (interface document, sections 6.3 and 8.3). An
-  `AVG_LOW` read during a memory test loads the latch with 0, the high half
-  of the word that it returns.
-- Memory clock pins (specification, section 4.1). Where the grade's flow
-  moves the memories' clock pins up the tree, each port's `BIST_CLK` pin
-  moves with its `CLK` pin, and after the tree every configuration keeps a
-  port's two pins on one net. `make macro-clock-check` shows each pair on
-  one net from the routed database.
-- `BIST_EN` arrival (specification, section 4.1). `make bist-en-arrival`
-  reports the latest arrival at every `?_BIST_EN` pin at the slow corner
-  with the late derate and fails above one period less the setup
-  uncertainty.
-- Testbench. The cases `gain_write`, `mbist_strobe` and `mbist_latch` test
-  the three behaviours above in a bench run of their own in every
-  configuration; `echo_change` and `slot_edge` follow the `GAIN` write's
-  timing, with every check kept; `reset_core` and `reset_cfg` share one run,
-  since the sign-off command takes twelve.
-- Flow. The derivative keeps release 1.5's die and pins
-  (`flow/interface_1_5.tcl`) and bounds its leaf clusters to 100 um; the
-  grade's capture step places a register that legalization moved out of the
-  capture check's bounds back within them. Releases 1.5 and 1.6 build from
-  their own RTL, settings and steps under `release/` in `build/odc_1.5` and
-  `build/odc_1.6`, and the sign-off layouts are frozen against release 1.4
-  (reference and grade) and release 1.5 (derivative).
-- Software cannot tell release 1.7 from releases 1.4 to 1.6 by its
-  registers: ID reads 0x0DC1_1410 and `CONFIG` the words of the earlier
-  releases, because the locked testbench cases read them (integration
-  notes, section 13).
+- Integration start (interface document, sections 2.3 and 5;
+  specification, sections 3.1, 3.2 and 3.6). An integration starts only
+  at a boundary whose 128 preceding slot samples were all sent with the
+  probe enable, probe level and gain word that it refers to, so every lag
+  of every estimate sees only echoes of samples sent with them, for a loop
+  delay of up to 127 samples. A gain change (a decision's step or the
+  decision that shows a written `GAIN`), a change of the enable and a
+  change of the level sent count the 128 samples again from the first
+  sample sent with the new value. The probe is sent at the running
+  integration's level and, between integrations, at `CORR_CFG`'s level, and
+  the injector takes the enable and the level from the same sample as the
+  correlator.
+- Version code (interface document, section 4). The ID word reads
+  0x0DC1_1810 in every configuration.
+- Testbench. The case generator makes an echo loop that scales each sample
+  by the gain word sent with it, from the bench's own echo records. The
+  cases `gain_write`, `gain_step`, `level_write`, `probe_reset` and
+  `probe_slot` test the start after a written word, a decision's step, a
+  level change inside an integration and while one waits on `hold`, an
+  enable after a core reset and an enable inside a slot; each fails on
+  release 1.7's RTL. The unlocked cases follow the new starts with every
+  read kept.
+- Flow. The revision tie pairs are held side by side from the first
+  legalization on (`flow/revision_ties.tcl`). After the detailed route the
+  routed nets are extracted and repaired with 12% margins on capacitance
+  and slew, and the nets that the repair changes are routed again
+  (`flow/route_repair.tcl`), since the detailed route can lengthen a net
+  beyond what the repair after global routing saw (run r28).
+  Release 1.7 builds from its own RTL under `release/1.7` in
+  `build/odc_1.7`, `build/odc_1.7_strip64` and `build/odc_1.7_153mhz`, and
+  the builds of releases 1.0 to 1.7 leave both steps out.
 
 Table 1 gives the sustained power of each configuration at each corner, and
 the idle power.
 
 | Corner | Reference configuration | Derivative | Speed grade |
 |---|---|---|---|
-| slow, 1.08 V, 125 C | 15.637 mW | 14.801 mW | 15.679 mW |
-| typical, 1.2 V, 25 C | 18.446 mW | 17.180 mW | 18.496 mW |
-| fast, 1.32 V, -40 C | 22.988 mW | 21.124 mW | 23.033 mW |
-| idle, typical | 0.322 mW | 0.326 mW | 0.413 mW |
+| slow, 1.08 V, 125 C | 15.668 mW | 14.917 mW | 15.645 mW |
+| typical, 1.2 V, 25 C | 18.492 mW | 17.300 mW | 18.473 mW |
+| fast, 1.32 V, -40 C | 23.043 mW | 21.235 mW | 23.028 mW |
+| idle, typical | 0.403 mW | 0.369 mW | 0.373 mW |
 
 ## Earlier releases
 
-The sections below describe releases 1.4, 1.5 and 1.6 as they were signed
-off. Each still rebuilds to its manifest (`make release-1.4` to `make
-release-1.6`), and release 1.7 replaces them in the chip.
+The sections below describe releases 1.4 to 1.7 as they were signed off.
+Each still rebuilds to its manifest (`make release-1.4` to `make
+release-1.7`), and release 1.8 replaces them in the chip.
+
+### Release 1.7: the three configurations laid out again
+
+Release 1.7 is commit 218eab5 (tag `v1.7`, local), with its record, README
+and tool notes up to commit 8f88b05. It repaired three RTL faults (a
+`GAIN` write took effect in the correlator before the gain stage applied
+it, a memory test start was refused among out-of-slot strobes, and an
+`AVG_LOW` read during a test left the `AVG_HIGH` latch unchanged), joined
+each memory's `BIST_CLK` pins to its port's `CLK` net, and checked the
+`BIST_EN` arrival (run r27, `runs/r27_release_1_7.rst`). `signoff run
+--record` and then `--release` gave SIGNOFF PASS on each layout: the
+reference configuration +0.294 ns setup, +0.070 ns hold and 18.446 mW, the
+derivative +0.253 ns, +0.051 ns and 17.180 mW, the grade +0.375 ns,
++0.056 ns and 18.496 mW. `make signoff` on a clean clone of 218eab5 passed
+in 3,142 s, and `.ci/run` on a clean clone of 008079c in 987 s. Its RTL is
+kept under `release/1.7`, and `make release-1.7` rebuilds its three
+configurations to `release/1.7/manifest.txt`, `manifest_strip64.txt` and
+`manifest_153mhz.txt`. Release 1.7 reads the ID word of releases 1.4 to
+1.6, 0x0DC1_1410, and its first estimate after a change of gain, level or
+probe enable could take echoes of samples sent with the earlier setting,
+which release 1.8 repairs.
 
 ### Reference configuration: release 1.4
 
@@ -541,18 +548,20 @@ draws 15.806 mW at the typical corner (integration notes, section 12.4).
 Closed: the specification and interface document, the bit-exact reference
 model, the full-size RTL at 16 lanes with the memory test in every
 configuration, the self-checking testbench (twelve runs on each
-configuration, all passing, compared with the model; 30 of 30 mutants of
-the whole design and 19 of 20 control mutants caught by the sign-off command,
-99.2% to 99.3% line and 97.8% to 98.1% branch coverage, on release 1.7's
-three layouts), the fault-injection bench of the memory test on both strip
+configuration, all passing, compared with the model; on release 1.8's
+three layouts the sign-off command caught 30 of 30 mutants of the whole
+design in the reference configuration and the grade and 29 of 30 in the
+derivative, 19 of 20 control mutants in each, and measured 99.3% of lines
+and 97.7 to 98.0% of branches covered), the fault-injection bench of the memory test on both strip
 macros and at both cadences, the case generator's byte-for-byte check, the
-design review's findings R1 to R33, the cadence of nine and ten cycles a
+design review's findings R1 to R33, the start of an integration after a
+change of gain, probe level or enable, the cadence of nine and ten cycles a
 sample in the model and every bench, constraints for both modes and both
 clocks, the flow from synthesis to GDS with scan chains, clock tree, capture
 registers, spare cells, routing and the hand-off views, the functional ECO
 stage of release 1.1, the metal-only ECO stage with its base-layer check,
 and the power and die goals of every configuration. On each of release
-1.7's three layouts the sign-off command passes every check, and the
+1.8's three layouts the sign-off command passes every check, and the
 project's own checks pass: the view read-back, the abstract comparison with
 the earlier release and on the grade the timing-model comparison with
 release 1.4 and the capture check, the four-state reset run, the register
@@ -561,49 +570,57 @@ failed-assertion run, the memory test's fault runs, the long margin run, the
 scan shift through all eight chains with no memory access, the idle-power
 ratio, the strict antenna deck, the spare check, the `BIST_EN` arrival and
 memory clock pin checks, and the equivalence of the routed netlist with the
-RTL; releases 1.0 to 1.6 rebuild to their manifests. `signoff/pending` is
-absent, since nothing is pending.
+RTL; releases 1.0 to 1.7 rebuild to their manifests. `signoff/pending` and
+`tb/pending` are absent, since nothing is pending.
 
 Open, each with its reason in the run records and the integration notes:
 
-- Software cannot tell release 1.7 from releases 1.4, 1.5 and 1.6 by its
-  registers: ID reads 0x0DC1_1410 and `CONFIG` the earlier releases' words,
-  because the locked testbench cases read them (run r27).
-- The integration that a gain change restarts, a written word's or a
-  decision's own, starts a few samples after the change, so with a loop
-  delay of many samples its lags near that delay still collect echoes sent
-  at the old gain. A probe of the `gain_write` case with the gain taken at
-  the transmitted sample, 40 samples before the residual, read 27.2 dB after
-  the step from 50 to 20 dB in a 60 dB loop; the case itself takes the gain
-  at the residual's sample (run r27).
+- The count of samples sent with the present setting has a branch for a
+  change in the same cycle as an in-slot strobe that no bench run reaches:
+  decisions reach the correlator between strobes, and the bench's writes
+  take effect at least one cycle away from them (run r28).
+- The echo loop of the new cases switches the bench's echo gain at the
+  sample where the model puts a new gain word on `tx_out`; the bench checks
+  each `gain_load` against the 400-cycle limit and its word, so a shift of
+  the word's timing by a few cycles shows only through the integration
+  starts that the cases check. In-slot writes of the enable or the level
+  are applied from the second sample after them, which holds with 0.43 ns
+  to spare at 138.24 MHz in the bench's timing (run r28).
+- Clean estimates in the 60 dB loop at `N*W` = 16 read 48.7 to 52.3 dB, so
+  a level-16 integration reads below the 49.5 dB that the estimator's
+  documented bias allows for; the cases check exact words (run r28).
 - `mbist_strobe` reaches every cycle of the sample period through queued
   reads ahead of each start, as a probe of this RTL's register port timing
   showed; a change of that timing needs the probe again (run r27).
-- Power margins: the reference configuration 0.224 mW (18.446 against
-  18.67 mW), the derivative 0.520 mW (17.180 against 17.70 mW), the grade
-  0.174 mW (18.496 against 18.67 mW).
+- Power margins: the reference configuration 0.178 mW (18.492 against
+  18.67 mW), the derivative 0.400 mW (17.300 against 17.70 mW), the grade
+  0.197 mW (18.473 against 18.67 mW).
 - The derivative's and the grade's clock trees are built with a skew limit
   of 0.25 ns in place of 0.15 ns, the grade's repair aims 0.2 ns past zero
   because the flow's nominal extraction kept 0.33 ns more slack than
   sign-off (run r26), and the derivative bounds its leaf clusters to 100 um
   across, since a cluster around strip 0 was routed around the macro (run
-  r27). The derivative's flops' insertion delay spreads over 0.363 ns.
+  r27). The derivative's flops' insertion delay spreads over 0.346 ns.
 - In the grade both strips' clock pins, test clock pins with them, stay on
   one leaf net, since a net further up would exceed the fanout limit with
   their eight pins; the averages and totals memories' pins sit one or two
-  stages up. The strips' reads keep +0.463 and +0.454 ns (run r27).
+  stages up. The strips' reads keep +0.585 and +0.426 ns (run r28).
 - Of the control mutants, `u_mbist_strip0.address_q` without a reset
   survives: it changes no port, since the counter is loaded at the start of
-  every element before any access and the enables are 0 until then. In
-  earlier runs `u_fft.bin_index` without a reset survived too, since it is
-  read only with its valid; run r27's draws caught it.
+  every element before any access and the enables are 0 until then.
+  `u_fft.bin_index` without a reset survived the derivative's draw of the
+  whole design in run r28 (29 of 30): the register is loaded on the edge
+  that sets its valid and read only with that valid, so no port shows
+  the missing reset. Only a scan unload after a core reset would show it,
+  and the testbench has no record that shifts the scan chains; no test
+  catches it.
 - The memory test was run against the kit's behavioural memory models and
   the project's own fault models, the derivative's 64x32 strips included.
   The macros are black boxes in DRC and LVS, so nothing checks the BIST
   multiplexers inside them against their layout. The power of a running
   test was measured on releases 1.4 and 1.6, over a window that starts 18
   cycles after the test does; it was not measured on the derivative or on
-  release 1.7.
+  releases 1.7 and 1.8.
 - The `BIST_EN` arrival check and the other routed-database scripts use the
   flow's extraction, scaled to the slow corner, not the sign-off command's.
 - The first failure is recorded once, in the sequencer, so the compared
@@ -613,14 +630,17 @@ Open, each with its reason in the run records and the integration notes:
   13 to 67 cycles to spare (`tests/cases/cadence_cases.txt`).
 - The derivative at 6.5104 ns, a comparison and not a target, missed setup
   by 0.060 ns in run r25; it was not tried again.
-- The metal-only ECO stage's test changes still apply to the RTL, with line
-  offsets, but were not run on release 1.7's layouts. The stage's routed
+- The metal-only ECO stage's test changes under `eco/` are patches of the
+  RTL of commit 8f88b05 (release 1.7), where all three apply; the
+  reference configuration's (`eco/test_change`) no longer applies to
+  release 1.8's RTL, and none was run on release 1.7's or 1.8's layouts.
+  They stay in the tree outside the build and CI. The stage's routed
   netlist is proved equal to the patched RTL only through the patched
   synthesis, in two proofs (runs r22 and r24), and a flop that a fix takes
   into use is in no scan chain and takes its clock from the nearest net of
   the ungated tree.
-- The layouts on the way to release 1.7 (run r27) were judged by the
-  sign-off slack, clock, electrical, power and frozen checks alone.
+- The layouts on the way to releases 1.7 and 1.8 (runs r27 and r28) were
+  judged by the sign-off checks and the spare check alone.
 - On a netlist with one gate changed deep in the growth unit's rise test
   (release 1.2's `_47573_`), the equivalence proof with both resets named
   still ends with no answer (exit 2). The flow counts that as a failure.
@@ -640,10 +660,10 @@ Open, each with its reason in the run records and the integration notes:
 
 ## Hand-off views
 
-`make release-1.7` builds every view of release 1.7's three configurations
+`make release-1.8` builds every view of release 1.8's three configurations
 from their routed databases into `build/odc/views`, `build/odc_strip64/views`
 and `build/odc_153mhz/views` and compares them with
-`release/1.7/manifest.txt`, `manifest_strip64.txt` and `manifest_153mhz.txt`
+`release/1.8/manifest.txt`, `manifest_strip64.txt` and `manifest_153mhz.txt`
 (`make views` with `STRIP_WORDS=64` or `SPEED_GRADE=153` builds one). The
 views are the GDS merged with the SRAM layouts, the abstract LEF, Liberty
 models at the slow, typical and fast corners (each written with its corner
@@ -652,12 +672,14 @@ SPEF for each corner, SDC for the `func` and `shift` modes, and a manifest
 with each file's size and checksum. `make check-views` reads each view back
 in a session of its own and compares the models with the block's own timing;
 `make check-views-bad` shows it failing on faulty copies. `make release-1.4`,
-`make release-1.5` and `make release-1.6` rebuild the earlier releases'
-views into `build/odc_1.4/views`, `build/odc_1.5/views` and
-`build/odc_1.6/views`. The integration notes (`doc/integration.rst`) tell
+`make release-1.5`, `make release-1.6` and `make release-1.7` rebuild the
+earlier releases' views into `build/odc_1.4/views` to `build/odc_1.6/views`
+and, for release 1.7, `build/odc_1.7/views`, `build/odc_1.7_strip64/views`
+and `build/odc_1.7_153mhz/views`. The integration notes (`doc/integration.rst`) tell
 how the chip integrates and times the block, how it runs the memory test,
 how a chip chooses and integrates the derivative (section 11) and the speed
-grade (section 12), what release 1.7 changes for the chip (section 13), and
+grade (section 12), what releases 1.7 and 1.8 change for the chip (sections
+13 and 14), and
 how a metal-only fix is made, and each release run's record lists the
 manifest. `make lef-diff` compares an abstract with the earlier release's,
 and `make lib-diff SPEED_GRADE=153` the grade's timing models with release
@@ -687,9 +709,10 @@ port-reset, gate, memory-access and memory-test fault runs at 6.5104 ns. On
 the derivative (`STRIP_WORDS=64`) it runs the bench checks, the four-state
 run, the fault runs and their failing copies, synthesis through placement
 with scan, the floorplan and scan check and the early sign-off run. It then
-rebuilds releases 1.0 to 1.7 and compares their views with their manifests
-(`make release-1.1` to `make release-1.7`, three layouts in release 1.7),
-and on each of release 1.7's layouts proves the routed netlist equal to the
+rebuilds releases 1.0 to 1.8 and compares their views with their manifests
+(`make release-1.1` to `make release-1.8`, three layouts in each of releases
+1.7 and 1.8), and on each of release 1.8's layouts proves the routed netlist
+equal to the
 RTL (`make equiv-final`) and runs the spare, `BIST_EN` arrival and memory
 clock pin checks with their failing copies (`make spare-check`, `make
 bist-en-arrival`, `make macro-clock-check` and their `-bad` targets), and on
@@ -705,8 +728,8 @@ Release 1.3's sources are in `release/1.3/rtl`, listed in
 1.4's are in `release/1.4/rtl` with its constraints in
 `release/1.4/constraints`, and those of releases 1.5 and 1.6 in
 `release/1.6/rtl`. Releases 1.0 to 1.3 take the constraints kept in
-`release/1.3/constraints`, and each release keeps the flow settings that it
-was built with (`release/1.0/flow_settings.tcl` for 1.0 and 1.1, and
+`release/1.3/constraints`, release 1.7's RTL is in `release/1.7/rtl`, and
+each release keeps the flow settings that it was built with (`release/1.0/flow_settings.tcl` for 1.0 and 1.1, and
 `release/1.2`, `1.3`, `1.5` and `1.6/flow_settings.tcl`); release 1.6 also
 keeps its memory clock and capture steps (`release/1.6/macro_clock.tcl`,
 `release/1.6/capture.tcl`). `make release-1.0` runs the full flow from
@@ -717,15 +740,19 @@ digest. `make release-1.1` then synthesizes release 1.1's RTL in
 there, and builds the views of its result, which must equal
 `release/1.1/manifest.txt`. `make release-1.2` to `make release-1.6` run the
 full flow with their release's RTL in `build/odc_1.2` to `build/odc_1.6`,
-whose views must equal their manifests, and `make release-1.7` the three
-configurations of `rtl/` in `build/odc`, `build/odc_strip64` and
-`build/odc_153mhz`. `make reference-equiv` proves the reference
+whose views must equal their manifests, `make release-1.7` the three
+configurations of release 1.7's RTL in `build/odc_1.7`,
+`build/odc_1.7_strip64` and `build/odc_1.7_153mhz`, and `make release-1.8`
+those of `rtl/` in `build/odc`, `build/odc_strip64` and `build/odc_153mhz`.
+The builds of releases 1.0 to 1.7 leave out the steps that hold the
+revision tie pairs (`flow/revision_ties.tcl`) and repair the routed nets
+(`flow/route_repair.tcl`), which came with release 1.8. `make reference-equiv` proves the reference
 configuration of releases 1.5 and 1.6's RTL equal to release 1.4's routed
 netlist.
 
-`make signoff` builds release 1.7: it checks the cases against their
-generator, rebuilds releases 1.1 to 1.6 to their manifests, builds release
-1.7's three layouts and compares their views with their manifests, and then,
+`make signoff` builds release 1.8: it checks the cases against their
+generator, rebuilds releases 1.1 to 1.7 to their manifests, builds release
+1.8's three layouts and compares their views with their manifests, and then,
 for the three configurations side by side, runs the project's own checks
 (among them `make check-views`, `make long-margin`, `make antenna-strict`,
 `make equiv-final`, `make power-corners`, `make lef-diff`, `make
@@ -781,7 +808,7 @@ them.
 | `flow/` | layout scripts by stage, the derivative's and the speed grade's settings, the capture registers and early memory clocks, the spare cells, both ECO stages, and release 1.1's die and pins |
 | `scripts/` | own checks, view read-back, the ECO patch finder, clock-tree, worst-path, slack-class, power, clock-power, LEF, Liberty, capture and supply reports |
 | `signoff/` | sign-off configurations of every configuration, their shared settings, layout files with the frozen comparison, feed points, and the specification's limits |
-| `release/` | the RTL, constraints, flow settings and steps, and view manifests of releases 1.0 to 1.7 (release 1.7's RTL is `rtl/`) |
+| `release/` | the RTL, constraints, flow settings and steps, and view manifests of releases 1.0 to 1.8 (release 1.8's RTL is `rtl/`) |
 | `runs/` | run table and run records |
-| `eco/` | the metal-only ECO stage's test changes of every configuration, not releases |
+| `eco/` | the metal-only ECO stage's test changes of every configuration, patches of release 1.7's RTL, not releases |
 | `tools/` | tool commands, synthesis script and tool notes |
