@@ -703,7 +703,8 @@ all five                     8,062        58.3      13,966
 
 The speed grade is a build-time configuration of the reference configuration
 for a chip that runs the core clock at 153.6 MHz, ten cycles a sample
-(specification, section 11), and release 1.6 is its release.
+(specification, section 11). Release 1.6 was its first release, and
+releases 1.7 and 1.8 lay it out again.
 Its ports, port budgets, sample streams, register port and registers are
 those of sections 1 to 8 with ``C`` = 10, and it differs from the reference
 configuration in its clock and in ``CONFIG`` alone.
@@ -738,7 +739,8 @@ cycles.
 configuration's 256-word strips, bits [15:8] give the grade's revision code,
 0x01, from tie cells that a metal-only change can reconnect, and bits
 [19:16] give the clock plan's cycles a sample, 10. The ID word reads
-0x0DC1_1410, and Table 9 gives the words of each design.
+0x0DC1_1810 in release 1.8 (0x0DC1_1410 in releases 1.6 and 1.7), and Table
+9 gives the words of each design.
 
 10.3 Memory test
 ----------------
