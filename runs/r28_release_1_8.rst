@@ -207,6 +207,14 @@ configurations:
   comparison and the record check among them.
 - ``signoff run --release`` at commit f423ab2: SIGNOFF PASS with 31 checks
   and the release bars on each (``runs/excerpts/r28_release_summary.txt``).
+- ``make signoff`` on a clean clone of 7134b3b with an empty build folder
+  and an empty ``HOME``: every case checked, releases 1.0 to 1.7 rebuilt to
+  their manifests, release 1.8's three layouts equal to theirs, every own
+  check passed, and SIGNOFF PASS on all three with 30 checks each (the
+  lock comparison had no lock to compare in the clone's folder), in 3,770
+  s (``runs/excerpts/r28_make_signoff.txt``).
+- ``.ci/run`` on a clean clone of 7134b3b with an empty ``HOME``: passed
+  in 1,204 s, beside that ``make signoff``.
 
 Table 3 gives the sign-off figures of the three layouts.
 

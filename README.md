@@ -50,7 +50,15 @@ manifests, built release 1.8's three layouts equal to theirs, passed every
 own check on each and gave SIGNOFF PASS for `odc`, `odc-strip64` and
 `odc-153mhz` with 31 checks each, the lock comparison and the record check
 among them. `signoff run --release` on each layout at commit f423ab2 then
-gave SIGNOFF PASS with 31 checks and the release bars.
+gave SIGNOFF PASS with 31 checks and the release bars. `make signoff` on a
+clean clone of 7134b3b, with an empty build folder and an empty `HOME`,
+checked every case, rebuilt releases 1.0 to 1.7 to their manifests, built
+release 1.8's three layouts equal to theirs, passed every own check on each
+and gave SIGNOFF PASS for all three with 30 checks each, the record check
+among them, in 3,770 s (63 minutes); the lock comparison had nothing to
+compare in the clone's folder. `.ci/run` passed on a clean clone of 7134b3b
+with an empty `HOME` in 1,204 s (20 minutes), beside `make signoff`. The
+commits after 7134b3b change only documents.
 
 ![Routed layout of the derivative](doc/odc_strip64_layout.png)
 
